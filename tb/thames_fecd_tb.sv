@@ -1,0 +1,724 @@
+`timescale 1ns / 1ps
+
+module thames_fecd_tb;
+
+  localparam int MAX_INGRESS = 65536;
+  localparam int MAX_EGRESS = 65536;
+  localparam int MAX_STATUS_LINES = 8192;
+  localparam int STATUS_LINES = 8;
+  localparam int ROW_WORDS = 14;
+  localparam int STATUS_WORDS = 5;
+  localparam int ROW_PAYLOAD_BITS = 832;
+  localparam int RESET_CYCLES = 6;
+  localparam int HOST_RELEASE_EDGES = 3;
+  localparam int CORE_RESET_WINDOW = 16;
+  localparam int IDLE_LIMIT = 4000;
+  localparam int BUDGET_SLACK = 20000;
+  localparam int QUIET_CYCLES = 400;
+  localparam real HOST_PERIOD = 1.0;
+  localparam real HOST_OFFSET = 0.123;
+  localparam real RESET_PHASE = 0.37;
+  localparam real SETTLE = 0.001;
+
+  localparam logic [31:0] RUN_SENTINEL = 32'hdead_beef;
+  localparam logic [63:0] STATUS_SENTINEL = 64'hffff_ffff_0000_0000;
+
+  typedef enum int {
+    EVENT_NONE,
+    EVENT_CORE_RESET,
+    EVENT_HOST_RESET,
+    EVENT_BACKPRESSURE
+  } event_kind_t;
+
+  logic clk_core = 1'b0;
+  logic clk_host = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_host_n = 1'b0;
+  logic ing_valid = 1'b0;
+  logic ing_ready;
+  logic [63:0] ing_data = '0;
+  logic ing_last = 1'b0;
+  logic egr_valid;
+  logic egr_ready = 1'b1;
+  logic [63:0] egr_data;
+  logic egr_last;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+
+  thames_fecd dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .ing_valid  (ing_valid),
+    .ing_ready  (ing_ready),
+    .ing_data   (ing_data),
+    .ing_last   (ing_last),
+    .clk_host   (clk_host),
+    .rst_host_n (rst_host_n),
+    .egr_valid  (egr_valid),
+    .egr_ready  (egr_ready),
+    .egr_data   (egr_data),
+    .egr_last   (egr_last),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // run and vectors
+  string test_name = "";
+  real core_period = 0.714;
+  event_kind_t event_kind = EVENT_NONE;
+  longint event_cycle;
+  longint event_length;
+  longint cycle_budget;
+  int idle_limit;
+  bit compare_status;
+
+  logic [31:0] run_words [8];
+  logic [103:0] ingress [MAX_INGRESS];
+  logic [71:0] egress [MAX_EGRESS];
+  logic [63:0] status_bounds [MAX_STATUS_LINES];
+  int ingress_epoch [MAX_INGRESS];
+  int ingress_count;
+  int egress_count;
+  int status_count;
+
+  // bench state
+  bit failed;
+  bit started;
+  bit ingress_done;
+  bit egress_done;
+  bit ready_check;
+
+  bit core_running;
+  bit core_started;
+  int core_release_edges;
+  int core_epoch;
+  longint cycle;
+  longint run_cycle;
+  longint idle_cycles;
+
+  int ingress_index;
+  bit offering;
+  bit accept_pending;
+  bit inside_packet;
+
+  int expected_index;
+  int packet_start;
+  int status_index;
+  int packet_status_index;
+  int word_in_packet;
+  int packet_length;
+  logic [63:0] packet_header;
+  bit realign;
+  bit zero_fill;
+  bit core_reset_seen;
+  real core_reset_time;
+  bit header_after_reset;
+
+  bit host_running;
+  int host_release_edges;
+  bit host_reset_seen;
+  bit host_reset_seen_since_sample;
+  bit take_pending;
+  bit held;
+  logic [63:0] held_data;
+  logic held_last;
+  logic [63:0] sampled_data;
+  logic sampled_last;
+  bit stall;
+
+  int row_packets;
+  real first_row_time;
+  real last_row_time;
+  int status_packets;
+  longint first_started;
+  longint last_started;
+  longint packet_started;
+  longint last_rows;
+  longint row_span;
+  logic [31:0] last_overlap_stalls;
+
+
+  task automatic fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s at %0.3f ns, core cycle %0d: %s", test_name, $realtime, run_cycle, reason);
+      $finish;
+    end
+  endtask
+
+  // vector loading
+  function automatic bit readable(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  function automatic int end_line(input int stated, input bit is_ingress);
+    for (int i = 0; i <= stated && i < (is_ingress ? MAX_INGRESS : MAX_EGRESS); i++) begin
+      if (is_ingress ? ingress[i][71] : egress[i][71])
+        return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic load_vectors;
+    string folder;
+    int line;
+    int position;
+    int length;
+    int statuses;
+    logic [71:0] entry;
+
+    folder = {"tests/cases/", test_name, "/"};
+    foreach (run_words[i])
+      run_words[i] = RUN_SENTINEL;
+    for (int i = 0; i < MAX_INGRESS; i++)
+      ingress[i] = '0;
+    for (int i = 0; i < MAX_EGRESS; i++)
+      egress[i] = '0;
+    for (int i = 0; i < MAX_STATUS_LINES; i++)
+      status_bounds[i] = STATUS_SENTINEL;
+
+    foreach (run_words[i]) begin
+      string file;
+      file = (i == 0) ? "run.mem" : (i == 1) ? "ingress.mem" : (i == 2) ? "egress.mem" : (i == 3) ? "status.mem" : "";
+      if (file != "" && !readable({folder, file})) begin
+        fail($sformatf("cannot read %s%s", folder, file));
+        return;
+      end
+    end
+
+    $readmemh({folder, "run.mem"}, run_words);
+    foreach (run_words[i]) begin
+      if ($isunknown(run_words[i]) || run_words[i] == RUN_SENTINEL) begin
+        fail($sformatf("run.mem has no word %0d", i));
+        return;
+      end
+    end
+    if (run_words[7] != 0) begin
+      fail("run.mem word 7 is not 0");
+      return;
+    end
+    if (run_words[0] >= MAX_INGRESS || run_words[1] >= MAX_EGRESS || run_words[2] * STATUS_LINES >= MAX_STATUS_LINES) begin
+      fail("run.mem asks for more lines than the bench holds");
+      return;
+    end
+
+    $readmemh({folder, "ingress.mem"}, ingress);
+    $readmemh({folder, "egress.mem"}, egress);
+    $readmemh({folder, "status.mem"}, status_bounds);
+
+    // end marks where run.mem says, with or without the mark counted
+    ingress_count = end_line(run_words[0], 1'b1);
+    egress_count = end_line(run_words[1], 1'b0);
+    if (ingress_count < 0 || ingress_count + 1 < run_words[0]) begin
+      fail($sformatf("ingress.mem has no end mark at line %0d", run_words[0]));
+      return;
+    end
+    if (egress_count < 0 || egress_count + 1 < run_words[1]) begin
+      fail($sformatf("egress.mem has no end mark at line %0d", run_words[1]));
+      return;
+    end
+
+    // ingress cycles rise, and start again from a low value only after a core reset
+    for (int i = 0; i < ingress_count; i++) begin
+      if ($isunknown(ingress[i]) || ingress[i][70:65] != 0) begin
+        fail($sformatf("ingress.mem line %0d is malformed: %h", i, ingress[i]));
+        return;
+      end
+      ingress_epoch[i] = (i == 0) ? 0 : ingress_epoch[i - 1];
+      if (i > 0 && ingress[i][103:72] < ingress[i - 1][103:72])
+        ingress_epoch[i]++;
+    end
+
+    // packets in egress.mem are whole and counted in run.mem
+    line = 0;
+    statuses = 0;
+    while (line < egress_count) begin
+      entry = egress[line];
+      if ($isunknown(entry) || !entry[66] || entry[65] || !(entry[63:60] inside {4'd1, 4'd2})) begin
+        fail($sformatf("egress.mem line %0d is not a packet header: %h", line, entry));
+        return;
+      end
+      length = (entry[63:60] == 4'd1) ? ROW_WORDS : STATUS_WORDS;
+      for (position = 0; position < length; position++) begin
+        entry = egress[line + position];
+        if (line + position >= egress_count || $isunknown(entry) || entry[70:68] != 0
+            || entry[64] != (position == length - 1) || entry[66] != (position == 0)
+            || entry[65] != (length == STATUS_WORDS && position > 0)) begin
+          fail($sformatf("egress.mem line %0d breaks the packet that starts at line %0d", line + position, line));
+          return;
+        end
+      end
+      if (length == STATUS_WORDS)
+        statuses++;
+      line += length;
+    end
+    status_count = statuses;
+    if (status_count != run_words[2]) begin
+      fail($sformatf("egress.mem holds %0d status packets, run.mem says %0d", status_count, run_words[2]));
+      return;
+    end
+    for (int i = 0; i < status_count * STATUS_LINES; i++) begin
+      if ($isunknown(status_bounds[i]) || status_bounds[i][63:32] > status_bounds[i][31:0]) begin
+        fail($sformatf("status.mem line %0d is missing or has lower above upper", i));
+        return;
+      end
+    end
+    if (status_bounds[status_count * STATUS_LINES] != STATUS_SENTINEL) begin
+      fail("status.mem has more lines than run.mem counts");
+      return;
+    end
+  endtask
+
+  // run set-up
+  task automatic set_up_run;
+    event_cycle = run_words[5];
+    event_length = run_words[6];
+    compare_status = 1'b1;
+    if (event_cycle != 0) begin
+      case (test_name)
+        "core_reset": event_kind = EVENT_CORE_RESET;
+        "host_reset": event_kind = EVENT_HOST_RESET;
+        "backpressure": event_kind = EVENT_BACKPRESSURE;
+        default: fail($sformatf("run.mem asks for an event at cycle %0d, which this run does not define", event_cycle));
+      endcase
+      if (event_length == 0)
+        fail("run.mem asks for an event of no length");
+    end else if (test_name inside {"core_reset", "host_reset", "backpressure"}) begin
+      fail("run.mem gives no event cycle for a run that needs one");
+    end
+    if (event_kind == EVENT_BACKPRESSURE)
+      compare_status = 1'b0;
+
+    cycle_budget = event_cycle + event_length + BUDGET_SLACK;
+    for (int i = 0; i < ingress_count; i++) begin
+      if (ingress[i][103:72] + event_cycle + event_length + BUDGET_SLACK > cycle_budget)
+        cycle_budget = ingress[i][103:72] + event_cycle + event_length + BUDGET_SLACK;
+    end
+    idle_limit = IDLE_LIMIT + int'(event_length);
+    ingress_done = (ingress_count == 0);
+
+    $display("run %s: %0d ingress words, %0d egress words, %0d status packets, vectors made for ENGINES = %0d, first row %0d",
+             test_name, ingress_count, egress_count, status_count, run_words[3], run_words[4]);
+    if (event_kind != EVENT_NONE)
+      $display("run %s: event at core cycle %0d for %0d cycles", test_name, event_cycle, event_length);
+  endtask
+
+  // core cycles as the specification counts them, and the watchdog
+  always @(posedge clk_core) begin
+    if (core_started)
+      run_cycle++;
+    if (!rst_core_n) begin
+      core_running = 1'b0;
+      core_release_edges = 0;
+    end else if (!core_running) begin
+      core_release_edges++;
+      if (core_release_edges == 2) begin
+        core_running = 1'b1;
+        cycle = 0;
+        if (core_started)
+          core_epoch++;
+        core_started = 1'b1;
+      end
+    end else begin
+      cycle++;
+    end
+
+    if (core_started && !failed) begin
+      if (run_cycle > cycle_budget)
+        fail($sformatf("run exceeded its budget of %0d core cycles (ingress word %0d of %0d, egress line %0d of %0d)",
+                       cycle_budget, ingress_index, ingress_count, expected_index, egress_count));
+      if (idle_cycles > idle_limit)
+        fail($sformatf("no transfer for %0d core cycles (ingress word %0d of %0d, egress line %0d of %0d)",
+                       idle_cycles, ingress_index, ingress_count, expected_index, egress_count));
+    end
+  end
+
+  // ingress driver
+  function automatic bit word_due(input int index);
+    longint due;
+    due = ingress[index][103:72];
+    if (core_running)
+      return ingress_epoch[index] < core_epoch || (ingress_epoch[index] == core_epoch && cycle >= due);
+    return due == 0 && ingress_epoch[index] == (core_started ? core_epoch + 1 : 0);
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (accept_pending && rst_core_n) begin
+      inside_packet = !ingress[ingress_index][64];
+      ingress_index++;
+      offering = 1'b0;
+      idle_cycles = 0;
+      if (ingress_index == ingress_count)
+        ingress_done = 1'b1;
+    end
+    accept_pending = 1'b0;
+    if (!rst_core_n)
+      inside_packet = 1'b0;
+  end
+
+  always @(negedge clk_core) begin
+    if (started && !failed) begin
+      if ($isunknown(ing_ready))
+        fail($sformatf("ing_ready is %b", ing_ready));
+      else if (!core_running && ing_ready)
+        fail("ing_ready is high while the core domain is in reset");
+      else if (core_running && cycle == 0 && !ing_ready)
+        fail("ing_ready is low in cycle 0 after the core reset");
+      else if (core_running && inside_packet && !ing_ready && ready_check)
+        fail($sformatf("ing_ready fell inside a packet, before ingress word %0d", ingress_index));
+
+      if (!offering && ingress_index < ingress_count && word_due(ingress_index))
+        offering = 1'b1;
+      ing_valid = offering;
+      ing_data = offering ? ingress[ingress_index][63:0] : '0;
+      ing_last = offering && ingress[ingress_index][64];
+      accept_pending = offering && ing_ready;
+      if (core_started && (offering || ingress_done) && !accept_pending)
+        idle_cycles++;
+
+      if (core_running && scan_out !== '0)
+        fail($sformatf("scan_out is %h in functional mode", scan_out));
+    end
+  end
+
+  // ing_ready falls with the reset, not at the next edge
+  always @(negedge rst_core_n) begin
+    if (started && !failed) begin
+      #(SETTLE);
+      if (ing_ready !== 1'b0)
+        fail("ing_ready did not fall at once with rst_core_n");
+      core_reset_time = $realtime;
+      core_reset_seen = 1'b1;
+      zero_fill = (word_in_packet != 0);
+      realign = 1'b1;
+    end
+  end
+
+  // egress receiver
+  function automatic string status_name(input int counter);
+    case (counter)
+      0: return "decodes started";
+      1: return "clean decodes";
+      2: return "corrected decodes";
+      3: return "corrected symbols";
+      4: return "miscorrected decodes";
+      5: return "uncorrectable decodes";
+      6: return "overlap stalls";
+      default: return "dropped packets";
+    endcase
+  endfunction
+
+  task automatic skip_packet;
+    while (expected_index < egress_count && !egress[expected_index][64])
+      expected_index++;
+    expected_index++;
+  endtask
+
+  task automatic check_counter(input int counter, input logic [31:0] value);
+    logic [63:0] bounds;
+    bounds = status_bounds[packet_status_index * STATUS_LINES + counter];
+    if (counter < 7 && !compare_status)
+      return;
+    if (value < bounds[63:32] || value > bounds[31:0])
+      fail($sformatf("status packet %0d (egress line %0d): %s = %0d, expected %0d to %0d",
+                     packet_status_index, expected_index, status_name(counter), value, bounds[63:32], bounds[31:0]));
+  endtask
+
+  task automatic check_status_word(input int position, input logic [63:0] data);
+    case (position)
+      1: begin
+        check_counter(0, data[31:0]);
+        check_counter(1, data[63:32]);
+      end
+      2: begin
+        check_counter(2, data[31:0]);
+        check_counter(3, data[63:32]);
+      end
+      3: begin
+        check_counter(4, data[31:0]);
+        check_counter(5, data[63:32]);
+      end
+      default: begin
+        check_counter(6, data[31:0]);
+        check_counter(7, {16'd0, data[47:32]});
+        if (data[63:48] != 0)
+          fail($sformatf("status packet %0d word 4 has bits 63..48 = %h", packet_status_index, data[63:48]));
+      end
+    endcase
+  endtask
+
+  task automatic note_figures(input logic [63:0] data);
+    if (word_in_packet == 1)
+      packet_started = data[31:0];
+    if (word_in_packet == STATUS_WORDS - 1) begin
+      last_overlap_stalls = data[31:0];
+      if (status_packets == 0)
+        first_started = packet_started;
+      else
+        row_span += (longint'(packet_header[15:0]) - last_rows + 65536) % 65536;
+      last_started = packet_started;
+      last_rows = packet_header[15:0];
+      status_packets++;
+    end
+  endtask
+
+  task automatic receive(input logic [63:0] data, input logic last);
+    logic [71:0] entry;
+    int skipped;
+    bit zero_word;
+    idle_cycles = 0;
+
+    // framing from the packet's own header
+    if (word_in_packet == 0) begin
+      packet_header = data;
+      if (data[63:60] == 4'd1)
+        packet_length = ROW_WORDS;
+      else if (data[63:60] == 4'd2)
+        packet_length = STATUS_WORDS;
+      else begin
+        fail($sformatf("egress header %h has type %0d", data, data[63:60]));
+        return;
+      end
+      header_after_reset = core_reset_seen && ($realtime - core_reset_time) < CORE_RESET_WINDOW * HOST_PERIOD;
+    end
+    if (last != (word_in_packet == packet_length - 1)) begin
+      fail($sformatf("egr_last is %b on word %0d of a %0d-word packet", last, word_in_packet, packet_length));
+      return;
+    end
+
+    // realign on the type and number of the next header, over packets that the reset may have lost
+    if (word_in_packet == 0) begin
+      if (realign) begin
+        skipped = 0;
+        while (expected_index < egress_count && egress[expected_index][67]
+               && {egress[expected_index][63:60], egress[expected_index][15:0]} != {data[63:60], data[15:0]}) begin
+          if (egress[expected_index][63:60] == 4'd2)
+            status_index++;
+          skip_packet();
+          skipped++;
+        end
+        $display("run %s: after the reset, egress resumes at line %0d with %h, %0d packets lost",
+                 test_name, expected_index, data, skipped);
+        realign = 1'b0;
+      end
+      packet_start = expected_index;
+      packet_status_index = status_index;
+      if (expected_index < egress_count && egress[expected_index][63:60] == 4'd2)
+        status_index++;
+      if (header_after_reset)
+        zero_fill = 1'b1;
+    end
+
+    if (expected_index >= egress_count) begin
+      fail($sformatf("unexpected egress word %0d: got %h last %b after the last expected word", expected_index, data, last));
+      return;
+    end
+    entry = egress[expected_index];
+    if (entry[64] != last) begin
+      fail($sformatf("egress line %0d: egr_last %b, expected %b", expected_index, last, entry[64]));
+      return;
+    end
+    zero_word = zero_fill && word_in_packet != 0 && data == 0;
+    if (entry[65] && !zero_word) begin
+      check_status_word(word_in_packet, data);
+      note_figures(data);
+    end else if (!entry[65] && !zero_word && data != entry[63:0]) begin
+      fail($sformatf("egress line %0d (word %0d of the packet at line %0d): expected %h, got %h",
+                     expected_index, word_in_packet, packet_start, entry[63:0], data));
+      return;
+    end
+
+    if (last && packet_length == ROW_WORDS) begin
+      if (row_packets == 0)
+        first_row_time = $realtime;
+      last_row_time = $realtime;
+      row_packets++;
+    end
+    expected_index++;
+    word_in_packet = last ? 0 : word_in_packet + 1;
+    if (last)
+      zero_fill = 1'b0;
+    if (word_in_packet == 0 && remaining_may_be_lost())
+      egress_done = 1'b1;
+  endtask
+
+  function automatic bit remaining_may_be_lost;
+    for (int i = expected_index; i < egress_count; i++) begin
+      if (!egress[i][67])
+        return 1'b0;
+    end
+    return expected_index == egress_count || core_reset_seen || host_reset_seen;
+  endfunction
+
+  always @(posedge clk_host) begin
+    if (take_pending && rst_host_n && !failed)
+      receive(sampled_data, sampled_last);
+    take_pending = 1'b0;
+    if (!rst_host_n) begin
+      host_running = 1'b0;
+      host_release_edges = 0;
+    end else if (host_release_edges < HOST_RELEASE_EDGES) begin
+      host_release_edges++;
+      host_running = (host_release_edges == HOST_RELEASE_EDGES);
+    end
+  end
+
+  always @(negedge clk_host) begin
+    if (started && !failed) begin
+      egr_ready = !stall;
+      if ($isunknown(egr_valid))
+        fail($sformatf("egr_valid is %b", egr_valid));
+      else if (!host_running && egr_valid)
+        fail("egr_valid is high while the host domain is in reset or before the third edge after it");
+      else if (host_running && $isunknown(egr_last))
+        fail($sformatf("egr_last is %b", egr_last));
+      else if (egr_valid && $isunknown(egr_data))
+        fail($sformatf("egr_data is %h while egr_valid is high", egr_data));
+      else if (held && !host_reset_seen_since_sample && (!egr_valid || egr_data != held_data || egr_last != held_last))
+        fail($sformatf("egress word %h last %b changed to %h valid %b last %b before egr_ready took it",
+                       held_data, held_last, egr_data, egr_valid, egr_last));
+      else if (egress_done && egr_valid)
+        fail($sformatf("unexpected egress word %h last %b after the last expected word", egr_data, egr_last));
+
+      sampled_data = egr_data;
+      sampled_last = egr_last;
+      take_pending = egr_valid && egr_ready;
+      held = egr_valid && !egr_ready;
+      held_data = egr_data;
+      held_last = egr_last;
+      host_reset_seen_since_sample = 1'b0;
+    end
+  end
+
+  // egr_valid falls with the reset, and the receiver starts its packet again
+  always @(negedge rst_host_n) begin
+    if (started && !failed) begin
+      host_reset_seen = 1'b1;
+      host_reset_seen_since_sample = 1'b1;
+      #(SETTLE);
+      if (egr_valid !== 1'b0)
+        fail("egr_valid did not fall at once with rst_host_n");
+      if (word_in_packet != 0) begin
+        expected_index = packet_start;
+        status_index = packet_status_index;
+        word_in_packet = 0;
+        zero_fill = 1'b0;
+      end
+      realign = 1'b1;
+      egress_done = (word_in_packet == 0) && remaining_may_be_lost();
+    end
+  end
+
+  // events in core cycles
+  task automatic wait_core_cycle(input longint target);
+    do begin
+      @(posedge clk_core);
+      #(SETTLE);
+    end while (run_cycle < target);
+  endtask
+
+  // ingress may stall once egress is held, by the host or by its reset
+  task automatic run_event;
+    wait_core_cycle(event_cycle);
+    if (event_kind != EVENT_CORE_RESET)
+      ready_check = 1'b0;
+    case (event_kind)
+      EVENT_CORE_RESET: begin
+        #(RESET_PHASE * core_period - SETTLE);
+        rst_core_n = 1'b0;
+        wait_core_cycle(event_cycle + event_length);
+        #(RESET_PHASE * core_period - SETTLE);
+        rst_core_n = 1'b1;
+      end
+      EVENT_HOST_RESET: begin
+        @(posedge clk_host);
+        #(RESET_PHASE * HOST_PERIOD);
+        rst_host_n = 1'b0;
+        wait_core_cycle(event_cycle + event_length);
+        @(posedge clk_host);
+        #(RESET_PHASE * HOST_PERIOD);
+        rst_host_n = 1'b1;
+      end
+      EVENT_BACKPRESSURE: begin
+        stall = 1'b1;
+        wait_core_cycle(event_cycle + event_length);
+        stall = 1'b0;
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  task automatic report_figures;
+    real span_ns;
+    if (row_packets < 2 || last_row_time <= first_row_time)
+      fail($sformatf("the workload run sent %0d row packets, too few to measure throughput", row_packets));
+    else if (status_packets < 2 || row_span == 0)
+      fail($sformatf("the workload run sent %0d status packets, too few to count passes", status_packets));
+    else begin
+      span_ns = last_row_time - first_row_time;
+      $display("FIGURE payload_gbps %0.2f", real'(ROW_PAYLOAD_BITS) * (row_packets - 1) / span_ns);
+      $display("FIGURE passes_per_codeword %0.3f", real'(last_started - first_started) / real'(row_span));
+      $display("FIGURE overlap_stalls %0d", last_overlap_stalls);
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      failed = 1'b1;
+      $display("BENCH FAIL: no +test=NAME given");
+      $finish;
+    end
+    void'($value$plusargs("period_ns=%f", core_period));
+    load_vectors();
+    if (!failed)
+      set_up_run();
+    ready_check = 1'b1;
+
+    fork
+      forever #(core_period / 2.0) clk_core = ~clk_core;
+      begin
+        #(HOST_OFFSET);
+        forever #(HOST_PERIOD / 2.0) clk_host = ~clk_host;
+      end
+    join_none
+    if (failed)
+      wait (0);
+
+    // resets released between edges, core first
+    @(negedge clk_core);
+    started = 1'b1;
+    repeat (RESET_CYCLES) @(posedge clk_core);
+    #(RESET_PHASE * core_period);
+    rst_core_n = 1'b1;
+    repeat (RESET_CYCLES) @(posedge clk_host);
+    #(RESET_PHASE * HOST_PERIOD);
+    rst_host_n = 1'b1;
+
+    if (event_kind != EVENT_NONE)
+      run_event();
+
+    wait (ingress_done && egress_done);
+    repeat (QUIET_CYCLES) @(posedge clk_core);
+    if (!ingress_done || !egress_done)
+      fail("a reset at the end left words unsent");
+    if (!failed && test_name == "workload")
+      report_figures();
+    if (!failed) begin
+      $display("run %s: %0d ingress words in, %0d egress lines matched, %0d row packets, %0d core cycles",
+               test_name, ingress_index, expected_index, row_packets, run_cycle);
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
