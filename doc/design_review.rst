@@ -1,0 +1,90 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second set of cases came from a later reading of the plan, and a third round covered the changes that the specification made to the plan. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose cover has not yet run, or has failed, says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A clean codeword wrote its own flag words and read-modified-wrote those of its 15 virtual rows. With every d(c) a multiple of 3, most of these fell in one flag bank, and anchors became readable 165 to 247 cycles after the last read against the 48-cycle bound.
+     - high
+     - A clean codeword writes only its own row's two flag words, all ones, and nothing is read-modified-written. d(c) became 18 + 12c - 4 (c mod 3), which spreads partner rows over the three banks. The anchor decision reads a register of clean bits (see S3).
+     - RTL assertion that every decode leaves flight within 48 cycles of its last read, active in the bench runs workload and anchor.
+   * - R2
+     - Each engine swept from its own newest row, so codewords 1002 and 984, which share row 984 column 0, started 56 cycles apart, inside the 62-cycle flight, and about 23% of slots stalled.
+     - medium
+     - Every sweep starts from a base row B with B mod 4 = 1, with phases at B - 1, B, B - 3 and B - 2, so sharing codewords start 4 d(c) cycles apart, at least 72.
+     - model/bank_map_proof.py property (c); FIGURE overlap_stalls of the workload run.
+   * - R3
+     - A 48-row sweep ran past the window and decoded codeword N - 188, whose virtual column 14 had already been overwritten by a new row.
+     - high
+     - A sweep ends at the first frame whose rows have all left the window, and slots below the window stay empty.
+     - RTL assertion that no decode reads a row outside the live rows; FIGURE passes_per_codeword of the workload run.
+   * - R4
+     - Engines were estimated at 15,000 cells against 20,000 to 25,000 counted, and with 3 or 5 engines the lanes needed 24-way selects.
+     - high
+     - The lanes belong to the four tick phases, each a 6-way select. Engines take a phase's lanes after the lane registers. ENGINES runs from 2 to 4 and is set from the first synthesis.
+     - Trial synthesis at ENGINES = 3 and 4 (runs/).
+   * - R5
+     - rst_core_n fell between two edges in mid-traffic, and ing_ready, a synchronously reset register, still completed a transfer at the next edge. egr_valid did the same on clk_host.
+     - medium
+     - ing_ready and egr_valid are gated by the asynchronously asserted output of their domain's reset synchronizer.
+     - Bench runs core_reset and host_reset, each with its reset asserted between clock edges in mid-traffic.
+   * - N1
+     - A Berlekamp-Massey iteration takes about 520 ps at the slow corner, not 300.
+     - low
+     - The iteration is one general multiply, one XOR and one select between registers placed at their processing element.
+     - Placement timing at the slow corner (runs/).
+   * - N2
+     - The SRAM Liberty view charges 3.8 mW per SRAM at 1.4 GHz when the clock runs, against the 1.5 mW of the drop budget.
+     - medium
+     - Each SRAM's clock is gated per access inside fecd_sram.
+     - Sign-off power and drop (not yet run).
+   * - N3
+     - The clock trunk from the southwest corner to the middle of the die costs about 87 ps of the 380 ps insertion.
+     - low
+     - Watched at clock tree synthesis.
+     - Clock tree run (not yet run).
+   * - N4
+     - Virtual rows before the first row after a reset were undefined.
+     - medium
+     - The read lanes supply zeros for them.
+     - Bench run smoke, whose first rows have virtual parts before row 0.
+   * - S1
+     - With three engines, an engine that moves to the next phase on every second decode leaves every third tick idle. A codeword's slot returns after 192 ticks, a multiple of 3, so the same codewords were skipped in nearly every sweep.
+     - high
+     - The unserved phase changes only at the start of a sweep, moving down by one each sweep, so every codeword is decoded in three of every four sweeps.
+     - Model and bench at ENGINES = 3, workload run.
+   * - S2
+     - ing_ready must be valid 714 - 21 - 320 = 373 ps after the clock edge at the port, but the plan allows 380 ps of insertion delay to the register that drives it.
+     - high
+     - The port budgets count from the mean clock arrival at the block's registers, since the clock spine delivers the same mean to the blocks on both sides of the port. The registers on port paths are then held within 30 ps of the mean, and the output path gets 373 ps from there. The ingress registers stand at the west edge next to the pins.
+     - Sign-off clocks and slack checks after clock tree synthesis (not yet run).
+   * - S3
+     - Successive decodes that each correct 8 words whose checks fall in one flag bank queue 8 reads in 4 cycles against 4 served, so the 48-cycle bound fails, and a late clear could erase a new row's anchors.
+     - high
+     - The anchor decision reads a register of one clean bit per row (384 entries) and never waits for a flag bank. A row completes only after its flag clears.
+     - RTL assertion of the 48-cycle bound on the correctable run.
+   * - S4
+     - After a reset, a false solution with roots in the known-zero virtual words of codeword 0 was checked against stale flags of ring entry 366 and could be accepted.
+     - high
+     - Every symbol of a row before the first row is anchored, without a flag read.
+     - Bench run anchor, known-zero case.
+   * - S5
+     - Syndromes S0 = 0 and S1 to S15 = 1 end with Lambda = 1 + x and a register length of 2. The plan's degree-and-root test accepted it and changed a parity symbol.
+     - medium
+     - A decode is correctable only when L is at most 8 and equals the degree of Lambda, and the search finds that many roots.
+     - Bench run syndrome.
+   * - S6
+     - The egress header reads the flag words of its own row. The flag ring holds 384 rows, so with 29 rows waiting for egress, row m + 384 could clear row m's flags before row m left.
+     - medium
+     - A new row r starts only when row r - 384 has left egress, which leaves 13 rows of egress slack instead of 29.
+     - Bench run backpressure.
