@@ -1,0 +1,3 @@
+proc hook_pre_place {} {
+  set_effort normal
+}

@@ -1,0 +1,8 @@
+# commands of the synthesis, layout and sign-off tools
+
+THREADS ?= 8
+
+SYNTHESIZE = gatesyn tools/synthesis.tcl
+LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+SIGNOFF = signoff run
+LAYOUT_HOOKS = tools/hooks.tcl
