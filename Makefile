@@ -1,0 +1,96 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# design
+TOP := thames_fecd
+ENGINES ?= 3
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+SDC := constraints/thames_fecd.sdc
+
+# build folders
+BUILD ?= build/flow
+SYNTH := $(BUILD)/synth-e$(ENGINES)
+STAMPS := $(BUILD)/stamps
+TECHNOLOGY := $(BUILD)/technology.tcl
+NETLIST := $(SYNTH)/$(TOP).v
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(TECHNOLOGY) $(SDC) $(LAYOUT_HOOKS)
+LAYOUT_ENV := FLOW_BUILD=$(BUILD) FLOW_TECHNOLOGY=$(TECHNOLOGY) FLOW_SDC=$(SDC) \
+	FLOW_NETLIST=$(NETLIST) FLOW_HOOKS=$(LAYOUT_HOOKS)
+
+.PHONY: help technology synth synth-counts floorplan pdn place cts route gds layout \
+	check-floorplan check-vt signoff-early FORCE
+
+help:
+	@echo "make synth            synthesis at ENGINES=$(ENGINES)"
+	@echo "make synth-counts     synthesis at ENGINES=3 and 4, with cell counts"
+	@echo "make floorplan | pdn | place | cts | route | gds"
+	@echo "make check-floorplan  floorplan, scan and layer targets on the placed design"
+	@echo "make check-vt         SLVT share of the placed design"
+	@echo "make signoff-early    constraints and taps on the placed design"
+
+# stamps, renewed only when an input's content changes
+$(STAMPS)/%: FORCE
+	@flow/stamp $@ $(STAMP_INPUTS_$*)
+
+# technology
+technology: $(TECHNOLOGY)
+
+$(TECHNOLOGY): flow/technology.py
+	python3 flow/technology.py $@
+
+# synthesis
+STAMP_INPUTS_synth-e$(ENGINES) = $(RTL_FILES) $(SDC) tools/synthesis.tcl $(TECHNOLOGY) ENGINES=$(ENGINES)
+
+synth: $(NETLIST)
+
+$(STAMPS)/synth-e$(ENGINES): $(TECHNOLOGY)
+
+$(NETLIST): $(STAMPS)/synth-e$(ENGINES)
+	@mkdir -p $(SYNTH)
+	FECD_MODE=func $(SYNTHESIZE) $(TECHNOLOGY) $(SDC) $(ENGINES) $(SYNTH) $(RTL_FILES) > $(SYNTH)/synthesis.log 2>&1
+	@grep -E 'FLOW-040' $(SYNTH)/synthesis.log
+
+synth-counts:
+	$(MAKE) synth ENGINES=3
+	$(MAKE) synth ENGINES=4
+	@for engines in 3 4; do \
+	  printf 'ENGINES=%s  ' $$engines; sed -n 's/.*\(FLOW-040\)\] \([0-9]* cells, [0-9]* of them registers, area [0-9.]*\).*/\2/p' $(BUILD)/synth-e$$engines/synthesis.log; \
+	done
+
+# layout
+STAMP_INPUTS_floorplan = $(NETLIST) flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON)
+STAMP_INPUTS_pdn = $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+STAMP_INPUTS_place = $(BUILD)/pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
+
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/placed.odb
+
+$(STAMPS)/floorplan: $(NETLIST)
+$(STAMPS)/pdn: $(BUILD)/floorplan.odb
+$(STAMPS)/place: $(BUILD)/pdn.odb
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan
+	$(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1
+
+$(BUILD)/pdn.odb: $(STAMPS)/pdn
+	$(LAYOUT_ENV) $(LAYOUT) flow/pdn.tcl > $(BUILD)/pdn.log 2>&1
+
+$(BUILD)/placed.odb: $(STAMPS)/place
+	$(LAYOUT_ENV) $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1
+
+# checks
+check-floorplan: $(BUILD)/placed.odb
+	python3 scripts/check_floorplan $(BUILD)/placed.def --settings flow/settings.tcl \
+	  --chains $(BUILD)/reports/scan_chains.tsv --sdc $(SDC)
+
+check-vt: $(BUILD)/placed.odb
+	python3 scripts/check_vt_share $(BUILD)/placed.def
+
+signoff-early: $(BUILD)/placed.odb
+	$(SIGNOFF) signoff/thames_fecd.toml --early $(BUILD)/placed.def --out $(BUILD)/signoff-early
+
+FORCE:

@@ -1,0 +1,124 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $::env(FLOW_TECHNOLOGY)
+source [file join $flow_dir settings.tcl]
+set build $::env(FLOW_BUILD)
+file mkdir $build/reports
+
+proc hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
+    if {[info commands hook_$name] ne ""} {
+      hook_$name
+    }
+  }
+}
+
+proc stage_log {text} {
+  puts "flow: $text"
+}
+
+# libraries and corners
+proc read_libraries {} {
+  global tech
+  define_corners slow fast
+  foreach lib $tech(libs,slow) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $tech(libs,fast) {
+    read_liberty -corner fast $lib
+  }
+  read_liberty -corner slow $tech(memory_lib)
+  read_liberty -corner fast $tech(memory_lib)
+}
+
+proc read_technology {} {
+  global tech
+  read_lef $tech(tech_lef)
+  foreach lef $tech(cell_lefs) {
+    read_lef $lef
+  }
+  read_lef $tech(memory_lef)
+}
+
+proc set_parasitics {} {
+  global tech
+  source $tech(rc)
+  # the platform gives the supply layers no resistance
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+  # clock nets run on M5 and above, not at the platform's mean of all layers
+  set_wire_rc -clock -layer M5
+}
+
+proc read_constraints {} {
+  global flow
+  set ::env(FECD_MODE) func
+  read_sdc $::env(FLOW_SDC)
+}
+
+proc apply_dont_use {} {
+  global tech
+  set_dont_use $tech(dont_use)
+}
+
+# design from a stage's database
+proc load_stage {name} {
+  global build
+  read_libraries
+  read_db $build/$name.odb
+  set_parasitics
+  apply_dont_use
+  read_constraints
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  stage_log "saved $name"
+}
+
+proc report_stage {name} {
+  global build
+  set file $build/reports/$name.timing.txt
+  report_worst_slack -max -digits 1 > $file
+  report_tns -max -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_tns -min -digits 1 >> $file
+  report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $file
+  report_design_area >> $file
+  report_unit_paths $build/reports/$name.units.txt
+  stage_log "$name: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+}
+
+# failing endpoints by unit, the first part of the endpoint's name
+proc report_unit_paths {file {limit 20000}} {
+  set count {}
+  set worst {}
+  foreach end [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0] {
+    set slack [sta::time_sta_ui [$end slack]]
+    set finish [get_full_name [$end endpoint]]
+    regexp {^([^./]+)} $finish -> unit
+    dict incr count $unit
+    if {[dict exists $worst $unit] && $slack >= [lindex [dict get $worst $unit] 0]} {
+      continue
+    }
+    set depth 0
+    foreach point [$end points] {
+      set pin [$point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      if {![regexp {^(BUF|INV|HB)} [get_property [$pin instance] ref_name]]} {
+        incr depth
+      }
+    }
+    dict set worst $unit [list $slack $depth [get_full_name [$end startpoint]] $finish]
+  }
+  set handle [open $file w]
+  puts $handle [format "%-28s %8s %9s %6s  %s" unit failing worst depth "worst path"]
+  foreach unit [lsort [dict keys $count]] {
+    lassign [dict get $worst $unit] slack depth start finish
+    puts $handle [format "%-28s %8d %9.1f %6d  %s -> %s" $unit [dict get $count $unit] $slack $depth $start $finish]
+  }
+  close $handle
+}

@@ -1,0 +1,26 @@
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+source [file join $flow_dir scan.tcl]
+
+load_stage pdn
+set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+
+# global placement, then the chains stitched by place
+hook pre_place
+global_placement -timing_driven -density $flow(place_density)
+scan_stitch $flow(scan_chains) $flow(scan_host_chains) $build/reports/scan_chains.txt
+
+# electrical repair; scan_en is held by case analysis yet needs its buffer tree
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design -case_ports
+repair_tie_fanout -separation 2 [lindex $tech(tie_low) 0]/[lindex $tech(tie_low) 1]
+repair_tie_fanout -separation 2 [lindex $tech(tie_high) 0]/[lindex $tech(tie_high) 1]
+
+detailed_placement
+estimate_parasitics -placement
+hook place
+check_placement
+
+report_stage placed
+save_stage placed
+write_def $build/placed.def

@@ -1,0 +1,31 @@
+# outline
+set flow(utilization) 0.63
+set flow(aspect) 1.6
+set flow(core_margin) 2.16
+
+# memories
+set flow(pin_channel) 10.0
+set flow(macro_halo) 0.54
+set flow(channel_mouth) 6.0
+set flow(min_row_width) 2.0
+
+# taps
+set flow(tap_distance) 25
+
+# routing and supply layers
+set flow(signal_layers) M2-M7
+set flow(clock_layers) M4-M7
+set flow(supply_layers) {M8 M9}
+
+# placement
+set flow(place_density) 0.70
+
+# scan
+set flow(scan_chains) 32
+set flow(scan_host_chains) {31}
+
+# setup margins, in ps
+set flow(setup_margin,place) 20
+set flow(setup_margin,cts) 10
+set flow(setup_margin,route) 5
+set flow(hold_margin) 10
