@@ -1,0 +1,750 @@
+module fecd_buffer
+  import fecd_pkg::*;
+#(
+  parameter int ENGINES = 3
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           test_enable,
+  input  logic                           row_word_valid,
+  input  row_t                           row_word_row,
+  input  logic [3:0]                     row_word_column,
+  input  logic [63:0]                    row_word_data,
+  output logic                           row_word_ready,
+  input  logic                           row_accepted,
+  input  row_t                           row_accepted_row,
+  output logic                           row_complete,
+  output row_t                           row_complete_row,
+  input  logic                           read_start,
+  input  logic [1:0]                     read_phase,
+  input  ring_row_t                      read_row,
+  input  logic                           read_early,
+  output logic [3:0]                     lane_active,
+  output logic [3:0][5:0]                real_select,
+  output logic [3:0][5:0]                virtual_select,
+  output logic [DATA_BANKS-1:0]          bank_busy_ahead,
+  output logic [DATA_BANKS-1:0][63:0]    bank_read_data,
+  input  bank_request_t [3*ENGINES-1:0]  writeback_request,
+  output logic [3*ENGINES-1:0]           writeback_grant,
+  input  logic                           egress_read_valid,
+  input  logic                           egress_read_flag,
+  input  row_t                           egress_read_row,
+  input  logic [3:0]                     egress_read_column,
+  output logic                           egress_read_ready,
+  output logic                           egress_data_valid,
+  output logic [63:0]                    egress_data
+);
+
+  localparam int POOL = 6;
+
+  logic [BANKS-1:0][63:0] read_data;
+
+  assign bank_read_data = read_data[DATA_BANKS-1:0];
+  localparam int EGRESS_QUEUE = 4;
+  localparam int INGRESS_PORT = 3 * ENGINES;
+  localparam int CLEAR_PORT = INGRESS_PORT + 1;
+  localparam int EGRESS_PORT = INGRESS_PORT + 2;
+  localparam int PORTS = INGRESS_PORT + 3;
+
+  bank_request_t [PORTS-1:0] request;
+  logic [PORTS-1:0]          grant;
+
+  // row completion, 64 cycles after acceptance
+  logic [63:0] accepted_delay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_delay <= '0;
+      row_complete_row <= '0;
+    end else begin
+      accepted_delay <= {accepted_delay[62:0], row_accepted};
+      if (row_complete) begin
+        row_complete_row <= row_increment(row_complete_row);
+      end
+    end
+  end
+
+  assign row_complete = accepted_delay[63];
+
+  // decode read sequencers, one per tick phase
+  logic [3:0][5:0] real_select_next;
+  logic [3:0][5:0] virtual_select_next;
+  logic [3:0][7:0] real_address;
+  logic [3:0][7:0] virtual_address;
+
+  for (genvar q = 0; q < 4; q++) begin : g_sequencer
+    logic       active;
+    logic [3:0] column;
+    logic [1:0] column_class;
+    logic [2:0] column_group;
+    ring_row_t  row;
+    ring_row_t  virtual_row;
+    logic       early;
+    logic       below;
+    logic [8:0] step;
+    logic       shift;
+    logic [2:0] real_index;
+    logic [2:0] virtual_index;
+
+    assign step = column_class == 2'd2 ? 9'd20 : 9'd8;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        active <= 1'b0;
+        column <= '0;
+        column_class <= '0;
+        column_group <= '0;
+        row <= '0;
+        virtual_row <= '0;
+        early <= 1'b0;
+        below <= 1'b0;
+      end else if (read_start && read_phase == 2'(q)) begin
+        active <= 1'b1;
+        column <= '0;
+        column_class <= '0;
+        column_group <= '0;
+        row <= read_row;
+        virtual_row <= ring400_subtract(read_row, 9'(column_offset(4'd0)));
+        early <= read_early;
+        below <= read_early && read_row < 9'(column_offset(4'd0));
+      end else if (active) begin
+        active <= column != 4'd14;
+        column <= column + 4'd1;
+        column_class <= column_class == 2'd2 ? 2'd0 : column_class + 2'd1;
+        column_group <= column_group + 3'(column_class == 2'd2);
+        virtual_row <= ring400_subtract(virtual_row, step);
+        below <= below || (early && virtual_row < step);
+      end
+    end
+
+    // lane bank k holds column class k/2 and residue bit k%2 above the phase
+    assign shift = column >= 4'd9;
+    assign real_index = {column_class, row[2] ^ shift};
+    assign virtual_index = {column_class, virtual_row[2] ^ shift};
+
+    always_comb begin
+      real_select_next[q] = '0;
+      virtual_select_next[q] = '0;
+      if (active) begin
+        real_select_next[q][real_index] = 1'b1;
+        virtual_select_next[q][virtual_index] = !below;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_active[q] <= 1'b0;
+        real_select[q] <= '0;
+        virtual_select[q] <= '0;
+        real_address[q] <= '0;
+        virtual_address[q] <= '0;
+      end else begin
+        lane_active[q] <= active;
+        real_select[q] <= real_select_next[q];
+        virtual_select[q] <= virtual_select_next[q];
+        real_address[q] <= 8'(column_group * 6'd50) + 8'(row[8:3]);
+        virtual_address[q] <= 8'(column_group * 6'd50) + 8'(virtual_row[8:3]);
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) active |-> row[1:0] == 2'(q));
+  end
+
+  // decode reads by bank
+  logic [DATA_BANKS-1:0]      decode_hit;
+  logic [DATA_BANKS-1:0][7:0] decode_address;
+
+  for (genvar b = 0; b < DATA_BANKS; b++) begin : g_decode_bank
+    localparam int RESIDUE = b % 8;
+    localparam int REAL_PHASE = RESIDUE % 4;
+    localparam int VIRTUAL_PHASE = (RESIDUE + 2) % 4;
+    localparam int INDEX = 2 * (b / 8) + RESIDUE / 4;
+
+    assign bank_busy_ahead[b] = real_select_next[REAL_PHASE][INDEX] || virtual_select_next[VIRTUAL_PHASE][INDEX];
+    assign decode_hit[b] = real_select[REAL_PHASE][INDEX] || virtual_select[VIRTUAL_PHASE][INDEX];
+    assign decode_address[b] = real_select[REAL_PHASE][INDEX] ? real_address[REAL_PHASE] : virtual_address[VIRTUAL_PHASE];
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(real_select[REAL_PHASE][INDEX] && virtual_select[VIRTUAL_PHASE][INDEX]));
+  end
+
+  // ingress words
+  logic          stage_valid;
+  row_t          stage_row;
+  logic [3:0]    stage_column;
+  logic [63:0]   stage_data;
+  ring_row_t     stage_ring_row;
+  logic          stage_move;
+
+  logic [POOL-1:0]       pool_valid;
+  logic [POOL-1:0][4:0]  pool_bank;
+  logic [POOL-1:0][7:0]  pool_address;
+  logic [POOL-1:0][63:0] pool_data;
+  logic [POOL-1:0][2:0]  pool_tag;
+  logic [2:0]            pool_count;
+  logic [2:0]            pool_count_next;
+  logic [2:0]            pool_pick;
+  logic                  pool_found;
+  logic                  pool_take;
+  logic [2:0]            request_tag;
+  logic                  ingress_free;
+
+  assign stage_ring_row = row_mod400(stage_row);
+  assign ingress_free = !request[INGRESS_PORT].valid || grant[INGRESS_PORT];
+
+  // oldest word whose bank the decode leaves free
+  always_comb begin
+    pool_pick = '0;
+    pool_found = 1'b0;
+    for (int i = POOL - 1; i >= 0; i--) begin
+      if (pool_valid[i] && !bank_busy_ahead[pool_bank[i]]) begin
+        pool_pick = 3'(i);
+        pool_found = 1'b1;
+      end
+    end
+  end
+
+  assign pool_take = ingress_free && pool_found;
+  assign pool_count_next = pool_count - 3'(pool_take) + 3'(stage_move);
+  assign stage_move = stage_valid && (pool_count - 3'(pool_take)) < 3'(POOL);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_row <= '0;
+      stage_column <= '0;
+      stage_data <= '0;
+      row_word_ready <= 1'b0;
+    end else begin
+      if (row_word_valid && row_word_ready) begin
+        stage_valid <= 1'b1;
+        stage_row <= row_word_row;
+        stage_column <= row_word_column;
+        stage_data <= row_word_data;
+      end else if (stage_move) begin
+        stage_valid <= 1'b0;
+      end
+      row_word_ready <= 4'(pool_count_next) + 4'(stage_valid && !stage_move) + 4'(row_word_valid && row_word_ready) < 4'(POOL);
+    end
+  end
+
+  // the pool stays packed in arrival order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_valid <= '0;
+      pool_bank <= '0;
+      pool_address <= '0;
+      pool_data <= '0;
+      pool_tag <= '0;
+      pool_count <= '0;
+    end else begin
+      for (int i = 0; i < POOL; i++) begin
+        logic [2:0] source;
+        logic       from_above;
+        from_above = pool_take && 3'(i) >= pool_pick;
+        source = from_above ? 3'(i + 1) : 3'(i);
+        if (stage_move && 3'(i) == pool_count - 3'(pool_take)) begin
+          pool_valid[i] <= 1'b1;
+          pool_bank[i] <= data_bank(stage_ring_row[2:0], stage_column);
+          pool_address[i] <= data_address(stage_ring_row[8:3], stage_column);
+          pool_data[i] <= stage_data;
+          pool_tag[i] <= stage_row[2:0];
+        end else if (from_above) begin
+          if (i == POOL - 1) begin
+            pool_valid[i] <= 1'b0;
+          end else begin
+            pool_valid[i] <= pool_valid[source];
+            pool_bank[i] <= pool_bank[source];
+            pool_address[i] <= pool_address[source];
+            pool_data[i] <= pool_data[source];
+            pool_tag[i] <= pool_tag[source];
+          end
+        end
+      end
+      pool_count <= pool_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request[INGRESS_PORT] <= '0;
+      request_tag <= '0;
+    end else if (ingress_free) begin
+      request[INGRESS_PORT].valid <= pool_found;
+      request[INGRESS_PORT].write <= 1'b1;
+      request[INGRESS_PORT].bank <= pool_bank[pool_pick];
+      request[INGRESS_PORT].address <= pool_address[pool_pick];
+      request[INGRESS_PORT].data <= pool_data[pool_pick];
+      request_tag <= pool_tag[pool_pick];
+    end
+  end
+
+  // flag clears, issued when the row's first word arrives
+  logic [1:0] clear_pending;
+  ring_row_t  clear_row;
+  row_t       clear_full_row;
+  logic       clear_half;
+  logic       clear_free;
+
+  assign clear_free = !request[CLEAR_PORT].valid || grant[CLEAR_PORT];
+  assign clear_half = !clear_pending[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_pending <= '0;
+      clear_row <= '0;
+      clear_full_row <= '0;
+      request[CLEAR_PORT] <= '0;
+    end else begin
+      if (row_word_valid && row_word_ready && row_word_column == 4'd0) begin
+        clear_pending <= 2'b11;
+        clear_row <= row_mod384(row_word_row);
+        clear_full_row <= row_word_row;
+      end else if (clear_free && clear_pending != 2'b00) begin
+        clear_pending[clear_half] <= 1'b0;
+      end
+      if (clear_free) begin
+        request[CLEAR_PORT].valid <= clear_pending != 2'b00;
+        request[CLEAR_PORT].write <= 1'b1;
+        request[CLEAR_PORT].bank <= flag_bank(clear_row, clear_half);
+        request[CLEAR_PORT].address <= flag_address(clear_row, clear_half);
+        request[CLEAR_PORT].data <= '0;
+      end
+    end
+  end
+
+  // egress reads, in request order
+  logic [EGRESS_QUEUE-1:0]      queue_flag;
+  logic [EGRESS_QUEUE-1:0][3:0] queue_column;
+  ring_row_t [EGRESS_QUEUE-1:0] queue_data_row;
+  ring_row_t [EGRESS_QUEUE-1:0] queue_flag_row;
+  logic [1:0]                   queue_head;
+  logic [1:0]                   queue_tail;
+  logic [2:0]                   queue_count;
+  logic                         queue_push;
+  logic                         queue_pop;
+  logic                         egress_free;
+
+  assign egress_free = !request[EGRESS_PORT].valid || grant[EGRESS_PORT];
+  assign queue_push = egress_read_valid && egress_read_ready;
+  assign queue_pop = egress_free && queue_count != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_flag <= '0;
+      queue_column <= '0;
+      queue_data_row <= '0;
+      queue_flag_row <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      egress_read_ready <= 1'b0;
+      request[EGRESS_PORT] <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_flag[queue_tail] <= egress_read_flag;
+        queue_column[queue_tail] <= egress_read_column;
+        queue_data_row[queue_tail] <= row_mod400(egress_read_row);
+        queue_flag_row[queue_tail] <= row_mod384(egress_read_row);
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 2'd1;
+      end
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+      egress_read_ready <= queue_count + 3'(queue_push) - 3'(queue_pop) < 3'(EGRESS_QUEUE - 1);
+      if (egress_free) begin
+        request[EGRESS_PORT].valid <= queue_pop;
+        request[EGRESS_PORT].write <= 1'b0;
+        request[EGRESS_PORT].data <= '0;
+        if (queue_flag[queue_head]) begin
+          request[EGRESS_PORT].bank <= flag_bank(queue_flag_row[queue_head], queue_column[queue_head][0]);
+          request[EGRESS_PORT].address <= flag_address(queue_flag_row[queue_head], queue_column[queue_head][0]);
+        end else begin
+          request[EGRESS_PORT].bank <= data_bank(queue_data_row[queue_head][2:0], queue_column[queue_head]);
+          request[EGRESS_PORT].address <= data_address(queue_data_row[queue_head][8:3], queue_column[queue_head]);
+        end
+      end
+    end
+  end
+
+  logic [1:0]      egress_return;
+  logic [1:0][4:0] egress_return_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      egress_return <= '0;
+      egress_return_bank <= '0;
+      egress_data_valid <= 1'b0;
+      egress_data <= '0;
+    end else begin
+      egress_return <= {egress_return[0], grant[EGRESS_PORT]};
+      egress_return_bank <= {egress_return_bank[0], request[EGRESS_PORT].bank};
+      egress_data_valid <= egress_return[1];
+      if (egress_return[1]) begin
+        egress_data <= read_data[egress_return_bank[1]];
+      end
+    end
+  end
+
+  // bank arbitration: decode reads, write-back, ingress, egress
+  assign request[INGRESS_PORT-1:0] = writeback_request;
+  assign writeback_grant = grant[INGRESS_PORT-1:0];
+
+  logic [BANKS-1:0][PORTS-1:0] bank_grant;
+  logic [BANKS-1:0]            bank_enable_next;
+  logic [BANKS-1:0]            bank_write_next;
+  logic [BANKS-1:0][7:0]       bank_address_next;
+  logic [BANKS-1:0][63:0]      bank_data_next;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic taken;
+      taken = b < DATA_BANKS ? decode_hit[b] : 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        bank_grant[b][p] = request[p].valid && request[p].bank == 5'(b) && !taken;
+        taken = taken || bank_grant[b][p];
+      end
+      bank_enable_next[b] = taken;
+      bank_write_next[b] = 1'b0;
+      bank_address_next[b] = b < DATA_BANKS && decode_hit[b] ? decode_address[b] : '0;
+      bank_data_next[b] = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        bank_write_next[b] = bank_write_next[b] || (bank_grant[b][p] && request[p].write);
+        bank_address_next[b] = bank_address_next[b] | (bank_grant[b][p] ? request[p].address : 8'd0);
+        bank_data_next[b] = bank_data_next[b] | (bank_grant[b][p] && request[p].write ? request[p].data : 64'd0);
+      end
+    end
+  end
+
+  always_comb begin
+    grant = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      grant = grant | bank_grant[b];
+    end
+  end
+
+  // bank inputs, registered the cycle before the access
+  logic [BANKS-1:0]       bank_enable;
+  logic [BANKS-1:0]       bank_write;
+  logic [BANKS-1:0][7:0]  bank_address;
+  logic [BANKS-1:0][63:0] bank_data;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_input
+    logic input_clk;
+
+    fecd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (bank_enable_next[b] || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (input_clk)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_enable[b] <= 1'b0;
+      end else begin
+        bank_enable[b] <= bank_enable_next[b];
+      end
+    end
+
+    always_ff @(posedge input_clk) begin
+      if (!rst_n) begin
+        bank_write[b] <= 1'b0;
+        bank_address[b] <= '0;
+        bank_data[b] <= '0;
+      end else begin
+        bank_write[b] <= bank_write_next[b];
+        bank_address[b] <= bank_address_next[b];
+        bank_data[b] <= bank_data_next[b];
+      end
+    end
+  end
+
+  // a row completes only after its words and clears are written
+  always_ff @(posedge clk) begin
+    if (rst_n && row_accepted) begin
+      assert (row_accepted_row == row_t'((int'(row_complete_row) + $countones(accepted_delay)) % ROW_COUNT));
+    end
+    if (rst_n && row_complete) begin
+      for (int i = 0; i < POOL; i++) begin
+        assert (!pool_valid[i] || pool_tag[i] != row_complete_row[2:0]);
+      end
+      assert (!stage_valid || stage_row != row_complete_row);
+      assert (!request[INGRESS_PORT].valid || request_tag != row_complete_row[2:0]);
+      assert (clear_pending == 2'b00 || clear_full_row != row_complete_row);
+      assert (!request[CLEAR_PORT].valid || clear_full_row != row_complete_row);
+    end
+  end
+
+  // memories
+  fecd_sram u_bank_00 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[0]),
+    .write       (bank_write[0]),
+    .address     (bank_address[0]),
+    .write_data  (bank_data[0]),
+    .read_data   (read_data[0])
+  );
+
+  fecd_sram u_bank_01 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[1]),
+    .write       (bank_write[1]),
+    .address     (bank_address[1]),
+    .write_data  (bank_data[1]),
+    .read_data   (read_data[1])
+  );
+
+  fecd_sram u_bank_02 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[2]),
+    .write       (bank_write[2]),
+    .address     (bank_address[2]),
+    .write_data  (bank_data[2]),
+    .read_data   (read_data[2])
+  );
+
+  fecd_sram u_bank_03 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[3]),
+    .write       (bank_write[3]),
+    .address     (bank_address[3]),
+    .write_data  (bank_data[3]),
+    .read_data   (read_data[3])
+  );
+
+  fecd_sram u_bank_04 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[4]),
+    .write       (bank_write[4]),
+    .address     (bank_address[4]),
+    .write_data  (bank_data[4]),
+    .read_data   (read_data[4])
+  );
+
+  fecd_sram u_bank_05 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[5]),
+    .write       (bank_write[5]),
+    .address     (bank_address[5]),
+    .write_data  (bank_data[5]),
+    .read_data   (read_data[5])
+  );
+
+  fecd_sram u_bank_06 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[6]),
+    .write       (bank_write[6]),
+    .address     (bank_address[6]),
+    .write_data  (bank_data[6]),
+    .read_data   (read_data[6])
+  );
+
+  fecd_sram u_bank_07 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[7]),
+    .write       (bank_write[7]),
+    .address     (bank_address[7]),
+    .write_data  (bank_data[7]),
+    .read_data   (read_data[7])
+  );
+
+  fecd_sram u_bank_08 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[8]),
+    .write       (bank_write[8]),
+    .address     (bank_address[8]),
+    .write_data  (bank_data[8]),
+    .read_data   (read_data[8])
+  );
+
+  fecd_sram u_bank_09 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[9]),
+    .write       (bank_write[9]),
+    .address     (bank_address[9]),
+    .write_data  (bank_data[9]),
+    .read_data   (read_data[9])
+  );
+
+  fecd_sram u_bank_10 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[10]),
+    .write       (bank_write[10]),
+    .address     (bank_address[10]),
+    .write_data  (bank_data[10]),
+    .read_data   (read_data[10])
+  );
+
+  fecd_sram u_bank_11 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[11]),
+    .write       (bank_write[11]),
+    .address     (bank_address[11]),
+    .write_data  (bank_data[11]),
+    .read_data   (read_data[11])
+  );
+
+  fecd_sram u_bank_12 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[12]),
+    .write       (bank_write[12]),
+    .address     (bank_address[12]),
+    .write_data  (bank_data[12]),
+    .read_data   (read_data[12])
+  );
+
+  fecd_sram u_bank_13 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[13]),
+    .write       (bank_write[13]),
+    .address     (bank_address[13]),
+    .write_data  (bank_data[13]),
+    .read_data   (read_data[13])
+  );
+
+  fecd_sram u_bank_14 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[14]),
+    .write       (bank_write[14]),
+    .address     (bank_address[14]),
+    .write_data  (bank_data[14]),
+    .read_data   (read_data[14])
+  );
+
+  fecd_sram u_bank_15 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[15]),
+    .write       (bank_write[15]),
+    .address     (bank_address[15]),
+    .write_data  (bank_data[15]),
+    .read_data   (read_data[15])
+  );
+
+  fecd_sram u_bank_16 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[16]),
+    .write       (bank_write[16]),
+    .address     (bank_address[16]),
+    .write_data  (bank_data[16]),
+    .read_data   (read_data[16])
+  );
+
+  fecd_sram u_bank_17 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[17]),
+    .write       (bank_write[17]),
+    .address     (bank_address[17]),
+    .write_data  (bank_data[17]),
+    .read_data   (read_data[17])
+  );
+
+  fecd_sram u_bank_18 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[18]),
+    .write       (bank_write[18]),
+    .address     (bank_address[18]),
+    .write_data  (bank_data[18]),
+    .read_data   (read_data[18])
+  );
+
+  fecd_sram u_bank_19 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[19]),
+    .write       (bank_write[19]),
+    .address     (bank_address[19]),
+    .write_data  (bank_data[19]),
+    .read_data   (read_data[19])
+  );
+
+  fecd_sram u_bank_20 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[20]),
+    .write       (bank_write[20]),
+    .address     (bank_address[20]),
+    .write_data  (bank_data[20]),
+    .read_data   (read_data[20])
+  );
+
+  fecd_sram u_bank_21 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[21]),
+    .write       (bank_write[21]),
+    .address     (bank_address[21]),
+    .write_data  (bank_data[21]),
+    .read_data   (read_data[21])
+  );
+
+  fecd_sram u_bank_22 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[22]),
+    .write       (bank_write[22]),
+    .address     (bank_address[22]),
+    .write_data  (bank_data[22]),
+    .read_data   (read_data[22])
+  );
+
+  fecd_sram u_bank_23 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[23]),
+    .write       (bank_write[23]),
+    .address     (bank_address[23]),
+    .write_data  (bank_data[23]),
+    .read_data   (read_data[23])
+  );
+
+  fecd_sram u_flag_0 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[24]),
+    .write       (bank_write[24]),
+    .address     (bank_address[24]),
+    .write_data  (bank_data[24]),
+    .read_data   (read_data[24])
+  );
+
+  fecd_sram u_flag_1 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[25]),
+    .write       (bank_write[25]),
+    .address     (bank_address[25]),
+    .write_data  (bank_data[25]),
+    .read_data   (read_data[25])
+  );
+
+  fecd_sram u_flag_2 (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (bank_enable[26]),
+    .write       (bank_write[26]),
+    .address     (bank_address[26]),
+    .write_data  (bank_data[26]),
+    .read_data   (read_data[26])
+  );
+
+endmodule
