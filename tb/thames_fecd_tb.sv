@@ -80,7 +80,6 @@ module thames_fecd_tb;
   logic [103:0] ingress [MAX_INGRESS];
   logic [71:0] egress [MAX_EGRESS];
   logic [63:0] status_bounds [MAX_STATUS_LINES];
-  int ingress_epoch [MAX_INGRESS];
   int ingress_count;
   int egress_count;
   int status_count;
@@ -95,7 +94,7 @@ module thames_fecd_tb;
   bit core_running;
   bit core_started;
   int core_release_edges;
-  int core_epoch;
+  longint next_cycle_zero;
   longint cycle;
   longint run_cycle;
   longint idle_cycles;
@@ -227,15 +226,12 @@ module thames_fecd_tb;
       return;
     end
 
-    // ingress cycles rise, and start again from a low value only after a core reset
+    // ingress cycles count on through a core reset, so they never fall
     for (int i = 0; i < ingress_count; i++) begin
-      if ($isunknown(ingress[i]) || ingress[i][70:65] != 0) begin
-        fail($sformatf("ingress.mem line %0d is malformed: %h", i, ingress[i]));
+      if ($isunknown(ingress[i]) || ingress[i][70:65] != 0 || (i > 0 && ingress[i][103:72] < ingress[i - 1][103:72])) begin
+        fail($sformatf("ingress.mem line %0d is malformed or earlier than the line before: %h", i, ingress[i]));
         return;
       end
-      ingress_epoch[i] = (i == 0) ? 0 : ingress_epoch[i - 1];
-      if (i > 0 && ingress[i][103:72] < ingress[i - 1][103:72])
-        ingress_epoch[i]++;
     end
 
     // packets in egress.mem are whole and counted in run.mem
@@ -326,9 +322,9 @@ module thames_fecd_tb;
       if (core_release_edges == 2) begin
         core_running = 1'b1;
         cycle = 0;
-        if (core_started)
-          core_epoch++;
         core_started = 1'b1;
+        if (run_cycle != next_cycle_zero)
+          fail($sformatf("cycle 0 came at core cycle %0d, not %0d", run_cycle, next_cycle_zero));
       end
     end else begin
       cycle++;
@@ -345,12 +341,11 @@ module thames_fecd_tb;
   end
 
   // ingress driver
+  // a word due in the first cycle after a reset is offered throughout the reset
   function automatic bit word_due(input int index);
-    longint due;
-    due = ingress[index][103:72];
     if (core_running)
-      return ingress_epoch[index] < core_epoch || (ingress_epoch[index] == core_epoch && cycle >= due);
-    return due == 0 && ingress_epoch[index] == (core_started ? core_epoch + 1 : 0);
+      return run_cycle >= ingress[index][103:72];
+    return ingress[index][103:72] <= next_cycle_zero;
   endfunction
 
   always @(posedge clk_core) begin
@@ -371,15 +366,17 @@ module thames_fecd_tb;
     if (started && !failed) begin
       if ($isunknown(ing_ready))
         fail($sformatf("ing_ready is %b", ing_ready));
-      else if (!core_running && ing_ready)
+      else if ((!core_running || !rst_core_n) && ing_ready)
         fail("ing_ready is high while the core domain is in reset");
       else if (core_running && cycle == 0 && !ing_ready)
         fail("ing_ready is low in cycle 0 after the core reset");
-      else if (core_running && inside_packet && !ing_ready && ready_check)
+      else if (core_running && rst_core_n && inside_packet && !ing_ready && ready_check)
         fail($sformatf("ing_ready fell inside a packet, before ingress word %0d", ingress_index));
 
       if (!offering && ingress_index < ingress_count && word_due(ingress_index))
         offering = 1'b1;
+      if (core_running && cycle == 0 && core_reset_seen && !offering)
+        fail("ingress.mem offers no word in cycle 0 after the core reset");
       ing_valid = offering;
       ing_data = offering ? ingress[ingress_index][63:0] : '0;
       ing_last = offering && ingress[ingress_index][64];
@@ -577,7 +574,7 @@ module thames_fecd_tb;
       egr_ready = !stall;
       if ($isunknown(egr_valid))
         fail($sformatf("egr_valid is %b", egr_valid));
-      else if (!host_running && egr_valid)
+      else if ((!host_running || !rst_host_n) && egr_valid)
         fail("egr_valid is high while the host domain is in reset or before the third edge after it");
       else if (host_running && $isunknown(egr_last))
         fail($sformatf("egr_last is %b", egr_last));
@@ -634,6 +631,7 @@ module thames_fecd_tb;
       ready_check = 1'b0;
     case (event_kind)
       EVENT_CORE_RESET: begin
+        next_cycle_zero = event_cycle + event_length + 2;
         #(RESET_PHASE * core_period - SETTLE);
         rst_core_n = 1'b0;
         wait_core_cycle(event_cycle + event_length);
