@@ -319,7 +319,7 @@ class Block:
         for accepted, value in self.interval_writes:
             if accepted + INTERVAL_ARRIVAL < fast_start:
                 interval = value
-            elif accepted < slow_start + SAMPLE_MARGIN:
+            elif accepted < slow_start + INTERVAL_ARRIVAL:
                 raise Ambiguous("STATUS_INTERVAL write at %d meets a row start in %d..%d"
                                 % (accepted, fast_start, slow_start))
         return interval

@@ -22,10 +22,11 @@ class Run:
         self.epochs = []
         self.event = (0, 0)
         self.kind = None
-        self.error_rate = "none"
+        self.error_rate = ""
         self.status = "bounded"
         self.require = {}
         self.streams = []
+        self.checks = []
 
     def host_blocks(self):
         start, length = self.event
@@ -58,6 +59,9 @@ def simulate(run, release):
             model.run(words, until - origin)
             if model.egress:
                 raise RuntimeError("%s: egress before the core reset" % run.name)
+        if run.kind != "backpressure" and any(a != c for a, (c, _, _) in zip(model.accepted, words)):
+            raise RuntimeError("%s: the model holds an ingress word, so the egress would stall ingress"
+                               % run.name)
         blocks.append(model)
     return blocks
 
@@ -223,6 +227,9 @@ def generate(run, folder):
             raise RuntimeError("%s: the egress depends on when decodes release (%s release differs)"
                                % (run.name, name))
     check_requirements(run, results)
+    for check in run.checks:
+        for name, _ in VARIANTS:
+            check(results[name][-1], name)
     bounds, missing = write_run(run, results, folder)
     return summarize(run, results, bounds, missing)
 
@@ -277,7 +284,7 @@ def run_smoke(engines):
     paced(schedule, stream, 440, spacing=23.3)
     run.epochs.append((0, schedule.items, None))
     run.streams.append(stream)
-    run.error_rate = "1e-3 (at most 2 errors in a codeword)"
+    run.error_rate = "The symbol error rate is 1e-3, with at most 2 errors in a codeword."
     return run
 
 
@@ -290,13 +297,325 @@ def run_workload(engines):
     paced(schedule, stream, rows)
     run.epochs.append((0, schedule.items, None))
     run.streams.append(stream)
-    run.error_rate = "2e-2"
+    run.error_rate = "The symbol error rate is 2e-2."
     return run
+
+
+def limited(stream, rate, rows):
+    stream.random_errors(rate, rows, limit=8)
+
+
+def run_correctable(engines):
+    run = Run("correctable", engines, "Rows at 52 Gb/s with dense random errors, kept to at most 8 in every "
+              "codeword so that every decode corrects whatever the order.")
+    rows = 480
+    stream = Stream(303, rows)
+    limited(stream, 0.035, range(rows))
+    schedule = Schedule()
+    schedule.config(1, 16, 0)
+    paced(schedule, stream, rows)
+    run.epochs.append((0, schedule.items, None))
+    run.streams.append(stream)
+    run.error_rate = "The symbol error rate is 3.5e-2, with at most 8 errors in a codeword."
+    run.require = {"corrected": 400}
+    return run
+
+
+def expect_outcomes(codewords, allowed, first=None):
+    def check(model, variant):
+        for n in codewords:
+            outcomes = [d.outcome for d in model.decodes if d.codeword == n]
+            if not outcomes:
+                raise RuntimeError("codeword %d is never decoded (%s release)" % (n, variant))
+            if first is not None and outcomes[0] != first:
+                raise RuntimeError("codeword %d first decodes %s, not %s (%s release)"
+                                   % (n, outcomes[0], first, variant))
+            if allowed is not None and any(o not in allowed for o in outcomes):
+                raise RuntimeError("codeword %d decodes %s (%s release)" % (n, outcomes, variant))
+    return check
+
+
+def run_uncorrectable(engines):
+    run = Run("uncorrectable", engines, "Four sets of garbage words, from rows 12, 60, 90 and 110, each on "
+              "four words that close a cycle of shared codewords, so that the four codewords of each set stay "
+              "uncorrectable, and codeword 40 with 10 errors that its neighbours later correct.")
+    rows = 520
+    stream = Stream(404, rows)
+    limited(stream, 0.005, range(rows))
+    stuck = []
+    for x, cycle in ((12, (0, 1, 1, 0)), (60, (0, 2, 1, 1)), (90, (1, 2, 2, 1)), (110, (0, 4, 1, 3))):
+        for row, column in traffic.stuck_words(x, cycle):
+            stream.garbage_word(row, column)
+        stuck += traffic.stuck_codewords(x, cycle)
+    transient = 40
+    stream.clear(range(transient, transient + 1))
+    rng = stream.random
+    for column in range(10):
+        stream.add(transient, column, rng.randrange(8), rng.randrange(1, 256))
+    schedule = Schedule()
+    schedule.config(1, 16, 0)
+    paced(schedule, stream, rows)
+    run.epochs.append((0, schedule.items, None))
+    run.streams.append(stream)
+    run.error_rate = "Besides the sets, the symbol error rate is 5e-3, with at most 8 errors in a codeword."
+    run.require = {"uncorrectable": 50}
+    run.checks = [expect_outcomes(stuck, {"uncorrectable"}), expect_outcomes([transient], None, "uncorrectable")]
+    return run
+
+
+def run_anchor(engines):
+    run = Run("anchor", engines, "Nine errors lead the decoder to a codeword at distance 8 whose other "
+              "symbols lie on anchored words. These are virtual words of rows before row 0 for codewords 5 and "
+              "12, words of clean codewords for codeword 150, and one anchored word among seven unanchored "
+              "ones for codeword 200. Every such decode must be discarded as miscorrected.")
+    rows = 520
+    stream = Stream(505, rows)
+    rng = stream.random
+    cases = [
+        (5, traffic.real_positions([12, 13, 14])[:9], traffic.virtual_positions([0])),
+        (12, traffic.real_positions([9, 10, 11])[2:11],
+         [traffic.virtual_position(c, (3 * c) % 8) for c in (0, 2, 4, 6, 8, 10, 12, 14)]),
+        (150, traffic.real_positions([9, 10, 11, 12, 13, 14])[::5][:9],
+         [traffic.virtual_position(c, k) for c in (3, 4, 5, 6, 7, 8) for k in (1, 6)][:8]),
+        (200, traffic.real_positions([9, 10, 11, 12, 13, 14])[::5][:9],
+         traffic.real_positions([9, 10, 11, 12, 13, 14])[3::5][:7] + [traffic.virtual_position(4, 3)]),
+    ]
+    targets = []
+    for n, errors, others in cases:
+        pattern, _ = traffic.weight_17_pattern(rng, errors, others)
+        stream.add_codeword_pattern(n, pattern)
+        targets.append(n)
+    schedule = Schedule()
+    schedule.config(1, 16, 0)
+    paced(schedule, stream, rows)
+    run.epochs.append((0, schedule.items, None))
+    run.streams.append(stream)
+    run.error_rate = "There are no errors beyond the four patterns."
+    run.require = {"miscorrected": 4}
+    run.checks = [expect_outcomes(targets, None, "miscorrected")]
+    return run
+
+
+def expect_rejected(cases):
+    def check(model, variant):
+        for n, length, degree in cases:
+            if not any(d.codeword == n for d in model.decodes):
+                raise RuntimeError("codeword %d is never decoded (%s release)" % (n, variant))
+            real = model.buffer[n]
+            virtual = [model.buffer[n - d][c] if n - d >= 0 else 0 for c, d in enumerate(block.DELAYS)]
+            result = block.reed_solomon.decode(block.assemble(real, virtual))
+            if result.correctable or result.length != length or result.locator_degree != degree:
+                raise RuntimeError("codeword %d ends with L = %d and deg Lambda = %d (%s release)"
+                                   % (n, result.length, result.locator_degree, variant))
+    return check
+
+
+def run_syndrome(engines):
+    run = Run("syndrome", engines, "Codewords whose syndromes no pattern of 8 or fewer errors gives stay in "
+              "place because garbage holds the rows that share their words. Codeword 20 has S0 = 0 with S1 to "
+              "S15 = 1, codeword 50 has S0 = 0 with the other syndromes of one error on a payload symbol, and "
+              "codewords 80 and 100 have the syndromes of three and seven errors with S0 changed, the second "
+              "with L = 8. A decoder that applied the locator would change the payload of rows 50, 80 and 100.")
+    rows = 520
+    stream = Stream(606, rows)
+    rng = stream.random
+    cycle = (0, 1, 1, 0)
+    positions = traffic.real_positions([0, 1])
+    designs = [
+        (20, [0] + [1] * 15, 2, 1),
+        (50, None, 2, 1),
+        (80, None, 4, 3),
+        (100, None, 8, 7),
+    ]
+    stuck = []
+    cases = []
+    for x, syndrome, length, degree in designs:
+        if syndrome is None:
+            errors = rng.sample(positions, degree)
+            syndrome = traffic.perturbed_syndromes(rng, errors, first_zero=(degree == 1))
+        pattern = block.reed_solomon.pattern_for_syndromes(positions, syndrome)
+        stream.add_codeword_pattern(x, pattern)
+        a, e, b, f = cycle
+        for row, column in traffic.stuck_words(x, cycle)[2:]:
+            stream.garbage_word(row, column)
+        stuck += traffic.stuck_codewords(x, cycle)
+        cases.append((x, length, degree))
+    schedule = Schedule()
+    schedule.config(1, 16, 0)
+    paced(schedule, stream, rows)
+    run.epochs.append((0, schedule.items, None))
+    run.streams.append(stream)
+    run.error_rate = "There are no errors beyond the four patterns and their garbage words."
+    run.require = {"uncorrectable": 50}
+    run.checks = [expect_outcomes(stuck, {"uncorrectable"}), expect_rejected(cases)]
+    return run
+
+
+def run_window(engines):
+    run = Run("window", engines, "WINDOW = 4 from cycle 0, WINDOW = 8 from row 100 and WINDOW = 192 again "
+              "from row 160, with errors kept to at most 8 in a codeword. The short windows repeat the same "
+              "codewords and force overlap stalls, and the full window afterwards settles every row.")
+    rows = 460
+    stream = Stream(707, rows)
+    limited(stream, 0.02, range(rows))
+
+    def before(row, schedule):
+        if row == 100:
+            schedule.config(0, 8)
+        elif row == 160:
+            schedule.config(0, 192)
+
+    schedule = Schedule()
+    schedule.config(0, 4, 0)
+    paced(schedule, stream, rows, before=before)
+    run.epochs.append((0, schedule.items, None))
+    run.streams.append(stream)
+    run.error_rate = "The symbol error rate is 2e-2, with at most 8 errors in a codeword."
+    run.status = "window"
+    run.require = {"stalls": 10}
+    return run
+
+
+def run_backpressure(engines):
+    run = Run("backpressure", engines, "The host holds egr_ready low for 1,500 core cycles while rows keep "
+              "arriving at 52 Gb/s, so the egress backs up and ing_ready falls between packets.")
+    rows = 520
+    stream = Stream(808, rows)
+    limited(stream, 0.01, range(rows))
+    schedule = Schedule()
+    ends = paced(schedule, stream, rows)
+    run.epochs.append((0, schedule.items, None))
+    run.streams.append(stream)
+    run.kind = "backpressure"
+    run.event = (ends[400] + 64, 1500)
+    run.error_rate = "The symbol error rate is 1e-2, with at most 8 errors in a codeword."
+    run.status = "loose"
+    run.checks = [expect_stalled_ingress(schedule.items)]
+    return run
+
+
+def expect_stalled_ingress(items):
+    def check(model, variant):
+        late = sum(1 for (cycle, _, _), accepted in zip(items, model.accepted) if accepted > cycle)
+        if late == 0:
+            raise RuntimeError("the model never holds an ingress word (%s release)" % variant)
+    return check
+
+
+def run_core_reset(engines):
+    run = Run("core_reset", engines, "Rows 0 to 149 with WINDOW = 50 and STATUS_INTERVAL = 16, a core reset "
+              "in the middle of row 150, and a new stream of 460 rows whose first header is offered in cycle 0 "
+              "after the reset, under the reset values of both registers.")
+    before = Stream(909, 151)
+    limited(before, 0.01, range(151))
+    schedule = Schedule()
+    schedule.config(0, 50, 0)
+    schedule.config(1, 16)
+    traffic.paced_rows(schedule, before, 0, 151, 24, CYCLES_PER_ROW_AT_52)
+    cut = len(schedule.items) - 16 + 8
+    reset = schedule.items[cut][0]
+    length = 40
+    origin = reset + length + 2
+
+    after = Stream(910, 460)
+    limited(after, 0.01, range(460))
+    second = Schedule()
+    first = after.received(0)
+    second.packet([(traffic.ROW_HEADER, False)] + [(first[c], c == 14) for c in range(15)], 0)
+    traffic.paced_rows(second, after, 1, 459, 24 + CYCLES_PER_ROW_AT_52, CYCLES_PER_ROW_AT_52)
+    run.epochs.append((0, schedule.items[:cut], reset))
+    run.epochs.append((origin, [(cycle + origin, data, last) for cycle, data, last in second.items], None))
+    run.streams += [before, after]
+    run.kind = "core_reset"
+    run.event = (reset, length)
+    run.error_rate = "The symbol error rate is 1e-2, with at most 8 errors in a codeword."
+    return run
+
+
+def run_host_reset(engines):
+    run = Run("host_reset", engines, "Rows at 52 Gb/s with a host reset of 150 core cycles while rows leave "
+              "egress. Decoding goes on, and the rows in the egress FIFO at the reset are lost.")
+    rows = 520
+    stream = Stream(1010, rows)
+    limited(stream, 0.01, range(rows))
+    schedule = Schedule()
+    ends = paced(schedule, stream, rows)
+    run.epochs.append((0, schedule.items, None))
+    run.streams.append(stream)
+    run.kind = "host_reset"
+    run.event = (ends[462] + 64 + 20, 150)
+    run.error_rate = "The symbol error rate is 1e-2, with at most 8 errors in a codeword."
+    return run
+
+
+MALFORMED = [
+    ("a type 0 header with ing_last", [(0x0 << 60, True)]),
+    ("a type 3 packet of 4 words", [(0x3 << 60, False), (1, False), (2, False), (3, True)]),
+    ("a row packet with ing_last on its 10th word", [(1 << 60, False)] + [(i, i == 8) for i in range(9)]),
+    ("a row packet of 17 words", [(1 << 60, False)] + [(i, i == 15) for i in range(16)]),
+    ("a configuration write of 2 words", [(traffic.config_word(0, 4), False), (0, True)]),
+    ("a row header with ing_last", [(1 << 60, True)]),
+]
+
+
+def run_config(engines):
+    run = Run("config", engines, "Configuration writes and malformed packets between rows: STATUS_INTERVAL "
+              "= 16 at cycle 0, six malformed packets from row 40 on, a write to an unused address, WINDOW = "
+              "100 accepted exactly 4 cycles before the window is sampled, WINDOW = 40 accepted 3 cycles "
+              "before, WINDOW = 300 (acting as 192), and, in pauses of the rows while rows leave, "
+              "STATUS_INTERVAL = 24 and then STATUS_INTERVAL = 0.")
+    rows = 520
+    stream = Stream(1111, rows)
+    limited(stream, 0.01, range(rows))
+
+    def before(row, schedule):
+        if 40 <= row < 40 + len(MALFORMED):
+            schedule.packet(MALFORMED[row - 40][1])
+        elif row == 60:
+            schedule.config(7, 99)
+        elif row == 120:
+            schedule.config(0, 100, schedule.cursor + (4 - schedule.cursor) % 16)
+        elif row == 200:
+            schedule.config(0, 40, schedule.cursor + (5 - schedule.cursor) % 16)
+        elif row == 300:
+            schedule.config(0, 300)
+        elif row in (423, 500):
+            # a pause in the rows leaves egress idle, so the write meets no row start
+            schedule.cursor += 160
+            schedule.config(1, 24 if row == 423 else 0)
+            schedule.cursor += 160
+            schedule.delay += 320
+
+    schedule = Schedule()
+    schedule.config(1, 16, 0)
+    paced(schedule, stream, rows, before=before)
+    items = schedule.items
+    run.epochs.append((0, items, None))
+    run.streams.append(stream)
+    run.error_rate = "The symbol error rate is 1e-2, with at most 8 errors in a codeword."
+    run.checks = [expect_drops(len(MALFORMED))]
+    return run
+
+
+def expect_drops(count):
+    def check(model, variant):
+        if len(model.drops) != count:
+            raise RuntimeError("the model drops %d packets, not %d (%s release)" % (len(model.drops), count, variant))
+    return check
 
 
 RUNS = {
     "smoke": run_smoke,
     "workload": run_workload,
+    "correctable": run_correctable,
+    "uncorrectable": run_uncorrectable,
+    "anchor": run_anchor,
+    "window": run_window,
+    "backpressure": run_backpressure,
+    "core_reset": run_core_reset,
+    "host_reset": run_host_reset,
+    "config": run_config,
+    "syndrome": run_syndrome,
 }
 
 
@@ -407,12 +726,14 @@ def run_table(summaries):
         lines.append("")
         lines.append(s["description"])
         lines.append("")
-        text = ("Symbol error rate %s, %d erroneous symbols. Passes per codeword %.2f. Overlap stalls "
-                "range from %d to %d over the three release timings, and %d stalls of the latest-release "
-                "run could be decodes under an earlier release."
+        uncertain = s["uncertain"]
+        text = ("%s The run has %d erroneous symbols and %.2f passes per codeword. Overlap stalls range from "
+                "%d to %d over the three release timings, and %s of the latest-release run could be %s under "
+                "an earlier release."
                 % (s["error rate"], s["error symbols"], s["passes"],
                    min(v[1] for v in s["spread"].values()), max(v[1] for v in s["spread"].values()),
-                   s["uncertain"]))
+                   "no stall" if uncertain == 0 else "%d stall%s" % (uncertain, "s" if uncertain > 1 else ""),
+                   "a decode" if uncertain <= 1 else "decodes"))
         if s["drops"]:
             text += " The ingress drops %d packets." % s["drops"]
         if s["unconfirmed"]:

@@ -91,6 +91,7 @@ class Schedule:
     def __init__(self, origin=0):
         self.items = []
         self.cursor = origin
+        self.delay = 0
 
     def packet(self, words, at=None):
         start = self.cursor if at is None else max(self.cursor, at)
@@ -116,7 +117,7 @@ def paced_rows(schedule, stream, first, count, start_end, spacing, before=None):
         row = first + i
         if before is not None:
             before(row, schedule)
-        ends.append(schedule.row(stream.received(row), start_end + spacing * i))
+        ends.append(schedule.row(stream.received(row), start_end + spacing * i + schedule.delay))
     return ends
 
 
