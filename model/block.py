@@ -66,10 +66,8 @@ class Block:
 
         self.accepted = []
         self.completion = []
-        self.received_rows = []
         self.buffer = {}
         self.drops = []
-        self.config_writes = []
         self.decodes = []
         self.stalls = []
         self.uncertain_stalls = []
@@ -151,7 +149,6 @@ class Block:
                 elif last:
                     row = len(self.completion)
                     self.completion.append(t + ROW_LATENCY)
-                    self.received_rows.append(list(row_words))
                     self.buffer[row] = list(row_words)
                     completions[t + ROW_LATENCY] = row
                     state = "idle"
@@ -169,7 +166,6 @@ class Block:
         return self.row_leave[row - FLAG_RING] < t
 
     def configure(self, t, address, value):
-        self.config_writes.append((t, address, value))
         if address == 0:
             self.window_writes.append((t, clamp_window(value)))
         elif address == 1:

@@ -32,12 +32,6 @@ def inverse(a):
     return divide(1, a)
 
 
-def power(a, exponent):
-    if a == 0:
-        return 0 if exponent else 1
-    return EXP[(LOG[a] * exponent) % 255]
-
-
 def alpha(exponent):
     return EXP[exponent % 255]
 

@@ -164,7 +164,6 @@ def write_run(run, results, folder):
     ingress.append("%08x%02x%016x" % (0, 0x80, 0))
 
     egress = []
-    status_index = 0
     for packet in primary.egress:
         if isinstance(packet, RowPacket):
             extra = 8 if packet.row in missing else 0
@@ -177,7 +176,6 @@ def write_run(run, results, folder):
             egress.append("%02x%016x" % (4, packet.header))
             for i in range(4):
                 egress.append("%02x%016x" % (2 | (1 if i == 3 else 0), 0))
-            status_index += 1
     egress.append("%02x%016x" % (0x80, 0))
 
     status = []
@@ -435,7 +433,6 @@ def run_syndrome(engines):
             syndrome = traffic.perturbed_syndromes(rng, errors, first_zero=(degree == 1))
         pattern = block.reed_solomon.pattern_for_syndromes(positions, syndrome)
         stream.add_codeword_pattern(x, pattern)
-        a, e, b, f = cycle
         for row, column in traffic.stuck_words(x, cycle)[2:]:
             stream.garbage_word(row, column)
         stuck += traffic.stuck_codewords(x, cycle)

@@ -39,10 +39,6 @@ def unpack(packed):
     return [(packed >> (8 * i)) & 0xFF for i in range(PARITY)]
 
 
-def syndromes(received):
-    return unpack(packed_syndromes(received))
-
-
 def parity(received):
     # remainder of the message part (degrees 16 and up) divided by the generator
     remainder = list(received[PARITY:])

@@ -121,17 +121,6 @@ def paced_rows(schedule, stream, first, count, start_end, spacing, before=None):
     return ends
 
 
-def four_cycles():
-    found = []
-    for a in range(COLUMNS):
-        for e in range(COLUMNS):
-            for b in range(COLUMNS):
-                for f in range(COLUMNS):
-                    if a < b and DELAYS[a] + DELAYS[e] == DELAYS[b] + DELAYS[f]:
-                        found.append((a, e, b, f))
-    return found
-
-
 def stuck_words(x, cycle):
     a, e, b, f = cycle
     return [(x, a), (x, b), (x + DELAYS[a], e), (x + DELAYS[b], f)]

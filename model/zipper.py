@@ -29,10 +29,6 @@ def assemble(real_words, virtual_words):
     return received
 
 
-def symbols_of(word):
-    return list(word.to_bytes(8, "little"))
-
-
 def word_of(symbols):
     return int.from_bytes(bytes(symbols), "little")
 
