@@ -22,7 +22,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Each engine swept from its own newest row, so codewords 1002 and 984, which share row 984 column 0, started 56 cycles apart, inside the 62-cycle flight, and about 23% of slots stalled.
      - medium
      - Every sweep starts from a base row B with B mod 4 = 1, with phases at B - 1, B, B - 3 and B - 2, so sharing codewords start 4 d(c) cycles apart, at least 72.
-     - model/bank_map_proof.py property (c); FIGURE overlap_stalls of the workload run.
+     - model/bank_map_proof.py property (c), which proves 72 cycles within a sweep and finds 56 across a sweep boundary, where a rare stall remains possible; FIGURE overlap_stalls of the workload run.
    * - R3
      - A 48-row sweep ran past the window and decoded codeword N - 188, whose virtual column 14 had already been overwritten by a new row.
      - high

@@ -104,7 +104,7 @@ word   content
 4      bits 31..0 overlap stalls, bits 47..32 dropped ingress packets, bits 63..48 0
 =====  ==============================================================================
 
-The counters start at 0 at a core reset and wrap (32 bits, 16 for dropped packets). A decode counts as started at its tick. Its outcome counts in the cycle in which its write-back finishes, at most 62 cycles after the tick, and a corrected decode adds its corrected symbols at the same time. An overlap stall counts at its tick. All counters are sampled in the cycle in which the status header enters the egress FIFO. A status packet follows the row packet that brings the count of row packets since the last status packet (or since reset) to STATUS_INTERVAL.
+The counters start at 0 at a core reset and wrap (32 bits, 16 for dropped packets). A decode counts as started at its tick. Its outcome counts in the cycle in which its write-back finishes, at most 62 cycles after the tick, and a corrected decode adds its corrected symbols at the same time. An overlap stall counts at its tick. All counters are sampled in the cycle in which the status header enters the egress FIFO. A status packet follows the row packet that brings the count of row packets since the last status packet (or since reset) to STATUS_INTERVAL or more. The count matters when STATUS_INTERVAL is lowered below it, in which case the status packet follows the next row packet.
 
 Rows leave in row order, with no gap, from row 0 after a core reset.
 

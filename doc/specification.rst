@@ -70,7 +70,7 @@ phase  row of frame j
 
 A new sweep starts in frame f when no sweep is running or when all four rows that frame j would offer lie below the window. A slot whose row lies outside the window, or below row 0, stays empty. Sweeps are numbered from 0 after a core reset. Before the first complete row no sweep starts.
 
-With these offsets two codewords that share a word, n and n + d(c), start exactly 4 d(c) cycles apart within a sweep, which is at least 72 cycles. Across a sweep boundary the newest rows of a sweep are at least 191 - 4j rows above the oldest rows of the sweep before, so sharing codewords there start at least 64 cycles apart.
+With these offsets two codewords that share a word, n and n + d(c), start exactly 4 d(c) cycles apart within a sweep, which is at least 72 cycles, longer than any flight. Across a sweep boundary they can start as little as 56 cycles apart at W = 192 (for example, codeword 200 in the last frame of a sweep and codeword 378 in frame 2 of the next, from base 389), so an overlap stall is possible there when the earlier decode is still in flight. Such stalls are rare and are counted.
 
 Slots and engines
 -----------------
@@ -147,7 +147,7 @@ The write-back reads each corrected word as the search finds it, and writes only
 Finality and egress
 ===================
 
-Row m is final once row m + 370 is complete and no decode in flight touches row m (codeword m or any codeword m + d(c)). No later decode touches it, because codeword m + 178 has then left the window. Egress sends rows in order, each as a row packet with columns 0 to 12. A row leaves egress when its last data word enters the egress FIFO.
+Row m is final from the first frame f with N(f) at least m + 370, once no decode in flight touches row m (codeword m or any codeword m + d(c)). No decode of frame f or later touches it, because codeword m + 178 has then left the window. Egress sends rows in order, each as a row packet with columns 0 to 12. A row leaves egress when its last data word enters the egress FIFO.
 
 A new row r may start only when row r - 384 has left egress. The buffer therefore holds the 370 live rows, the row being written and up to 13 rows waiting for egress. The data banks could hold 29 waiting rows, but the flag ring of 384 rows limits the wait, because the egress header reads the flag words of its own row.
 

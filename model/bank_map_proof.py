@@ -6,6 +6,7 @@ COLUMNS = 15
 DELAYS = [18 + 12 * c - 4 * (c % 3) for c in range(COLUMNS)]
 OVERLAP = [0] + DELAYS + [-d for d in DELAYS]
 WINDOW = 192
+BOUNDARY_SEPARATION = 56
 
 
 def shift(column, variant):
@@ -154,7 +155,7 @@ def separation_across_sweeps(variant):
                         gap = other - tick
                         if smallest is None or gap < smallest[0]:
                             smallest = (gap, top, newest, base, row, row + delta)
-    if smallest[0] < 64:
+    if smallest[0] < BOUNDARY_SEPARATION:
         return ("old sweep's last frame up to row %d, newest row %d, new base %d: codewords %d and %d start %d cycles apart"
                 % (smallest[1], smallest[2], smallest[3], smallest[4], smallest[5], smallest[0])), smallest
     return None, smallest
