@@ -32,8 +32,8 @@ module thames_fecd_tb;
 
   logic clk_core = 1'b0;
   logic clk_host = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_host_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_host_n = 1'b1;
   logic ing_valid = 1'b0;
   logic ing_ready;
   logic [63:0] ing_data = '0;
@@ -70,76 +70,75 @@ module thames_fecd_tb;
   string test_name = "";
   real core_period = 0.714;
   event_kind_t event_kind = EVENT_NONE;
-  longint event_cycle;
-  longint event_length;
-  longint cycle_budget;
-  int idle_limit;
-  bit compare_status;
+  longint event_cycle = 0;
+  longint event_length = 0;
+  longint cycle_budget = 0;
+  int idle_limit = 0;
+  bit compare_status = 1'b0;
 
   logic [31:0] run_words [8];
   logic [103:0] ingress [MAX_INGRESS];
   logic [71:0] egress [MAX_EGRESS];
   logic [63:0] status_bounds [MAX_STATUS_LINES];
-  int ingress_count;
-  int egress_count;
-  int status_count;
+  int ingress_count = 0;
+  int egress_count = 0;
+  int status_count = 0;
 
-  // bench state
-  bit failed;
-  bit started;
-  bit ingress_done;
-  bit egress_done;
-  bit ready_check;
+  // bench state, all set here because a netlist run fills what is left unset
+  bit failed = 1'b0;
+  bit started = 1'b0;
+  bit ingress_done = 1'b0;
+  bit egress_done = 1'b0;
+  bit ready_check = 1'b0;
 
-  bit core_running;
-  bit core_started;
-  int core_release_edges;
-  longint next_cycle_zero;
-  longint cycle;
-  longint run_cycle;
-  longint idle_cycles;
+  bit core_running = 1'b0;
+  bit core_started = 1'b0;
+  int core_release_edges = 0;
+  longint next_cycle_zero = 0;
+  longint cycle = 0;
+  longint run_cycle = 0;
+  longint idle_cycles = 0;
 
-  int ingress_index;
-  bit offering;
-  bit accept_pending;
-  bit inside_packet;
+  int ingress_index = 0;
+  bit offering = 1'b0;
+  bit accept_pending = 1'b0;
+  bit inside_packet = 1'b0;
 
-  int expected_index;
-  int packet_start;
-  int status_index;
-  int packet_status_index;
-  int word_in_packet;
-  int packet_length;
-  logic [63:0] packet_header;
-  bit realign;
-  bit zero_fill;
-  bit core_reset_seen;
-  real core_reset_time;
-  bit header_after_reset;
+  int expected_index = 0;
+  int packet_start = 0;
+  int status_index = 0;
+  int packet_status_index = 0;
+  int word_in_packet = 0;
+  int packet_length = 0;
+  logic [63:0] packet_header = '0;
+  bit realign = 1'b0;
+  bit zero_fill = 1'b0;
+  bit core_reset_seen = 1'b0;
+  real core_reset_time = 0.0;
+  bit header_after_reset = 1'b0;
 
-  bit host_running;
-  int host_release_edges;
-  bit host_reset_seen;
-  bit host_reset_seen_since_sample;
-  bit take_pending;
-  bit held;
-  logic [63:0] held_data;
-  logic held_last;
-  logic [63:0] sampled_data;
-  logic sampled_last;
-  bit stall;
+  bit host_running = 1'b0;
+  int host_release_edges = 0;
+  bit host_reset_seen = 1'b0;
+  bit host_reset_seen_since_sample = 1'b0;
+  bit take_pending = 1'b0;
+  bit held = 1'b0;
+  logic [63:0] held_data = '0;
+  logic held_last = 1'b0;
+  logic [63:0] sampled_data = '0;
+  logic sampled_last = 1'b0;
+  bit stall = 1'b0;
 
-  int row_packets;
-  real first_row_time;
-  real last_row_time;
-  int status_packets;
-  longint first_started;
-  longint last_started;
-  longint packet_started;
-  longint last_rows;
-  longint row_span;
-  logic [31:0] last_overlap_stalls;
-
+  int row_packets = 0;
+  real first_row_time = 0.0;
+  real last_row_time = 0.0;
+  int status_packets = 0;
+  longint first_started = 0;
+  longint last_started = 0;
+  longint packet_started = 0;
+  longint last_rows = 0;
+  longint row_span = 0;
+  logic [31:0] last_overlap_stalls = '0;
 
   task automatic fail(input string reason);
     if (!failed) begin
@@ -671,7 +670,10 @@ module thames_fecd_tb;
     end
   endtask
 
+  // both resets fall at time 0, so the reset synchronizers act before the first edge
   initial begin
+    rst_core_n = 1'b0;
+    rst_host_n = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) begin
       failed = 1'b1;
       $display("BENCH FAIL: no +test=NAME given");
