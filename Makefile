@@ -5,8 +5,9 @@ include tools/tools.mk
 
 # design
 TOP := thames_fecd
-ENGINES ?= 3
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+ENGINES ?= 2
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || \
+	ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v _pkg)
 SDC := constraints/thames_fecd.sdc
 
 # build folders
@@ -54,9 +55,10 @@ $(NETLIST): $(STAMPS)/synth-e$(ENGINES)
 	@grep -E 'FLOW-040' $(SYNTH)/synthesis.log
 
 synth-counts:
+	$(MAKE) synth ENGINES=2
 	$(MAKE) synth ENGINES=3
 	$(MAKE) synth ENGINES=4
-	@for engines in 3 4; do \
+	@for engines in 2 3 4; do \
 	  printf 'ENGINES=%s  ' $$engines; sed -n 's/.*\(FLOW-040\)\] \([0-9]* cells, [0-9]* of them registers, area [0-9.]*\).*/\2/p' $(BUILD)/synth-e$$engines/synthesis.log; \
 	done
 
@@ -64,14 +66,20 @@ synth-counts:
 STAMP_INPUTS_floorplan = $(NETLIST) flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON)
 STAMP_INPUTS_pdn = $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 STAMP_INPUTS_place = $(BUILD)/pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
+STAMP_INPUTS_cts = $(BUILD)/placed.odb flow/cts.tcl $(FLOW_COMMON)
+STAMP_INPUTS_route = $(BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON)
 
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/routed.odb
 
 $(STAMPS)/floorplan: $(NETLIST)
 $(STAMPS)/pdn: $(BUILD)/floorplan.odb
 $(STAMPS)/place: $(BUILD)/pdn.odb
+$(STAMPS)/cts: $(BUILD)/placed.odb
+$(STAMPS)/route: $(BUILD)/cts.odb
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	$(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1
@@ -81,6 +89,12 @@ $(BUILD)/pdn.odb: $(STAMPS)/pdn
 
 $(BUILD)/placed.odb: $(STAMPS)/place
 	$(LAYOUT_ENV) $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1
+
+$(BUILD)/cts.odb: $(STAMPS)/cts
+	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(BUILD)/cts.log 2>&1
+
+$(BUILD)/routed.odb: $(STAMPS)/route
+	$(LAYOUT_ENV) $(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1
 
 # checks
 check-floorplan: $(BUILD)/placed.odb

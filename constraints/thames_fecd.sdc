@@ -27,6 +27,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test_mode and scan_en are held low in functional operation and high while the chains shift
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
+  # scan_in carries data only while the chains shift
+  set_case_analysis 0 [get_ports scan_in*]
 } else {
   set_case_analysis 1 [get_ports {test_mode scan_en}]
 }
@@ -77,11 +79,6 @@ if {$mode eq "func"} {
   set_input_delay {*}$host -min 0 $egress_in
   set_output_delay {*}$host -max 400 $egress_out
   set_output_delay {*}$host -min 0 $egress_out
-  # scan_in reaches only scan inputs, which shift in test mode alone; a zero delay keeps their hold checked
-  set_input_delay {*}$core -max 0 $scan_core_in
-  set_input_delay {*}$core -min 0 $scan_core_in
-  set_input_delay {*}$host -max 0 $scan_host_in
-  set_input_delay {*}$host -min 0 $scan_host_in
 } else {
   set core_in [concat $ingress_in $scan_core_in [get_ports {rst_core_n test_mode scan_en}]]
   set core_out [concat $ingress_out $scan_core_out]
@@ -107,16 +104,18 @@ if {$mode eq "func"} {
 }
 
 # clock-domain crossings
-set host_sync [get_pins u_write_sync.stage1*/D]
-set core_sync [get_pins u_read_sync.stage1*/D]
-set fifo_words [get_cells fifo*]
-# the Gray-coded pointers change one bit at a time, so only the skew between their bits matters: bound it to one core period
+set fifo u_egress.u_fifo
+set host_sync [get_pins "$fifo.u_write_sync.stage1*/D $fifo.u_core_alive.stage1*/D"]
+set core_sync [get_pins "$fifo.u_read_sync.stage1*/D $fifo.u_alive_echo.stage1*/D"]
+set fifo_words [get_cells $fifo.g_entry*word*]
+# the Gray-coded pointers change one bit at a time and the run states are single bits, so only
+# the skew between bits matters: bound it to one core period
 set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_core] -to $host_sync
 set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_host] -to $core_sync
-# the synchronizers resolve the pointers, so they have no hold relation to the other clock
+# the synchronizers resolve these signals, so they have no hold relation to the other clock
 set_false_path -hold -from [get_clocks clk_core] -to $host_sync
 set_false_path -hold -from [get_clocks clk_host] -to $core_sync
-# the host reads a FIFO word only after the synchronized write pointer shows it, two host cycles after it was written
+# the host reads a FIFO word only once the synchronized write pointer shows it, two host cycles after it was written
 set_max_delay 714 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_host]
-# the word is stable while the host reads it, so its path has no hold relation to the host clock
+# the word stays still while the host reads it, so its path has no hold relation to the host clock
 set_false_path -hold -from $fifo_words -to [get_clocks clk_host]

@@ -61,9 +61,10 @@ proc apply_dont_use {} {
   set_dont_use $tech(dont_use)
 }
 
-# design from a stage's database
-proc load_stage {name} {
+# design from a stage's database; behind the clock tree the constraints count from the mean clock arrival
+proc load_stage {name {tree_built 0}} {
   global build
+  set ::clock_tree_built $tree_built
   read_libraries
   read_db $build/$name.odb
   set_parasitics

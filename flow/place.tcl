@@ -18,6 +18,11 @@ repair_tie_fanout -separation 2 [lindex $tech(tie_high) 0]/[lindex $tech(tie_hig
 
 detailed_placement
 estimate_parasitics -placement
+
+# setup repair with the placement margin, ahead of the clock tree
+repair_timing -setup -setup_margin $flow(setup_margin,place)
+detailed_placement
+estimate_parasitics -placement
 hook place
 check_placement
 

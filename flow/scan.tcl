@@ -217,6 +217,12 @@ proc scan_split {units count} {
   return $chains
 }
 
+# legalization moves the new cells to free sites later
+proc scan_place_near {inst box} {
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
 proc scan_output_net {inst} {
   set output [$inst findITerm QN]
   set net [$output getNet]
@@ -250,6 +256,7 @@ proc scan_stitch {chain_count host_chains report_file} {
   set plan [list clk_core $core_chains clk_host $host_chains]
 
   set and_master [$db findMaster AND2x2_ASAP7_75t_L]
+  set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
   set test_mode [scan_net_of_port test_mode]
   set report [open $report_file w]
   puts $report "chain\tdomain\tlength\tfirst\tlast"
@@ -259,7 +266,13 @@ proc scan_stitch {chain_count host_chains report_file} {
     set units [scan_order [scan_units [dict get $domains $domain]]]
     set chains [scan_split $units [llength $numbers]]
     foreach number $numbers flops $chains {
-      set previous [scan_net_of_port "scan_in\[$number\]"]
+      # each scan port gets a buffer of its own, as every port that switches does
+      set port_net [scan_net_of_port "scan_in\[$number\]"]
+      set previous [odb::dbNet_create $block "scan_in_${number}_buffered"]
+      set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$number"]
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $previous
+      scan_place_near $buffer [[lindex $flops 0] getBBox]
       set position 0
       foreach inst $flops {
         [$inst findITerm SI] connect $previous
@@ -275,14 +288,17 @@ proc scan_stitch {chain_count host_chains report_file} {
         $port disconnect
       }
       set out_net [odb::dbNet_create $block "scan_out_${number}_net"]
+      set gated_net [odb::dbNet_create $block "scan_out_${number}_gated"]
       $port connect $out_net
       set gate [odb::dbInst_create $block $and_master "scan_out_gate_$number"]
       [$gate findITerm A] connect $previous
       [$gate findITerm B] connect $test_mode
-      [$gate findITerm Y] connect $out_net
-      set box [[lindex $flops end] getBBox]
-      $gate setLocation [$box xMin] [$box yMin]
-      $gate setPlacementStatus PLACED
+      [$gate findITerm Y] connect $gated_net
+      set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$number"]
+      [$buffer findITerm A] connect $gated_net
+      [$buffer findITerm Y] connect $out_net
+      scan_place_near $gate [[lindex $flops end] getBBox]
+      scan_place_near $buffer [[lindex $flops end] getBBox]
       puts $report "$number\t$domain\t[llength $flops]\t[[lindex $flops 0] getName]\t[[lindex $flops end] getName]"
     }
   }

@@ -20,6 +20,10 @@ set flow(supply_layers) {M8 M9}
 # placement
 set flow(place_density) 0.70
 
+# clock tree, in ps
+set flow(clock_skew) 60
+set flow(clock_insertion) 380
+
 # scan
 set flow(scan_chains) 32
 set flow(scan_host_chains) {31}

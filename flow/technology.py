@@ -96,6 +96,7 @@ def main():
         if not path.is_file():
             sys.exit(f"technology: missing {path}")
 
+    synthesis_libs = liberty_files(platform, "slow", [vt for vt in vts if vt in SYNTHESIS_VTS])
     cells = sorted({cell for path in libraries["slow"] for cell in liberty_cells(path)})
     physical = sorted({macro for path in cell_lefs for macro in lef_macros(path)})
 
@@ -109,7 +110,8 @@ def main():
         return sorted(set(chosen))
 
     dont_use = matching(EXCLUDED)
-    dont_use_synthesis = sorted(set(dont_use) | set(matching(SYNTHESIS_ONLY)))
+    synthesis_cells = {cell for path in synthesis_libs for cell in liberty_cells(path)}
+    dont_use_synthesis = sorted((set(dont_use) | set(matching(SYNTHESIS_ONLY))) & synthesis_cells)
 
     named = CLOCK_BUFFERS + CLOCK_INVERTERS + [TIE_HIGH[0], TIE_LOW[0], HOLD_BUFFER]
     for cell in named:
@@ -134,7 +136,6 @@ def main():
     lines.append(f"set tech(memory_lib) {memory_lib}")
     for corner, files in libraries.items():
         lines.append(f"set tech(libs,{corner}) {tcl_list(files)}")
-    synthesis_libs = liberty_files(platform, "slow", [vt for vt in vts if vt in SYNTHESIS_VTS])
     lines.append(f"set tech(libs,synthesis) {tcl_list(synthesis_libs)}")
     lines.append(f"set tech(rc) {platform / 'setRC.tcl'}")
     lines.append(f"set tech(tracks) {platform / 'openRoad' / 'make_tracks.tcl'}")

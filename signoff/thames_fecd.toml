@@ -12,7 +12,7 @@ sdc = ["constraints/thames_fecd.sdc"]
 vars = { FECD_MODE = "shift" }
 
 [files]
-synth = "build/flow/synth-e3/thames_fecd.v"
+synth = "build/flow/synth-e2/thames_fecd.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 

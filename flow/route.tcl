@@ -1,0 +1,31 @@
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+
+load_stage cts 1
+set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+
+# global routing, and repair on its wires
+hook pre_route
+global_route -congestion_report_file $build/reports/congestion.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $flow(setup_margin,route)
+repair_timing -hold -hold_margin $flow(hold_margin)
+detailed_placement
+global_route -end_incremental
+report_stage global_route
+
+# fill goes in ahead of the router, since decap cells placed after it can break spacing to its wires
+filler_placement $tech(fillers)
+global_connect
+
+# detailed routing
+detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+hook route
+check_placement
+save_stage routed
+write_def $build/final.def
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $tech(rcx_rules)
+report_stage routed
