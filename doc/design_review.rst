@@ -88,3 +88,43 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - A new row r starts only when row r - 384 has left egress, which leaves 13 rows of egress slack instead of 29.
      - Bench run backpressure.
+   * - T1
+     - Finality judged on the actual completion of row m + 370 let row 40 become final at cycle 9654, while frame 603, sampled before that completion, still started codeword 218 = 40 + 178 at cycle 9656.
+     - high
+     - Row m is final from the first frame whose sampled N(f) is at least m + 370, once no decode in flight touches it.
+     - Model and bench, every run with egress (the model applies the same rule).
+   * - T2
+     - With the write-back above ingress, a load of three corrected words in one bank per decode delayed an ingress word to a + 70, past the completion at a + 64.
+     - medium
+     - Ingress takes priority over the write-back, which it costs at most 3 bank cycles per row. The write-back serves the oldest decode first, reads before writes.
+     - RTL assertion that every word and clear of a row is written at its completion, and the 48-cycle assertion, on every run.
+   * - T3
+     - A reset of one domain alone moved the FIFO's Gray pointers by several bits in one cycle while the other side still read them.
+     - medium
+     - The pointers of both sides return to zero only while both sides hold off, as the interface description states. See the egress FIFO's reset handling.
+     - Bench runs core_reset and host_reset.
+   * - T4
+     - Lowering STATUS_INTERVAL below the count since the last status packet stopped status packets until the count wrapped.
+     - medium
+     - A status packet follows the row packet that brings the count to STATUS_INTERVAL or more.
+     - Bench run config.
+   * - T5
+     - STATUS_INTERVAL = 1 needs 19 host cycles per row against 16.64 ns.
+     - low
+     - The interface description states that intervals below 3 cannot carry 50 Gb/s.
+     - None needed.
+   * - T6
+     - The reasons for an empty slot had no order, so the overlap stall count was not defined when a codeword was also clean or its phase unserved.
+     - low
+     - The conditions are taken in the listed order, and a stall counts only when no earlier one holds.
+     - Status bounds of every run.
+   * - T7
+     - Row numbers modulo 9,600 cannot tell a row before the first row from one 9,600 rows earlier.
+     - low
+     - A count of complete rows that stops at 400 decides it.
+     - Bench run smoke (rows before row 0). Wrap at 9,600 rows is not reached by any run.
+   * - T8
+     - ing_ready could not tell a row header from a configuration write, so the rule for dropping it was ambiguous.
+     - low
+     - ing_ready drops only between packets, and a configuration write waits for a free row slot too.
+     - Bench run backpressure.

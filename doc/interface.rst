@@ -35,7 +35,7 @@ Transfers
 
 Both data ports use the usual valid/ready handshake. A word moves in a cycle in which valid and ready are both high. A source that raises valid holds the word and valid until it moves. ing_ready does not depend on ing_valid or on the data of the same cycle.
 
-ing_ready is low while the core domain is in reset and in the cycles in which the next row has no free slot (row r may start only when row r - 384 has left egress). It is otherwise high. The ingress never drops ing_ready inside a packet for any other reason, so a source that offers a word in every cycle sees a packet accepted in consecutive cycles.
+ing_ready is low while the core domain is in reset and while the next row has no free slot (row r may start only when row r - 384 has left egress). It is otherwise high. The slot condition can only start between packets, since the next row changes only when a row packet ends, so ing_ready never drops inside a packet unless the core reset is asserted. A configuration write waits for a free row slot like a row packet. A source that offers a word in every cycle sees a packet accepted in consecutive cycles.
 
 egr_valid is low while the host domain is in reset. egr_last marks the last word of every egress packet.
 
@@ -64,7 +64,7 @@ Configuration registers
 address     register          bits   reset value  function
 ==========  ================  =====  ===========  ======================================================================
 0x00        WINDOW            7..0   192          window length in rows; values below 4 act as 4 and values above 192 as 192
-0x01        STATUS_INTERVAL   15..0  64           row packets between status packets; 0 sends none
+0x01        STATUS_INTERVAL   15..0  64           row packets between status packets; 0 sends none; below 3 the status packets take egress below 50 Gb/s
 ==========  ================  =====  ===========  ======================================================================
 
 A write to another address is accepted and ignored. A new WINDOW value applies from the first frame whose window is sampled at least 4 cycles after the write is accepted. A new STATUS_INTERVAL applies to the row packets that follow the write's arrival at the egress, which is within 8 core cycles of acceptance. The registers cannot be read back.
@@ -106,7 +106,7 @@ word   content
 
 The counters start at 0 at a core reset and wrap (32 bits, 16 for dropped packets). A decode counts as started at its tick. Its outcome counts in the cycle in which its write-back finishes, at most 62 cycles after the tick, and a corrected decode adds its corrected symbols at the same time. An overlap stall counts at its tick. All counters are sampled in the cycle in which the status header enters the egress FIFO. A status packet follows the row packet that brings the count of row packets since the last status packet (or since reset) to STATUS_INTERVAL or more. The count matters when STATUS_INTERVAL is lowered below it, in which case the status packet follows the next row packet.
 
-Rows leave in row order, with no gap, from row 0 after a core reset.
+Rows leave in row order, from row 0 after a core reset, with no gap except the rows that a host reset discards. The row sequence number counts discarded rows too, so a gap shows in it.
 
 Colliding requests
 ==================
@@ -115,7 +115,8 @@ Colliding requests
 requests                                        outcome
 ==============================================  ==================================================================================================
 ingress write against a decode read             Never on one word. Ingress writes row r into the slot of row r - 400, which has left egress and which no decode reads. On one bank the decode read goes first and the write waits.
-write-back against ingress on one bank          Always different words. The write-back goes first. Both complete within their budgets (48 cycles for the write-back, 64 for ingress), so the order has no visible effect.
+write-back against ingress on one bank          Always different words. Ingress goes first. Both complete within their budgets (48 cycles for the write-back, 64 for ingress), so the order has no visible effect.
+two write-backs on one bank                     Different words of different decodes. The older decode goes first.
 write-back against egress on one bank           Always different words, since egress reads only final rows. The write-back goes first.
 two write-backs on one data word                Never at once: both decodes would overlap, so the second waits as an overlap stall and reads the first one's result.
 two write-backs on one flag word                Never. Only a clean codeword writes its own row's flag words, and a clean codeword is never decoded again.

@@ -19,7 +19,7 @@ Codeword n consists of a virtual part and a real part. The real part is row n. V
 
 which gives 18, 26, 34, 54, 62, 70, 90, 98, 106, 126, 134, 142, 162, 170 and 178 rows. Every real symbol therefore lies in exactly two codewords, n and n + d(c). Symbol k of virtual column c has degree 239 - 8c - k and symbol k of real column c has degree 119 - 8c - k, so parity sits at degrees 15 to 0.
 
-Virtual words of rows before the first row after a core reset are zero, as in the encoder.
+Virtual words of rows before the first row after a core reset are zero, as in the encoder. Row numbers alone cannot tell such rows from rows 9,600 apart, so the block keeps a count of complete rows that stops at 400. While it is below 400, a row number above the newest complete row lies before the first row.
 
 A codeword is decoded as follows.
 
@@ -85,14 +85,16 @@ E        U(s)
 2        phases 1 and 3 for even s, phases 0 and 2 for odd s
 =======  ==========================
 
-With four engines, engine q always serves phase q. With fewer, a served tick goes to the lowest-numbered engine that is free, that is, whose last decode started at least 16 cycles before the tick. With three engines the unserved phase moves down by one at each sweep, so every codeword is decoded in three of every four sweeps. A served tick that finds no free engine stays empty. This happens only in the first frame of a sweep in which the unserved phase moves from 0 to 3.
+With four engines, engine q always serves phase q. With fewer, a served tick goes to the lowest-numbered engine that is free, that is, whose last decode started at least 16 cycles before the tick. With three engines the unserved phase moves down by one at each sweep, so every codeword is decoded in three of every four sweeps. A served tick that finds no free engine stays empty. With three engines this happens only in the first frame of a sweep in which the unserved phase moves from 0 to 3, and with two engines in the first frame of some sweeps.
 
 A slot starts a decode of codeword n, its row, unless one of the following holds, in which case it stays empty:
 
 * the phase is unserved or no engine is free;
 * the row is outside the window;
 * codeword n is marked clean;
-* a decode of a codeword that overlaps n is in flight at the tick (an overlap stall, counted).
+* a decode of a codeword that overlaps n is in flight at the tick (an overlap stall).
+
+The conditions are taken in the order listed, and an overlap stall is counted only when none of the earlier ones holds.
 
 Two codewords overlap when they share a word: they are the same codeword, or their row numbers differ by one of the 15 values of d(c). A decode is in flight from its tick until the write-back has written all of its corrections and anchor flags. In flight lasts at most 62 cycles, because corrections and anchors are written at most 48 cycles after the decode's last read (its tick plus 14).
 
@@ -191,7 +193,7 @@ Row r has two flag words: A holds columns 0 to 7 (bit 8c + k for symbol k) and B
 Bank access
 -----------
 
-The fixed decode reads take every bank cycle they need. The remaining cycles of each bank serve, in this order of priority, the write-back (reads and writes of corrected words, flag writes of clean codewords), ingress (row words and flag clears) and egress (row words and flag words). No flag word is ever read, modified and written.
+The fixed decode reads take every bank cycle they need. The remaining cycles of each bank serve, in this order of priority, ingress (row words and flag clears), the write-back (reads and writes of corrected words, flag writes of clean codewords) and egress (row words and flag words). Ingress goes first because it has a fixed completion time and takes at most 3 words of a bank in each row. Within the write-back the oldest decode goes first, and a decode's reads go before its writes. No flag word is ever read, modified and written.
 
 =============  ===================================================
 requester      accesses in one row period (23.3 cycles, 24 banks)
