@@ -23,9 +23,10 @@ module fecd_buffer
   output logic [3:0][5:0]                real_select,
   output logic [3:0][5:0]                virtual_select,
   output logic [DATA_BANKS-1:0]          bank_busy_ahead,
+  output logic [DATA_BANKS-1:0]          bank_reserved,
   output logic [DATA_BANKS-1:0][63:0]    bank_read_data,
-  input  bank_request_t [3*ENGINES-1:0]  writeback_request,
-  output logic [3*ENGINES-1:0]           writeback_grant,
+  input  bank_request_t [4*ENGINES-1:0]  writeback_request,
+  output logic [4*ENGINES-1:0]           writeback_grant,
   input  logic                           egress_read_valid,
   input  logic                           egress_read_flag,
   input  row_t                           egress_read_row,
@@ -35,16 +36,16 @@ module fecd_buffer
   output logic [63:0]                    egress_data
 );
 
-  localparam int POOL = 6;
+  localparam int POOL = 8;
 
   logic [BANKS-1:0][63:0] read_data;
 
   assign bank_read_data = read_data[DATA_BANKS-1:0];
   localparam int EGRESS_QUEUE = 4;
-  localparam int INGRESS_PORT = 3 * ENGINES;
-  localparam int CLEAR_PORT = INGRESS_PORT + 1;
-  localparam int EGRESS_PORT = INGRESS_PORT + 2;
-  localparam int PORTS = INGRESS_PORT + 3;
+  localparam int INGRESS_PORT = 4 * ENGINES;
+  localparam int CLEAR_PORT = INGRESS_PORT + 2;
+  localparam int EGRESS_PORT = INGRESS_PORT + 3;
+  localparam int PORTS = INGRESS_PORT + 4;
 
   bank_request_t [PORTS-1:0] request;
   logic [PORTS-1:0]          grant;
@@ -69,6 +70,8 @@ module fecd_buffer
   // decode read sequencers, one per tick phase
   logic [3:0][5:0] real_select_next;
   logic [3:0][5:0] virtual_select_next;
+  logic [3:0][5:0] real_select_far;
+  logic [3:0][5:0] virtual_select_far;
   logic [3:0][7:0] real_address;
   logic [3:0][7:0] virtual_address;
 
@@ -85,8 +88,40 @@ module fecd_buffer
     logic       shift;
     logic [2:0] real_index;
     logic [2:0] virtual_index;
+    logic       load;
+    logic       far_active;
+    logic [1:0] far_class;
+    logic       far_shift;
+    logic       far_real_bit;
+    logic [2:0] far_virtual_residue;
+    logic       far_below;
 
     assign step = column_class == 2'd2 ? 9'd20 : 9'd8;
+    assign load = read_start && read_phase == 2'(q);
+
+    // banks of the column after this one, three cycles before its access
+    always_comb begin
+      far_active = 1'b0;
+      far_class = '0;
+      far_shift = 1'b0;
+      far_real_bit = row[2];
+      far_virtual_residue = virtual_row[2:0] - step[2:0];
+      far_below = below || (early && virtual_row < step);
+      if (load) begin
+        far_active = 1'b1;
+        far_real_bit = read_row[2];
+        far_virtual_residue = read_row[2:0] - 3'(column_offset(4'd0));
+        far_below = read_early && read_row < 9'(column_offset(4'd0));
+      end else if (active) begin
+        far_active = column != 4'd14;
+        far_class = column_class == 2'd2 ? 2'd0 : column_class + 2'd1;
+        far_shift = column >= 4'd8;
+      end
+      real_select_far[q] = '0;
+      virtual_select_far[q] = '0;
+      real_select_far[q][{far_class, far_real_bit ^ far_shift}] = far_active;
+      virtual_select_far[q][{far_class, far_virtual_residue[2] ^ far_shift}] = far_active && !far_below;
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -98,7 +133,7 @@ module fecd_buffer
         virtual_row <= '0;
         early <= 1'b0;
         below <= 1'b0;
-      end else if (read_start && read_phase == 2'(q)) begin
+      end else if (load) begin
         active <= 1'b1;
         column <= '0;
         column_class <= '0;
@@ -148,10 +183,12 @@ module fecd_buffer
     end
 
     assert property (@(posedge clk) disable iff (!rst_n) active |-> row[1:0] == 2'(q));
+    assert property (@(posedge clk) disable iff (!rst_n) far_active |-> far_virtual_residue[1:0] == 2'((q + 2) % 4));
   end
 
   // decode reads by bank
   logic [DATA_BANKS-1:0]      decode_hit;
+  logic [DATA_BANKS-1:0]      bank_busy_far;
   logic [DATA_BANKS-1:0][7:0] decode_address;
 
   for (genvar b = 0; b < DATA_BANKS; b++) begin : g_decode_bank
@@ -160,6 +197,7 @@ module fecd_buffer
     localparam int VIRTUAL_PHASE = (RESIDUE + 2) % 4;
     localparam int INDEX = 2 * (b / 8) + RESIDUE / 4;
 
+    assign bank_busy_far[b] = real_select_far[REAL_PHASE][INDEX] || virtual_select_far[VIRTUAL_PHASE][INDEX];
     assign bank_busy_ahead[b] = real_select_next[REAL_PHASE][INDEX] || virtual_select_next[VIRTUAL_PHASE][INDEX];
     assign decode_hit[b] = real_select[REAL_PHASE][INDEX] || virtual_select[VIRTUAL_PHASE][INDEX];
     assign decode_address[b] = real_select[REAL_PHASE][INDEX] ? real_address[REAL_PHASE] : virtual_address[VIRTUAL_PHASE];
@@ -180,32 +218,68 @@ module fecd_buffer
   logic [POOL-1:0][7:0]  pool_address;
   logic [POOL-1:0][63:0] pool_data;
   logic [POOL-1:0][2:0]  pool_tag;
-  logic [2:0]            pool_count;
-  logic [2:0]            pool_count_next;
-  logic [2:0]            pool_pick;
-  logic                  pool_found;
-  logic                  pool_take;
-  logic [2:0]            request_tag;
-  logic                  ingress_free;
+  logic [POOL-1:0]       pool_eligible;
+  logic [3:0]            pool_count;
+  logic [3:0]            pool_count_next;
+  logic [3:0]            pool_kept;
+  logic [1:0][2:0]       pool_pick;
+  logic [1:0]            pool_found;
+  logic [1:0]            pool_take;
+  logic [1:0]            chosen_valid;
+  logic [1:0][2:0]       chosen_index;
+  logic [1:0][4:0]       chosen_bank;
+  logic [1:0][2:0]       request_index;
+  logic [2:0]            removed_low;
+  logic [2:0]            removed_high;
 
   assign stage_ring_row = row_mod400(stage_row);
-  assign ingress_free = !request[INGRESS_PORT].valid || grant[INGRESS_PORT];
 
-  // oldest word whose bank the decode leaves free
-  always_comb begin
-    pool_pick = '0;
-    pool_found = 1'b0;
-    for (int i = POOL - 1; i >= 0; i--) begin
-      if (pool_valid[i] && !bank_busy_ahead[pool_bank[i]]) begin
-        pool_pick = 3'(i);
-        pool_found = 1'b1;
-      end
-    end
+  // words are chosen three cycles before the access, so the write-back can leave their banks alone
+  for (genvar port = 0; port < 2; port++) begin : g_take
+    assign pool_take[port] = request[INGRESS_PORT + port].valid && grant[INGRESS_PORT + port];
   end
 
-  assign pool_take = ingress_free && pool_found;
-  assign pool_count_next = pool_count - 3'(pool_take) + 3'(stage_move);
-  assign stage_move = stage_valid && (pool_count - 3'(pool_take)) < 3'(POOL);
+  assign pool_kept = pool_count - 4'(pool_take[0]) - 4'(pool_take[1]);
+  assign stage_move = stage_valid && pool_kept < 4'(POOL);
+  assign pool_count_next = pool_kept + 4'(stage_move);
+  assign removed_low = pool_take[0] && (!pool_take[1] || request_index[0] < request_index[1]) ? request_index[0] : request_index[1];
+  assign removed_high = pool_take[0] && pool_take[1] && request_index[0] < request_index[1] ? request_index[1] : request_index[0];
+
+  function automatic logic [2:0] after_removal(input logic [2:0] index, input logic [1:0] take, input logic [1:0][2:0] removed);
+    return index - 3'(take[0] && removed[0] < index) - 3'(take[1] && removed[1] < index);
+  endfunction
+
+  // a word may go when its bank is free of decode reads and no older word waits for the same bank
+  always_comb begin
+    for (int i = 0; i < POOL; i++) begin
+      logic older_same_bank;
+      logic in_flight;
+      older_same_bank = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        older_same_bank = older_same_bank || (pool_valid[j] && pool_bank[j] == pool_bank[i]);
+      end
+      in_flight = 1'b0;
+      for (int port = 0; port < 2; port++) begin
+        in_flight = in_flight || (chosen_valid[port] && chosen_index[port] == 3'(i));
+        in_flight = in_flight || (request[INGRESS_PORT + port].valid && request_index[port] == 3'(i));
+      end
+      pool_eligible[i] = pool_valid[i] && !bank_busy_far[pool_bank[i]] && !older_same_bank && !in_flight;
+    end
+    pool_pick = '0;
+    pool_found = '0;
+    for (int i = POOL - 1; i >= 0; i--) begin
+      if (pool_eligible[i]) begin
+        pool_pick[0] = 3'(i);
+        pool_found[0] = 1'b1;
+      end
+    end
+    for (int i = 0; i < POOL; i++) begin
+      if (pool_eligible[i]) begin
+        pool_pick[1] = 3'(i);
+      end
+    end
+    pool_found[1] = pool_found[0] && pool_pick[1] != pool_pick[0];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,7 +297,7 @@ module fecd_buffer
       end else if (stage_move) begin
         stage_valid <= 1'b0;
       end
-      row_word_ready <= 4'(pool_count_next) + 4'(stage_valid && !stage_move) + 4'(row_word_valid && row_word_ready) < 4'(POOL);
+      row_word_ready <= pool_count_next + 4'(stage_valid && !stage_move) + 4'(row_word_valid && row_word_ready) < 4'(POOL);
     end
   end
 
@@ -238,43 +312,59 @@ module fecd_buffer
       pool_count <= '0;
     end else begin
       for (int i = 0; i < POOL; i++) begin
-        logic [2:0] source;
-        logic       from_above;
-        from_above = pool_take && 3'(i) >= pool_pick;
-        source = from_above ? 3'(i + 1) : 3'(i);
-        if (stage_move && 3'(i) == pool_count - 3'(pool_take)) begin
+        int source;
+        source = i;
+        if (pool_take != 2'b00 && 3'(i) >= removed_low) begin
+          source = pool_take == 2'b11 && 32'(i) + 1 >= 32'(removed_high) ? i + 2 : i + 1;
+        end
+        if (stage_move && 4'(i) == pool_kept) begin
           pool_valid[i] <= 1'b1;
           pool_bank[i] <= data_bank(stage_ring_row[2:0], stage_column);
           pool_address[i] <= data_address(stage_ring_row[8:3], stage_column);
           pool_data[i] <= stage_data;
           pool_tag[i] <= stage_row[2:0];
-        end else if (from_above) begin
-          if (i == POOL - 1) begin
-            pool_valid[i] <= 1'b0;
-          end else begin
-            pool_valid[i] <= pool_valid[source];
-            pool_bank[i] <= pool_bank[source];
-            pool_address[i] <= pool_address[source];
-            pool_data[i] <= pool_data[source];
-            pool_tag[i] <= pool_tag[source];
-          end
+        end else if (source >= POOL) begin
+          pool_valid[i] <= 1'b0;
+        end else if (source != i) begin
+          pool_valid[i] <= pool_valid[source];
+          pool_bank[i] <= pool_bank[source];
+          pool_address[i] <= pool_address[source];
+          pool_data[i] <= pool_data[source];
+          pool_tag[i] <= pool_tag[source];
         end
       end
       pool_count <= pool_count_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request[INGRESS_PORT] <= '0;
-      request_tag <= '0;
-    end else if (ingress_free) begin
-      request[INGRESS_PORT].valid <= pool_found;
-      request[INGRESS_PORT].write <= 1'b1;
-      request[INGRESS_PORT].bank <= pool_bank[pool_pick];
-      request[INGRESS_PORT].address <= pool_address[pool_pick];
-      request[INGRESS_PORT].data <= pool_data[pool_pick];
-      request_tag <= pool_tag[pool_pick];
+  for (genvar port = 0; port < 2; port++) begin : g_ingress_port
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        chosen_valid[port] <= 1'b0;
+        chosen_index[port] <= '0;
+        chosen_bank[port] <= '0;
+        request[INGRESS_PORT + port] <= '0;
+        request_index[port] <= '0;
+      end else begin
+        chosen_valid[port] <= pool_found[port];
+        chosen_index[port] <= after_removal(pool_pick[port], pool_take, request_index);
+        chosen_bank[port] <= pool_bank[pool_pick[port]];
+        request[INGRESS_PORT + port].valid <= chosen_valid[port];
+        request[INGRESS_PORT + port].write <= 1'b1;
+        request[INGRESS_PORT + port].bank <= chosen_bank[port];
+        request[INGRESS_PORT + port].address <= pool_address[chosen_index[port]];
+        request[INGRESS_PORT + port].data <= pool_data[chosen_index[port]];
+        request_index[port] <= after_removal(chosen_index[port], pool_take, request_index);
+      end
+    end
+  end
+
+  always_comb begin
+    bank_reserved = '0;
+    for (int port = 0; port < 2; port++) begin
+      if (chosen_valid[port]) begin
+        bank_reserved[chosen_bank[port]] = 1'b1;
+      end
     end
   end
 
@@ -470,7 +560,6 @@ module fecd_buffer
         assert (!pool_valid[i] || pool_tag[i] != row_complete_row[2:0]);
       end
       assert (!stage_valid || stage_row != row_complete_row);
-      assert (!request[INGRESS_PORT].valid || request_tag != row_complete_row[2:0]);
       assert (clear_pending == 2'b00 || clear_full_row != row_complete_row);
       assert (!request[CLEAR_PORT].valid || clear_full_row != row_complete_row);
     end

@@ -27,9 +27,10 @@ module fecd_writeback
   output logic                                  clean_set,
   output ring_row_t                             clean_set_row,
   input  logic [DATA_BANKS-1:0]                 bank_busy_ahead,
+  input  logic [DATA_BANKS-1:0]                 bank_reserved,
   input  logic [DATA_BANKS-1:0][63:0]           read_data,
-  output bank_request_t [3*ENGINES-1:0]         request,
-  input  logic [3*ENGINES-1:0]                  grant,
+  output bank_request_t [4*ENGINES-1:0]         request,
+  input  logic [4*ENGINES-1:0]                  grant,
   output logic [31:0]                           count_clean,
   output logic [31:0]                           count_corrected,
   output logic [31:0]                           count_symbols,
@@ -40,6 +41,11 @@ module fecd_writeback
   localparam int SLOTS = 8;
   localparam logic [63:0] FLAG_WORD_A = '1;
   localparam logic [63:0] FLAG_WORD_B = 64'h00ff_ffff_ffff_ffff;
+
+  logic [DATA_BANKS-1:0] bank_taken;
+
+  // banks that the decode reads or the ingress has chosen for the access cycle
+  assign bank_taken = bank_busy_ahead | bank_reserved;
 
   logic [ENGINES-1:0][FLIGHT_ENTRIES-1:0] unit_release;
   logic [ENGINES-1:0]                     unit_clean_set;
@@ -53,7 +59,7 @@ module fecd_writeback
   for (genvar e = 0; e < ENGINES; e++) begin : g_unit
     localparam int WRITE_LOW = 2 * e;
     localparam int WRITE_HIGH = 2 * e + 1;
-    localparam int READ = 2 * ENGINES + e;
+    localparam int READ = 2 * ENGINES + 2 * e;
 
     // clean codeword: both flag words of its row written all ones
     logic       job_valid;
@@ -147,12 +153,13 @@ module fecd_writeback
       end
     end
 
-    // search results, one column a cycle
+    // search results, one column a cycle, placed into slots as they arrive
     logic       search_parity;
     logic       virtual_found;
     logic       real_found;
     logic       anchor_hit;
     ring_row_t  search_row;
+    ring_row_t  search_virtual_row;
     logic [1:0] context_busy;
     logic [1:0] context_decided;
     logic [1:0] context_commit;
@@ -162,56 +169,44 @@ module fecd_writeback
     logic [1:0][3:0]  context_entry;
     logic [1:0][3:0]  context_count;
     logic [1:0][3:0]  context_symbols;
+    logic [3:0] found_base;
+    logic [4:0] found_total;
+    logic       found_overflow;
+    logic       found_commit;
+    logic [4:0] virtual_bank;
+    logic [7:0] virtual_address;
+    logic [4:0] real_bank;
+    logic [7:0] real_address;
+    logic       decided_now;
 
-    logic        found_valid;
-    logic        found_parity;
-    logic [3:0]  found_column;
-    logic        found_virtual;
-    logic        found_real;
-    logic [63:0] found_virtual_mask;
-    logic [63:0] found_real_mask;
-    ring_row_t   found_row;
-    ring_row_t   found_virtual_row;
-    logic        found_result;
-    logic        found_correctable;
-    logic [3:0]  found_symbols;
-
-    assign virtual_found = |search_virtual_mask[e];
-    assign real_found = |search_real_mask[e];
+    assign virtual_found = search_valid[e] && |search_virtual_mask[e];
+    assign real_found = search_valid[e] && |search_real_mask[e];
     assign search_row = search_column[e] == 4'd0 ? pending_row[search_parity] : context_row[search_parity];
     assign anchor_hit = (virtual_found && virtual_anchor[search_parity][search_column[e]]) || (real_found && real_anchor[search_parity][search_column[e]]);
+    assign virtual_bank = data_bank(search_virtual_row[2:0], search_column[e]);
+    assign virtual_address = data_address(search_virtual_row[8:3], search_column[e]);
+    assign real_bank = data_bank(search_row[2:0], search_column[e]);
+    assign real_address = data_address(search_row[8:3], search_column[e]);
+    assign found_base = search_column[e] == 4'd0 ? 4'd0 : context_count[search_parity];
+    assign found_total = 5'(found_base) + 5'(virtual_found) + 5'(real_found);
+    assign found_overflow = (search_column[e] != 4'd0 && context_overflow[search_parity]) || found_total > 5'(SLOTS);
+    assign found_commit = result_correctable[e] && !context_hit[search_parity] && !anchor_hit && !found_overflow;
+    assign decided_now = search_valid[e] && result_valid[e];
 
+    // the virtual row of the next column is stepped one column ahead
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         search_parity <= 1'b0;
-        found_valid <= 1'b0;
-        found_parity <= 1'b0;
-        found_column <= '0;
-        found_virtual <= 1'b0;
-        found_real <= 1'b0;
-        found_virtual_mask <= '0;
-        found_real_mask <= '0;
-        found_row <= '0;
-        found_virtual_row <= '0;
-        found_result <= 1'b0;
-        found_correctable <= 1'b0;
-        found_symbols <= '0;
+        search_virtual_row <= '0;
         context_row <= '0;
         context_entry <= '0;
         context_hit <= '0;
       end else begin
-        found_valid <= search_valid[e];
-        found_parity <= search_parity;
-        found_column <= search_column[e];
-        found_virtual <= search_valid[e] && virtual_found;
-        found_real <= search_valid[e] && real_found;
-        found_virtual_mask <= search_virtual_mask[e];
-        found_real_mask <= search_real_mask[e];
-        found_row <= search_row;
-        found_virtual_row <= ring400_subtract(search_row, 9'(column_offset(search_column[e])));
-        found_result <= result_valid[e];
-        found_correctable <= result_correctable[e];
-        found_symbols <= result_symbols[e];
+        if (search_valid[e]) begin
+          search_virtual_row <= ring400_subtract(search_virtual_row, search_column[e] % 4'd3 == 4'd2 ? 9'd20 : 9'd8);
+        end else begin
+          search_virtual_row <= ring400_subtract(pending_row[search_parity], 9'(column_offset(4'd0)));
+        end
         if (search_valid[e]) begin
           if (search_column[e] == 4'd0) begin
             context_row[search_parity] <= pending_row[search_parity];
@@ -236,71 +231,88 @@ module fecd_writeback
     logic [2*SLOTS-1:0][7:0]  slot_address;
     logic [2*SLOTS-1:0][63:0] slot_data;
 
-    logic [3:0] found_base;
-    logic [4:0] found_total;
-    logic       found_overflow;
-    logic       found_commit;
-    logic [4:0] virtual_bank;
-    logic [7:0] virtual_address;
-    logic [4:0] real_bank;
-    logic [7:0] real_address;
+    // read ports, one for virtual words and one for real words; a word found now goes straight to its port
+    logic [2*SLOTS-1:0]      slot_real;
+    logic [1:0]              read_free;
+    logic [1:0]              read_found;
+    logic [1:0][3:0]         read_pick;
+    logic [1:0]              read_direct;
+    logic [1:0][3:0]         read_slot;
+    logic [1:0][3:0]         found_slot;
+    logic [1:0][4:0]         found_bank;
+    logic [1:0][7:0]         found_address;
+    logic [1:0]              found_word;
+    logic [1:0][2:0]         return_valid;
+    logic [1:0][2:0][3:0]    return_slot;
+    logic [1:0][1:0][4:0]    return_bank;
+    logic [1:0][63:0]        return_data;
+    logic [2*SLOTS-1:0]      merging;
+    logic [2*SLOTS-1:0][63:0] merge_data;
 
-    assign found_base = found_column == 4'd0 ? 4'd0 : context_count[found_parity];
-    assign found_total = 5'(found_base) + 5'(found_virtual) + 5'(found_real);
-    assign found_overflow = (found_column != 4'd0 && context_overflow[found_parity]) || found_total > 5'(SLOTS);
-    assign found_commit = found_correctable && !context_hit[found_parity] && !found_overflow;
-    assign virtual_bank = data_bank(found_virtual_row[2:0], found_column);
-    assign virtual_address = data_address(found_virtual_row[8:3], found_column);
-    assign real_bank = data_bank(found_row[2:0], found_column);
-    assign real_address = data_address(found_row[8:3], found_column);
+    assign found_word = {real_found, virtual_found};
+    assign found_slot[0] = {search_parity, 3'(found_base)};
+    assign found_slot[1] = {search_parity, 3'(found_base + 4'(virtual_found))};
+    assign found_bank = {real_bank, virtual_bank};
+    assign found_address = {real_address, virtual_address};
 
-    // read port
-    logic [2*SLOTS-1:0] read_candidate;
-    logic [3:0]         read_pick;
-    logic               read_found;
-    logic               read_free;
-    logic [3:0]         read_slot;
-    logic [2:0]         return_valid;
-    logic [2:0][3:0]    return_slot;
-    logic [1:0][4:0]    return_bank;
-    logic [63:0]        return_data;
+    for (genvar port = 0; port < 2; port++) begin : g_read
+      assign read_free[port] = !request[READ + port].valid || grant[READ + port];
+      assign read_direct[port] = found_word[port] && !bank_taken[found_bank[port]] && !found_overflow;
 
-    assign read_free = !request[READ].valid || grant[READ];
+      always_comb begin
+        read_pick[port] = '0;
+        read_found[port] = 1'b0;
+        for (int i = 2 * SLOTS - 1; i >= 0; i--) begin
+          if (slot_valid[i] && slot_real[i] == 1'(port) && !slot_read_issued[i] && !bank_taken[slot_bank[i]]
+              && !(request[READ + port].valid && read_slot[port] == 4'(i))) begin
+            read_pick[port] = 4'(i);
+            read_found[port] = 1'b1;
+          end
+        end
+      end
 
-    always_comb begin
-      read_pick = '0;
-      read_found = 1'b0;
-      for (int i = 2 * SLOTS - 1; i >= 0; i--) begin
-        read_candidate[i] = slot_valid[i] && !slot_read_issued[i] && !bank_busy_ahead[slot_bank[i]] && !(request[READ].valid && read_slot == 4'(i));
-        if (read_candidate[i]) begin
-          read_pick = 4'(i);
-          read_found = 1'b1;
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          request[READ + port] <= '0;
+          read_slot[port] <= '0;
+          return_valid[port] <= '0;
+          return_slot[port] <= '0;
+          return_bank[port] <= '0;
+          return_data[port] <= '0;
+        end else begin
+          if (read_free[port]) begin
+            request[READ + port].valid <= read_found[port] || read_direct[port];
+            request[READ + port].write <= 1'b0;
+            request[READ + port].data <= '0;
+            if (read_found[port]) begin
+              request[READ + port].bank <= slot_bank[read_pick[port]];
+              request[READ + port].address <= slot_address[read_pick[port]];
+              read_slot[port] <= read_pick[port];
+            end else begin
+              request[READ + port].bank <= found_bank[port];
+              request[READ + port].address <= found_address[port];
+              read_slot[port] <= found_slot[port];
+            end
+          end
+          return_valid[port] <= {return_valid[port][1:0], grant[READ + port]};
+          return_slot[port] <= {return_slot[port][1:0], read_slot[port]};
+          return_bank[port] <= {return_bank[port][0], request[READ + port].bank};
+          if (return_valid[port][1]) begin
+            return_data[port] <= read_data[return_bank[port][1]];
+          end
         end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        request[READ] <= '0;
-        read_slot <= '0;
-        return_valid <= '0;
-        return_slot <= '0;
-        return_bank <= '0;
-        return_data <= '0;
-      end else begin
-        if (read_free) begin
-          request[READ].valid <= read_found;
-          request[READ].write <= 1'b0;
-          request[READ].bank <= slot_bank[read_pick];
-          request[READ].address <= slot_address[read_pick];
-          request[READ].data <= '0;
-          read_slot <= read_pick;
-        end
-        return_valid <= {return_valid[1:0], grant[READ]};
-        return_slot <= {return_slot[1:0], read_slot};
-        return_bank <= {return_bank[0], request[READ].bank};
-        if (return_valid[1]) begin
-          return_data <= read_data[return_bank[1]];
+    always_comb begin
+      for (int i = 0; i < 2 * SLOTS; i++) begin
+        merging[i] = 1'b0;
+        merge_data[i] = '0;
+        for (int port = 0; port < 2; port++) begin
+          if (return_valid[port][2] && return_slot[port][2] == 4'(i)) begin
+            merging[i] = 1'b1;
+            merge_data[i] = return_data[port];
+          end
         end
       end
     end
@@ -326,8 +338,8 @@ module fecd_writeback
       write_high_pick = '0;
       write_found = 1'b0;
       for (int i = 0; i < 2 * SLOTS; i++) begin
-        write_candidate[i] = slot_valid[i] && context_commit[i / SLOTS] && slot_ready[i] && !slot_write_issued[i]
-          && !bank_busy_ahead[slot_bank[i]]
+        write_candidate[i] = slot_valid[i] && context_commit[i / SLOTS] && (slot_ready[i] || merging[i]) && !slot_write_issued[i]
+          && !bank_taken[slot_bank[i]]
           && !(request[WRITE_LOW].valid && !job_in_port && write_low_slot == 4'(i))
           && !(request[WRITE_HIGH].valid && write_high_slot == 4'(i));
         if (write_candidate[i]) begin
@@ -381,7 +393,7 @@ module fecd_writeback
           end else begin
             request[WRITE_LOW].bank <= slot_bank[write_low_pick];
             request[WRITE_LOW].address <= slot_address[write_low_pick];
-            request[WRITE_LOW].data <= slot_data[write_low_pick];
+            request[WRITE_LOW].data <= slot_data[write_low_pick] ^ merge_data[write_low_pick];
           end
           write_low_slot <= write_low_pick;
         end
@@ -390,7 +402,7 @@ module fecd_writeback
           request[WRITE_HIGH].write <= 1'b1;
           request[WRITE_HIGH].bank <= slot_bank[write_high_pick];
           request[WRITE_HIGH].address <= slot_address[write_high_pick];
-          request[WRITE_HIGH].data <= slot_data[write_high_pick];
+          request[WRITE_HIGH].data <= slot_data[write_high_pick] ^ merge_data[write_high_pick];
           write_high_slot <= write_high_pick;
         end
       end
@@ -410,6 +422,7 @@ module fecd_writeback
         slot_read_issued <= '0;
         slot_ready <= '0;
         slot_write_issued <= '0;
+        slot_real <= '0;
         slot_bank <= '0;
         slot_address <= '0;
         slot_data <= '0;
@@ -422,33 +435,39 @@ module fecd_writeback
       end else begin
         for (int i = 0; i < 2 * SLOTS; i++) begin
           logic [3:0] position;
+          logic       here;
           position = 4'(i % SLOTS);
-          if (found_valid && found_column == 4'd0 && found_parity == 1'(i / SLOTS)) begin
+          here = search_valid[e] && search_parity == 1'(i / SLOTS);
+          if (here && search_column[e] == 4'd0) begin
             slot_valid[i] <= 1'b0;
           end
-          if (found_valid && found_parity == 1'(i / SLOTS) && found_virtual && position == found_base) begin
+          if (here && virtual_found && position == found_base) begin
             slot_valid[i] <= 1'b1;
-            slot_read_issued[i] <= 1'b0;
+            slot_real[i] <= 1'b0;
+            slot_read_issued[i] <= read_direct[0] && read_free[0] && !read_found[0];
             slot_ready[i] <= 1'b0;
             slot_write_issued[i] <= 1'b0;
             slot_bank[i] <= virtual_bank;
             slot_address[i] <= virtual_address;
-            slot_data[i] <= found_virtual_mask;
-          end else if (found_valid && found_parity == 1'(i / SLOTS) && found_real && position == found_base + 4'(found_virtual)) begin
+            slot_data[i] <= search_virtual_mask[e];
+          end else if (here && real_found && position == found_base + 4'(virtual_found)) begin
             slot_valid[i] <= 1'b1;
-            slot_read_issued[i] <= 1'b0;
+            slot_real[i] <= 1'b1;
+            slot_read_issued[i] <= read_direct[1] && read_free[1] && !read_found[1];
             slot_ready[i] <= 1'b0;
             slot_write_issued[i] <= 1'b0;
             slot_bank[i] <= real_bank;
             slot_address[i] <= real_address;
-            slot_data[i] <= found_real_mask;
+            slot_data[i] <= search_real_mask[e];
           end else begin
-            if (grant[READ] && read_slot == 4'(i)) begin
-              slot_read_issued[i] <= 1'b1;
+            for (int port = 0; port < 2; port++) begin
+              if (read_free[port] && read_found[port] && read_pick[port] == 4'(i)) begin
+                slot_read_issued[i] <= 1'b1;
+              end
             end
-            if (return_valid[2] && return_slot[2] == 4'(i)) begin
+            if (merging[i]) begin
               slot_ready[i] <= 1'b1;
-              slot_data[i] <= slot_data[i] ^ return_data;
+              slot_data[i] <= slot_data[i] ^ merge_data[i];
             end
             if ((grant[WRITE_LOW] && !job_in_port && write_low_slot == 4'(i)) || (grant[WRITE_HIGH] && write_high_slot == 4'(i))) begin
               slot_write_issued[i] <= 1'b1;
@@ -456,18 +475,18 @@ module fecd_writeback
           end
         end
         for (int p = 0; p < 2; p++) begin
-          if (found_valid && found_parity == 1'(p)) begin
-            if (found_column == 4'd0) begin
+          if (search_valid[e] && search_parity == 1'(p)) begin
+            if (search_column[e] == 4'd0) begin
               context_busy[p] <= 1'b1;
               context_decided[p] <= 1'b0;
               context_commit[p] <= 1'b0;
             end
             context_count[p] <= found_overflow ? 4'(SLOTS) : 4'(found_total);
             context_overflow[p] <= found_overflow;
-            if (found_result) begin
+            if (result_valid[e]) begin
               context_decided[p] <= 1'b1;
               context_commit[p] <= found_commit;
-              context_symbols[p] <= found_symbols;
+              context_symbols[p] <= result_symbols[e];
               context_busy[p] <= found_commit;
             end
           end else if (context_done[p]) begin
@@ -478,14 +497,11 @@ module fecd_writeback
     end
 
     // outcomes and release
-    logic decided_now;
-
-    assign decided_now = found_valid && found_result;
 
     always_comb begin
       unit_release[e] = '0;
       if (decided_now && !found_commit) begin
-        unit_release[e][context_entry[found_parity]] = 1'b1;
+        unit_release[e][search_column[e] == 4'd0 ? pending_entry[search_parity] : context_entry[search_parity]] = 1'b1;
       end
       for (int p = 0; p < 2; p++) begin
         if (context_done[p]) begin
@@ -500,15 +516,16 @@ module fecd_writeback
     assign unit_clean_done[e] = job_done;
     assign unit_corrected[e] = |context_done;
     assign unit_symbols[e] = context_done[0] ? context_symbols[0] : context_done[1] ? context_symbols[1] : 4'd0;
-    assign unit_miscorrected[e] = decided_now && found_correctable && !found_commit && !found_overflow;
-    assign unit_uncorrectable[e] = decided_now && !(found_correctable && !found_overflow);
+    assign unit_miscorrected[e] = decided_now && result_correctable[e] && !found_commit && !found_overflow;
+    assign unit_uncorrectable[e] = decided_now && !(result_correctable[e] && !found_overflow);
 
     assert property (@(posedge clk) disable iff (!rst_n) (search_valid[e] && search_column[e] == 4'd0) |-> !context_busy[search_parity]);
     assert property (@(posedge clk) disable iff (!rst_n) search_valid[e] |-> search_tag[e] == (search_column[e] == 4'd0 ? pending_entry[search_parity] : context_entry[search_parity]));
     assert property (@(posedge clk) disable iff (!rst_n) (clean_valid[e] && clean[e]) |-> !job_valid);
     assert property (@(posedge clk) disable iff (!rst_n) clean_valid[e] |-> flight_valid[clean_tag[e]]);
     assert property (@(posedge clk) disable iff (!rst_n) result_valid[e] |-> result_tag[e] == context_entry[search_parity]);
-    assert property (@(posedge clk) disable iff (!rst_n) !(decided_now && found_correctable && found_overflow));
+    assert property (@(posedge clk) disable iff (!rst_n) !(decided_now && result_correctable[e] && found_overflow));
+    assert property (@(posedge clk) disable iff (!rst_n) result_valid[e] |-> search_valid[e] && search_column[e] == 4'd14);
     assert property (@(posedge clk) disable iff (!rst_n) !(context_done[0] && context_done[1]));
   end
 

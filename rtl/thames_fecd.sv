@@ -90,9 +90,10 @@ module thames_fecd
   logic [3:0][5:0]                 real_select;
   logic [3:0][5:0]                 virtual_select;
   logic [DATA_BANKS-1:0]           bank_busy_ahead;
+  logic [DATA_BANKS-1:0]           bank_reserved;
   logic [DATA_BANKS-1:0][63:0]     read_data;
-  bank_request_t [3*ENGINES-1:0]   writeback_request;
-  logic [3*ENGINES-1:0]            writeback_grant;
+  bank_request_t [4*ENGINES-1:0]   writeback_request;
+  logic [4*ENGINES-1:0]            writeback_grant;
   logic                            egress_read_valid;
   logic                            egress_read_flag;
   row_t                            egress_read_row;
@@ -124,6 +125,7 @@ module thames_fecd
     .real_select        (real_select),
     .virtual_select     (virtual_select),
     .bank_busy_ahead    (bank_busy_ahead),
+    .bank_reserved      (bank_reserved),
     .bank_read_data     (read_data),
     .writeback_request  (writeback_request),
     .writeback_grant    (writeback_grant),
@@ -285,6 +287,7 @@ module thames_fecd
     .clean_set           (clean_set),
     .clean_set_row       (clean_set_row),
     .bank_busy_ahead     (bank_busy_ahead),
+    .bank_reserved       (bank_reserved),
     .read_data           (read_data),
     .request             (writeback_request),
     .grant               (writeback_grant),
