@@ -89,7 +89,6 @@ module thames_fecd_tb;
   bit started = 1'b0;
   bit ingress_done = 1'b0;
   bit egress_done = 1'b0;
-  bit ready_check = 1'b0;
 
   bit core_running = 1'b0;
   bit core_started = 1'b0;
@@ -369,7 +368,7 @@ module thames_fecd_tb;
         fail("ing_ready is high while the core domain is in reset");
       else if (core_running && cycle == 0 && !ing_ready)
         fail("ing_ready is low in cycle 0 after the core reset");
-      else if (core_running && rst_core_n && inside_packet && !ing_ready && ready_check)
+      else if (core_running && rst_core_n && inside_packet && !ing_ready)
         fail($sformatf("ing_ready fell inside a packet, before ingress word %0d", ingress_index));
 
       if (!offering && ingress_index < ingress_count && word_due(ingress_index))
@@ -623,11 +622,8 @@ module thames_fecd_tb;
     end while (run_cycle < target);
   endtask
 
-  // ingress may stall once egress is held, by the host or by its reset
   task automatic run_event;
     wait_core_cycle(event_cycle);
-    if (event_kind != EVENT_CORE_RESET)
-      ready_check = 1'b0;
     case (event_kind)
       EVENT_CORE_RESET: begin
         next_cycle_zero = event_cycle + event_length + 2;
@@ -683,7 +679,6 @@ module thames_fecd_tb;
     load_vectors();
     if (!failed)
       set_up_run();
-    ready_check = 1'b1;
 
     fork
       forever #(core_period / 2.0) clk_core = ~clk_core;
