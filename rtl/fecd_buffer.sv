@@ -42,10 +42,11 @@ module fecd_buffer
 
   assign bank_read_data = read_data[DATA_BANKS-1:0];
   localparam int EGRESS_QUEUE = 4;
-  localparam int INGRESS_PORT = 4 * ENGINES;
-  localparam int CLEAR_PORT = INGRESS_PORT + 2;
-  localparam int EGRESS_PORT = INGRESS_PORT + 3;
-  localparam int PORTS = INGRESS_PORT + 4;
+  localparam int INGRESS_PORT = 0;
+  localparam int CLEAR_PORT = 2;
+  localparam int WRITEBACK_PORT = 3;
+  localparam int EGRESS_PORT = WRITEBACK_PORT + 4 * ENGINES;
+  localparam int PORTS = EGRESS_PORT + 1;
 
   bank_request_t [PORTS-1:0] request;
   logic [PORTS-1:0]          grant;
@@ -476,9 +477,9 @@ module fecd_buffer
     end
   end
 
-  // bank arbitration: decode reads, write-back, ingress, egress
-  assign request[INGRESS_PORT-1:0] = writeback_request;
-  assign writeback_grant = grant[INGRESS_PORT-1:0];
+  // bank arbitration: decode reads, ingress, write-back, egress
+  assign request[EGRESS_PORT-1:WRITEBACK_PORT] = writeback_request;
+  assign writeback_grant = grant[EGRESS_PORT-1:WRITEBACK_PORT];
 
   logic [BANKS-1:0][PORTS-1:0] bank_grant;
   logic [BANKS-1:0]            bank_enable_next;

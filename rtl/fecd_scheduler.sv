@@ -17,6 +17,7 @@ module fecd_scheduler
   output logic                                  read_early,
   output logic [ENGINES-1:0]                    engine_start,
   output logic [3:0]                            engine_tag,
+  output logic [3:0]                            tick_count,
   output logic [ENGINES-1:0][1:0]               engine_phase,
   output logic [FLIGHT_ENTRIES-1:0]             flight_valid,
   output ring_row_t [FLIGHT_ENTRIES-1:0]        flight_row,
@@ -73,7 +74,7 @@ module fecd_scheduler
       newest_full <= row_complete_row;
       newest_row <= newest_row == 9'd399 ? 9'd0 : newest_row + 9'd1;
       newest_ring <= newest_ring_next;
-      settled <= settled || row_complete_row >= 14'd384;
+      settled <= settled || row_complete_row >= 14'd399;
     end
   end
 
@@ -186,7 +187,6 @@ module fecd_scheduler
   logic [ENGINE_WIDTH-1:0] pending_engine;
 
   // overlap and finality share one comparison against every decode in flight
-  logic [3:0] tick_count;
   ring_row_t  compare_row;
   logic       any_shares;
   logic       any_touches;

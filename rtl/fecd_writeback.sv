@@ -29,6 +29,7 @@ module fecd_writeback
   input  logic [DATA_BANKS-1:0]                 bank_busy_ahead,
   input  logic [DATA_BANKS-1:0]                 bank_reserved,
   input  logic [DATA_BANKS-1:0][63:0]           read_data,
+  input  logic [3:0]                            tick_count,
   output bank_request_t [4*ENGINES-1:0]         request,
   input  logic [4*ENGINES-1:0]                  grant,
   output logic [31:0]                           count_clean,
@@ -55,11 +56,14 @@ module fecd_writeback
   logic [ENGINES-1:0][3:0]                unit_symbols;
   logic [ENGINES-1:0]                     unit_miscorrected;
   logic [ENGINES-1:0]                     unit_uncorrectable;
+  bank_request_t [4*ENGINES-1:0]          port_request;
+  logic [4*ENGINES-1:0][3:0]              port_entry;
+  logic [4*ENGINES-1:0]                   port_read;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_unit
-    localparam int WRITE_LOW = 2 * e;
-    localparam int WRITE_HIGH = 2 * e + 1;
-    localparam int READ = 2 * ENGINES + 2 * e;
+    localparam int WRITE_LOW = 4 * e;
+    localparam int WRITE_HIGH = 4 * e + 1;
+    localparam int READ = 4 * e + 2;
 
     // clean codeword: both flag words of its row written all ones
     logic       job_valid;
@@ -69,10 +73,12 @@ module fecd_writeback
     logic       job_half;
     logic       job_in_port;
     logic       job_port_half;
+    logic       job_granted;
     logic       job_done;
+    logic       job_offer;
 
-    assign job_half = !job_pending[0];
-    assign job_done = job_in_port && job_port_half && grant[WRITE_LOW];
+    assign job_granted = job_in_port && grant[WRITE_LOW];
+    assign job_done = job_granted && (job_pending & ~(2'b01 << job_port_half)) == 2'b00;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -159,6 +165,7 @@ module fecd_writeback
     logic       real_found;
     logic       anchor_hit;
     ring_row_t  search_row;
+    logic [3:0] search_entry;
     ring_row_t  search_virtual_row;
     logic [1:0] context_busy;
     logic [1:0] context_decided;
@@ -182,6 +189,7 @@ module fecd_writeback
     assign virtual_found = search_valid[e] && |search_virtual_mask[e];
     assign real_found = search_valid[e] && |search_real_mask[e];
     assign search_row = search_column[e] == 4'd0 ? pending_row[search_parity] : context_row[search_parity];
+    assign search_entry = search_column[e] == 4'd0 ? pending_entry[search_parity] : context_entry[search_parity];
     assign anchor_hit = (virtual_found && virtual_anchor[search_parity][search_column[e]]) || (real_found && real_anchor[search_parity][search_column[e]]);
     assign virtual_bank = data_bank(search_virtual_row[2:0], search_column[e]);
     assign virtual_address = data_address(search_virtual_row[8:3], search_column[e]);
@@ -224,6 +232,7 @@ module fecd_writeback
 
     // word slots, eight for each of the two decodes that can be between search and write
     logic [2*SLOTS-1:0]       slot_valid;
+    logic [2*SLOTS-1:0]       slot_real;
     logic [2*SLOTS-1:0]       slot_read_issued;
     logic [2*SLOTS-1:0]       slot_ready;
     logic [2*SLOTS-1:0]       slot_write_issued;
@@ -231,22 +240,25 @@ module fecd_writeback
     logic [2*SLOTS-1:0][7:0]  slot_address;
     logic [2*SLOTS-1:0][63:0] slot_data;
 
-    // read ports, one for virtual words and one for real words; a word found now goes straight to its port
-    logic [2*SLOTS-1:0]      slot_real;
-    logic [1:0]              read_free;
-    logic [1:0]              read_found;
-    logic [1:0][3:0]         read_pick;
-    logic [1:0]              read_direct;
-    logic [1:0][3:0]         read_slot;
-    logic [1:0][3:0]         found_slot;
-    logic [1:0][4:0]         found_bank;
-    logic [1:0][7:0]         found_address;
-    logic [1:0]              found_word;
-    logic [1:0][2:0]         return_valid;
-    logic [1:0][2:0][3:0]    return_slot;
-    logic [1:0][1:0][4:0]    return_bank;
-    logic [1:0][63:0]        return_data;
-    logic [2*SLOTS-1:0]      merging;
+    // ports 0 and 1 write, port 2 reads virtual words and port 3 real words; every port offers afresh each cycle
+    logic [3:0][3:0]          offer_slot;
+    logic [3:0][3:0]          request_slot;
+    logic [2*SLOTS-1:0]       offered;
+    logic [1:0]               found_word;
+    logic [1:0][3:0]          found_slot;
+    logic [1:0][4:0]          found_bank;
+    logic [1:0][7:0]          found_address;
+    logic [1:0]               read_found;
+    logic [1:0]               read_direct;
+    logic [2*SLOTS-1:0]       write_candidate;
+    logic [3:0]               write_low_pick;
+    logic [3:0]               write_high_pick;
+    logic                     write_found;
+    logic [1:0][2:0]          return_valid;
+    logic [1:0][2:0][3:0]     return_slot;
+    logic [1:0][1:0][4:0]     return_bank;
+    logic [1:0][63:0]         return_data;
+    logic [2*SLOTS-1:0]       merging;
     logic [2*SLOTS-1:0][63:0] merge_data;
 
     assign found_word = {real_found, virtual_found};
@@ -255,93 +267,39 @@ module fecd_writeback
     assign found_bank = {real_bank, virtual_bank};
     assign found_address = {real_address, virtual_address};
 
-    for (genvar port = 0; port < 2; port++) begin : g_read
-      assign read_free[port] = !request[READ + port].valid || grant[READ + port];
-      assign read_direct[port] = found_word[port] && !bank_taken[found_bank[port]] && !found_overflow;
-
-      always_comb begin
-        read_pick[port] = '0;
-        read_found[port] = 1'b0;
-        for (int i = 2 * SLOTS - 1; i >= 0; i--) begin
-          if (slot_valid[i] && slot_real[i] == 1'(port) && !slot_read_issued[i] && !bank_taken[slot_bank[i]]
-              && !(request[READ + port].valid && read_slot[port] == 4'(i))) begin
-            read_pick[port] = 4'(i);
-            read_found[port] = 1'b1;
-          end
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          request[READ + port] <= '0;
-          read_slot[port] <= '0;
-          return_valid[port] <= '0;
-          return_slot[port] <= '0;
-          return_bank[port] <= '0;
-          return_data[port] <= '0;
-        end else begin
-          if (read_free[port]) begin
-            request[READ + port].valid <= read_found[port] || read_direct[port];
-            request[READ + port].write <= 1'b0;
-            request[READ + port].data <= '0;
-            if (read_found[port]) begin
-              request[READ + port].bank <= slot_bank[read_pick[port]];
-              request[READ + port].address <= slot_address[read_pick[port]];
-              read_slot[port] <= read_pick[port];
-            end else begin
-              request[READ + port].bank <= found_bank[port];
-              request[READ + port].address <= found_address[port];
-              read_slot[port] <= found_slot[port];
-            end
-          end
-          return_valid[port] <= {return_valid[port][1:0], grant[READ + port]};
-          return_slot[port] <= {return_slot[port][1:0], read_slot[port]};
-          return_bank[port] <= {return_bank[port][0], request[READ + port].bank};
-          if (return_valid[port][1]) begin
-            return_data[port] <= read_data[return_bank[port][1]];
-          end
-        end
-      end
-    end
-
     always_comb begin
       for (int i = 0; i < 2 * SLOTS; i++) begin
-        merging[i] = 1'b0;
-        merge_data[i] = '0;
-        for (int port = 0; port < 2; port++) begin
-          if (return_valid[port][2] && return_slot[port][2] == 4'(i)) begin
-            merging[i] = 1'b1;
-            merge_data[i] = return_data[port];
-          end
+        offered[i] = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          offered[i] = offered[i] || (port_request[4 * e + k].valid && !(k == 0 && job_in_port) && request_slot[k] == 4'(i));
         end
       end
     end
 
-    // two write ports, one taking the lowest ready slot and one the highest
-    logic [2*SLOTS-1:0] write_candidate;
-    logic [3:0]         write_low_pick;
-    logic [3:0]         write_high_pick;
-    logic               write_found;
-    logic               write_low_free;
-    logic               write_high_free;
-    logic               write_low_load;
-    logic               write_high_load;
-    logic               job_load;
-    logic [3:0]         write_low_slot;
-    logic [3:0]         write_high_slot;
+    // reads: the oldest waiting word of the port's kind, else a word found now
+    for (genvar t = 0; t < 2; t++) begin : g_read_pick
+      always_comb begin
+        offer_slot[2 + t] = found_slot[t];
+        read_found[t] = 1'b0;
+        for (int i = 2 * SLOTS - 1; i >= 0; i--) begin
+          if (slot_valid[i] && slot_real[i] == 1'(t) && !slot_read_issued[i] && !bank_taken[slot_bank[i]] && !offered[i]) begin
+            offer_slot[2 + t] = 4'(i);
+            read_found[t] = 1'b1;
+          end
+        end
+      end
 
-    assign write_low_free = !request[WRITE_LOW].valid || grant[WRITE_LOW];
-    assign write_high_free = !request[WRITE_HIGH].valid || grant[WRITE_HIGH];
+      assign read_direct[t] = !read_found[t] && found_word[t] && !bank_taken[found_bank[t]] && !found_overflow;
+    end
 
+    // writes: the job's flag words first, then the lowest and the highest ready slot
     always_comb begin
       write_low_pick = '0;
       write_high_pick = '0;
       write_found = 1'b0;
       for (int i = 0; i < 2 * SLOTS; i++) begin
         write_candidate[i] = slot_valid[i] && context_commit[i / SLOTS] && (slot_ready[i] || merging[i]) && !slot_write_issued[i]
-          && !bank_taken[slot_bank[i]]
-          && !(request[WRITE_LOW].valid && !job_in_port && write_low_slot == 4'(i))
-          && !(request[WRITE_HIGH].valid && write_high_slot == 4'(i));
+          && !bank_taken[slot_bank[i]] && !offered[i];
         if (write_candidate[i]) begin
           write_high_pick = 4'(i);
           write_found = 1'b1;
@@ -354,16 +312,17 @@ module fecd_writeback
       end
     end
 
-    assign job_load = write_low_free && job_pending != 2'b00;
-    assign write_low_load = write_low_free && !job_load && write_found;
-    assign write_high_load = write_high_free && write_found && !(write_low_load && write_high_pick == write_low_pick);
+    assign job_half = !job_pending[0] || (job_in_port && port_request[WRITE_LOW].valid && !job_port_half && job_pending[1]);
+    assign job_offer = job_pending != 2'b00 && !(job_in_port && port_request[WRITE_LOW].valid && job_pending == (2'b01 << job_port_half));
+    assign offer_slot[0] = write_low_pick;
+    assign offer_slot[1] = write_high_pick;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        request[WRITE_LOW] <= '0;
-        request[WRITE_HIGH] <= '0;
-        write_low_slot <= '0;
-        write_high_slot <= '0;
+        port_request[4 * e +: 4] <= '0;
+        port_entry[4 * e +: 4] <= '0;
+        port_read[4 * e +: 4] <= '0;
+        request_slot <= '0;
         job_in_port <= 1'b0;
         job_port_half <= 1'b0;
         job_valid <= 1'b0;
@@ -376,34 +335,84 @@ module fecd_writeback
           job_pending <= 2'b11;
           job_row <= flight_ring_row[clean_tag[e]];
           job_entry <= clean_tag[e];
-        end else if (job_load) begin
-          job_pending[job_half] <= 1'b0;
-        end else if (job_done) begin
-          job_valid <= 1'b0;
-        end
-        if (write_low_free) begin
-          job_in_port <= job_load;
-          job_port_half <= job_half;
-          request[WRITE_LOW].valid <= job_load || write_low_load;
-          request[WRITE_LOW].write <= 1'b1;
-          if (job_load) begin
-            request[WRITE_LOW].bank <= flag_bank(job_row, job_half);
-            request[WRITE_LOW].address <= flag_address(job_row, job_half);
-            request[WRITE_LOW].data <= job_half ? FLAG_WORD_B : FLAG_WORD_A;
-          end else begin
-            request[WRITE_LOW].bank <= slot_bank[write_low_pick];
-            request[WRITE_LOW].address <= slot_address[write_low_pick];
-            request[WRITE_LOW].data <= slot_data[write_low_pick] ^ merge_data[write_low_pick];
+        end else begin
+          if (job_granted) begin
+            job_pending[job_port_half] <= 1'b0;
           end
-          write_low_slot <= write_low_pick;
+          if (job_done) begin
+            job_valid <= 1'b0;
+          end
         end
-        if (write_high_free) begin
-          request[WRITE_HIGH].valid <= write_high_load;
-          request[WRITE_HIGH].write <= 1'b1;
-          request[WRITE_HIGH].bank <= slot_bank[write_high_pick];
-          request[WRITE_HIGH].address <= slot_address[write_high_pick];
-          request[WRITE_HIGH].data <= slot_data[write_high_pick] ^ merge_data[write_high_pick];
-          write_high_slot <= write_high_pick;
+        job_in_port <= job_offer;
+        job_port_half <= job_half;
+        port_request[WRITE_LOW].valid <= job_offer || write_found;
+        port_request[WRITE_LOW].write <= 1'b1;
+        port_read[WRITE_LOW] <= 1'b0;
+        if (job_offer) begin
+          port_request[WRITE_LOW].bank <= flag_bank(job_row, job_half);
+          port_request[WRITE_LOW].address <= flag_address(job_row, job_half);
+          port_request[WRITE_LOW].data <= job_half ? FLAG_WORD_B : FLAG_WORD_A;
+          port_entry[WRITE_LOW] <= job_entry;
+        end else begin
+          port_request[WRITE_LOW].bank <= slot_bank[write_low_pick];
+          port_request[WRITE_LOW].address <= slot_address[write_low_pick];
+          port_request[WRITE_LOW].data <= slot_data[write_low_pick] ^ merge_data[write_low_pick];
+          port_entry[WRITE_LOW] <= context_entry[write_low_pick / 4'(SLOTS)];
+        end
+        port_request[WRITE_HIGH].valid <= write_found && (job_offer || write_high_pick != write_low_pick);
+        port_request[WRITE_HIGH].write <= 1'b1;
+        port_request[WRITE_HIGH].bank <= slot_bank[write_high_pick];
+        port_request[WRITE_HIGH].address <= slot_address[write_high_pick];
+        port_request[WRITE_HIGH].data <= slot_data[write_high_pick] ^ merge_data[write_high_pick];
+        port_entry[WRITE_HIGH] <= context_entry[write_high_pick / 4'(SLOTS)];
+        port_read[WRITE_HIGH] <= 1'b0;
+        for (int t = 0; t < 2; t++) begin
+          port_request[READ + t].valid <= read_found[t] || read_direct[t];
+          port_request[READ + t].write <= 1'b0;
+          port_request[READ + t].data <= '0;
+          port_read[READ + t] <= 1'b1;
+          if (read_found[t]) begin
+            port_request[READ + t].bank <= slot_bank[offer_slot[2 + t]];
+            port_request[READ + t].address <= slot_address[offer_slot[2 + t]];
+            port_entry[READ + t] <= context_entry[offer_slot[2 + t] / 4'(SLOTS)];
+          end else begin
+            port_request[READ + t].bank <= found_bank[t];
+            port_request[READ + t].address <= found_address[t];
+            port_entry[READ + t] <= search_entry;
+          end
+        end
+        request_slot <= offer_slot;
+      end
+    end
+
+    // read data returns two cycles after the grant
+    for (genvar t = 0; t < 2; t++) begin : g_return
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          return_valid[t] <= '0;
+          return_slot[t] <= '0;
+          return_bank[t] <= '0;
+          return_data[t] <= '0;
+        end else begin
+          return_valid[t] <= {return_valid[t][1:0], grant[READ + t]};
+          return_slot[t] <= {return_slot[t][1:0], request_slot[2 + t]};
+          return_bank[t] <= {return_bank[t][0], port_request[READ + t].bank};
+          if (return_valid[t][1]) begin
+            return_data[t] <= read_data[return_bank[t][1]];
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      for (int i = 0; i < 2 * SLOTS; i++) begin
+        merging[i] = 1'b0;
+        merge_data[i] = '0;
+        for (int t = 0; t < 2; t++) begin
+          if (return_valid[t][2] && return_slot[t][2] == 4'(i)) begin
+            merging[i] = 1'b1;
+            merge_data[i] = return_data[t];
+          end
         end
       end
     end
@@ -419,10 +428,10 @@ module fecd_writeback
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_valid <= '0;
+        slot_real <= '0;
         slot_read_issued <= '0;
         slot_ready <= '0;
         slot_write_issued <= '0;
-        slot_real <= '0;
         slot_bank <= '0;
         slot_address <= '0;
         slot_data <= '0;
@@ -444,7 +453,7 @@ module fecd_writeback
           if (here && virtual_found && position == found_base) begin
             slot_valid[i] <= 1'b1;
             slot_real[i] <= 1'b0;
-            slot_read_issued[i] <= read_direct[0] && read_free[0] && !read_found[0];
+            slot_read_issued[i] <= 1'b0;
             slot_ready[i] <= 1'b0;
             slot_write_issued[i] <= 1'b0;
             slot_bank[i] <= virtual_bank;
@@ -453,15 +462,15 @@ module fecd_writeback
           end else if (here && real_found && position == found_base + 4'(virtual_found)) begin
             slot_valid[i] <= 1'b1;
             slot_real[i] <= 1'b1;
-            slot_read_issued[i] <= read_direct[1] && read_free[1] && !read_found[1];
+            slot_read_issued[i] <= 1'b0;
             slot_ready[i] <= 1'b0;
             slot_write_issued[i] <= 1'b0;
             slot_bank[i] <= real_bank;
             slot_address[i] <= real_address;
             slot_data[i] <= search_real_mask[e];
           end else begin
-            for (int port = 0; port < 2; port++) begin
-              if (read_free[port] && read_found[port] && read_pick[port] == 4'(i)) begin
+            for (int t = 0; t < 2; t++) begin
+              if (grant[READ + t] && request_slot[2 + t] == 4'(i)) begin
                 slot_read_issued[i] <= 1'b1;
               end
             end
@@ -469,7 +478,7 @@ module fecd_writeback
               slot_ready[i] <= 1'b1;
               slot_data[i] <= slot_data[i] ^ merge_data[i];
             end
-            if ((grant[WRITE_LOW] && !job_in_port && write_low_slot == 4'(i)) || (grant[WRITE_HIGH] && write_high_slot == 4'(i))) begin
+            if ((grant[WRITE_LOW] && !job_in_port && request_slot[0] == 4'(i)) || (grant[WRITE_HIGH] && request_slot[1] == 4'(i))) begin
               slot_write_issued[i] <= 1'b1;
             end
           end
@@ -501,7 +510,7 @@ module fecd_writeback
     always_comb begin
       unit_release[e] = '0;
       if (decided_now && !found_commit) begin
-        unit_release[e][search_column[e] == 4'd0 ? pending_entry[search_parity] : context_entry[search_parity]] = 1'b1;
+        unit_release[e][search_entry] = 1'b1;
       end
       for (int p = 0; p < 2; p++) begin
         if (context_done[p]) begin
@@ -527,6 +536,30 @@ module fecd_writeback
     assert property (@(posedge clk) disable iff (!rst_n) !(decided_now && result_correctable[e] && found_overflow));
     assert property (@(posedge clk) disable iff (!rst_n) result_valid[e] |-> search_valid[e] && search_column[e] == 4'd14);
     assert property (@(posedge clk) disable iff (!rst_n) !(context_done[0] && context_done[1]));
+  end
+
+  // two write-back requests for one bank: the older decode goes first, and a decode's reads before its writes
+  logic [4*ENGINES-1:0][3:0] port_age;
+  logic [4*ENGINES-1:0]      port_yield;
+
+  always_comb begin
+    for (int i = 0; i < 4 * ENGINES; i++) begin
+      port_age[i] = tick_count - port_entry[i];
+    end
+    for (int i = 0; i < 4 * ENGINES; i++) begin
+      port_yield[i] = 1'b0;
+      for (int j = 0; j < 4 * ENGINES; j++) begin
+        logic ahead;
+        ahead = port_age[j] > port_age[i]
+          || (port_age[j] == port_age[i] && port_read[j] && !port_read[i])
+          || (port_age[j] == port_age[i] && port_read[j] == port_read[i] && j < i);
+        if (j != i && port_request[j].valid && port_request[j].bank == port_request[i].bank && ahead) begin
+          port_yield[i] = 1'b1;
+        end
+      end
+      request[i] = port_request[i];
+      request[i].valid = port_request[i].valid && !port_yield[i];
+    end
   end
 
   // scheduler and counters

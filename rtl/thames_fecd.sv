@@ -160,6 +160,7 @@ module thames_fecd
   ring_row_t                      clean_set_row;
   logic [ENGINES-1:0]             engine_start;
   logic [3:0]                     engine_tag;
+  logic [3:0]                     tick_count;
   logic [ENGINES-1:0][1:0]        engine_phase;
   logic [FLIGHT_ENTRIES-1:0]      flight_valid;
   ring_row_t [FLIGHT_ENTRIES-1:0] flight_row;
@@ -188,6 +189,7 @@ module thames_fecd
     .read_early       (read_early),
     .engine_start     (engine_start),
     .engine_tag       (engine_tag),
+    .tick_count       (tick_count),
     .engine_phase     (engine_phase),
     .flight_valid     (flight_valid),
     .flight_row       (flight_row),
@@ -289,6 +291,7 @@ module thames_fecd
     .bank_busy_ahead     (bank_busy_ahead),
     .bank_reserved       (bank_reserved),
     .read_data           (read_data),
+    .tick_count          (tick_count),
     .request             (writeback_request),
     .grant               (writeback_grant),
     .count_clean         (count_clean),
