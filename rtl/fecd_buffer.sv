@@ -25,8 +25,10 @@ module fecd_buffer
   output logic [DATA_BANKS-1:0]          bank_busy_ahead,
   output logic [DATA_BANKS-1:0]          bank_reserved,
   output logic [DATA_BANKS-1:0][63:0]    bank_read_data,
-  input  bank_request_t [4*ENGINES-1:0]  writeback_request,
-  output logic [4*ENGINES-1:0]           writeback_grant,
+  input  bank_write_t [2*ENGINES-1:0]    writeback_write,
+  output logic [2*ENGINES-1:0]           writeback_write_grant,
+  input  bank_read_t [2*ENGINES-1:0]     writeback_read,
+  output logic [2*ENGINES-1:0]           writeback_read_grant,
   input  logic                           egress_read_valid,
   input  logic                           egress_read_flag,
   input  row_t                           egress_read_row,
@@ -42,14 +44,15 @@ module fecd_buffer
 
   assign bank_read_data = read_data[DATA_BANKS-1:0];
   localparam int EGRESS_QUEUE = 4;
-  localparam int INGRESS_PORT = 0;
   localparam int CLEAR_PORT = 2;
-  localparam int WRITEBACK_PORT = 3;
-  localparam int EGRESS_PORT = WRITEBACK_PORT + 4 * ENGINES;
-  localparam int PORTS = EGRESS_PORT + 1;
+  localparam int WRITE_PORTS = 3 + 2 * ENGINES;
+  localparam int READ_PORTS = 2 * ENGINES + 1;
+  localparam int EGRESS_PORT = 2 * ENGINES;
 
-  bank_request_t [PORTS-1:0] request;
-  logic [PORTS-1:0]          grant;
+  bank_write_t [WRITE_PORTS-1:0] write_port;
+  logic [WRITE_PORTS-1:0]        write_grant;
+  bank_read_t [READ_PORTS-1:0]   read_port;
+  logic [READ_PORTS-1:0]         read_grant;
 
   // row completion, 64 cycles after acceptance
   logic [63:0] accepted_delay;
@@ -199,7 +202,16 @@ module fecd_buffer
     localparam int INDEX = 2 * (b / 8) + RESIDUE / 4;
 
     assign bank_busy_far[b] = real_select_far[REAL_PHASE][INDEX] || virtual_select_far[VIRTUAL_PHASE][INDEX];
-    assign bank_busy_ahead[b] = real_select_next[REAL_PHASE][INDEX] || virtual_select_next[VIRTUAL_PHASE][INDEX];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_busy_ahead[b] <= 1'b0;
+      end else begin
+        bank_busy_ahead[b] <= bank_busy_far[b];
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) bank_busy_ahead[b] == (real_select_next[REAL_PHASE][INDEX] || virtual_select_next[VIRTUAL_PHASE][INDEX]));
     assign decode_hit[b] = real_select[REAL_PHASE][INDEX] || virtual_select[VIRTUAL_PHASE][INDEX];
     assign decode_address[b] = real_select[REAL_PHASE][INDEX] ? real_address[REAL_PHASE] : virtual_address[VIRTUAL_PHASE];
 
@@ -237,7 +249,7 @@ module fecd_buffer
 
   // words are chosen three cycles before the access, so the write-back can leave their banks alone
   for (genvar port = 0; port < 2; port++) begin : g_take
-    assign pool_take[port] = request[INGRESS_PORT + port].valid && grant[INGRESS_PORT + port];
+    assign pool_take[port] = write_port[port].valid && write_grant[port];
   end
 
   assign pool_kept = pool_count - 4'(pool_take[0]) - 4'(pool_take[1]);
@@ -262,7 +274,7 @@ module fecd_buffer
       in_flight = 1'b0;
       for (int port = 0; port < 2; port++) begin
         in_flight = in_flight || (chosen_valid[port] && chosen_index[port] == 3'(i));
-        in_flight = in_flight || (request[INGRESS_PORT + port].valid && request_index[port] == 3'(i));
+        in_flight = in_flight || (write_port[port].valid && request_index[port] == 3'(i));
       end
       pool_eligible[i] = pool_valid[i] && !bank_busy_far[pool_bank[i]] && !older_same_bank && !in_flight;
     end
@@ -344,17 +356,16 @@ module fecd_buffer
         chosen_valid[port] <= 1'b0;
         chosen_index[port] <= '0;
         chosen_bank[port] <= '0;
-        request[INGRESS_PORT + port] <= '0;
+        write_port[port] <= '0;
         request_index[port] <= '0;
       end else begin
         chosen_valid[port] <= pool_found[port];
         chosen_index[port] <= after_removal(pool_pick[port], pool_take, request_index);
         chosen_bank[port] <= pool_bank[pool_pick[port]];
-        request[INGRESS_PORT + port].valid <= chosen_valid[port];
-        request[INGRESS_PORT + port].write <= 1'b1;
-        request[INGRESS_PORT + port].bank <= chosen_bank[port];
-        request[INGRESS_PORT + port].address <= pool_address[chosen_index[port]];
-        request[INGRESS_PORT + port].data <= pool_data[chosen_index[port]];
+        write_port[port].valid <= chosen_valid[port];
+        write_port[port].bank <= chosen_bank[port];
+        write_port[port].address <= pool_address[chosen_index[port]];
+        write_port[port].data <= pool_data[chosen_index[port]];
         request_index[port] <= after_removal(chosen_index[port], pool_take, request_index);
       end
     end
@@ -376,7 +387,7 @@ module fecd_buffer
   logic       clear_half;
   logic       clear_free;
 
-  assign clear_free = !request[CLEAR_PORT].valid || grant[CLEAR_PORT];
+  assign clear_free = !write_port[CLEAR_PORT].valid || write_grant[CLEAR_PORT];
   assign clear_half = !clear_pending[0];
 
   always_ff @(posedge clk) begin
@@ -384,7 +395,7 @@ module fecd_buffer
       clear_pending <= '0;
       clear_row <= '0;
       clear_full_row <= '0;
-      request[CLEAR_PORT] <= '0;
+      write_port[CLEAR_PORT] <= '0;
     end else begin
       if (row_word_valid && row_word_ready && row_word_column == 4'd0) begin
         clear_pending <= 2'b11;
@@ -394,11 +405,10 @@ module fecd_buffer
         clear_pending[clear_half] <= 1'b0;
       end
       if (clear_free) begin
-        request[CLEAR_PORT].valid <= clear_pending != 2'b00;
-        request[CLEAR_PORT].write <= 1'b1;
-        request[CLEAR_PORT].bank <= flag_bank(clear_row, clear_half);
-        request[CLEAR_PORT].address <= flag_address(clear_row, clear_half);
-        request[CLEAR_PORT].data <= '0;
+        write_port[CLEAR_PORT].valid <= clear_pending != 2'b00;
+        write_port[CLEAR_PORT].bank <= flag_bank(clear_row, clear_half);
+        write_port[CLEAR_PORT].address <= flag_address(clear_row, clear_half);
+        write_port[CLEAR_PORT].data <= '0;
       end
     end
   end
@@ -415,7 +425,7 @@ module fecd_buffer
   logic                         queue_pop;
   logic                         egress_free;
 
-  assign egress_free = !request[EGRESS_PORT].valid || grant[EGRESS_PORT];
+  assign egress_free = !read_port[EGRESS_PORT].valid || read_grant[EGRESS_PORT];
   assign queue_push = egress_read_valid && egress_read_ready;
   assign queue_pop = egress_free && queue_count != 3'd0;
 
@@ -429,7 +439,7 @@ module fecd_buffer
       queue_tail <= '0;
       queue_count <= '0;
       egress_read_ready <= 1'b0;
-      request[EGRESS_PORT] <= '0;
+      read_port[EGRESS_PORT] <= '0;
     end else begin
       if (queue_push) begin
         queue_flag[queue_tail] <= egress_read_flag;
@@ -444,15 +454,13 @@ module fecd_buffer
       queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
       egress_read_ready <= queue_count + 3'(queue_push) - 3'(queue_pop) < 3'(EGRESS_QUEUE - 1);
       if (egress_free) begin
-        request[EGRESS_PORT].valid <= queue_pop;
-        request[EGRESS_PORT].write <= 1'b0;
-        request[EGRESS_PORT].data <= '0;
+        read_port[EGRESS_PORT].valid <= queue_pop;
         if (queue_flag[queue_head]) begin
-          request[EGRESS_PORT].bank <= flag_bank(queue_flag_row[queue_head], queue_column[queue_head][0]);
-          request[EGRESS_PORT].address <= flag_address(queue_flag_row[queue_head], queue_column[queue_head][0]);
+          read_port[EGRESS_PORT].bank <= flag_bank(queue_flag_row[queue_head], queue_column[queue_head][0]);
+          read_port[EGRESS_PORT].address <= flag_address(queue_flag_row[queue_head], queue_column[queue_head][0]);
         end else begin
-          request[EGRESS_PORT].bank <= data_bank(queue_data_row[queue_head][2:0], queue_column[queue_head]);
-          request[EGRESS_PORT].address <= data_address(queue_data_row[queue_head][8:3], queue_column[queue_head]);
+          read_port[EGRESS_PORT].bank <= data_bank(queue_data_row[queue_head][2:0], queue_column[queue_head]);
+          read_port[EGRESS_PORT].address <= data_address(queue_data_row[queue_head][8:3], queue_column[queue_head]);
         end
       end
     end
@@ -468,8 +476,8 @@ module fecd_buffer
       egress_data_valid <= 1'b0;
       egress_data <= '0;
     end else begin
-      egress_return <= {egress_return[0], grant[EGRESS_PORT]};
-      egress_return_bank <= {egress_return_bank[0], request[EGRESS_PORT].bank};
+      egress_return <= {egress_return[0], read_grant[EGRESS_PORT]};
+      egress_return_bank <= {egress_return_bank[0], read_port[EGRESS_PORT].bank};
       egress_data_valid <= egress_return[1];
       if (egress_return[1]) begin
         egress_data <= read_data[egress_return_bank[1]];
@@ -478,39 +486,53 @@ module fecd_buffer
   end
 
   // bank arbitration: decode reads, ingress, write-back, egress
-  assign request[EGRESS_PORT-1:WRITEBACK_PORT] = writeback_request;
-  assign writeback_grant = grant[EGRESS_PORT-1:WRITEBACK_PORT];
+  assign write_port[WRITE_PORTS-1:3] = writeback_write;
+  assign writeback_write_grant = write_grant[WRITE_PORTS-1:3];
+  assign read_port[EGRESS_PORT-1:0] = writeback_read;
+  assign writeback_read_grant = read_grant[EGRESS_PORT-1:0];
 
-  logic [BANKS-1:0][PORTS-1:0] bank_grant;
-  logic [BANKS-1:0]            bank_enable_next;
-  logic [BANKS-1:0]            bank_write_next;
-  logic [BANKS-1:0][7:0]       bank_address_next;
-  logic [BANKS-1:0][63:0]      bank_data_next;
+  logic [BANKS-1:0][WRITE_PORTS-1:0] bank_write_grant;
+  logic [BANKS-1:0][READ_PORTS-1:0]  bank_read_grant;
+  logic [BANKS-1:0]                  bank_enable_next;
+  logic [BANKS-1:0]                  bank_write_next;
+  logic [BANKS-1:0][7:0]             bank_address_next;
+  logic [BANKS-1:0][63:0]            bank_data_next;
 
+  // write-back requests never share a bank, so their order here does not matter; the clear port carries zeros
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic taken;
       taken = b < DATA_BANKS ? decode_hit[b] : 1'b0;
-      for (int p = 0; p < PORTS; p++) begin
-        bank_grant[b][p] = request[p].valid && request[p].bank == 5'(b) && !taken;
-        taken = taken || bank_grant[b][p];
+      for (int p = 0; p < WRITE_PORTS; p++) begin
+        bank_write_grant[b][p] = write_port[p].valid && write_port[p].bank == 5'(b) && !taken;
+        taken = taken || bank_write_grant[b][p];
+      end
+      for (int p = 0; p < READ_PORTS; p++) begin
+        bank_read_grant[b][p] = read_port[p].valid && read_port[p].bank == 5'(b) && !taken;
+        taken = taken || bank_read_grant[b][p];
       end
       bank_enable_next[b] = taken;
-      bank_write_next[b] = 1'b0;
+      bank_write_next[b] = |bank_write_grant[b];
       bank_address_next[b] = b < DATA_BANKS && decode_hit[b] ? decode_address[b] : '0;
       bank_data_next[b] = '0;
-      for (int p = 0; p < PORTS; p++) begin
-        bank_write_next[b] = bank_write_next[b] || (bank_grant[b][p] && request[p].write);
-        bank_address_next[b] = bank_address_next[b] | (bank_grant[b][p] ? request[p].address : 8'd0);
-        bank_data_next[b] = bank_data_next[b] | (bank_grant[b][p] && request[p].write ? request[p].data : 64'd0);
+      for (int p = 0; p < WRITE_PORTS; p++) begin
+        bank_address_next[b] = bank_address_next[b] | (bank_write_grant[b][p] ? write_port[p].address : 8'd0);
+        if (p != CLEAR_PORT) begin
+          bank_data_next[b] = bank_data_next[b] | (bank_write_grant[b][p] ? write_port[p].data : 64'd0);
+        end
+      end
+      for (int p = 0; p < READ_PORTS; p++) begin
+        bank_address_next[b] = bank_address_next[b] | (bank_read_grant[b][p] ? read_port[p].address : 8'd0);
       end
     end
   end
 
   always_comb begin
-    grant = '0;
+    write_grant = '0;
+    read_grant = '0;
     for (int b = 0; b < BANKS; b++) begin
-      grant = grant | bank_grant[b];
+      write_grant = write_grant | bank_write_grant[b];
+      read_grant = read_grant | bank_read_grant[b];
     end
   end
 
@@ -562,7 +584,7 @@ module fecd_buffer
       end
       assert (!stage_valid || stage_row != row_complete_row);
       assert (clear_pending == 2'b00 || clear_full_row != row_complete_row);
-      assert (!request[CLEAR_PORT].valid || clear_full_row != row_complete_row);
+      assert (!write_port[CLEAR_PORT].valid || clear_full_row != row_complete_row);
     end
   end
 

@@ -30,8 +30,10 @@ module fecd_writeback
   input  logic [DATA_BANKS-1:0]                 bank_reserved,
   input  logic [DATA_BANKS-1:0][63:0]           read_data,
   input  logic [3:0]                            tick_count,
-  output bank_request_t [4*ENGINES-1:0]         request,
-  input  logic [4*ENGINES-1:0]                  grant,
+  output bank_write_t [2*ENGINES-1:0]           write_request,
+  input  logic [2*ENGINES-1:0]                  write_grant,
+  output bank_read_t [2*ENGINES-1:0]            read_request,
+  input  logic [2*ENGINES-1:0]                  read_grant,
   output logic [31:0]                           count_clean,
   output logic [31:0]                           count_corrected,
   output logic [31:0]                           count_symbols,
@@ -56,14 +58,15 @@ module fecd_writeback
   logic [ENGINES-1:0][3:0]                unit_symbols;
   logic [ENGINES-1:0]                     unit_miscorrected;
   logic [ENGINES-1:0]                     unit_uncorrectable;
-  bank_request_t [4*ENGINES-1:0]          port_request;
-  logic [4*ENGINES-1:0][3:0]              port_entry;
-  logic [4*ENGINES-1:0]                   port_read;
+  bank_write_t [2*ENGINES-1:0]            write_port;
+  bank_read_t [2*ENGINES-1:0]             read_port;
+  logic [2*ENGINES-1:0][3:0]              write_entry;
+  logic [2*ENGINES-1:0][3:0]              read_entry;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_unit
-    localparam int WRITE_LOW = 4 * e;
-    localparam int WRITE_HIGH = 4 * e + 1;
-    localparam int READ = 4 * e + 2;
+    localparam int WRITE_LOW = 2 * e;
+    localparam int WRITE_HIGH = 2 * e + 1;
+    localparam int READ = 2 * e;
 
     // clean codeword: both flag words of its row written all ones
     logic       job_valid;
@@ -77,7 +80,7 @@ module fecd_writeback
     logic       job_done;
     logic       job_offer;
 
-    assign job_granted = job_in_port && grant[WRITE_LOW];
+    assign job_granted = job_in_port && write_grant[WRITE_LOW];
     assign job_done = job_granted && (job_pending & ~(2'b01 << job_port_half)) == 2'b00;
 
     always_ff @(posedge clk) begin
@@ -270,8 +273,10 @@ module fecd_writeback
     always_comb begin
       for (int i = 0; i < 2 * SLOTS; i++) begin
         offered[i] = 1'b0;
-        for (int k = 0; k < 4; k++) begin
-          offered[i] = offered[i] || (port_request[4 * e + k].valid && !(k == 0 && job_in_port) && request_slot[k] == 4'(i));
+        offered[i] = offered[i] || (write_port[WRITE_LOW].valid && !job_in_port && request_slot[0] == 4'(i));
+        offered[i] = offered[i] || (write_port[WRITE_HIGH].valid && request_slot[1] == 4'(i));
+        for (int t = 0; t < 2; t++) begin
+          offered[i] = offered[i] || (read_port[READ + t].valid && request_slot[2 + t] == 4'(i));
         end
       end
     end
@@ -312,16 +317,17 @@ module fecd_writeback
       end
     end
 
-    assign job_half = !job_pending[0] || (job_in_port && port_request[WRITE_LOW].valid && !job_port_half && job_pending[1]);
-    assign job_offer = job_pending != 2'b00 && !(job_in_port && port_request[WRITE_LOW].valid && job_pending == (2'b01 << job_port_half));
+    assign job_half = !job_pending[0] || (job_in_port && write_port[WRITE_LOW].valid && !job_port_half && job_pending[1]);
+    assign job_offer = job_pending != 2'b00 && !(job_in_port && write_port[WRITE_LOW].valid && job_pending == (2'b01 << job_port_half));
     assign offer_slot[0] = write_low_pick;
     assign offer_slot[1] = write_high_pick;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        port_request[4 * e +: 4] <= '0;
-        port_entry[4 * e +: 4] <= '0;
-        port_read[4 * e +: 4] <= '0;
+        write_port[WRITE_LOW +: 2] <= '0;
+        write_entry[WRITE_LOW +: 2] <= '0;
+        read_port[READ +: 2] <= '0;
+        read_entry[READ +: 2] <= '0;
         request_slot <= '0;
         job_in_port <= 1'b0;
         job_port_half <= 1'b0;
@@ -345,40 +351,33 @@ module fecd_writeback
         end
         job_in_port <= job_offer;
         job_port_half <= job_half;
-        port_request[WRITE_LOW].valid <= job_offer || write_found;
-        port_request[WRITE_LOW].write <= 1'b1;
-        port_read[WRITE_LOW] <= 1'b0;
+        write_port[WRITE_LOW].valid <= job_offer || write_found;
         if (job_offer) begin
-          port_request[WRITE_LOW].bank <= flag_bank(job_row, job_half);
-          port_request[WRITE_LOW].address <= flag_address(job_row, job_half);
-          port_request[WRITE_LOW].data <= job_half ? FLAG_WORD_B : FLAG_WORD_A;
-          port_entry[WRITE_LOW] <= job_entry;
+          write_port[WRITE_LOW].bank <= flag_bank(job_row, job_half);
+          write_port[WRITE_LOW].address <= flag_address(job_row, job_half);
+          write_port[WRITE_LOW].data <= job_half ? FLAG_WORD_B : FLAG_WORD_A;
+          write_entry[WRITE_LOW] <= job_entry;
         end else begin
-          port_request[WRITE_LOW].bank <= slot_bank[write_low_pick];
-          port_request[WRITE_LOW].address <= slot_address[write_low_pick];
-          port_request[WRITE_LOW].data <= slot_data[write_low_pick] ^ merge_data[write_low_pick];
-          port_entry[WRITE_LOW] <= context_entry[write_low_pick / 4'(SLOTS)];
+          write_port[WRITE_LOW].bank <= slot_bank[write_low_pick];
+          write_port[WRITE_LOW].address <= slot_address[write_low_pick];
+          write_port[WRITE_LOW].data <= slot_data[write_low_pick] ^ merge_data[write_low_pick];
+          write_entry[WRITE_LOW] <= context_entry[write_low_pick / 4'(SLOTS)];
         end
-        port_request[WRITE_HIGH].valid <= write_found && (job_offer || write_high_pick != write_low_pick);
-        port_request[WRITE_HIGH].write <= 1'b1;
-        port_request[WRITE_HIGH].bank <= slot_bank[write_high_pick];
-        port_request[WRITE_HIGH].address <= slot_address[write_high_pick];
-        port_request[WRITE_HIGH].data <= slot_data[write_high_pick] ^ merge_data[write_high_pick];
-        port_entry[WRITE_HIGH] <= context_entry[write_high_pick / 4'(SLOTS)];
-        port_read[WRITE_HIGH] <= 1'b0;
+        write_port[WRITE_HIGH].valid <= write_found && (job_offer || write_high_pick != write_low_pick);
+        write_port[WRITE_HIGH].bank <= slot_bank[write_high_pick];
+        write_port[WRITE_HIGH].address <= slot_address[write_high_pick];
+        write_port[WRITE_HIGH].data <= slot_data[write_high_pick] ^ merge_data[write_high_pick];
+        write_entry[WRITE_HIGH] <= context_entry[write_high_pick / 4'(SLOTS)];
         for (int t = 0; t < 2; t++) begin
-          port_request[READ + t].valid <= read_found[t] || read_direct[t];
-          port_request[READ + t].write <= 1'b0;
-          port_request[READ + t].data <= '0;
-          port_read[READ + t] <= 1'b1;
+          read_port[READ + t].valid <= read_found[t] || read_direct[t];
           if (read_found[t]) begin
-            port_request[READ + t].bank <= slot_bank[offer_slot[2 + t]];
-            port_request[READ + t].address <= slot_address[offer_slot[2 + t]];
-            port_entry[READ + t] <= context_entry[offer_slot[2 + t] / 4'(SLOTS)];
+            read_port[READ + t].bank <= slot_bank[offer_slot[2 + t]];
+            read_port[READ + t].address <= slot_address[offer_slot[2 + t]];
+            read_entry[READ + t] <= context_entry[offer_slot[2 + t] / 4'(SLOTS)];
           end else begin
-            port_request[READ + t].bank <= found_bank[t];
-            port_request[READ + t].address <= found_address[t];
-            port_entry[READ + t] <= search_entry;
+            read_port[READ + t].bank <= found_bank[t];
+            read_port[READ + t].address <= found_address[t];
+            read_entry[READ + t] <= search_entry;
           end
         end
         request_slot <= offer_slot;
@@ -394,9 +393,9 @@ module fecd_writeback
           return_bank[t] <= '0;
           return_data[t] <= '0;
         end else begin
-          return_valid[t] <= {return_valid[t][1:0], grant[READ + t]};
+          return_valid[t] <= {return_valid[t][1:0], read_grant[READ + t]};
           return_slot[t] <= {return_slot[t][1:0], request_slot[2 + t]};
-          return_bank[t] <= {return_bank[t][0], port_request[READ + t].bank};
+          return_bank[t] <= {return_bank[t][0], read_port[READ + t].bank};
           if (return_valid[t][1]) begin
             return_data[t] <= read_data[return_bank[t][1]];
           end
@@ -470,7 +469,7 @@ module fecd_writeback
             slot_data[i] <= search_real_mask[e];
           end else begin
             for (int t = 0; t < 2; t++) begin
-              if (grant[READ + t] && request_slot[2 + t] == 4'(i)) begin
+              if (read_grant[READ + t] && request_slot[2 + t] == 4'(i)) begin
                 slot_read_issued[i] <= 1'b1;
               end
             end
@@ -478,7 +477,7 @@ module fecd_writeback
               slot_ready[i] <= 1'b1;
               slot_data[i] <= slot_data[i] ^ merge_data[i];
             end
-            if ((grant[WRITE_LOW] && !job_in_port && request_slot[0] == 4'(i)) || (grant[WRITE_HIGH] && request_slot[1] == 4'(i))) begin
+            if ((write_grant[WRITE_LOW] && !job_in_port && request_slot[0] == 4'(i)) || (write_grant[WRITE_HIGH] && request_slot[1] == 4'(i))) begin
               slot_write_issued[i] <= 1'b1;
             end
           end
@@ -539,26 +538,37 @@ module fecd_writeback
   end
 
   // two write-back requests for one bank: the older decode goes first, and a decode's reads before its writes
-  logic [4*ENGINES-1:0][3:0] port_age;
-  logic [4*ENGINES-1:0]      port_yield;
+  localparam int PORTS = 4 * ENGINES;
+
+  logic [PORTS-1:0]      port_valid;
+  logic [PORTS-1:0][4:0] port_bank;
+  logic [PORTS-1:0][3:0] port_age;
+  logic [PORTS-1:0]      port_yield;
 
   always_comb begin
-    for (int i = 0; i < 4 * ENGINES; i++) begin
-      port_age[i] = tick_count - port_entry[i];
+    for (int i = 0; i < 2 * ENGINES; i++) begin
+      port_valid[i] = read_port[i].valid;
+      port_bank[i] = read_port[i].bank;
+      port_age[i] = tick_count - read_entry[i];
+      port_valid[2 * ENGINES + i] = write_port[i].valid;
+      port_bank[2 * ENGINES + i] = write_port[i].bank;
+      port_age[2 * ENGINES + i] = tick_count - write_entry[i];
     end
-    for (int i = 0; i < 4 * ENGINES; i++) begin
+    for (int i = 0; i < PORTS; i++) begin
       port_yield[i] = 1'b0;
-      for (int j = 0; j < 4 * ENGINES; j++) begin
+      for (int j = 0; j < PORTS; j++) begin
         logic ahead;
-        ahead = port_age[j] > port_age[i]
-          || (port_age[j] == port_age[i] && port_read[j] && !port_read[i])
-          || (port_age[j] == port_age[i] && port_read[j] == port_read[i] && j < i);
-        if (j != i && port_request[j].valid && port_request[j].bank == port_request[i].bank && ahead) begin
+        ahead = port_age[j] > port_age[i] || (port_age[j] == port_age[i] && j < i);
+        if (j != i && port_valid[j] && port_bank[j] == port_bank[i] && ahead) begin
           port_yield[i] = 1'b1;
         end
       end
-      request[i] = port_request[i];
-      request[i].valid = port_request[i].valid && !port_yield[i];
+    end
+    for (int i = 0; i < 2 * ENGINES; i++) begin
+      read_request[i] = read_port[i];
+      read_request[i].valid = read_port[i].valid && !port_yield[i];
+      write_request[i] = write_port[i];
+      write_request[i].valid = write_port[i].valid && !port_yield[2 * ENGINES + i];
     end
   end
 

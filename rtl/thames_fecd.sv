@@ -92,8 +92,10 @@ module thames_fecd
   logic [DATA_BANKS-1:0]           bank_busy_ahead;
   logic [DATA_BANKS-1:0]           bank_reserved;
   logic [DATA_BANKS-1:0][63:0]     read_data;
-  bank_request_t [4*ENGINES-1:0]   writeback_request;
-  logic [4*ENGINES-1:0]            writeback_grant;
+  bank_write_t [2*ENGINES-1:0]     writeback_write;
+  logic [2*ENGINES-1:0]            writeback_write_grant;
+  bank_read_t [2*ENGINES-1:0]      writeback_read;
+  logic [2*ENGINES-1:0]            writeback_read_grant;
   logic                            egress_read_valid;
   logic                            egress_read_flag;
   row_t                            egress_read_row;
@@ -127,8 +129,10 @@ module thames_fecd
     .bank_busy_ahead    (bank_busy_ahead),
     .bank_reserved      (bank_reserved),
     .bank_read_data     (read_data),
-    .writeback_request  (writeback_request),
-    .writeback_grant    (writeback_grant),
+    .writeback_write       (writeback_write),
+    .writeback_write_grant (writeback_write_grant),
+    .writeback_read        (writeback_read),
+    .writeback_read_grant  (writeback_read_grant),
     .egress_read_valid  (egress_read_valid),
     .egress_read_flag   (egress_read_flag),
     .egress_read_row    (egress_read_row),
@@ -292,8 +296,10 @@ module thames_fecd
     .bank_reserved       (bank_reserved),
     .read_data           (read_data),
     .tick_count          (tick_count),
-    .request             (writeback_request),
-    .grant               (writeback_grant),
+    .write_request       (writeback_write),
+    .write_grant         (writeback_write_grant),
+    .read_request        (writeback_read),
+    .read_grant          (writeback_read_grant),
     .count_clean         (count_clean),
     .count_corrected     (count_corrected),
     .count_symbols       (count_symbols),
