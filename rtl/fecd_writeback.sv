@@ -5,6 +5,7 @@ module fecd_writeback
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  test_enable,
   input  logic [ENGINES-1:0]                    clean_valid,
   input  logic [ENGINES-1:0]                    clean,
   input  logic [ENGINES-1:0][3:0]               clean_tag,
@@ -263,6 +264,7 @@ module fecd_writeback
     logic [1:0][63:0]         return_data;
     logic [2*SLOTS-1:0]       merging;
     logic [2*SLOTS-1:0][63:0] merge_data;
+    logic [1:0][63:0]         write_bypass;
 
     assign found_word = {real_found, virtual_found};
     assign found_slot[0] = {search_parity, 3'(found_base)};
@@ -360,13 +362,13 @@ module fecd_writeback
         end else begin
           write_port[WRITE_LOW].bank <= slot_bank[write_low_pick];
           write_port[WRITE_LOW].address <= slot_address[write_low_pick];
-          write_port[WRITE_LOW].data <= slot_data[write_low_pick] ^ merge_data[write_low_pick];
+          write_port[WRITE_LOW].data <= slot_data[write_low_pick] ^ write_bypass[0];
           write_entry[WRITE_LOW] <= context_entry[write_low_pick / 4'(SLOTS)];
         end
         write_port[WRITE_HIGH].valid <= write_found && (job_offer || write_high_pick != write_low_pick);
         write_port[WRITE_HIGH].bank <= slot_bank[write_high_pick];
         write_port[WRITE_HIGH].address <= slot_address[write_high_pick];
-        write_port[WRITE_HIGH].data <= slot_data[write_high_pick] ^ merge_data[write_high_pick];
+        write_port[WRITE_HIGH].data <= slot_data[write_high_pick] ^ write_bypass[1];
         write_entry[WRITE_HIGH] <= context_entry[write_high_pick / 4'(SLOTS)];
         for (int t = 0; t < 2; t++) begin
           read_port[READ + t].valid <= read_found[t] || read_direct[t];
@@ -403,21 +405,72 @@ module fecd_writeback
       end
     end
 
+    // a slot takes returns only from the port of its kind
     always_comb begin
       for (int i = 0; i < 2 * SLOTS; i++) begin
-        merging[i] = 1'b0;
-        merge_data[i] = '0;
+        merging[i] = return_valid[slot_real[i]][2] && return_slot[slot_real[i]][2] == 4'(i);
+        merge_data[i] = return_data[slot_real[i]];
+      end
+      for (int k = 0; k < 2; k++) begin
+        write_bypass[k] = '0;
         for (int t = 0; t < 2; t++) begin
-          if (return_valid[t][2] && return_slot[t][2] == 4'(i)) begin
-            merging[i] = 1'b1;
-            merge_data[i] = return_data[t];
+          if (return_valid[t][2] && return_slot[t][2] == offer_slot[k]) begin
+            write_bypass[k] = return_data[t];
           end
         end
       end
     end
 
     // slot and context state
-    logic [1:0] context_done;
+    logic [1:0]         context_done;
+    logic [2*SLOTS-1:0] allocate_virtual;
+    logic [2*SLOTS-1:0] allocate_real;
+
+    always_comb begin
+      for (int i = 0; i < 2 * SLOTS; i++) begin
+        logic here;
+        here = search_valid[e] && search_parity == 1'(i / SLOTS);
+        allocate_virtual[i] = here && virtual_found && 4'(i % SLOTS) == found_base;
+        allocate_real[i] = here && real_found && !allocate_virtual[i] && 4'(i % SLOTS) == found_base + 4'(virtual_found);
+      end
+    end
+
+    // slot words on clocks that run only when a word is placed or merged
+    for (genvar i = 0; i < 2 * SLOTS; i++) begin : g_slot
+      logic        word_clk;
+      logic [4:0]  word_bank;
+      logic [7:0]  word_address;
+      logic [63:0] word;
+
+      fecd_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (allocate_virtual[i] || allocate_real[i] || merging[i] || !rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        if (!rst_n) begin
+          word_bank <= '0;
+          word_address <= '0;
+          word <= '0;
+        end else if (allocate_virtual[i]) begin
+          word_bank <= virtual_bank;
+          word_address <= virtual_address;
+          word <= search_virtual_mask[e];
+        end else if (allocate_real[i]) begin
+          word_bank <= real_bank;
+          word_address <= real_address;
+          word <= search_real_mask[e];
+        end else begin
+          word <= word ^ merge_data[i];
+        end
+      end
+
+      assign slot_bank[i] = word_bank;
+      assign slot_address[i] = word_address;
+      assign slot_data[i] = word;
+    end
 
     for (genvar p = 0; p < 2; p++) begin : g_context
       assign context_done[p] = context_busy[p] && context_decided[p] && context_commit[p]
@@ -431,9 +484,6 @@ module fecd_writeback
         slot_read_issued <= '0;
         slot_ready <= '0;
         slot_write_issued <= '0;
-        slot_bank <= '0;
-        slot_address <= '0;
-        slot_data <= '0;
         context_busy <= '0;
         context_decided <= '0;
         context_commit <= '0;
@@ -442,31 +492,15 @@ module fecd_writeback
         context_symbols <= '0;
       end else begin
         for (int i = 0; i < 2 * SLOTS; i++) begin
-          logic [3:0] position;
-          logic       here;
-          position = 4'(i % SLOTS);
-          here = search_valid[e] && search_parity == 1'(i / SLOTS);
-          if (here && search_column[e] == 4'd0) begin
+          if (search_valid[e] && search_parity == 1'(i / SLOTS) && search_column[e] == 4'd0) begin
             slot_valid[i] <= 1'b0;
           end
-          if (here && virtual_found && position == found_base) begin
+          if (allocate_virtual[i] || allocate_real[i]) begin
             slot_valid[i] <= 1'b1;
-            slot_real[i] <= 1'b0;
+            slot_real[i] <= allocate_real[i];
             slot_read_issued[i] <= 1'b0;
             slot_ready[i] <= 1'b0;
             slot_write_issued[i] <= 1'b0;
-            slot_bank[i] <= virtual_bank;
-            slot_address[i] <= virtual_address;
-            slot_data[i] <= search_virtual_mask[e];
-          end else if (here && real_found && position == found_base + 4'(virtual_found)) begin
-            slot_valid[i] <= 1'b1;
-            slot_real[i] <= 1'b1;
-            slot_read_issued[i] <= 1'b0;
-            slot_ready[i] <= 1'b0;
-            slot_write_issued[i] <= 1'b0;
-            slot_bank[i] <= real_bank;
-            slot_address[i] <= real_address;
-            slot_data[i] <= search_real_mask[e];
           end else begin
             for (int t = 0; t < 2; t++) begin
               if (read_grant[READ + t] && request_slot[2 + t] == 4'(i)) begin
@@ -475,7 +509,6 @@ module fecd_writeback
             end
             if (merging[i]) begin
               slot_ready[i] <= 1'b1;
-              slot_data[i] <= slot_data[i] ^ merge_data[i];
             end
             if ((write_grant[WRITE_LOW] && !job_in_port && request_slot[0] == 4'(i)) || (write_grant[WRITE_HIGH] && request_slot[1] == 4'(i))) begin
               slot_write_issued[i] <= 1'b1;

@@ -271,6 +271,7 @@ module thames_fecd
   ) u_writeback (
     .clk                 (clk_core),
     .rst_n               (rst_n),
+    .test_enable         (scan_en),
     .clean_valid         (clean_valid),
     .clean               (clean),
     .clean_tag           (clean_tag),
