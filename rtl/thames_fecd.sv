@@ -77,7 +77,21 @@ module thames_fecd
   );
 
   // row r starts only once row r - 384 has left egress
-  assign row_slot_free = row_difference(row_word_row, sent_row) < 14'd384;
+  // the next row is counted at the port, since the ingress passes words on a few cycles later; the row after an
+  // accepted last word is checked in that same cycle, so ready can fall before the next header and never inside a packet
+  row_t port_row;
+  row_t next_row;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      port_row <= '0;
+    end else if (row_accepted) begin
+      port_row <= next_row;
+    end
+  end
+
+  assign next_row = row_accepted ? row_increment(row_accepted_row) : port_row;
+  assign row_slot_free = row_difference(next_row, sent_row) < 14'd384;
 
   // buffer
   logic                            row_complete;
