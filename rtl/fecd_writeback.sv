@@ -265,6 +265,15 @@ module fecd_writeback
     logic [2*SLOTS-1:0]       merging;
     logic [2*SLOTS-1:0][63:0] merge_data;
     logic [1:0][63:0]         write_bypass;
+    bank_write_t [1:0]        unit_write;
+    bank_read_t [1:0]         unit_read;
+    logic [1:0][3:0]          unit_write_entry;
+    logic [1:0][3:0]          unit_read_entry;
+
+    assign write_port[WRITE_LOW +: 2] = unit_write;
+    assign read_port[READ +: 2] = unit_read;
+    assign write_entry[WRITE_LOW +: 2] = unit_write_entry;
+    assign read_entry[READ +: 2] = unit_read_entry;
 
     assign found_word = {real_found, virtual_found};
     assign found_slot[0] = {search_parity, 3'(found_base)};
@@ -326,10 +335,10 @@ module fecd_writeback
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_port[WRITE_LOW +: 2] <= '0;
-        write_entry[WRITE_LOW +: 2] <= '0;
-        read_port[READ +: 2] <= '0;
-        read_entry[READ +: 2] <= '0;
+        unit_write <= '0;
+        unit_write_entry <= '0;
+        unit_read <= '0;
+        unit_read_entry <= '0;
         request_slot <= '0;
         job_in_port <= 1'b0;
         job_port_half <= 1'b0;
@@ -353,33 +362,33 @@ module fecd_writeback
         end
         job_in_port <= job_offer;
         job_port_half <= job_half;
-        write_port[WRITE_LOW].valid <= job_offer || write_found;
+        unit_write[0].valid <= job_offer || write_found;
         if (job_offer) begin
-          write_port[WRITE_LOW].bank <= flag_bank(job_row, job_half);
-          write_port[WRITE_LOW].address <= flag_address(job_row, job_half);
-          write_port[WRITE_LOW].data <= job_half ? FLAG_WORD_B : FLAG_WORD_A;
-          write_entry[WRITE_LOW] <= job_entry;
+          unit_write[0].bank <= flag_bank(job_row, job_half);
+          unit_write[0].address <= flag_address(job_row, job_half);
+          unit_write[0].data <= job_half ? FLAG_WORD_B : FLAG_WORD_A;
+          unit_write_entry[0] <= job_entry;
         end else begin
-          write_port[WRITE_LOW].bank <= slot_bank[write_low_pick];
-          write_port[WRITE_LOW].address <= slot_address[write_low_pick];
-          write_port[WRITE_LOW].data <= slot_data[write_low_pick] ^ write_bypass[0];
-          write_entry[WRITE_LOW] <= context_entry[write_low_pick / 4'(SLOTS)];
+          unit_write[0].bank <= slot_bank[write_low_pick];
+          unit_write[0].address <= slot_address[write_low_pick];
+          unit_write[0].data <= slot_data[write_low_pick] ^ write_bypass[0];
+          unit_write_entry[0] <= context_entry[write_low_pick / 4'(SLOTS)];
         end
-        write_port[WRITE_HIGH].valid <= write_found && (job_offer || write_high_pick != write_low_pick);
-        write_port[WRITE_HIGH].bank <= slot_bank[write_high_pick];
-        write_port[WRITE_HIGH].address <= slot_address[write_high_pick];
-        write_port[WRITE_HIGH].data <= slot_data[write_high_pick] ^ write_bypass[1];
-        write_entry[WRITE_HIGH] <= context_entry[write_high_pick / 4'(SLOTS)];
+        unit_write[1].valid <= write_found && (job_offer || write_high_pick != write_low_pick);
+        unit_write[1].bank <= slot_bank[write_high_pick];
+        unit_write[1].address <= slot_address[write_high_pick];
+        unit_write[1].data <= slot_data[write_high_pick] ^ write_bypass[1];
+        unit_write_entry[1] <= context_entry[write_high_pick / 4'(SLOTS)];
         for (int t = 0; t < 2; t++) begin
-          read_port[READ + t].valid <= read_found[t] || read_direct[t];
+          unit_read[t].valid <= read_found[t] || read_direct[t];
           if (read_found[t]) begin
-            read_port[READ + t].bank <= slot_bank[offer_slot[2 + t]];
-            read_port[READ + t].address <= slot_address[offer_slot[2 + t]];
-            read_entry[READ + t] <= context_entry[offer_slot[2 + t] / 4'(SLOTS)];
+            unit_read[t].bank <= slot_bank[offer_slot[2 + t]];
+            unit_read[t].address <= slot_address[offer_slot[2 + t]];
+            unit_read_entry[t] <= context_entry[offer_slot[2 + t] / 4'(SLOTS)];
           end else begin
-            read_port[READ + t].bank <= found_bank[t];
-            read_port[READ + t].address <= found_address[t];
-            read_entry[READ + t] <= search_entry;
+            unit_read[t].bank <= found_bank[t];
+            unit_read[t].address <= found_address[t];
+            unit_read_entry[t] <= search_entry;
           end
         end
         request_slot <= offer_slot;
