@@ -166,6 +166,7 @@ module thames_fecd_tb;
   endfunction
 
   task automatic load_vectors;
+    string files [4] = '{"run.mem", "ingress.mem", "egress.mem", "status.mem"};
     string folder;
     int line;
     int position;
@@ -183,11 +184,9 @@ module thames_fecd_tb;
     for (int i = 0; i < MAX_STATUS_LINES; i++)
       status_bounds[i] = STATUS_SENTINEL;
 
-    foreach (run_words[i]) begin
-      string file;
-      file = (i == 0) ? "run.mem" : (i == 1) ? "ingress.mem" : (i == 2) ? "egress.mem" : (i == 3) ? "status.mem" : "";
-      if (file != "" && !readable({folder, file})) begin
-        fail($sformatf("cannot read %s%s", folder, file));
+    foreach (files[i]) begin
+      if (!readable({folder, files[i]})) begin
+        fail($sformatf("cannot read %s%s", folder, files[i]));
         return;
       end
     end
