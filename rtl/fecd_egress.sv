@@ -69,6 +69,15 @@ module fecd_egress (
     endcase
   endfunction
 
+  function automatic int tap_at(input int position);
+    for (int tap = 0; tap < 16; tap++) begin
+      if (int'(tap_offset(4'(tap))) == position) begin
+        return tap;
+      end
+    end
+    return 16;
+  endfunction
+
   function automatic logic [3:0] first_tap(input logic [4:0] warm);
     if (warm < 5'd18) begin
       return 4'd0;
@@ -111,16 +120,21 @@ module fecd_egress (
   request_state_t request_state;
   logic [13:0]    request_row;
   logic [4:0]     request_warm;
+  logic [4:0]     request_warm_next;
   logic [3:0]     request_tap;
+  logic [7:0]     request_offset;
   logic [3:0]     request_column;
   logic [15:0]    request_count;
   logic [15:0]    request_count_next;
+  logic [15:0]    request_count_after;
+  logic           due_now;
+  logic           due_after_row;
   logic           load_free;
   logic           taken;
+  logic [13:0]    final_row_seen;
   logic           row_final;
   logic           space;
   logic           reserve;
-  logic [3:0]     load_tap;
   logic [14:0]    tap_sum;
   logic [13:0]    tap_row;
   logic [4:0]     reserved;
@@ -132,12 +146,17 @@ module fecd_egress (
   logic           writer_data;
   logic [3:0]     writer_tap;
   logic [3:0]     writer_column;
+  logic           writer_last;
   logic           header_write;
   logic           data_write;
   logic           row_done;
   logic [14:0]    confirmed;
   logic [63:0]    row_header;
   logic [SPAN-1:0] clean_rows;
+  logic [SPAN-1:0] clean_shifted;
+  logic           tap_write;
+  logic           shift_clk;
+  logic           tap_clk;
   logic [15:0]    sent_sequence;
   logic [15:0]    sent_count;
   logic [4:0]     sent_warm;
@@ -158,14 +177,35 @@ module fecd_egress (
   logic [15:0]    sample_dropped;
 
   // request issue
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      final_row_seen <= '0;
+    end else begin
+      final_row_seen <= final_row;
+    end
+  end
+
   assign load_free = !egress_read_valid || egress_read_ready;
   assign taken = egress_read_valid && egress_read_ready;
-  assign row_final = request_row != final_row;
-  assign space = 6'(core_count) + 6'(reserved) < 6'(DEPTH);
+  assign row_final = request_row != final_row_seen;
   assign request_count_next = request_count == '1 ? request_count : request_count + 16'd1;
-  assign load_tap = request_state == OPEN ? first_tap(request_warm) : request_tap;
-  assign tap_sum = 15'(request_row) + 15'(tap_offset(load_tap));
+  assign request_warm_next = request_warm == WARM_ROWS ? request_warm : request_warm + 5'd1;
+  // request_offset follows request_tap, so the row adder starts from a register
+  assign tap_sum = 15'(request_row) + 15'(request_offset);
   assign tap_row = tap_sum >= ROWS ? 14'(tap_sum - ROWS) : tap_sum[13:0];
+
+  // the status decisions are registered, since the count only moves at the end of a row, at least 14 cycles apart
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      request_count_after <= '0;
+      due_now <= 1'b0;
+      due_after_row <= 1'b0;
+    end else begin
+      request_count_after <= request_count_next;
+      due_now <= status_due(request_count, status_interval);
+      due_after_row <= status_due(request_count_after, status_interval);
+    end
+  end
 
   always_comb begin
     reserve = 1'b0;
@@ -182,6 +222,7 @@ module fecd_egress (
       request_row <= '0;
       request_warm <= '0;
       request_tap <= '0;
+      request_offset <= '0;
       request_column <= '0;
       request_count <= '0;
       egress_read_valid <= 1'b0;
@@ -201,17 +242,20 @@ module fecd_egress (
       end
       case (request_state)
         CHECK: begin
-          request_state <= status_due(request_count, status_interval) ? STATUS : OPEN;
+          request_tap <= first_tap(request_warm);
+          request_offset <= tap_offset(first_tap(request_warm));
+          request_state <= due_now ? STATUS : OPEN;
         end
         OPEN: begin
           if (reserve) begin
             egress_read_valid <= 1'b1;
             egress_read_flag <= 1'b1;
             egress_read_row <= tap_row;
-            egress_read_column <= 4'(load_tap >= FIRST_HALF_B_TAP);
-            request_tap <= next_tap(request_warm, load_tap);
+            egress_read_column <= 4'(request_tap >= FIRST_HALF_B_TAP);
+            request_tap <= next_tap(request_warm, request_tap);
+            request_offset <= tap_offset(next_tap(request_warm, request_tap));
             request_column <= '0;
-            request_state <= load_tap == LAST_TAP ? DATA : FLAGS;
+            request_state <= request_tap == LAST_TAP ? DATA : FLAGS;
           end
         end
         FLAGS: begin
@@ -219,9 +263,10 @@ module fecd_egress (
             egress_read_valid <= 1'b1;
             egress_read_flag <= 1'b1;
             egress_read_row <= tap_row;
-            egress_read_column <= 4'(load_tap >= FIRST_HALF_B_TAP);
-            request_tap <= next_tap(request_warm, load_tap);
-            if (load_tap == LAST_TAP) begin
+            egress_read_column <= 4'(request_tap >= FIRST_HALF_B_TAP);
+            request_tap <= next_tap(request_warm, request_tap);
+            request_offset <= tap_offset(next_tap(request_warm, request_tap));
+            if (request_tap == LAST_TAP) begin
               request_state <= DATA;
             end
           end
@@ -235,15 +280,19 @@ module fecd_egress (
             request_column <= request_column + 4'd1;
             if (request_column == LAST_COLUMN) begin
               request_row <= next_row(request_row);
-              request_warm <= request_warm == WARM_ROWS ? request_warm : request_warm + 5'd1;
+              request_warm <= request_warm_next;
+              request_tap <= first_tap(request_warm_next);
+              request_offset <= tap_offset(first_tap(request_warm_next));
               request_count <= request_count_next;
-              request_state <= status_due(request_count_next, status_interval) ? STATUS : OPEN;
+              request_state <= due_after_row ? STATUS : OPEN;
             end
           end
         end
         STATUS: begin
           if (status_done) begin
             request_count <= '0;
+            request_tap <= first_tap(request_warm);
+            request_offset <= tap_offset(first_tap(request_warm));
             request_state <= OPEN;
           end
         end
@@ -255,7 +304,16 @@ module fecd_egress (
   end
 
   // credits
-  // the queue returns words without backpressure, so every header and data word has its FIFO entry reserved first
+  // the queue returns words without backpressure, so every header and data word has its FIFO entry reserved first.
+  // space is registered and asks for two free entries, since one entry may still be taken in the cycle it is used.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      space <= 1'b0;
+    end else begin
+      space <= 6'(core_count) + 6'(reserved) < 6'(DEPTH - 1);
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n || !core_run || request_state == DRAIN) begin
       reserved <= '0;
@@ -288,7 +346,7 @@ module fecd_egress (
   assign discard = !core_run || request_state == DRAIN;
   assign header_write = return_valid && !discard && !writer_data && writer_tap == LAST_TAP;
   assign data_write = return_valid && !discard && writer_data;
-  assign row_done = data_write && writer_column == LAST_COLUMN;
+  assign row_done = data_write && writer_last;
   assign sent_warm_next = sent_warm == WARM_ROWS ? sent_warm : sent_warm + 5'd1;
 
   always_ff @(posedge clk_core) begin
@@ -296,6 +354,7 @@ module fecd_egress (
       writer_data <= 1'b0;
       writer_tap <= '0;
       writer_column <= '0;
+      writer_last <= 1'b0;
       sent_row <= '0;
       sent_sequence <= '0;
       sent_count <= '0;
@@ -304,8 +363,9 @@ module fecd_egress (
       writer_data <= 1'b0;
       writer_tap <= first_tap(sent_warm);
       writer_column <= '0;
+      writer_last <= 1'b0;
     end else begin
-      if (return_valid && !writer_data) begin
+      if (tap_write) begin
         if (writer_tap == LAST_TAP) begin
           writer_data <= 1'b1;
           writer_column <= '0;
@@ -315,6 +375,7 @@ module fecd_egress (
       end
       if (data_write) begin
         writer_column <= writer_column + 4'd1;
+        writer_last <= writer_column == LAST_COLUMN - 4'd1;
       end
       if (row_done) begin
         writer_data <= 1'b0;
@@ -331,18 +392,44 @@ module fecd_egress (
   end
 
   // clean bits of rows m to m + 178
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      clean_rows <= '0;
-    end else if (row_done) begin
-      clean_rows <= {1'b0, clean_rows[SPAN-1:1]};
-    end else if (return_valid && !discard && !writer_data) begin
-      for (int tap = 0; tap < 16; tap++) begin
-        if (writer_tap == 4'(tap)) begin
-          clean_rows[tap_offset(4'(tap))] <= return_data[0];
+  // only the sixteen taps are ever written, so the other positions shift on a gated clock with no select
+  assign tap_write = return_valid && !discard && !writer_data;
+  assign clean_shifted = {1'b0, clean_rows[SPAN-1:1]};
+
+  fecd_clock_gate u_shift_gate (
+    .clk         (clk_core),
+    .enable      (row_done),
+    .test_enable (test_enable),
+    .gated_clk   (shift_clk)
+  );
+
+  fecd_clock_gate u_tap_gate (
+    .clk         (clk_core),
+    .enable      (row_done || tap_write),
+    .test_enable (test_enable),
+    .gated_clk   (tap_clk)
+  );
+
+  for (genvar position = 0; position < SPAN; position++) begin : g_clean
+    localparam int TAP = tap_at(position);
+
+    logic clean;
+
+    if (TAP < 16) begin : g_tap
+      always_ff @(posedge tap_clk) begin
+        if (row_done) begin
+          clean <= clean_shifted[position];
+        end else if (writer_tap == 4'(TAP)) begin
+          clean <= return_data[0];
         end
       end
+    end else begin : g_shift
+      always_ff @(posedge shift_clk) begin
+        clean <= clean_shifted[position];
+      end
     end
+
+    assign clean_rows[position] = clean;
   end
 
   // row header
@@ -358,7 +445,7 @@ module fecd_egress (
   // status packet
   // it starts once every request has returned, so its five words never meet a returned word at the FIFO
   assign status_active = request_state == STATUS && !discard && outstanding == '0 && !egress_read_valid;
-  assign status_write = status_active && core_count < 5'(DEPTH);
+  assign status_write = status_active && space;
   assign status_done = status_write && status_word == LAST_STATUS_WORD;
 
   always_ff @(posedge clk_core) begin
@@ -391,10 +478,7 @@ module fecd_egress (
   // FIFO write
   always_comb begin
     fifo_write = header_write || data_write || status_write;
-    fifo_data = return_data;
-    if (header_write) begin
-      fifo_data = row_header;
-    end else if (status_write) begin
+    if (status_active) begin
       case (status_word)
         3'd0:    fifo_data = {TYPE_STATUS, 44'd0, sent_sequence};
         3'd1:    fifo_data = {sample_clean, sample_started};
@@ -402,6 +486,10 @@ module fecd_egress (
         3'd3:    fifo_data = {sample_uncorrectable, sample_miscorrected};
         default: fifo_data = {16'd0, sample_dropped, sample_stalls};
       endcase
+    end else if (writer_data) begin
+      fifo_data = return_data;
+    end else begin
+      fifo_data = row_header;
     end
   end
 

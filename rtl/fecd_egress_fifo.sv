@@ -33,6 +33,8 @@ module fecd_egress_fifo (
   logic        core_alive;
   logic        alive_echo;
   logic        core_fifo_rst_n;
+  logic        staged;
+  logic [63:0] staged_data;
   logic        store;
   logic [4:0]  write_pointer;
   logic [4:0]  write_gray;
@@ -63,6 +65,7 @@ module fecd_egress_fifo (
     .sync_out (alive_echo)
   );
 
+  // the echo holds a sample taken after the reset from the second edge on
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       core_settle <= '0;
@@ -88,7 +91,21 @@ module fecd_egress_fifo (
   assign host_fifo_rst_n = rst_host_n && host_run;
 
   // write side
-  assign store = write && core_run;
+  // a word is registered on its way in, so the write data reaches the sixteen entries straight from a flop, and the
+  // staged word already counts as held
+  always_ff @(posedge clk_core) begin
+    if (!core_fifo_rst_n) begin
+      staged <= 1'b0;
+    end else begin
+      staged <= write;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    staged_data <= write_data;
+  end
+
+  assign store = staged && core_run;
 
   always_ff @(posedge clk_core) begin
     if (!core_fifo_rst_n) begin
@@ -115,7 +132,7 @@ module fecd_egress_fifo (
     end
   end
 
-  assign core_count = write_pointer - read_pointer_core;
+  assign core_count = write_pointer - read_pointer_core + 5'(staged);
 
   // storage
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -129,7 +146,7 @@ module fecd_egress_fifo (
     logic [63:0] word;
 
     always_ff @(posedge entry_clk[entry]) begin
-      word <= write_data;
+      word <= staged_data;
     end
 
     assign storage[entry] = word;
