@@ -127,6 +127,7 @@ module fecd_egress (
   logic [15:0]    request_count;
   logic [15:0]    request_count_next;
   logic [15:0]    request_count_after;
+  logic [15:0]    row_interval;
   logic           due_now;
   logic           due_after_row;
   logic           load_free;
@@ -194,16 +195,21 @@ module fecd_egress (
   assign tap_sum = 15'(request_row) + 15'(request_offset);
   assign tap_row = tap_sum >= ROWS ? 14'(tap_sum - ROWS) : tap_sum[13:0];
 
-  // the status decisions are registered, since the count only moves at the end of a row, at least 14 cycles apart
+  // the status decisions are registered, since the count only moves at the end of a row, at least 14 cycles apart.
+  // A row takes STATUS_INTERVAL as it opens, so a new value applies from the next row packet that starts.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
+      row_interval <= '0;
       request_count_after <= '0;
       due_now <= 1'b0;
       due_after_row <= 1'b0;
     end else begin
+      if (request_state == OPEN) begin
+        row_interval <= status_interval;
+      end
       request_count_after <= request_count_next;
       due_now <= status_due(request_count, status_interval);
-      due_after_row <= status_due(request_count_after, status_interval);
+      due_after_row <= status_due(request_count_after, row_interval);
     end
   end
 
