@@ -23,7 +23,8 @@ module fecd_buffer
   output logic [3:0][5:0]                real_select,
   output logic [3:0][5:0]                virtual_select,
   output logic [DATA_BANKS-1:0]          bank_busy_ahead,
-  output logic [DATA_BANKS-1:0]          bank_reserved,
+  output logic [1:0]                     reserved_valid,
+  output logic [1:0][4:0]                reserved_bank,
   output logic [DATA_BANKS-1:0][63:0]    bank_read_data,
   input  bank_write_t [2*ENGINES-1:0]    writeback_write,
   output logic [2*ENGINES-1:0]           writeback_write_grant,
@@ -247,9 +248,12 @@ module fecd_buffer
 
   assign stage_ring_row = row_mod400(stage_row);
 
-  // words are chosen three cycles before the access, so the write-back can leave their banks alone
+  // words are chosen three cycles before the access, so the write-back can leave their banks alone; ingress
+  // follows only the decode reads, which the choice already avoids, so a chosen word is always granted
   for (genvar port = 0; port < 2; port++) begin : g_take
-    assign pool_take[port] = write_port[port].valid && write_grant[port];
+    assign pool_take[port] = write_port[port].valid;
+
+    assert property (@(posedge clk) disable iff (!rst_n) write_port[port].valid |-> write_grant[port]);
   end
 
   assign pool_kept = pool_count - 4'(pool_take[0]) - 4'(pool_take[1]);
@@ -371,14 +375,8 @@ module fecd_buffer
     end
   end
 
-  always_comb begin
-    bank_reserved = '0;
-    for (int port = 0; port < 2; port++) begin
-      if (chosen_valid[port]) begin
-        bank_reserved[chosen_bank[port]] = 1'b1;
-      end
-    end
-  end
+  assign reserved_valid = chosen_valid;
+  assign reserved_bank = chosen_bank;
 
   // flag clears, issued when the row's first word arrives
   logic [1:0] clear_pending;

@@ -28,7 +28,8 @@ module fecd_writeback
   output logic                                  clean_set,
   output ring_row_t                             clean_set_row,
   input  logic [DATA_BANKS-1:0]                 bank_busy_ahead,
-  input  logic [DATA_BANKS-1:0]                 bank_reserved,
+  input  logic [1:0]                            reserved_valid,
+  input  logic [1:0][4:0]                       reserved_bank,
   input  logic [DATA_BANKS-1:0][63:0]           read_data,
   input  logic [3:0]                            tick_count,
   output bank_write_t [2*ENGINES-1:0]           write_request,
@@ -46,10 +47,10 @@ module fecd_writeback
   localparam logic [63:0] FLAG_WORD_A = '1;
   localparam logic [63:0] FLAG_WORD_B = 64'h00ff_ffff_ffff_ffff;
 
-  logic [DATA_BANKS-1:0] bank_taken;
-
   // banks that the decode reads or the ingress has chosen for the access cycle
-  assign bank_taken = bank_busy_ahead | bank_reserved;
+  function automatic logic bank_taken(input logic [4:0] bank);
+    return bank_busy_ahead[bank] || (reserved_valid[0] && reserved_bank[0] == bank) || (reserved_valid[1] && reserved_bank[1] == bank);
+  endfunction
 
   logic [ENGINES-1:0][FLIGHT_ENTRIES-1:0] unit_release;
   logic [ENGINES-1:0]                     unit_clean_set;
@@ -298,14 +299,14 @@ module fecd_writeback
         offer_slot[2 + t] = found_slot[t];
         read_found[t] = 1'b0;
         for (int i = 2 * SLOTS - 1; i >= 0; i--) begin
-          if (slot_valid[i] && slot_real[i] == 1'(t) && !slot_read_issued[i] && !bank_taken[slot_bank[i]] && !offered[i]) begin
+          if (slot_valid[i] && slot_real[i] == 1'(t) && !slot_read_issued[i] && !bank_taken(slot_bank[i]) && !offered[i]) begin
             offer_slot[2 + t] = 4'(i);
             read_found[t] = 1'b1;
           end
         end
       end
 
-      assign read_direct[t] = !read_found[t] && found_word[t] && !bank_taken[found_bank[t]] && !found_overflow;
+      assign read_direct[t] = !read_found[t] && found_word[t] && !bank_taken(found_bank[t]) && !found_overflow;
     end
 
     // writes: the job's flag words first, then the lowest and the highest ready slot
@@ -315,7 +316,7 @@ module fecd_writeback
       write_found = 1'b0;
       for (int i = 0; i < 2 * SLOTS; i++) begin
         write_candidate[i] = slot_valid[i] && context_commit[i / SLOTS] && (slot_ready[i] || merging[i]) && !slot_write_issued[i]
-          && !bank_taken[slot_bank[i]] && !offered[i];
+          && !bank_taken(slot_bank[i]) && !offered[i];
         if (write_candidate[i]) begin
           write_high_pick = 4'(i);
           write_found = 1'b1;

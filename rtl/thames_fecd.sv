@@ -104,7 +104,8 @@ module thames_fecd
   logic [3:0][5:0]                 real_select;
   logic [3:0][5:0]                 virtual_select;
   logic [DATA_BANKS-1:0]           bank_busy_ahead;
-  logic [DATA_BANKS-1:0]           bank_reserved;
+  logic [1:0]                      reserved_valid;
+  logic [1:0][4:0]                 reserved_bank;
   logic [DATA_BANKS-1:0][63:0]     read_data;
   bank_write_t [2*ENGINES-1:0]     writeback_write;
   logic [2*ENGINES-1:0]            writeback_write_grant;
@@ -141,7 +142,8 @@ module thames_fecd
     .real_select        (real_select),
     .virtual_select     (virtual_select),
     .bank_busy_ahead    (bank_busy_ahead),
-    .bank_reserved      (bank_reserved),
+    .reserved_valid     (reserved_valid),
+    .reserved_bank      (reserved_bank),
     .bank_read_data     (read_data),
     .writeback_write       (writeback_write),
     .writeback_write_grant (writeback_write_grant),
@@ -308,7 +310,8 @@ module thames_fecd
     .clean_set           (clean_set),
     .clean_set_row       (clean_set_row),
     .bank_busy_ahead     (bank_busy_ahead),
-    .bank_reserved       (bank_reserved),
+    .reserved_valid      (reserved_valid),
+    .reserved_bank       (reserved_bank),
     .read_data           (read_data),
     .tick_count          (tick_count),
     .write_request       (writeback_write),
