@@ -40,14 +40,10 @@ module fecd_egress (
   localparam logic [3:0]  TYPE_ROW = 4'd1;
   localparam logic [3:0]  TYPE_STATUS = 4'd2;
 
-  // Codeword m + 178 has left the window once row m is final, so the clean bits of rows m to m + 178 no longer change.
-  // The engine keeps them in clean_rows, indexed by distance from the row being sent, and reads a flag word only for a
-  // row it has not read before. After the first 20 rows that is row m + 178 alone, so a row costs 14 requests
-  // instead of 30 and the egress queue keeps up with one row in 23.3 cycles. A row's flag words are only ever
-  // cleared or set whole, so bit 0 of either word stands for every symbol of the row.
-  //
-  // Taps are the rows a header needs: tap 0 is row m and tap 1 + c is row m + d(c). Tap t is read for the n-th row
-  // after reset only while n is below the distance to tap t + 1, since the next row up read it before.
+  // the clean bits of rows m to m + 178 are fixed once row m is final, since codeword m + 178 has left the window.
+  // kept in clean_rows, they cut the flag reads to one a row after the first 20 rows, so a row costs 14 requests.
+  // tap 0 is row m and tap 1 + c is row m + d(c). tap t is read for the n-th row after reset only while n is below
+  // the distance to tap t + 1, since a row before read it otherwise
   function automatic logic [7:0] tap_offset(input logic [3:0] tap);
     case (tap)
       4'd0:    return 8'd0;
@@ -195,8 +191,8 @@ module fecd_egress (
   assign tap_sum = 15'(request_row) + 15'(request_offset);
   assign tap_row = tap_sum >= ROWS ? 14'(tap_sum - ROWS) : tap_sum[13:0];
 
-  // the status decisions are registered, since the count only moves at the end of a row, at least 14 cycles apart.
-  // A row takes STATUS_INTERVAL as it opens, so a new value applies from the next row packet that starts.
+  // the status decisions are registered, since the count moves only at the end of a row. a row takes STATUS_INTERVAL
+  // as it opens, so a new value applies from the next row packet that starts
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       row_interval <= '0;
@@ -222,6 +218,7 @@ module fecd_egress (
     endcase
   end
 
+  // request state
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       request_state <= DRAIN;
@@ -310,8 +307,8 @@ module fecd_egress (
   end
 
   // credits
-  // the queue returns words without backpressure, so every header and data word has its FIFO entry reserved first.
-  // space is registered and asks for two free entries, since one entry may still be taken in the cycle it is used.
+  // returned words cannot wait, so every header and data word has its FIFO entry reserved first. space is registered
+  // and asks for two free entries, since one may still be taken in the cycle it is read
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       space <= 1'b0;
@@ -355,6 +352,7 @@ module fecd_egress (
   assign row_done = data_write && writer_last;
   assign sent_warm_next = sent_warm == WARM_ROWS ? sent_warm : sent_warm + 5'd1;
 
+  // writer
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       writer_data <= 1'b0;
@@ -398,7 +396,8 @@ module fecd_egress (
   end
 
   // clean bits of rows m to m + 178
-  // only the sixteen taps are ever written, so the other positions shift on a gated clock with no select
+  // only the sixteen taps are written, so the other positions shift on a gated clock with no select. a row's flag
+  // words are only cleared or set whole, so bit 0 of either word stands for the row
   assign tap_write = return_valid && !discard && !writer_data;
   assign clean_shifted = {1'b0, clean_rows[SPAN-1:1]};
 
@@ -462,7 +461,7 @@ module fecd_egress (
     end
   end
 
-  // counters are sampled as the status header enters the FIFO
+  // counter samples
   fecd_clock_gate u_sample_gate (
     .clk         (clk_core),
     .enable      (status_write && status_word == '0),
@@ -499,6 +498,7 @@ module fecd_egress (
     end
   end
 
+  // crossing and host port
   fecd_egress_fifo u_fifo (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),

@@ -52,12 +52,10 @@ module fecd_egress_fifo (
   logic [63:0]      storage [DEPTH];
 
   // reset handshake
-  // Both pointers must return to zero together when either domain resets alone. Each side clears its pointers while it
-  // does not run: the host runs while it sees core_alive, and the core runs while core_alive comes back from the host.
-  // After its own reset the core holds core_alive low until that echo is low, so the host has seen the reset and
-  // cleared its side before the core writes again, however short the reset was. A pointer reaches the other side
-  // through one stage more than the run state that changes with it, so the reader stops before it can see a pointer
-  // torn by the reset.
+  // both pointers return to zero together when either domain resets alone. each side clears its pointers while it
+  // does not run. the host runs while it sees core_alive, the core while core_alive comes back from the host, and after
+  // a reset core_alive stays low until that echo falls, so the host clears its side first however short the reset.
+  // pointers cross through one stage more than the run state, so a reader stops before it can see a torn pointer
   fecd_sync u_alive_echo (
     .clk      (clk_core),
     .rst_n    (rst_core_n),
@@ -65,7 +63,7 @@ module fecd_egress_fifo (
     .sync_out (alive_echo)
   );
 
-  // the echo holds a sample taken after the reset from the second edge on
+  // the echo is a sample taken after the reset from the second edge on
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       core_settle <= '0;
@@ -91,8 +89,7 @@ module fecd_egress_fifo (
   assign host_fifo_rst_n = rst_host_n && host_run;
 
   // write side
-  // a word is registered on its way in, so the write data reaches the sixteen entries straight from a flop, and the
-  // staged word already counts as held
+  // a word is staged in a register on its way in and already counts as held
   always_ff @(posedge clk_core) begin
     if (!core_fifo_rst_n) begin
       staged <= 1'b0;

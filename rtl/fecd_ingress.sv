@@ -136,7 +136,7 @@ module fecd_ingress (
     end
   end
 
-  // the parse state above already describes the word at the port, so the pulse comes in the cycle the last word is accepted
+  // the parse state already describes the word at the port, so the pulse comes in the cycle the last word is accepted
   assign row_accepted = accept && ing_last && state_next == EXPECT_COLUMN && column_next == LAST_COLUMN;
   assign row_accepted_row = accepted_row;
 
@@ -148,6 +148,7 @@ module fecd_ingress (
     end
   end
 
+  // dropped packets
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropped_packets <= '0;
@@ -181,8 +182,7 @@ module fecd_ingress (
   end
 
   // row word queue
-  // ing_ready is registered, so a word accepted while the buffer stalls still needs a place: three entries hold the
-  // word being offered, the word in the port register and the one accepted in the cycle before ready falls
+  // ing_ready is registered, so up to three words arrive after the buffer stalls and the queue holds them all
   assign take = row_word_valid && row_word_ready;
   assign queue_count_next = queue_count + 2'(push) - 2'(take);
 
