@@ -1,0 +1,27 @@
+====
+Runs
+====
+
+Each row is one run that decided something. Times are slack at the slow corner unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 01
+     - synthesis, ENGINES = 2, 3, 4
+     - +14, -3, -98 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 33,939 / 38,993 / 44,465 (cells)
+     - 01-trial-synthesis.rst
