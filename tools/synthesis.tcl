@@ -26,6 +26,9 @@ set_reset_inputs {rst_core_n rst_host_n}
 # design
 read_rtl -top thames_fecd -parameter ENGINES=$engines {*}$files
 read_sdc -read_dir /opt/signoff $sdc
+# the port budgets count from the mean clock arrival at the registers, where the depth of the tree cancels,
+# so the clocks arrive as given here instead of through an estimated tree
+set_clock_latency 0 [all_clocks]
 
 synthesize -stages $output/stages
 report_results > $output/results.txt
