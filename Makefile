@@ -21,8 +21,8 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(TECHNOLOGY) $(SDC) $(LAYOUT_H
 LAYOUT_ENV := FLOW_BUILD=$(BUILD) FLOW_TECHNOLOGY=$(TECHNOLOGY) FLOW_SDC=$(SDC) \
 	FLOW_NETLIST=$(NETLIST) FLOW_HOOKS=$(LAYOUT_HOOKS)
 
-.PHONY: help technology synth synth-counts floorplan pdn place cts route gds layout \
-	check-floorplan check-vt signoff-early FORCE
+.PHONY: help technology synth synth-counts floorplan pdn place cts route gds \
+	check-floorplan check-vt check-selftest signoff-early FORCE
 
 help:
 	@echo "make synth            synthesis at ENGINES=$(ENGINES)"
@@ -30,6 +30,7 @@ help:
 	@echo "make floorplan | pdn | place | cts | route | gds"
 	@echo "make check-floorplan  floorplan, scan and layer targets on the placed design"
 	@echo "make check-vt         SLVT share of the placed design"
+	@echo "make check-selftest   each check run on damaged inputs, where it must fail"
 	@echo "make signoff-early    constraints and taps on the placed design"
 
 # stamps, renewed only when an input's content changes
@@ -96,13 +97,27 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 $(BUILD)/routed.odb: $(STAMPS)/route
 	$(LAYOUT_ENV) $(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1
 
+# GDS, the routed DEF merged with the kit's cell and memory layouts
+KLAYOUT ?= klayout
+STAMP_INPUTS_gds = $(BUILD)/final.def flow/gds.py $(TECHNOLOGY)
+
+gds: $(BUILD)/final.gds
+
+$(STAMPS)/gds: $(BUILD)/routed.odb
+
+$(BUILD)/final.gds: $(STAMPS)/gds
+	$(KLAYOUT) -zz -rd def=$(BUILD)/final.def -rd output=$@ -rd technology=$(TECHNOLOGY) -r flow/gds.py > $(BUILD)/gds.log 2>&1
+
 # checks
 check-floorplan: $(BUILD)/placed.odb
-	python3 scripts/check_floorplan $(BUILD)/placed.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan $(BUILD)/placed.def --settings flow/settings.tcl --technology $(TECHNOLOGY) \
 	  --chains $(BUILD)/reports/scan_chains.tsv --sdc $(SDC)
 
 check-vt: $(BUILD)/placed.odb
 	python3 scripts/check_vt_share $(BUILD)/placed.def
+
+check-selftest: $(BUILD)/placed.odb
+	bash scripts/check_selftest $(BUILD)
 
 signoff-early: $(BUILD)/placed.odb
 	$(SIGNOFF) signoff/thames_fecd.toml --early $(BUILD)/placed.def --out $(BUILD)/signoff-early

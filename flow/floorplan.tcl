@@ -12,6 +12,12 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {$value / double($::dbu)}] }
+proc gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
 proc dbu {value} { return [expr {round($value * $::dbu)}] }
 
 # scan flip-flops
@@ -50,7 +56,10 @@ set wall [expr {12 * $macro_width + 6 * $flow(pin_channel)}]
 set core_width [expr {max(sqrt($core_area * $flow(aspect)), $wall)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
-set rows [expr {round($core_area / $core_width / $row_height)}]
+# the height is a whole number of M4 pitches too, so that the pins of the north banks fall on tracks
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+set row_step [expr {$m4_pitch / [gcd [$site getHeight] $m4_pitch]}]
+set rows [expr {$row_step * round($core_area / $core_width / $row_height / $row_step)}]
 set core_height [expr {$rows * $row_height}]
 set margin $flow(core_margin)
 initialize_floorplan -site $tech(site) \
@@ -85,7 +94,8 @@ if {[dict size $banks] != 24 || [dict size $flags] != 3} {
   error "floorplan: found [dict size $banks] data banks and [dict size $flags] flag banks"
 }
 
-set channel [expr {floor(($core_ux - $core_lx - 12 * $macro_width) / 6.0 / $site_width) * $site_width}]
+set m5_pitch [um [[[ord::get_db_tech] findLayer M5] getPitch]]
+set channel [expr {floor(($core_ux - $core_lx - 12 * ($macro_width + $m5_pitch) - 6 * $flow(macro_back_gap)) / 6.0 / $site_width) * $site_width}]
 set pair_width [expr {2 * $macro_width + $channel}]
 
 proc edge_order {residues} {
@@ -105,26 +115,54 @@ proc snap {value step} {
 }
 
 set placed {}
+# the first track of a layer at or above a place, and the pitch
+proc track_after {layer value axis} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  set origin [lindex $lines 0]
+  set step [expr {[lindex $lines 1] - $origin}]
+  return [list [expr {$origin + $step * int(ceil(double($value - $origin) / $step))}] $step]
+}
+
+# a memory's pins reach the router only where an M5 track crosses them and an M4 track runs along them,
+# so each memory moves right to the first place where its pins meet both
 proc put_macro {inst x y orient} {
   global placed
+  set master [$inst getMaster]
+  set box [[lindex [[$master findMTerm clk] getMPins] 0] getGeometry]
+  set pin_box [lindex $box 0]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {$orient eq "MY"} {
+    set pin_x [expr {[$master getWidth] - $pin_x}]
+  }
+  set x_dbu [dbu $x]
+  lassign [track_after M5 [expr {$x_dbu + $pin_x}] x] track
+  set x_dbu [expr {$track - $pin_x}]
+  lassign [track_after M4 [expr {[dbu $y] + $pin_y}] y] track step
+  if {$track != [dbu $y] + $pin_y} {
+    error "floorplan: the pins of [$inst getName] at y $y miss the M4 tracks"
+  }
+  set x [um $x_dbu]
   set name [$inst getName]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   lappend placed [list $name $x $y $orient]
+  return [expr {$x + [um [$master getWidth]]}]
 }
 
 # six facing pairs per edge from the west corner, with the pins of each pair in the channel between them
 proc place_edge {order y} {
-  global banks core_lx macro_width channel pair_width
+  global banks core_lx channel
   set channels {}
   set x $core_lx
   for {set pair 0} {$pair < 6} {incr pair} {
     set left [dict get $banks [lindex $order [expr {2 * $pair}]]]
     set right [dict get $banks [lindex $order [expr {2 * $pair + 1}]]]
-    put_macro $left $x $y MY
-    put_macro $right [expr {$x + $macro_width + $channel}] $y R0
-    lappend channels [list [expr {$x + $macro_width}] [expr {$x + $macro_width + $channel}]]
-    set x [expr {$x + $pair_width}]
+    set mouth_start [put_macro $left $x $y MY]
+    set x [put_macro $right [expr {$mouth_start + $channel}] $y R0]
+    lappend channels [list $mouth_start [expr {$x - $::macro_width}]]
+    set x [expr {$x + $::flow(macro_back_gap)}]
   }
   return $channels
 }
@@ -134,14 +172,14 @@ set south_y $core_ly
 set north_channels [place_edge [edge_order {0 4 2 6}] $north_y]
 set south_channels [place_edge [edge_order {1 5 3 7}] $south_y]
 
-set middle_y [snap [expr {($core_ly + $core_uy - $macro_height) / 2.0}] $row_height]
+set middle_y [snap [expr {($core_ly + $core_uy - $macro_height) / 2.0}] [expr {$row_height * $row_step}]]
 set middle_x [snap [expr {($core_lx + $core_ux) / 2.0 - $pair_width / 2.0 - $macro_width / 2.0}] $site_width]
-put_macro [dict get $flags 0] $middle_x $middle_y MY
-put_macro [dict get $flags 1] [expr {$middle_x + $macro_width + $channel}] $middle_y R0
-put_macro [dict get $flags 2] [expr {$middle_x + $pair_width}] $middle_y MY
+set flag_0_end [put_macro [dict get $flags 0] $middle_x $middle_y MY]
+set flag_1_end [put_macro [dict get $flags 1] [expr {$flag_0_end + $channel}] $middle_y R0]
+set flag_2_end [put_macro [dict get $flags 2] [expr {$flag_1_end + $flow(macro_back_gap)}] $middle_y MY]
 set middle_channels [list \
-  [list [expr {$middle_x + $macro_width}] [expr {$middle_x + $macro_width + $channel}]] \
-  [list [expr {$middle_x + $pair_width + $macro_width}] [expr {$middle_x + $pair_width + $macro_width + $channel / 2.0}]]]
+  [list $flag_0_end [expr {$flag_1_end - $macro_width}]] \
+  [list $flag_2_end [expr {$flag_2_end + $channel / 2.0}]]]
 
 # taps
 # narrow rows in the pin channels get taps too, since hold buffers go there

@@ -1,4 +1,4 @@
-import os
+import re
 import sys
 
 import pya
@@ -27,6 +27,8 @@ def main():
     layout = pya.Layout()
     layout.read(def_file, options)
     top = layout.top_cell()
+    masters = set(re.findall(r"^\s*-\s+\S+\s+(\S+)", open(def_file).read().split("COMPONENTS", 1)[1].split("END COMPONENTS", 1)[0], re.M))
+    vias = {cell.name for cell in layout.each_cell()} - masters - {top.name}
 
     # every cell of the DEF takes its drawn layout from the kit's GDS in place of its LEF view
     sources = technology["cell_gds"] + technology["memory_gds"]
@@ -36,14 +38,18 @@ def main():
         library.read(path)
         for cell in library.each_cell():
             drawn.setdefault(cell.name, (library, cell.cell_index()))
+    # the kit draws no memory: its cell stays empty, as the kit's own flow leaves it
+    memory = technology["memory"][0]
     missing = []
     for cell in list(layout.each_cell()):
-        if cell.cell_index() == top.cell_index():
+        if cell.cell_index() == top.cell_index() or cell.name in vias:
             continue
         if cell.name not in drawn:
-            if cell.name.startswith(("VIA", "via")) or "_VIA" in cell.name or cell.name.startswith("M"):
-                continue
-            missing.append(cell.name)
+            if cell.name == memory:
+                cell.clear()
+                print(f"gds: {memory} has no drawn layout in the kit and stays empty")
+            else:
+                missing.append(cell.name)
             continue
         library, index = drawn[cell.name]
         cell.clear()

@@ -6,7 +6,7 @@ set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 
 # global placement, then the chains stitched by place
 hook pre_place
-global_placement -timing_driven -density $flow(place_density)
+global_placement -timing_driven -routability_driven -density $flow(place_density)
 scan_stitch $flow(scan_chains) $flow(scan_host_chains) $build/reports/scan_chains.txt
 
 # electrical repair; scan_en is held by case analysis yet needs its buffer tree

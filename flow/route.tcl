@@ -27,5 +27,5 @@ save_stage routed
 write_def $build/final.def
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $tech(rcx_rules)
+extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing
 report_stage routed

@@ -6,6 +6,8 @@ set flow(core_margin) 2.16
 # memories
 set flow(pin_channel) 10.0
 set flow(macro_halo) 0.54
+# banks back to back stand apart by the wide-metal spacing of M4, since their obstructions are wide metal
+set flow(macro_back_gap) 0.072
 set flow(channel_mouth) 6.0
 set flow(min_row_width) 2.0
 

@@ -34,15 +34,8 @@ CLOCK_INVERTERS = ["INVx4_ASAP7_75t_L", "INVx8_ASAP7_75t_L", "INVx13_ASAP7_75t_L
 TIE_HIGH = ("TIEHIx1_ASAP7_75t_L", "H")
 TIE_LOW = ("TIELOx1_ASAP7_75t_L", "L")
 TAP = "TAPCELL_ASAP7_75t_L"
-FILLERS = [
-    "DECAPx10_ASAP7_75t_L",
-    "DECAPx6_ASAP7_75t_L",
-    "DECAPx4_ASAP7_75t_L",
-    "DECAPx2_ASAP7_75t_L",
-    "DECAPx1_ASAP7_75t_L",
-    "FILLER_ASAP7_75t_L",
-    "FILLERxp5_ASAP7_75t_L",
-]
+# fillers of each flavour, since a gap takes the implant of its neighbours
+FILLER_STEMS = ["DECAPx10", "DECAPx6", "DECAPx4", "DECAPx2", "DECAPx1", "FILLER", "FILLERxp5"]
 HOLD_BUFFER = "BUFx2_ASAP7_75t_L"
 SITE = "asap7sc7p5t"
 
@@ -119,7 +112,8 @@ def main():
             sys.exit(f"technology: {cell} is not in the slow libraries")
         if cell in dont_use:
             sys.exit(f"technology: {cell} is both named and barred")
-    for cell in FILLERS + [TAP]:
+    fillers = [f"{stem}_ASAP7_75t_{VT_TAG[vt]}" for vt in vts for stem in FILLER_STEMS]
+    for cell in fillers + [TAP]:
         if cell not in physical:
             sys.exit(f"technology: {cell} is not in the cell LEF")
     if MEMORY not in lef_macros(memory_lef):
@@ -142,7 +136,8 @@ def main():
     lines.append(f"set tech(rcx_rules) {platform / 'rcx_patterns.rules'}")
     lines.append(f"set tech(lyt) {platform / 'KLayout' / 'asap7.lyt'}")
     lines.append(f"set tech(cell_gds) {tcl_list(platform / 'gds' / f'asap7sc7p5t_28_{VT_TAG[vt]}_220121a.gds' for vt in vts)}")
-    lines.append(f"set tech(memory_gds) {platform / 'gds' / f'{MEMORY}.gds'}")
+    memory_gds = platform / "gds" / f"{MEMORY}.gds"
+    lines.append(f"set tech(memory_gds) {tcl_list([memory_gds] if memory_gds.is_file() else [])}")
     lines.append("")
     for pattern, reason in EXCLUDED:
         lines.append(f"# barred: {reason}")
@@ -157,7 +152,7 @@ def main():
     lines.append(f"set tech(tie_high) {tcl_list(TIE_HIGH)}")
     lines.append(f"set tech(tie_low) {tcl_list(TIE_LOW)}")
     lines.append(f"set tech(tap) {TAP}")
-    lines.append(f"set tech(fillers) {tcl_list(FILLERS)}")
+    lines.append(f"set tech(fillers) {tcl_list(fillers)}")
 
     output = Path(args.output)
     output.parent.mkdir(parents=True, exist_ok=True)
