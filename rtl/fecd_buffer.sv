@@ -27,8 +27,10 @@ module fecd_buffer
   output logic [1:0][4:0]                reserved_bank,
   output logic [DATA_BANKS-1:0][63:0]    bank_read_data,
   input  bank_write_t [2*ENGINES-1:0]    writeback_write,
+  input  logic [2*ENGINES-1:0]           writeback_write_yield,
   output logic [2*ENGINES-1:0]           writeback_write_grant,
   input  bank_read_t [2*ENGINES-1:0]     writeback_read,
+  input  logic [2*ENGINES-1:0]           writeback_read_yield,
   output logic [2*ENGINES-1:0]           writeback_read_grant,
   input  logic                           egress_read_valid,
   input  logic                           egress_read_flag,
@@ -248,12 +250,10 @@ module fecd_buffer
 
   assign stage_ring_row = row_mod400(stage_row);
 
-  // words are chosen three cycles before the access, so the write-back can leave their banks alone; ingress
-  // follows only the decode reads, which the choice already avoids, so a chosen word is always granted
+  // a word is chosen three cycles before its access, so the write-back can avoid its bank, and it is always granted,
+  // since ingress yields only to the decode reads that the choice avoids
   for (genvar port = 0; port < 2; port++) begin : g_take
     assign pool_take[port] = write_port[port].valid;
-
-    assert property (@(posedge clk) disable iff (!rst_n) write_port[port].valid |-> write_grant[port]);
   end
 
   assign pool_kept = pool_count - 4'(pool_take[0]) - 4'(pool_take[1]);
@@ -485,10 +485,10 @@ module fecd_buffer
 
   // bank arbitration: decode reads, ingress, write-back, egress
   assign write_port[WRITE_PORTS-1:3] = writeback_write;
-  assign writeback_write_grant = write_grant[WRITE_PORTS-1:3];
   assign read_port[EGRESS_PORT-1:0] = writeback_read;
-  assign writeback_read_grant = read_grant[EGRESS_PORT-1:0];
 
+  logic [BANKS-1:0]                  fixed_taken;
+  logic [BANKS-1:0]                  writeback_taken;
   logic [BANKS-1:0][WRITE_PORTS-1:0] bank_write_grant;
   logic [BANKS-1:0][READ_PORTS-1:0]  bank_read_grant;
   logic [BANKS-1:0]                  bank_enable_next;
@@ -496,21 +496,36 @@ module fecd_buffer
   logic [BANKS-1:0][7:0]             bank_address_next;
   logic [BANKS-1:0][63:0]            bank_data_next;
 
-  // write-back requests never share a bank, so their order here does not matter; the clear port carries zeros
+  // decode reads, ingress words and clears never meet, and write-back requests that share a bank have yielded to
+  // one another, so each request is checked only against the requesters above it
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic taken;
-      taken = b < DATA_BANKS ? decode_hit[b] : 1'b0;
+      fixed_taken[b] = b < DATA_BANKS ? decode_hit[b] : 1'b0;
+      writeback_taken[b] = 1'b0;
+      for (int p = 0; p < 3; p++) begin
+        fixed_taken[b] = fixed_taken[b] || (write_port[p].valid && write_port[p].bank == 5'(b));
+      end
+      for (int p = 0; p < 2 * ENGINES; p++) begin
+        writeback_taken[b] = writeback_taken[b] || (writeback_write[p].valid && writeback_write[p].bank == 5'(b));
+        writeback_taken[b] = writeback_taken[b] || (writeback_read[p].valid && writeback_read[p].bank == 5'(b));
+      end
+    end
+    for (int p = 0; p < WRITE_PORTS; p++) begin
+      write_grant[p] = p < 3 ? write_port[p].valid : write_port[p].valid && !writeback_write_yield[p - 3] && !fixed_taken[write_port[p].bank];
+    end
+    for (int p = 0; p < EGRESS_PORT; p++) begin
+      read_grant[p] = read_port[p].valid && !writeback_read_yield[p] && !fixed_taken[read_port[p].bank];
+    end
+    read_grant[EGRESS_PORT] = read_port[EGRESS_PORT].valid && !fixed_taken[read_port[EGRESS_PORT].bank] && !writeback_taken[read_port[EGRESS_PORT].bank];
+    for (int b = 0; b < BANKS; b++) begin
       for (int p = 0; p < WRITE_PORTS; p++) begin
-        bank_write_grant[b][p] = write_port[p].valid && write_port[p].bank == 5'(b) && !taken;
-        taken = taken || bank_write_grant[b][p];
+        bank_write_grant[b][p] = write_grant[p] && write_port[p].bank == 5'(b);
       end
       for (int p = 0; p < READ_PORTS; p++) begin
-        bank_read_grant[b][p] = read_port[p].valid && read_port[p].bank == 5'(b) && !taken;
-        taken = taken || bank_read_grant[b][p];
+        bank_read_grant[b][p] = read_grant[p] && read_port[p].bank == 5'(b);
       end
-      bank_enable_next[b] = taken;
       bank_write_next[b] = |bank_write_grant[b];
+      bank_enable_next[b] = (b < DATA_BANKS && decode_hit[b]) || bank_write_next[b] || |bank_read_grant[b];
       bank_address_next[b] = b < DATA_BANKS && decode_hit[b] ? decode_address[b] : '0;
       bank_data_next[b] = '0;
       for (int p = 0; p < WRITE_PORTS; p++) begin
@@ -525,12 +540,14 @@ module fecd_buffer
     end
   end
 
-  always_comb begin
-    write_grant = '0;
-    read_grant = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      write_grant = write_grant | bank_write_grant[b];
-      read_grant = read_grant | bank_read_grant[b];
+  assign writeback_write_grant = write_grant[WRITE_PORTS-1:3];
+  assign writeback_read_grant = read_grant[EGRESS_PORT-1:0];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
+    if (b < DATA_BANKS) begin : g_data
+      assert property (@(posedge clk) disable iff (!rst_n) $onehot0({decode_hit[b], bank_write_grant[b], bank_read_grant[b]}));
+    end else begin : g_flag
+      assert property (@(posedge clk) disable iff (!rst_n) $onehot0({bank_write_grant[b], bank_read_grant[b]}));
     end
   end
 

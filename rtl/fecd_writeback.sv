@@ -33,8 +33,10 @@ module fecd_writeback
   input  logic [DATA_BANKS-1:0][63:0]           read_data,
   input  logic [3:0]                            tick_count,
   output bank_write_t [2*ENGINES-1:0]           write_request,
+  output logic [2*ENGINES-1:0]                  write_yield,
   input  logic [2*ENGINES-1:0]                  write_grant,
   output bank_read_t [2*ENGINES-1:0]            read_request,
+  output logic [2*ENGINES-1:0]                  read_yield,
   input  logic [2*ENGINES-1:0]                  read_grant,
   output logic [31:0]                           count_clean,
   output logic [31:0]                           count_corrected,
@@ -62,15 +64,15 @@ module fecd_writeback
   logic [ENGINES-1:0]                     unit_uncorrectable;
   bank_write_t [2*ENGINES-1:0]            write_port;
   bank_read_t [2*ENGINES-1:0]             read_port;
-  logic [2*ENGINES-1:0][3:0]              write_entry;
-  logic [2*ENGINES-1:0][3:0]              read_entry;
+  logic [2*ENGINES-1:0][3:0]              write_age;
+  logic [2*ENGINES-1:0][3:0]              read_age;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_unit
     localparam int WRITE_LOW = 2 * e;
     localparam int WRITE_HIGH = 2 * e + 1;
     localparam int READ = 2 * e;
 
-    // clean codeword: both flag words of its row written all ones
+    // flag words of a clean codeword's row, written all ones
     logic       job_valid;
     logic [1:0] job_pending;
     ring_row_t  job_row;
@@ -245,7 +247,7 @@ module fecd_writeback
     logic [2*SLOTS-1:0][7:0]  slot_address;
     logic [2*SLOTS-1:0][63:0] slot_data;
 
-    // ports 0 and 1 write, port 2 reads virtual words and port 3 real words; every port offers afresh each cycle
+    // ports 0 and 1 write, port 2 reads virtual words and port 3 real words, each offering afresh every cycle
     logic [3:0][3:0]          offer_slot;
     logic [3:0][3:0]          request_slot;
     logic [2*SLOTS-1:0]       offered;
@@ -268,13 +270,13 @@ module fecd_writeback
     logic [1:0][63:0]         write_bypass;
     bank_write_t [1:0]        unit_write;
     bank_read_t [1:0]         unit_read;
-    logic [1:0][3:0]          unit_write_entry;
-    logic [1:0][3:0]          unit_read_entry;
+    logic [1:0][3:0]          unit_write_age;
+    logic [1:0][3:0]          unit_read_age;
 
     assign write_port[WRITE_LOW +: 2] = unit_write;
     assign read_port[READ +: 2] = unit_read;
-    assign write_entry[WRITE_LOW +: 2] = unit_write_entry;
-    assign read_entry[READ +: 2] = unit_read_entry;
+    assign write_age[WRITE_LOW +: 2] = unit_write_age;
+    assign read_age[READ +: 2] = unit_read_age;
 
     assign found_word = {real_found, virtual_found};
     assign found_slot[0] = {search_parity, 3'(found_base)};
@@ -293,7 +295,7 @@ module fecd_writeback
       end
     end
 
-    // reads: the oldest waiting word of the port's kind, else a word found now
+    // reads take the oldest waiting word of the port's kind, else a word found now
     for (genvar t = 0; t < 2; t++) begin : g_read_pick
       always_comb begin
         offer_slot[2 + t] = found_slot[t];
@@ -309,7 +311,7 @@ module fecd_writeback
       assign read_direct[t] = !read_found[t] && found_word[t] && !bank_taken(found_bank[t]) && !found_overflow;
     end
 
-    // writes: the job's flag words first, then the lowest and the highest ready slot
+    // writes take a clean codeword's flag words first, then the lowest and the highest ready slot
     always_comb begin
       write_low_pick = '0;
       write_high_pick = '0;
@@ -337,9 +339,9 @@ module fecd_writeback
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         unit_write <= '0;
-        unit_write_entry <= '0;
+        unit_write_age <= '0;
         unit_read <= '0;
-        unit_read_entry <= '0;
+        unit_read_age <= '0;
         request_slot <= '0;
         job_in_port <= 1'b0;
         job_port_half <= 1'b0;
@@ -368,28 +370,28 @@ module fecd_writeback
           unit_write[0].bank <= flag_bank(job_row, job_half);
           unit_write[0].address <= flag_address(job_row, job_half);
           unit_write[0].data <= job_half ? FLAG_WORD_B : FLAG_WORD_A;
-          unit_write_entry[0] <= job_entry;
+          unit_write_age[0] <= tick_count - job_entry;
         end else begin
           unit_write[0].bank <= slot_bank[write_low_pick];
           unit_write[0].address <= slot_address[write_low_pick];
           unit_write[0].data <= slot_data[write_low_pick] ^ write_bypass[0];
-          unit_write_entry[0] <= context_entry[write_low_pick / 4'(SLOTS)];
+          unit_write_age[0] <= tick_count - context_entry[write_low_pick / 4'(SLOTS)];
         end
         unit_write[1].valid <= write_found && (job_offer || write_high_pick != write_low_pick);
         unit_write[1].bank <= slot_bank[write_high_pick];
         unit_write[1].address <= slot_address[write_high_pick];
         unit_write[1].data <= slot_data[write_high_pick] ^ write_bypass[1];
-        unit_write_entry[1] <= context_entry[write_high_pick / 4'(SLOTS)];
+        unit_write_age[1] <= tick_count - context_entry[write_high_pick / 4'(SLOTS)];
         for (int t = 0; t < 2; t++) begin
           unit_read[t].valid <= read_found[t] || read_direct[t];
           if (read_found[t]) begin
             unit_read[t].bank <= slot_bank[offer_slot[2 + t]];
             unit_read[t].address <= slot_address[offer_slot[2 + t]];
-            unit_read_entry[t] <= context_entry[offer_slot[2 + t] / 4'(SLOTS)];
+            unit_read_age[t] <= tick_count - context_entry[offer_slot[2 + t] / 4'(SLOTS)];
           end else begin
             unit_read[t].bank <= found_bank[t];
             unit_read[t].address <= found_address[t];
-            unit_read_entry[t] <= search_entry;
+            unit_read_age[t] <= tick_count - search_entry;
           end
         end
         request_slot <= offer_slot;
@@ -580,7 +582,8 @@ module fecd_writeback
     assert property (@(posedge clk) disable iff (!rst_n) !(context_done[0] && context_done[1]));
   end
 
-  // two write-back requests for one bank: the older decode goes first, and a decode's reads before its writes
+  // of two write-back requests for one bank the older decode goes first, and a decode's reads before its writes
+  // ages are taken as the requests are offered, so they compare without the tick count
   localparam int PORTS = 4 * ENGINES;
 
   logic [PORTS-1:0]      port_valid;
@@ -592,10 +595,10 @@ module fecd_writeback
     for (int i = 0; i < 2 * ENGINES; i++) begin
       port_valid[i] = read_port[i].valid;
       port_bank[i] = read_port[i].bank;
-      port_age[i] = tick_count - read_entry[i];
+      port_age[i] = read_age[i];
       port_valid[2 * ENGINES + i] = write_port[i].valid;
       port_bank[2 * ENGINES + i] = write_port[i].bank;
-      port_age[2 * ENGINES + i] = tick_count - write_entry[i];
+      port_age[2 * ENGINES + i] = write_age[i];
     end
     for (int i = 0; i < PORTS; i++) begin
       port_yield[i] = 1'b0;
@@ -607,13 +610,12 @@ module fecd_writeback
         end
       end
     end
-    for (int i = 0; i < 2 * ENGINES; i++) begin
-      read_request[i] = read_port[i];
-      read_request[i].valid = read_port[i].valid && !port_yield[i];
-      write_request[i] = write_port[i];
-      write_request[i].valid = write_port[i].valid && !port_yield[2 * ENGINES + i];
-    end
   end
+
+  assign read_request = read_port;
+  assign write_request = write_port;
+  assign read_yield = port_yield[2*ENGINES-1:0];
+  assign write_yield = port_yield[PORTS-1:2*ENGINES];
 
   // scheduler and counters
   always_comb begin

@@ -77,8 +77,8 @@ module thames_fecd
   );
 
   // row r starts only once row r - 384 has left egress
-  // the next row is counted at the port, since the ingress passes words on a few cycles later; the row after an
-  // accepted last word is checked in that same cycle, so ready can fall before the next header and never inside a packet
+  // the next row is counted at the port, since the ingress passes its words on a few cycles later, and the row after an
+  // accepted last word is checked in that same cycle, so that ready falls between packets only
   row_t port_row;
   row_t next_row;
 
@@ -108,8 +108,10 @@ module thames_fecd
   logic [1:0][4:0]                 reserved_bank;
   logic [DATA_BANKS-1:0][63:0]     read_data;
   bank_write_t [2*ENGINES-1:0]     writeback_write;
+  logic [2*ENGINES-1:0]            writeback_write_yield;
   logic [2*ENGINES-1:0]            writeback_write_grant;
   bank_read_t [2*ENGINES-1:0]      writeback_read;
+  logic [2*ENGINES-1:0]            writeback_read_yield;
   logic [2*ENGINES-1:0]            writeback_read_grant;
   logic                            egress_read_valid;
   logic                            egress_read_flag;
@@ -146,8 +148,10 @@ module thames_fecd
     .reserved_bank      (reserved_bank),
     .bank_read_data     (read_data),
     .writeback_write       (writeback_write),
+    .writeback_write_yield (writeback_write_yield),
     .writeback_write_grant (writeback_write_grant),
     .writeback_read        (writeback_read),
+    .writeback_read_yield  (writeback_read_yield),
     .writeback_read_grant  (writeback_read_grant),
     .egress_read_valid  (egress_read_valid),
     .egress_read_flag   (egress_read_flag),
@@ -315,8 +319,10 @@ module thames_fecd
     .read_data           (read_data),
     .tick_count          (tick_count),
     .write_request       (writeback_write),
+    .write_yield         (writeback_write_yield),
     .write_grant         (writeback_write_grant),
     .read_request        (writeback_read),
+    .read_yield          (writeback_read_yield),
     .read_grant          (writeback_read_grant),
     .count_clean         (count_clean),
     .count_corrected     (count_corrected),
