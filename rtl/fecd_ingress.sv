@@ -212,8 +212,23 @@ module fecd_ingress (
   end
 
   assign row_word_valid = queue_count != '0;
-  assign row_word_data = queue_data[read_slot];
-  assign row_word_column = queue_column[read_slot];
+
+  always_comb begin
+    case (read_slot)
+      2'd0: begin
+        row_word_data = queue_data[0];
+        row_word_column = queue_column[0];
+      end
+      2'd1: begin
+        row_word_data = queue_data[1];
+        row_word_column = queue_column[1];
+      end
+      default: begin
+        row_word_data = queue_data[2];
+        row_word_column = queue_column[2];
+      end
+    endcase
+  end
   assign row_word_row = write_row;
 
   // only a well-formed row writes column 14, so the row number moves on with it and a dropped row's number is reused
