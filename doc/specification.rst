@@ -153,7 +153,7 @@ Row m is final from the first frame f with N(f) at least m + 370, once no decode
 
 A new row r may start only when row r - 384 has left egress. The buffer therefore holds the 370 live rows, the row being written and up to 13 rows waiting for egress. The data banks could hold 29 waiting rows, but the flag ring of 384 rows limits the wait, because the egress header reads the flag words of its own row.
 
-The row packet header carries the confirmed mask: bit c is set when the symbols of column c are anchored, read from the flag banks as the flag bit of row m, column c, symbol 0, or that of row m + d(c), column c, symbol 0. All flag bits of a row are equal, since a row's flag words are only ever cleared or set whole.
+The row packet header carries the confirmed mask: bit c is set when the symbols of column c are anchored, that is, when the flag bits of row m or those of row m + d(c) are set. All flag bits of a row are equal, since a row's flag words are only ever cleared or set whole, and they no longer change once the row's codeword has left the window. The egress therefore reads flag word A of each row once and keeps the clean bits of rows m to m + 178 in a register.
 
 Status packets are inserted after every STATUS_INTERVAL-th row packet, as described in the interface description.
 
@@ -200,7 +200,7 @@ requester      accesses in one row period (23.3 cycles, 24 banks)
 =============  ===================================================
 decode reads   175
 ingress        15 data writes and 2 flag clears
-egress         13 data reads and 17 flag reads
+egress         13 data reads and 1 flag read
 write-back     up to 16 for each decode that corrects, 2 flag writes for each clean codeword
 =============  ===================================================
 
