@@ -1,7 +1,7 @@
 module thames_fecd
   import fecd_pkg::*;
 #(
-  parameter int ENGINES = 3
+  parameter int ENGINES = 2
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -77,21 +77,26 @@ module thames_fecd
   );
 
   // row r starts only once row r - 384 has left egress
-  // the next row is counted at the port, since the ingress passes its words on a few cycles later, and the row after an
-  // accepted last word is checked in that same cycle, so that ready falls between packets only
+  // the next row is counted at the port, since the ingress passes its words on a few cycles later
+  // the row after an accepted last word is checked in that same cycle, so that ready falls between packets only, and as
+  // row_accepted comes straight from the port, both answers are prepared from registers and it only selects one
   row_t port_row;
-  row_t next_row;
+  logic port_row_free;
+  logic following_row_free;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       port_row <= '0;
     end else if (row_accepted) begin
-      port_row <= next_row;
+      port_row <= row_increment(port_row);
     end
   end
 
-  assign next_row = row_accepted ? row_increment(row_accepted_row) : port_row;
-  assign row_slot_free = row_difference(next_row, sent_row) < 14'd384;
+  assign port_row_free = row_difference(port_row, sent_row) < 14'd384;
+  assign following_row_free = row_difference(row_increment(port_row), sent_row) < 14'd384;
+  assign row_slot_free = row_accepted ? following_row_free : port_row_free;
+
+  assert property (@(posedge clk_core) disable iff (!rst_n) row_accepted |-> row_accepted_row == port_row);
 
   // buffer
   logic                            row_complete;
