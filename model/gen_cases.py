@@ -540,7 +540,7 @@ def run_host_reset(engines):
     run.epochs.append((0, schedule.items, None))
     run.streams.append(stream)
     run.kind = "host_reset"
-    run.event = (ends[462] + 64 + 20, 150)
+    run.event = (ends[462] + 64 + 10, 150)
     run.error_rate = "The symbol error rate is 1e-2, with at most 8 errors in a codeword."
     return run
 
@@ -744,7 +744,7 @@ def run_table(summaries):
 
 def main():
     parser = argparse.ArgumentParser(description="write the bench's test vectors from the reference model")
-    parser.add_argument("--engines", type=int, default=3, choices=[2, 3, 4])
+    parser.add_argument("--engines", type=int, default=2, choices=[2, 3, 4])
     parser.add_argument("--output", default="tests/cases")
     parser.add_argument("--only", nargs="*", help="runs to write (all by default)")
     arguments = parser.parse_args()
