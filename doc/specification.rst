@@ -223,6 +223,8 @@ fecd_egress         row reader, status packets, crossing FIFO                   
 
 The read lanes belong to the tick phases, not to the engines. An engine takes its phase's lanes through a select after the lane registers.
 
+ENGINES is 2. The trial synthesis of run 01 gave 107,653 cells with two engines, 143,223 with three and 185,174 with four, so every count misses the planned 85,000 by far and two engines come nearest. An engine alone is 20,700 cells, close to the estimate. The excess lies in the write-back and the bank buffer, whose ports and word storage grow with each engine, at about 15,000 cells an engine against the 4,000 a unit planned. The planned size of the block is therefore about 108,000 cells with two engines.
+
 Clocks, resets and modes
 ========================
 
