@@ -489,6 +489,7 @@ module fecd_buffer
 
   logic [BANKS-1:0]                  fixed_taken;
   logic [BANKS-1:0]                  writeback_taken;
+  logic [BANKS-1:0]                  writeback_granted;
   logic [BANKS-1:0][WRITE_PORTS-1:0] bank_write_grant;
   logic [BANKS-1:0][READ_PORTS-1:0]  bank_read_grant;
   logic [BANKS-1:0]                  bank_enable_next;
@@ -502,12 +503,15 @@ module fecd_buffer
     for (int b = 0; b < BANKS; b++) begin
       fixed_taken[b] = b < DATA_BANKS ? decode_hit[b] : 1'b0;
       writeback_taken[b] = 1'b0;
+      writeback_granted[b] = 1'b0;
       for (int p = 0; p < 3; p++) begin
         fixed_taken[b] = fixed_taken[b] || (write_port[p].valid && write_port[p].bank == 5'(b));
       end
       for (int p = 0; p < 2 * ENGINES; p++) begin
         writeback_taken[b] = writeback_taken[b] || (writeback_write[p].valid && writeback_write[p].bank == 5'(b));
         writeback_taken[b] = writeback_taken[b] || (writeback_read[p].valid && writeback_read[p].bank == 5'(b));
+        writeback_granted[b] = writeback_granted[b] || (writeback_write[p].valid && !writeback_write_yield[p] && writeback_write[p].bank == 5'(b));
+        writeback_granted[b] = writeback_granted[b] || (writeback_read[p].valid && !writeback_read_yield[p] && writeback_read[p].bank == 5'(b));
       end
     end
     for (int p = 0; p < WRITE_PORTS; p++) begin
@@ -525,7 +529,7 @@ module fecd_buffer
         bank_read_grant[b][p] = read_grant[p] && read_port[p].bank == 5'(b);
       end
       bank_write_next[b] = |bank_write_grant[b];
-      bank_enable_next[b] = (b < DATA_BANKS && decode_hit[b]) || bank_write_next[b] || |bank_read_grant[b];
+      bank_enable_next[b] = fixed_taken[b] || writeback_granted[b] || (read_port[EGRESS_PORT].valid && read_port[EGRESS_PORT].bank == 5'(b));
       bank_address_next[b] = b < DATA_BANKS && decode_hit[b] ? decode_address[b] : '0;
       bank_data_next[b] = '0;
       for (int p = 0; p < WRITE_PORTS; p++) begin
@@ -546,6 +550,7 @@ module fecd_buffer
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
     if (b < DATA_BANKS) begin : g_data
       assert property (@(posedge clk) disable iff (!rst_n) $onehot0({decode_hit[b], bank_write_grant[b], bank_read_grant[b]}));
+      assert property (@(posedge clk) disable iff (!rst_n) bank_enable_next[b] == (decode_hit[b] || |bank_write_grant[b] || |bank_read_grant[b]));
     end else begin : g_flag
       assert property (@(posedge clk) disable iff (!rst_n) $onehot0({bank_write_grant[b], bank_read_grant[b]}));
     end

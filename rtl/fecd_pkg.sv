@@ -99,10 +99,10 @@ package fecd_pkg;
 
   // difference of two rows modulo 400, between -399 and 399
   function automatic logic signed [9:0] ring400_difference(input ring_row_t minuend, input ring_row_t subtrahend);
-    return $signed({1'b0, minuend}) - $signed({1'b0, subtrahend});
+    return signed'({1'b0, minuend}) - signed'({1'b0, subtrahend});
   endfunction
 
-  // codewords at this difference share a word; their rows lie within 200 of each other, so d - 400 stands for d
+  // codewords at this difference share a word, and since their rows lie within 200 of each other, d - 400 stands for d
   function automatic logic shares_word(input logic signed [9:0] difference);
     logic hit;
     hit = difference == 10'sd0;

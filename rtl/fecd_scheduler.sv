@@ -32,7 +32,7 @@ module fecd_scheduler
 
   localparam int ENGINE_WIDTH = ENGINES > 1 ? $clog2(ENGINES) : 1;
 
-  // frame position: tick and decision at 0, 4, 8 and 12
+  // frame position, with ticks and decisions at 0, 4, 8 and 12
   logic [3:0] position;
   logic       sample;
   logic       slots;
@@ -151,7 +151,7 @@ module fecd_scheduler
     end
   end
 
-  // the four slots of the frame: rows B - 1, B, B - 3 and B - 2 below the sweep's top
+  // the frame's four slots, up to three rows below the top row B - 4j
   localparam logic [3:0][1:0] SLOT_OFFSET = {2'd2, 2'd3, 2'd0, 2'd1};
 
   ring_row_t [3:0] slot_row;
@@ -186,31 +186,53 @@ module fecd_scheduler
   logic [1:0] pending_phase;
   logic [ENGINE_WIDTH-1:0] pending_engine;
 
-  // overlap and finality share one comparison against every decode in flight
+  // overlap and finality share one comparison against every decode in flight, whose differences are taken a cycle
+  // ahead, so the overlap check at tick t sees the decodes in flight at t - 6 and the one decided for t - 4
   ring_row_t  compare_row;
+  ring_row_t  compared_row;
   logic       any_shares;
   logic       any_touches;
   logic [1:0] lookup_phase;
+  logic       before_lookup;
 
-  ring_row_t  final_ring_row;
+  ring_row_t                           final_ring_row;
+  logic [FLIGHT_ENTRIES:0]             difference_valid;
+  logic [FLIGHT_ENTRIES:0][9:0]        difference;
 
   assign lookup_phase = position[3:2] + 2'd2;
-  assign compare_row = lookup ? slot_row[lookup_phase] : final_ring_row;
+  assign before_lookup = position[1:0] == 2'd2;
+
+  always_comb begin
+    compare_row = final_ring_row;
+    if (slots) begin
+      compare_row = ring400_subtract(top_row, 9'(SLOT_OFFSET[0]));
+    end else if (before_lookup) begin
+      compare_row = slot_row[lookup_phase];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compared_row <= '0;
+      difference_valid <= '0;
+      difference <= '0;
+    end else begin
+      compared_row <= compare_row;
+      for (int k = 0; k < FLIGHT_ENTRIES; k++) begin
+        difference_valid[k] <= flight_valid[k];
+        difference[k] <= ring400_difference(compare_row, flight_row[k]);
+      end
+      difference_valid[FLIGHT_ENTRIES] <= pending_valid;
+      difference[FLIGHT_ENTRIES] <= ring400_difference(compare_row, pending_row);
+    end
+  end
 
   always_comb begin
     any_shares = 1'b0;
     any_touches = 1'b0;
-    for (int k = 0; k < FLIGHT_ENTRIES; k++) begin
-      logic signed [9:0] difference;
-      difference = ring400_difference(compare_row, flight_row[k]);
-      any_shares = any_shares || (flight_valid[k] && shares_word(difference));
-      any_touches = any_touches || (flight_valid[k] && touches_row(difference));
-    end
-    begin
-      logic signed [9:0] difference;
-      difference = ring400_difference(compare_row, pending_row);
-      any_shares = any_shares || (pending_valid && shares_word(difference));
-      any_touches = any_touches || (pending_valid && touches_row(difference));
+    for (int k = 0; k <= FLIGHT_ENTRIES; k++) begin
+      any_shares = any_shares || (difference_valid[k] && shares_word(difference[k]));
+      any_touches = any_touches || (difference_valid[k] && touches_row(difference[k]));
     end
   end
 
@@ -359,6 +381,7 @@ module fecd_scheduler
   logic final_checked;
   logic final_advance;
 
+  // a check made for a row that has since become final is dropped
   assign final_advance = final_checked && final_clear;
 
   always_ff @(posedge clk) begin
@@ -368,7 +391,7 @@ module fecd_scheduler
       final_clear <= 1'b0;
       final_checked <= 1'b0;
     end else begin
-      final_checked <= !lookup && !final_advance;
+      final_checked <= !lookup && !final_advance && compared_row == final_ring_row;
       final_clear <= frame_valid && row_difference(frame_newest_full, final_row) >= 14'(FINAL_DISTANCE) && !any_touches;
       if (final_advance) begin
         final_row <= row_increment(final_row);

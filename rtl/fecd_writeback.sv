@@ -417,19 +417,20 @@ module fecd_writeback
       end
     end
 
-    // a slot takes returns only from the port of its kind
+    // a returning word merges into its slot, and a write offered in that cycle takes the merged word
     always_comb begin
       for (int i = 0; i < 2 * SLOTS; i++) begin
-        merging[i] = return_valid[slot_real[i]][2] && return_slot[slot_real[i]][2] == 4'(i);
-        merge_data[i] = return_data[slot_real[i]];
-      end
-      for (int k = 0; k < 2; k++) begin
-        write_bypass[k] = '0;
+        merging[i] = 1'b0;
+        merge_data[i] = '0;
         for (int t = 0; t < 2; t++) begin
-          if (return_valid[t][2] && return_slot[t][2] == offer_slot[k]) begin
-            write_bypass[k] = return_data[t];
+          if (return_valid[t][2] && return_slot[t][2] == 4'(i)) begin
+            merging[i] = 1'b1;
+            merge_data[i] = merge_data[i] | return_data[t];
           end
         end
+      end
+      for (int k = 0; k < 2; k++) begin
+        write_bypass[k] = merging[offer_slot[k]] ? return_data[slot_real[offer_slot[k]]] : 64'd0;
       end
     end
 

@@ -84,16 +84,22 @@ module thames_fecd
   logic port_row_free;
   logic following_row_free;
 
+  // sent_row only grows, so a check one cycle old errs only towards waiting
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       port_row <= '0;
+      port_row_free <= 1'b1;
+      following_row_free <= 1'b1;
     end else if (row_accepted) begin
       port_row <= row_increment(port_row);
+      port_row_free <= row_difference(row_increment(port_row), sent_row) < 14'd384;
+      following_row_free <= row_difference(row_increment(row_increment(port_row)), sent_row) < 14'd384;
+    end else begin
+      port_row_free <= row_difference(port_row, sent_row) < 14'd384;
+      following_row_free <= row_difference(row_increment(port_row), sent_row) < 14'd384;
     end
   end
 
-  assign port_row_free = row_difference(port_row, sent_row) < 14'd384;
-  assign following_row_free = row_difference(row_increment(port_row), sent_row) < 14'd384;
   assign row_slot_free = row_accepted ? following_row_free : port_row_free;
 
   assert property (@(posedge clk_core) disable iff (!rst_n) row_accepted |-> row_accepted_row == port_row);
