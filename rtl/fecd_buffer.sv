@@ -1,7 +1,7 @@
 module fecd_buffer
   import fecd_pkg::*;
 #(
-  parameter int ENGINES = 3
+  parameter int ENGINES = 2
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
@@ -514,20 +514,17 @@ module fecd_buffer
         writeback_granted[b] = writeback_granted[b] || (writeback_read[p].valid && !writeback_read_yield[p] && writeback_read[p].bank == 5'(b));
       end
     end
-    for (int p = 0; p < WRITE_PORTS; p++) begin
-      write_grant[p] = p < 3 ? write_port[p].valid : write_port[p].valid && !writeback_write_yield[p - 3] && !fixed_taken[write_port[p].bank];
-    end
-    for (int p = 0; p < EGRESS_PORT; p++) begin
-      read_grant[p] = read_port[p].valid && !writeback_read_yield[p] && !fixed_taken[read_port[p].bank];
-    end
-    read_grant[EGRESS_PORT] = read_port[EGRESS_PORT].valid && !fixed_taken[read_port[EGRESS_PORT].bank] && !writeback_taken[read_port[EGRESS_PORT].bank];
     for (int b = 0; b < BANKS; b++) begin
       for (int p = 0; p < WRITE_PORTS; p++) begin
-        bank_write_grant[b][p] = write_grant[p] && write_port[p].bank == 5'(b);
+        bank_write_grant[b][p] = write_port[p].valid && write_port[p].bank == 5'(b);
+        if (p >= 3) begin
+          bank_write_grant[b][p] = bank_write_grant[b][p] && !writeback_write_yield[p - 3] && !fixed_taken[b];
+        end
       end
-      for (int p = 0; p < READ_PORTS; p++) begin
-        bank_read_grant[b][p] = read_grant[p] && read_port[p].bank == 5'(b);
+      for (int p = 0; p < EGRESS_PORT; p++) begin
+        bank_read_grant[b][p] = read_port[p].valid && read_port[p].bank == 5'(b) && !writeback_read_yield[p] && !fixed_taken[b];
       end
+      bank_read_grant[b][EGRESS_PORT] = read_port[EGRESS_PORT].valid && read_port[EGRESS_PORT].bank == 5'(b) && !fixed_taken[b] && !writeback_taken[b];
       bank_write_next[b] = |bank_write_grant[b];
       bank_enable_next[b] = fixed_taken[b] || writeback_granted[b] || (read_port[EGRESS_PORT].valid && read_port[EGRESS_PORT].bank == 5'(b));
       bank_address_next[b] = b < DATA_BANKS && decode_hit[b] ? decode_address[b] : '0;
@@ -541,6 +538,15 @@ module fecd_buffer
       for (int p = 0; p < READ_PORTS; p++) begin
         bank_address_next[b] = bank_address_next[b] | (bank_read_grant[b][p] ? read_port[p].address : 8'd0);
       end
+    end
+  end
+
+  always_comb begin
+    write_grant = '0;
+    read_grant = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      write_grant = write_grant | bank_write_grant[b];
+      read_grant = read_grant | bank_read_grant[b];
     end
   end
 

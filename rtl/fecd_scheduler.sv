@@ -1,7 +1,7 @@
 module fecd_scheduler
   import fecd_pkg::*;
 #(
-  parameter int ENGINES = 3
+  parameter int ENGINES = 2
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,

@@ -1,7 +1,7 @@
 module fecd_writeback
   import fecd_pkg::*;
 #(
-  parameter int ENGINES = 3
+  parameter int ENGINES = 2
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -85,7 +85,7 @@ module fecd_writeback
     logic       job_offer;
 
     assign job_granted = job_in_port && write_grant[WRITE_LOW];
-    assign job_done = job_granted && (job_pending & ~(2'b01 << job_port_half)) == 2'b00;
+    assign job_done = job_valid && job_pending == 2'b00;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
