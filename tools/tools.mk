@@ -1,4 +1,4 @@
-# commands of the synthesis, layout and sign-off tools
+# commands of the synthesis, layout, simulation and sign-off tools
 
 THREADS ?= 8
 
@@ -6,3 +6,4 @@ SYNTHESIZE = gatesyn tools/synthesis.tcl
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 SIGNOFF = signoff run
 LAYOUT_HOOKS = tools/hooks.tcl
+SIMULATE = bash tools/simulate.sh
