@@ -190,6 +190,8 @@ module fecd_scheduler
   // ahead, so the overlap check at tick t sees the decodes in flight at t - 6 and the one decided for t - 4
   ring_row_t  compare_row;
   ring_row_t  compared_row;
+  ring_row_t  compare_ring_row;
+  ring_row_t  compared_ring_row;
   logic       any_shares;
   logic       any_touches;
   logic [1:0] lookup_phase;
@@ -204,8 +206,10 @@ module fecd_scheduler
 
   always_comb begin
     compare_row = final_ring_row;
+    compare_ring_row = slot_ring_row[lookup_phase];
     if (slots) begin
       compare_row = ring400_subtract(top_row, 9'(SLOT_OFFSET[0]));
+      compare_ring_row = ring384_subtract(top_ring_row, 9'(SLOT_OFFSET[0]));
     end else if (before_lookup) begin
       compare_row = slot_row[lookup_phase];
     end
@@ -214,10 +218,12 @@ module fecd_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compared_row <= '0;
+      compared_ring_row <= '0;
       difference_valid <= '0;
       difference <= '0;
     end else begin
       compared_row <= compare_row;
+      compared_ring_row <= compare_ring_row;
       for (int k = 0; k < FLIGHT_ENTRIES; k++) begin
         difference_valid[k] <= flight_valid[k];
         difference[k] <= ring400_difference(compare_row, flight_row[k]);
@@ -245,7 +251,7 @@ module fecd_scheduler
       slot_clean <= 1'b0;
       slot_overlap <= 1'b0;
     end else if (lookup) begin
-      slot_clean <= clean_ring[slot_ring_row[lookup_phase]];
+      slot_clean <= clean_ring[compared_ring_row];
       slot_overlap <= any_shares;
     end
   end

@@ -275,6 +275,18 @@ module fecd_writeback
 
     assign write_port[WRITE_LOW +: 2] = unit_write;
     assign read_port[READ +: 2] = unit_read;
+    logic [1:0][3:0]          context_age;
+    logic [3:0]               search_age;
+    logic [3:0]               job_age;
+
+    always_comb begin
+      for (int p = 0; p < 2; p++) begin
+        context_age[p] = tick_count - context_entry[p];
+      end
+      search_age = tick_count - search_entry;
+      job_age = tick_count - job_entry;
+    end
+
     assign write_age[WRITE_LOW +: 2] = unit_write_age;
     assign read_age[READ +: 2] = unit_read_age;
 
@@ -370,28 +382,28 @@ module fecd_writeback
           unit_write[0].bank <= flag_bank(job_row, job_half);
           unit_write[0].address <= flag_address(job_row, job_half);
           unit_write[0].data <= job_half ? FLAG_WORD_B : FLAG_WORD_A;
-          unit_write_age[0] <= tick_count - job_entry;
+          unit_write_age[0] <= job_age;
         end else begin
           unit_write[0].bank <= slot_bank[write_low_pick];
           unit_write[0].address <= slot_address[write_low_pick];
           unit_write[0].data <= slot_data[write_low_pick] ^ write_bypass[0];
-          unit_write_age[0] <= tick_count - context_entry[write_low_pick / 4'(SLOTS)];
+          unit_write_age[0] <= context_age[write_low_pick / 4'(SLOTS)];
         end
         unit_write[1].valid <= write_found && (job_offer || write_high_pick != write_low_pick);
         unit_write[1].bank <= slot_bank[write_high_pick];
         unit_write[1].address <= slot_address[write_high_pick];
         unit_write[1].data <= slot_data[write_high_pick] ^ write_bypass[1];
-        unit_write_age[1] <= tick_count - context_entry[write_high_pick / 4'(SLOTS)];
+        unit_write_age[1] <= context_age[write_high_pick / 4'(SLOTS)];
         for (int t = 0; t < 2; t++) begin
           unit_read[t].valid <= read_found[t] || read_direct[t];
           if (read_found[t]) begin
             unit_read[t].bank <= slot_bank[offer_slot[2 + t]];
             unit_read[t].address <= slot_address[offer_slot[2 + t]];
-            unit_read_age[t] <= tick_count - context_entry[offer_slot[2 + t] / 4'(SLOTS)];
+            unit_read_age[t] <= context_age[offer_slot[2 + t] / 4'(SLOTS)];
           end else begin
             unit_read[t].bank <= found_bank[t];
             unit_read[t].address <= found_address[t];
-            unit_read_age[t] <= tick_count - search_entry;
+            unit_read_age[t] <= search_age;
           end
         end
         request_slot <= offer_slot;

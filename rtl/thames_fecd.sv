@@ -80,29 +80,29 @@ module thames_fecd
   // the next row is counted at the port, since the ingress passes its words on a few cycles later
   // the row after an accepted last word is checked in that same cycle, so that ready falls between packets only, and as
   // row_accepted comes straight from the port, both answers are prepared from registers and it only selects one
-  row_t port_row;
-  logic port_row_free;
-  logic following_row_free;
+  row_t [2:0] port_row;
+  logic       port_row_free;
+  logic       following_row_free;
 
   // sent_row only grows, so a check one cycle old errs only towards waiting
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      port_row <= '0;
+      port_row <= {14'd2, 14'd1, 14'd0};
       port_row_free <= 1'b1;
       following_row_free <= 1'b1;
     end else if (row_accepted) begin
-      port_row <= row_increment(port_row);
-      port_row_free <= row_difference(row_increment(port_row), sent_row) < 14'd384;
-      following_row_free <= row_difference(row_increment(row_increment(port_row)), sent_row) < 14'd384;
+      port_row <= {row_increment(port_row[2]), port_row[2], port_row[1]};
+      port_row_free <= row_difference(port_row[1], sent_row) < 14'd384;
+      following_row_free <= row_difference(port_row[2], sent_row) < 14'd384;
     end else begin
-      port_row_free <= row_difference(port_row, sent_row) < 14'd384;
-      following_row_free <= row_difference(row_increment(port_row), sent_row) < 14'd384;
+      port_row_free <= row_difference(port_row[0], sent_row) < 14'd384;
+      following_row_free <= row_difference(port_row[1], sent_row) < 14'd384;
     end
   end
 
   assign row_slot_free = row_accepted ? following_row_free : port_row_free;
 
-  assert property (@(posedge clk_core) disable iff (!rst_n) row_accepted |-> row_accepted_row == port_row);
+  assert property (@(posedge clk_core) disable iff (!rst_n) row_accepted |-> row_accepted_row == port_row[0]);
 
   // buffer
   logic                            row_complete;
