@@ -123,3 +123,12 @@ signoff-early: $(BUILD)/placed.odb
 	$(SIGNOFF) signoff/thames_fecd.toml --early $(BUILD)/placed.def --out $(BUILD)/signoff-early
 
 FORCE:
+
+# simulation checks on the final layout
+.PHONY: scan-check xcheck
+
+scan-check:
+	SIMULATE="$(SIMULATE)" python3 scripts/scan_shift --layout $(BUILD)/final.def --chains $(BUILD)/reports/scan_chains.tsv
+
+xcheck:
+	SIMULATE="$(SIMULATE)" python3 scripts/xcheck --layout $(BUILD)/final.def --engines $(ENGINES)
