@@ -23,6 +23,7 @@ module fecd_buffer
   output logic [3:0][5:0]                real_select,
   output logic [3:0][5:0]                virtual_select,
   output logic [DATA_BANKS-1:0]          bank_busy_ahead,
+  output logic [DATA_BANKS-1:0]          bank_busy_far,
   output logic [1:0]                     reserved_valid,
   output logic [1:0][4:0]                reserved_bank,
   output logic [DATA_BANKS-1:0][63:0]    bank_read_data,
@@ -195,7 +196,6 @@ module fecd_buffer
 
   // decode reads by bank
   logic [DATA_BANKS-1:0]      decode_hit;
-  logic [DATA_BANKS-1:0]      bank_busy_far;
   logic [DATA_BANKS-1:0][7:0] decode_address;
 
   for (genvar b = 0; b < DATA_BANKS; b++) begin : g_decode_bank

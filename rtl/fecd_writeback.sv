@@ -28,6 +28,7 @@ module fecd_writeback
   output logic                                  clean_set,
   output ring_row_t                             clean_set_row,
   input  logic [DATA_BANKS-1:0]                 bank_busy_ahead,
+  input  logic [DATA_BANKS-1:0]                 bank_busy_far,
   input  logic [1:0]                            reserved_valid,
   input  logic [1:0][4:0]                       reserved_bank,
   input  logic [DATA_BANKS-1:0][63:0]           read_data,
@@ -49,9 +50,13 @@ module fecd_writeback
   localparam logic [63:0] FLAG_WORD_A = '1;
   localparam logic [63:0] FLAG_WORD_B = 64'h00ff_ffff_ffff_ffff;
 
-  // banks that the decode reads or the ingress has chosen for the access cycle
+  // banks that the ingress has chosen, and with the decode reads taken, for the access cycle
+  function automatic logic bank_reserved(input logic [4:0] bank);
+    return (reserved_valid[0] && reserved_bank[0] == bank) || (reserved_valid[1] && reserved_bank[1] == bank);
+  endfunction
+
   function automatic logic bank_taken(input logic [4:0] bank);
-    return bank_busy_ahead[bank] || (reserved_valid[0] && reserved_bank[0] == bank) || (reserved_valid[1] && reserved_bank[1] == bank);
+    return bank_busy_ahead[bank] || bank_reserved(bank);
   endfunction
 
   logic [ENGINES-1:0][FLIGHT_ENTRIES-1:0] unit_release;
@@ -246,6 +251,24 @@ module fecd_writeback
     logic [2*SLOTS-1:0][4:0]  slot_bank;
     logic [2*SLOTS-1:0][7:0]  slot_address;
     logic [2*SLOTS-1:0][63:0] slot_data;
+    logic [2*SLOTS-1:0]       slot_busy;
+
+    // each slot's bank is looked up a cycle ahead in the decode reads
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_busy <= '0;
+      end else begin
+        for (int i = 0; i < 2 * SLOTS; i++) begin
+          if (allocate_virtual[i]) begin
+            slot_busy[i] <= bank_busy_far[virtual_bank];
+          end else if (allocate_real[i]) begin
+            slot_busy[i] <= bank_busy_far[real_bank];
+          end else begin
+            slot_busy[i] <= bank_busy_far[slot_bank[i]];
+          end
+        end
+      end
+    end
 
     // ports 0 and 1 write, port 2 reads virtual words and port 3 real words, each offering afresh every cycle
     logic [3:0][3:0]          offer_slot;
@@ -313,7 +336,7 @@ module fecd_writeback
         offer_slot[2 + t] = found_slot[t];
         read_found[t] = 1'b0;
         for (int i = 2 * SLOTS - 1; i >= 0; i--) begin
-          if (slot_valid[i] && slot_real[i] == 1'(t) && !slot_read_issued[i] && !bank_taken(slot_bank[i]) && !offered[i]) begin
+          if (slot_valid[i] && slot_real[i] == 1'(t) && !slot_read_issued[i] && !slot_busy[i] && !bank_reserved(slot_bank[i]) && !offered[i]) begin
             offer_slot[2 + t] = 4'(i);
             read_found[t] = 1'b1;
           end
@@ -330,7 +353,7 @@ module fecd_writeback
       write_found = 1'b0;
       for (int i = 0; i < 2 * SLOTS; i++) begin
         write_candidate[i] = slot_valid[i] && context_commit[i / SLOTS] && (slot_ready[i] || merging[i]) && !slot_write_issued[i]
-          && !bank_taken(slot_bank[i]) && !offered[i];
+          && !slot_busy[i] && !bank_reserved(slot_bank[i]) && !offered[i];
         if (write_candidate[i]) begin
           write_high_pick = 4'(i);
           write_found = 1'b1;

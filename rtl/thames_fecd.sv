@@ -80,27 +80,30 @@ module thames_fecd
   // the next row is counted at the port, since the ingress passes its words on a few cycles later
   // the row after an accepted last word is checked in that same cycle, so that ready falls between packets only, and as
   // row_accepted comes straight from the port, both answers are prepared from registers and it only selects one
-  row_t [2:0] port_row;
+  row_t [1:0] port_row;
   logic       port_row_free;
   logic       following_row_free;
+  logic       row_passed;
 
   // sent_row only grows, so a check one cycle old errs only towards waiting
+  // the port row moves on a cycle after the last word, so that the port loads only the one-bit row_passed
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      port_row <= {14'd2, 14'd1, 14'd0};
+      row_passed <= 1'b0;
+      port_row <= {14'd1, 14'd0};
       port_row_free <= 1'b1;
       following_row_free <= 1'b1;
-    end else if (row_accepted) begin
-      port_row <= {row_increment(port_row[2]), port_row[2], port_row[1]};
-      port_row_free <= row_difference(port_row[1], sent_row) < 14'd384;
-      following_row_free <= row_difference(port_row[2], sent_row) < 14'd384;
     end else begin
-      port_row_free <= row_difference(port_row[0], sent_row) < 14'd384;
-      following_row_free <= row_difference(port_row[1], sent_row) < 14'd384;
+      row_passed <= row_accepted;
+      if (row_passed) begin
+        port_row <= {row_increment(port_row[1]), port_row[1]};
+      end
+      port_row_free <= row_difference(port_row[row_passed], sent_row) < 14'd384;
+      following_row_free <= row_difference(row_passed ? row_increment(port_row[1]) : port_row[1], sent_row) < 14'd384;
     end
   end
 
-  assign row_slot_free = row_accepted ? following_row_free : port_row_free;
+  assign row_slot_free = row_accepted || row_passed ? following_row_free : port_row_free;
 
   assert property (@(posedge clk_core) disable iff (!rst_n) row_accepted |-> row_accepted_row == port_row[0]);
 
@@ -115,6 +118,7 @@ module thames_fecd
   logic [3:0][5:0]                 real_select;
   logic [3:0][5:0]                 virtual_select;
   logic [DATA_BANKS-1:0]           bank_busy_ahead;
+  logic [DATA_BANKS-1:0]           bank_busy_far;
   logic [1:0]                      reserved_valid;
   logic [1:0][4:0]                 reserved_bank;
   logic [DATA_BANKS-1:0][63:0]     read_data;
@@ -155,6 +159,7 @@ module thames_fecd
     .real_select        (real_select),
     .virtual_select     (virtual_select),
     .bank_busy_ahead    (bank_busy_ahead),
+    .bank_busy_far      (bank_busy_far),
     .reserved_valid     (reserved_valid),
     .reserved_bank      (reserved_bank),
     .bank_read_data     (read_data),
@@ -325,6 +330,7 @@ module thames_fecd
     .clean_set           (clean_set),
     .clean_set_row       (clean_set_row),
     .bank_busy_ahead     (bank_busy_ahead),
+    .bank_busy_far       (bank_busy_far),
     .reserved_valid      (reserved_valid),
     .reserved_bank       (reserved_bank),
     .read_data           (read_data),
