@@ -23,15 +23,16 @@ set flow(supply_layers) {M8 M9}
 set flow(place_density) 0.70
 
 # clock tree, in ps
-set flow(clock_skew) 60
-set flow(clock_insertion) 380
+# the skew bound sits below the 60 ps cap, since paths into gated branches pay the full skew
+set flow(clock_skew) 30
 
 # scan
 set flow(scan_chains) 32
 set flow(scan_host_chains) {31}
 
 # setup margins, in ps
-set flow(setup_margin,place) 20
+# placement keeps what the clock tree and its hold buffers took in trial runs (29 ps, 4% of the period)
+set flow(setup_margin,place) 30
 set flow(setup_margin,cts) 10
 set flow(setup_margin,route) 5
 set flow(hold_margin) 10
