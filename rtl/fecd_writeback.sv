@@ -453,16 +453,20 @@ module fecd_writeback
     end
 
     // a returning word merges into its slot, and a write offered in that cycle takes the merged word
+    // the merging slot is found a cycle ahead
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        merging <= '0;
+      end else begin
+        for (int i = 0; i < 2 * SLOTS; i++) begin
+          merging[i] <= (return_valid[0][1] && return_slot[0][1] == 4'(i)) || (return_valid[1][1] && return_slot[1][1] == 4'(i));
+        end
+      end
+    end
+
     always_comb begin
       for (int i = 0; i < 2 * SLOTS; i++) begin
-        merging[i] = 1'b0;
-        merge_data[i] = '0;
-        for (int t = 0; t < 2; t++) begin
-          if (return_valid[t][2] && return_slot[t][2] == 4'(i)) begin
-            merging[i] = 1'b1;
-            merge_data[i] = merge_data[i] | return_data[t];
-          end
-        end
+        merge_data[i] = return_slot[1][2] == 4'(i) && return_valid[1][2] ? return_data[1] : return_data[0];
       end
       for (int k = 0; k < 2; k++) begin
         write_bypass[k] = merging[offer_slot[k]] ? return_data[slot_real[offer_slot[k]]] : 64'd0;
