@@ -248,7 +248,6 @@ module fecd_buffer
   logic [2:0]            removed_low;
   logic [2:0]            removed_high;
 
-  assign stage_ring_row = row_mod400(stage_row);
 
   // a word is chosen three cycles before its access, so the write-back can avoid its bank, and it is always granted,
   // since ingress yields only to the decode reads that the choice avoids
@@ -302,6 +301,7 @@ module fecd_buffer
     if (!rst_n) begin
       stage_valid <= 1'b0;
       stage_row <= '0;
+      stage_ring_row <= '0;
       stage_column <= '0;
       stage_data <= '0;
       row_word_ready <= 1'b0;
@@ -309,6 +309,7 @@ module fecd_buffer
       if (row_word_valid && row_word_ready) begin
         stage_valid <= 1'b1;
         stage_row <= row_word_row;
+        stage_ring_row <= row_mod400(row_word_row);
         stage_column <= row_word_column;
         stage_data <= row_word_data;
       end else if (stage_move) begin

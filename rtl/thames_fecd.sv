@@ -80,7 +80,7 @@ module thames_fecd
   // the next row is counted at the port, since the ingress passes its words on a few cycles later
   // the row after an accepted last word is checked in that same cycle, so that ready falls between packets only, and as
   // row_accepted comes straight from the port, both answers are prepared from registers and it only selects one
-  row_t [1:0] port_row;
+  row_t [2:0] port_row;
   logic       port_row_free;
   logic       following_row_free;
   logic       row_passed;
@@ -90,16 +90,16 @@ module thames_fecd
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       row_passed <= 1'b0;
-      port_row <= {14'd1, 14'd0};
+      port_row <= {14'd2, 14'd1, 14'd0};
       port_row_free <= 1'b1;
       following_row_free <= 1'b1;
     end else begin
       row_passed <= row_accepted;
       if (row_passed) begin
-        port_row <= {row_increment(port_row[1]), port_row[1]};
+        port_row <= {row_increment(port_row[2]), port_row[2], port_row[1]};
       end
       port_row_free <= row_difference(port_row[row_passed], sent_row) < 14'd384;
-      following_row_free <= row_difference(row_passed ? row_increment(port_row[1]) : port_row[1], sent_row) < 14'd384;
+      following_row_free <= row_difference(row_passed ? port_row[2] : port_row[1], sent_row) < 14'd384;
     end
   end
 
