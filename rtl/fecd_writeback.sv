@@ -86,11 +86,16 @@ module fecd_writeback
     logic       job_in_port;
     logic       job_port_half;
     logic       job_granted;
+    logic       job_granted_late;
+    logic       job_granted_half;
+    logic [1:0] job_remaining;
+    logic [1:0] job_offered;
     logic       job_done;
     logic       job_offer;
 
     assign job_granted = job_in_port && write_grant[WRITE_LOW];
-    assign job_done = job_valid && job_pending == 2'b00;
+    assign job_remaining = job_pending & ~({1'b0, job_granted_late} << job_granted_half);
+    assign job_done = job_valid && job_remaining == 2'b00;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -313,6 +318,32 @@ module fecd_writeback
     assign write_age[WRITE_LOW +: 2] = unit_write_age;
     assign read_age[READ +: 2] = unit_read_age;
 
+    // grants are taken in a cycle late, and until then their slots are not offered again
+    logic [1:0]         read_granted;
+    logic [1:0]         write_granted;
+    logic [3:0][3:0]    granted_slot;
+    logic [2*SLOTS-1:0] recent_read;
+    logic [2*SLOTS-1:0] recent_write;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_granted <= '0;
+        write_granted <= '0;
+        granted_slot <= '0;
+      end else begin
+        read_granted <= read_grant[READ +: 2];
+        write_granted <= {write_grant[WRITE_HIGH], write_grant[WRITE_LOW] && !job_in_port};
+        granted_slot <= request_slot;
+      end
+    end
+
+    always_comb begin
+      for (int i = 0; i < 2 * SLOTS; i++) begin
+        recent_read[i] = (read_granted[0] && granted_slot[2] == 4'(i)) || (read_granted[1] && granted_slot[3] == 4'(i));
+        recent_write[i] = (write_granted[0] && granted_slot[0] == 4'(i)) || (write_granted[1] && granted_slot[1] == 4'(i));
+      end
+    end
+
     assign found_word = {real_found, virtual_found};
     assign found_slot[0] = {search_parity, 3'(found_base)};
     assign found_slot[1] = {search_parity, 3'(found_base + 4'(virtual_found))};
@@ -321,7 +352,7 @@ module fecd_writeback
 
     always_comb begin
       for (int i = 0; i < 2 * SLOTS; i++) begin
-        offered[i] = 1'b0;
+        offered[i] = recent_read[i] || recent_write[i];
         offered[i] = offered[i] || (write_port[WRITE_LOW].valid && !job_in_port && request_slot[0] == 4'(i));
         offered[i] = offered[i] || (write_port[WRITE_HIGH].valid && request_slot[1] == 4'(i));
         for (int t = 0; t < 2; t++) begin
@@ -366,8 +397,10 @@ module fecd_writeback
       end
     end
 
-    assign job_half = !job_pending[0] || (job_in_port && write_port[WRITE_LOW].valid && !job_port_half && job_pending[1]);
-    assign job_offer = job_pending != 2'b00 && !(job_in_port && write_port[WRITE_LOW].valid && job_pending == (2'b01 << job_port_half));
+    // a half is not offered again while it is in the port or its grant is being taken in
+    assign job_offered = {1'b0, job_in_port && write_port[WRITE_LOW].valid} << job_port_half;
+    assign job_half = !(job_remaining[0] && !job_offered[0]);
+    assign job_offer = (job_remaining & ~job_offered) != 2'b00;
     assign offer_slot[0] = write_low_pick;
     assign offer_slot[1] = write_high_pick;
 
@@ -380,6 +413,8 @@ module fecd_writeback
         request_slot <= '0;
         job_in_port <= 1'b0;
         job_port_half <= 1'b0;
+        job_granted_late <= 1'b0;
+        job_granted_half <= 1'b0;
         job_valid <= 1'b0;
         job_pending <= '0;
         job_row <= '0;
@@ -391,13 +426,13 @@ module fecd_writeback
           job_row <= flight_ring_row[clean_tag[e]];
           job_entry <= clean_tag[e];
         end else begin
-          if (job_granted) begin
-            job_pending[job_port_half] <= 1'b0;
-          end
+          job_pending <= job_remaining;
           if (job_done) begin
             job_valid <= 1'b0;
           end
         end
+        job_granted_late <= job_granted;
+        job_granted_half <= job_port_half;
         job_in_port <= job_offer;
         job_port_half <= job_half;
         unit_write[0].valid <= job_offer || write_found;
@@ -526,7 +561,7 @@ module fecd_writeback
 
     for (genvar p = 0; p < 2; p++) begin : g_context
       assign context_done[p] = context_busy[p] && context_decided[p] && context_commit[p]
-        && (slot_valid[p*SLOTS +: SLOTS] & ~slot_write_issued[p*SLOTS +: SLOTS]) == '0;
+        && (slot_valid[p*SLOTS +: SLOTS] & ~slot_write_issued[p*SLOTS +: SLOTS] & ~recent_write[p*SLOTS +: SLOTS]) == '0;
     end
 
     always_ff @(posedge clk) begin
@@ -554,15 +589,13 @@ module fecd_writeback
             slot_ready[i] <= 1'b0;
             slot_write_issued[i] <= 1'b0;
           end else begin
-            for (int t = 0; t < 2; t++) begin
-              if (read_grant[READ + t] && request_slot[2 + t] == 4'(i)) begin
-                slot_read_issued[i] <= 1'b1;
-              end
+            if (recent_read[i]) begin
+              slot_read_issued[i] <= 1'b1;
             end
             if (merging[i]) begin
               slot_ready[i] <= 1'b1;
             end
-            if ((write_grant[WRITE_LOW] && !job_in_port && request_slot[0] == 4'(i)) || (write_grant[WRITE_HIGH] && request_slot[1] == 4'(i))) begin
+            if (recent_write[i]) begin
               slot_write_issued[i] <= 1'b1;
             end
           end
