@@ -684,7 +684,7 @@ The model runs every case three times, with each decode released (no longer in f
 others), and at values between the two (20, 48 and 58). The payload of every run is the same in all
 three, which the generator checks. A status header is taken to enter the egress FIFO no earlier than 14
 cycles after its row becomes final and no later than a drain model of the host at 1.0 GHz allows, plus
-64 cycles. The lower bound counts events that all three runs place before the earliest sampling cycle,
+200 cycles, since egress reads have the lowest priority at the banks and wait behind the write-back. The lower bound counts events that all three runs place before the earliest sampling cycle,
 the upper bound those that any of them places by the latest. An outcome counts between 15 and 62 cycles
 after its tick. An overlap stall whose blocking decode could already have released under the earliest
 release is counted as a possible decode in the upper bounds. In the window run only the payload, the
