@@ -451,7 +451,7 @@ module fecd_buffer
         queue_head <= queue_head + 2'd1;
       end
       queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
-      egress_read_ready <= queue_count + 3'(queue_push) - 3'(queue_pop) < 3'(EGRESS_QUEUE - 1);
+      egress_read_ready <= queue_count + 3'(queue_push) < 3'(EGRESS_QUEUE - 1);
       if (egress_free) begin
         read_port[EGRESS_PORT].valid <= queue_pop;
         if (queue_flag[queue_head]) begin
