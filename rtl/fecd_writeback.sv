@@ -257,6 +257,8 @@ module fecd_writeback
     logic [2*SLOTS-1:0][7:0]  slot_address;
     logic [2*SLOTS-1:0][63:0] slot_data;
     logic [2*SLOTS-1:0]       slot_busy;
+    logic [2*SLOTS-1:0]       allocate_virtual;
+    logic [2*SLOTS-1:0]       allocate_real;
 
     // each slot's bank is looked up a cycle ahead in the decode reads
     always_ff @(posedge clk) begin
@@ -510,8 +512,6 @@ module fecd_writeback
 
     // slot and context state
     logic [1:0]         context_done;
-    logic [2*SLOTS-1:0] allocate_virtual;
-    logic [2*SLOTS-1:0] allocate_real;
 
     always_comb begin
       for (int i = 0; i < 2 * SLOTS; i++) begin
