@@ -223,7 +223,7 @@ module fecd_buffer
 
   // ingress words
   logic          stage_valid;
-  row_t          stage_row;
+  logic [2:0]    stage_tag;
   logic [3:0]    stage_column;
   logic [63:0]   stage_data;
   ring_row_t     stage_ring_row;
@@ -300,7 +300,7 @@ module fecd_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-      stage_row <= '0;
+      stage_tag <= '0;
       stage_ring_row <= '0;
       stage_column <= '0;
       stage_data <= '0;
@@ -308,7 +308,7 @@ module fecd_buffer
     end else begin
       if (row_word_valid && row_word_ready) begin
         stage_valid <= 1'b1;
-        stage_row <= row_word_row;
+        stage_tag <= row_word_row[2:0];
         stage_ring_row <= row_mod400(row_word_row);
         stage_column <= row_word_column;
         stage_data <= row_word_data;
@@ -340,7 +340,7 @@ module fecd_buffer
           pool_bank[i] <= data_bank(stage_ring_row[2:0], stage_column);
           pool_address[i] <= data_address(stage_ring_row[8:3], stage_column);
           pool_data[i] <= stage_data;
-          pool_tag[i] <= stage_row[2:0];
+          pool_tag[i] <= stage_tag;
         end else if (source >= POOL) begin
           pool_valid[i] <= 1'b0;
         end else if (source != i) begin
@@ -382,7 +382,7 @@ module fecd_buffer
   // flag clears, issued when the row's first word arrives
   logic [1:0] clear_pending;
   ring_row_t  clear_row;
-  row_t       clear_full_row;
+  logic [2:0] clear_tag;
   logic       clear_half;
   logic       clear_free;
 
@@ -393,13 +393,13 @@ module fecd_buffer
     if (!rst_n) begin
       clear_pending <= '0;
       clear_row <= '0;
-      clear_full_row <= '0;
+      clear_tag <= '0;
       write_port[CLEAR_PORT] <= '0;
     end else begin
       if (row_word_valid && row_word_ready && row_word_column == 4'd0) begin
         clear_pending <= 2'b11;
         clear_row <= row_mod384(row_word_row);
-        clear_full_row <= row_word_row;
+        clear_tag <= row_word_row[2:0];
       end else if (clear_free && clear_pending != 2'b00) begin
         clear_pending[clear_half] <= 1'b0;
       end
@@ -609,9 +609,9 @@ module fecd_buffer
       for (int i = 0; i < POOL; i++) begin
         assert (!pool_valid[i] || pool_tag[i] != row_complete_row[2:0]);
       end
-      assert (!stage_valid || stage_row != row_complete_row);
-      assert (clear_pending == 2'b00 || clear_full_row != row_complete_row);
-      assert (!write_port[CLEAR_PORT].valid || clear_full_row != row_complete_row);
+      assert (!stage_valid || stage_tag != row_complete_row[2:0]);
+      assert (clear_pending == 2'b00 || clear_tag != row_complete_row[2:0]);
+      assert (!write_port[CLEAR_PORT].valid || clear_tag != row_complete_row[2:0]);
     end
   end
 
