@@ -132,3 +132,30 @@ scan-check:
 
 xcheck:
 	SIMULATE="$(SIMULATE)" python3 scripts/xcheck --layout $(BUILD)/final.def --engines $(ENGINES)
+
+# timing checks on the routed layout
+TIMING_BUILD ?= build/timing
+TIMING_THREADS ?= 4
+TIMING_ENV := FLOW_BUILD=$(TIMING_BUILD) FLOW_TECHNOLOGY=$(TECHNOLOGY) FLOW_SDC=$(SDC) TIMING_THREADS=$(TIMING_THREADS)
+# runs scripts/$(1) in the layout tool with the settings $(2), keeps its log and shows its report; the scripts
+# set their own thread count from TIMING_THREADS
+run_timing = mkdir -p $(TIMING_BUILD); rm -f $(TIMING_BUILD)/$(1).txt; \
+	$(TIMING_ENV) $(2) $(LAYOUT) scripts/$(1) > $(TIMING_BUILD)/$(1).log 2>&1; status=$$?; \
+	cat $(TIMING_BUILD)/$(1).txt 2>/dev/null || tail -3 $(TIMING_BUILD)/$(1).log; exit $$status
+
+.PHONY: clock-report rc-correlation layer-rc
+
+$(TIMING_BUILD)/routed.spef: $(BUILD)/routed.odb scripts/extract_routed
+	@$(call run_timing,extract_routed,TIMING_DB=$(BUILD)/routed.odb TIMING_SPEF=$@)
+
+clock-report: $(BUILD)/routed.odb $(TIMING_BUILD)/routed.spef
+	@$(call run_timing,clock_report,TIMING_DB=$(BUILD)/routed.odb TIMING_SPEF=$(TIMING_BUILD)/routed.spef)
+
+rc-correlation: $(BUILD)/routed.odb $(BUILD)/cts.odb $(TIMING_BUILD)/routed.spef
+	@$(call run_timing,stage_slacks,TIMING_DB=$(BUILD)/cts.odb TIMING_SLACKS=$(TIMING_BUILD)/cts.slacks)
+	@$(call run_timing,stage_slacks,TIMING_DB=$(BUILD)/routed.odb TIMING_CLOCKS=ideal TIMING_SLACKS=$(TIMING_BUILD)/place.slacks)
+	@$(call run_timing,rc_correlation,TIMING_DB=$(BUILD)/routed.odb TIMING_SPEF=$(TIMING_BUILD)/routed.spef \
+	  TIMING_CTS_SLACKS=$(TIMING_BUILD)/cts.slacks TIMING_PLACE_SLACKS=$(TIMING_BUILD)/place.slacks)
+
+layer-rc: $(BUILD)/routed.odb $(TIMING_BUILD)/routed.spef
+	@$(call run_timing,fit_layer_rc,TIMING_DB=$(BUILD)/routed.odb TIMING_SPEF=$(TIMING_BUILD)/routed.spef)
