@@ -65,7 +65,7 @@ proc run {name body} {
     timing_setup $name
     uplevel #0 $body
   } message]} {
-    say "FAIL: $name could not run: $message"
+    say "FAIL: $name could not run: $message (the log holds the details)"
     exit 1
   }
   exit [expr {$::misses > 0}]
