@@ -21,13 +21,14 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(TECHNOLOGY) $(SDC) $(LAYOUT_H
 LAYOUT_ENV := FLOW_BUILD=$(BUILD) FLOW_TECHNOLOGY=$(TECHNOLOGY) FLOW_SDC=$(SDC) \
 	FLOW_NETLIST=$(NETLIST) FLOW_HOOKS=$(LAYOUT_HOOKS)
 
-.PHONY: help technology synth synth-counts floorplan pdn place cts route gds \
+.PHONY: help technology synth synth-counts floorplan pdn place cts route gds pictures \
 	check-floorplan check-vt check-selftest signoff-early FORCE
 
 help:
 	@echo "make synth            synthesis at ENGINES=$(ENGINES)"
 	@echo "make synth-counts     synthesis at ENGINES=3 and 4, with cell counts"
 	@echo "make floorplan | pdn | place | cts | route | gds"
+	@echo "make pictures         pictures of the placed and routed design"
 	@echo "make check-floorplan  floorplan, scan and layer targets on the placed design"
 	@echo "make check-vt         SLVT share of the placed design"
 	@echo "make check-selftest   each check run on damaged inputs, where it must fail"
@@ -107,6 +108,16 @@ $(STAMPS)/gds: $(BUILD)/routed.odb
 
 $(BUILD)/final.gds: $(STAMPS)/gds
 	$(KLAYOUT) -zz -rd def=$(BUILD)/final.def -rd output=$@ -rd technology=$(TECHNOLOGY) -r flow/gds.py > $(BUILD)/gds.log 2>&1
+
+# pictures of the placed and routed design
+OPENROAD ?= openroad
+
+pictures: $(BUILD)/routed.odb
+	@mkdir -p $(BUILD)/pictures
+	for stage in placed final; do \
+	  QT_QPA_PLATFORM=offscreen FLOW_TECHNOLOGY=$(TECHNOLOGY) FLOW_PICTURE_DEF=$(BUILD)/$$stage.def \
+	    FLOW_PICTURE=$(BUILD)/pictures/$$stage.png $(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/pictures/$$stage.log 2>&1 || exit 1; \
+	done
 
 # checks
 check-floorplan: $(BUILD)/placed.odb
