@@ -413,7 +413,7 @@ module fecd_scheduler
     end
     if (rst_n && decision_start) begin
       assert (ring400_distance(frame_newest, slot_row[decide_phase]) < 9'(frame_window));
-      assert (ring400_distance(newest_row, slot_row[decide_phase]) + 9'(column_offset(4'd14)) < 9'(FINAL_DISTANCE));
+      assert (ring400_distance(frame_newest, slot_row[decide_phase]) + 9'(column_offset(4'd14)) < 9'(FINAL_DISTANCE));
     end
     if (rst_n) begin
       assert (!(clean_set && row_complete && clean_set_row == newest_ring_next));
