@@ -1,8 +1,6 @@
 module fecd_buffer
   import fecd_pkg::*;
-#(
-  parameter int ENGINES = 2
-) (
+(
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           test_enable,
@@ -27,12 +25,16 @@ module fecd_buffer
   output logic [1:0]                     reserved_valid,
   output logic [1:0][4:0]                reserved_bank,
   output logic [DATA_BANKS-1:0][63:0]    bank_read_data,
-  input  bank_write_t [2*ENGINES-1:0]    writeback_write,
-  input  logic [2*ENGINES-1:0]           writeback_write_yield,
-  output logic [2*ENGINES-1:0]           writeback_write_grant,
-  input  bank_read_t [2*ENGINES-1:0]     writeback_read,
-  input  logic [2*ENGINES-1:0]           writeback_read_yield,
-  output logic [2*ENGINES-1:0]           writeback_read_grant,
+  input  bank_read_t [1:0]               writeback_write,
+  input  logic [1:0][63:0]               writeback_write_data,
+  input  logic [1:0]                     writeback_write_yield,
+  output logic [1:0]                     writeback_write_grant,
+  input  bank_read_t [1:0]               writeback_read,
+  input  logic [1:0]                     writeback_read_yield,
+  output logic [1:0]                     writeback_read_grant,
+  input  bank_read_t                     flag_request,
+  input  logic                           flag_half,
+  output logic                           flag_grant,
   input  logic                           egress_read_valid,
   input  logic                           egress_read_flag,
   input  row_t                           egress_read_row,
@@ -49,11 +51,12 @@ module fecd_buffer
   assign bank_read_data = read_data[DATA_BANKS-1:0];
   localparam int EGRESS_QUEUE = 4;
   localparam int CLEAR_PORT = 2;
-  localparam int WRITE_PORTS = 3 + 2 * ENGINES;
-  localparam int READ_PORTS = 2 * ENGINES + 1;
-  localparam int EGRESS_PORT = 2 * ENGINES;
+  localparam int FLAG_PORT = 3;
+  localparam int WRITE_PORTS = 6;
+  localparam int READ_PORTS = 3;
+  localparam int EGRESS_PORT = 2;
 
-  bank_write_t [WRITE_PORTS-1:0] write_port;
+  bank_read_t [WRITE_PORTS-1:0]  write_port;
   logic [WRITE_PORTS-1:0]        write_grant;
   bank_read_t [READ_PORTS-1:0]   read_port;
   logic [READ_PORTS-1:0]         read_grant;
@@ -370,7 +373,6 @@ module fecd_buffer
         write_port[port].valid <= chosen_valid[port];
         write_port[port].bank <= chosen_bank[port];
         write_port[port].address <= pool_address[chosen_index[port]];
-        write_port[port].data <= pool_data[chosen_index[port]];
         request_index[port] <= after_removal(chosen_index[port], pool_take, request_index);
       end
     end
@@ -407,7 +409,6 @@ module fecd_buffer
         write_port[CLEAR_PORT].valid <= clear_pending != 2'b00;
         write_port[CLEAR_PORT].bank <= flag_bank(clear_row, clear_half);
         write_port[CLEAR_PORT].address <= flag_address(clear_row, clear_half);
-        write_port[CLEAR_PORT].data <= '0;
       end
     end
   end
@@ -485,7 +486,8 @@ module fecd_buffer
   end
 
   // bank arbitration: decode reads, ingress, write-back, egress
-  assign write_port[WRITE_PORTS-1:3] = writeback_write;
+  assign write_port[FLAG_PORT] = flag_request;
+  assign write_port[WRITE_PORTS-1:4] = writeback_write;
   assign read_port[EGRESS_PORT-1:0] = writeback_read;
 
   logic [BANKS-1:0]                  fixed_taken;
@@ -496,19 +498,20 @@ module fecd_buffer
   logic [BANKS-1:0]                  bank_enable_next;
   logic [BANKS-1:0]                  bank_write_next;
   logic [BANKS-1:0][7:0]             bank_address_next;
-  logic [BANKS-1:0][63:0]            bank_data_next;
+  logic [DATA_BANKS-1:0][1:0]        bank_source_next;
+  logic [BANKS-1:DATA_BANKS]         flag_set_next;
 
   // decode reads, ingress words and clears never meet, and write-back requests that share a bank have yielded to
   // one another, so each request is checked only against the requesters above it
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       fixed_taken[b] = b < DATA_BANKS ? decode_hit[b] : 1'b0;
-      writeback_taken[b] = 1'b0;
-      writeback_granted[b] = 1'b0;
       for (int p = 0; p < 3; p++) begin
         fixed_taken[b] = fixed_taken[b] || (write_port[p].valid && write_port[p].bank == 5'(b));
       end
-      for (int p = 0; p < 2 * ENGINES; p++) begin
+      writeback_taken[b] = flag_request.valid && flag_request.bank == 5'(b);
+      writeback_granted[b] = writeback_taken[b];
+      for (int p = 0; p < 2; p++) begin
         writeback_taken[b] = writeback_taken[b] || (writeback_write[p].valid && writeback_write[p].bank == 5'(b));
         writeback_taken[b] = writeback_taken[b] || (writeback_read[p].valid && writeback_read[p].bank == 5'(b));
         writeback_granted[b] = writeback_granted[b] || (writeback_write[p].valid && !writeback_write_yield[p] && writeback_write[p].bank == 5'(b));
@@ -518,8 +521,10 @@ module fecd_buffer
     for (int b = 0; b < BANKS; b++) begin
       for (int p = 0; p < WRITE_PORTS; p++) begin
         bank_write_grant[b][p] = write_port[p].valid && write_port[p].bank == 5'(b);
-        if (p >= 3) begin
-          bank_write_grant[b][p] = bank_write_grant[b][p] && !writeback_write_yield[p - 3] && !fixed_taken[b];
+        if (p == FLAG_PORT) begin
+          bank_write_grant[b][p] = bank_write_grant[b][p] && !fixed_taken[b];
+        end else if (p > FLAG_PORT) begin
+          bank_write_grant[b][p] = bank_write_grant[b][p] && !writeback_write_yield[p - 4] && !fixed_taken[b];
         end
       end
       for (int p = 0; p < EGRESS_PORT; p++) begin
@@ -529,16 +534,18 @@ module fecd_buffer
       bank_write_next[b] = |bank_write_grant[b];
       bank_enable_next[b] = fixed_taken[b] || writeback_granted[b] || (read_port[EGRESS_PORT].valid && read_port[EGRESS_PORT].bank == 5'(b));
       bank_address_next[b] = b < DATA_BANKS && decode_hit[b] ? decode_address[b] : '0;
-      bank_data_next[b] = '0;
       for (int p = 0; p < WRITE_PORTS; p++) begin
         bank_address_next[b] = bank_address_next[b] | (bank_write_grant[b][p] ? write_port[p].address : 8'd0);
-        if (p != CLEAR_PORT) begin
-          bank_data_next[b] = bank_data_next[b] | (bank_write_grant[b][p] ? write_port[p].data : 64'd0);
-        end
       end
       for (int p = 0; p < READ_PORTS; p++) begin
         bank_address_next[b] = bank_address_next[b] | (bank_read_grant[b][p] ? read_port[p].address : 8'd0);
       end
+    end
+    for (int b = DATA_BANKS; b < BANKS; b++) begin
+      flag_set_next[b] = bank_write_grant[b][FLAG_PORT];
+    end
+    for (int b = 0; b < DATA_BANKS; b++) begin
+      bank_source_next[b] = bank_write_grant[b][1] ? 2'd1 : bank_write_grant[b][4] ? 2'd2 : bank_write_grant[b][5] ? 2'd3 : 2'd0;
     end
   end
 
@@ -551,23 +558,76 @@ module fecd_buffer
     end
   end
 
-  assign writeback_write_grant = write_grant[WRITE_PORTS-1:3];
+  assign flag_grant = write_grant[FLAG_PORT];
+  assign writeback_write_grant = write_grant[WRITE_PORTS-1:4];
   assign writeback_read_grant = read_grant[EGRESS_PORT-1:0];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
     if (b < DATA_BANKS) begin : g_data
       assert property (@(posedge clk) disable iff (!rst_n) $onehot0({decode_hit[b], bank_write_grant[b], bank_read_grant[b]}));
       assert property (@(posedge clk) disable iff (!rst_n) bank_enable_next[b] == (decode_hit[b] || |bank_write_grant[b] || |bank_read_grant[b]));
+      assert property (@(posedge clk) disable iff (!rst_n) !bank_write_grant[b][CLEAR_PORT] && !bank_write_grant[b][FLAG_PORT]);
     end else begin : g_flag
       assert property (@(posedge clk) disable iff (!rst_n) $onehot0({bank_write_grant[b], bank_read_grant[b]}));
+      assert property (@(posedge clk) disable iff (!rst_n) (bank_write_grant[b] & 6'b110011) == '0);
     end
   end
 
+  // write data, one bus for each write port that carries words, taken by a bank in its access cycle
+  // the ingress word is taken from the pool a cycle after its request, while the pool still holds it
+  logic [3:0][63:0] write_bus;
+
+  for (genvar port = 0; port < 2; port++) begin : g_ingress_bus
+    logic bus_clk;
+
+    fecd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (write_port[port].valid || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (bus_clk)
+    );
+
+    logic [63:0] word;
+
+    always_ff @(posedge bus_clk) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= pool_data[request_index[port]];
+      end
+    end
+
+    assign write_bus[port] = word;
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : g_writeback_bus
+    logic bus_clk;
+
+    fecd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (writeback_write[port].valid || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (bus_clk)
+    );
+
+    logic [63:0] word;
+
+    always_ff @(posedge bus_clk) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= writeback_write_data[port];
+      end
+    end
+
+    assign write_bus[2 + port] = word;
+  end
+
   // bank inputs, registered the cycle before the access
-  logic [BANKS-1:0]       bank_enable;
-  logic [BANKS-1:0]       bank_write;
-  logic [BANKS-1:0][7:0]  bank_address;
-  logic [BANKS-1:0][63:0] bank_data;
+  logic [BANKS-1:0]            bank_enable;
+  logic [BANKS-1:0]            bank_write;
+  logic [BANKS-1:0][7:0]       bank_address;
+  logic [BANKS-1:0][63:0]      bank_data;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_input
     logic input_clk;
@@ -591,12 +651,40 @@ module fecd_buffer
       if (!rst_n) begin
         bank_write[b] <= 1'b0;
         bank_address[b] <= '0;
-        bank_data[b] <= '0;
       end else begin
         bank_write[b] <= bank_write_next[b];
         bank_address[b] <= bank_address_next[b];
-        bank_data[b] <= bank_data_next[b];
       end
+    end
+
+    if (b < DATA_BANKS) begin : g_data
+      logic [1:0] source;
+
+      always_ff @(posedge input_clk) begin
+        if (!rst_n) begin
+          source <= '0;
+        end else begin
+          source <= bank_source_next[b];
+        end
+      end
+
+      assign bank_data[b] = write_bus[source];
+    end else begin : g_flag
+      logic set;
+      logic upper;
+
+      // a flag write sets word A whole and word B below its unused top byte, and a clear writes zero
+      always_ff @(posedge input_clk) begin
+        if (!rst_n) begin
+          set <= 1'b0;
+          upper <= 1'b0;
+        end else begin
+          set <= flag_set_next[b];
+          upper <= flag_set_next[b] && !flag_half;
+        end
+      end
+
+      assign bank_data[b] = {{8{upper}}, {56{set}}};
     end
   end
 

@@ -16,13 +16,6 @@ package fecd_pkg;
     logic [7:0]  address;
   } bank_read_t;
 
-  typedef struct packed {
-    logic        valid;
-    logic [4:0]  bank;
-    logic [7:0]  address;
-    logic [63:0] data;
-  } bank_write_t;
-
   // d(c), the row distance of virtual column c
   function automatic logic [7:0] column_offset(input logic [3:0] column);
     return 8'(18 + 12 * int'(column) - 4 * (int'(column) % 3));

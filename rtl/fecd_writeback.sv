@@ -33,12 +33,16 @@ module fecd_writeback
   input  logic [1:0][4:0]                       reserved_bank,
   input  logic [DATA_BANKS-1:0][63:0]           read_data,
   input  logic [3:0]                            tick_count,
-  output bank_write_t [2*ENGINES-1:0]           write_request,
-  output logic [2*ENGINES-1:0]                  write_yield,
-  input  logic [2*ENGINES-1:0]                  write_grant,
-  output bank_read_t [2*ENGINES-1:0]            read_request,
-  output logic [2*ENGINES-1:0]                  read_yield,
-  input  logic [2*ENGINES-1:0]                  read_grant,
+  output bank_read_t [1:0]                      write_request,
+  output logic [1:0][63:0]                      write_data,
+  output logic [1:0]                            write_yield,
+  input  logic [1:0]                            write_grant,
+  output bank_read_t [1:0]                      read_request,
+  output logic [1:0]                            read_yield,
+  input  logic [1:0]                            read_grant,
+  output bank_read_t                            flag_request,
+  output logic                                  flag_half,
+  input  logic                                  flag_grant,
   output logic [31:0]                           count_clean,
   output logic [31:0]                           count_corrected,
   output logic [31:0]                           count_symbols,
@@ -47,8 +51,12 @@ module fecd_writeback
 );
 
   localparam int SLOTS = 8;
-  localparam logic [63:0] FLAG_WORD_A = '1;
-  localparam logic [63:0] FLAG_WORD_B = 64'h00ff_ffff_ffff_ffff;
+  localparam int CONTEXTS = 2 * ENGINES;
+  localparam int ENTRIES = CONTEXTS * SLOTS;
+  localparam int ID_WIDTH = $clog2(ENTRIES);
+  localparam int ENGINE_WIDTH = ENGINES > 1 ? $clog2(ENGINES) : 1;
+
+  typedef logic [ID_WIDTH-2:0] pair_t;
 
   // banks that the ingress has chosen, and with the decode reads taken, for the access cycle
   function automatic logic bank_reserved(input logic [4:0] bank);
@@ -59,6 +67,65 @@ module fecd_writeback
     return bank_busy_ahead[bank] || bank_reserved(bank);
   endfunction
 
+  // the lowest candidate of the oldest decode that has one, among the slots of one port
+  function automatic pair_t pick_oldest(input logic [CONTEXTS-1:0][SLOTS/2-1:0] candidate,
+                                                      input logic [CONTEXTS-1:0][CONTEXTS-1:0] older);
+    pair_t pick;
+    pick = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic       ahead;
+      logic [1:0] low;
+      ahead = 1'b0;
+      for (int j = 0; j < CONTEXTS; j++) begin
+        if (j != c && |candidate[j] && older[j][c]) begin
+          ahead = 1'b1;
+        end
+      end
+      low = '0;
+      for (int k = SLOTS / 2 - 1; k >= 0; k--) begin
+        if (candidate[c][k]) begin
+          low = 2'(k);
+        end
+      end
+      if (|candidate[c] && !ahead) begin
+        pick = pair_t'(c * SLOTS / 2 + int'(low));
+      end
+    end
+    return pick;
+  endfunction
+
+  // state of the shared ports, which every unit reads
+  bank_read_t [1:0]        read_port;
+  bank_read_t [1:0]        write_port;
+  logic [1:0][3:0]         read_age;
+  logic [1:0][3:0]         write_age;
+  pair_t [1:0]             read_slot;
+  pair_t [1:0]             write_slot;
+  logic [1:0]              read_granted;
+  logic [1:0]              write_granted;
+  pair_t [1:0]             granted_read_slot;
+  pair_t [1:0]             granted_write_slot;
+  logic [1:0][1:0]         return_valid;
+  pair_t [1:0][1:0]        return_slot;
+  logic [1:0][1:0][4:0]    return_bank;
+  logic [1:0][63:0]        return_data;
+  logic [ENTRIES-1:0]      merging;
+  logic [ENGINE_WIDTH-1:0] flag_engine;
+  logic                    flag_taken;
+  logic [ENGINE_WIDTH-1:0] flag_taken_engine;
+  logic                    flag_taken_half;
+
+  // what the units offer
+  logic [ENTRIES-1:0]                     read_candidate;
+  logic [ENTRIES-1:0]                     write_candidate;
+  logic [ENTRIES-1:0][4:0]                entry_bank;
+  logic [ENTRIES-1:0][7:0]                entry_address;
+  logic [ENTRIES-1:0][63:0]               entry_data;
+  logic [CONTEXTS-1:0][3:0]               context_age;
+  logic [ENGINES-1:0][1:0]                job_offer;
+  logic [ENGINES-1:0][3:0]                job_age;
+  ring_row_t [ENGINES-1:0]                job_row;
+
   logic [ENGINES-1:0][FLIGHT_ENTRIES-1:0] unit_release;
   logic [ENGINES-1:0]                     unit_clean_set;
   ring_row_t [ENGINES-1:0]                unit_clean_row;
@@ -67,35 +134,9 @@ module fecd_writeback
   logic [ENGINES-1:0][3:0]                unit_symbols;
   logic [ENGINES-1:0]                     unit_miscorrected;
   logic [ENGINES-1:0]                     unit_uncorrectable;
-  bank_write_t [2*ENGINES-1:0]            write_port;
-  bank_read_t [2*ENGINES-1:0]             read_port;
-  logic [2*ENGINES-1:0][3:0]              write_age;
-  logic [2*ENGINES-1:0][3:0]              read_age;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_unit
-    localparam int WRITE_LOW = 2 * e;
-    localparam int WRITE_HIGH = 2 * e + 1;
-    localparam int READ = 2 * e;
-
-    // flag words of a clean codeword's row, written all ones
-    logic       job_valid;
-    logic [1:0] job_pending;
-    ring_row_t  job_row;
-    logic [3:0] job_entry;
-    logic       job_half;
-    logic       job_in_port;
-    logic       job_port_half;
-    logic       job_granted;
-    logic       job_granted_late;
-    logic       job_granted_half;
-    logic [1:0] job_remaining;
-    logic [1:0] job_offered;
-    logic       job_done;
-    logic       job_offer;
-
-    assign job_granted = job_in_port && write_grant[WRITE_LOW];
-    assign job_remaining = job_pending & ~({1'b0, job_granted_late} << job_granted_half);
-    assign job_done = job_valid && job_remaining == 2'b00;
+    localparam int BASE = 2 * SLOTS * e;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -104,6 +145,39 @@ module fecd_writeback
       end else begin
         unit_clean_set[e] <= clean_valid[e] && clean[e];
         unit_clean_row[e] <= flight_ring_row[clean_tag[e]];
+      end
+    end
+
+    // flag words of a clean codeword's row, written all ones through the shared flag port
+    logic       job_valid;
+    logic [1:0] job_pending;
+    logic [3:0] job_entry;
+    logic [1:0] job_remaining;
+    logic [1:0] job_in_port;
+    logic       job_done;
+
+    assign job_remaining = job_pending & ~(flag_taken && flag_taken_engine == ENGINE_WIDTH'(e) ? 2'b01 << flag_taken_half : 2'b00);
+    assign job_in_port = flag_request.valid && flag_engine == ENGINE_WIDTH'(e) ? 2'b01 << flag_half : 2'b00;
+    assign job_offer[e] = job_remaining & ~job_in_port;
+    assign job_done = job_valid && job_remaining == 2'b00;
+    assign job_age[e] = tick_count - job_entry;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        job_valid <= 1'b0;
+        job_pending <= '0;
+        job_row[e] <= '0;
+        job_entry <= '0;
+      end else if (clean_valid[e] && clean[e]) begin
+        job_valid <= 1'b1;
+        job_pending <= 2'b11;
+        job_row[e] <= flight_ring_row[clean_tag[e]];
+        job_entry <= clean_tag[e];
+      end else begin
+        job_pending <= job_remaining;
+        if (job_done) begin
+          job_valid <= 1'b0;
+        end
       end
     end
 
@@ -202,21 +276,28 @@ module fecd_writeback
     logic [4:0] real_bank;
     logic [7:0] real_address;
     logic       decided_now;
+    logic       search_start;
 
     assign virtual_found = search_valid[e] && |search_virtual_mask[e];
     assign real_found = search_valid[e] && |search_real_mask[e];
-    assign search_row = search_column[e] == 4'd0 ? pending_row[search_parity] : context_row[search_parity];
-    assign search_entry = search_column[e] == 4'd0 ? pending_entry[search_parity] : context_entry[search_parity];
+    assign search_start = search_valid[e] && search_column[e] == 4'd0;
+    assign search_row = search_start ? pending_row[search_parity] : context_row[search_parity];
+    assign search_entry = search_start ? pending_entry[search_parity] : context_entry[search_parity];
     assign anchor_hit = (virtual_found && virtual_anchor[search_parity][search_column[e]]) || (real_found && real_anchor[search_parity][search_column[e]]);
     assign virtual_bank = data_bank(search_virtual_row[2:0], search_column[e]);
     assign virtual_address = data_address(search_virtual_row[8:3], search_column[e]);
     assign real_bank = data_bank(search_row[2:0], search_column[e]);
     assign real_address = data_address(search_row[8:3], search_column[e]);
-    assign found_base = search_column[e] == 4'd0 ? 4'd0 : context_count[search_parity];
+    assign found_base = search_start ? 4'd0 : context_count[search_parity];
     assign found_total = 5'(found_base) + 5'(virtual_found) + 5'(real_found);
-    assign found_overflow = (search_column[e] != 4'd0 && context_overflow[search_parity]) || found_total > 5'(SLOTS);
+    assign found_overflow = (!search_start && context_overflow[search_parity]) || found_total > 5'(SLOTS);
     assign found_commit = result_correctable[e] && !context_hit[search_parity] && !anchor_hit && !found_overflow;
     assign decided_now = search_valid[e] && result_valid[e];
+
+    // an idle context is aged by the decode that it takes next, which holds until that decode's search starts
+    for (genvar p = 0; p < 2; p++) begin : g_age
+      assign context_age[2 * e + p] = tick_count - (context_busy[p] ? context_entry[p] : pending_entry[p]);
+    end
 
     // the virtual row of the next column is stepped one column ahead
     always_ff @(posedge clk) begin
@@ -233,7 +314,7 @@ module fecd_writeback
           search_virtual_row <= ring400_subtract(pending_row[search_parity], 9'(column_offset(4'd0)));
         end
         if (search_valid[e]) begin
-          if (search_column[e] == 4'd0) begin
+          if (search_start) begin
             context_row[search_parity] <= pending_row[search_parity];
             context_entry[search_parity] <= pending_entry[search_parity];
             context_hit[search_parity] <= anchor_hit;
@@ -249,269 +330,29 @@ module fecd_writeback
 
     // word slots, eight for each of the two decodes that can be between search and write
     logic [2*SLOTS-1:0]       slot_valid;
-    logic [2*SLOTS-1:0]       slot_real;
     logic [2*SLOTS-1:0]       slot_read_issued;
     logic [2*SLOTS-1:0]       slot_ready;
     logic [2*SLOTS-1:0]       slot_write_issued;
     logic [2*SLOTS-1:0][4:0]  slot_bank;
     logic [2*SLOTS-1:0][7:0]  slot_address;
-    logic [2*SLOTS-1:0][63:0] slot_data;
     logic [2*SLOTS-1:0]       slot_busy;
     logic [2*SLOTS-1:0]       allocate_virtual;
     logic [2*SLOTS-1:0]       allocate_real;
-
-    // each slot's bank is looked up a cycle ahead in the decode reads
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        slot_busy <= '0;
-      end else begin
-        for (int i = 0; i < 2 * SLOTS; i++) begin
-          if (allocate_virtual[i]) begin
-            slot_busy[i] <= bank_busy_far[virtual_bank];
-          end else if (allocate_real[i]) begin
-            slot_busy[i] <= bank_busy_far[real_bank];
-          end else begin
-            slot_busy[i] <= bank_busy_far[slot_bank[i]];
-          end
-        end
-      end
-    end
-
-    // ports 0 and 1 write, port 2 reads virtual words and port 3 real words, each offering afresh every cycle
-    logic [3:0][3:0]          offer_slot;
-    logic [3:0][3:0]          request_slot;
     logic [2*SLOTS-1:0]       offered;
-    logic [1:0]               found_word;
-    logic [1:0][3:0]          found_slot;
-    logic [1:0][4:0]          found_bank;
-    logic [1:0][7:0]          found_address;
-    logic [1:0]               read_found;
-    logic [1:0]               read_direct;
-    logic [2*SLOTS-1:0]       write_candidate;
-    logic [3:0]               write_low_pick;
-    logic [3:0]               write_high_pick;
-    logic                     write_found;
-    logic [1:0][2:0]          return_valid;
-    logic [1:0][2:0][3:0]     return_slot;
-    logic [1:0][1:0][4:0]     return_bank;
-    logic [1:0][63:0]         return_data;
-    logic [2*SLOTS-1:0]       merging;
-    logic [2*SLOTS-1:0][63:0] merge_data;
-    logic [1:0][63:0]         write_bypass;
-    bank_write_t [1:0]        unit_write;
-    bank_read_t [1:0]         unit_read;
-    logic [1:0][3:0]          unit_write_age;
-    logic [1:0][3:0]          unit_read_age;
+    logic [2*SLOTS-1:0]       recent_read;
+    logic [2*SLOTS-1:0]       recent_write;
+    logic [2*SLOTS-1:0]       unit_read_candidate;
+    logic [2*SLOTS-1:0]       unit_write_candidate;
+    logic [2*SLOTS-1:0][4:0]  unit_bank;
+    logic [2*SLOTS-1:0][7:0]  unit_address;
+    logic [2*SLOTS-1:0][63:0] unit_data;
+    logic [1:0]               context_done;
 
-    assign write_port[WRITE_LOW +: 2] = unit_write;
-    assign read_port[READ +: 2] = unit_read;
-    logic [1:0][3:0]          context_age;
-    logic [3:0]               search_age;
-    logic [3:0]               job_age;
-
-    always_comb begin
-      for (int p = 0; p < 2; p++) begin
-        context_age[p] = tick_count - context_entry[p];
-      end
-      search_age = tick_count - search_entry;
-      job_age = tick_count - job_entry;
-    end
-
-    assign write_age[WRITE_LOW +: 2] = unit_write_age;
-    assign read_age[READ +: 2] = unit_read_age;
-
-    // grants are taken in a cycle late, and until then their slots are not offered again
-    logic [1:0]         read_granted;
-    logic [1:0]         write_granted;
-    logic [3:0][3:0]    granted_slot;
-    logic [2*SLOTS-1:0] recent_read;
-    logic [2*SLOTS-1:0] recent_write;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        read_granted <= '0;
-        write_granted <= '0;
-        granted_slot <= '0;
-      end else begin
-        read_granted <= read_grant[READ +: 2];
-        write_granted <= {write_grant[WRITE_HIGH], write_grant[WRITE_LOW] && !job_in_port};
-        granted_slot <= request_slot;
-      end
-    end
-
-    always_comb begin
-      for (int i = 0; i < 2 * SLOTS; i++) begin
-        recent_read[i] = (read_granted[0] && granted_slot[2] == 4'(i)) || (read_granted[1] && granted_slot[3] == 4'(i));
-        recent_write[i] = (write_granted[0] && granted_slot[0] == 4'(i)) || (write_granted[1] && granted_slot[1] == 4'(i));
-      end
-    end
-
-    assign found_word = {real_found, virtual_found};
-    assign found_slot[0] = {search_parity, 3'(found_base)};
-    assign found_slot[1] = {search_parity, 3'(found_base + 4'(virtual_found))};
-    assign found_bank = {real_bank, virtual_bank};
-    assign found_address = {real_address, virtual_address};
-
-    always_comb begin
-      for (int i = 0; i < 2 * SLOTS; i++) begin
-        offered[i] = recent_read[i] || recent_write[i];
-        offered[i] = offered[i] || (write_port[WRITE_LOW].valid && !job_in_port && request_slot[0] == 4'(i));
-        offered[i] = offered[i] || (write_port[WRITE_HIGH].valid && request_slot[1] == 4'(i));
-        for (int t = 0; t < 2; t++) begin
-          offered[i] = offered[i] || (read_port[READ + t].valid && request_slot[2 + t] == 4'(i));
-        end
-      end
-    end
-
-    // reads take the oldest waiting word of the port's kind, else a word found now
-    for (genvar t = 0; t < 2; t++) begin : g_read_pick
-      always_comb begin
-        offer_slot[2 + t] = found_slot[t];
-        read_found[t] = 1'b0;
-        for (int i = 2 * SLOTS - 1; i >= 0; i--) begin
-          if (slot_valid[i] && slot_real[i] == 1'(t) && !slot_read_issued[i] && !slot_busy[i] && !bank_reserved(slot_bank[i]) && !offered[i]) begin
-            offer_slot[2 + t] = 4'(i);
-            read_found[t] = 1'b1;
-          end
-        end
-      end
-
-      assign read_direct[t] = !read_found[t] && found_word[t] && !bank_taken(found_bank[t]) && !found_overflow;
-    end
-
-    // writes take a clean codeword's flag words first, then the lowest and the highest ready slot
-    always_comb begin
-      write_low_pick = '0;
-      write_high_pick = '0;
-      write_found = 1'b0;
-      for (int i = 0; i < 2 * SLOTS; i++) begin
-        write_candidate[i] = slot_valid[i] && context_commit[i / SLOTS] && (slot_ready[i] || merging[i]) && !slot_write_issued[i]
-          && !slot_busy[i] && !bank_reserved(slot_bank[i]) && !offered[i];
-        if (write_candidate[i]) begin
-          write_high_pick = 4'(i);
-          write_found = 1'b1;
-        end
-      end
-      for (int i = 2 * SLOTS - 1; i >= 0; i--) begin
-        if (write_candidate[i]) begin
-          write_low_pick = 4'(i);
-        end
-      end
-    end
-
-    // a half is not offered again while it is in the port or its grant is being taken in
-    assign job_offered = {1'b0, job_in_port && write_port[WRITE_LOW].valid} << job_port_half;
-    assign job_half = !(job_remaining[0] && !job_offered[0]);
-    assign job_offer = (job_remaining & ~job_offered) != 2'b00;
-    assign offer_slot[0] = write_low_pick;
-    assign offer_slot[1] = write_high_pick;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        unit_write <= '0;
-        unit_write_age <= '0;
-        unit_read <= '0;
-        unit_read_age <= '0;
-        request_slot <= '0;
-        job_in_port <= 1'b0;
-        job_port_half <= 1'b0;
-        job_granted_late <= 1'b0;
-        job_granted_half <= 1'b0;
-        job_valid <= 1'b0;
-        job_pending <= '0;
-        job_row <= '0;
-        job_entry <= '0;
-      end else begin
-        if (clean_valid[e] && clean[e]) begin
-          job_valid <= 1'b1;
-          job_pending <= 2'b11;
-          job_row <= flight_ring_row[clean_tag[e]];
-          job_entry <= clean_tag[e];
-        end else begin
-          job_pending <= job_remaining;
-          if (job_done) begin
-            job_valid <= 1'b0;
-          end
-        end
-        job_granted_late <= job_granted;
-        job_granted_half <= job_port_half;
-        job_in_port <= job_offer;
-        job_port_half <= job_half;
-        unit_write[0].valid <= job_offer || write_found;
-        if (job_offer) begin
-          unit_write[0].bank <= flag_bank(job_row, job_half);
-          unit_write[0].address <= flag_address(job_row, job_half);
-          unit_write[0].data <= job_half ? FLAG_WORD_B : FLAG_WORD_A;
-          unit_write_age[0] <= job_age;
-        end else begin
-          unit_write[0].bank <= slot_bank[write_low_pick];
-          unit_write[0].address <= slot_address[write_low_pick];
-          unit_write[0].data <= slot_data[write_low_pick] ^ write_bypass[0];
-          unit_write_age[0] <= context_age[write_low_pick / 4'(SLOTS)];
-        end
-        unit_write[1].valid <= write_found && (job_offer || write_high_pick != write_low_pick);
-        unit_write[1].bank <= slot_bank[write_high_pick];
-        unit_write[1].address <= slot_address[write_high_pick];
-        unit_write[1].data <= slot_data[write_high_pick] ^ write_bypass[1];
-        unit_write_age[1] <= context_age[write_high_pick / 4'(SLOTS)];
-        for (int t = 0; t < 2; t++) begin
-          unit_read[t].valid <= read_found[t] || read_direct[t];
-          if (read_found[t]) begin
-            unit_read[t].bank <= slot_bank[offer_slot[2 + t]];
-            unit_read[t].address <= slot_address[offer_slot[2 + t]];
-            unit_read_age[t] <= context_age[offer_slot[2 + t] / 4'(SLOTS)];
-          end else begin
-            unit_read[t].bank <= found_bank[t];
-            unit_read[t].address <= found_address[t];
-            unit_read_age[t] <= search_age;
-          end
-        end
-        request_slot <= offer_slot;
-      end
-    end
-
-    // read data returns two cycles after the grant
-    for (genvar t = 0; t < 2; t++) begin : g_return
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          return_valid[t] <= '0;
-          return_slot[t] <= '0;
-          return_bank[t] <= '0;
-          return_data[t] <= '0;
-        end else begin
-          return_valid[t] <= {return_valid[t][1:0], read_grant[READ + t]};
-          return_slot[t] <= {return_slot[t][1:0], request_slot[2 + t]};
-          return_bank[t] <= {return_bank[t][0], read_port[READ + t].bank};
-          if (return_valid[t][1]) begin
-            return_data[t] <= read_data[return_bank[t][1]];
-          end
-        end
-      end
-    end
-
-    // a returning word merges into its slot, and a write offered in that cycle takes the merged word
-    // the merging slot is found a cycle ahead
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        merging <= '0;
-      end else begin
-        for (int i = 0; i < 2 * SLOTS; i++) begin
-          merging[i] <= (return_valid[0][1] && return_slot[0][1] == 4'(i)) || (return_valid[1][1] && return_slot[1][1] == 4'(i));
-        end
-      end
-    end
-
-    always_comb begin
-      for (int i = 0; i < 2 * SLOTS; i++) begin
-        merge_data[i] = return_slot[1][2] == 4'(i) && return_valid[1][2] ? return_data[1] : return_data[0];
-      end
-      for (int k = 0; k < 2; k++) begin
-        write_bypass[k] = merging[offer_slot[k]] ? return_data[slot_real[offer_slot[k]]] : 64'd0;
-      end
-    end
-
-    // slot and context state
-    logic [1:0]         context_done;
+    assign read_candidate[BASE +: 2*SLOTS] = unit_read_candidate;
+    assign write_candidate[BASE +: 2*SLOTS] = unit_write_candidate;
+    assign entry_bank[BASE +: 2*SLOTS] = unit_bank;
+    assign entry_address[BASE +: 2*SLOTS] = unit_address;
+    assign entry_data[BASE +: 2*SLOTS] = unit_data;
 
     always_comb begin
       for (int i = 0; i < 2 * SLOTS; i++) begin
@@ -519,6 +360,51 @@ module fecd_writeback
         here = search_valid[e] && search_parity == 1'(i / SLOTS);
         allocate_virtual[i] = here && virtual_found && 4'(i % SLOTS) == found_base;
         allocate_real[i] = here && real_found && !allocate_virtual[i] && 4'(i % SLOTS) == found_base + 4'(virtual_found);
+      end
+    end
+
+    // each slot's bank is looked up a cycle ahead in the decode reads
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_busy <= '0;
+      end else begin
+        for (int i = 0; i < 2 * SLOTS; i++) begin
+          slot_busy[i] <= bank_busy_far[unit_bank[i]];
+        end
+      end
+    end
+
+    // grants are taken in a cycle late, and until then their slots are not offered again
+    always_comb begin
+      for (int i = 0; i < 2 * SLOTS; i++) begin
+        pair_t pair;
+        pair = pair_t'((BASE + i) / 2);
+        recent_read[i] = read_granted[i % 2] && granted_read_slot[i % 2] == pair;
+        recent_write[i] = write_granted[i % 2] && granted_write_slot[i % 2] == pair;
+        offered[i] = recent_read[i] || recent_write[i];
+        offered[i] = offered[i] || (read_port[i % 2].valid && read_slot[i % 2] == pair);
+        offered[i] = offered[i] || (write_port[i % 2].valid && write_slot[i % 2] == pair);
+      end
+    end
+
+    // a word found now may be read at once, and a word merging now may be written
+    always_comb begin
+      for (int i = 0; i < 2 * SLOTS; i++) begin
+        if (allocate_virtual[i]) begin
+          unit_bank[i] = virtual_bank;
+          unit_address[i] = virtual_address;
+          unit_read_candidate[i] = !bank_taken(virtual_bank) && !found_overflow;
+        end else if (allocate_real[i]) begin
+          unit_bank[i] = real_bank;
+          unit_address[i] = real_address;
+          unit_read_candidate[i] = !bank_taken(real_bank) && !found_overflow;
+        end else begin
+          unit_bank[i] = slot_bank[i];
+          unit_address[i] = slot_address[i];
+          unit_read_candidate[i] = slot_valid[i] && !slot_read_issued[i] && !slot_busy[i] && !bank_reserved(slot_bank[i]) && !offered[i];
+        end
+        unit_write_candidate[i] = slot_valid[i] && context_commit[i / SLOTS] && (slot_ready[i] || merging[BASE + i])
+          && !slot_write_issued[i] && !slot_busy[i] && !bank_reserved(slot_bank[i]) && !offered[i];
       end
     end
 
@@ -531,7 +417,7 @@ module fecd_writeback
 
       fecd_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (allocate_virtual[i] || allocate_real[i] || merging[i] || !rst_n),
+        .enable      (allocate_virtual[i] || allocate_real[i] || merging[BASE + i] || !rst_n),
         .test_enable (test_enable),
         .gated_clk   (word_clk)
       );
@@ -541,22 +427,18 @@ module fecd_writeback
           word_bank <= '0;
           word_address <= '0;
           word <= '0;
-        end else if (allocate_virtual[i]) begin
-          word_bank <= virtual_bank;
-          word_address <= virtual_address;
-          word <= search_virtual_mask[e];
-        end else if (allocate_real[i]) begin
-          word_bank <= real_bank;
-          word_address <= real_address;
-          word <= search_real_mask[e];
+        end else if (allocate_virtual[i] || allocate_real[i]) begin
+          word_bank <= unit_bank[i];
+          word_address <= unit_address[i];
+          word <= allocate_virtual[i] ? search_virtual_mask[e] : search_real_mask[e];
         end else begin
-          word <= word ^ merge_data[i];
+          word <= word ^ return_data[i % 2];
         end
       end
 
       assign slot_bank[i] = word_bank;
       assign slot_address[i] = word_address;
-      assign slot_data[i] = word;
+      assign unit_data[i] = word;
     end
 
     for (genvar p = 0; p < 2; p++) begin : g_context
@@ -564,10 +446,10 @@ module fecd_writeback
         && (slot_valid[p*SLOTS +: SLOTS] & ~slot_write_issued[p*SLOTS +: SLOTS] & ~recent_write[p*SLOTS +: SLOTS]) == '0;
     end
 
+    // the words of a decode that writes nothing are dropped at its decision
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_valid <= '0;
-        slot_real <= '0;
         slot_read_issued <= '0;
         slot_ready <= '0;
         slot_write_issued <= '0;
@@ -579,12 +461,11 @@ module fecd_writeback
         context_symbols <= '0;
       end else begin
         for (int i = 0; i < 2 * SLOTS; i++) begin
-          if (search_valid[e] && search_parity == 1'(i / SLOTS) && search_column[e] == 4'd0) begin
+          if (search_start && search_parity == 1'(i / SLOTS)) begin
             slot_valid[i] <= 1'b0;
           end
           if (allocate_virtual[i] || allocate_real[i]) begin
             slot_valid[i] <= 1'b1;
-            slot_real[i] <= allocate_real[i];
             slot_read_issued[i] <= 1'b0;
             slot_ready[i] <= 1'b0;
             slot_write_issued[i] <= 1'b0;
@@ -592,17 +473,20 @@ module fecd_writeback
             if (recent_read[i]) begin
               slot_read_issued[i] <= 1'b1;
             end
-            if (merging[i]) begin
+            if (merging[BASE + i]) begin
               slot_ready[i] <= 1'b1;
             end
             if (recent_write[i]) begin
               slot_write_issued[i] <= 1'b1;
             end
           end
+          if (decided_now && !found_commit && search_parity == 1'(i / SLOTS)) begin
+            slot_valid[i] <= 1'b0;
+          end
         end
         for (int p = 0; p < 2; p++) begin
           if (search_valid[e] && search_parity == 1'(p)) begin
-            if (search_column[e] == 4'd0) begin
+            if (search_start) begin
               context_busy[p] <= 1'b1;
               context_decided[p] <= 1'b0;
               context_commit[p] <= 1'b0;
@@ -623,7 +507,6 @@ module fecd_writeback
     end
 
     // outcomes and release
-
     always_comb begin
       unit_release[e] = '0;
       if (decided_now && !found_commit) begin
@@ -645,37 +528,197 @@ module fecd_writeback
     assign unit_miscorrected[e] = decided_now && result_correctable[e] && !found_commit && !found_overflow;
     assign unit_uncorrectable[e] = decided_now && !(result_correctable[e] && !found_overflow);
 
-    assert property (@(posedge clk) disable iff (!rst_n) (search_valid[e] && search_column[e] == 4'd0) |-> !context_busy[search_parity]);
-    assert property (@(posedge clk) disable iff (!rst_n) search_valid[e] |-> search_tag[e] == (search_column[e] == 4'd0 ? pending_entry[search_parity] : context_entry[search_parity]));
+    assert property (@(posedge clk) disable iff (!rst_n) search_start |-> !context_busy[search_parity]);
+    assert property (@(posedge clk) disable iff (!rst_n) search_valid[e] |-> search_tag[e] == search_entry);
     assert property (@(posedge clk) disable iff (!rst_n) (clean_valid[e] && clean[e]) |-> !job_valid);
     assert property (@(posedge clk) disable iff (!rst_n) clean_valid[e] |-> flight_valid[clean_tag[e]]);
     assert property (@(posedge clk) disable iff (!rst_n) result_valid[e] |-> result_tag[e] == context_entry[search_parity]);
     assert property (@(posedge clk) disable iff (!rst_n) !(decided_now && result_correctable[e] && found_overflow));
     assert property (@(posedge clk) disable iff (!rst_n) result_valid[e] |-> search_valid[e] && search_column[e] == 4'd14);
     assert property (@(posedge clk) disable iff (!rst_n) !(context_done[0] && context_done[1]));
+    assert property (@(posedge clk) disable iff (!rst_n) search_start |-> (slot_valid[search_parity*SLOTS +: SLOTS] & ~slot_read_issued[search_parity*SLOTS +: SLOTS]) == '0);
+  end
+
+  // decode order, the older one first, and of one age the lower context
+  // the order is taken a cycle ahead, which is exact for every decode with a candidate, since a context's entry
+  // changes only while it is idle and the tick count moves all ages alike
+  logic [CONTEXTS-1:0][CONTEXTS-1:0] context_order;
+  logic [CONTEXTS-1:0][CONTEXTS-1:0] context_older;
+
+  always_comb begin
+    for (int a = 0; a < CONTEXTS; a++) begin
+      for (int b = 0; b < CONTEXTS; b++) begin
+        context_order[a][b] = context_age[a] > context_age[b] || (context_age[a] == context_age[b] && a < b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      context_older <= '0;
+    end else begin
+      context_older <= context_order;
+    end
+  end
+
+  for (genvar a = 0; a < CONTEXTS; a++) begin : g_order_check
+    for (genvar b = 0; b < CONTEXTS; b++) begin : g_pair
+      if (a != b) begin : g_check
+        assert property (@(posedge clk) disable iff (!rst_n)
+          (|read_candidate[a*SLOTS +: SLOTS] || |write_candidate[a*SLOTS +: SLOTS]) && (|read_candidate[b*SLOTS +: SLOTS] || |write_candidate[b*SLOTS +: SLOTS])
+          |-> context_older[a][b] == context_order[a][b]);
+      end
+    end
+  end
+
+  // two reads and two writes for all units, each port serving the even or the odd slots and offering afresh every cycle
+  logic [1:0][CONTEXTS-1:0][SLOTS/2-1:0] read_class;
+  logic [1:0][CONTEXTS-1:0][SLOTS/2-1:0] write_class;
+  logic [1:0]                            read_found;
+  logic [1:0]                            write_found;
+  pair_t [1:0]                           read_pick;
+  pair_t [1:0]                           write_pick;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        for (int k = 0; k < SLOTS / 2; k++) begin
+          read_class[t][c][k] = read_candidate[c * SLOTS + 2 * k + t];
+          write_class[t][c][k] = write_candidate[c * SLOTS + 2 * k + t];
+        end
+      end
+      read_found[t] = |read_class[t];
+      write_found[t] = |write_class[t];
+      read_pick[t] = pick_oldest(read_class[t], context_older);
+      write_pick[t] = pick_oldest(write_class[t], context_older);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_port <= '0;
+      write_port <= '0;
+      read_age <= '0;
+      write_age <= '0;
+      read_slot <= '0;
+      write_slot <= '0;
+      read_granted <= '0;
+      write_granted <= '0;
+      granted_read_slot <= '0;
+      granted_write_slot <= '0;
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        read_port[t].valid <= read_found[t];
+        read_port[t].bank <= entry_bank[{read_pick[t], 1'(t)}];
+        read_port[t].address <= entry_address[{read_pick[t], 1'(t)}];
+        read_age[t] <= context_age[read_pick[t] / pair_t'(SLOTS / 2)];
+        read_slot[t] <= read_pick[t];
+        write_port[t].valid <= write_found[t];
+        write_port[t].bank <= entry_bank[{write_pick[t], 1'(t)}];
+        write_port[t].address <= entry_address[{write_pick[t], 1'(t)}];
+        write_age[t] <= context_age[write_pick[t] / pair_t'(SLOTS / 2)];
+        write_slot[t] <= write_pick[t];
+      end
+      read_granted <= read_grant;
+      write_granted <= write_grant;
+      granted_read_slot <= read_slot;
+      granted_write_slot <= write_slot;
+    end
+  end
+
+  // a write's word is final by its request cycle, so the buffer takes it from the slot
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      write_data[t] = entry_data[{write_slot[t], 1'(t)}];
+    end
+  end
+
+  // read data returns two cycles after the grant, and the merging slot is found a cycle ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= '0;
+      return_slot <= '0;
+      return_bank <= '0;
+      return_data <= '0;
+      merging <= '0;
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        return_valid[t] <= {return_valid[t][0], read_grant[t]};
+        return_slot[t] <= {return_slot[t][0], read_slot[t]};
+        return_bank[t] <= {return_bank[t][0], read_port[t].bank};
+        if (return_valid[t][1]) begin
+          return_data[t] <= read_data[return_bank[t][1]];
+        end
+      end
+      for (int i = 0; i < ENTRIES; i++) begin
+        merging[i] <= return_valid[i % 2][1] && return_slot[i % 2][1] == pair_t'(i / 2);
+      end
+    end
+  end
+
+  // flag words of the oldest clean codeword, the lower half first
+  logic                    flag_found;
+  logic [ENGINE_WIDTH-1:0] flag_choice;
+
+  always_comb begin
+    flag_found = 1'b0;
+    flag_choice = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      logic ahead;
+      ahead = 1'b0;
+      for (int j = 0; j < ENGINES; j++) begin
+        if (j != e && job_offer[j] != 2'b00 && (job_age[j] > job_age[e] || (job_age[j] == job_age[e] && j < e))) begin
+          ahead = 1'b1;
+        end
+      end
+      if (job_offer[e] != 2'b00 && !ahead) begin
+        flag_found = 1'b1;
+        flag_choice = ENGINE_WIDTH'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flag_request <= '0;
+      flag_half <= 1'b0;
+      flag_engine <= '0;
+      flag_taken <= 1'b0;
+      flag_taken_engine <= '0;
+      flag_taken_half <= 1'b0;
+    end else begin
+      logic half;
+      half = !job_offer[flag_choice][0];
+      flag_request.valid <= flag_found;
+      flag_request.bank <= flag_bank(job_row[flag_choice], half);
+      flag_request.address <= flag_address(job_row[flag_choice], half);
+      flag_half <= half;
+      flag_engine <= flag_choice;
+      flag_taken <= flag_grant;
+      flag_taken_engine <= flag_engine;
+      flag_taken_half <= flag_half;
+    end
   end
 
   // of two write-back requests for one bank the older decode goes first, and a decode's reads before its writes
   // ages are taken as the requests are offered, so they compare without the tick count
-  localparam int PORTS = 4 * ENGINES;
-
-  logic [PORTS-1:0]      port_valid;
-  logic [PORTS-1:0][4:0] port_bank;
-  logic [PORTS-1:0][3:0] port_age;
-  logic [PORTS-1:0]      port_yield;
+  logic [3:0]      port_valid;
+  logic [3:0][4:0] port_bank;
+  logic [3:0][3:0] port_age;
+  logic [3:0]      port_yield;
 
   always_comb begin
-    for (int i = 0; i < 2 * ENGINES; i++) begin
-      port_valid[i] = read_port[i].valid;
-      port_bank[i] = read_port[i].bank;
-      port_age[i] = read_age[i];
-      port_valid[2 * ENGINES + i] = write_port[i].valid;
-      port_bank[2 * ENGINES + i] = write_port[i].bank;
-      port_age[2 * ENGINES + i] = write_age[i];
+    for (int t = 0; t < 2; t++) begin
+      port_valid[t] = read_port[t].valid;
+      port_bank[t] = read_port[t].bank;
+      port_age[t] = read_age[t];
+      port_valid[2 + t] = write_port[t].valid;
+      port_bank[2 + t] = write_port[t].bank;
+      port_age[2 + t] = write_age[t];
     end
-    for (int i = 0; i < PORTS; i++) begin
+    for (int i = 0; i < 4; i++) begin
       port_yield[i] = 1'b0;
-      for (int j = 0; j < PORTS; j++) begin
+      for (int j = 0; j < 4; j++) begin
         logic ahead;
         ahead = port_age[j] > port_age[i] || (port_age[j] == port_age[i] && j < i);
         if (j != i && port_valid[j] && port_bank[j] == port_bank[i] && ahead) begin
@@ -687,8 +730,8 @@ module fecd_writeback
 
   assign read_request = read_port;
   assign write_request = write_port;
-  assign read_yield = port_yield[2*ENGINES-1:0];
-  assign write_yield = port_yield[PORTS-1:2*ENGINES];
+  assign read_yield = port_yield[1:0];
+  assign write_yield = port_yield[3:2];
 
   // scheduler and counters
   always_comb begin

@@ -122,12 +122,16 @@ module thames_fecd
   logic [1:0]                      reserved_valid;
   logic [1:0][4:0]                 reserved_bank;
   logic [DATA_BANKS-1:0][63:0]     read_data;
-  bank_write_t [2*ENGINES-1:0]     writeback_write;
-  logic [2*ENGINES-1:0]            writeback_write_yield;
-  logic [2*ENGINES-1:0]            writeback_write_grant;
-  bank_read_t [2*ENGINES-1:0]      writeback_read;
-  logic [2*ENGINES-1:0]            writeback_read_yield;
-  logic [2*ENGINES-1:0]            writeback_read_grant;
+  bank_read_t [1:0]                writeback_write;
+  logic [1:0][63:0]                writeback_write_data;
+  logic [1:0]                      writeback_write_yield;
+  logic [1:0]                      writeback_write_grant;
+  bank_read_t [1:0]                writeback_read;
+  logic [1:0]                      writeback_read_yield;
+  logic [1:0]                      writeback_read_grant;
+  bank_read_t                      flag_request;
+  logic                            flag_half;
+  logic                            flag_grant;
   logic                            egress_read_valid;
   logic                            egress_read_flag;
   row_t                            egress_read_row;
@@ -136,9 +140,7 @@ module thames_fecd
   logic                            egress_data_valid;
   logic [63:0]                     egress_data;
 
-  fecd_buffer #(
-    .ENGINES (ENGINES)
-  ) u_buffer (
+  fecd_buffer u_buffer (
     .clk                (clk_core),
     .rst_n              (rst_n),
     .test_enable        (scan_en),
@@ -164,11 +166,15 @@ module thames_fecd
     .reserved_bank      (reserved_bank),
     .bank_read_data     (read_data),
     .writeback_write       (writeback_write),
+    .writeback_write_data  (writeback_write_data),
     .writeback_write_yield (writeback_write_yield),
     .writeback_write_grant (writeback_write_grant),
     .writeback_read        (writeback_read),
     .writeback_read_yield  (writeback_read_yield),
     .writeback_read_grant  (writeback_read_grant),
+    .flag_request          (flag_request),
+    .flag_half             (flag_half),
+    .flag_grant            (flag_grant),
     .egress_read_valid  (egress_read_valid),
     .egress_read_flag   (egress_read_flag),
     .egress_read_row    (egress_read_row),
@@ -336,11 +342,15 @@ module thames_fecd
     .read_data           (read_data),
     .tick_count          (tick_count),
     .write_request       (writeback_write),
+    .write_data          (writeback_write_data),
     .write_yield         (writeback_write_yield),
     .write_grant         (writeback_write_grant),
     .read_request        (writeback_read),
     .read_yield          (writeback_read_yield),
     .read_grant          (writeback_read_grant),
+    .flag_request        (flag_request),
+    .flag_half           (flag_half),
+    .flag_grant          (flag_grant),
     .count_clean         (count_clean),
     .count_corrected     (count_corrected),
     .count_symbols       (count_symbols),
