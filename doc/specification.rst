@@ -223,7 +223,7 @@ fecd_egress         row reader, status packets, crossing FIFO                   
 
 The read lanes belong to the tick phases, not to the engines. An engine takes its phase's lanes through a select after the lane registers.
 
-ENGINES is 2. The trial synthesis of run 01 gave 107,653 cells with two engines, 143,223 with three and 185,174 with four, so every count misses the planned 85,000 by far and two engines come nearest. An engine alone is 20,700 cells, close to the estimate. The excess lies in the write-back and the bank buffer, whose ports and word storage grow with each engine, at about 15,000 cells an engine against the 4,000 a unit planned. The planned size of the block is therefore about 108,000 cells with two engines.
+ENGINES is 2. The trial synthesis of run 01 gave 107,653 cells with two engines, 143,223 with three and 185,174 with four, so every count misses the planned 85,000 by far and two engines come nearest. An engine alone is 20,700 cells, close to the estimate. The excess lay in the write-back and the bank buffer, whose ports and word storage grew with each engine. Sharing the write-back's bank ports among the engines and taking the banks' write data from four shared buses then brought the block to 95,361 cells with two engines (run 02). The write-back still holds up to 16 corrected words for each engine, since one decode can still be writing 8 words while the next one's search has found 8. The planned size of the block is therefore about 95,000 cells with two engines.
 
 Clocks, resets and modes
 ========================

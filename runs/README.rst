@@ -25,3 +25,12 @@ Each row is one run that decided something. Times are slack at the slow corner u
      - n/a
      - 33,939 / 38,993 / 44,465 (cells)
      - 01-trial-synthesis.rst
+   * - 02
+     - synthesis, ENGINES = 2, decode core shared ports
+     - +19 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 95,361 (cells)
+     - 02-area.rst
