@@ -17,18 +17,12 @@ proc stage_log {text} {
   puts "flow: $text"
 }
 
-# libraries and corners
+# libraries, read once and shared out to the scenes
 proc read_libraries {} {
   global tech
-  define_corners slow fast
-  foreach lib $tech(libs,slow) {
-    read_liberty -corner slow $lib
+  foreach lib [concat $tech(libs,slow) $tech(libs,fast) [list $tech(memory_lib)]] {
+    read_liberty $lib
   }
-  foreach lib $tech(libs,fast) {
-    read_liberty -corner fast $lib
-  }
-  read_liberty -corner slow $tech(memory_lib)
-  read_liberty -corner fast $tech(memory_lib)
 }
 
 proc read_technology {} {
@@ -50,10 +44,23 @@ proc set_parasitics {} {
   set_wire_rc -clock -layer M5
 }
 
+# both modes at both corners, so that repair sees the shift paths too
 proc read_constraints {} {
-  global flow
+  global tech
+  set_mode func
+  foreach mode {func shift} {
+    set ::env(FECD_MODE) $mode
+    read_sdc -mode $mode $::env(FLOW_SDC)
+  }
   set ::env(FECD_MODE) func
-  read_sdc $::env(FLOW_SDC)
+  if {![info exists ::flow_scenes]} {
+    foreach corner {slow fast} {
+      foreach mode {func shift} {
+        define_scene ${corner}_$mode -mode $mode -liberty [concat $tech(libs,$corner) [list $tech(memory_lib)]]
+      }
+    }
+    set ::flow_scenes 1
+  }
 }
 
 proc apply_dont_use {} {
@@ -85,7 +92,8 @@ proc report_stage {name} {
   report_tns -max -digits 1 >> $file
   report_worst_slack -min -digits 1 >> $file
   report_tns -min -digits 1 >> $file
-  report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $file
+  report_checks -path_delay max -scene slow_func -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $file
+  report_checks -path_delay min -scene fast_shift -group_path_count 3 -format end -digits 1 >> $file
   report_design_area >> $file
   report_unit_paths $build/reports/$name.units.txt
   stage_log "$name: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"

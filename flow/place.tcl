@@ -19,8 +19,10 @@ repair_tie_fanout -separation 2 [lindex $tech(tie_high) 0]/[lindex $tech(tie_hig
 detailed_placement
 estimate_parasitics -placement
 
-# setup repair with the placement margin, ahead of the clock tree
+# setup repair with the placement margin, ahead of the clock tree; the constant scan_en tree
+# has no timing, so its slew is repaired again after the sizing
 repair_timing -setup -setup_margin $flow(setup_margin,place)
+repair_design -case_ports
 detailed_placement
 estimate_parasitics -placement
 hook place

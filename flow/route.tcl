@@ -8,9 +8,10 @@ hook pre_route
 global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $flow(setup_margin,route)
 repair_timing -hold -hold_margin $flow(hold_margin)
+repair_design -case_ports
 detailed_placement
 global_route -end_incremental
 report_stage global_route

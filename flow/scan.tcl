@@ -217,10 +217,11 @@ proc scan_split {units count} {
   return $chains
 }
 
-# legalization moves the new cells to free sites later
+# legalization moves the new cells to free sites later; repair must not take them out again
 proc scan_place_near {inst box} {
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
 }
 
 proc scan_output_net {inst} {
