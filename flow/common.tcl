@@ -63,6 +63,21 @@ proc read_constraints {} {
   }
 }
 
+# scan_en is constant in both modes, so the timer gives its buffer tree no slew; the repair sees the
+# tree with the case analysis lifted, which then returns with the values of the constraints
+proc repair_scan_enable {} {
+  foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  repair_design
+  foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value [get_ports scan_en]
+  }
+  set_mode func
+}
+
 proc apply_dont_use {} {
   global tech
   set_dont_use $tech(dont_use)

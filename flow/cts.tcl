@@ -45,7 +45,7 @@ report_clock_skew -digits 1 >> $build/reports/cts.clocks.txt
 # repair with the clock tree margin, then hold at every corner and in both modes
 repair_timing -setup -setup_margin $flow(setup_margin,cts)
 repair_timing -hold -hold_margin $flow(hold_margin)
-repair_design -case_ports
+repair_scan_enable
 detailed_placement
 estimate_parasitics -placement
 hook cts

@@ -19,10 +19,9 @@ repair_tie_fanout -separation 2 [lindex $tech(tie_high) 0]/[lindex $tech(tie_hig
 detailed_placement
 estimate_parasitics -placement
 
-# setup repair with the placement margin, ahead of the clock tree; the constant scan_en tree
-# has no timing, so its slew is repaired again after the sizing
+# setup repair with the placement margin, ahead of the clock tree
 repair_timing -setup -setup_margin $flow(setup_margin,place)
-repair_design -case_ports
+repair_scan_enable
 detailed_placement
 estimate_parasitics -placement
 hook place

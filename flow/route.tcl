@@ -11,7 +11,7 @@ global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin $flow(setup_margin,route)
 repair_timing -hold -hold_margin $flow(hold_margin)
-repair_design -case_ports
+repair_scan_enable
 detailed_placement
 global_route -end_incremental
 report_stage global_route
