@@ -372,6 +372,11 @@ module thames_fecd_tb;
 
       if (!offering && ingress_index < ingress_count && word_due(ingress_index))
         offering = 1'b1;
+
+      // with a host that never stalls, egress keeps pace with 52 Gb/s, so no row waits for a free slot
+      if (offering && !ing_ready && core_running && rst_core_n && event_kind != EVENT_BACKPRESSURE)
+        fail($sformatf("ing_ready is low with ingress word %0d offered, though the host takes every egress word",
+                       ingress_index));
       if (core_running && cycle == 0 && core_reset_seen && !offering)
         fail("ingress.mem offers no word in cycle 0 after the core reset");
       ing_valid = offering;
