@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=host_reset",
       "+test=config",
-      "+test=syndrome"
+      "+test=syndrome",
+      "+test=finality"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,7 +4,7 @@ import sys
 
 import block
 import traffic
-from block import Block, RowPacket, LATEST_RELEASE, EARLIEST_RELEASE, MIXED_RELEASE, EARLIEST_OUTCOME
+from block import Block, RowPacket, LATEST_RELEASE, EARLIEST_RELEASE, MIXED_RELEASE, EARLIEST_OUTCOME, FINAL_DISTANCE
 from traffic import Schedule, Stream, CYCLES_PER_ROW_AT_52
 
 VARIANTS = [("latest", LATEST_RELEASE), ("earliest", EARLIEST_RELEASE), ("mixed", MIXED_RELEASE)]
@@ -545,6 +545,64 @@ def run_host_reset(engines):
     return run
 
 
+def late_clean(stream, codewords):
+    # nine errors, fixed only by codewords n + 126 and n + 134, which arrive when n is near the window's end
+    rng = stream.random
+    for n in codewords:
+        for column, count in ((9, 8), (10, 1)):
+            for symbol in rng.sample(range(8), count):
+                stream.add(n, column, symbol, rng.randrange(1, 256))
+
+
+def expect_clean_in_flight(codewords):
+    def check(model, variant):
+        for n in codewords:
+            frame = model.first_frame.get(n + FINAL_DISTANCE - block.DELAYS[-1])
+            first = min((d for d in model.decodes if d.codeword == n and d.outcome == "clean"),
+                        key=lambda d: d.tick, default=None)
+            if frame is None or first is None or not first.tick <= 16 * frame <= first.release:
+                raise RuntimeError("codeword %d is not first found clean in flight as row %d may become final "
+                                   "(%s release)" % (n, n - block.DELAYS[-1], variant))
+            if any(d.outcome == "clean" for d in model.decodes if d.codeword == n and d.tick < first.tick):
+                raise RuntimeError("codeword %d is clean before (%s release)" % (n, variant))
+    return check
+
+
+def run_finality(engines):
+    run = Run("finality", engines, "Rows at 50 Gb/s in which codewords 218 and 303 are first found clean by "
+              "their last decode, at the end of the window, which is still in flight when rows 40 and 125 "
+              "could otherwise become final. Garbage words keep codewords 40 and 125 uncorrectable, so the "
+              "confirmed masks of rows 40 and 125 show whether egress waited. Every seventh row packet pauses "
+              "for 6 to 8 cycles before one of its words.")
+    rows = 520
+    late = [218, 303]
+    stream = Stream(1313, rows)
+    limited(stream, 0.002, range(rows))
+    late_clean(stream, late)
+    # rows 40 and 125 keep unclean codewords of their own, so their masks depend on rows 218 and 303
+    stuck = []
+    for n in late:
+        x = n - block.DELAYS[-1]
+        for row, column in traffic.stuck_words(x, (0, 1, 1, 0)):
+            stream.garbage_word(row, column)
+        stuck += traffic.stuck_codewords(x, (0, 1, 1, 0))
+
+    def pauses(row):
+        if row % 7 != 3:
+            return None
+        return {2 + (row // 7) % 13: 6 + row % 3}
+
+    schedule = Schedule()
+    schedule.config(1, 16, 0)
+    traffic.paced_rows(schedule, stream, 0, rows, 56, 23.3, pauses=pauses)
+    run.epochs.append((0, schedule.items, None))
+    run.streams.append(stream)
+    run.error_rate = ("Besides the nine errors of each late codeword, the symbol error rate is 2e-3, with at most 8 "
+                      "errors in a codeword.")
+    run.checks = [expect_clean_in_flight(late), expect_outcomes(stuck, {"uncorrectable"})]
+    return run
+
+
 MALFORMED = [
     ("a type 0 header with ing_last", [(0x0 << 60, True)]),
     ("a type 3 packet of 4 words", [(0x3 << 60, False), (1, False), (2, False), (3, True)]),
@@ -613,6 +671,7 @@ RUNS = {
     "host_reset": run_host_reset,
     "config": run_config,
     "syndrome": run_syndrome,
+    "finality": run_finality,
 }
 
 
@@ -659,7 +718,7 @@ run.mem      eight 32-bit words: ingress lines, egress lines (both counting the 
 ===========  ==========================================================================================
 
 Rows are placed so that the last word of every row is offered in a cycle a with a mod 16 = 8, and the
-words of a packet in consecutive cycles.
+words of a packet in consecutive cycles, except where the finality run pauses inside a row packet.
 
 Mid-run events
 ==============

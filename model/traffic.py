@@ -100,24 +100,33 @@ class Schedule:
         self.cursor = start + len(words)
         return start
 
-    def row(self, received, ideal_end):
-        end = align_end(max(int(-(-ideal_end // 1)), self.cursor + COLUMNS))
+    def row(self, received, ideal_end, pauses=None):
+        # pauses maps a word of the packet (1 for column 0) to the idle cycles before it
+        pauses = pauses or {}
+        idle = sum(pauses.values())
+        end = align_end(max(int(-(-ideal_end // 1)), self.cursor + COLUMNS + idle))
         words = [(ROW_HEADER, False)] + [(received[c], c == COLUMNS - 1) for c in range(COLUMNS)]
-        self.packet(words, end - COLUMNS)
+        cycle = end - COLUMNS - idle
+        for i, (data, last) in enumerate(words):
+            cycle += pauses.get(i, 0)
+            self.items.append((cycle, data, last))
+            cycle += 1
+        self.cursor = cycle
         return end
 
     def config(self, address, value, at=None):
         return self.packet([(config_word(address, value), True)], at)
 
 
-def paced_rows(schedule, stream, first, count, start_end, spacing, before=None):
-    # rows first..first+count-1; before(index) may place packets ahead of a row
+def paced_rows(schedule, stream, first, count, start_end, spacing, before=None, pauses=None):
+    # rows first..first+count-1; before(index) may place packets ahead of a row, pauses(index) pauses inside it
     ends = []
     for i in range(count):
         row = first + i
         if before is not None:
             before(row, schedule)
-        ends.append(schedule.row(stream.received(row), start_end + spacing * i + schedule.delay))
+        ends.append(schedule.row(stream.received(row), start_end + spacing * i + schedule.delay,
+                                 pauses(row) if pauses is not None else None))
     return ends
 
 
