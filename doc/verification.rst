@@ -7,7 +7,7 @@ The block is verified at the level of its ports. The testbench (tb/thames_fecd_t
 Runs
 ====
 
-Each run reads tests/cases/NAME and is selected by +test=NAME. All runs pass on the RTL at ENGINES = 2 in Verilator and in the four-state simulator.
+Each run reads tests/cases/NAME and is selected by +test=NAME. All runs pass on the RTL at ENGINES = 2 in Verilator. The runs other than finality also pass in the four-state simulator, where finality has not yet been run.
 
 ==============  ===================================================================================  ==================
 run             what it shows                                                                        review items
@@ -29,9 +29,12 @@ core_reset      rst_core_n asserted between clock edges in mid-row, a word offer
 host_reset      rst_host_n asserted between clock edges inside a row packet; the bench realigns on   R5, T3
                 the next header
 config          configuration writes and malformed packets in mid-traffic                            T4
+finality        codewords first found clean by their last decode at the end of the window, still     T1
+                in flight as rows 40 and 125 could become final, shown in those rows' confirmed
+                masks; row packets that pause for 6 to 8 cycles between words
 ==============  ===================================================================================  ==================
 
-Every run also checks the reset gating of ing_ready and egr_valid, the handshake rules, egr_last on the last word of every packet, that no control output is unknown after reset, that scan_out is 0, and two watchdogs.
+Every run also checks the reset gating of ing_ready and egr_valid, the handshake rules, egr_last on the last word of every packet, that no control output is unknown after reset, that scan_out is 0, and two watchdogs. Every run except backpressure also checks that ing_ready is high whenever a word is offered outside a core reset, since with a host that never stalls the egress must keep pace with the rows. This check fails when the host reset of the host_reset run is lengthened to 1,500 cycles.
 
 Assertions in the RTL
 =====================
@@ -58,6 +61,8 @@ Known weaknesses
 
 * The status counters are compared against bounds from three plausible release timings, not against exact values.
 * The known-zero anchor case and the syndrome set S0 = 0, S1 to S15 = 1 show only in the counters, because the zipper code repairs their payload through the partner codewords either way.
-* The zero-word completion of an egress packet cut by a core reset has not been seen on the design, because the core_reset run resets before any egress.
+* The zero-word completion of an egress packet cut by a core reset has not been seen on the design, because the core_reset run resets before any egress. No run has a core reset of only a few cycles.
+* The bench bounds no egress latency beyond the ingress check, so a row that becomes final up to one flight late passes unseen.
+* The finality run has two late clean decodes, whose ticks the row timing fixes. A fault in the finality check that affects only decodes started at other ticks of the 64-cycle tick pattern goes unseen.
 * Row numbers wrap at 9,600 rows, which no run reaches.
 * Only ENGINES = 2 has vectors. The RTL at 3 and 4 engines was run only in unit tests.
