@@ -170,3 +170,24 @@ rc-correlation: $(BUILD)/routed.odb $(BUILD)/cts.odb $(TIMING_BUILD)/routed.spef
 
 layer-rc: $(BUILD)/routed.odb $(TIMING_BUILD)/routed.spef
 	@$(call run_timing,fit_layer_rc,TIMING_DB=$(BUILD)/routed.odb TIMING_SPEF=$(TIMING_BUILD)/routed.spef)
+
+# landing checks, run by .ci/run on a clean checkout
+CI_BUILD ?= build/ci
+CI_THREADS ?= 4
+
+.PHONY: ci ci-function ci-flow ci-early check-flow
+
+ci: ci-function ci-flow ci-early check-floorplan equiv
+
+ci-function:
+	$(SIGNOFF) signoff/thames_fecd.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_BUILD)/function
+
+ci-flow: route gds check-flow
+
+check-flow: $(BUILD)/routed.odb
+	@mkdir -p $(CI_BUILD)
+	CHECK_OUTPUT=$(CI_BUILD)/routed_check.txt $(LAYOUT_ENV) $(LAYOUT) scripts/check_routed.tcl > $(CI_BUILD)/check_routed.log 2>&1
+	python3 scripts/check_flow --build $(BUILD) --routed-check $(CI_BUILD)/routed_check.txt
+
+ci-early: $(BUILD)/placed.odb
+	$(SIGNOFF) signoff/thames_fecd.toml --early $(BUILD)/placed.def -j $(CI_THREADS) --out $(CI_BUILD)/early
