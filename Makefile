@@ -171,6 +171,22 @@ rc-correlation: $(BUILD)/routed.odb $(BUILD)/cts.odb $(TIMING_BUILD)/routed.spef
 layer-rc: $(BUILD)/routed.odb $(TIMING_BUILD)/routed.spef
 	@$(call run_timing,fit_layer_rc,TIMING_DB=$(BUILD)/routed.odb TIMING_SPEF=$(TIMING_BUILD)/routed.spef)
 
+# equivalence of the routed layout with the RTL
+EQUIV_BUILD ?= build/equiv
+EQUIV_THREADS ?= 4
+EQUIVALENCE = bash tools/equivalence.sh --technology $(TECHNOLOGY) --stages $(SYNTH)/stages \
+	--engines $(ENGINES) --threads $(EQUIV_THREADS) --def $(BUILD)/final.def
+
+.PHONY: equiv equiv-selftest
+
+equiv:
+	$(EQUIVALENCE) --work $(EQUIV_BUILD)/routed $(RTL_FILES)
+
+# the damaged copy must be found different (exit 1); a search that merely ends unproved does not count
+equiv-selftest:
+	$(EQUIVALENCE) --work $(EQUIV_BUILD)/damaged --damage $(RTL_FILES); status=$$?; \
+	  [[ $$status -eq 1 ]] || { echo "equiv-selftest: FAIL: the damaged netlist ended with exit $$status, not 1"; exit 1; }
+
 # landing checks, run by .ci/run on a clean checkout
 CI_BUILD ?= build/ci
 CI_THREADS ?= 4
