@@ -24,3 +24,49 @@ reason = "the scan flip-flops are swapped in and stitched into chains after plac
 
 [[macro]]
 name = "fakeram_256x64"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync_core.stage1", "u_reset_sync_core.stage2"]
+modes = ["func"]
+reason = "the core reset port enters only its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_host_n"]
+to = ["u_reset_sync_host.stage1", "u_reset_sync_host.stage2"]
+modes = ["func"]
+reason = "the host reset port enters only its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_host_n"]
+modes = ["func"]
+reason = "each synchronizer's output falls at once with its port and clears every register of its domain synchronously; it stays low for at least two edges, so a register that samples the falling edge late still resets, and the rising edge is synchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.u_fifo.write_gray"]
+to = ["u_egress.u_fifo.u_write_sync.stage1"]
+gated_by = ["u_egress.u_fifo.u_core_alive.stage2"]
+reason = "Gray-coded write pointer of the egress FIFO, one bit changes per write; the host side clears its copy while the core side is not running"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.u_fifo.read_gray"]
+to = ["u_egress.u_fifo.u_read_sync.stage1"]
+gated_by = ["u_egress.u_fifo.core_alive", "u_egress.u_fifo.u_alive_echo.stage2"]
+reason = "Gray-coded read pointer of the egress FIFO, one bit changes per read; the core side clears its copy until the host has seen it running"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.u_fifo.core_alive", "u_egress.u_fifo.u_core_alive.stage2"]
+reason = "run state of each side of the egress FIFO for the reset handshake, one bit each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress.u_fifo.g_entry[*].word"]
+to = ["u_egress.u_host.egr_data", "u_egress.u_host.row_packet"]
+reason = "egress FIFO words, read on clk_host only at entries that the synchronized write pointer shows as written"
