@@ -34,3 +34,12 @@ Each row is one run that decided something. Times are slack at the slow corner u
      - n/a
      - 95,361 (cells)
      - 02-area.rst
+   * - 03
+     - whole sign-off, layout of 14:59
+     - +23.6
+     - n/a
+     - -52.1 (shift mode)
+     - 0
+     - 155 (M6.W.2)
+     - 18,514 cells, die 58,549
+     - 03-first-signoff.rst
