@@ -17,8 +17,9 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 16.0 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 16.0 -offset 4.0 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# the stack from M5 to M8 is the only use of M6 and M7 by the grid; its cuts keep the V6 and V7 spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+# the stack from M5 to M8 is the only use of M6 and M7 by the grid; its cuts keep the V6 and V7 spacing,
+# and its rows stop short of the 640 nm limit on the height of an M6 shape
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 4
 # pdngen's default V8 arrays are denser than the layout rules allow
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
