@@ -33,6 +33,7 @@ help:
 	@echo "make check-vt         SLVT share of the placed design"
 	@echo "make check-selftest   each check run on damaged inputs, where it must fail"
 	@echo "make signoff-early    constraints and taps on the placed design"
+	@echo "make views            hand-off views of the routed block in $(BUILD)/views"
 
 # stamps, renewed only when an input's content changes
 $(STAMPS)/%: FORCE
@@ -207,3 +208,29 @@ check-flow: $(BUILD)/routed.odb
 
 ci-early: $(BUILD)/placed.odb
 	$(SIGNOFF) signoff/thames_fecd.toml --early $(BUILD)/placed.def -j $(CI_THREADS) --out $(CI_BUILD)/early
+
+# hand-off views of the routed block
+VIEWS := $(BUILD)/views
+VIEW_ENV := $(LAYOUT_ENV) FLOW_VIEWS=$(VIEWS)
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef .sdc)
+
+.PHONY: views
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).sdc: $(SDC)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v &: $(BUILD)/routed.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEWS)
+	FLOW_VIEW=abstract $(VIEW_ENV) $(LAYOUT) flow/views.tcl > $(BUILD)/views_abstract.log 2>&1
+
+# each corner in a session of its own
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(BUILD)/routed.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEWS)
+	FLOW_VIEW=$* $(VIEW_ENV) $(LAYOUT) flow/views.tcl > $(BUILD)/views_$*.log 2>&1
