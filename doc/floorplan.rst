@@ -133,17 +133,21 @@ cap on insertion delay         380 ps
 
 The skew bound sits below the cap because paths into gated branches pay the full skew. The caps are the limits of ``make clock-report``, which measures each corner on the extracted wires without on-chip derates.
 
-======================  ==================
-clk_core                layout of 16:37
-======================  ==================
-insertion delay         281 to 305 ps
-skew                    23.6 ps
-======================  ==================
+The final layout of 17:25 gives, by ``make clock-report``:
+
+=========  ======  ================  ========
+clock      corner  insertion delay   skew
+=========  ======  ================  ========
+clk_core   slow    304.4 ps          28.7 ps
+clk_core   fast    107.2 ps          20.3 ps
+clk_host   slow    136.6 ps          6.0 ps
+clk_host   fast    51.3 ps           4.3 ps
+=========  ======  ================  ========
 
 Threshold voltages
 ==================
 
-Synthesis maps to LVT and SLVT, and the layout keeps SLVT to at most 35% of the standard cells. ``make check-vt`` checks the share on the placed design. The routed layout of 16:37 has 20.5% SLVT cells.
+Synthesis maps to LVT and SLVT, and the layout keeps SLVT to at most 35% of the standard cells. ``make check-vt`` checks the share on the placed design. The routed layout of 16:37 has 20.5% SLVT cells, and the placed design of the final run 22.3%.
 
 Setup margins
 =============
