@@ -234,3 +234,20 @@ $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v &: $(BUILD)/routed.odb flow/views.tcl $(FL
 $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(BUILD)/routed.odb flow/views.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEWS)
 	FLOW_VIEW=$* $(VIEW_ENV) $(LAYOUT) flow/views.tcl > $(BUILD)/views_$*.log 2>&1
+
+# timing repair on the routed layout, with only the repaired cells placed and their nets routed again
+STAMP_INPUTS_eco = $(BUILD)/routed.odb flow/eco.tcl $(FLOW_COMMON)
+
+.PHONY: eco
+
+eco: $(BUILD)/eco.odb
+
+$(STAMPS)/eco: $(BUILD)/routed.odb
+
+$(BUILD)/eco.odb $(BUILD)/eco.def &: $(STAMPS)/eco
+	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(BUILD)/eco.log 2>&1
+
+# small picture of the final layout for the README
+layout-picture: $(BUILD)/routed.odb
+	QT_QPA_PLATFORM=offscreen FLOW_TECHNOLOGY=$(TECHNOLOGY) FLOW_PICTURE_DEF=$(BUILD)/final.def FLOW_PICTURE_RESOLUTION=0.6 \
+	  FLOW_PICTURE=runs/layout.png $(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/layout-picture.log 2>&1

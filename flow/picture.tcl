@@ -6,4 +6,8 @@ foreach lef $tech(cell_lefs) {
 }
 read_lef $tech(memory_lef)
 read_def $::env(FLOW_PICTURE_DEF)
-save_image -resolution 0.25 $::env(FLOW_PICTURE)
+set resolution 0.25
+if {[info exists ::env(FLOW_PICTURE_RESOLUTION)]} {
+  set resolution $::env(FLOW_PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(FLOW_PICTURE)
