@@ -206,9 +206,9 @@ proc estimate_totals {mode name} {
   set spef [file join $scratch $name.spef]
   estimate_parasitics -$mode -spef_file $spef
   set files [glob -nocomplain [file rootname $spef]_*.spef]
-  set slow [file rootname $spef]_slow.spef
-  if {$slow in $files} {
-    set chosen $slow
+  set slow [lsearch -inline -all -regexp $files {_slow(_func)?\.spef$}]
+  if {[llength $slow]} {
+    set chosen [lindex $slow 0]
   } elseif {[file isfile $spef]} {
     set chosen $spef
   } else {
