@@ -238,7 +238,7 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(BUILD)/routed.odb flow/views.tcl
 # timing repair on the routed layout, with only the repaired cells placed and their nets routed again
 STAMP_INPUTS_eco = $(BUILD)/routed.odb flow/eco.tcl $(FLOW_COMMON)
 
-.PHONY: eco
+.PHONY: eco check-eco
 
 eco: $(BUILD)/eco.odb
 
@@ -246,6 +246,10 @@ $(STAMPS)/eco: $(BUILD)/routed.odb
 
 $(BUILD)/eco.odb $(BUILD)/eco.def &: $(STAMPS)/eco
 	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(BUILD)/eco.log 2>&1
+
+check-eco: $(BUILD)/eco.odb
+	CHECK_STAGE=eco CHECK_OUTPUT=$(BUILD)/reports/eco_check.txt $(LAYOUT_ENV) $(LAYOUT) scripts/check_routed.tcl > $(BUILD)/check_eco.log 2>&1
+	python3 scripts/check_flow --build $(BUILD) --stage eco --routed-check $(BUILD)/reports/eco_check.txt
 
 # small picture of the final layout for the README
 layout-picture: $(BUILD)/routed.odb

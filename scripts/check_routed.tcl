@@ -2,7 +2,11 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 
 read_libraries
 read_technology
-read_db $build/routed.odb
+set stage routed
+if {[info exists ::env(CHECK_STAGE)]} {
+  set stage $::env(CHECK_STAGE)
+}
+read_db $build/$stage.odb
 
 set block [ord::get_db_block]
 set out [open $::env(CHECK_OUTPUT) w]
