@@ -255,3 +255,13 @@ check-eco: $(BUILD)/eco.odb
 layout-picture: $(BUILD)/routed.odb
 	QT_QPA_PLATFORM=offscreen FLOW_TECHNOLOGY=$(TECHNOLOGY) FLOW_PICTURE_DEF=$(BUILD)/final.def FLOW_PICTURE_RESOLUTION=0.6 \
 	  FLOW_PICTURE=runs/layout.png $(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/layout-picture.log 2>&1
+
+# whole sign-off from a clean checkout, with the project's own checks of the targets it does not measure
+SIGNOFF_BUILD ?= build/signoff/thames_fecd
+
+.PHONY: signoff
+
+signoff: gds
+	-$(SIGNOFF) signoff/thames_fecd.toml -j $(CI_THREADS) --out $(SIGNOFF_BUILD); echo "signoff exit $$?" > $(SIGNOFF_BUILD).status
+	$(MAKE) scan-check xcheck clock-report rc-correlation check-vt check-floorplan -k
+	cat $(SIGNOFF_BUILD).status
