@@ -1,3 +1,8 @@
 proc hook_pre_place {} {
   set_effort normal
 }
+
+# hold repair otherwise pads ends that already meet the margin
+proc hook_pre_eco {} {
+  lappend ::flow(eco_hold_options) -hold_missed_only
+}
