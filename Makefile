@@ -199,7 +199,7 @@ ci: ci-function ci-flow ci-early check-floorplan equiv
 ci-function:
 	$(SIGNOFF) signoff/thames_fecd.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_BUILD)/function
 
-ci-flow: route gds check-flow
+ci-flow: route gds eco check-eco
 
 check-flow: $(BUILD)/routed.odb
 	@mkdir -p $(CI_BUILD)
