@@ -237,3 +237,8 @@ A core reset alone clears every core register: the buffer holds nothing valid, r
 A host reset alone clears the host side and empties the egress FIFO. The packets in the FIFO are lost. The core egress restarts the packet it was writing from its header once the host reset has ended, and holds the following rows until then, so ingress can stall during a long host reset. Decoding continues.
 
 There are two modes. In func, scan_en and test_mode are 0. In shift, scan_en and test_mode are 1 and both clocks run at 100 MHz on their own ports. Scan is full mux-D scan with 32 chains, each within one clock domain, stitched by placement. The reset synchronizers are bypassed in test mode. Clock gates are ICG cells behind fecd_clock_gate, with their test enable on scan_en. Gating covers each engine stage, each SRAM, each bank queue and the crossbar lanes. An SRAM's clock runs only in cycles with an access, because its Liberty view charges 2.7 pJ a cycle at the clock pin (3.8 mW ungated at 1.4 GHz) against the 1.5 mW that the drop budget assumes.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 3ddb6b7. Later changes go in as ECOs on the frozen design. The floorplan that the synthesized area gives at 63% utilization is a core of 290.41 by 181.44 um inside a die of 294.73 by 185.76 um (54,749 um2), which is the figure for a goal on die_area_um2.
