@@ -32,7 +32,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Engines were estimated at 15,000 cells against 20,000 to 25,000 counted, and with 3 or 5 engines the lanes needed 24-way selects.
      - high
      - The lanes belong to the four tick phases, each a 6-way select. Engines take a phase's lanes after the lane registers. ENGINES runs from 2 to 4 and is set from the first synthesis.
-     - Trial synthesis at ENGINES = 3 and 4 (runs/).
+     - Trial synthesis at ENGINES = 2, 3 and 4 (run 01), which set ENGINES to 2.
    * - R5
      - rst_core_n fell between two edges in mid-traffic, and ing_ready, a synchronously reset register, still completed a transfer at the next edge. egr_valid did the same on clk_host.
      - medium
@@ -42,17 +42,17 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A Berlekamp-Massey iteration takes about 520 ps at the slow corner, not 300.
      - low
      - The iteration is one general multiply, one XOR and one select between registers placed at their processing element.
-     - Placement timing at the slow corner (runs/).
+     - Sign-off slack at the slow corner, run 04.
    * - N2
      - The SRAM Liberty view charges 3.8 mW per SRAM at 1.4 GHz when the clock runs, against the 1.5 mW of the drop budget.
      - medium
      - Each SRAM's clock is gated per access inside fecd_sram.
-     - Sign-off power and drop (not yet run).
+     - Sign-off power and ir checks, which passed in runs 03 and 04.
    * - N3
      - The clock trunk from the southwest corner to the middle of the die costs about 87 ps of the 380 ps insertion.
      - low
      - Watched at clock tree synthesis.
-     - Clock tree run (not yet run).
+     - make clock-report on the final layout: 304.4 ps of insertion and 28.7 ps of skew at the slow corner.
    * - N4
      - Virtual rows before the first row after a reset were undefined.
      - medium
@@ -67,7 +67,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - ing_ready must be valid 714 - 21 - 320 = 373 ps after the clock edge at the port, but the plan allows 380 ps of insertion delay to the register that drives it.
      - high
      - The port budgets count from the mean clock arrival at the block's registers, since the clock spine delivers the same mean to the blocks on both sides of the port. The registers on port paths are then held within 30 ps of the mean, and the output path gets 373 ps from there. The ingress registers stand at the west edge next to the pins.
-     - Sign-off clocks and slack checks after clock tree synthesis (not yet run).
+     - Sign-off clocks and slack checks, which passed in runs 03 and 04.
    * - S3
      - Successive decodes that each correct 8 words whose checks fall in one flag bank queue 8 reads in 4 cycles against 4 served, so the 48-cycle bound fails, and a late clear could erase a new row's anchors.
      - high
