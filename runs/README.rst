@@ -43,3 +43,12 @@ Each row is one run that decided something. Times are slack at the slow corner u
      - 155 (M6.W.2)
      - 18,514 cells, die 58,549
      - 03-first-signoff.rst
+   * - 04
+     - whole sign-off, layout of 17:25
+     - +4.6
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 15,658 cells, die 54,749
+     - 04-final-signoff.rst
