@@ -47,7 +47,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The SRAM Liberty view charges 3.8 mW per SRAM at 1.4 GHz when the clock runs, against the 1.5 mW of the drop budget.
      - medium
      - Each SRAM's clock is gated per access inside fecd_sram.
-     - Sign-off power and ir checks. Power passed in runs 03 and 04. The drop passed in run 03 and missed by 0.1 to 0.16 points in run 04, after the grid's via stacks were cut to four rows for a metal width rule; a listed miss.
+     - Sign-off power and ir checks. Power passed in runs 03 and 04. The drop passed in run 03, missed by 0.1 to 0.16 points in run 04 after the grid's via stacks were cut to four rows for a metal width rule, and passed at 1.27% in run 05 with denser M5 straps.
    * - N3
      - The clock trunk from the southwest corner to the middle of the die costs about 87 ps of the 380 ps insertion.
      - low

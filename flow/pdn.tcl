@@ -12,7 +12,7 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains Core -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.288 -pitch 10.8 -offset 2.7 -starts_with POWER
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.288 -pitch 5.4 -offset 2.7 -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 16.0 -offset 4.0 -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 16.0 -offset 4.0 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}

@@ -52,3 +52,12 @@ Each row is one run that decided something. Times are slack at the slow corner u
      - 0
      - 15,658 cells, die 54,749
      - 04-final-signoff.rst
+   * - 05
+     - power, ir and slack checks, M5 straps at 5.4 um
+     - +16.3
+     - 0
+     - +7.9
+     - 0
+     - 0 (router)
+     - drop 1.27%
+     - 05-grid.rst
