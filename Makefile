@@ -33,7 +33,7 @@ help:
 	@echo "make check-vt         SLVT share of the placed design"
 	@echo "make check-selftest   each check run on damaged inputs, where it must fail"
 	@echo "make signoff-early    constraints and taps on the placed design"
-	@echo "make views            hand-off views of the routed block in $(BUILD)/views"
+	@echo "make views            hand-off views of the final layout in $(BUILD)/views"
 
 # stamps, renewed only when an input's content changes
 $(STAMPS)/%: FORCE
@@ -105,7 +105,7 @@ STAMP_INPUTS_gds = $(BUILD)/final.def flow/gds.py $(TECHNOLOGY)
 
 gds: $(BUILD)/final.gds
 
-$(STAMPS)/gds: $(BUILD)/routed.odb
+$(STAMPS)/gds: $(BUILD)/final.odb
 
 $(BUILD)/final.gds: $(STAMPS)/gds
 	$(KLAYOUT) -zz -rd def=$(BUILD)/final.def -rd output=$@ -rd technology=$(TECHNOLOGY) -r flow/gds.py > $(BUILD)/gds.log 2>&1
@@ -113,7 +113,7 @@ $(BUILD)/final.gds: $(STAMPS)/gds
 # pictures of the placed and routed design
 OPENROAD ?= openroad
 
-pictures: $(BUILD)/routed.odb
+pictures: $(BUILD)/final.odb
 	@mkdir -p $(BUILD)/pictures
 	for stage in placed final; do \
 	  QT_QPA_PLATFORM=offscreen FLOW_TECHNOLOGY=$(TECHNOLOGY) FLOW_PICTURE_DEF=$(BUILD)/$$stage.def \
@@ -160,8 +160,11 @@ run_timing = mkdir -p $(TIMING_BUILD); rm -f $(TIMING_BUILD)/$(1).txt; \
 $(TIMING_BUILD)/routed.spef: $(BUILD)/routed.odb scripts/extract_routed
 	@$(call run_timing,extract_routed,TIMING_DB=$(BUILD)/routed.odb TIMING_SPEF=$@)
 
-clock-report: $(BUILD)/routed.odb $(TIMING_BUILD)/routed.spef
-	@$(call run_timing,clock_report,TIMING_DB=$(BUILD)/routed.odb TIMING_SPEF=$(TIMING_BUILD)/routed.spef)
+$(TIMING_BUILD)/final.spef: $(BUILD)/final.odb scripts/extract_routed
+	@$(call run_timing,extract_routed,TIMING_DB=$(BUILD)/final.odb TIMING_SPEF=$@)
+
+clock-report: $(BUILD)/final.odb $(TIMING_BUILD)/final.spef
+	@$(call run_timing,clock_report,TIMING_DB=$(BUILD)/final.odb TIMING_SPEF=$(TIMING_BUILD)/final.spef)
 
 rc-correlation: $(BUILD)/routed.odb $(BUILD)/cts.odb $(TIMING_BUILD)/routed.spef
 	@$(call run_timing,stage_slacks,TIMING_DB=$(BUILD)/cts.odb TIMING_SLACKS=$(TIMING_BUILD)/cts.slacks)
@@ -209,7 +212,7 @@ check-flow: $(BUILD)/routed.odb
 ci-early: $(BUILD)/placed.odb
 	$(SIGNOFF) signoff/thames_fecd.toml --early $(BUILD)/placed.def -j $(CI_THREADS) --out $(CI_BUILD)/early
 
-# hand-off views of the routed block
+# hand-off views of the final layout
 VIEWS := $(BUILD)/views
 VIEW_ENV := $(LAYOUT_ENV) FLOW_VIEWS=$(VIEWS)
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef .sdc)
@@ -226,42 +229,55 @@ $(VIEWS)/$(TOP).sdc: $(SDC)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v &: $(BUILD)/routed.odb flow/views.tcl $(FLOW_COMMON)
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v &: $(BUILD)/final.odb flow/views.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEWS)
 	FLOW_VIEW=abstract $(VIEW_ENV) $(LAYOUT) flow/views.tcl > $(BUILD)/views_abstract.log 2>&1
 
 # each corner in a session of its own
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(BUILD)/routed.odb flow/views.tcl $(FLOW_COMMON)
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(BUILD)/final.odb flow/views.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEWS)
 	FLOW_VIEW=$* $(VIEW_ENV) $(LAYOUT) flow/views.tcl > $(BUILD)/views_$*.log 2>&1
 
-# timing repair on the routed layout, with only the repaired cells placed and their nets routed again
+# timing repair on the routed layout, with only the repaired cells placed and their nets routed again;
+# its database is the final one, which the GDS, the views, the sign-off and the checks read
 STAMP_INPUTS_eco = $(BUILD)/routed.odb flow/eco.tcl $(FLOW_COMMON)
 
 .PHONY: eco check-eco
 
-eco: $(BUILD)/eco.odb
+eco: $(BUILD)/final.odb
 
 $(STAMPS)/eco: $(BUILD)/routed.odb
 
-$(BUILD)/eco.odb $(BUILD)/eco.def &: $(STAMPS)/eco
+$(BUILD)/final.odb $(BUILD)/final.def &: $(STAMPS)/eco
 	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(BUILD)/eco.log 2>&1
 
-check-eco: $(BUILD)/eco.odb
-	CHECK_STAGE=eco CHECK_OUTPUT=$(BUILD)/reports/eco_check.txt $(LAYOUT_ENV) $(LAYOUT) scripts/check_routed.tcl > $(BUILD)/check_eco.log 2>&1
+check-eco: $(BUILD)/final.odb
+	CHECK_STAGE=final CHECK_OUTPUT=$(BUILD)/reports/eco_check.txt $(LAYOUT_ENV) $(LAYOUT) scripts/check_routed.tcl > $(BUILD)/check_eco.log 2>&1
 	python3 scripts/check_flow --build $(BUILD) --stage eco --routed-check $(BUILD)/reports/eco_check.txt
 
 # small picture of the final layout for the README
-layout-picture: $(BUILD)/routed.odb
+layout-picture: $(BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen FLOW_TECHNOLOGY=$(TECHNOLOGY) FLOW_PICTURE_DEF=$(BUILD)/final.def FLOW_PICTURE_RESOLUTION=0.6 \
 	  FLOW_PICTURE=runs/layout.png $(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/layout-picture.log 2>&1
 
-# whole sign-off from a clean checkout, with the project's own checks of the targets it does not measure
+# whole sign-off from a clean checkout, with the project's own checks of the targets it does not measure;
+# fails unless the verdict is PASS or OPEN and every own check passes
 SIGNOFF_BUILD ?= build/signoff/thames_fecd
+SIGNOFF_THREADS ?= 6
+SIGNOFF_FLAGS ?=
+SIGNOFF_SUMMARY := $(SIGNOFF_BUILD).summary
+OWN_CHECKS := scan-check xcheck clock-report rc-correlation check-vt check-floorplan equiv
 
 .PHONY: signoff
 
 signoff: gds
-	-$(SIGNOFF) signoff/thames_fecd.toml -j $(CI_THREADS) --out $(SIGNOFF_BUILD); echo "signoff exit $$?" > $(SIGNOFF_BUILD).status
-	$(MAKE) scan-check xcheck clock-report rc-correlation check-vt check-floorplan -k
-	cat $(SIGNOFF_BUILD).status
+	@mkdir -p $(dir $(SIGNOFF_BUILD)); rm -f $(SIGNOFF_SUMMARY)
+	-$(SIGNOFF) signoff/thames_fecd.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD) > $(SIGNOFF_BUILD).log 2>&1
+	@verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_BUILD).log | tail -1); \
+	  echo "signoff: $${verdict:-no verdict} (log $(SIGNOFF_BUILD).log)" >> $(SIGNOFF_SUMMARY)
+	@for check in $(OWN_CHECKS) views; do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_BUILD).$$check.log 2>&1; then state=pass; else state=FAIL; fi; \
+	  echo "$$check: $$state (log $(SIGNOFF_BUILD).$$check.log)" >> $(SIGNOFF_SUMMARY); \
+	done
+	@cat $(SIGNOFF_SUMMARY)
+	@grep -qE '^signoff: SIGNOFF (PASS|OPEN) ' $(SIGNOFF_SUMMARY) && ! grep -q ': FAIL ' $(SIGNOFF_SUMMARY)

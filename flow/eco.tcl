@@ -110,8 +110,8 @@ global_connect
 
 detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 check_placement
-save_stage eco
-write_def $build/eco.def
+save_stage final
+write_def $build/final.def
 
 extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing
 stage_log "eco: after, [worst_slacks]"

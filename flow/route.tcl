@@ -25,7 +25,7 @@ detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2
 hook route
 check_placement
 save_stage routed
-write_def $build/final.def
+write_def $build/routed.def
 
 # timing on extracted wires
 extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing

@@ -4,9 +4,9 @@ set view $::env(FLOW_VIEW)
 set views $::env(FLOW_VIEWS)
 file mkdir $views
 set top thames_fecd
-set database $build/routed.odb
+set database $build/final.odb
 if {![file isfile $database]} {
-  error "views: no routed layout $database"
+  error "views: no final layout $database"
 }
 
 # abstract and netlist

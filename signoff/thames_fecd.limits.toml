@@ -65,3 +65,7 @@ macro_mw.fakeram_256x64 = 1.5
 [[goal]]
 figure = "bench_payload_gbps"
 min = 50.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 55000.0
