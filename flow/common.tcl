@@ -35,12 +35,15 @@ proc read_technology {} {
 }
 
 proc set_parasitics {} {
-  global tech
+  global tech flow_dir
   source $tech(rc)
+  # values fitted to this block's extraction replace the platform's per layer; the vias keep the platform's
+  source [file join $flow_dir layer_rc.tcl]
   # the platform gives the supply layers no resistance
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-  # clock nets run on M5 and above, not at the platform's mean of all layers
+  # clock nets run on M4 to M7 and are priced at M5's fitted values, not at the fitted clock wire value,
+  # which lumps the via stacks of every sink into the wire
   set_wire_rc -clock -layer M5
 }
 

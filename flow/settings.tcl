@@ -31,8 +31,9 @@ set flow(scan_chains) 32
 set flow(scan_host_chains) {31}
 
 # setup margins, in ps
-# placement keeps what the clock tree and its hold buffers took in trial runs (29 ps, 4% of the period)
-set flow(setup_margin,place) 30
-set flow(setup_margin,cts) 10
+# each margin lies above the slack its stage's model overstates, at the 90th percentile or more, on the
+# extracted layout of 14:59 (doc/floorplan.rst, setup margins)
+set flow(setup_margin,place) 35
+set flow(setup_margin,cts) 20
 set flow(setup_margin,route) 5
 set flow(hold_margin) 10
