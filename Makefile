@@ -266,9 +266,13 @@ SIGNOFF_BUILD ?= build/signoff/thames_fecd
 SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY := $(SIGNOFF_BUILD).summary
-OWN_CHECKS := scan-check xcheck clock-report rc-correlation check-vt check-floorplan equiv
+OWN_CHECKS := scan-check xcheck clock-report rc-correlation check-vt check-floorplan equiv layout-counts
 
-.PHONY: signoff
+.PHONY: signoff layout-counts
+
+# the GDS and the netlist that the sign-off wrote from the layout hold the final layout's cells
+layout-counts:
+	python3 scripts/layout_counts --def $(BUILD)/final.def --gds $(BUILD)/final.gds --netlist $(SIGNOFF_BUILD)/layout/final.v
 
 signoff: gds
 	@mkdir -p $(dir $(SIGNOFF_BUILD)); rm -f $(SIGNOFF_SUMMARY)

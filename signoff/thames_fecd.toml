@@ -1,6 +1,10 @@
 include = "signoff/thames_fecd.limits.toml"
 design = "design.json"
 
+# the layout build that the run judges; another build is judged with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/thames_fecd.sdc"]
@@ -12,9 +16,9 @@ sdc = ["constraints/thames_fecd.sdc"]
 vars = { FECD_MODE = "shift" }
 
 [files]
-synth = "build/flow/synth-e2/thames_fecd.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth-e2/thames_fecd.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
