@@ -50,9 +50,9 @@ set macro_width [um [$memory_master getWidth]]
 set macro_height [um [$memory_master getHeight]]
 
 # the outline holds the cells and memories at the target utilization, near the target
-# aspect, and wide enough for six facing pairs of banks along each long edge
+# aspect, and wide enough for six facing pairs of banks and a clock entry along each long edge
 set core_area [expr {($cell_area + $macro_area) / $flow(utilization)}]
-set wall [expr {12 * $macro_width + 6 * $flow(pin_channel)}]
+set wall [expr {12 * $macro_width + 7 * $flow(pin_channel)}]
 set core_width [expr {max(sqrt($core_area * $flow(aspect)), $wall)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
@@ -95,7 +95,9 @@ if {[dict size $banks] != 24 || [dict size $flags] != 3} {
 }
 
 set m5_pitch [um [[[ord::get_db_tech] findLayer M5] getPitch]]
-set channel [expr {floor(($core_ux - $core_lx - 12 * ($macro_width + $m5_pitch) - 6 * $flow(macro_back_gap)) / 6.0 / $site_width) * $site_width}]
+# seven channels of one width share what the banks leave: six pin channels, and the clock entry at
+# the southwest corner, where the south row starts
+set channel [expr {floor(($core_ux - $core_lx - 12 * ($macro_width + $m5_pitch) - 6 * $flow(macro_back_gap)) / 7.0 / $site_width) * $site_width}]
 set pair_width [expr {2 * $macro_width + $channel}]
 
 proc edge_order {residues} {
@@ -151,11 +153,10 @@ proc put_macro {inst x y orient} {
   return [expr {$x + [um [$master getWidth]]}]
 }
 
-# six facing pairs per edge from the west corner, with the pins of each pair in the channel between them
-proc place_edge {order y} {
-  global banks core_lx channel
+# six facing pairs per edge from a west start, with the pins of each pair in the channel between them
+proc place_edge {order x y} {
+  global banks channel
   set channels {}
-  set x $core_lx
   for {set pair 0} {$pair < 6} {incr pair} {
     set left [dict get $banks [lindex $order [expr {2 * $pair}]]]
     set right [dict get $banks [lindex $order [expr {2 * $pair + 1}]]]
@@ -169,8 +170,8 @@ proc place_edge {order y} {
 
 set north_y [expr {$core_uy - $macro_height}]
 set south_y $core_ly
-set north_channels [place_edge [edge_order {0 4 2 6}] $north_y]
-set south_channels [place_edge [edge_order {1 5 3 7}] $south_y]
+set north_channels [place_edge [edge_order {0 4 2 6}] $core_lx $north_y]
+set south_channels [place_edge [edge_order {1 5 3 7}] [expr {$core_lx + $channel}] $south_y]
 
 set middle_y [snap [expr {($core_ly + $core_uy - $macro_height) / 2.0}] [expr {$row_height * $row_step}]]
 set middle_x [snap [expr {($core_lx + $core_ux) / 2.0 - $pair_width / 2.0 - $macro_width / 2.0}] $site_width]
@@ -215,7 +216,10 @@ proc port_names {patterns} {
 # go over the banks, where they reach the core on M5
 set wall_low [expr {$core_ly + $macro_height + $flow(macro_halo)}]
 set wall_high [expr {$core_uy - $macro_height - $flow(macro_halo)}]
-place_pin -pin_name clk_core -layer M4 -location [list 0 [expr {$wall_low + 0.5}]] -force_to_die_boundary
+
+# clk_core enters at the southwest corner, in the channel west of the south banks
+lassign [track_after M4 [dbu [expr {$core_ly + $flow(clock_entry)}]] y] entry_track
+place_pin -pin_name clk_core -layer M4 -location [list 0 [um $entry_track]] -force_to_die_boundary
 set_io_pin_constraint -pin_names [port_names {ing_* rst_core_n}] -region left:[expr {$wall_low + 2.0}]-$wall_high
 set_io_pin_constraint -pin_names [port_names {egr_* clk_host rst_host_n}] -region right:$wall_low-$wall_high
 set_io_pin_constraint -pin_names [port_names {test_mode scan_en scan_in* scan_out*}] -region bottom:*

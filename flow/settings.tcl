@@ -22,8 +22,10 @@ set flow(supply_layers) {M8 M9}
 # placement
 set flow(place_density) 0.70
 
-# clock tree, in ps
-# the skew bound sits below the 60 ps cap, since paths into gated branches pay the full skew
+# clock tree
+# clk_core enters 1 um above the core's south edge, in um
+set flow(clock_entry) 1.0
+# the skew bound, in ps, sits below the 60 ps cap, since paths into gated branches pay the full skew
 set flow(clock_skew) 30
 
 # scan
