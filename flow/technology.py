@@ -31,6 +31,7 @@ SYNTHESIS_ONLY = [
 
 CLOCK_BUFFERS = ["BUFx4_ASAP7_75t_L", "BUFx8_ASAP7_75t_L", "BUFx12f_ASAP7_75t_L", "BUFx16f_ASAP7_75t_L"]
 CLOCK_INVERTERS = ["INVx4_ASAP7_75t_L", "INVx8_ASAP7_75t_L", "INVx13_ASAP7_75t_L"]
+CLOCK_GATES = r"ICGx.*"
 TIE_HIGH = ("TIEHIx1_ASAP7_75t_L", "H")
 TIE_LOW = ("TIELOx1_ASAP7_75t_L", "L")
 TAP = "TAPCELL_ASAP7_75t_L"
@@ -68,12 +69,46 @@ def tcl_list(items):
     return "{" + " ".join(str(item) for item in items) + "}"
 
 
+def write_list(path, groups):
+    lines = []
+    for rule, cells in groups:
+        lines.append(f"# {rule}")
+        lines.extend(cells)
+    path.write_text("\n".join(lines) + "\n")
+
+
+# one cell a line, each group under the rule that chose it; a cell that two rules bar stays under the first
+def write_lists(folder, cells, dont_use_rules, fillers):
+    folder.mkdir(parents=True, exist_ok=True)
+    barred = set()
+    groups = []
+    for pattern, reason in dont_use_rules:
+        hits = [cell for cell in cells if re.fullmatch(pattern, cell) and cell not in barred]
+        barred.update(hits)
+        groups.append((f"barred, {pattern}: {reason}", hits))
+    write_list(folder / "dont_use.txt", groups)
+    gates = [cell for cell in cells if re.fullmatch(CLOCK_GATES, cell) and cell not in barred]
+    write_list(folder / "clock_cells.txt", [
+        (f"clock tree buffers, {CLOCK_BUFFERS[-1]} at the root", CLOCK_BUFFERS),
+        ("clock inverters", CLOCK_INVERTERS),
+        (f"clock gates, {CLOCK_GATES} less the barred ones", gates),
+    ])
+    write_list(folder / "tie_cells.txt", [("tie high", [TIE_HIGH[0]]), ("tie low", [TIE_LOW[0]])])
+    write_list(folder / "fillers.txt", [
+        (f"fill and decap cells of every flavour, {', '.join(FILLER_STEMS)}", fillers),
+        ("tap and end cap", [TAP]),
+    ])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--vts", default="LVT SLVT RVT")
-    parser.add_argument("output")
+    parser.add_argument("--lists", help="folder for the cell lists, one cell a line")
+    parser.add_argument("output", nargs="?")
     args = parser.parse_args()
+    if not args.output and not args.lists:
+        parser.error("give an output file, --lists, or both")
 
     platform = Path(args.platform)
     vts = args.vts.split()
@@ -118,6 +153,11 @@ def main():
             sys.exit(f"technology: {cell} is not in the cell LEF")
     if MEMORY not in lef_macros(memory_lef):
         sys.exit(f"technology: {memory_lef} does not define {MEMORY}")
+
+    if args.lists:
+        write_lists(Path(args.lists), cells, EXCLUDED, fillers)
+    if not args.output:
+        return
 
     lines = [f"# written by flow/technology.py from {platform}", ""]
     lines.append(f"set tech(platform) {platform}")
