@@ -12,6 +12,7 @@ FULL = 0xFFFFFFFF
 COUNTERS = ["decodes started", "clean", "corrected", "corrected symbols", "miscorrected", "uncorrectable",
             "overlap stalls"]
 DRAIN = 2500
+CUT_MARGIN = 200
 
 
 class Run:
@@ -27,6 +28,9 @@ class Run:
         self.require = {}
         self.streams = []
         self.checks = []
+        self.model = Block
+        self.cut_egress = False
+        self.more_events = []
 
     def host_blocks(self):
         start, length = self.event
@@ -49,7 +53,7 @@ def simulate(run, release):
     blocks = []
     for index, (origin, items, until) in enumerate(run.epochs):
         words = [(cycle - origin, data, last) for cycle, data, last in items]
-        model = Block(run.engines, release, run.host_blocks(), run.writer_blocks())
+        model = run.model(run.engines, release, run.host_blocks(), run.writer_blocks())
         if until is None:
             last_offer = max(cycle for cycle, _, _ in words)
             model.run(words, last_offer + DRAIN + run.event[1])
@@ -57,7 +61,7 @@ def simulate(run, release):
                 raise RuntimeError("%s: %d of %d words accepted" % (run.name, model.words_accepted, len(words)))
         else:
             model.run(words, until - origin)
-            if model.egress:
+            if model.egress and not run.cut_egress:
                 raise RuntimeError("%s: egress before the core reset" % run.name)
         if run.kind != "backpressure" and any(a != c for a, (c, _, _) in zip(model.accepted, words)):
             raise RuntimeError("%s: the model holds an ingress word, so the egress would stall ingress"
@@ -152,6 +156,27 @@ def maybe_missing(run, results):
 
 # files
 
+def cut_epoch_packets(run, results, index):
+    # row packets of an epoch that a core reset ends; those near the reset may be cut or lost
+    origin, _, until = run.epochs[index]
+    packets = {}
+    for name, _ in VARIANTS:
+        for packet in results[name][index].egress:
+            if not isinstance(packet, RowPacket):
+                raise RuntimeError("%s: a status packet before the core reset at %d" % (run.name, until))
+            if packets.setdefault(packet.row, packet).words != packet.words:
+                raise RuntimeError("%s: row %d differs between release timings" % (run.name, packet.row))
+    certain = {p.row for p in results["latest"][index].egress if p.final < until - origin - CUT_MARGIN}
+    lines = []
+    for row in sorted(packets):
+        packet = packets[row]
+        extra = 0 if row in certain else 8
+        for i, word in enumerate(packet.words):
+            flags = extra | (4 if i == 0 else 0) | (1 if i == len(packet.words) - 1 else 0)
+            lines.append("%02x%016x" % (flags, word))
+    return lines, len(packets), len(packets) - len(certain)
+
+
 def write_run(run, results, folder):
     primary = results["latest"][-1]
     missing = maybe_missing(run, results)
@@ -164,6 +189,11 @@ def write_run(run, results, folder):
     ingress.append("%08x%02x%016x" % (0, 0x80, 0))
 
     egress = []
+    run.cut_rows = (0, 0)
+    for index in range(len(run.epochs) - 1):
+        lines, rows, uncertain = cut_epoch_packets(run, results, index)
+        egress += lines
+        run.cut_rows = (run.cut_rows[0] + rows, run.cut_rows[1] + uncertain)
     for packet in primary.egress:
         if isinstance(packet, RowPacket):
             extra = 8 if packet.row in missing else 0
@@ -184,7 +214,10 @@ def write_run(run, results, folder):
             status.append("%08x%08x" % (a, b))
         status.append("%08x%08x" % (dropped, dropped))
 
-    control = [len(ingress), len(egress), len(bounds), run.engines, 0, run.event[0], run.event[1], 0]
+    control = [len(ingress), len(egress), len(bounds), run.engines, 0, run.event[0], run.event[1],
+               len(run.more_events)]
+    for cycle, length in run.more_events:
+        control += [cycle, length]
 
     os.makedirs(folder, exist_ok=True)
     for name, lines in (("ingress.mem", ingress), ("egress.mem", egress), ("status.mem", status),
@@ -516,17 +549,39 @@ def run_core_reset(engines):
 
     after = Stream(910, 460)
     limited(after, 0.01, range(460))
-    second = Schedule()
-    first = after.received(0)
-    second.packet([(traffic.ROW_HEADER, False)] + [(first[c], c == 14) for c in range(15)], 0)
-    traffic.paced_rows(second, after, 1, 459, 24 + CYCLES_PER_ROW_AT_52, CYCLES_PER_ROW_AT_52)
+    second = restarted_rows(after, 460)
     run.epochs.append((0, schedule.items[:cut], reset))
-    run.epochs.append((origin, [(cycle + origin, data, last) for cycle, data, last in second.items], None))
-    run.streams += [before, after]
+
+    # a short reset while egress sends a row packet
+    short = origin + SHORT_RESET_AT
+    short_length = 3
+    run.epochs.append((origin, [(cycle + origin, data, last) for cycle, data, last in second.items
+                                if cycle + origin < short], short))
+    restart = short + short_length + 2
+    last = Stream(911, 400)
+    limited(last, 0.01, range(400))
+    third = restarted_rows(last, 400)
+    run.epochs.append((restart, [(cycle + restart, data, last) for cycle, data, last in third.items], None))
+    run.streams += [before, after, last]
     run.kind = "core_reset"
+    run.cut_egress = True
     run.event = (reset, length)
+    run.more_events = [(short, short_length)]
     run.error_rate = "The symbol error rate is 1e-2, with at most 8 errors in a codeword."
     return run
+
+
+# cycle of the second stream at which the short reset falls inside the row packet of its row 42
+SHORT_RESET_AT = 9440
+
+
+def restarted_rows(stream, rows):
+    # the first header is offered in cycle 0 after the reset
+    schedule = Schedule()
+    first = stream.received(0)
+    schedule.packet([(traffic.ROW_HEADER, False)] + [(first[c], c == 14) for c in range(15)], 0)
+    traffic.paced_rows(schedule, stream, 1, rows - 1, 24 + CYCLES_PER_ROW_AT_52, CYCLES_PER_ROW_AT_52)
+    return schedule
 
 
 def run_host_reset(engines):

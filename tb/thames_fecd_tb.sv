@@ -2,8 +2,11 @@
 
 module thames_fecd_tb;
 
-  localparam int MAX_INGRESS = 65536;
-  localparam int MAX_EGRESS = 65536;
+  localparam int MAX_INGRESS = 262144;
+  localparam int MAX_EGRESS = 262144;
+  localparam int MAX_ROWS = 16384;
+  localparam int MAX_EVENTS = 4;
+  localparam int RUN_WORDS = 8 + 2 * MAX_EVENTS;
   localparam int MAX_STATUS_LINES = 8192;
   localparam int STATUS_LINES = 8;
   localparam int ROW_WORDS = 14;
@@ -19,6 +22,13 @@ module thames_fecd_tb;
   localparam real HOST_OFFSET = 0.123;
   localparam real RESET_PHASE = 0.37;
   localparam real SETTLE = 0.001;
+  localparam int ROW_LATENCY = 64;
+  localparam int FINAL_DISTANCE = 370;
+  localparam int FINAL_SLACK = 59;
+  localparam int FINAL_LATENCY = 12;
+  localparam int FOLLOW_LATENCY = 16;
+  localparam int CUT_LATE_WORDS = 4;
+  localparam int SHORT_RESET = 3;
 
   localparam logic [31:0] RUN_SENTINEL = 32'hdead_beef;
   localparam logic [63:0] STATUS_SENTINEL = 64'hffff_ffff_0000_0000;
@@ -68,15 +78,21 @@ module thames_fecd_tb;
 
   // run and vectors
   string test_name = "";
+  string case_root = "tests/cases/";
   real core_period = 0.714;
   event_kind_t event_kind = EVENT_NONE;
   longint event_cycle = 0;
   longint event_length = 0;
+  int event_count = 0;
+  longint events_end = 0;
+  longint events_longest = 0;
+  longint event_cycles [MAX_EVENTS + 1];
+  longint event_lengths [MAX_EVENTS + 1];
   longint cycle_budget = 0;
   int idle_limit = 0;
   bit compare_status = 1'b0;
 
-  logic [31:0] run_words [8];
+  logic [31:0] run_words [RUN_WORDS];
   logic [103:0] ingress [MAX_INGRESS];
   logic [71:0] egress [MAX_EGRESS];
   logic [63:0] status_bounds [MAX_STATUS_LINES];
@@ -128,6 +144,33 @@ module thames_fecd_tb;
   logic sampled_last = 1'b0;
   bit stall = 1'b0;
 
+  // rows completed since the core reset, from the accepted ingress packets
+  typedef enum int {PARSE_IDLE, PARSE_ROW, PARSE_DISCARD} parse_state_t;
+  parse_state_t parse_state = PARSE_IDLE;
+  int parse_words = 0;
+  int rows_accepted = 0;
+  longint accept_cycle = 0;
+  longint row_completion [MAX_ROWS];
+
+  // egress latency, in core cycles
+  bit latency_report = 1'b0;
+  bit latency_exempt = 1'b0;
+  longint previous_end = 0;
+  longint latency_worst_final = -1000000;
+  longint latency_worst_follow = -1000000;
+  int latency_checked = 0;
+  real core_release_time = 0.0;
+  bit realign_core = 1'b0;
+  bit cut_zero = 1'b0;
+  int cut_late_words = 0;
+  int cut_zero_words = 0;
+  int cut_packets = 0;
+  int cut_zero_packets = 0;
+  int short_resets = 0;
+  int short_resets_cutting = 0;
+  bit release_transfer = 1'b0;
+  bit core_release_pending = 1'b0;
+
   int row_packets = 0;
   real first_row_time = 0.0;
   real last_row_time = 0.0;
@@ -174,7 +217,7 @@ module thames_fecd_tb;
     int statuses;
     logic [71:0] entry;
 
-    folder = {"tests/cases/", test_name, "/"};
+    folder = {case_root, test_name, "/"};
     foreach (run_words[i])
       run_words[i] = RUN_SENTINEL;
     for (int i = 0; i < MAX_INGRESS; i++)
@@ -192,15 +235,19 @@ module thames_fecd_tb;
     end
 
     $readmemh({folder, "run.mem"}, run_words);
+    if ($isunknown(run_words[7]) || run_words[7] > MAX_EVENTS) begin
+      fail($sformatf("run.mem word 7 asks for %0d further events, the bench takes %0d", run_words[7], MAX_EVENTS));
+      return;
+    end
     foreach (run_words[i]) begin
-      if ($isunknown(run_words[i]) || run_words[i] == RUN_SENTINEL) begin
+      if (i < 8 + 2 * run_words[7] && ($isunknown(run_words[i]) || run_words[i] == RUN_SENTINEL)) begin
         fail($sformatf("run.mem has no word %0d", i));
         return;
       end
-    end
-    if (run_words[7] != 0) begin
-      fail("run.mem word 7 is not 0");
-      return;
+      if (i >= 8 + 2 * run_words[7] && run_words[i] != RUN_SENTINEL) begin
+        fail($sformatf("run.mem has a word %0d beyond the events that word 7 counts", i));
+        return;
+      end
     end
     if (run_words[0] >= MAX_INGRESS || run_words[1] >= MAX_EGRESS || run_words[2] * STATUS_LINES >= MAX_STATUS_LINES) begin
       fail("run.mem asks for more lines than the bench holds");
@@ -275,6 +322,19 @@ module thames_fecd_tb;
   task automatic set_up_run;
     event_cycle = run_words[5];
     event_length = run_words[6];
+    event_count = (event_cycle != 0) ? 1 + int'(run_words[7]) : 0;
+    event_cycles[0] = event_cycle;
+    event_lengths[0] = event_length;
+    for (int i = 1; i < event_count; i++) begin
+      event_cycles[i] = run_words[6 + 2 * i];
+      event_lengths[i] = run_words[7 + 2 * i];
+      if (event_lengths[i] == 0 || event_cycles[i] <= event_cycles[i - 1] + event_lengths[i - 1])
+        fail($sformatf("run.mem event %0d at cycle %0d does not follow the one before", i, event_cycles[i]));
+    end
+    if (run_words[7] != 0 && event_cycle == 0)
+      fail("run.mem counts further events but gives no first one");
+    if (event_count > 1 && test_name != "core_reset")
+      fail("only the core_reset run takes further events");
     compare_status = 1'b1;
     if (event_cycle != 0) begin
       case (test_name)
@@ -293,18 +353,25 @@ module thames_fecd_tb;
     if (event_kind == EVENT_BACKPRESSURE)
       compare_status = 1'b0;
 
-    cycle_budget = event_cycle + event_length + BUDGET_SLACK;
-    for (int i = 0; i < ingress_count; i++) begin
-      if (ingress[i][103:72] + event_cycle + event_length + BUDGET_SLACK > cycle_budget)
-        cycle_budget = ingress[i][103:72] + event_cycle + event_length + BUDGET_SLACK;
+    events_end = 0;
+    events_longest = 0;
+    for (int i = 0; i < event_count; i++) begin
+      events_end = event_cycles[i] + event_lengths[i];
+      if (event_lengths[i] > events_longest)
+        events_longest = event_lengths[i];
     end
-    idle_limit = IDLE_LIMIT + int'(event_length);
+    cycle_budget = events_end + BUDGET_SLACK;
+    for (int i = 0; i < ingress_count; i++) begin
+      if (ingress[i][103:72] + events_end + BUDGET_SLACK > cycle_budget)
+        cycle_budget = ingress[i][103:72] + events_end + BUDGET_SLACK;
+    end
+    idle_limit = IDLE_LIMIT + int'(events_longest);
     ingress_done = (ingress_count == 0);
 
     $display("run %s: %0d ingress words, %0d egress words, %0d status packets, vectors made for ENGINES = %0d, first row %0d",
              test_name, ingress_count, egress_count, status_count, run_words[3], run_words[4]);
-    if (event_kind != EVENT_NONE)
-      $display("run %s: event at core cycle %0d for %0d cycles", test_name, event_cycle, event_length);
+    for (int i = 0; i < event_count; i++)
+      $display("run %s: event at core cycle %0d for %0d cycles", test_name, event_cycles[i], event_lengths[i]);
   endtask
 
   // core cycles as the specification counts them, and the watchdog
@@ -345,8 +412,37 @@ module thames_fecd_tb;
     return ingress[index][103:72] <= next_cycle_zero;
   endfunction
 
+  task automatic track_row(input logic [63:0] data, input logic last);
+    case (parse_state)
+      PARSE_IDLE: begin
+        if (data[63:60] == 4'd1 && !last)
+          parse_state = PARSE_ROW;
+        else if (!last)
+          parse_state = PARSE_DISCARD;
+        parse_words = 0;
+      end
+      PARSE_ROW: begin
+        parse_words++;
+        if (parse_words == 15 && last) begin
+          if (rows_accepted < MAX_ROWS)
+            row_completion[rows_accepted] = accept_cycle + ROW_LATENCY;
+          rows_accepted++;
+          parse_state = PARSE_IDLE;
+        end else if (last)
+          parse_state = PARSE_IDLE;
+        else if (parse_words == 15)
+          parse_state = PARSE_DISCARD;
+      end
+      default: begin
+        if (last)
+          parse_state = PARSE_IDLE;
+      end
+    endcase
+  endtask
+
   always @(posedge clk_core) begin
     if (accept_pending && rst_core_n) begin
+      track_row(ingress[ingress_index][63:0], ingress[ingress_index][64]);
       inside_packet = !ingress[ingress_index][64];
       ingress_index++;
       offering = 1'b0;
@@ -355,8 +451,11 @@ module thames_fecd_tb;
         ingress_done = 1'b1;
     end
     accept_pending = 1'b0;
-    if (!rst_core_n)
+    if (!rst_core_n) begin
       inside_packet = 1'b0;
+      parse_state = PARSE_IDLE;
+      rows_accepted = 0;
+    end
   end
 
   always @(negedge clk_core) begin
@@ -383,6 +482,7 @@ module thames_fecd_tb;
       ing_data = offering ? ingress[ingress_index][63:0] : '0;
       ing_last = offering && ingress[ingress_index][64];
       accept_pending = offering && ing_ready;
+      accept_cycle = cycle;
       if (core_started && (offering || ingress_done) && !accept_pending)
         idle_cycles++;
 
@@ -400,9 +500,14 @@ module thames_fecd_tb;
       core_reset_time = $realtime;
       core_reset_seen = 1'b1;
       zero_fill = (word_in_packet != 0);
+      cut_zero = 1'b0;
+      cut_late_words = 0;
+      cut_zero_words = 0;
       if (zero_fill)
         $display("run %s: core reset after word %0d of the packet at egress line %0d", test_name, word_in_packet, packet_start);
       realign = 1'b1;
+      realign_core = 1'b1;
+      latency_exempt = 1'b1;
     end
   end
 
@@ -474,6 +579,41 @@ module thames_fecd_tb;
     end
   endtask
 
+  // row m is final no earlier than frame f, the first whose sampled N(f) reaches m + 370
+  task automatic check_latency(input logic [63:0] header);
+    int row;
+    longint completion;
+    longint frame_start;
+    longint final_bound;
+    row = header[15:0];
+    if (row + FINAL_DISTANCE >= MAX_ROWS) begin
+      fail($sformatf("row %0d lies beyond the %0d rows that the bench tracks", row, MAX_ROWS));
+      return;
+    end
+    if (row + FINAL_DISTANCE >= rows_accepted) begin
+      fail($sformatf("row %0d leaves egress before row %0d has arrived", row, row + FINAL_DISTANCE));
+      return;
+    end
+    completion = row_completion[row + FINAL_DISTANCE];
+    frame_start = 16 * ((completion + 8 + 15) / 16);
+    if (cycle < frame_start) begin
+      fail($sformatf("row %0d leaves egress in cycle %0d, before frame %0d (cycle %0d) in which it can become final",
+                     row, cycle, frame_start / 16, frame_start));
+      return;
+    end
+    final_bound = frame_start + FINAL_SLACK;
+    if (latency_report)
+      $display("LATENCY row %0d taken %0d frame %0d after %0d exempt %0d", row, cycle, frame_start, previous_end, latency_exempt);
+    if (latency_exempt)
+      return;
+    if (cycle - final_bound > latency_worst_final && previous_end + FOLLOW_LATENCY < final_bound + FINAL_LATENCY)
+      latency_worst_final = cycle - final_bound;
+    if (cycle > final_bound + FINAL_LATENCY && cycle > previous_end + FOLLOW_LATENCY)
+      fail($sformatf("row %0d leaves egress in cycle %0d, after cycle %0d (%0d cycles past the last cycle in which it is final) and %0d cycles after the packet before it",
+                     row, cycle, final_bound + FINAL_LATENCY, FINAL_LATENCY, cycle - previous_end));
+    latency_checked++;
+  endtask
+
   task automatic receive(input logic [63:0] data, input logic last);
     logic [71:0] entry;
     int skipped;
@@ -498,7 +638,22 @@ module thames_fecd_tb;
       return;
     end
 
-    // realign on the type and number of the next header, over packets that the reset may have lost
+    // after a core reset, the first packet of the restarted core follows every packet that the reset may have lost
+    if (word_in_packet == 0 && realign_core && !header_after_reset) begin
+      skipped = 0;
+      while (expected_index < egress_count && egress[expected_index][67]) begin
+        if (egress[expected_index][63:60] == 4'd2)
+          status_index++;
+        skip_packet();
+        skipped++;
+      end
+      $display("run %s: after the core reset, egress resumes at line %0d with %h, %0d packets lost",
+               test_name, expected_index, data, skipped);
+      realign_core = 1'b0;
+      realign = 1'b0;
+    end
+
+    // realign on the type and number of the next header, over packets that the host reset may have lost
     if (word_in_packet == 0) begin
       if (realign) begin
         skipped = 0;
@@ -517,8 +672,13 @@ module thames_fecd_tb;
       packet_status_index = status_index;
       if (expected_index < egress_count && egress[expected_index][63:60] == 4'd2)
         status_index++;
-      if (header_after_reset)
+      if (header_after_reset) begin
         zero_fill = 1'b1;
+        cut_zero = 1'b0;
+      end
+      if (data[63:60] == 4'd1 && !header_after_reset)
+        check_latency(data);
+      latency_exempt = 1'b0;
     end
 
     if (expected_index >= egress_count) begin
@@ -527,6 +687,25 @@ module thames_fecd_tb;
     end
     entry = egress[expected_index];
     zero_word = zero_fill && word_in_packet != 0 && data == 0;
+
+    // a packet cut by the core reset goes on with the words already on their way, then only zeros
+    if (zero_fill && word_in_packet != 0) begin
+      if (zero_word) begin
+        cut_zero = 1'b1;
+        cut_zero_words++;
+      end
+      else if (cut_zero) begin
+        fail($sformatf("word %0d of the packet cut by the core reset is %h after a zero word", word_in_packet, data));
+        return;
+      end else begin
+        cut_late_words++;
+        if (cut_late_words > CUT_LATE_WORDS) begin
+          fail($sformatf("word %0d of the packet cut by the core reset is the %0dth nonzero word after the reset",
+                         word_in_packet, cut_late_words));
+          return;
+        end
+      end
+    end
     if (entry[65] && !zero_word) begin
       check_status_word(word_in_packet, data);
       note_figures(data);
@@ -544,8 +723,17 @@ module thames_fecd_tb;
     end
     expected_index++;
     word_in_packet = last ? 0 : word_in_packet + 1;
-    if (last)
+    if (last && zero_fill) begin
+      $display("run %s: the packet cut by the core reset ends with %0d nonzero and %0d zero words after the reset",
+               test_name, cut_late_words, cut_zero_words);
+      cut_packets++;
+      if (cut_zero)
+        cut_zero_packets++;
+    end
+    if (last) begin
       zero_fill = 1'b0;
+      previous_end = cycle;
+    end
     if (word_in_packet == 0 && remaining_may_be_lost())
       egress_done = 1'b1;
   endtask
@@ -559,6 +747,13 @@ module thames_fecd_tb;
   endfunction
 
   always @(posedge clk_host) begin
+    // the host edge that follows the end of a core reset
+    if (core_release_pending && rst_core_n) begin
+      core_release_pending = 1'b0;
+      release_transfer = take_pending && rst_host_n;
+      $display("run %s: %s in the first host cycle after the core reset", test_name,
+               release_transfer ? "egress takes a word" : "egress takes no word");
+    end
     if (take_pending && rst_host_n && !failed)
       receive(sampled_data, sampled_last);
     take_pending = 1'b0;
@@ -573,6 +768,8 @@ module thames_fecd_tb;
 
   always @(negedge clk_host) begin
     if (started && !failed) begin
+      if (!egr_ready && !stall)
+        previous_end = cycle;
       egr_ready = !stall;
       if ($isunknown(egr_valid))
         fail($sformatf("egr_valid is %b", egr_valid));
@@ -603,6 +800,7 @@ module thames_fecd_tb;
     if (started && !failed) begin
       host_reset_seen = 1'b1;
       host_reset_seen_since_sample = 1'b1;
+      latency_exempt = 1'b1;
       #(SETTLE);
       if (egr_valid !== 1'b0)
         fail("egr_valid did not fall at once with rst_host_n");
@@ -626,7 +824,7 @@ module thames_fecd_tb;
     end while (run_cycle < target);
   endtask
 
-  task automatic run_event;
+  task automatic run_event(input longint event_cycle, input longint event_length);
     wait_core_cycle(event_cycle);
     case (event_kind)
       EVENT_CORE_RESET: begin
@@ -636,6 +834,13 @@ module thames_fecd_tb;
         wait_core_cycle(event_cycle + event_length);
         #(RESET_PHASE * core_period - SETTLE);
         rst_core_n = 1'b1;
+        core_release_time = $realtime;
+        core_release_pending = 1'b1;
+        if (event_length <= SHORT_RESET) begin
+          short_resets++;
+          if (zero_fill)
+            short_resets_cutting++;
+        end
       end
       EVENT_HOST_RESET: begin
         @(posedge clk_host);
@@ -680,6 +885,9 @@ module thames_fecd_tb;
       $finish;
     end
     void'($value$plusargs("period_ns=%f", core_period));
+    if ($value$plusargs("cases=%s", case_root))
+      case_root = {case_root, "/"};
+    latency_report = $test$plusargs("latency_report");
     load_vectors();
     if (!failed)
       set_up_run();
@@ -704,13 +912,22 @@ module thames_fecd_tb;
     #(RESET_PHASE * HOST_PERIOD);
     rst_host_n = 1'b1;
 
-    if (event_kind != EVENT_NONE)
-      run_event();
+    for (int i = 0; i < event_count; i++)
+      run_event(event_cycles[i], event_lengths[i]);
 
     wait (ingress_done && egress_done);
     repeat (QUIET_CYCLES) @(posedge clk_core);
     if (!failed && test_name == "workload")
       report_figures();
+    if (!failed && short_resets != short_resets_cutting)
+      fail($sformatf("%0d of %0d short core resets fell inside an egress packet", short_resets_cutting, short_resets));
+    if (!failed && short_resets > 0 && (cut_zero_packets < short_resets || !release_transfer))
+      fail("the packet cut by the short core reset did not end in zero words taken through the end of the reset");
+    if (!failed && row_packets > 0 && latency_checked == 0)
+      fail("no row packet was checked against the egress latency bound");
+    if (!failed)
+      $display("run %s: %0d row packets checked against the egress latency bound, the latest %0d cycles after the last cycle in which its row is final",
+               test_name, latency_checked, latency_worst_final);
     if (!failed) begin
       $display("run %s: %0d ingress words in, %0d egress lines matched, %0d row packets, %0d core cycles",
                test_name, ingress_index, expected_index, row_packets, run_cycle);
