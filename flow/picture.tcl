@@ -6,8 +6,14 @@ foreach lef $tech(cell_lefs) {
 }
 read_lef $tech(memory_lef)
 read_def $::env(FLOW_PICTURE_DEF)
-set resolution 0.25
-if {[info exists ::env(FLOW_PICTURE_RESOLUTION)]} {
-  set resolution $::env(FLOW_PICTURE_RESOLUTION)
+
+# the supply straps on M8 and M9 cover the whole die, so the layers above M7 stay hidden
+set options {}
+foreach layer {V7 M8 V8 M9} {
+  lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution $resolution $::env(FLOW_PICTURE)
+save_image -resolution 0.25 {*}$options $::env(FLOW_PICTURE)
+
+if {![file exists $::env(FLOW_PICTURE)] || [file size $::env(FLOW_PICTURE)] == 0} {
+  error "picture: no image written to $::env(FLOW_PICTURE)"
+}
