@@ -151,6 +151,8 @@ Finality and egress
 
 Row m is final from the first frame f with N(f) at least m + 370, once no decode in flight touches row m (codeword m or any codeword m + d(c)). No decode of frame f or later touches it, because codeword m + 178 has then left the window. Egress sends rows in order, each as a row packet with columns 0 to 12. A row leaves egress when its last data word enters the egress FIFO.
 
+Frame f is the first frame with 16f - 8 at or after the completion cycle of row m + 370. The last decode that can touch row m starts at tick 16f - 4 and leaves flight by cycle 16f + 58, so row m is final by cycle 16f + 59 and never before cycle 16f. While the host takes every word offered, the header of row m's packet is offered on the egress port no earlier than cycle 16f and no later than cycle 16f + 71 (12 cycles after the row is final at the latest) or 24 cycles after the host took the last word of the packet before it, whichever is later.
+
 A new row r may start only when row r - 384 has left egress. The buffer therefore holds the 370 live rows, the row being written and up to 13 rows waiting for egress. The data banks could hold 29 waiting rows, but the flag ring of 384 rows limits the wait, because the egress header reads the flag words of its own row.
 
 The row packet header carries the confirmed mask: bit c is set when the symbols of column c are anchored, that is, when the flag bits of row m or those of row m + d(c) are set. All flag bits of a row are equal, since a row's flag words are only ever cleared or set whole, and they no longer change once the row's codeword has left the window. The egress therefore reads flag word A of each row once and keeps the clean bits of rows m to m + 178 in a register.

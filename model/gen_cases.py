@@ -3,7 +3,9 @@ import os
 import sys
 
 import block
+import reed_solomon
 import traffic
+import zipper
 from block import Block, RowPacket, LATEST_RELEASE, EARLIEST_RELEASE, MIXED_RELEASE, EARLIEST_OUTCOME, FINAL_DISTANCE
 from traffic import Schedule, Stream, CYCLES_PER_ROW_AT_52
 
@@ -336,19 +338,100 @@ def limited(stream, rate, rows):
     stream.random_errors(rate, rows, limit=8)
 
 
+class WordRecorder(Block):
+    # the words that each decode corrects, in decode order
+    def __init__(self, *arguments):
+        super().__init__(*arguments)
+        self.corrected_words = []
+
+    def start_decode(self, t, n, engine):
+        virtual = [self.buffer[n - d][c] if n - d >= 0 else 0 for c, d in enumerate(block.DELAYS)]
+        result = reed_solomon.decode(zipper.assemble(self.buffer[n], virtual))
+        super().start_decode(t, n, engine)
+        words = set()
+        if self.decodes[-1].outcome == "corrected":
+            for position, value in result.corrections:
+                if value:
+                    words.add(zipper.locate(position)[:2])
+        self.corrected_words.append(words)
+
+
+def flag_bank(n, is_virtual, column):
+    # flag bank of the row whose clean bit checks a correction of codeword n
+    row = n - block.DELAYS[column] if is_virtual else n + block.DELAYS[column]
+    return (2 * (row % block.FLAG_RING) + (1 if column >= 8 else 0)) % 3
+
+
+def flag_load_targets(engines, items, rows, bank):
+    # codewords whose first decode comes before that of every partner of 8 of its words checked in the bank
+    model = Block(engines)
+    model.run(items, max(cycle for cycle, _, _ in items) + DRAIN)
+    first = {}
+    for d in model.decodes:
+        first.setdefault(d.codeword, d.tick)
+    targets = {}
+    for n in rows:
+        if n not in first:
+            continue
+        words = []
+        for column, delay in enumerate(block.DELAYS):
+            for is_virtual, partner in ((False, n + delay), (True, n - delay)):
+                if partner < 0 or flag_bank(n, is_virtual, column) != bank:
+                    continue
+                if first.get(partner, first[n] + 1) > first[n]:
+                    words.append((is_virtual, column))
+        if len(words) >= 8:
+            targets[n] = words[:8]
+    return targets
+
+
+def expect_flag_load(targets, bank):
+    def check(model, variant):
+        for n in targets:
+            index = next(i for i, d in enumerate(model.decodes) if d.codeword == n)
+            words = model.corrected_words[index]
+            if len(words) != 8 or any(flag_bank(n, v, c) != bank for v, c in words):
+                raise RuntimeError("the first decode of codeword %d corrects %s (%s release)"
+                                   % (n, sorted(words), variant))
+    return check
+
+
+FLAG_LOAD_ROWS = 340
+FLAG_LOAD_BANK = 0
+
+
 def run_correctable(engines):
-    run = Run("correctable", engines, "Rows at 52 Gb/s with dense random errors, kept to at most 8 in every "
-              "codeword so that every decode corrects whatever the order.")
-    rows = 480
+    run = Run("correctable", engines, "Rows 0 to 339 back to back, in which the first decode of every codeword "
+              "that allows it corrects exactly 8 words whose anchor checks fall in flag bank 0, then 480 rows at "
+              "52 Gb/s with dense random errors, kept to at most 8 in every codeword so that every decode "
+              "corrects whatever the order.")
+    rows = FLAG_LOAD_ROWS + 480
     stream = Stream(303, rows)
-    limited(stream, 0.035, range(rows))
     schedule = Schedule()
     schedule.config(1, 16, 0)
-    paced(schedule, stream, rows)
+    ends = traffic.paced_rows(schedule, stream, 0, FLAG_LOAD_ROWS, 24, 16)
+    traffic.paced_rows(schedule, stream, FLAG_LOAD_ROWS, rows - FLAG_LOAD_ROWS, ends[-1] + CYCLES_PER_ROW_AT_52,
+                       CYCLES_PER_ROW_AT_52)
+
+    targets = flag_load_targets(engines, schedule.items, range(FLAG_LOAD_ROWS), FLAG_LOAD_BANK)
+    rng = stream.random
+    for n, words in targets.items():
+        for is_virtual, column in words:
+            row = n - block.DELAYS[column] if is_virtual else n
+            stream.add(row, column, rng.randrange(8), rng.randrange(1, 256))
+    limited(stream, 0.035, range(FLAG_LOAD_ROWS, rows))
+    schedule = Schedule()
+    schedule.config(1, 16, 0)
+    ends = traffic.paced_rows(schedule, stream, 0, FLAG_LOAD_ROWS, 24, 16)
+    traffic.paced_rows(schedule, stream, FLAG_LOAD_ROWS, rows - FLAG_LOAD_ROWS, ends[-1] + CYCLES_PER_ROW_AT_52,
+                       CYCLES_PER_ROW_AT_52)
     run.epochs.append((0, schedule.items, None))
     run.streams.append(stream)
-    run.error_rate = "The symbol error rate is 3.5e-2, with at most 8 errors in a codeword."
+    run.model = WordRecorder
+    run.error_rate = ("Besides %d codewords with 8 errors checked in flag bank 0, the symbol error rate is 3.5e-2 "
+                      "from row %d on, with at most 8 errors in a codeword." % (len(targets), FLAG_LOAD_ROWS))
     run.require = {"corrected": 400}
+    run.checks = [expect_flag_load(targets, FLAG_LOAD_BANK)]
     return run
 
 
@@ -535,7 +618,9 @@ def expect_stalled_ingress(items):
 def run_core_reset(engines):
     run = Run("core_reset", engines, "Rows 0 to 149 with WINDOW = 50 and STATUS_INTERVAL = 16, a core reset "
               "in the middle of row 150, and a new stream of 460 rows whose first header is offered in cycle 0 "
-              "after the reset, under the reset values of both registers.")
+              "after the reset, under the reset values of both registers. A 3-cycle core reset then falls inside "
+              "the egress row packet of row 46 of that stream, which must end in zero words, and a third stream "
+              "of 460 rows starts in cycle 0 after it.")
     before = Stream(909, 151)
     limited(before, 0.01, range(151))
     schedule = Schedule()
@@ -558,9 +643,9 @@ def run_core_reset(engines):
     run.epochs.append((origin, [(cycle + origin, data, last) for cycle, data, last in second.items
                                 if cycle + origin < short], short))
     restart = short + short_length + 2
-    last = Stream(911, 400)
-    limited(last, 0.01, range(400))
-    third = restarted_rows(last, 400)
+    last = Stream(911, 460)
+    limited(last, 0.01, range(460))
+    third = restarted_rows(last, 460)
     run.epochs.append((restart, [(cycle + restart, data, last) for cycle, data, last in third.items], None))
     run.streams += [before, after, last]
     run.kind = "core_reset"
@@ -571,7 +656,7 @@ def run_core_reset(engines):
     return run
 
 
-# cycle of the second stream at which the short reset falls inside the row packet of its row 42
+# cycle of the second stream at which the short reset falls inside the egress row packet of its row 46
 SHORT_RESET_AT = 9440
 
 
@@ -658,6 +743,20 @@ def run_finality(engines):
     return run
 
 
+def run_wrap(engines):
+    run = Run("wrap", engines, "9,700 rows at 52 Gb/s, through the wrap of row numbers at 9,600, with random errors "
+              "kept to at most 8 in a codeword.")
+    rows = 9700
+    stream = Stream(1414, rows)
+    limited(stream, 0.005, range(rows))
+    schedule = Schedule()
+    paced(schedule, stream, rows)
+    run.epochs.append((0, schedule.items, None))
+    run.streams.append(stream)
+    run.error_rate = "The symbol error rate is 5e-3, with at most 8 errors in a codeword."
+    return run
+
+
 MALFORMED = [
     ("a type 0 header with ing_last", [(0x0 << 60, True)]),
     ("a type 3 packet of 4 words", [(0x3 << 60, False), (1, False), (2, False), (3, True)]),
@@ -730,6 +829,12 @@ RUNS = {
 }
 
 
+# runs too long for sign-off, written only when named
+LONG_RUNS = {
+    "wrap": run_wrap,
+}
+
+
 def write_readme(summaries, engines, path):
     lines = []
     heading = "Test vectors"
@@ -767,9 +872,10 @@ status.mem   eight lines for each status packet in egress order: the bounds of d
              corrected, corrected symbols, miscorrected, uncorrectable and overlap stalls, then the
              dropped-packet count, each as lower (32 bits) and upper (32 bits). The received counter
              must lie within the bounds, and for dropped packets the two are equal.
-run.mem      eight 32-bit words: ingress lines, egress lines (both counting the end-of-list line),
-             status packets, ENGINES, the first row sequence number, the cycle of the mid-run event,
-             its length in cycles, and 0.
+run.mem      32-bit words: ingress lines, egress lines (both counting the end-of-list line), status
+             packets, ENGINES, the first row sequence number, the cycle of the mid-run event, its length
+             in cycles and the number of further events of the same kind, followed by the cycle and
+             length of each further event.
 ===========  ==========================================================================================
 
 Rows are placed so that the last word of every row is offered in a cycle a with a mod 16 = 8, and the
@@ -784,7 +890,10 @@ run             event at run.mem word 5 (cycle R) for word 6 (length L) cycles
 backpressure    egr_ready is low from core cycle R for L core cycles. Payload is compared, status is not.
 core_reset      rst_core_n falls between the edges of cycle R and rises between the edges of cycle R + L. The
                 model takes cycle R + L + 2 of the continuous count as the new cycle 0 and offers the first
-                word after the reset in that cycle. Words of the packet cut by the reset are not listed.
+                word after the reset in that cycle. Words of the packet cut by the reset are not listed. A
+                further reset of 3 cycles falls inside an egress row packet. Rows that may still be on their
+                way to the host at that reset carry flag bit 3, and the bench takes the first packet of the
+                restarted core after them.
 host_reset      rst_host_n falls at about core cycle R and rises L core cycles later. Rows that can be in the
                 egress FIFO then carry flag bit 3 on every word, and the bench aligns on the row sequence
                 number of the next header it sees.
@@ -804,6 +913,10 @@ after its tick. An overlap stall whose blocking decode could already have releas
 release is counted as a possible decode in the upper bounds. In the window run only the payload, the
 absence of miscorrected and uncorrectable decodes and a nonzero stall count are bounded, and in the
 backpressure run only the dropped count.
+
+The wrap run (``python3 model/gen_cases.py --only wrap --output FOLDER``, also ``make bench-wrap``) is not
+written here, since its 9,700 rows take 8 MB of vectors. It is the same kind of run as workload, at a symbol
+error rate of 5e-3 with at most 8 errors in a codeword, and passes the wrap of row numbers at 9,600.
 
 """
 
@@ -866,7 +979,7 @@ def main():
     names = arguments.only or list(RUNS)
     summaries = []
     for name in names:
-        run = RUNS[name](arguments.engines)
+        run = dict(RUNS, **LONG_RUNS)[name](arguments.engines)
         summary = generate(run, os.path.join(arguments.output, name))
         summaries.append(summary)
         print("%-14s rows %4d  egress %4d  status %2d  decodes %5d  clean %5d  corrected %5d  "

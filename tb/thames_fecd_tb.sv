@@ -26,7 +26,7 @@ module thames_fecd_tb;
   localparam int FINAL_DISTANCE = 370;
   localparam int FINAL_SLACK = 59;
   localparam int FINAL_LATENCY = 12;
-  localparam int FOLLOW_LATENCY = 16;
+  localparam int FOLLOW_LATENCY = 24;
   localparam int CUT_LATE_WORDS = 4;
   localparam int SHORT_RESET = 3;
 
