@@ -17,7 +17,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A clean codeword wrote its own flag words and read-modified-wrote those of its 15 virtual rows. With every d(c) a multiple of 3, most of these fell in one flag bank, and anchors became readable 165 to 247 cycles after the last read against the 48-cycle bound.
      - high
      - A clean codeword writes only its own row's two flag words, all ones, and nothing is read-modified-written. d(c) became 18 + 12c - 4 (c mod 3), which spreads partner rows over the three banks. The anchor decision reads a register of clean bits (see S3).
-     - RTL assertion that every decode leaves flight within 48 cycles of its last read, active in the bench runs workload and anchor.
+     - RTL assertion that every decode leaves flight within 48 cycles of its last read, evaluated on every bench run by make bench-assert, and seen to fail on a deliberate fault (tests/faults/flight_release.patch).
    * - R2
      - Each engine swept from its own newest row, so codewords 1002 and 984, which share row 984 column 0, started 56 cycles apart, inside the 62-cycle flight, and about 23% of slots stalled.
      - medium
@@ -72,7 +72,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Successive decodes that each correct 8 words whose checks fall in one flag bank queue 8 reads in 4 cycles against 4 served, so the 48-cycle bound fails, and a late clear could erase a new row's anchors.
      - high
      - The anchor decision reads a register of one clean bit per row (384 entries) and never waits for a flag bank. A row completes only after its flag clears.
-     - RTL assertion of the 48-cycle bound on the correctable run.
+     - RTL assertion of the 48-cycle bound, evaluated by make bench-assert on the correctable run, which has 14 decodes that each correct 8 words checked in flag bank 0, at best every third decode with two engines.
    * - S4
      - After a reset, a false solution with roots in the known-zero virtual words of codeword 0 was checked against stale flags of ring entry 366 and could be accepted.
      - high
@@ -92,12 +92,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Finality judged on the actual completion of row m + 370 let row 40 become final at cycle 9654, while frame 603, sampled before that completion, still started codeword 218 = 40 + 178 at cycle 9656.
      - high
      - Row m is final from the first frame whose sampled N(f) is at least m + 370, once no decode in flight touches it.
-     - Model and bench, every run with egress (the model applies the same rule).
+     - Model and bench, every run with egress (the model applies the same rule), and the bench's egress latency bound, which a row final one flight late fails (tests/faults/late_finality.patch).
    * - T2
      - With the write-back above ingress, a load of three corrected words in one bank per decode delayed an ingress word to a + 70, past the completion at a + 64.
      - medium
      - Ingress takes priority over the write-back, which it costs at most 3 bank cycles per row. The write-back serves the oldest decode first, reads before writes.
-     - RTL assertion that every word and clear of a row is written at its completion, and the 48-cycle assertion, on every run.
+     - RTL assertions that every word and clear of a row is written at its completion, that a bank sees one access a cycle, and the 48-cycle assertion, evaluated on every bench run by make bench-assert, each seen to fail on a deliberate fault in tests/faults.
    * - T3
      - A reset of one domain alone moved the FIFO's Gray pointers by several bits in one cycle while the other side still read them.
      - medium
@@ -122,7 +122,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Row numbers modulo 9,600 cannot tell a row before the first row from one 9,600 rows earlier.
      - low
      - A count of complete rows that stops at 400 decides it.
-     - Bench run smoke (rows before row 0). Wrap at 9,600 rows is not reached by any run.
+     - Bench run smoke (rows before row 0), and the wrap run of make bench-wrap (9,700 rows), outside sign-off.
    * - T8
      - ing_ready could not tell a row header from a configuration write, so the rule for dropping it was ambiguous.
      - low
