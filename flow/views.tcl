@@ -3,20 +3,63 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 set view $::env(FLOW_VIEW)
 set views $::env(FLOW_VIEWS)
 file mkdir $views
-set top thames_fecd
+set top $::env(FLOW_TOP)
 set database $build/final.odb
 if {![file isfile $database]} {
   error "views: no final layout $database"
 }
 
-# abstract and netlist
+# abstract, netlist and constraints of both modes
 if {$view eq "abstract"} {
   read_libraries
   read_db $database
-  write_abstract_lef -bloat_occupied_layers $views/$top.lef
+  set abstract_raw $build/reports/views_abstract_raw.lef
+  write_abstract_lef -bloat_occupied_layers $abstract_raw
+
+  # the chip's straps land on the M9 supply pins, so M9 carries no obstruction beside them
+  set handle [open $abstract_raw r]
+  set lines [split [read $handle] \n]
+  close $handle
+  set kept {}
+  set skip 0
+  set in_obstruction 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\M} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+      set skip 0
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set skip [expr {$layer eq "M9"}]
+    }
+    if {!$skip} {
+      lappend kept $line
+    }
+  }
+  set handle [open $views/$top.lef w]
+  puts -nonewline $handle [join $kept \n]
+  close $handle
+
   # the netlist serves timing and simulation at the chip, so it leaves out the cells without logic
   write_verilog -remove_cells [concat $tech(fillers) [list $tech(tap)]] $views/$top.v
-  stage_log "views: abstract and netlist written"
+
+  # the reference pins of the port budgets are chosen on the extracted wires at both corners
+  set_parasitics
+  extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing
+  set ::clock_tree_built 1
+  read_constraints
+  # the driving cells go without their library's name, so that a session of either corner finds them
+  foreach mode {func shift} {
+    write_sdc -mode $mode -digits 4 $views/${top}_$mode.sdc
+    set handle [open $views/${top}_$mode.sdc r]
+    set constraints [read $handle]
+    close $handle
+    regsub -all -line {^(set_driving_cell) -library \S+} $constraints {\1} constraints
+    set handle [open $views/${top}_$mode.sdc w]
+    puts -nonewline $handle $constraints
+    close $handle
+  }
+  stage_log "views: abstract, netlist and constraints written"
   exit
 }
 
