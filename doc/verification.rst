@@ -46,7 +46,7 @@ Assertions in the RTL
 
 The RTL asserts that every decode leaves flight by its tick plus 62 cycles, that real rows lie in the window and virtual rows at most 369 rows below N, that a row's words and flag clears are written when it completes, that no bank sees two accesses in a cycle, and that ingress writes are never refused. The sign-off command builds the bench without assertions, so its bench, coverage and mutant checks do not evaluate them.
 
-``make bench-assert`` runs every sign-off run in the four-state simulator, which evaluates the immediate and concurrent assertions of the RTL and fails a run on the first one that fails (tb/run_bench, through the make variable SIMULATE). It is part of ``make ci-function`` and took 14 s for the 12 runs on two threads. A run passes only with exit 0 and BENCH PASS as its last line.
+``make bench-assert`` runs every sign-off run in the four-state simulator, which evaluates the immediate and concurrent assertions of the RTL and fails a run in which any of them fails (tb/run_bench, through the make variable SIMULATE). It is part of ``make ci-function`` and took 14 s for the 12 runs on two threads. A run passes only with exit 0 and BENCH PASS as its last line.
 
 ``make bench-faults`` applies each deliberate fault in tests/faults to a copy of the RTL in the build folder and requires its run to fail at the named check:
 
