@@ -2,53 +2,173 @@
 Integration notes
 =================
 
-Thames-FECD is delivered as one hard block, thames_fecd, for each of the eight 50 Gb/s streams of the DSP. This page lists what the chip has to provide and what it gets. The port list, the packet formats and the reset behaviour are in the interface description.
+Thames-FECD is delivered as one hard block, thames_fecd, for each of the eight 50 Gb/s streams of the DSP. The block is 294.732 by 185.76 um, with its signal pins on the west, east and south edges, its supply pins on M9 over the whole block, and two asynchronous clock domains. This page gives what the chip has to provide and what it gets. Port behaviour, packet formats and the outcome of colliding requests are in the interface description (doc/interface.rst).
 
-Views
-=====
+Unless a figure names another build, it comes from the views that ``make views`` wrote in build/views-work from the ECO output of build/flow (its eco.odb of 17:53, under the name final.odb). That layout has the older floorplan, with clk_core on the west edge at y = 45.18 um, and the older supply grid with M5 straps at a 10.8 um pitch. The release run will give the figures again.
 
-``make views`` writes the hand-off views of the routed block into the folder views of the layout's build folder, which is build/flow/views by default:
+Pins
+====
 
-===========================  ===========================================================
-view                         content
-===========================  ===========================================================
-thames_fecd.gds              layout, the kit's cells and memories merged in
-thames_fecd.lef              abstract with the 204 signal pins, the M9 supply pins and obstructions
-thames_fecd_slow.lib         timing model at the slow corner (SS, 0.63 V, 100 C)
-thames_fecd_fast.lib         timing model at the fast corner (FF, 0.77 V, 0 C)
-thames_fecd.v                netlist of the routed block without supply connections
-thames_fecd_slow.spef        parasitics extracted from the routed block, one file a corner
-thames_fecd_fast.spef
-thames_fecd.sdc              constraints of both modes, as the block uses them
-===========================  ===========================================================
+Signal pins are 0.084 by 0.024 um rectangles at the die edge, on M4 along the west and east edges and on M5 along the south edge. flow/floorplan.tcl gives each group its edge and span, and the pin placer chooses the places within the span from the placement. The side spans lie between the bank rows (from 44.70 to 141.06 um), because the banks fill both long edges.
 
-Each timing model is written in a session of its own with one corner loaded, so the fast model carries fast clock-to-output times. The models time the functional mode with the clock tree as built and the extracted wires. They are written from a copy of the constraints without the driving cells, since a driving cell would otherwise enter every arc. The models leave out the exceptions that name an end point, so each reset port carries setup and hold checks against its clock where the constraints give it only a bound of one core period. Both reset ports are asynchronous and are released through synchronizers inside the block, so the chip sets those checks aside. All SRAM timing rests on the kit's typical-only view with a 10% derate, so figures that involve the memories are estimates.
+=========================  =====  =====  ==============================  ================================  ========================
+ports                      edge   layer  span of the script              places in build/views-work        clock
+=========================  =====  =====  ==============================  ================================  ========================
+clk_core                   west   M4     first M4 track 1 um above the   y = 45.18 um (older floorplan)
+                                         core's south edge
+ing_valid, ing_data[63:0]  west   M4     y from 46.70 to 141.06 um       y from 84.40 to 114.25 um         clk_core
+ing_last
+ing_ready                  west   M4     y from 46.70 to 141.06 um       y = 114.44 um                     clk_core
+rst_core_n                 west   M4     y from 46.70 to 141.06 um       y = 123.18 um                     asynchronous
+clk_host                   east   M4     y from 44.70 to 141.06 um       y = 128.17 um
+egr_ready                  east   M4     y from 44.70 to 141.06 um       y = 125.20 um                     clk_host
+egr_valid, egr_data[63:0]  east   M4     y from 44.70 to 141.06 um       y from 122.32 to 135.08 um        clk_host
+egr_last
+rst_host_n                 east   M4     y from 44.70 to 141.06 um       y = 123.47 um                     asynchronous
+test_mode, scan_en         south  M5     the whole edge                  x = 141.61 and 146.60 um          static
+scan_in[31:0]              south  M5     the whole edge                  x from 1.07 to 292.81 um          shift clocks
+scan_out[31:0]             south  M5     the whole edge                  x from 146.70 to 151.79 um        shift clocks
+=========================  =====  =====  ==============================  ================================  ========================
 
-The two parasitics files come from the platform's extraction rules, which hold a single model. Both therefore carry the same wire values, and only the session that wrote them differs.
+In the placed layout of build/clock (20:02), which has the current floorplan, clk_core is at y = 3.18 um, ingress at y = 98.99 to 133.26 um and egress at y = 50.99 to 63.47 um.
 
-The abstract blocks every metal layer from M1 to M9 over the whole outline, so the chip routes nothing across the block. The netlist leaves out the tap, fill and decap cells, since it serves timing and simulation at the chip. Layout checks at the chip use the GDS.
+Port budgets
+------------
+
+Each data port has a budget outside the block, which the constraints give as an input or output delay on its clock. The minimum delay is 0 in every case.
+
+===========  ===============================  ========  =========================
+group        ports                            clock     delay outside the block
+===========  ===============================  ========  =========================
+ingress in   ing_valid, ing_data, ing_last    clk_core  320 ps
+ingress out  ing_ready                        clk_core  320 ps
+egress in    egr_ready                        clk_host  400 ps
+egress out   egr_valid, egr_data, egr_last    clk_host  400 ps
+===========  ===============================  ========  =========================
+
+Each budget counts from the clock arrival at a reference register inside the block, the register nearest the mean arrival of its clock at both corners (the constraints' -reference_pin). The chip's spine must therefore deliver each block's clock pin so that the blocks on either side of a port have the same mean arrival. A chip that times the block through its timing model moves each budget to the block's clock pin. It adds the reference register's late arrival to an input's maximum delay and its early arrival to the minimum, and subtracts the early arrival from an output's maximum delay and the late arrival from the minimum.
 
 Clocks
 ======
 
-clk_core (1.4 GHz) enters on the west edge 45.2 um above the south edge, the lowest free slot above the south banks and near the southwest corner, where the DSP's clock spine ends. It feeds one balanced tree over every register and SRAM clock pin of the core domain. clk_host (1.0 GHz) enters on the east edge and is asynchronous to clk_core. The port budgets (320 ps on ingress, 400 ps on egress, outside the block) count from the mean clock arrival at the block's registers, so the chip's spine must deliver to each block the same mean arrival that it assumes for the neighbour across the port. In shift mode both clocks run at 100 MHz on their own ports.
+clk_core (1.4 GHz, 714 ps) enters at the southwest corner. flow/floorplan.tcl places it on the west edge, on the first M4 track at least 1 um (flow(clock_entry)) above the core's south edge, where the DSP's clock spine ends. The south bank row starts one channel east of the corner, so the clock enters the core in the channel west of the south banks. clk_host (1.0 GHz, 1000 ps) enters on the east edge and is asynchronous to clk_core. Each clock feeds one balanced tree over all its registers, clock gates and SRAM clock pins. In shift mode both clocks run at 100 MHz on their own ports.
 
-Pins and floorplan
-==================
+The timing models carry the insertion delay that the chip sees from each clock pin to the block's registers (min_clock_tree_path and max_clock_tree_path). The figures below are for a rising edge with a 0 ps transition at the pin, without on-chip derates, from the models of build/views-work. The reference arrivals are those of the port budgets, with the constraints' driving cell at the clock port and the on-chip derates.
 
-Ingress (ing_*, rst_core_n) is on the west edge, egress (egr_*, clk_host, rst_host_n) on the east edge, and test_mode, scan_en, scan_in and scan_out on the south edge. Side pins are on M4 and south pins on M5. Signals inside the block use M1 to M7, and the supply grid uses M8 and M9.
+========  ======  =================  ===============  ==========================
+clock     corner  earliest register  latest register  reference, early and late
+========  ======  =================  ===============  ==========================
+clk_core  slow    240.0 ps           281.8 ps         258.2 and 299.8 ps
+clk_core  fast    155.1 ps           179.4 ps         161.6 and 186.9 ps
+clk_host  slow    103.5 ps           114.9 ps         118.5 and 137.9 ps
+clk_host  fast    66.4 ps            75.5 ps          72.2 and 83.9 ps
+========  ======  =================  ===============  ==========================
 
-Power
-=====
+These figures belong to the tree of the layout of build/flow, which was built from the older west entry of clk_core. The tree is being rebuilt for the southwest entry, and the release run will give its insertion delays.
 
-The block has one supply and one ground. Both are brought out as M9 straps, which are the block's supply pins. The chip's grid must connect to them on M9 over the whole block. The static IR drop inside the block is held to the block's share of the 2% budget per rail, so the chip's own drop to the M9 pins adds to it. The drop figure assumes 1.5 mW in each SRAM, which holds because each SRAM's clock runs only in cycles with an access.
+Supply
+======
+
+The block has one supply, VDD, and one ground, VSS. Both are brought out as M9 straps, which are the block's supply pins: 18 for each net, 1.6 um wide at a 16 um pitch, VDD from x = 5.36 um and VSS from x = 9.36 um, each running from y = 2.151 to 183.609 um. The abstract leaves M9 free of obstructions, and the chip's grid must connect to every strap on M9.
+
+The static drop inside the block is held to 2% of the supply on each rail, with the supply at the block's M9 pins and 1.5 mW in each of the 27 SRAMs. That power holds because each SRAM's clock runs only in cycles with an access (doc/specification.rst, Clocks, resets and modes). The chip's own drop to the M9 pins adds to the block's. In run 05 on build/pdnfix, which has the current grid with M5 straps at a 5.4 um pitch, the block's drop was 1.27% (8.9 mV). The layout of build/flow, from which the present views come, has the older grid, whose drop of 2.16% (run 04) missed the budget.
 
 Test
 ====
 
-Scan is full mux-D scan with 32 chains, each within one clock domain. test_mode and scan_en are static in functional mode (both 0) and 1 while the chains shift. In test mode the reset ports drive the registers directly, bypassing the reset synchronizers. scan_out is 0 in functional mode.
+Scan is full mux-D scan with 32 chains, each within one clock domain. test_mode and scan_en are 0 in functional operation and 1 while the chains shift. scan_out reads 0 in functional operation, since each chain's end is gated by test_mode. In test mode the reset ports drive the registers directly, bypassing the reset synchronizers. In shift mode the ports of each domain have a budget of 3000 ps on the 10 ns shift period.
+
+=======  ========  ==========  ===============================  =================
+chains   clock     flip-flops  scan ports                       per chain
+=======  ========  ==========  ===============================  =================
+0 to 30  clk_core  11,726      scan_in[30:0], scan_out[30:0]    378 or 379
+31       clk_host  99          scan_in[31], scan_out[31]        99
+=======  ========  ==========  ===============================  =================
+
+The chain figures are those of the layout of build/flow (reports/scan_chains.tsv).
 
 Resets
 ======
 
-Each domain has its own asynchronous, active-low reset, released synchronously inside the block. Either domain can be reset alone in operation; the interface description gives what the other domain sees.
+Each domain has its own reset, rst_core_n and rst_host_n, active low. A reset is asserted asynchronously and released through a two-stage synchronizer inside the block, so the chip can drive each reset from any clock or none. The constraints bound each reset port to one core period to the synchronizers and give it no hold relation to either clock.
+
+Either domain can be reset alone in operation. A core reset alone clears the core side and empties the egress FIFO, and the host side completes a packet it is sending with zero words, so the host keeps its framing. A host reset alone clears the host side and loses the packets in the egress FIFO, while decoding continues and ingress can stall during a long host reset. The specification gives the whole behaviour (doc/specification.rst, Clocks, resets and modes).
+
+Views
+=====
+
+``make views`` writes the hand-off views of the final layout (final.odb) into views/ of the build folder.
+
+============================  ===============================================================  ======================================
+view                          content                                                          use
+============================  ===============================================================  ======================================
+thames_fecd.gds               layout, the kit's cells merged in; the SRAMs stay empty cells,   chip GDS and layout checks
+                              since the kit has no drawn layout for them
+thames_fecd.lef               abstract: 204 signal pins on their edges, VDD and VSS on M9,     chip floorplan and routing
+                              obstructions over the whole outline on M1 to M8
+thames_fecd_slow.lib          timing model at the slow corner (SS, 0.63 V, 100 C), estimate    chip timing with the block as one cell
+thames_fecd_fast.lib          timing model at the fast corner (FF, 0.77 V, 0 C), estimate      chip timing with the block as one cell
+thames_fecd.v                 netlist without supply connections, taps, fill and decap cells   flat timing, simulation
+thames_fecd_slow.spef         parasitics of every net, one file a corner                       flat timing with the netlist
+thames_fecd_fast.spef
+thames_fecd_func.sdc          constraints of each mode as the block uses them, with the        flat timing of the block at the chip
+thames_fecd_shift.sdc         reference registers of the port budgets written out
+lists/dont_use.txt            cells barred from the layout, by rule                            other blocks' flows (doc/flow.rst)
+lists/clock_cells.txt         clock buffers, inverters and gates
+lists/tie_cells.txt           tie cells
+lists/fillers.txt             fill, decap and tap cells
+============================  ===============================================================  ======================================
+
+The SRAMs have a typical view only, which the constraints derate by 10% at every corner. Both timing models and every flat timing of a path through an SRAM therefore rest on that view and are estimates.
+
+Each timing model is written in a session of its own with one corner loaded, so the fast model carries fast clock-to-output times. The models time the functional mode with the clock tree as built and the extracted wires. They are written from a copy of the constraints without the driving cells, since a driving cell would otherwise enter every arc. The models carry no on-chip derates, so the chip applies the block's own (0.95 early, 1.05 late) to the models' arcs, as ``make check-views`` does. Without them the models' clock-to-output times were 13 to 25 ps short of the block's in build/views-work. The models leave out the exceptions that name an end point, so each reset port carries setup and hold checks against its clock where the constraints give it only a bound of one core period. The chip sets those checks aside, because the block synchronizes the release of both resets. The scan ports have no arcs in the models, which time the functional mode only. Shift mode is timed at the chip on the netlist with its parasitics and thames_fecd_shift.sdc.
+
+The two parasitics files come from the platform's extraction rules, which hold a single model. Both therefore carry the same wire values, and only the session that wrote them differs.
+
+Checks of the views
+===================
+
+``make check-views`` reads each view back with the tool that would consume it and fails when a view is missing, cannot be read, or differs from the block by more than its bound. It does not build the views. It runs scripts/check_views, which checks these points:
+
+- all views and lists are present and not empty, and every listed cell is in the kit, with the don't-use list equal to the flow's barred cells,
+- the abstract has one signal pin for each port bit of the netlist, each on its edge and layer as in the pin table, both supply pins on M9 alone, obstructions on M1 to M8 over the whole outline and none on M9,
+- the GDS has the top cell thames_fecd with the abstract's outline,
+- both models have a pin for each port bit, and both parasitics files name the design,
+- the layout tool reads the abstract and each model under an empty top, a small netlist that instantiates thames_fecd with each port wired to a top port of the same name,
+- the netlist, each corner's parasitics and both modes' constraints read in timing, every driver with a load is annotated, and the clock periods are 714 and 1000 ps in func and 10 ns in shift.
+
+It then compares the worst setup and hold slack of each port group with the block's own, at each corner. The block's own slacks come from its final layout with the written parasitics and functional constraints. The model is timed under the empty top with the same port constraints (clocks, uncertainty, driving cell, load, case analysis and the on-chip derates), each budget moved to the clock pin as described under Port budgets. The netlist is timed with the written parasitics and functional constraints.
+
+A model at the top cannot take the credit for the clock path that a port's register shares with the reference register, which the block's own timing removes as clock reconvergence pessimism. The model is therefore held against the block's slack without that credit (the column "no credit"), and the netlist against the block's own.
+
+The bounds are these:
+
+- Netlist and parasitics, 0.5 ps. The netlist, the parasitics and the constraints are those of the block's own timing, so only the rounding of the reports (0.01 ps) may differ. A larger difference means a lost net, parasitic or constraint.
+- Timing model, 5 ps, which is the setup margin of the flow's last stage (flow(setup_margin,route)). The flow keeps that margin against the error of its own timing estimates at routing and in the ECO, and a model whose error stays within it hides no more than the block already keeps in reserve. scripts/check_views reads the bound from flow/settings.tcl.
+
+In build/views-work (``make check-views BUILD=build/views-work THREADS=2``) every comparison passed. Slacks are in ps.
+
+=======  ===========  =====  ==========  ===============  ==========  ============  ==========
+corner   ports        check  block own   block no credit  model       model diff    netlist
+=======  ===========  =====  ==========  ===============  ==========  ============  ==========
+slow     ingress in   setup  60.11       60.11            61.16       +1.05         60.11
+slow     ingress in   hold   56.79       56.79            55.22       -1.57         56.79
+slow     ingress out  setup  123.63      92.77            90.80       -1.97         123.63
+slow     ingress out  hold   147.35      127.77           128.76      +0.99         147.35
+slow     egress in    setup  156.67      156.67           157.49      +0.82         156.67
+slow     egress in    hold   156.52      156.52           155.50      -1.02         156.52
+slow     egress out   setup  151.51      144.95           143.30      -1.65         151.51
+slow     egress out   hold   100.50      81.30            82.21       +0.91         100.50
+fast     ingress in   setup  210.85      210.85           212.11      +1.26         210.85
+fast     ingress in   hold   10.08       10.08            8.40        -1.68         10.08
+fast     ingress out  setup  226.13      206.83           204.77      -2.06         226.13
+fast     ingress out  hold   67.08       54.84            55.93       +1.09         67.08
+fast     egress in    setup  330.06      330.06           330.93      +0.87         330.06
+fast     egress in    hold   83.58       83.58            82.41       -1.17         83.58
+fast     egress out   setup  335.69      332.23           330.67      -1.56         335.69
+fast     egress out   hold   45.67       34.27            35.20       +0.93         45.67
+=======  ===========  =====  ==========  ===============  ==========  ============  ==========
+
+The netlist with its parasitics gave the block's own slack exactly in every group. The largest model difference was 2.06 ps, on ing_ready at the fast corner.
+
+``make check-views-selftest`` runs the same check on a copy of the views with ing_valid moved to M6 in the abstract and every setup check of the slow model made 20 ps shorter. It passes only if the check fails on both. In build/views-work it failed on the pin (1 of 204 not on its edge and layer) and on the model (ingress in +21.05 ps and egress in +20.82 ps against the 5 ps bound). The check also failed when the fast parasitics file was removed and when the fast model was cut short, which the layout tool could not read.

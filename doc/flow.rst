@@ -1,0 +1,104 @@
+===========
+Layout flow
+===========
+
+The layout flow of thames_fecd is a small Tcl library in flow/, driven by make, and it is the flow that the other blocks of the DSP take over. Each stage is one script that the layout tool runs in a session of its own. A stage reads the previous stage's database from the build folder, sources flow/common.tcl for the shared set-up, and writes its own database and reports. The stamps in the build folder hold content hashes of each stage's inputs, so make redoes a stage only when an input has changed.
+
+Stages
+======
+
+=================  =========================  ====================================  ====================================
+make target        script                     reads                                 writes
+=================  =========================  ====================================  ====================================
+technology         flow/technology.py         the installed ASAP7 kit               technology.tcl
+synth              tools/synthesis.tcl        RTL, constraints, technology.tcl      synth-e2/thames_fecd.v
+floorplan          flow/floorplan.tcl         the netlist                           floorplan.odb
+pdn                flow/pdn.tcl               floorplan.odb                         pdn.odb
+place              flow/place.tcl             pdn.odb                               placed.odb, placed.def
+cts                flow/cts.tcl               placed.odb                            cts.odb
+route              flow/route.tcl             cts.odb                               routed.odb, routed.def
+eco                flow/eco.tcl               routed.odb                            final.odb, final.def
+gds                flow/gds.py                final.def                             final.gds
+views              flow/views.tcl             final.odb, final.gds                  views/
+=================  =========================  ====================================  ====================================
+
+flow/scan.tcl holds the scan procedures that the floorplan (flop swap) and placement (stitching) stages call. final.odb and final.def are the final layout, which the GDS, the views, the sign-off and the checks read.
+
+Technology set-up
+=================
+
+flow/technology.py builds the technology set-up at build time from the kit installed under $FLOW_HOME/platforms/asap7. It takes the kit's Liberty, LEF and GDS files as they are, checks that every cell it names exists there, and only narrows the kit: it names no cell and no file of its own. It writes technology.tcl for the flow and, for ``make views``, the four cell lists below as plain files in views/lists/, one cell a line. Each group of cells in a list opens with a comment line that names the rule that selected it.
+
+============================  ======================================================================  =====
+list                          rule                                                                    cells
+============================  ======================================================================  =====
+dont_use.txt                  weak cells (``.*x1p.*|.*xp.*``), whose narrow pins crowd M1 and M2      189
+                              flip-flops with a true output and no scan twin (DFFHQx4, DFFLQx4)       6
+                              falling-edge flip-flops (DFFL, SDFL), which no register needs           21
+                              latches (DHL, DLL), which the design does not hold                      18
+                              clock gates with a built-in driver (ICGx*DC), which the tree sizes      15
+clock_cells.txt               clock tree buffers BUFx4, BUFx8, BUFx12f and BUFx16f in LVT             4
+                              clock inverters INVx4, INVx8 and INVx13 in LVT                          3
+                              clock gates ICGx1 to ICGx5 of every flavour                             15
+tie_cells.txt                 TIEHIx1 and TIELOx1 in LVT                                              2
+fillers.txt                   DECAPx10 to DECAPx1, FILLER and FILLERxp5 of every flavour              21
+                              the tap and end cap cell TAPCELL                                        1
+============================  ======================================================================  =====
+
+The counts are those of the kit on this machine, as written by ``make views`` in build/views-work. Each don't-use rule applies to every flavour. A cell that two rules bar stands under the first. The don't-use list is the same set of cells that the layout stages bar through set_dont_use. Synthesis bars the scan flip-flops and the clock gates as well, since the scan step swaps the flip-flops in and the design instantiates its own gates. The tree is built from the four buffers, with BUFx16f at the root. The inverters are listed in the set-up, and the flow gives them to no stage.
+
+Threshold voltages
+------------------
+
+Synthesis maps to LVT and SLVT, and the layout stages may use all three flavours. SLVT cells may be at most 35% of the standard cells of a layout, tap, fill and decap cells not counted. LVT and RVT are unrestricted. scripts/check_vt_share counts the cells of a DEF and fails above the limit. The final layout of build/views-work (the ECO output of build/flow) has 21.2% SLVT cells, 26.4% LVT and 52.4% RVT, by ``python3 scripts/check_vt_share build/views-work/final.def``.
+
+Layers
+------
+
+Signals use M1 to M7. M1 holds the cells' pins, the router takes M2 to M7 (flow(signal_layers)) and the clock trees take M4 to M7 (flow(clock_layers)). The supply grid has its mesh on M8 and M9, and the M9 straps are the block's supply pins. The grid reaches the cell rails through followpin rails on M1 and M2 and thin M5 straps, and its via stacks from M5 to M8 are its only shapes on M6 and M7.
+
+What a block sets and what it keeps
+===================================
+
+A block takes the whole of flow/, tools/ and the Makefile, and changes only what the table gives under "sets". Its own choices go into flow/settings.tcl, and its floorplan and clock tree into its own copies of flow/floorplan.tcl and flow/cts.tcl. The shared files need no edit.
+
+=======================  ===============================================================  ===============================================================
+file                     a block sets                                                     a block keeps
+=======================  ===============================================================  ===============================================================
+Makefile                 TOP, ENGINES and the SDC path, design.json with the RTL files    the stages, stamps, views and checks
+flow/settings.tcl        all of it: utilization, aspect, core margin, pin channel,        nothing
+                         macro halo and gaps, tap distance, layers, placement density,
+                         clock entry and skew bound, scan chains, stage margins
+flow/floorplan.tcl       all of it: outline rule, memory placement, blockages, pins       the scan swap call, the floorplan report, the hook
+flow/cts.tcl             all of it: tree options, trunk rule, repair after the tree       load_stage, report_stage, save_stage
+flow/common.tcl          nothing                                                          library and technology reading, parasitics (set_parasitics),
+                                                                                          the scenes slow and fast by func and shift (read_constraints),
+                                                                                          stage loading, saving and reports, hooks
+flow/technology.py       the platform folder, the flavours (--platform, --vts) and the    the don't-use rules and the named clock, tie, tap and filler
+                         memory macro (MEMORY)                                            cells
+flow/layer_rc.tcl        its own fit, written by ``make layer-rc`` on its own layout      the file format that set_parasitics sources
+flow/pdn.tcl             nothing                                                          the grid: rails on M1 and M2, M5 straps, M8 and M9 mesh with
+                                                                                          the M9 supply pins, the via rules, the macro grid
+flow/scan.tcl            nothing                                                          flop swap and stitching by place
+flow/place.tcl           nothing                                                          placement, port buffers, repair, tie cells
+flow/route.tcl           nothing                                                          global route, repair, fill, detailed route
+flow/eco.tcl             nothing                                                          sizing and hold repair on the routed layout
+flow/gds.py              nothing                                                          the GDS merge
+flow/views.tcl           nothing                                                          abstract, netlist, constraints, models and parasitics
+scripts/check_views      the top's name, port groups and pin edges at its head            the reading of each view and the comparison
+constraints/             its own SDC, which takes its mode from FECD_MODE                 nothing
+tools/hooks.tcl          nothing                                                          the layout tool's own settings
+=======================  ===============================================================  ===============================================================
+
+The grid's strap pitches were set for this block's current (doc/floorplan.rst, Power grid), so a block that keeps them checks its own drop. flow/common.tcl's read_constraints reads the SDC for the modes func and shift with FECD_MODE set, and repair_scan_enable lifts the case analysis on a port named scan_en. A block with other modes or another scan enable name changes those two procedures in its own copy.
+
+Views
+=====
+
+``make views`` writes the hand-off views of the final layout into views/ of the build folder. Each corner's timing model and parasitics come from a session of their own with only that corner's libraries loaded, because with both corners loaded the fast model took the slow clock-to-output times and hid hold at the top. The models are written from a copy of the constraints without set_driving_cell, since the model would otherwise count the clock port's driving cell into every arc. doc/integration.rst lists the views and their use.
+
+To write views from an existing final database without running the layout again, copy final.odb and final.def into a build folder together with technology.tcl, synth-e2/ and stamps/synth-e2, and keep make from rebuilding the final layout::
+
+    make -o build/NAME/final.odb -o build/NAME/final.def BUILD=build/NAME THREADS=2 views
+
+``make check-views`` reads each view back with the tool that consumes it and compares the timing of the views with the block's own. ``make check-views-selftest`` runs the same check on a damaged copy of the views, where it must fail. Both are described in doc/integration.rst.
