@@ -69,7 +69,7 @@ These figures belong to the tree of the layout of build/flow, which was built fr
 Supply
 ======
 
-The block has one supply, VDD, and one ground, VSS. Both are brought out as M9 straps, which are the block's supply pins: 18 for each net, 1.6 um wide at a 16 um pitch, VDD from x = 5.36 um and VSS from x = 9.36 um, each running from y = 2.151 to 183.609 um. The abstract leaves M9 free of obstructions, and the chip's grid must connect to every strap on M9.
+The block has one supply, VDD, and one ground, VSS. Both are brought out as M9 straps, which are the block's supply pins: 18 for each net, 1.6 um wide at a 16 um pitch, VDD from x = 5.36 um and VSS from x = 9.36 um, each running from y = 2.151 to 183.609 um. The chip's grid must connect to every strap on M9. The abstract blocks M1 to M7, which carry the block's signals, and M8, which carries its supply mesh, over the whole outline, and it leaves M9 free of obstructions, so the chip's straps can land on the supply pins.
 
 The static drop inside the block is held to 2% of the supply on each rail, with the supply at the block's M9 pins and 1.5 mW in each of the 27 SRAMs. That power holds because each SRAM's clock runs only in cycles with an access (doc/specification.rst, Clocks, resets and modes). The chip's own drop to the M9 pins adds to the block's. In run 05 on build/pdnfix, which has the current grid with M5 straps at a 5.4 um pitch, the block's drop was 1.27% (8.9 mV). The layout of build/flow, from which the present views come, has the older grid, whose drop of 2.16% (run 04) missed the budget.
 
@@ -134,7 +134,7 @@ Checks of the views
 - the abstract has one signal pin for each port bit of the netlist, each on its edge and layer as in the pin table, both supply pins on M9 alone, obstructions on M1 to M8 over the whole outline and none on M9,
 - the GDS has the top cell thames_fecd with the abstract's outline,
 - both models have a pin for each port bit, and both parasitics files name the design,
-- the layout tool reads the abstract and each model under an empty top, a small netlist that instantiates thames_fecd with each port wired to a top port of the same name,
+- the layout tool reads the abstract and each model under an empty top, a small netlist that instantiates thames_fecd with each port wired to a top port of the same name, and its router joins the 204 top ports to the block's pins on M2 to M7 without a violation,
 - the netlist, each corner's parasitics and both modes' constraints read in timing, every driver with a load is annotated, and the clock periods are 714 and 1000 ps in func and 10 ns in shift.
 
 It then compares the worst setup and hold slack of each port group with the block's own, at each corner. The block's own slacks come from its final layout with the written parasitics and functional constraints. The model is timed under the empty top with the same port constraints (clocks, uncertainty, driving cell, load, case analysis and the on-chip derates), each budget moved to the clock pin as described under Port budgets. The netlist is timed with the written parasitics and functional constraints.
@@ -171,4 +171,4 @@ fast     egress out   hold   45.67       34.27            35.20       +0.93     
 
 The netlist with its parasitics gave the block's own slack exactly in every group. The largest model difference was 2.06 ps, on ing_ready at the fast corner.
 
-``make check-views-selftest`` runs the same check on a copy of the views with ing_valid moved to M6 in the abstract and every setup check of the slow model made 20 ps shorter. It passes only if the check fails on both. In build/views-work it failed on the pin (1 of 204 not on its edge and layer) and on the model (ingress in +21.05 ps and egress in +20.82 ps against the 5 ps bound). The check also failed when the fast parasitics file was removed and when the fast model was cut short, which the layout tool could not read.
+``make check-views-selftest`` runs the same check on a copy of the views with egr_ready moved 20 um into the block in the abstract and every setup check of the slow model made 20 ps shorter. It passes only if the check fails on the pin's edge, on the routing and on the model. In build/views-work it failed on all three: egr_ready was off its edge, global routing stopped with congestion (GRT-0116) because no track reached the buried pin, and the model differed by +21.05 ps (ingress in) and +20.82 ps (egress in) against the 5 ps bound. The check also failed when the fast parasitics file was removed, and when the fast model was cut short, which the layout tool could not read.

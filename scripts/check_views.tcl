@@ -93,6 +93,9 @@ if {$session eq "block"} {
 # abstract and timing model under an empty top
 if {$session eq "model"} {
   read_lef $tech(tech_lef)
+  foreach lef $tech(cell_lefs) {
+    read_lef $lef
+  }
   read_lef $views/$top.lef
   read_liberty $views/${top}_$corner.lib
   read_verilog $::env(CHECK_TOP_NETLIST)
@@ -124,6 +127,39 @@ if {$session eq "model"} {
 
   read_sdc $::env(CHECK_TOP_SDC)
   record_port_slacks
+
+  # the top's ports routed to the block's pins, which must be reachable past the obstructions
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  set margin 10.8
+  initialize_floorplan -site $tech(site) -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+    -core_area [list [expr {$margin / 2}] [expr {$margin / 2}] [expr {$width + 1.5 * $margin}] [expr {$height + 1.5 * $margin}]]
+  source $tech(tracks)
+  place_macro -macro_name u_block -location [list $margin $margin] -orientation R0
+  [[ord::get_db_block] findInst u_block] setPlacementStatus FIRM
+  place_pins -hor_layers M4 -ver_layers M5
+  set_routing_layers -signal M2-M7
+  if {[catch {
+    global_route
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $output.drc
+  } message]} {
+    record routing_error [lindex [split $message \n] 0]
+    record done
+    exit
+  }
+  set nets 0
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr nets
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  record routing $nets $unrouted [detailed_route_num_drvs]
+
   record done
   exit
 }
