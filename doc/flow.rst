@@ -27,7 +27,7 @@ flow/scan.tcl holds the scan procedures that the floorplan (flop swap) and place
 Technology set-up
 =================
 
-flow/technology.py builds the technology set-up at build time from the kit installed under $FLOW_HOME/platforms/asap7. It takes the kit's Liberty, LEF and GDS files as they are, checks that every cell it names exists there, and only narrows the kit: it names no cell and no file of its own. It writes technology.tcl for the flow and, for ``make views``, the four cell lists below as plain files in views/lists/, one cell a line. Each group of cells in a list opens with a comment line that names the rule that selected it.
+flow/technology.py builds the technology set-up at build time from the kit installed under $FLOW_HOME/platforms/asap7. It takes the kit's Liberty, LEF and GDS files as they are, checks that every cell it names exists there, and only narrows the kit, adding no cell and no file of its own. It writes technology.tcl for the flow and, for ``make views``, the four cell lists below as plain files in views/lists/, one cell a line. Each group of cells in a list opens with a comment line that names the rule that selected it.
 
 ============================  ======================================================================  =====
 list                          rule                                                                    cells
@@ -50,7 +50,7 @@ The counts are those of the kit on this machine, as written by ``make views`` in
 Threshold voltages
 ------------------
 
-Synthesis maps to LVT and SLVT, and the layout stages may use all three flavours. SLVT cells may be at most 35% of the standard cells of a layout, tap, fill and decap cells not counted. LVT and RVT are unrestricted. scripts/check_vt_share counts the cells of a DEF and fails above the limit. The final layout of build/views-work (the ECO output of build/flow) has 21.2% SLVT cells, 26.4% LVT and 52.4% RVT, by ``python3 scripts/check_vt_share build/views-work/final.def``.
+Synthesis maps to LVT and SLVT, and the layout stages may use all three flavours. SLVT cells may be at most 35% of the standard cells of a layout, tap, fill and decap cells not counted. LVT and RVT are unrestricted. scripts/check_vt_share counts the cells of a DEF and fails above the limit. It judges the final layout, final.def, which the views and the sign-off read. The final layout of build/views-work (the ECO output of build/flow) has 21.2% SLVT cells, 26.4% LVT and 52.4% RVT, by ``python3 scripts/check_vt_share build/views-work/final.def``.
 
 Layers
 ------
