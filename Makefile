@@ -30,7 +30,7 @@ help:
 	@echo "make floorplan | pdn | place | cts | route | gds"
 	@echo "make pictures         pictures of the placed and routed design"
 	@echo "make check-floorplan  floorplan, scan and layer targets on the placed design"
-	@echo "make check-vt         SLVT share of the placed design"
+	@echo "make check-vt         SLVT share of the final layout"
 	@echo "make check-selftest   each check run on damaged inputs, where it must fail"
 	@echo "make signoff-early    constraints and taps on the placed design"
 	@echo "make views            hand-off views of the final layout in $(BUILD)/views"
@@ -112,21 +112,39 @@ $(BUILD)/final.gds: $(STAMPS)/gds
 
 # pictures of the placed and routed design
 OPENROAD ?= openroad
+PICTURES := $(BUILD)/pictures
+
+.PHONY: placement-picture congestion-map
 
 pictures: $(BUILD)/final.odb
-	@mkdir -p $(BUILD)/pictures
+	@mkdir -p $(PICTURES)
 	for stage in placed final; do \
 	  QT_QPA_PLATFORM=offscreen FLOW_TECHNOLOGY=$(TECHNOLOGY) FLOW_PICTURE_DEF=$(BUILD)/$$stage.def \
-	    FLOW_PICTURE=$(BUILD)/pictures/$$stage.png $(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/pictures/$$stage.log 2>&1 || exit 1; \
+	    FLOW_PICTURE=$(PICTURES)/$$stage.png $(OPENROAD) -exit -no_splash flow/picture.tcl > $(PICTURES)/$$stage.log 2>&1 || exit 1; \
 	done
+
+# cells coloured by unit on the final layout, with the centre and spread of each unit in placement_units.tsv
+placement-picture: $(BUILD)/final.odb
+	@mkdir -p $(PICTURES)
+	python3 scripts/picture placement $(BUILD)/final.def --technology $(TECHNOLOGY) --output runs/placement.png \
+	  --centres $(PICTURES)/placement_units.tsv > $(PICTURES)/placement.log 2>&1
+	@cat $(PICTURES)/placement.log $(PICTURES)/placement_units.tsv
+
+# gcell usage of a fresh global route on the clock tree stage, against the tracks that blockages leave
+congestion-map: $(BUILD)/cts.odb
+	@mkdir -p $(PICTURES)
+	$(LAYOUT_ENV) $(LAYOUT) flow/congestion.tcl > $(PICTURES)/congestion.log 2>&1
+	python3 scripts/picture congestion --blocked $(PICTURES)/gcells_blocked.txt --routed $(PICTURES)/gcells_routed.txt \
+	  --macros $(PICTURES)/gcells_macros.txt --output runs/congestion.png > $(PICTURES)/congestion_map.log 2>&1
+	@cat $(PICTURES)/congestion_map.log
 
 # checks
 check-floorplan: $(BUILD)/placed.odb
 	python3 scripts/check_floorplan $(BUILD)/placed.def --settings flow/settings.tcl --technology $(TECHNOLOGY) \
 	  --chains $(BUILD)/reports/scan_chains.tsv --sdc $(SDC)
 
-check-vt: $(BUILD)/placed.odb
-	python3 scripts/check_vt_share $(BUILD)/placed.def
+check-vt: $(BUILD)/final.odb
+	python3 scripts/check_vt_share $(BUILD)/final.def
 
 check-selftest: $(BUILD)/placed.odb
 	bash scripts/check_selftest $(BUILD)
@@ -166,9 +184,9 @@ $(TIMING_BUILD)/final.spef: $(BUILD)/final.odb scripts/extract_routed
 clock-report: $(BUILD)/final.odb $(TIMING_BUILD)/final.spef
 	@$(call run_timing,clock_report,TIMING_DB=$(BUILD)/final.odb TIMING_SPEF=$(TIMING_BUILD)/final.spef)
 
-rc-correlation: $(BUILD)/routed.odb $(BUILD)/cts.odb $(TIMING_BUILD)/routed.spef
+rc-correlation: $(BUILD)/routed.odb $(BUILD)/cts.odb $(BUILD)/placed.odb $(TIMING_BUILD)/routed.spef
+	@$(call run_timing,stage_slacks,TIMING_DB=$(BUILD)/placed.odb TIMING_CLOCKS=ideal TIMING_SLACKS=$(TIMING_BUILD)/place.slacks)
 	@$(call run_timing,stage_slacks,TIMING_DB=$(BUILD)/cts.odb TIMING_SLACKS=$(TIMING_BUILD)/cts.slacks)
-	@$(call run_timing,stage_slacks,TIMING_DB=$(BUILD)/routed.odb TIMING_CLOCKS=ideal TIMING_SLACKS=$(TIMING_BUILD)/place.slacks)
 	@$(call run_timing,rc_correlation,TIMING_DB=$(BUILD)/routed.odb TIMING_SPEF=$(TIMING_BUILD)/routed.spef \
 	  TIMING_CTS_SLACKS=$(TIMING_BUILD)/cts.slacks TIMING_PLACE_SLACKS=$(TIMING_BUILD)/place.slacks)
 
@@ -214,10 +232,12 @@ ci-early: $(BUILD)/placed.odb
 
 # hand-off views of the final layout
 VIEWS := $(BUILD)/views
-VIEW_ENV := $(LAYOUT_ENV) FLOW_VIEWS=$(VIEWS)
-VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef .sdc)
+VIEW_ENV := $(LAYOUT_ENV) FLOW_VIEWS=$(VIEWS) FLOW_TOP=$(TOP)
+VIEW_LISTS := $(addprefix $(VIEWS)/lists/,dont_use.txt clock_cells.txt tie_cells.txt fillers.txt)
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef) \
+	$(VIEW_LISTS)
 
-.PHONY: views
+.PHONY: views check-views check-views-selftest
 
 views: $(VIEW_FILES)
 
@@ -225,11 +245,10 @@ $(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).sdc: $(SDC)
-	@mkdir -p $(VIEWS)
-	cp $< $@
+$(VIEW_LISTS) &: flow/technology.py
+	python3 flow/technology.py --lists $(VIEWS)/lists
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v &: $(BUILD)/final.odb flow/views.tcl $(FLOW_COMMON)
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc &: $(BUILD)/final.odb flow/views.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEWS)
 	FLOW_VIEW=abstract $(VIEW_ENV) $(LAYOUT) flow/views.tcl > $(BUILD)/views_abstract.log 2>&1
 
@@ -237,6 +256,17 @@ $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v &: $(BUILD)/final.odb flow/views.tcl $(FLO
 $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(BUILD)/final.odb flow/views.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEWS)
 	FLOW_VIEW=$* $(VIEW_ENV) $(LAYOUT) flow/views.tcl > $(BUILD)/views_$*.log 2>&1
+
+# each view read back by the tool that consumes it; judges the views as they stand and builds none
+CHECK_VIEWS = python3 scripts/check_views --build $(BUILD) --views $(VIEWS) --technology $(TECHNOLOGY) \
+	--layout "$(VIEW_ENV) $(LAYOUT)"
+
+check-views:
+	$(CHECK_VIEWS) --out $(BUILD)/check-views
+
+# a copy of the views with a pin buried in the block and a slow model 20 ps short in setup must fail
+check-views-selftest:
+	$(CHECK_VIEWS) --out $(BUILD)/check-views-selftest --damage
 
 # timing repair on the routed layout, with only the repaired cells placed and their nets routed again;
 # its database is the final one, which the GDS, the views, the sign-off and the checks read
@@ -256,9 +286,8 @@ check-eco: $(BUILD)/final.odb
 	python3 scripts/check_flow --build $(BUILD) --stage eco --routed-check $(BUILD)/reports/eco_check.txt
 
 # small picture of the final layout for the README
-layout-picture: $(BUILD)/final.odb
-	QT_QPA_PLATFORM=offscreen FLOW_TECHNOLOGY=$(TECHNOLOGY) FLOW_PICTURE_DEF=$(BUILD)/final.def FLOW_PICTURE_RESOLUTION=0.6 \
-	  FLOW_PICTURE=runs/layout.png $(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/layout-picture.log 2>&1
+layout-picture: $(BUILD)/final.odb placement-picture congestion-map
+	python3 scripts/picture layout $(BUILD)/final.def --technology $(TECHNOLOGY) --output runs/layout.png > $(BUILD)/layout-picture.log 2>&1
 
 # whole sign-off from a clean checkout, with the project's own checks of the targets it does not measure;
 # fails unless the verdict is PASS or OPEN and every own check passes
@@ -279,9 +308,40 @@ signoff: gds
 	-$(SIGNOFF) signoff/thames_fecd.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD) > $(SIGNOFF_BUILD).log 2>&1
 	@verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_BUILD).log | tail -1); \
 	  echo "signoff: $${verdict:-no verdict} (log $(SIGNOFF_BUILD).log)" >> $(SIGNOFF_SUMMARY)
-	@for check in $(OWN_CHECKS) views; do \
+	@for check in $(OWN_CHECKS) views check-views; do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_BUILD).$$check.log 2>&1; then state=pass; else state=FAIL; fi; \
 	  echo "$$check: $$state (log $(SIGNOFF_BUILD).$$check.log)" >> $(SIGNOFF_SUMMARY); \
 	done
 	@cat $(SIGNOFF_SUMMARY)
 	@grep -qE '^signoff: SIGNOFF (PASS|OPEN) ' $(SIGNOFF_SUMMARY) && ! grep -q ': FAIL ' $(SIGNOFF_SUMMARY)
+
+# assertion and long runs
+BENCH_BUILD ?= build/bench
+BENCH_THREADS ?= 2
+BENCH_RUN = SIMULATE="$(SIMULATE)" SIMULATE_THREADS=$(BENCH_THREADS) SIMULATE_CACHE=$(abspath $(BENCH_BUILD))/cache \
+	python3 tb/run_bench
+WRAP_CASES := $(BENCH_BUILD)/cases
+
+.PHONY: bench-assert bench-faults bench-wrap
+
+ci-function: bench-assert
+
+# every sign-off bench run, with the RTL assertions evaluated
+bench-assert:
+	$(BENCH_RUN) --build $(BENCH_BUILD)/assert
+
+# each deliberate fault in tests/faults must fail its run at the named assertion or check
+bench-faults:
+	$(BENCH_RUN) --build $(BENCH_BUILD)/fault-flight --runs +test=workload \
+		--patch tests/faults/flight_release.patch --expect 'fecd_scheduler\.sv:412\b'
+	$(BENCH_RUN) --build $(BENCH_BUILD)/fault-completion --runs +test=smoke \
+		--patch tests/faults/row_completion.patch --expect 'fecd_buffer\.sv:(698|700|701|702)\b'
+	$(BENCH_RUN) --build $(BENCH_BUILD)/fault-bank --runs +test=workload \
+		--patch tests/faults/bank_access.patch --expect 'fecd_buffer\.sv:(567|571)\b'
+	$(BENCH_RUN) --build $(BENCH_BUILD)/fault-finality --runs +test=smoke \
+		--patch tests/faults/late_finality.patch --expect 'leaves egress in cycle [0-9]+, after cycle'
+
+# 9,700 rows through the row number wrap at 9,600, with vectors written to the build folder
+bench-wrap:
+	python3 model/gen_cases.py --only wrap --output $(WRAP_CASES)
+	$(BENCH_RUN) --build $(BENCH_BUILD)/wrap --cases $(WRAP_CASES) --runs +test=wrap
