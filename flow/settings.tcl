@@ -33,9 +33,9 @@ set flow(scan_chains) 32
 set flow(scan_host_chains) {31}
 
 # setup margins, in ps
-# each margin lies above the slack its stage's model overstates, at the 90th percentile or more, on the
-# extracted layout of 14:59 (doc/floorplan.rst, setup margins)
-set flow(setup_margin,place) 35
-set flow(setup_margin,cts) 20
-set flow(setup_margin,route) 5
+# each margin covers the worst slack lost to the extraction by the endpoints that its stage left up to 20 ps
+# above it, on the layout of build/rc (doc/floorplan.rst, setup margins)
+set flow(setup_margin,place) 45
+set flow(setup_margin,cts) 30
+set flow(setup_margin,route) 10
 set flow(hold_margin) 10
