@@ -4,14 +4,18 @@ load_stage placed
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 estimate_parasitics -placement
 
+# clock gates of clk_core beside what they clock
+source [file join $flow_dir clock_structure.tcl]
+estimate_parasitics -placement
+
 # clock tree
-# both clocks take one tree each over all flip-flops and clock gates, and the memories hang behind their
-# gates on that tree, so no separate macro tree leads their clocks
+# both clocks take one tree each over all flip-flops and clock gates, from a BUFx16f root at the pin;
+# the memories hang behind their gates on that tree, so no separate macro tree leads their clocks
 hook pre_cts
 clock_tree_synthesis -buf_list $tech(clock_buffers) -root_buf [lindex $tech(clock_buffers) end] \
   -max_skew $flow(clock_skew) -apply_ndr none
 
-# double width and spacing on the trunk, every clock net above the last level of buffers
+# the trunk, every clock net above the last level of buffers, on M6 and M7 at double width and spacing
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk 0
 foreach net [[ord::get_db_block] getNets] {
@@ -30,10 +34,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
   if {$buffers == [llength $loads]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers $flow(clock_trunk_layers) [get_nets [$net getName]]
     incr trunk
   }
 }
-stage_log "cts: $trunk trunk nets on the double rule"
+stage_log "cts: $trunk trunk nets on the double rule and $flow(clock_trunk_layers)"
 
 # constraints again, now counted from the mean clock arrival
 set ::clock_tree_built 1
