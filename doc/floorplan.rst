@@ -152,32 +152,58 @@ Synthesis maps to LVT and SLVT, and the layout keeps SLVT to at most 35% of the 
 Setup margins
 =============
 
-Each stage repairs setup against a margin that covers the slack its timing model overstates. The figures come from ``make rc-correlation`` on the routed layout of 14:59. They give the slack in ps that the 556 endpoints within 50 ps of failing on the extracted layout lose between each stage's timing model and the extraction. A negative figure is a gain.
+Each stage repairs setup against a margin that covers the slack its timing model overstates. ``make rc-correlation`` times every endpoint under each stage's model and on the extraction of the routed layout before the ECO stage, and takes the difference as the slack lost. A stage's repair stops at its margin, so the endpoints that it leaves lowest (within 20 ps of the stage's worst slack) are those that a loss can make fail. Each margin is the worst loss among them, rounded up to 5 ps. At the clock tree a further rule holds: no endpoint that meets the clock tree margin after the tree may fail after routing and extraction, and ``make rc-correlation`` fails when one does.
 
-==========  ==========================================  ======  ===============  ===============  ======
-stage       timing model                                median  90th percentile  99th percentile  margin
-==========  ==========================================  ======  ===============  ===============  ======
-placement   ideal clocks, placement estimates           15.0    30.5             53.7             35 ps
-clock tree  propagated clocks, placement estimates      -7.5    3.5              16.3             20 ps
-routing     propagated clocks, global-route estimates   -7.0    -1.9             2.3              5 ps
-==========  ==========================================  ======  ===============  ===============  ======
+The figures come from the layout build/rc (routed at 20:10), which was built with margins of 35, 20 and 5 ps. The percentiles are over the 730 endpoints within 50 ps of failing after extraction, in ps. A negative figure is a gain.
 
-Each margin lies above the 90th percentile of its stage, and above the 99th percentile at the clock tree and at routing. flow/settings.tcl still holds margins of 30, 10 and 5 ps, and the layout run of 17:16 used these. The margins in the table were derived after that run had started. The hold margin is 10 ps at every stage.
+==========  =========================================  ======  ===============  ===============  =====  ===============  ======
+stage       timing model                               median  90th percentile  99th percentile  worst  worst of lowest  margin
+==========  =========================================  ======  ===============  ===============  =====  ===============  ======
+placement   ideal clocks, placement estimates          31.2    47.9             95.2             131.1  44.5             45 ps
+clock tree  propagated clocks, placement estimates     6.8     18.1             45.3             123.0  28.3             30 ps
+routing     propagated clocks, global-route estimates  -8.4    -1.1             6.6              65.1   7.1              10 ps
+==========  =========================================  ======  ===============  ===============  =====  ===============  ======
+
+The largest losses belong to endpoints that had that much slack at the stage, such as the write data of the memories (u_bank_11 wd_in[57] lost 123 ps from +170.4 ps), whose nets the placement estimate prices shorter than the route around the memory. On build/rc no endpoint that met the clock tree margin fails after extraction, and the least extracted slack among them is +3.1 ps.
+
+Part of the clock tree stage's loss comes from the routing stage's own changes rather than from the wires. Timed at placement estimates on both databases, these changes take 5.9 ps at the median and 46.5 ps at worst. Before detailed routing, the routing stage's setup repair sizes all cells together for slack and area, and it slows cells on paths that met. Run 06 traces two endpoints of the layout of 17:25 to this, and shows that ``repair_timing -few_cells`` in the routing stage limits the repair to cells of failing paths.
+
+flow/settings.tcl holds the margins of the table. No layout has been built with them yet, and the release layout retakes the figures. The hold margin is 10 ps at every stage.
 
 Wire resistance and capacitance
 ===============================
 
-flow/layer_rc.tcl holds per-layer resistance and capacitance fitted to this block's extraction. ``make layer-rc`` runs scripts/fit_layer_rc, which writes it from the routed layout of 14:59. The flow does not source the file yet, and its estimates use the platform's values.
+flow/layer_rc.tcl holds resistance and capacitance per routing layer, fitted to this block's extraction. ``make layer-rc`` runs scripts/fit_layer_rc on a routed layout, and the script names that layout in the file's first line. Every stage estimates with these values: set_parasitics in flow/common.tcl reads the platform's values, which give the vias, and then flow/layer_rc.tcl. M8 and M9 take the extraction rules' resistance. Clock wires are estimated at the fitted M5 values. The fitted clock wire value (63.8 ohm/um) lumps the via stacks at the sinks into the wire, and it is not used. On build/rc both give the 288 clock nets longer than 50 um the same placement estimate, 56.2% of them within 8% of the extraction.
 
-=====  ==================  ==================  ==================  ==================
-layer  platform R, ohm/um  fitted R, ohm/um    platform C, fF/um   fitted C, fF/um
-=====  ==================  ==================  ==================  ==================
-M2     46.2                34.3                0.185               0.205
-M3     36.3                35.7                0.154               0.159
-M4     20.3                18.7                0.189               0.186
-M5     19.3                19.8                0.172               0.175
-M6     11.9                11.9                0.176               0.160
-M7     12.5                17.6                0.147               0.159
-=====  ==================  ==================  ==================  ==================
+The values below were fitted on build/rc by ``make layer-rc``, from the 6,462 signal nets longer than 50 um against their global-route lengths. The last two columns count those nets with wire on the layer and those with most of their wire on it.
 
-With the fitted values the global-route estimate of the wire capacitance comes within 8% of the extraction on 62% of the signal nets longer than 50 um, against 59% with the platform's values. This is still short of the 90% target. Extracted capacitance per um varies by about 25% between nets with their neighbours, which no value per layer can follow.
+=====  ==================  ================  =================  ===============  ======  =======
+layer  platform R, ohm/um  fitted R, ohm/um  platform C, fF/um  fitted C, fF/um  routed  mainly
+=====  ==================  ================  =================  ===============  ======  =======
+M2     46.2                39.4              0.185              0.204            6,351   498
+M3     36.3                30.5              0.154              0.157            6,462   378
+M4     20.3                20.4              0.189              0.182            6,423   1,244
+M5     19.3                18.5              0.172              0.174            6,204   1,489
+M6     11.9                12.0              0.176              0.163            5,374   2,225
+M7     12.5                17.0              0.147              0.158            3,528   628
+=====  ==================  ================  =================  ===============  ======  =======
+
+``make rc-correlation`` compares the global-route estimate with the extraction on the same routed database and constraints. The extraction is that of scripts/extract_routed, with the platform's rules file (one model) and the coupling to neighbouring nets counted to ground. Neither side counts pin capacitance, and the estimate counts no via capacitance. On build/rc the estimate is within 8% of the extraction on 60.8% of the 6,750 nets longer than 50 um, against the specification's 90%. The estimated worst setup slack lies 8.6 ps from the extracted one, within the specification's 20 ps. By main layer and by routed length, for the signal nets:
+
+====================  =====  ============  ============  ===============
+nets                  count  within 8%     median error  90th percentile
+                                                         of the size
+====================  =====  ============  ============  ===============
+mainly on M2          498    76.1%         -0.6%         11.7%
+mainly on M3          378    70.1%         +2.4%         13.5%
+mainly on M4          1,244  75.1%         -2.1%         11.7%
+mainly on M5          1,489  57.4%         -3.4%         16.0%
+mainly on M6          2,225  57.9%         +0.7%         18.9%
+mainly on M7          628    59.1%         +2.3%         19.1%
+50 to 100 um          4,326  63.5%         +0.1%         16.5%
+100 to 200 um         1,862  62.6%         -2.8%         15.2%
+200 to 500 um         274    66.1%         -3.2%         16.5%
+all signal nets       6,462  63.3%         -0.8%         16.1%
+====================  =====  ============  ============  ===============
+
+The error of a net splits into the global route's length against the routed length, both priced at the fitted values, and the extracted capacitance per routed um against the fitted value. The second part has the larger spread (standard deviation of the log ratio 0.172 against 0.136), and the two largely cancel (correlation -0.82). Where routing is densest, the global route is 22.6% longer than the routed wire at the median, and the extraction gives 20.6% more per um than the fitted value, through coupling. A value per layer cannot follow the second part: with its median removed, it alone leaves 38.3% of the nets within 8%. Run 06 records three attempts at the cause, and the target stays open in signoff/pending.
