@@ -25,8 +25,9 @@ module thames_fecd_tb;
   localparam int ROW_LATENCY = 64;
   localparam int FINAL_DISTANCE = 370;
   localparam int FINAL_SLACK = 59;
-  localparam int FINAL_LATENCY = 12;
-  localparam int FOLLOW_LATENCY = 24;
+  localparam int HEADER_STEPS = 6;
+  localparam int REFILL_STEPS = 9;
+  localparam int TAKE_LATENCY = 2;
   localparam int CUT_LATE_WORDS = 4;
   localparam int SHORT_RESET = 3;
 
@@ -158,6 +159,7 @@ module thames_fecd_tb;
   longint previous_end = 0;
   longint latency_worst_final = -1000000;
   longint latency_worst_follow = -1000000;
+  int latency_worst_reads = 0;
   int latency_checked = 0;
   real core_release_time = 0.0;
   bit realign_core = 1'b0;
@@ -579,12 +581,35 @@ module thames_fecd_tb;
     end
   endtask
 
+  // flag-word reads that the header of row m makes, and the cycles within which they are granted
+  function automatic int flag_reads(input int row);
+    if (row < 8)
+      return 16;
+    if (row < 18)
+      return 6;
+    if (row < 20)
+      return 5;
+    return 1;
+  endfunction
+
+  function automatic int flag_cycles(input int reads);
+    if (reads == 1)
+      return 4;
+    if (reads <= 10)
+      return reads + 6;
+    return reads + 12;
+  endfunction
+
   // row m is final no earlier than frame f, the first whose sampled N(f) reaches m + 370
+  // the bounds are on the offer, and the host takes the header up to one host cycle later
   task automatic check_latency(input logic [63:0] header);
     int row;
+    int reads;
     longint completion;
     longint frame_start;
     longint final_bound;
+    longint header_bound;
+    longint follow_bound;
     row = header[15:0];
     if (row + FINAL_DISTANCE >= MAX_ROWS) begin
       fail($sformatf("row %0d lies beyond the %0d rows that the bench tracks", row, MAX_ROWS));
@@ -602,15 +627,23 @@ module thames_fecd_tb;
       return;
     end
     final_bound = frame_start + FINAL_SLACK;
+    reads = flag_reads(row);
+    header_bound = final_bound + flag_cycles(reads) + HEADER_STEPS + TAKE_LATENCY;
+    follow_bound = previous_end + flag_cycles(reads) + REFILL_STEPS + TAKE_LATENCY;
     if (latency_report)
-      $display("LATENCY row %0d taken %0d frame %0d after %0d exempt %0d", row, cycle, frame_start, previous_end, latency_exempt);
+      $display("LATENCY row %0d taken %0d frame %0d after %0d exempt %0d reads %0d", row, cycle, frame_start, previous_end,
+               latency_exempt, reads);
     if (latency_exempt)
       return;
-    if (cycle - final_bound > latency_worst_final && previous_end + FOLLOW_LATENCY < final_bound + FINAL_LATENCY)
-      latency_worst_final = cycle - final_bound;
-    if (cycle > final_bound + FINAL_LATENCY && cycle > previous_end + FOLLOW_LATENCY)
-      fail($sformatf("row %0d leaves egress in cycle %0d, after cycle %0d (%0d cycles past the last cycle in which it is final) and %0d cycles after the packet before it",
-                     row, cycle, final_bound + FINAL_LATENCY, FINAL_LATENCY, cycle - previous_end));
+    if (follow_bound < header_bound && cycle - header_bound > latency_worst_final) begin
+      latency_worst_final = cycle - header_bound;
+      latency_worst_reads = reads;
+    end
+    if (header_bound <= follow_bound && cycle - follow_bound > latency_worst_follow)
+      latency_worst_follow = cycle - follow_bound;
+    if (cycle > header_bound && cycle > follow_bound)
+      fail($sformatf("row %0d leaves egress in cycle %0d, after cycle %0d (%0d flag reads, %0d cycles past the last cycle in which it is final) and %0d cycles after the packet before it",
+                     row, cycle, header_bound, reads, header_bound - final_bound, cycle - previous_end));
     latency_checked++;
   endtask
 
@@ -926,8 +959,8 @@ module thames_fecd_tb;
     if (!failed && row_packets > 0 && latency_checked == 0)
       fail("no row packet was checked against the egress latency bound");
     if (!failed)
-      $display("run %s: %0d row packets checked against the egress latency bound, the latest %0d cycles after the last cycle in which its row is final",
-               test_name, latency_checked, latency_worst_final);
+      $display("run %s: %0d row packets checked against the egress latency bound, the latest %0d cycles after its bound from finality (%0d flag reads) and %0d after its bound from the packet before",
+               test_name, latency_checked, latency_worst_final, latency_worst_reads, latency_worst_follow);
     if (!failed) begin
       $display("run %s: %0d ingress words in, %0d egress lines matched, %0d row packets, %0d core cycles",
                test_name, ingress_index, expected_index, row_packets, run_cycle);
