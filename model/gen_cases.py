@@ -708,24 +708,52 @@ def expect_clean_in_flight(codewords):
     return check
 
 
+def expect_confirmed_late(codewords):
+    # row n - 178 shows column 14 confirmed only through codeword n, and the late decodes take every tick of 64 cycles
+    def check(model, variant):
+        headers = {p.row: p.header for p in model.egress if isinstance(p, RowPacket)}
+        ticks = set()
+        for n in codewords:
+            x = n - block.DELAYS[-1]
+            if x not in headers or not (headers[x] >> (45 + 14)) & 1:
+                raise RuntimeError("row %d does not show column 14 confirmed (%s release)" % (x, variant))
+            if any(d.outcome == "clean" for d in model.decodes if d.codeword == x):
+                raise RuntimeError("codeword %d is clean, so row %d shows nothing of codeword %d" % (x, x, n))
+            ticks.add(min(d.tick for d in model.decodes if d.codeword == n and d.outcome == "clean") % 64)
+        missing = sorted(set(range(0, 64, 4)) - ticks)
+        if missing:
+            raise RuntimeError("no late clean decode at ticks %s of 64 cycles (%s release)" % (missing, variant))
+    return check
+
+
 def run_finality(engines):
-    run = Run("finality", engines, "Rows at 50 Gb/s in which codewords 218 and 303 are first found clean by "
-              "their last decode, at the end of the window, which is still in flight when rows 40 and 125 "
-              "could otherwise become final. Garbage words keep codewords 40 and 125 uncorrectable, so the "
-              "confirmed masks of rows 40 and 125 show whether egress waited. Every seventh row packet pauses "
-              "for 6 to 8 cycles before one of its words.")
-    rows = 520
-    late = [218, 303]
+    run = Run("finality", engines, "Rows at 50 Gb/s in which 16 codewords are first found clean by their last decode, "
+              "at the end of the window, which is still in flight when row n - 178 could otherwise become final. "
+              "The 16 decodes start at the 16 ticks of the 64-cycle pattern, one at each, which five gaps of 8 to 56 "
+              "cycles between rows bring about. Garbage words keep each codeword n - 178 uncorrectable, so the "
+              "confirmed mask of row n - 178 shows whether egress waited. Every seventh row packet pauses for 6 to 8 cycles before one of its words.")
+    rows = 1900
+    gaps = {358: 8, 492: 40, 600: 32, 1299: 40, 1350: 56}
+    # late codewords with the columns of the garbage cycle that holds row n - 178; two use columns 3 and 4, since
+    # columns 0 and 1 would hold a partner of an earlier late codeword
+    late = [(218, (0, 1, 1, 0)), (274, (0, 1, 1, 0)), (301, (0, 1, 1, 0)), (386, (0, 1, 1, 0)), (413, (0, 1, 1, 0)),
+            (695, (0, 1, 1, 0)), (751, (0, 1, 1, 0)), (892, (0, 1, 1, 0)), (948, (0, 1, 1, 0)), (1033, (0, 1, 1, 0)),
+            (1116, (0, 1, 1, 0)), (1170, (3, 4, 4, 3)), (1311, (3, 4, 4, 3)), (1367, (0, 1, 1, 0)),
+            (1508, (0, 1, 1, 0)), (1649, (0, 1, 1, 0))]
+    codewords = [n for n, _ in late]
     stream = Stream(1313, rows)
-    limited(stream, 0.002, range(rows))
-    late_clean(stream, late)
-    # rows 40 and 125 keep unclean codewords of their own, so their masks depend on rows 218 and 303
+    late_clean(stream, codewords)
     stuck = []
-    for n in late:
+    for n, cycle in late:
         x = n - block.DELAYS[-1]
-        for row, column in traffic.stuck_words(x, (0, 1, 1, 0)):
+        for row, column in traffic.stuck_words(x, cycle):
             stream.garbage_word(row, column)
-        stuck += traffic.stuck_codewords(x, (0, 1, 1, 0))
+        stuck += traffic.stuck_codewords(x, cycle)
+    # random errors last, so that the limit of 8 counts the planted ones
+    limited(stream, 0.002, range(rows))
+
+    def before(row, schedule):
+        schedule.delay += gaps.get(row, 0)
 
     def pauses(row):
         if row % 7 != 3:
@@ -734,12 +762,13 @@ def run_finality(engines):
 
     schedule = Schedule()
     schedule.config(1, 16, 0)
-    traffic.paced_rows(schedule, stream, 0, rows, 56, 23.3, pauses=pauses)
+    traffic.paced_rows(schedule, stream, 0, rows, 56, 23.3, before=before, pauses=pauses)
     run.epochs.append((0, schedule.items, None))
     run.streams.append(stream)
-    run.error_rate = ("Besides the nine errors of each late codeword, the symbol error rate is 2e-3, with at most 8 "
-                      "errors in a codeword.")
-    run.checks = [expect_clean_in_flight(late), expect_outcomes(stuck, {"uncorrectable"})]
+    run.error_rate = ("Besides the nine errors of each late codeword and the garbage words, the symbol error rate is "
+                      "2e-3, with at most 8 errors in a codeword.")
+    run.checks = [expect_clean_in_flight(codewords), expect_confirmed_late(codewords),
+                  expect_outcomes(stuck, {"uncorrectable"})]
     return run
 
 
