@@ -168,7 +168,7 @@ The largest losses belong to endpoints that had that much slack at the stage, su
 
 Part of the clock tree stage's loss comes from the routing stage's own changes rather than from the wires. Timed at placement estimates on both databases, these changes take 5.9 ps at the median and 46.5 ps at worst. Before detailed routing, the routing stage's setup repair sizes all cells together for slack and area, and it slows cells on paths that met. Run 06 traces two endpoints of the layout of 17:25 to this, and shows that ``repair_timing -few_cells`` in the routing stage limits the repair to cells of failing paths.
 
-flow/settings.tcl holds the margins of the table. No layout has been built with them yet, and the release layout retakes the figures. The hold margin is 10 ps at every stage.
+flow/settings.tcl holds the margins of the table. The layout build/rc2 (routed at 20:46) was built with them and with the southwest clock entry and the designed clock tree. There the stage rule holds with +14.7 ps as the least extracted slack, and the same derivation gives 50, 25 and 5 ps, so the margins move by a step from one layout to the next. The release layout retakes them. The hold margin is 10 ps at every stage.
 
 Wire resistance and capacitance
 ===============================
@@ -206,4 +206,4 @@ mainly on M7          628    59.1%         +2.3%         19.1%
 all signal nets       6,462  63.3%         -0.8%         16.1%
 ====================  =====  ============  ============  ===============
 
-The error of a net splits into the global route's length against the routed length, both priced at the fitted values, and the extracted capacitance per routed um against the fitted value. The second part has the larger spread (standard deviation of the log ratio 0.172 against 0.136), and the two largely cancel (correlation -0.82). Where routing is densest, the global route is 22.6% longer than the routed wire at the median, and the extraction gives 20.6% more per um than the fitted value, through coupling. A value per layer cannot follow the second part: with its median removed, it alone leaves 38.3% of the nets within 8%. Run 06 records three attempts at the cause, and the target stays open in signoff/pending.
+The error of a net splits into the global route's length against the routed length, both priced at the fitted values, and the extracted capacitance per routed um against the fitted value. The second part has the larger spread (standard deviation of the log ratio 0.172 against 0.136), and the two largely cancel (correlation -0.82). Where routing is densest, the global route is 22.6% longer than the routed wire at the median, and the extraction gives 20.6% more per um than the fitted value, through coupling. A value per layer cannot follow the second part: with its median removed, it alone leaves 38.3% of the nets within 8%. Run 06 records three attempts at the cause, and the target stays open in signoff/pending. The best figure is 63.8%, on build/rc2, from the same global routes priced by the extraction's own rules.

@@ -36,7 +36,16 @@ Setup margins
     routing     propagated clocks, global-route estimates, routed database       730   -8.4   -1.1    6.6   65.1   -5.5    106    7.1      10     10    3.1      0
     PASS: 0 endpoints meet the 30 ps clock tree margin at the clock tree stage and fail after routing and extraction
 
-flow/settings.tcl now holds 45, 30 and 10 ps. No layout has been built with them, so these margins are derived from a layout that was built with 35, 20 and 5 ps. The stage rule held on build/rc at 20 ps and holds at 30 ps, with +3.1 ps as the least extracted slack of the endpoints that met the margin. The stage_margin row of signoff/pending is removed.
+flow/settings.tcl now holds 45, 30 and 10 ps. The stage rule held on build/rc at 20 ps and holds at 30 ps, with +3.1 ps as the least extracted slack of the endpoints that met the margin. The stage_margin row of signoff/pending is removed.
+
+A second layout, build/rc2 (routed 20:46), was then built with these margins by the committed flow, which by then had the southwest clock entry and the designed clock tree. Its clock tree stage reached +25.7 ps, short of the 30 ps margin, and its routed setup slack is +14.7 ps::
+
+    placement   ideal clocks, placement estimates, placed database               541   28.3   40.5   56.1   69.9   50.5    474   45.6      50     45   14.7      0
+    clock tree  propagated clocks, placement estimates, clock tree database      541    9.1   19.8   33.9   57.1   25.7    260   24.4      25     30   14.7      0
+    routing     propagated clocks, global-route estimates, routed database       541   -6.2   -1.3    3.6   33.3    2.5     97    0.7       5     10   19.6      0
+    PASS: 0 endpoints meet the 30 ps clock tree margin at the clock tree stage and fail after routing and extraction
+
+The derivation on build/rc2 gives 50, 25 and 5 ps, a step away from the margins it was built with, so the margins are retaken from the release layout.
 
 Wire capacitance
 ================
@@ -58,22 +67,22 @@ a. Global routes that the router keeps. The router chooses layers and spacing by
 b. Values per layer at this block's routed density. The values were refitted on build/rc, whose estimates had already used fitted values, and they gave the same 63.3% of the signal nets as the values of 14:59. The estimator's factors for lone and crowded wires (``set_layer_rc -crowding``) with the fitted values gave between 22.5% and 48.8% of the signal nets for seven pairs of factors, from a trial script that is not kept.
 c. Estimate and extraction on the same rules and net boundaries. Both sides were checked: the extraction uses the platform's rules file, which holds one model, and counts no pin capacitance. The estimate's total for a net equals its lengths priced at the fitted values to within 0.05%, so it counts no pin or via capacitance either, and every long net of the extraction has an estimate. The same global routes priced by the extraction's own rules (``set_extraction_rules_file``) came within 8% on 62.3% of the nets, with a narrower spread (10th percentile -12.3%, 90th +10.3%) and an estimated WNS 3.7 ps from the extracted one.
 
-None reaches 90%, so the target stays in signoff/pending with the figure of build/rc. ``make rc-correlation`` reports all three estimates, the split and its groups, so the release layout gives the figures again.
+On build/rc2 the flow's estimate gave 59.8% and the estimate by the extraction rules 63.8%, the best figure of this run. None reaches 90%, so the target stays in signoff/pending. ``make rc-correlation`` reports all three estimates, the split and its groups, so the release layout gives the figures again.
 
 Before and after
 ================
 
-=====================================================  ============  ============  ===================
-figure                                                 17:25         build/rc      build/rc/v_fewcells
-=====================================================  ============  ============  ===================
-wire values of the estimates                           platform      fitted        fitted
-setup margins while built (ps)                         30, 10, 5     35, 20, 5     35, 20, 5
-long nets within 8% of extracted capacitance           56.3%         60.8%         57.1%
-estimated against extracted WNS                        4.5 ps        8.6 ps        15.5 ps
-routed setup slack (flow)                              -2.2 ps       +3.1 ps       +9.0 ps
-cells resized by the routing stage's setup repair      11,307        9,188         66
-endpoints that met the tree margin and fail            2             0             0
-=====================================================  ============  ============  ===================
+=================================================  =========  =========  ===================  =========
+figure                                             17:25      build/rc   build/rc/v_fewcells  build/rc2
+=================================================  =========  =========  ===================  =========
+wire values of the estimates                       platform   fitted     fitted               fitted
+setup margins while built (ps)                     30, 10, 5  35, 20, 5  35, 20, 5            45, 30, 10
+long nets within 8% of extracted capacitance       56.3%      60.8%      57.1%                59.8%
+estimated against extracted WNS                    4.5 ps     8.6 ps     15.5 ps              12.2 ps
+routed setup slack (flow)                          -2.2 ps    +3.1 ps    +9.0 ps              +14.7 ps
+cells resized by the routing stage's setup repair  11,307     9,188      66                   14,832
+endpoints that met the tree margin and fail        2          0          0                    0
+=================================================  =========  =========  ===================  =========
 
 The build/rc figures are those of the values refitted on it. With the values of 14:59 the same layout gave 60.8% and 8.0 ps.
 
@@ -95,4 +104,4 @@ The planted endpoint had +65.2 ps at the clock tree stage. build/rc/v_notiming t
 Not done
 ========
 
-The -few_cells option is a change to flow/route.tcl that this run did not make. No layout has been built with the margins of 45, 30 and 10 ps. The target of 90% within 8% is missed on every layout.
+The -few_cells option is a change to flow/route.tcl that this run did not make. The ECO stage and the sign-off checks were not run on build/rc or build/rc2. The target of 90% within 8% is missed on every layout.
