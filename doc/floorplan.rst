@@ -164,7 +164,7 @@ clock tree  propagated clocks, placement estimates     6.8     18.1             
 routing     propagated clocks, global-route estimates  -8.4    -1.1             6.6              65.1   7.1              10 ps
 ==========  =========================================  ======  ===============  ===============  =====  ===============  ======
 
-The largest losses belong to endpoints that had that much slack at the stage, such as the write data of the memories (u_bank_11 wd_in[57] lost 123 ps from +170.4 ps), whose nets the placement estimate prices shorter than the route around the memory. On build/rc no endpoint that met the clock tree margin fails after extraction, and the least extracted slack among them is +3.1 ps.
+The largest losses belong to endpoints that had that much slack at the stage, such as the write data of the memories. u_bank_11 wd_in[57] had +170.4 ps at the clock tree stage and +47.5 ps after extraction, and on the routed database the placement and global-route estimates put it 123 and 65 ps above the extraction. On build/rc no endpoint that met the clock tree margin fails after extraction, and the least extracted slack among them is +3.1 ps.
 
 Part of the clock tree stage's loss comes from the routing stage's own changes rather than from the wires. Timed at placement estimates on both databases, these changes take 5.9 ps at the median and 46.5 ps at worst. Before detailed routing, the routing stage's setup repair sizes all cells together for slack and area, and it slows cells on paths that met. Run 06 traces two endpoints of the layout of 17:25 to this, and shows that ``repair_timing -few_cells`` in the routing stage limits the repair to cells of failing paths.
 
