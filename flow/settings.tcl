@@ -34,8 +34,8 @@ set flow(scan_chains) 32
 set flow(scan_host_chains) {31}
 
 # setup margins, in ps
-# each margin covers the worst slack lost to the extraction by the endpoints that its stage left up to 20 ps
-# above it, on the layout of build/rc (doc/floorplan.rst, setup margins)
+# each margin covers the worst slack lost to the extraction by the endpoints that its stage left within 20 ps
+# of its worst slack, on the layout of build/rc (doc/floorplan.rst, setup margins)
 set flow(setup_margin,place) 45
 set flow(setup_margin,cts) 30
 set flow(setup_margin,route) 10
