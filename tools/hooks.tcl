@@ -6,3 +6,8 @@ proc hook_pre_place {} {
 proc hook_pre_eco {} {
   lappend ::flow(eco_hold_options) -hold_missed_only
 }
+
+# setup repair at global route changes only cells of failing paths
+proc hook_pre_route {} {
+  lappend ::flow(route_setup_options) -few_cells
+}
