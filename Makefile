@@ -17,7 +17,7 @@ STAMPS := $(BUILD)/stamps
 TECHNOLOGY := $(BUILD)/technology.tcl
 NETLIST := $(SYNTH)/$(TOP).v
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(TECHNOLOGY) $(SDC) $(LAYOUT_HOOKS)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/layer_rc.tcl $(TECHNOLOGY) $(SDC) $(LAYOUT_HOOKS)
 LAYOUT_ENV := FLOW_BUILD=$(BUILD) FLOW_TECHNOLOGY=$(TECHNOLOGY) FLOW_SDC=$(SDC) \
 	FLOW_NETLIST=$(NETLIST) FLOW_HOOKS=$(LAYOUT_HOOKS)
 
@@ -164,7 +164,7 @@ xcheck:
 	SIMULATE="$(SIMULATE)" python3 scripts/xcheck --layout $(BUILD)/final.def --engines $(ENGINES)
 
 # timing checks on the routed layout
-TIMING_BUILD ?= build/timing
+TIMING_BUILD ?= $(BUILD)/timing
 TIMING_THREADS ?= 4
 TIMING_ENV := FLOW_BUILD=$(TIMING_BUILD) FLOW_TECHNOLOGY=$(TECHNOLOGY) FLOW_SDC=$(SDC) TIMING_THREADS=$(TIMING_THREADS)
 # runs scripts/$(1) in the layout tool with the settings $(2), keeps its log and shows its report; the scripts
@@ -340,6 +340,8 @@ bench-faults:
 		--patch tests/faults/bank_access.patch --expect 'fecd_buffer\.sv:(567|571)\b'
 	$(BENCH_RUN) --build $(BENCH_BUILD)/fault-finality --runs +test=smoke \
 		--patch tests/faults/late_finality.patch --expect 'leaves egress in cycle [0-9]+, after cycle'
+	$(BENCH_RUN) --build $(BENCH_BUILD)/fault-finality-entry --runs +test=finality \
+		--patch tests/faults/finality_entry.patch --expect 'egress line [0-9]+ \(word 0 of the packet'
 
 # 9,700 rows through the row number wrap at 9,600, with vectors written to the build folder
 bench-wrap:

@@ -4,12 +4,15 @@ load_stage cts 1
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 
 # global routing, and repair on its wires
+# setup repair here must leave alone the cells of paths that meet, since resizing them for area
+# cost the clock tree stage's endpoints up to 40 ps; the hooks add the layout tool's option for that
+set flow(route_setup_options) {}
 hook pre_route
 global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -case_ports
-repair_timing -setup -setup_margin $flow(setup_margin,route)
+repair_timing -setup -setup_margin $flow(setup_margin,route) {*}$flow(route_setup_options)
 repair_timing -hold -hold_margin $flow(hold_margin)
 repair_scan_enable
 detailed_placement
