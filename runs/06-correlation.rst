@@ -18,12 +18,9 @@ routed, global-route estimates                -0.7 ps           +1.6 ps
 routed, extraction                            -2.2 ps           -0.4 ps
 ============================================  ================  ===============
 
-Under one wire model the routed database loses 40 ps, so the wires are not the cause. The clock paths and the placement are the same, but 13 of the 34 cells on the two paths changed size or threshold voltage between the databases, 11 of them to a slower cell (INVx6 to INVx4, AO22x2 to AO22x1, XOR2x2 to XOR2x1, SLVT to LVT and LVT to RVT). The routing stage's setup repair at global route did this, as its log says::
+Under one wire model the routed database loses 40 ps, so the wires are not the cause. The clock paths and the placement are the same, but 13 of the 34 cells on the two paths changed size or threshold voltage between the databases, 11 of them to a slower cell (INVx6 to INVx4, AO22x2 to AO22x1, XOR2x2 to XOR2x1, SLVT to LVT and LVT to RVT). The routing stage's setup repair at global route did this: its log reports 11,307 cells resized, and says that before detailed routing it sizes all cells together for slack and area, whatever endpoints fail. tools/README.rst quotes the lines.
 
-    [INFO RSZ-0051] Resized 11307 instances: 3186 up, 0 up match, 1831 down, 6290 VT
-    [INFO RSZ-9969] Before detailed routing all cells are sized together, for slack and area, whichever ends fail: most of these are on paths that met. -few_cells changes cells of failing paths alone.
-
-The fix is ``-few_cells`` on the setup repair in flow/route.tcl, which limits the repair to cells of failing paths. build/rc/v_fewcells ran the routing stage with it: the repair resized 66 cells instead of 9,188, the routed setup slack rose from +3.1 to +9.0 ps, and engine 0's real_mask[10], the endpoint of the pair that lost most on build/rc, kept +29.6 ps of its +31.3 ps (+17.9 ps without the option). On the endpoints within 50 ps of failing (730 on build/rc, 775 on build/rc/v_fewcells), the slack taken by the routing stage's changes fell from 5.9 to 0.0 ps at the median and from 20.9 to 1.7 ps at the 90th percentile. The worst stays at 46.5 ps on both, at queue_data_row endpoints of the buffer, whose paths took two hold buffers (hold48595 and hold49902 on build/rc) from the routing stage's hold repair. flow/route.tcl is not changed by this run, and the estimated WNS of build/rc/v_fewcells lies 15.5 ps from the extracted one, against 8.6 ps on build/rc.
+The fix is an option of the layout tool's setup repair that limits it to cells of failing paths (tools/README.rst names it). build/rc/v_fewcells ran the routing stage with it: the repair resized 66 cells instead of 9,188, the routed setup slack rose from +3.1 to +9.0 ps, and engine 0's real_mask[10], the endpoint of the pair that lost most on build/rc, kept +29.6 ps of its +31.3 ps (+17.9 ps without the option). On the endpoints within 50 ps of failing (730 on build/rc, 775 on build/rc/v_fewcells), the slack taken by the routing stage's changes fell from 5.9 to 0.0 ps at the median and from 20.9 to 1.7 ps at the 90th percentile. The worst stays at 46.5 ps on both, at queue_data_row endpoints of the buffer, whose paths took two hold buffers (hold48595 and hold49902 on build/rc) from the routing stage's hold repair. flow/route.tcl was not changed during this run, and the estimated WNS of build/rc/v_fewcells lies 15.5 ps from the extracted one, against 8.6 ps on build/rc.
 
 Setup margins
 =============
@@ -63,8 +60,8 @@ The part per length dominates, and the two parts largely cancel. By routing dens
 
 Three attempts were made at the cause:
 
-a. Global routes that the router keeps. The router chooses layers and spacing by slack, so the routing stage ran with ``detailed_route -no_timing`` (build/rc/v_notiming). The router still moved the wire from M7 to M5 (1.45 and 0.69 times), the share within 8% stayed at 60.8%, and the routed setup slack fell to -20.0 ps. On the clock tree database of 17:25, a global route with ``-infinite_cap`` was only 3% shorter than the normal one and moved most wire to M6 and M7, so it was not routed. flow/route.tcl is unchanged.
-b. Values per layer at this block's routed density. The values were refitted on build/rc, whose estimates had already used fitted values, and they gave the same 63.3% of the signal nets as the values of 14:59. The estimator's factors for lone and crowded wires (``set_layer_rc -crowding``) with the fitted values gave between 22.5% and 48.8% of the signal nets for seven pairs of factors, from a trial script that is not kept.
+a. Global routes that the router keeps. The router chooses layers and spacing by slack, so the routing stage ran with the router told to route without timing (build/rc/v_notiming, an option of the router that tools/README.rst names). The router still moved the wire from M7 to M5 (1.45 and 0.69 times), the share within 8% stayed at 60.8%, and the routed setup slack fell to -20.0 ps. On the clock tree database of 17:25, a global route with ``-infinite_cap`` was only 3% shorter than the normal one and moved most wire to M6 and M7, so it was not routed. flow/route.tcl is unchanged.
+b. Values per layer at this block's routed density. The values were refitted on build/rc, whose estimates had already used fitted values, and they gave the same 63.3% of the signal nets as the values of 14:59. The estimator's factors for lone and crowded wires (an option of the layout tool that tools/README.rst names) with the fitted values gave between 22.5% and 48.8% of the signal nets for seven pairs of factors, from a trial script that is not kept.
 c. Estimate and extraction on the same rules and net boundaries. Both sides were checked: the extraction uses the platform's rules file, which holds one model, and counts no pin capacitance. The estimate's total for a net equals its lengths priced at the fitted values to within 0.05%, so it counts no pin or via capacitance either, and every long net of the extraction has an estimate. The same global routes priced by the extraction's own rules (``set_extraction_rules_file``) came within 8% on 62.3% of the nets, with a narrower spread (10th percentile -12.3%, 90th +10.3%) and an estimated WNS 3.7 ps from the extracted one.
 
 On build/rc2 the flow's estimate gave 59.8% and the estimate by the extraction rules 63.8%, the best figure of this run. None reaches 90%, so the target stays in signoff/pending. ``make rc-correlation`` reports all three estimates, the split and its groups, so the release layout gives the figures again.
@@ -104,4 +101,4 @@ The planted endpoint had +65.2 ps at the clock tree stage. build/rc/v_notiming t
 Not done
 ========
 
-The -few_cells option is a change to flow/route.tcl that this run did not make. The ECO stage and the sign-off checks were not run on build/rc or build/rc2. The target of 90% within 8% is missed on every layout.
+The repair option was not in flow/route.tcl during this run. It was added afterwards, through the layout hooks. The ECO stage and the sign-off checks were not run on build/rc or build/rc2. The target of 90% within 8% is missed on every layout.
