@@ -32,14 +32,15 @@ core_reset      rst_core_n asserted between clock edges in mid-row, a word offer
 host_reset      rst_host_n asserted between clock edges inside a row packet; the bench realigns on the next   R5, T3
                 header
 config          configuration writes and malformed packets in mid-traffic                                     T4
-finality        codewords first found clean by their last decode at the end of the window, still in flight    T1
-                as rows 40 and 125 could become final, shown in those rows' confirmed masks; row packets
-                that pause for 6 to 8 cycles between words
+finality        16 codewords first found clean by their last decode at the end of the window, one at each     T1
+                tick of the 64-cycle pattern, still in flight as rows n - 178 could become final, shown in
+                those rows' confirmed masks; five gaps of 8 to 56 cycles between rows; row packets that
+                pause for 6 to 8 cycles between words
 ==============  ============================================================================================  ============
 
-The wrap run is not among the sign-off runs. ``make bench-wrap`` writes its vectors to the build folder and runs it in the four-state simulator: 9,700 rows at 52 Gb/s through the wrap of row numbers at 9,600, with every egress word compared. It passes there (3 s) and in Verilator (218,000 core cycles, 8 s).
+The wrap run is not among the sign-off runs. ``make bench-wrap`` writes its vectors to the build folder and runs it in the four-state simulator: 9,700 rows at 52 Gb/s through the wrap of row numbers at 9,600, with every egress word compared. It passes there (1.3 s) and in Verilator (217,793 core cycles, 4 s), with the latency bound below.
 
-Every run also checks the egress latency bound of the specification (Finality and egress) on every row packet: the header of row m is taken no earlier than cycle 16f, and no later than cycle 16f + 71 or 24 cycles after the last word of the packet before it, whichever is later, where f is the first frame with 16f - 8 at or after the completion of row m + 370. The bench takes the completion cycles from the ingress packets it sees accepted. The first packet after a host or core reset, and packets that start within 16 ns of a core reset, are exempt from the upper bound, and the end of a host stall counts as the end of a packet. Every run also checks the reset gating of ing_ready and egr_valid, the handshake rules, egr_last on the last word of every packet, that no control output is unknown after reset, that scan_out is 0, and two watchdogs. Every run except backpressure also checks that ing_ready is high whenever a word is offered outside a core reset, since with a host that never stalls the egress must keep pace with the rows. This check fails when the host reset of the host_reset run is lengthened to 1,500 cycles.
+Every run also checks the egress latency bound of the specification (Finality and egress) on every row packet. The header of row m is taken no earlier than cycle 16f, where f is the first frame with 16f - 8 at or after the completion of row m + 370. It is taken no later than S(r) + 8 cycles after cycle 16f + 59, or S(r) + 11 cycles after the host took the last word of the packet before it, whichever is later. S(r) is the specification's grant time of the r flag-word reads of the header (4 cycles for the single read from row 20 on), and the bench adds 2 cycles to the specification's figures because the host takes a word up to one host cycle after it is offered. From row 20 on the bounds are cycle 16f + 71 and 15 cycles after the packet before. The bench takes the completion cycles from the ingress packets it sees accepted. The first packet after a host or core reset, and packets that start within 16 ns of a core reset, are exempt from the upper bound, and the end of a host stall counts as the end of a packet. Every run also checks the reset gating of ing_ready and egr_valid, the handshake rules, egr_last on the last word of every packet, that no control output is unknown after reset, that scan_out is 0, and two watchdogs. Every run except backpressure also checks that ing_ready is high whenever a word is offered outside a core reset, since with a host that never stalls the egress must keep pace with the rows. This check fails when the host reset of the host_reset run is lengthened to 1,500 cycles.
 
 Assertions in the RTL
 =====================
@@ -57,9 +58,10 @@ flight_release        flight entry 5 is never released                          
 row_completion        ingress words for bank 3 are never written                    smoke       fecd_buffer.sv line 698 (T2)
 bank_access           an egress read is granted in a decode read's bank cycle       workload    fecd_buffer.sv lines 567, 571
 late_finality         rows become final 3 rows (about one flight) late              smoke       the bench's egress latency bound, at row 0
+finality_entry        the finality check overlooks flight entry 5                   finality    the confirmed mask of row 123
 ====================  ============================================================  ==========  ===================================================
 
-Each was seen to fail as listed.
+Each was seen to fail as listed. The finality run also fails with each of the 16 flight entries left out of the finality check alone, made the same way as finality_entry. With the two late decodes that the run had before, only entries 3 and 6 failed it.
 
 Other checks
 ============
@@ -76,14 +78,37 @@ make xcheck              four-state simulation of the RTL and the final netlist 
 
 Each of these was seen to fail on a deliberately damaged input (a wrong bank map, a broken decoder, a netlist with a broken chain or a clock gate's test input tied low, a netlist with a control output left undriven).
 
+Mutants
+=======
+
+``signoff run signoff/thames_fecd.toml --only mutants`` draws 30 mutants over all modules and 20 in control logic. With the runs of this page it caught 27 of the 30 (90%, where the bar is 85%) and 20 of the 20 in control logic (100%, bar 70%). Three more were proved to change no output and were replaced. The three survivors below have no port-level test, for the reasons given, which come from reading the RTL and were not shown by a run.
+
+=========  ===================================================  ==================================================================
+mutant     change                                               why no port-level test catches it
+=========  ===================================================  ==================================================================
+1          fecd_egress_fifo.sv line 73, core_alive rises        The wait lets the host clear its side of the FIFO before the core
+           without waiting for the echo of the host side        side runs, however short the core reset. At 1.4 and 1.0 GHz even
+                                                                the shortest core reset keeps core_alive low for more than two
+                                                                host cycles, so the host sees it fall either way. The core also
+                                                                writes nothing for hundreds of cycles after a core reset, until
+                                                                row 0 is final.
+13         the test enable of the clock gate of crossbar lane   The gate then always passes the clock, and the lane register also
+           0 of phase 1 inverted                                loads in the cycles in which its phase reads nothing. No engine
+                                                                takes the lane word in those cycles, so only power changes.
+24         fecd_buffer.sv line 678, the reset value of upper    upper drives only the top byte of the write data of flag bank 1.
+           for flag bank 1 stuck at 1                           It loads at the bank's input clock together with the write enable
+                                                                and address, so its reset value never reaches a write.
+=========  ===================================================  ==================================================================
+
 Known weaknesses
 ================
 
 * The status counters are compared against bounds from three plausible release timings, not against exact values.
 * The known-zero anchor case and the syndrome set S0 = 0, S1 to S15 = 1 show only in the counters, because the zipper code repairs their payload through the partner codewords either way.
-* The finality run has two late clean decodes, whose ticks the row timing fixes. A fault in the finality check that affects only decodes started at other ticks of the 64-cycle tick pattern goes unseen. An attempt to add late clean codewords at other ticks found few that stay clean only at their last decode once several patterns share a run, and none was added.
 * With two engines a sweep decodes every second row, and the flag bank of a codeword's anchor checks follows n mod 3, so decodes that correct 8 words checked in one bank come at best every third decode, 24 cycles apart. The hazard of review item S3, 8 checks queued in 4 cycles, needs four engines.
 * The egress latency bound holds a row that is final late only when it is the first of a run of late rows, or follows a packet that was on time. Rows that are all late by the same amount are caught at the first row after reset or after an idle egress.
+* The bench takes cycle 16f + 59 as the cycle in which a row is final, since the ports do not show when its last decode leaves flight. Headers of rows with no decode in flight were taken 11 to 12 cycles after cycle 16f (finality run), which is all the allowance that the bound gives after finality from row 20 on (S(1) + 8 = 12 at the take). A row whose last decode leaves flight at cycle 16f + 58, and whose flag read then waits in its bank, would show whether the RTL keeps to the bound there. No run makes one on a row that the bound from the packet before does not cover, so that case is not checked.
+* The late clean codewords of the finality run were found by a search with the model over the gaps between rows, and are listed in the generator. A change to the row timing or the schedule moves their ticks. The generator then fails, because it requires all 16 ticks.
 * The bench allows up to 4 words of a packet cut by a core reset to be the expected words before the zeros, a figure taken from the two-stage synchronizer and the output register, since the specification gives no count.
 * The wrap run runs outside sign-off, and the row sequence number of the egress header (modulo 65,536) does not wrap in any run.
 * Only ENGINES = 2 has vectors. The RTL at 3 and 4 engines was run only in unit tests.
