@@ -1,6 +1,6 @@
-=============================
+===============================
 Thames-FECD block specification
-=============================
+===============================
 
 Thames-FECD decodes one 50 Gb/s stream of a Reed-Solomon zipper code. Rows of 120 symbols arrive on a 64-bit ingress port, wait in a 400-row delay buffer while the decode engines correct them in repeated passes, and leave without parity on a 64-bit egress port in the host clock domain. One DSP carries eight such slices. This document is the reference for the RTL, the reference model and the testbench. Port-level behaviour, packet formats and the outcome of colliding requests are in the interface description (doc/interface.rst).
 

@@ -1,6 +1,6 @@
-===============================
+================================
 Run 01: trial synthesis, engines
-===============================
+================================
 
 Synthesis of the full RTL at the slow corner (SS, LVT and SLVT cells), 714 ps on clk_core, with registers kept as written, at ENGINES = 2, 3 and 4. The RTL was that of commits c1c2981 to e38c5bd, in which the decode core had already been area-reduced once. Synthesis was run with ``make synth ENGINES=N BUILD=build/synth``.
 

@@ -1,6 +1,6 @@
-=================================
+====================================
 Run 04: whole sign-off, final layout
-=================================
+====================================
 
 The whole sign-off command ran with ``--record`` on the layout of 17:25 in build/flow, made by ``make gds`` from the frozen RTL of commit 3ddb6b7 with the scan ports buffered, hold repaired in both modes, and the grid's M5-to-M8 via stacks cut to four rows for rule M6.W.2. It took 54 minutes at six cores. The figures went into runs/signoff.csv.
 
