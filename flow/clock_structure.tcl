@@ -36,29 +36,25 @@ foreach iterm [clock_loads [[$block findBTerm clk_core] getNet]] {
 }
 
 # a memory's gate stands at the memory's clock pin, at the top of its pin edge in the channel,
-# so the gated net is a few um long; every other gate stands at the middle of its registers,
-# so that its branch is short and the tree can reach it late
+# so the gated net is a few um long; register gates stay where placement put them
 set memory_gates 0
-set register_gates 0
 foreach gate $gates {
   set loads [clock_loads [[$gate findITerm GCLK] getNet]]
   set memory [[lindex $loads 0] getInst]
-  if {[llength $loads] == 1 && [[$memory getMaster] isBlock]} {
-    set box [$memory getBBox]
-    set y [expr {[$box yMax] - 2 * [[$gate getMaster] getHeight]}]
-    set halo [expr {round($flow(macro_halo) * $dbu)}]
-    if {[$memory getOrient] eq "MY"} {
-      set x [expr {[$box xMax] + $halo}]
-    } else {
-      set x [expr {[$box xMin] - $halo - [[$gate getMaster] getWidth]}]
-    }
-    incr memory_gates
+  if {[llength $loads] != 1 || ![[$memory getMaster] isBlock]} {
+    continue
+  }
+  set box [$memory getBBox]
+  set y [expr {[$box yMax] - 2 * [[$gate getMaster] getHeight]}]
+  set halo [expr {round($flow(macro_halo) * $dbu)}]
+  if {[$memory getOrient] eq "MY"} {
+    set x [expr {[$box xMax] + $halo}]
   } else {
-    lassign [centre $loads] x y
-    incr register_gates
+    set x [expr {[$box xMin] - $halo - [[$gate getMaster] getWidth]}]
   }
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+  incr memory_gates
 }
-stage_log "clock structure: $memory_gates memory gates at their memories, $register_gates register gates at their registers"
+stage_log "clock structure: $memory_gates memory gates at their memories"
 detailed_placement

@@ -4,7 +4,7 @@ load_stage placed
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 estimate_parasitics -placement
 
-# clock gates of clk_core beside what they clock
+# memory clock gates of clk_core beside their memories
 source [file join $flow_dir clock_structure.tcl]
 estimate_parasitics -placement
 
@@ -15,7 +15,8 @@ hook pre_cts
 clock_tree_synthesis -buf_list $tech(clock_buffers) -root_buf [lindex $tech(clock_buffers) end] \
   -max_skew $flow(clock_skew) -apply_ndr none
 
-# the trunk, every clock net above the last level of buffers, on M6 and M7 at double width and spacing
+# double width and spacing on the trunk, every clock net above the last level of buffers; held to M6
+# and M7, the trunk came out 20 to 45 ps later than the tree builder's estimate at the slow corner
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk 0
 foreach net [[ord::get_db_block] getNets] {
@@ -34,11 +35,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
   if {$buffers == [llength $loads]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
-    set_net_routing -layers $flow(clock_trunk_layers) [get_nets [$net getName]]
     incr trunk
   }
 }
-stage_log "cts: $trunk trunk nets on the double rule and $flow(clock_trunk_layers)"
+stage_log "cts: $trunk trunk nets on the double rule"
 
 # constraints again, now counted from the mean clock arrival
 set ::clock_tree_built 1

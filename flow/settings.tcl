@@ -25,7 +25,6 @@ set flow(place_density) 0.70
 # clock tree
 # clk_core enters 1 um above the core's south edge, in um
 set flow(clock_entry) 1.0
-set flow(clock_trunk_layers) M6-M7
 # the skew bound, in ps, sits below the 60 ps cap, since paths into gated branches pay the full skew
 set flow(clock_skew) 30
 
