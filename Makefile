@@ -6,8 +6,7 @@ include tools/tools.mk
 # design
 TOP := thames_fecd
 ENGINES ?= 2
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || \
-	ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v _pkg)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/thames_fecd.sdc
 
 # build folders
