@@ -1,18 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc centre {iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  set count [llength $iterms]
-  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
-}
-
 proc clock_loads {net} {
   set pins {}
   foreach iterm [$net getITerms] {

@@ -15,8 +15,8 @@ hook pre_cts
 clock_tree_synthesis -buf_list $tech(clock_buffers) -root_buf [lindex $tech(clock_buffers) end] \
   -max_skew $flow(clock_skew) -apply_ndr none
 
-# double width and spacing on the trunk, every clock net above the last level of buffers; held to M6
-# and M7, the trunk came out 20 to 45 ps later than the tree builder's estimate at the slow corner
+# double width and spacing on the trunk, every clock net above the last level of buffers; the trunk is
+# not held to M6 and M7, since that gave 53 and 67 ps of routed skew at the slow corner
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk 0
 foreach net [[ord::get_db_block] getNets] {
