@@ -54,18 +54,19 @@ Soft blockages keep the global placer out of every pin channel, from the core ed
 Pins
 ====
 
-The banks fill both long edges and the corners. Side pins therefore lie between the bank rows, and the south pins lie over the south banks, where they reach the core on M5.
+clk_core enters at the southwest corner of the block, where the clock spine of the DSP ends. To keep that corner free of memories, the south bank row starts one channel east of the core corner, and the north row starts at the corner as before. The core width is then shared by seven channels of one width: the six pin channels of each row and the clock entry. In the layout build/clock each channel is 12.65 um wide, and the first south bank stands 12.68 um east of the core corner. The banks fill the rest of both long edges. Side pins therefore lie between the bank rows, and the south pins lie over the south banks, where they reach the core on M5.
 
-==========================================  =====  =====  ===================================
+==========================================  =====  =====  ==========================================
 pins                                        edge   layer  place
-==========================================  =====  =====  ===================================
-clk_core                                    west   M4     y = 45.18 um, the lowest free slot
-ing_*, rst_core_n                           west   M4     y from 46.70 to 141.06 um
-egr_*, clk_host, rst_host_n                 east   M4     y from 44.70 to 141.06 um
+==========================================  =====  =====  ==========================================
+clk_core                                    west   M4     y = 3.18 um, the first M4 track 1 um above
+                                                          the core's south edge
+ing_*, rst_core_n                           west   M4     between the bank rows
+egr_*, clk_host, rst_host_n                 east   M4     between the bank rows
 test_mode, scan_en, scan_in*, scan_out*     south  M5     the whole edge
-==========================================  =====  =====  ===================================
+==========================================  =====  =====  ==========================================
 
-clk_core is placed first, about 0.5 um above the top of the south banks and their halo, at the slot nearest the southwest corner. clk_host lies at y = 128.17 um in the layout run of 17:16.
+``make check-floorplan`` requires clk_core on the west or south edge within 5 um of the die's southwest corner, and a free corner of at least one 10 um pin channel west of the south row. On the layout build/pdnfix, where clk_core lies at y = 45.18 um and the south row starts at the corner, it fails on both counts.
 
 Power grid
 ==========
@@ -117,7 +118,14 @@ chains   clock     flip-flops  per chain
 Clock tree
 ==========
 
-clk_core enters on the west edge at y = 45.18 um and clk_host on the east edge. Each clock gets one tree over all its flip-flops and clock gates. The SRAM clock pins hang behind their clock gates on the same tree, so they are balanced with the registers and no separate memory tree leads them. The trunk, which is every clock net that drives only clock buffers, runs at twice the width and twice the spacing.
+clk_core enters at the southwest corner and clk_host on the east edge. Each clock gets one tree over all its flip-flops and clock gates, built from a BUFx16f root at the pin. The SRAM clock pins hang behind their clock gates on the same tree, so they are balanced with the registers and no separate memory tree leads them.
+
+The registers lie far from the corner entry. The engines stand in the east half of the middle band, the write-back slots, flag banks and scheduler in the middle, the ingress registers and the bank input pool to the west, and the bank rows with their read lanes along the long edges. clk_core drives 4,679 sinks directly: ungated flip-flops and 123 clock gates (ICGx2). The gates clock the other 7,172 flip-flops and all 27 memories, so the deepest branches of the tree lie behind them.
+
+Structure
+---------
+
+flow/clock_structure.tcl finds the clock gates on clk_core by master, and places each memory's gate at the memory's clock pin before the tree is built. The clock pin lies at the top of the memory's pin edge, so the gate stands in the pin channel, 0.54 um from the memory, and the gated net is a few um long. The 96 register gates (engine stages, bank inputs, read lanes, write-back slots and egress entries) stay where placement put them. flow/cts.tcl then builds the tree from the pin and gives the trunk its rule.
 
 =============================  ==============================================
 item                           value
@@ -125,24 +133,92 @@ item                           value
 clock buffers                  BUFx4, BUFx8, BUFx12f and BUFx16f in LVT
 root buffer                    BUFx16f
 routing layers                 M4 to M7
+trunk rule                     twice the width and twice the spacing
 wire estimate                  M5's resistance and capacitance
 skew bound                     30 ps
 cap on skew                    60 ps
 cap on insertion delay         380 ps
 =============================  ==============================================
 
-The skew bound sits below the cap because paths into gated branches pay the full skew. The caps are the limits of ``make clock-report``, which measures each corner on the extracted wires without on-chip derates.
+The trunk is every clock net that drives only clock buffers. The skew bound sits below the cap because paths into gated branches pay the full skew. The caps are the limits of ``make clock-report``, which measures each corner on the extracted wires without on-chip derates.
 
-The final layout of 17:25 gives, by ``make clock-report``:
+Budget by level
+---------------
 
-=========  ======  ================  ========
-clock      corner  insertion delay   skew
-=========  ======  ================  ========
-clk_core   slow    304.4 ps          28.7 ps
-clk_core   fast    107.2 ps          20.3 ps
-clk_host   slow    136.6 ps          6.0 ps
-clk_host   fast    51.3 ps           4.3 ps
-=========  ======  ================  ========
+The tree has three levels of trunk, a distribution down to the clock gates and the last buffers, and the leaves behind them. The figures below are late arrivals at the slow corner without on-chip derates, read on the clock tree stage's placement estimates of build/clock (layout of 21:08).
+
+============  ====================================================  ==================  ==========
+level         cells                                                 arrival at output   budget
+============  ====================================================  ==================  ==========
+trunk         the BUFx16f root at the pin and two buffers in a      55.3, 95.9 and      140 ps
+              chain, then three branches                            132.3 to 136.5 ps
+distribution  levels 4 to 6, down to the clock gates                gates reached at    140 ps
+                                                                    163.9 to 272.8 ps
+leaf          levels 7 to 9 and the gated branches                  registers at        40 ps
+                                                                    281.9 to 311.5 ps
+routing       the extracted wires against the estimates             +29 ps              60 ps
+============  ====================================================  ==================  ==========
+
+The budgets add up to the 380 ps cap, and the trunk takes over a third of it. The skew cap of 60 ps is shared between the tree builder's bound of 30 ps and what routing adds, which was 31 to 36 ps on the layouts with the corner entry. The routed skew of 54.5 ps thus leaves 5.5 ps below the cap.
+
+Structures that were tried
+--------------------------
+
+Three structures with cells of their own were built up to the tree on the placement of 20:02 in build/clock, before the flow took the fitted wire values. They are judged by the tree builder's figures (CTS-0901) on placement estimates at the slow corner. In each, a BUFx16f root at the corner, a repeater half way and a hub at the middle of the registers were marked dont_touch, which the builder keeps. The builder then balances the gated branches only below the hub, so these levels stand in front of every clock gate. The taps were one BUFx16f at the middle of each cluster of the floorplan: the north and the south row, each in a west and an east half, and the middle band in the ingress column, the centre with the flag banks, write-back and scheduler, and the engines to the east.
+
+============================================================  ==================  ==========  =====
+structure                                                     latency             skew        depth
+============================================================  ==================  ==========  =====
+builder from the pin, gates where placement left them         327.5 to 350.1 ps   22.7 ps     7-9
+builder from the pin, every gate at its registers             301.0 to 329.4 ps   28.4 ps     7-9
+root, repeater and hub, builder below the hub                 326.4 to 351.0 ps   24.6 ps     9-11
+root, repeater, hub and seven cluster taps                    367.0 to 384.3 ps   17.3 ps     10-12
+============================================================  ==================  ==========  =====
+
+Four structures were then routed in build/clock with the fitted wire values, and measured by the scripts of ``make clock-report`` on their final layouts. The last row is the adopted one.
+
+=============================================================  =========  ============  ========  ============  ============
+structure                                                      layout     slow corner             fast corner
+-------------------------------------------------------------  ---------  ----------------------  --------------------------
+                                                                          insertion     skew      insertion     skew
+=============================================================  =========  ============  ========  ============  ============
+every gate at its registers, trunk held to M6 and M7           20:30      335.9 ps      53.1 ps   126.7 ps      40.7 ps
+as above, and the builder told M6 and M7 before the tree       20:51      341.3 ps      67.4 ps   112.1 ps      26.6 ps
+every gate at its registers, trunk on M4 to M7                 20:58      345.3 ps      57.1 ps   120.5 ps      37.8 ps
+memory gates at their memories, trunk on M4 to M7              21:08      340.7 ps      54.5 ps   122.5 ps      29.3 ps
+=============================================================  =========  ============  ========  ============  ============
+
+On the tree builder's estimates the third and fourth trees had 26.5 and 18.3 ps of skew. Routing added 31 and 36 ps, where the stock tree of build/pdnfix gained 5 ps. The latest registers of the slow corner are gated ones (write-back slots and egress entries), and the earliest are free registers near the middle and the ingress registers. The cause of the added skew has not been found.
+
+Results
+-------
+
+The adopted tree is that of the final layout of 21:08 in build/clock. For comparison, the stock tree (no gate placed, the same flow and placement) was built in build/clock/stock, and build/pdnfix holds the stock tree with clk_core on the west edge at y = 45.18 um and the platform's wire values. Insertion and skew come from the scripts of ``make clock-report`` on each layout, on build/pdnfix on its routed layout, since it has no ECO stage. The slew is the tree builder's largest slew at a register at the slow corner, on placement estimates. Hold buffers are those that the clock tree, routing and ECO stages inserted.
+
+=========================================  ==========  ==========  ==========  ==========  ========  ============
+layout                                     slow        slow skew   fast        fast skew   slew      hold buffers
+                                           insertion               insertion
+=========================================  ==========  ==========  ==========  ==========  ========  ============
+build/pdnfix, stock tree, west pin         299.9 ps    35.0 ps     108.5 ps    23.7 ps     33.4 ps   2,395
+build/clock/stock, stock tree, corner      350.9 ps    53.7 ps     120.5 ps    30.2 ps     45.3 ps   5,156
+build/clock, memory gates at memories      340.7 ps    54.5 ps     122.5 ps    29.3 ps     36.9 ps   4,197
+=========================================  ==========  ==========  ==========  ==========  ========  ============
+
+Against the stock tree at the same entry and flow, placing the memory gates takes 10 ps off the insertion delay at the slow corner, 19% of the hold buffers and 8 ps off the leaf slew, with the same skew. Against build/pdnfix the tree is 41 ps later and has 20 ps more skew at the slow corner, and the hold buffers nearly double. Both corner-entry layouts lose most of the skew in routing, which adds 31 to 36 ps where build/pdnfix gained 11 ps. At the tree stage the stock tree reads 310.9 to 333.8 ps at the corner against 283.1 to 307.0 ps in build/pdnfix, but the two also differ in their wire values and setup margins, so the share of the corner entry is not known.
+
+build/clock ends the ECO stage with +17.0 ps of setup and +10.1 ps of hold in the flow's own timing. The sign-off clocks and slack checks (``--only clocks,slack`` on build/clock) pass:
+
+=====================================================  ==============  ==========
+figure                                                 value           limit
+=====================================================  ==============  ==========
+setup slack                                            +21.1 ps
+hold slack                                             +7.0 ps
+clock slew at registers, typical corner                37.5 ps         60 ps
+clk_core port registers from the mean arrival, slow    18.4 ps         35.7 ps
+clk_core port registers from the mean arrival, fast    9.4 ps          35.7 ps
+=====================================================  ==============  ==========
+
+The ingress registers thus stay within the window that the port budgets need. The earliest port register is u_buffer.accepted_delay[0], 18.4 ps before the mean of 298 ps at the slow corner.
 
 Threshold voltages
 ==================
