@@ -61,3 +61,21 @@ Each row is one run that decided something. Times are slack at the slow corner u
      - 0 (router)
      - drop 1.27%
      - 05-grid.rst
+   * - 06
+     - ECO stage not run; routed layouts build/rc and build/rc2 with fitted wire values
+     - +3.1, +14.7 (flow, extracted)
+     - 0
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+     - 06-correlation.rst
+   * - 07
+     - ECO stage, build/clock with the southwest clock entry; sign-off clocks and slack
+     - +21.1
+     - 0
+     - +7.0
+     - 0
+     - 0 (router)
+     - die 54,749
+     - 07-clock-tree.rst
