@@ -66,7 +66,7 @@ Each row is one run that decided something. Times are slack at the slow corner u
      - +3.1, +14.7 (flow, extracted)
      - 0
      - n/a
-     - 0
+     - not measured
      - 0 (router)
      - n/a
      - 06-correlation.rst
@@ -75,7 +75,7 @@ Each row is one run that decided something. Times are slack at the slow corner u
      - +21.1
      - 0
      - +7.0
-     - 0
+     - not measured
      - 0 (router)
      - die 54,749
      - 07-clock-tree.rst
