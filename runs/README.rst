@@ -79,3 +79,12 @@ Each row is one run that decided something. Times are slack at the slow corner u
      - 0 (router)
      - die 54,749
      - 07-clock-tree.rst
+   * - 08
+     - whole sign-off, closure layout of commit 10a8e6a
+     - +21.1
+     - 0
+     - +7.0
+     - not measured
+     - 0
+     - 15,908 cells, die 54,749
+     - 08-closure-trial.rst
