@@ -88,3 +88,12 @@ Each row is one run that decided something. Times are slack at the slow corner u
      - 0
      - 15,908 cells, die 54,749
      - 08-closure-trial.rst
+   * - 09
+     - release 1.0, ``make signoff`` on a clean checkout of dd23793: SIGNOFF PASS, rc-correlation missed
+     - +21.1
+     - 0
+     - +7.0
+     - 0 (peak 85.7%)
+     - 0
+     - 15,908 cells, die 54,749
+     - 09-release.rst
