@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run that decided something. Times are slack at the slow corner unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after.
+Each row is one run that decided something. WNS is the worst setup slack at the slow corner and hold the worst hold slack over all corners, unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after. The pictures layout.png, placement.png and congestion.png are those of run 09, made by ``make layout-picture``, and signoff.csv holds run 09's figures, written by the sign-off command's ``--record``.
 
 .. list-table::
    :header-rows: 1
