@@ -6,10 +6,10 @@ The whole sign-off command ran on the routed layout of 14:59 (107,700 synthesize
 
 Figures from the run: setup slack +23.6 ps and hold slack -52.1 ps over both modes and all corners, die 58,549 um2, core 56,421 um2, cell area 18,514 um2, wire length 1.40 m, power 98.4 mW on the workload run, 59,692 timed endpoints.
 
-=============  =======  ==========================================================================================
-check          verdict  cause and action
-=============  =======  ==========================================================================================
-lock, design,  pass
+================  =======  ==========================================================================================
+check             verdict  cause and action
+================  =======  ==========================================================================================
+lock, design,     pass
 bench, size,
 structure,
 grid, lvs,
@@ -22,14 +22,14 @@ constrained,
 clocks, sdc,
 routing,
 gatesim, goals
-crossings      fail     10,896 crossings had no entry. The reset synchronizers, the reset fan-out, the Gray pointers with their run-state clears, the run-state handshake and the FIFO words are now listed; the check then passed on the same layout (9 of 9 items).
-electrical     fail     13 scan_out pins over the 320 ps slew limit (worst 340.5 ps at scan_out_buffer_29/Y), and 6 scan_in ports without a buffer. Scan ports get stronger buffers in the flow.
-slack          fail     Shift mode only: hold from scan_in[0] to a scan input, -52.1 ps, 7 of 29,775 endpoints; removal of rst_host_n at the host reset synchronizer, -19.4 ps. Functional mode passes at every corner. The flow now repairs hold in both modes.
-drc            fail     155 markers of M6.W.2 (maximum vertical width of M6, 640 nm), a rule that stock blocks do not break. 64,771 markers of 13 rules that stock blocks break too are not judged. Sampled on 124 of 620 windows.
-mutants        fail     25 of 30 caught against 26. The bench has since gained an ingress pace check and a finality run, with which 26 of 30 and 20 of 20 are caught.
-equiv, rtl     fail     The copied synthesized netlist and the RTL were both newer than the layout, which had been routed from an earlier netlist. Not a fault of the design; the check is repeated on a layout made from the same netlist.
-record         error    runs/signoff.csv did not exist yet.
-=============  =======  ==========================================================================================
+crossings         fail     10,896 crossings had no entry. The reset synchronizers, the reset fan-out, the Gray pointers with their run-state clears, the run-state handshake and the FIFO words are now listed; the check then passed on the same layout (9 of 9 items).
+electrical        fail     13 scan_out pins over the 320 ps slew limit (worst 340.5 ps at scan_out_buffer_29/Y), and 6 scan_in ports without a buffer. Scan ports get stronger buffers in the flow.
+slack             fail     Shift mode only: hold from scan_in[0] to a scan input, -52.1 ps, 7 of 29,775 endpoints; removal of rst_host_n at the host reset synchronizer, -19.4 ps. Functional mode passes at every corner. The flow now repairs hold in both modes.
+drc               fail     155 markers of M6.W.2 (maximum vertical width of M6, 640 nm), a rule that stock blocks do not break. 64,771 markers of 13 rules that stock blocks break too are not judged. Sampled on 124 of 620 windows.
+mutants           fail     25 of 30 caught against 26. The bench has since gained an ingress pace check and a finality run, with which 26 of 30 and 20 of 20 are caught.
+equiv, rtl        fail     The copied synthesized netlist and the RTL were both newer than the layout, which had been routed from an earlier netlist. Not a fault of the design; the check is repeated on a layout made from the same netlist.
+record            error    runs/signoff.csv did not exist yet.
+================  =======  ==========================================================================================
 
 Excerpts from the report::
 
