@@ -7,9 +7,9 @@ This page describes the floorplan, the supply grid, the scan chains and the cloc
 Outline
 =======
 
-The outline holds the standard cells and the memories at 63% utilization with an aspect near 1.6. The standard cell area is taken after the scan flip-flops are swapped in. The core width is the larger of two figures. One is the width that the aspect gives. The other is the width that twelve banks and six pin channels of 10 um need along each long edge. The width is then rounded up to a whole site. The height is the core area over the width, rounded to the nearest multiple of 8 rows. A multiple of 8 rows of 0.27 um is also a whole number of M4 pitches, so the pins of the north banks fall on M4 tracks. The die adds a margin of 2.16 um on each side of the core.
+The outline holds the standard cells and the memories at 63% utilization with an aspect near 1.6. The standard cell area is taken after the scan flip-flops are swapped in. The core width is the larger of two figures. One is the width that the aspect gives. The other is the width that twelve banks and seven channels of 10 um need along each long edge, which are six pin channels and the clock entry. The width is then rounded up to a whole site. The height is the core area over the width, rounded to the nearest multiple of 8 rows. A multiple of 8 rows of 0.27 um is also a whole number of M4 pitches, so the pins of the north banks fall on M4 tracks. The die adds a margin of 2.16 um on each side of the core.
 
-The figures below come from the layout of 16:37.
+The figures below come from run 09, the release run.
 
 =========================================================  ======================
 quantity                                                   value
@@ -18,7 +18,7 @@ standard cell area after the scan swap                     14,241.9 um2
 memory area, 27 memories of 16.72 x 42.00 um               18,960.5 um2
 core area, (14,241.9 + 18,960.5) / 0.63                    52,702 um2
 width from the aspect, sqrt(1.6 x 52,702)                  290.4 um
-width of twelve banks and six 10 um channels               260.6 um
+width of twelve banks and seven 10 um channels             270.6 um
 core, 5,378 sites by 672 rows                              290.412 x 181.44 um
 die                                                        294.732 x 185.76 um
 =========================================================  ======================
@@ -28,7 +28,7 @@ stage       utilization
 ==========  ===========
 floorplan   63.0%
 placement   65.3%
-routing     66.2%
+final       66.6%
 ==========  ===========
 
 Memories
@@ -43,9 +43,9 @@ north    141.60 um   banks 0, 4, 8, 12, 16, 20  banks 2, 6, 10, 14, 18, 22
 south    2.16 um     banks 1, 5, 9, 13, 17, 21  banks 3, 7, 11, 15, 19, 23
 =======  ==========  =========================  =========================
 
-The flag banks stand at y = 71.28 um and span x = 114.92 um to 179.93 um, near the middle of the core.
+In run 09 the flag banks stand at y = 71.28 um and span x = 116.02 um to 178.92 um, near the middle of the core.
 
-The memory has all its pins on one edge. Banks therefore stand in facing pairs, six along each edge from the west corner. The west bank of a pair is mirrored and the east bank is not, so both face a pin channel between them. Neighbouring pairs stand back to back 0.072 um apart, which is the wide-metal spacing of M4, since the memories' obstructions are wide metal. The channel width is what remains of the core width after twelve banks, shared equally among six channels and rounded down to a whole site. Each memory then moves east to the first place where an M5 track crosses its pins, and its pins must lie on M4 tracks. In the layout of 16:37 each pin channel is 14.76 um wide.
+The memory has all its pins on one edge. Banks therefore stand in facing pairs, six along each edge, the north row from the west corner and the south row from one channel east of it (see Pins). The west bank of a pair is mirrored and the east bank is not, so both face a pin channel between them. Neighbouring pairs stand back to back 0.072 um apart, which is the wide-metal spacing of M4, since the memories' obstructions are wide metal. The channel width is what remains of the core width after twelve banks, shared equally among seven channels and rounded down to a whole site. Each memory then moves east to the first place where an M5 track crosses its pins, and its pins must lie on M4 tracks. In run 09 each channel is 12.65 um wide.
 
 The flag banks follow the same rule. Flag banks 0 and 1 face each other across a channel, and flag bank 2 stands back to back with flag bank 1, facing east.
 
@@ -54,7 +54,7 @@ Soft blockages keep the global placer out of every pin channel, from the core ed
 Pins
 ====
 
-clk_core enters at the southwest corner of the block, where the clock spine of the DSP ends. To keep that corner free of memories, the south bank row starts one channel east of the core corner, and the north row starts at the corner as before. The core width is then shared by seven channels of one width: the six pin channels of each row and the clock entry. In the layout build/clock each channel is 12.65 um wide, and the first south bank stands 12.68 um east of the core corner. The banks fill the rest of both long edges. Side pins therefore lie between the bank rows, and the south pins lie over the south banks, where they reach the core on M5.
+clk_core enters at the southwest corner of the block, where the clock spine of the DSP ends. To keep that corner free of memories, the south bank row starts one channel east of the core corner, and the north row starts at the corner as before. The core width is then shared by seven channels of one width: the six pin channels of each row and the clock entry. In run 09 the first south bank stands 12.68 um east of the core corner. The banks fill the rest of both long edges. Side pins therefore lie between the bank rows, and the south pins lie over the south banks, where they reach the core on M5.
 
 ==========================================  =====  =====  ==========================================
 pins                                        edge   layer  place
@@ -66,7 +66,7 @@ egr_*, clk_host, rst_host_n                 east   M4     between the bank rows
 test_mode, scan_en, scan_in*, scan_out*     south  M5     the whole edge
 ==========================================  =====  =====  ==========================================
 
-``make check-floorplan`` requires clk_core on the west or south edge within 5 um of the die's southwest corner, and a free corner of at least one 10 um pin channel west of the south row. On the layout build/pdnfix, where clk_core lies at y = 45.18 um and the south row starts at the corner, it fails on both counts.
+``make check-floorplan`` requires clk_core on the west or south edge within 5 um of the die's southwest corner, and a free corner of at least one 10 um pin channel west of the south row. On the placed layout of run 05, where clk_core lies at y = 45.18 um and the south row starts at the corner, it fails on both counts.
 
 Power grid
 ==========
@@ -78,7 +78,7 @@ layer  shapes                              width     spacing   pitch     offset
 =====  ==================================  ========  ========  ========  ========
 M1     rails along the rows                0.018 um
 M2     rails along the rows                0.018 um
-M5     straps                              0.12 um   0.288 um  10.8 um   2.7 um
+M5     straps                              0.12 um   0.288 um  5.4 um    2.7 um
 M8     straps                              1.6 um    2.4 um    16.0 um   4.0 um
 M9     straps, the block's supply pins     1.6 um    2.4 um    16.0 um   4.0 um
 =====  ==================================  ========  ========  ========  ========
@@ -94,7 +94,7 @@ M8 to M9          0.114 x 0.114 um      The default V8 arrays are denser than th
 memory M4 to M5   the default           The memories' supply pins run on M4 under the M5 straps.
 ================  ====================  ==============================================================
 
-The stack from M5 to M8 is the only use of M6 and M7 by the grid. The M9 straps run the height of the core. In the layout run of 17:16 there are 18 of them for VDD and 18 for VSS, and the abstract lists them as the supply pins.
+The stack from M5 to M8 is the only use of M6 and M7 by the grid. The M9 straps run the height of the core. In run 09 there are 18 of them for VDD and 18 for VSS, and the abstract lists them as the supply pins. The M5 pitch of 5.4 um comes from run 05, where the 10.8 um pitch before it left a static drop of 2.16%. Run 09 gives 1.17% (8.2 mV).
 
 Taps
 ====
@@ -106,7 +106,7 @@ Scan
 
 After the floorplan every flip-flop becomes its scan twin under the same name, except the four flip-flops of the two reset synchronizers. After global placement the flip-flops of each clock domain are ordered along a Hilbert curve over the die and cut into chains of nearly equal length. The first stage of a synchronizer stays next to its second, so no chain ends on a first stage. Each scan_in port drives its chain through a buffer of its own, and each scan_out port is the chain's end gated by test_mode, so it reads 0 in functional operation.
 
-The figures below come from the layout of 16:37 and are the same in the layout run of 17:16.
+The figures below come from run 09.
 
 =======  ========  ==========  ==========
 chains   clock     flip-flops  per chain
@@ -145,7 +145,7 @@ The trunk is every clock net that drives only clock buffers. The skew bound sits
 Budget by level
 ---------------
 
-The tree has three levels of trunk, a distribution down to the clock gates and the last buffers, and the leaves behind them. The figures below are late arrivals at the slow corner without on-chip derates, read on the clock tree stage's placement estimates of build/clock (layout of 21:08).
+The tree has three levels of trunk, a distribution down to the clock gates and the last buffers, and the leaves behind them. The figures below are late arrivals at the slow corner without on-chip derates, read on the clock tree stage's placement estimates of run 07 (build/clock, layout of 21:08).
 
 ============  ====================================================  ==================  ==========
 level         cells                                                 arrival at output   budget
@@ -164,7 +164,7 @@ The budgets add up to the 380 ps cap, and the trunk takes over a third of it. Th
 Structures that were tried
 --------------------------
 
-Three structures with cells of their own were built up to the tree on the placement of 20:02 in build/clock, before the flow took the fitted wire values. They are judged by the tree builder's figures (CTS-0901) on placement estimates at the slow corner. In each, a BUFx16f root at the corner, a repeater half way and a hub at the middle of the registers were marked dont_touch, which the builder keeps. The builder then balances the gated branches only below the hub, so these levels stand in front of every clock gate. The taps were one BUFx16f at the middle of each cluster of the floorplan: the north and the south row, each in a west and an east half, and the middle band in the ingress column, the centre with the flag banks, write-back and scheduler, and the engines to the east.
+Three structures with cells of their own were built up to the tree on the placement of 20:02 in run 07 (build/clock), before the flow took the fitted wire values. They are judged by the tree builder's figures (CTS-0901) on placement estimates at the slow corner. In each, a BUFx16f root at the corner, a repeater half way and a hub at the middle of the registers were marked dont_touch, which the builder keeps. The builder then balances the gated branches only below the hub, so these levels stand in front of every clock gate. The taps were one BUFx16f at the middle of each cluster of the floorplan: the north and the south row, each in a west and an east half, and the middle band in the ingress column, the centre with the flag banks, write-back and scheduler, and the engines to the east.
 
 ============================================================  ==================  ==========  =====
 structure                                                     latency             skew        depth
@@ -175,7 +175,7 @@ root, repeater and hub, builder below the hub                 326.4 to 351.0 ps 
 root, repeater, hub and seven cluster taps                    367.0 to 384.3 ps   17.3 ps     10-12
 ============================================================  ==================  ==========  =====
 
-Four structures were then routed in build/clock with the fitted wire values, and measured by the scripts of ``make clock-report`` on their final layouts. The last row is the adopted one.
+Four structures were then routed in run 07 with the fitted wire values, and measured by the scripts of ``make clock-report`` on their final layouts. The last row is the adopted one.
 
 =============================================================  =========  ============  ========  ============  ============
 structure                                                      layout     slow corner             fast corner
@@ -188,12 +188,12 @@ every gate at its registers, trunk on M4 to M7                 20:58      345.3 
 memory gates at their memories, trunk on M4 to M7              21:08      340.7 ps      54.5 ps   122.5 ps      29.3 ps
 =============================================================  =========  ============  ========  ============  ============
 
-On the tree builder's estimates the third and fourth trees had 26.5 and 18.3 ps of skew. Routing added 31 and 36 ps, where the stock tree of build/pdnfix gained 5 ps. The latest registers of the slow corner are gated ones (write-back slots and egress entries), and the earliest are free registers near the middle and the ingress registers. The cause of the added skew has not been found.
+On the tree builder's estimates the third and fourth trees had 26.5 and 18.3 ps of skew. Routing added 31 and 36 ps, where the stock tree of run 05 (build/pdnfix) gained 5 ps. The latest registers of the slow corner are gated ones (write-back slots and egress entries), and the earliest are free registers near the middle and the ingress registers. The cause of the added skew has not been found.
 
 Results
 -------
 
-The adopted tree is that of the final layout of 21:08 in build/clock. For comparison, the stock tree (no gate placed, the same flow and placement) was built in build/clock/stock, and build/pdnfix holds the stock tree with clk_core on the west edge at y = 45.18 um and the platform's wire values. Insertion and skew come from the scripts of ``make clock-report`` on each layout, on build/pdnfix on its routed layout, since it has no ECO stage. The slew is the tree builder's largest slew at a register at the slow corner, on placement estimates. Hold buffers are those that the clock tree, routing and ECO stages inserted.
+The adopted tree is that of the final layout of 21:08 in run 07, and run 09 built the same tree with the same figures. For comparison, the stock tree (no gate placed, the same flow and placement) was built in build/clock/stock, and build/pdnfix (run 05) holds the stock tree with clk_core on the west edge at y = 45.18 um and the platform's wire values. Insertion and skew come from the scripts of ``make clock-report`` on each layout, on build/pdnfix on its routed layout, since it has no ECO stage. The slew is the tree builder's largest slew at a register at the slow corner, on placement estimates. Hold buffers are those that the clock tree, routing and ECO stages inserted.
 
 =========================================  ==========  ==========  ==========  ==========  ========  ============
 layout                                     slow        slow skew   fast        fast skew   slew      hold buffers
@@ -206,7 +206,7 @@ build/clock, memory gates at memories      340.7 ps    54.5 ps     122.5 ps    2
 
 Against the stock tree at the same entry and flow, placing the memory gates takes 10 ps off the insertion delay at the slow corner, 19% of the hold buffers and 8 ps off the leaf slew, with the same skew. Against build/pdnfix the tree is 41 ps later and has 20 ps more skew at the slow corner, and the hold buffers nearly double. Both corner-entry layouts lose most of the skew in routing, which adds 31 to 36 ps where build/pdnfix gained 11 ps. At the tree stage the stock tree reads 310.9 to 333.8 ps at the corner against 283.1 to 307.0 ps in build/pdnfix, but the two also differ in their wire values and setup margins, so the share of the corner entry is not known.
 
-build/clock ends the ECO stage with +17.0 ps of setup and +10.1 ps of hold in the flow's own timing. The sign-off clocks and slack checks (``--only clocks,slack`` on build/clock) pass:
+The final layout of run 09 ends the ECO stage with +17.0 ps of setup and +10.1 ps of hold in the flow's own timing. Its whole sign-off passes, with these figures:
 
 =====================================================  ==============  ==========
 figure                                                 value           limit
@@ -223,14 +223,14 @@ The ingress registers thus stay within the window that the port budgets need. Th
 Threshold voltages
 ==================
 
-Synthesis maps to LVT and SLVT, and the layout keeps SLVT to at most 35% of the standard cells. ``make check-vt`` checks the share on the placed design. The routed layout of 16:37 has 20.5% SLVT cells, and the placed design of the final run 22.3%.
+Synthesis maps to LVT and SLVT, and the layout keeps SLVT to at most 35% of the standard cells. ``make check-vt`` checks the share on the final layout. In run 09, 22.1% of the standard cells are SLVT.
 
 Setup margins
 =============
 
 Each stage repairs setup against a margin that covers the slack its timing model overstates. ``make rc-correlation`` times every endpoint under each stage's model and on the extraction of the routed layout before the ECO stage, and takes the difference as the slack lost. A stage's repair stops at its margin, so the endpoints that it leaves lowest (within 20 ps of the stage's worst slack) are those that a loss can make fail. Each margin is the worst loss among them, rounded up to 5 ps. At the clock tree a further rule holds: no endpoint that meets the clock tree margin after the tree may fail after routing and extraction, and ``make rc-correlation`` fails when one does.
 
-The figures come from the layout build/rc (routed at 20:10), which was built with margins of 35, 20 and 5 ps. The percentiles are over the 730 endpoints within 50 ps of failing after extraction, in ps. A negative figure is a gain.
+The margins were derived in run 06 on the layout build/rc (routed at 20:10), which was built with margins of 35, 20 and 5 ps, and the table gives its figures. The percentiles are over the 730 endpoints within 50 ps of failing after extraction, in ps. A negative figure is a gain.
 
 ==========  =========================================  ======  ===============  ===============  =====  ===============  ======
 stage       timing model                               median  90th percentile  99th percentile  worst  worst of lowest  margin
@@ -242,16 +242,28 @@ routing     propagated clocks, global-route estimates  -8.4    -1.1             
 
 The largest losses belong to endpoints that had that much slack at the stage, such as the write data of the memories. u_bank_11 wd_in[57] had +170.4 ps at the clock tree stage and +47.5 ps after extraction, and on the routed database the placement and global-route estimates put it 123 and 65 ps above the extraction. On build/rc no endpoint that met the clock tree margin fails after extraction, and the least extracted slack among them is +3.1 ps.
 
-Part of the clock tree stage's loss comes from the routing stage's own changes rather than from the wires. Timed at placement estimates on both databases, these changes take 5.9 ps at the median and 46.5 ps at worst. Before detailed routing, the routing stage's setup repair sizes all cells together for slack and area, and it slows cells on paths that met. Run 06 traces two endpoints of the layout of 17:25 to this, and shows that ``repair_timing -few_cells`` in the routing stage limits the repair to cells of failing paths.
+Part of the clock tree stage's loss comes from the routing stage's own changes rather than from the wires. Timed at placement estimates on both databases, these changes take 5.9 ps at the median and 46.5 ps at worst. Before detailed routing, the routing stage's setup repair sizes all cells together for slack and area, and it slows cells on paths that met. Run 06 traces two endpoints of the layout of 17:25 to this. The routing stage's setup repair has since been limited to cells of failing paths, through an option of the layout tool that the hooks add.
 
-flow/settings.tcl holds the margins of the table. The layout build/rc2 (routed at 20:46) was built with them and with the southwest clock entry and the designed clock tree. There the stage rule holds with +14.7 ps as the least extracted slack, and the same derivation gives 50, 25 and 5 ps, so the margins move by a step from one layout to the next. The release layout retakes them. The hold margin is 10 ps at every stage.
+flow/settings.tcl holds the margins of the table. Each later layout was built with them, and the derivation moves by a step from one layout to the next: 50, 25 and 5 ps on build/rc2 (run 06) and 50, 15 and 10 ps on the release layout (run 09). Run 08 built a layout with the margins and wire values taken one step further, which lost slack and broke the stage rule at ing_ready, so the margins of run 06 stay. The hold margin is 10 ps at every stage.
+
+On the release layout (run 09), over the 393 endpoints within 50 ps of failing after extraction:
+
+==========  ======  ===============  ===============  =====  ===============  =======
+stage       median  90th percentile  99th percentile  worst  worst of lowest  derived
+==========  ======  ===============  ===============  =====  ===============  =======
+placement   23.7    39.0             66.4             230.7  47.5             50 ps
+clock tree  4.5     16.7             34.4             74.4   12.0             15 ps
+routing     -7.9    -1.4             5.6              37.8   5.2              10 ps
+==========  ======  ===============  ===============  =====  ===============  =======
+
+No endpoint that meets the 30 ps clock tree margin after the tree fails after routing and extraction, measured before the ECO stage, and the least extracted slack among them is +17.0 ps.
 
 Wire resistance and capacitance
 ===============================
 
-flow/layer_rc.tcl holds resistance and capacitance per routing layer, fitted to this block's extraction. ``make layer-rc`` runs scripts/fit_layer_rc on a routed layout, and the script names that layout in the file's first line. Every stage estimates with these values: set_parasitics in flow/common.tcl reads the platform's values, which give the vias, and then flow/layer_rc.tcl. M8 and M9 take the extraction rules' resistance. Clock wires are estimated at the fitted M5 values. The fitted clock wire value (63.8 ohm/um) lumps the via stacks at the sinks into the wire, and it is not used. On build/rc both give the 288 clock nets longer than 50 um the same placement estimate, 56.2% of them within 8% of the extraction.
+flow/layer_rc.tcl holds resistance and capacitance per routing layer, fitted to this block's extraction. ``make layer-rc`` runs scripts/fit_layer_rc on a routed layout, and the script names that layout in the file's first line. Every stage estimates with these values: set_parasitics in flow/common.tcl reads the platform's values, which give the vias, and then flow/layer_rc.tcl. M8 and M9 take the extraction rules' resistance. Clock wires are estimated at the fitted M5 values. The fitted clock wire value (63.8 ohm/um) lumps the via stacks at the sinks into the wire, and it is not used. On build/rc (run 06) both give the 288 clock nets longer than 50 um the same placement estimate, 56.2% of them within 8% of the extraction.
 
-The values below were fitted on build/rc by ``make layer-rc``, from the 6,462 signal nets longer than 50 um against their global-route lengths. The last two columns count those nets with wire on the layer and those with most of their wire on it.
+The values below were fitted on build/rc in run 06 by ``make layer-rc``, from the 6,462 signal nets longer than 50 um against their global-route lengths. The last two columns count those nets with wire on the layer and those with most of their wire on it.
 
 =====  ==================  ================  =================  ===============  ======  =======
 layer  platform R, ohm/um  fitted R, ohm/um  platform C, fF/um  fitted C, fF/um  routed  mainly
@@ -264,7 +276,7 @@ M6     11.9                12.0              0.176              0.163           
 M7     12.5                17.0              0.147              0.158            3,528   628
 =====  ==================  ================  =================  ===============  ======  =======
 
-``make rc-correlation`` compares the global-route estimate with the extraction on the same routed database and constraints. The extraction is that of scripts/extract_routed, with the platform's rules file (one model) and the coupling to neighbouring nets counted to ground. Neither side counts pin capacitance, and the estimate counts no via capacitance. On build/rc the estimate is within 8% of the extraction on 60.8% of the 6,750 nets longer than 50 um, against the specification's 90%. The estimated worst setup slack lies 8.6 ps from the extracted one, within the specification's 20 ps. By main layer and by routed length, for the signal nets:
+``make rc-correlation`` compares the global-route estimate with the extraction on the same routed database and constraints. The extraction is that of scripts/extract_routed, with the platform's rules file (one model) and the coupling to neighbouring nets counted to ground. Neither side counts pin capacitance, and the estimate counts no via capacitance. On build/rc (run 06) the estimate is within 8% of the extraction on 60.8% of the 6,750 nets longer than 50 um, against the specification's 90%. The estimated worst setup slack lies 8.6 ps from the extracted one, within the specification's 20 ps. On the release layout (run 09) the figures are 56.7% of 6,794 nets and 13.4 ps, and runs/09-release.rst gives them by layer. By main layer and by routed length, for the signal nets of run 06:
 
 ====================  =====  ============  ============  ===============
 nets                  count  within 8%     median error  90th percentile
@@ -282,4 +294,4 @@ mainly on M7          628    59.1%         +2.3%         19.1%
 all signal nets       6,462  63.3%         -0.8%         16.1%
 ====================  =====  ============  ============  ===============
 
-The error of a net splits into the global route's length against the routed length, both priced at the fitted values, and the extracted capacitance per routed um against the fitted value. The second part has the larger spread (standard deviation of the log ratio 0.172 against 0.136), and the two largely cancel (correlation -0.82). Where routing is densest, the global route is 22.6% longer than the routed wire at the median, and the extraction gives 20.6% more per um than the fitted value, through coupling. A value per layer cannot follow the second part: with its median removed, it alone leaves 38.3% of the nets within 8%. Run 06 records three attempts at the cause, and the target stays open in signoff/pending. The best figure is 63.8%, on build/rc2, from the same global routes priced by the extraction's own rules.
+The error of a net splits into the global route's length against the routed length, both priced at the fitted values, and the extracted capacitance per routed um against the fitted value. The second part has the larger spread (standard deviation of the log ratio 0.172 against 0.136), and the two largely cancel (correlation -0.82). Where routing is densest, the global route is 22.6% longer than the routed wire at the median, and the extraction gives 20.6% more per um than the fitted value, through coupling. A value per layer cannot follow the second part: with its median removed, it alone leaves 38.3% of the nets within 8%. Run 06 records three attempts at the cause, and the target stays open in signoff/pending. The best figure is 63.8%, on build/rc2 in run 06, from the same global routes priced by the extraction's own rules.
