@@ -42,17 +42,17 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A Berlekamp-Massey iteration takes about 520 ps at the slow corner, not 300.
      - low
      - The iteration is one general multiply, one XOR and one select between registers placed at their processing element.
-     - Sign-off slack at the slow corner, run 04.
+     - Sign-off slack at the slow corner, runs 04 and 09 (+21.1 ps in run 09).
    * - N2
      - The SRAM Liberty view charges 3.8 mW per SRAM at 1.4 GHz when the clock runs, against the 1.5 mW of the drop budget.
      - medium
      - Each SRAM's clock is gated per access inside fecd_sram.
-     - Sign-off power and ir checks. Power passed in runs 03 and 04. The drop passed in run 03, missed by 0.1 to 0.16 points in run 04 after the grid's via stacks were cut to four rows for a metal width rule, and passed at 1.27% in run 05 with denser M5 straps.
+     - Sign-off power and ir checks. Power passed in runs 03 and 04. The drop passed in run 03, missed by 0.1 to 0.16 points in run 04 after the grid's via stacks were cut to four rows for a metal width rule, passed at 1.27% in run 05 with denser M5 straps, and passed at 1.17% in the release run 09.
    * - N3
      - The clock trunk from the southwest corner to the middle of the die costs about 87 ps of the 380 ps insertion.
      - low
      - Watched at clock tree synthesis.
-     - make clock-report on the final layout: 304.4 ps of insertion and 28.7 ps of skew at the slow corner.
+     - make clock-report on the release layout with the clock entering at the southwest corner (run 09): 340.7 ps of insertion and 54.5 ps of skew at the slow corner, against caps of 380 and 60 ps.
    * - N4
      - Virtual rows before the first row after a reset were undefined.
      - medium
@@ -67,7 +67,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - ing_ready must be valid 714 - 21 - 320 = 373 ps after the clock edge at the port, but the plan allows 380 ps of insertion delay to the register that drives it.
      - high
      - The port budgets count from the mean clock arrival at the block's registers, since the clock spine delivers the same mean to the blocks on both sides of the port. The registers on port paths are then held within 30 ps of the mean, and the output path gets 373 ps from there. The ingress registers stand at the west edge next to the pins.
-     - Sign-off clocks and slack checks, which passed in runs 03 and 04.
+     - Sign-off clocks and slack checks, which passed in runs 03, 04 and 09. In run 09, with the clock entering at the southwest corner, the port registers lie within 18.4 ps of the mean arrival at the slow corner.
    * - S3
      - Successive decodes that each correct 8 words whose checks fall in one flag bank queue 8 reads in 4 cycles against 4 served, so the 48-cycle bound fails, and a late clear could erase a new row's anchors.
      - high
