@@ -45,12 +45,12 @@ fillers.txt                   DECAPx10 to DECAPx1, FILLER and FILLERxp5 of every
                               the tap and end cap cell TAPCELL                                        1
 ============================  ======================================================================  =====
 
-The counts are those of the kit on this machine, as written by ``make views`` in build/views-work. Each don't-use rule applies to every flavour. A cell that two rules bar stands under the first. The don't-use list is the same set of cells that the layout stages bar through set_dont_use. Synthesis bars the scan flip-flops and the clock gates as well, since the scan step swaps the flip-flops in and the design instantiates its own gates. The tree is built from the four buffers, with BUFx16f at the root. The inverters are listed in the set-up, and the flow gives them to no stage.
+The counts are those of the kit on this machine, as written by ``make views`` in run 09, the release run, on the final layout of commit dd23793. Each don't-use rule applies to every flavour. A cell that two rules bar stands under the first. The don't-use list is the same set of cells that the layout stages bar through set_dont_use. Synthesis bars the scan flip-flops and the clock gates as well, since the scan step swaps the flip-flops in and the design instantiates its own gates. The tree is built from the four buffers, with BUFx16f at the root. The inverters are listed in the set-up, and the flow gives them to no stage.
 
 Threshold voltages
 ------------------
 
-Synthesis maps to LVT and SLVT, and the layout stages may use all three flavours. SLVT cells may be at most 35% of the standard cells of a layout, tap, fill and decap cells not counted. LVT and RVT are unrestricted. scripts/check_vt_share counts the cells of a DEF and fails above the limit. It judges the final layout, final.def, which the views and the sign-off read. The final layout of build/views-work (the ECO output of build/flow) has 21.2% SLVT cells, 26.4% LVT and 52.4% RVT, by ``python3 scripts/check_vt_share build/views-work/final.def``.
+Synthesis maps to LVT and SLVT, and the layout stages may use all three flavours. SLVT cells may be at most 35% of the standard cells of a layout, tap, fill and decap cells not counted. LVT and RVT are unrestricted. scripts/check_vt_share counts the cells of a DEF and fails above the limit. It judges the final layout, final.def, which the views and the sign-off read. The final layout of run 09 has 22.1% SLVT cells, 25.7% LVT and 52.2% RVT, by ``python3 scripts/check_vt_share build/flow/final.def``.
 
 Layers
 ------

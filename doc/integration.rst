@@ -4,7 +4,7 @@ Integration notes
 
 Thames-FECD is delivered as one hard block, thames_fecd, for each of the eight 50 Gb/s streams of the DSP. The block is 294.732 by 185.76 um, with its signal pins on the west, east and south edges, its supply pins on M9 over the whole block, and two asynchronous clock domains. This page gives what the chip has to provide and what it gets. Port behaviour, packet formats and the outcome of colliding requests are in the interface description (doc/interface.rst).
 
-Unless a figure names another build, it comes from the views that ``make views`` wrote in build/views-work from the ECO output of build/flow (its eco.odb of 17:53, under the name final.odb). That layout has the older floorplan, with clk_core on the west edge at y = 45.18 um, and the older supply grid with M5 straps at a 10.8 um pitch. The release run will give the figures again.
+Unless a figure names another run or build, it comes from run 09, the release run, on the final layout of commit dd23793 and the views that ``make views`` wrote from it.
 
 Pins
 ====
@@ -12,25 +12,23 @@ Pins
 Signal pins are 0.084 by 0.024 um rectangles at the die edge, on M4 along the west and east edges and on M5 along the south edge. flow/floorplan.tcl gives each group its edge and span, and the pin placer chooses the places within the span from the placement. The side spans lie between the bank rows (from 44.70 to 141.06 um), because the banks fill both long edges.
 
 =========================  =====  =====  ==============================  ================================  ========================
-ports                      edge   layer  span of the script              places in build/views-work        clock
+ports                      edge   layer  span of the script              places in run 09                  clock
 =========================  =====  =====  ==============================  ================================  ========================
-clk_core                   west   M4     first M4 track 1 um above the   y = 45.18 um (older floorplan)
+clk_core                   west   M4     first M4 track 1 um above the   y = 3.18 um
                                          core's south edge
-ing_valid, ing_data[63:0]  west   M4     y from 46.70 to 141.06 um       y from 84.40 to 114.25 um         clk_core
+ing_valid, ing_data[63:0]  west   M4     y from 46.70 to 141.06 um       y from 98.99 to 133.26 um         clk_core
 ing_last
-ing_ready                  west   M4     y from 46.70 to 141.06 um       y = 114.44 um                     clk_core
-rst_core_n                 west   M4     y from 46.70 to 141.06 um       y = 123.18 um                     asynchronous
-clk_host                   east   M4     y from 44.70 to 141.06 um       y = 128.17 um
-egr_ready                  east   M4     y from 44.70 to 141.06 um       y = 125.20 um                     clk_host
-egr_valid, egr_data[63:0]  east   M4     y from 44.70 to 141.06 um       y from 122.32 to 135.08 um        clk_host
+ing_ready                  west   M4     y from 46.70 to 141.06 um       y = 115.21 um                     clk_core
+rst_core_n                 west   M4     y from 46.70 to 141.06 um       y = 62.70 um                      asynchronous
+clk_host                   east   M4     y from 44.70 to 141.06 um       y = 56.08 um
+egr_ready                  east   M4     y from 44.70 to 141.06 um       y = 54.83 um                      clk_host
+egr_valid, egr_data[63:0]  east   M4     y from 44.70 to 141.06 um       y from 50.99 to 63.47 um          clk_host
 egr_last
-rst_host_n                 east   M4     y from 44.70 to 141.06 um       y = 123.47 um                     asynchronous
-test_mode, scan_en         south  M5     the whole edge                  x = 141.61 and 146.60 um          static
+rst_host_n                 east   M4     y from 44.70 to 141.06 um       y = 61.84 um                      asynchronous
+test_mode, scan_en         south  M5     the whole edge                  x = 48.97 and 104.17 um           static
 scan_in[31:0]              south  M5     the whole edge                  x from 1.07 to 292.81 um          shift clocks
-scan_out[31:0]             south  M5     the whole edge                  x from 146.70 to 151.79 um        shift clocks
+scan_out[31:0]             south  M5     the whole edge                  x from 87.85 to 93.04 um          shift clocks
 =========================  =====  =====  ==============================  ================================  ========================
-
-In the placed layout of build/clock (20:02), which has the current floorplan, clk_core is at y = 3.18 um, ingress at y = 98.99 to 133.26 um and egress at y = 50.99 to 63.47 um.
 
 Port budgets
 ------------
@@ -53,25 +51,23 @@ Clocks
 
 clk_core (1.4 GHz, 714 ps) enters at the southwest corner. flow/floorplan.tcl places it on the west edge, on the first M4 track at least 1 um (flow(clock_entry)) above the core's south edge, where the DSP's clock spine ends. The south bank row starts one channel east of the corner, so the clock enters the core in the channel west of the south banks. clk_host (1.0 GHz, 1000 ps) enters on the east edge and is asynchronous to clk_core. Each clock feeds one balanced tree over all its registers, clock gates and SRAM clock pins. In shift mode both clocks run at 100 MHz on their own ports.
 
-The timing models carry the insertion delay that the chip sees from each clock pin to the block's registers (min_clock_tree_path and max_clock_tree_path). The figures below are for a rising edge with a 0 ps transition at the pin, without on-chip derates, from the models of build/views-work. The reference arrivals are those of the port budgets, with the constraints' driving cell at the clock port and the on-chip derates.
+The timing models carry the insertion delay that the chip sees from each clock pin to the block's registers (min_clock_tree_path and max_clock_tree_path). The figures below are for a rising edge with a 0 ps transition at the pin, without on-chip derates, from the models of run 09. The reference arrivals are those of the port budgets, with the constraints' driving cell at the clock port and the on-chip derates.
 
 ========  ======  =================  ===============  ==========================
 clock     corner  earliest register  latest register  reference, early and late
 ========  ======  =================  ===============  ==========================
-clk_core  slow    240.0 ps           281.8 ps         258.2 and 299.8 ps
-clk_core  fast    155.1 ps           179.4 ps         161.6 and 186.9 ps
-clk_host  slow    103.5 ps           114.9 ps         118.5 and 137.9 ps
-clk_host  fast    66.4 ps            75.5 ps          72.2 and 83.9 ps
+clk_core  slow    252.3 ps           319.7 ps         278.1 and 324.9 ps
+clk_core  fast    163.4 ps           209.2 ps         171.5 and 198.7 ps
+clk_host  slow    154.9 ps           167.2 ps         174.6 and 199.5 ps
+clk_host  fast    105.1 ps           115.8 ps         111.3 and 127.5 ps
 ========  ======  =================  ===============  ==========================
-
-These figures belong to the tree of the layout of build/flow, which was built from the older west entry of clk_core. The tree is being rebuilt for the southwest entry, and the release run will give its insertion delays.
 
 Supply
 ======
 
 The block has one supply, VDD, and one ground, VSS. Both are brought out as M9 straps, which are the block's supply pins: 18 for each net, 1.6 um wide at a 16 um pitch, VDD from x = 5.36 um and VSS from x = 9.36 um, each running from y = 2.151 to 183.609 um. The chip's grid must connect to every strap on M9. The abstract blocks M1 to M7, which carry the block's signals, and M8, which carries its supply mesh, over the whole outline, and it leaves M9 free of obstructions, so the chip's straps can land on the supply pins.
 
-The static drop inside the block is held to 2% of the supply on each rail, with the supply at the block's M9 pins and 1.5 mW in each of the 27 SRAMs. That power holds because each SRAM's clock runs only in cycles with an access (doc/specification.rst, Clocks, resets and modes). The chip's own drop to the M9 pins adds to the block's. In run 05 on build/pdnfix, which has the current grid with M5 straps at a 5.4 um pitch, the block's drop was 1.27% (8.9 mV). The layout of build/flow, from which the present views come, has the older grid, whose drop of 2.16% (run 04) missed the budget.
+The static drop inside the block is held to 2% of the supply on each rail, with the supply at the block's M9 pins and 1.5 mW in each of the 27 SRAMs. That power holds because each SRAM's clock runs only in cycles with an access (doc/specification.rst, Clocks, resets and modes). The chip's own drop to the M9 pins adds to the block's. In run 09, on the grid with M5 straps at a 5.4 um pitch, the drop was 1.17% (8.2 mV) on VSS and 1.13% (7.9 mV) on VDD. That analysis took the power of each instance from the workload at the typical corner, which puts 1.9 to 2.2 mW in each SRAM, more than the budget assumes. The drop is an estimate, since the SRAMs' power rests on their Liberty view alone.
 
 Test
 ====
@@ -85,7 +81,7 @@ chains   clock     flip-flops  scan ports                       per chain
 31       clk_host  99          scan_in[31], scan_out[31]        99
 =======  ========  ==========  ===============================  =================
 
-The chain figures are those of the layout of build/flow (reports/scan_chains.tsv).
+The chain figures are those of run 09 (reports/scan_chains.tsv of its build).
 
 Resets
 ======
@@ -144,31 +140,31 @@ A model at the top cannot take the credit for the clock path that a port's regis
 The bounds are these:
 
 - Netlist and parasitics, 0.5 ps. The netlist, the parasitics and the constraints are those of the block's own timing, so only the rounding of the reports (0.01 ps) may differ. A larger difference means a lost net, parasitic or constraint.
-- Timing model, 5 ps, which is the setup margin of the flow's last stage (flow(setup_margin,route)). The flow keeps that margin against the error of its own timing estimates at routing and in the ECO, and a model whose error stays within it hides no more than the block already keeps in reserve. scripts/check_views reads the bound from flow/settings.tcl.
+- Timing model, 10 ps, which is the setup margin of the flow's last stage (flow(setup_margin,route)). The flow keeps that margin against the error of its own timing estimates at routing and in the ECO, and a model whose error stays within it hides no more than the block already keeps in reserve. scripts/check_views reads the bound from flow/settings.tcl.
 
-In build/views-work (``make check-views BUILD=build/views-work THREADS=2``) every comparison passed. Slacks are in ps.
+In run 09, where ``make check-views`` ran as the last part of ``make signoff``, every comparison passed. Slacks are in ps.
 
 =======  ===========  =====  ==========  ===============  ==========  ============  ==========
 corner   ports        check  block own   block no credit  model       model diff    netlist
 =======  ===========  =====  ==========  ===============  ==========  ============  ==========
-slow     ingress in   setup  60.11       60.11            61.16       +1.05         60.11
-slow     ingress in   hold   56.79       56.79            55.22       -1.57         56.79
-slow     ingress out  setup  123.63      92.77            90.80       -1.97         123.63
-slow     ingress out  hold   147.35      127.77           128.76      +0.99         147.35
-slow     egress in    setup  156.67      156.67           157.49      +0.82         156.67
-slow     egress in    hold   156.52      156.52           155.50      -1.02         156.52
-slow     egress out   setup  151.51      144.95           143.30      -1.65         151.51
-slow     egress out   hold   100.50      81.30            82.21       +0.91         100.50
-fast     ingress in   setup  210.85      210.85           212.11      +1.26         210.85
-fast     ingress in   hold   10.08       10.08            8.40        -1.68         10.08
-fast     ingress out  setup  226.13      206.83           204.77      -2.06         226.13
-fast     ingress out  hold   67.08       54.84            55.93       +1.09         67.08
-fast     egress in    setup  330.06      330.06           330.93      +0.87         330.06
-fast     egress in    hold   83.58       83.58            82.41       -1.17         83.58
-fast     egress out   setup  335.69      332.23           330.67      -1.56         335.69
-fast     egress out   hold   45.67       34.27            35.20       +0.93         45.67
+slow     ingress in   setup  31.66       31.66            32.89       +1.23         31.66
+slow     ingress in   hold   66.72       66.72            65.03       -1.69         66.72
+slow     ingress out  setup  92.20       68.50            66.58       -1.92         92.20
+slow     ingress out  hold   92.16       79.89            80.99       +1.10         92.16
+slow     egress in    setup  134.42      134.42           136.95      +2.53         134.42
+slow     egress in    hold   119.73      119.73           116.71      -3.02         119.73
+slow     egress out   setup  107.64      94.49            91.20       -3.29         107.64
+slow     egress out   hold   129.11      115.95           118.51      +2.56         129.11
+fast     ingress in   setup  181.85      181.85           183.24      +1.39         181.85
+fast     ingress in   hold   20.27       20.27            18.43       -1.84         20.27
+fast     ingress out  setup  214.08      200.33           198.22      -2.11         214.08
+fast     ingress out  hold   44.39       36.73            37.96       +1.23         44.39
+fast     egress in    setup  313.25      313.25           315.73      +2.48         313.25
+fast     egress in    hold   53.82       53.82            50.93       -2.89         53.82
+fast     egress out   setup  321.86      308.08           304.84      -3.24         321.86
+fast     egress out   hold   60.11       52.15            54.59       +2.44         60.11
 =======  ===========  =====  ==========  ===============  ==========  ============  ==========
 
-The netlist with its parasitics gave the block's own slack exactly in every group. The largest model difference was 2.06 ps, on ing_ready at the fast corner.
+The netlist with its parasitics gave the block's own slack in every group. The largest model difference was 3.29 ps, on the setup of the egress outputs at the slow corner.
 
-``make check-views-selftest`` runs the same check on a copy of the views with egr_ready moved 20 um into the block in the abstract and every setup check of the slow model made 20 ps shorter. It passes only if the check fails on the pin's edge, on the routing and on the model. In build/views-work it failed on all three: egr_ready was off its edge, global routing stopped with congestion (GRT-0116) because no track reached the buried pin, and the model differed by +21.05 ps (ingress in) and +20.82 ps (egress in) against the 5 ps bound. The check also failed when the fast parasitics file was removed, and when the fast model was cut short, which the layout tool could not read.
+``make check-views-selftest`` runs the same check on a copy of the views with egr_ready moved 20 um into the block in the abstract and every setup check of the slow model made 20 ps shorter. It passes only if the check fails on the pin's edge, on the routing and on the model. In build/views-work it failed on all three: egr_ready was off its edge, global routing stopped with congestion (GRT-0116) because no track reached the buried pin, and the model differed by +21.05 ps (ingress in) and +20.82 ps (egress in) against the bound of 5 ps that applied in that build. The check also failed when the fast parasitics file was removed, and when the fast model was cut short, which the layout tool could not read.
