@@ -167,4 +167,4 @@ fast     egress out   hold   60.11       52.15            54.59       +2.44     
 
 The netlist with its parasitics gave the block's own slack in every group. The largest model difference was 3.29 ps, on the setup of the egress outputs at the slow corner.
 
-``make check-views-selftest`` runs the same check on a copy of the views with egr_ready moved 20 um into the block in the abstract and every setup check of the slow model made 20 ps shorter. It passes only if the check fails on the pin's edge, on the routing and on the model. In build/views-work it failed on all three: egr_ready was off its edge, global routing stopped on congestion because no track reached the buried pin, and the model differed by +21.05 ps (ingress in) and +20.82 ps (egress in) against the bound of 5 ps that applied in that build. The check also failed when the fast parasitics file was removed, and when the fast model was cut short, which the layout tool could not read.
+``make check-views-selftest`` runs the same check on a copy of the views with egr_ready moved 20 um into the block in the abstract and every setup check of the slow model made 20 ps shorter. It passes only if the check fails on the pin's edge, on the routing and on the model. On the views of run 09 (``make check-views-selftest`` on the release build after the run) it failed on all three: egr_ready was off its edge, global routing stopped on congestion because no track reached the buried pin, and the model differed by +21.23 ps (ingress in) and +22.53 ps (egress in) against the bound of 10 ps. The check also failed when the fast parasitics file was removed, and when the fast model was cut short, which the layout tool could not read.
