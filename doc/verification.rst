@@ -74,9 +74,11 @@ make -C model selftest   the model's decoder against its encoder
 make scan-check          traces all 32 scan chains in the final netlist and shifts a pattern through each
 make xcheck              four-state simulation of the RTL and the final netlist from unknown state: no control
                          output unknown after either reset
+make layout-counts       the cells of each master in the final DEF, the GDS and the netlist that the sign-off
+                         writes from the layout agree
 =======================  ========================================================================================
 
-Each of these was seen to fail on a deliberately damaged input (a wrong bank map, a broken decoder, a netlist with a broken chain or a clock gate's test input tied low, a netlist with a control output left undriven).
+Each of these was seen to fail on a deliberately damaged input (a wrong bank map, a broken decoder, a netlist with a broken chain or a clock gate's test input tied low, a netlist with a control output left undriven, and the GDS of a layout before its ECO stage against the DEF after it, where 52 masters differed).
 
 Mutants
 =======
