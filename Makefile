@@ -180,8 +180,14 @@ $(TIMING_BUILD)/routed.spef: $(BUILD)/routed.odb scripts/extract_routed
 $(TIMING_BUILD)/final.spef: $(BUILD)/final.odb scripts/extract_routed
 	@$(call run_timing,extract_routed,TIMING_DB=$(BUILD)/final.odb TIMING_SPEF=$@)
 
+# each corner in a session of its own
 clock-report: $(BUILD)/final.odb $(TIMING_BUILD)/final.spef
-	@$(call run_timing,clock_report,TIMING_DB=$(BUILD)/final.odb TIMING_SPEF=$(TIMING_BUILD)/final.spef)
+	@mkdir -p $(TIMING_BUILD); status=0; for corner in slow fast; do \
+	  rm -f $(TIMING_BUILD)/clock_report_$$corner.txt; \
+	  $(TIMING_ENV) CLOCK_CORNER=$$corner TIMING_DB=$(BUILD)/final.odb TIMING_SPEF=$(TIMING_BUILD)/final.spef \
+	    $(LAYOUT) scripts/clock_report > $(TIMING_BUILD)/clock_report_$$corner.log 2>&1 || status=1; \
+	  cat $(TIMING_BUILD)/clock_report_$$corner.txt 2>/dev/null || tail -3 $(TIMING_BUILD)/clock_report_$$corner.log; \
+	done; exit $$status
 
 rc-correlation: $(BUILD)/routed.odb $(BUILD)/cts.odb $(BUILD)/placed.odb $(TIMING_BUILD)/routed.spef
 	@$(call run_timing,stage_slacks,TIMING_DB=$(BUILD)/placed.odb TIMING_CLOCKS=ideal TIMING_SLACKS=$(TIMING_BUILD)/place.slacks)
