@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second set of cases came from a later reading of the plan, and a third round covered the changes that the specification made to the plan. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose cover has not yet run, or has failed, says so.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second set of cases came from a later reading of the plan, a third round covered the changes that the specification made to the plan, and a fourth covered the move of the clock entry to the southwest corner with the clock structure built for it. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose cover has not yet run, or has failed, says so.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +128,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - ing_ready drops only between packets, and a configuration write waits for a free row slot too.
      - Bench run backpressure.
+   * - U1
+     - The clock report gave clk_core 93.2 to 122.5 ps at the fast corner on the release layout, while the fast timing model of the same layout gives 163.4 to 209.2 ps and the sign-off's mean fast arrival is 185.8 ps, so the fast-corner caps on skew and insertion were not shown.
+     - medium
+     - The clock report measures each corner in a session with only that corner's libraries: 217.3 ps of insertion and 38.7 ps of skew at the fast corner.
+     - make clock-report on the release layout, run 10.

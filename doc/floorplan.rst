@@ -193,7 +193,7 @@ On the tree builder's estimates the third and fourth trees had 26.5 and 18.3 ps 
 Results
 -------
 
-The adopted tree is that of the final layout of 21:08 in run 07, and run 09 built the same tree with the same figures. For comparison, the stock tree (no gate placed, the same flow and placement) was built in build/clock/stock, and build/pdnfix (run 05) holds the stock tree with clk_core on the west edge at y = 45.18 um and the platform's wire values. Insertion and skew come from the scripts of ``make clock-report`` on each layout, on build/pdnfix on its routed layout, since it has no ECO stage. The slew is the tree builder's largest slew at a register at the slow corner, on placement estimates. Hold buffers are those that the clock tree, routing and ECO stages inserted.
+The adopted tree is that of the final layout of 21:08 in run 07, and run 09 built the same tree with the same figures. The fast-corner figures of these tables were measured with both corners loaded in one session, which makes them too early. Measured one corner to a session (run 10), the release layout gives 217.3 ps of insertion and 38.7 ps of skew at the fast corner, and the same slow figures. For comparison, the stock tree (no gate placed, the same flow and placement) was built in build/clock/stock, and build/pdnfix (run 05) holds the stock tree with clk_core on the west edge at y = 45.18 um and the platform's wire values. Insertion and skew come from the scripts of ``make clock-report`` on each layout, on build/pdnfix on its routed layout, since it has no ECO stage. The slew is the tree builder's largest slew at a register at the slow corner, on placement estimates. Hold buffers are those that the clock tree, routing and ECO stages inserted.
 
 =========================================  ==========  ==========  ==========  ==========  ========  ============
 layout                                     slow        slow skew   fast        fast skew   slew      hold buffers

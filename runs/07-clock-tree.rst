@@ -41,7 +41,7 @@ build/clock/stock, stock tree, corner      350.9 ps    53.7 ps     120.5 ps    3
 build/clock, memory gates at memories      340.7 ps    54.5 ps     122.5 ps    29.3 ps     36.9 ps   4,197
 =========================================  ==========  ==========  ==========  ==========  ========  ============
 
-The leaf slew is the builder's largest at a register at the slow corner. Both trees from the corner meet the caps of 60 ps and 380 ps at both corners, but with less room than the stock tree from the west pin: routing adds 31 to 36 ps of skew to the corner trees against 11 ps to that of build/pdnfix, and the hold buffers nearly double. The layouts also differ in their wire values and setup margins, so the share of the corner entry alone is not known, and the cause of the skew that routing adds has not been found. Against the stock tree at the same entry, placing the memory gates takes 10 ps off the insertion delay, 19% of the hold buffers and 8 ps off the leaf slew.
+The leaf slew is the builder's largest at a register at the slow corner. The fast figures were measured with both corners loaded in one session and are too early (run 10). Both trees from the corner meet the caps of 60 ps and 380 ps at both corners, but with less room than the stock tree from the west pin: routing adds 31 to 36 ps of skew to the corner trees against 11 ps to that of build/pdnfix, and the hold buffers nearly double. The layouts also differ in their wire values and setup margins, so the share of the corner entry alone is not known, and the cause of the skew that routing adds has not been found. Against the stock tree at the same entry, placing the memory gates takes 10 ps off the insertion delay, 19% of the hold buffers and 8 ps off the leaf slew.
 
 On the final layout of build/clock the sign-off checks clocks and slack (``--only clocks,slack``) pass with setup +21.1 ps and hold +7.0 ps. The clk_core port registers lie within 18.4 ps of the mean arrival at the slow corner (limit 35.7 ps), so the ingress registers keep the window that the port budgets need (design review S2).
 

@@ -64,7 +64,7 @@ static IR drop                                  1.17% (8.2 mV)
 power, workload at TT                           97.6 mW (58.3 mW in the SRAMs, an estimate)
 payload throughput, workload run                52.05 Gb/s
 clk_core insertion and skew, SS                 340.7 ps, 54.5 ps
-clk_core insertion and skew, FF                 122.5 ps, 29.3 ps
+clk_core insertion and skew, FF                 122.5 ps, 29.3 ps (too early, see run 10: 217.3 ps, 38.7 ps)
 clk_host insertion and skew, SS                 194.3 ps, 6.2 ps
 SLVT share                                      22.1%
 ==============================================  ========================

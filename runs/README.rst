@@ -97,3 +97,12 @@ Each row is one run that decided something. WNS is the worst setup slack at the 
      - 0
      - 15,908 cells, die 54,749
      - 09-release.rst
+   * - 10
+     - clock report one corner to a session, on run 09's final layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10-clock-report.rst
