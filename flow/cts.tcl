@@ -11,34 +11,12 @@ estimate_parasitics -placement
 # clock tree
 # both clocks take one tree each over all flip-flops and clock gates, from a BUFx16f root at the pin;
 # the memories hang behind their gates on that tree, so no separate macro tree leads their clocks
+# no clock net gets a wider rule: the router keeps the least width and spacing for such rules on M2 to M7,
+# while the estimates price a ruled net at the rule's width, so routed trunk nets came out up to three
+# times slower than the tree was balanced for
 hook pre_cts
 clock_tree_synthesis -buf_list $tech(clock_buffers) -root_buf [lindex $tech(clock_buffers) end] \
   -max_skew $flow(clock_skew) -apply_ndr none
-
-# double width and spacing on the trunk, every clock net above the last level of buffers; the trunk is
-# not held to M6 and M7, since that gave 53 and 67 ps of routed skew at the slow corner
-create_ndr -name clock_trunk -width *2 -spacing *2
-set trunk 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  if {![llength $loads]} {
-    continue
-  }
-  set buffers 0
-  foreach iterm $loads {
-    if {[lsearch -exact $tech(clock_buffers) [[[$iterm getInst] getMaster] getName]] >= 0} {
-      incr buffers
-    }
-  }
-  if {$buffers == [llength $loads]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk
-  }
-}
-stage_log "cts: $trunk trunk nets on the double rule"
 
 # constraints again, now counted from the mean clock arrival
 set ::clock_tree_built 1

@@ -255,12 +255,12 @@ proc wire_lengths {} {
   return $lengths
 }
 
-# {net trunk} of the clock nets; trunks carry the double rule
+# clock nets, keyed by name
 proc clock_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "CLOCK"} {
-      dict set nets [$net getName] [expr {[$net getNonDefaultRule] ne "NULL"}]
+      dict set nets [$net getName] 1
     }
   }
   return $nets
