@@ -68,7 +68,7 @@ synth-counts:
 STAMP_INPUTS_floorplan = $(NETLIST) flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON)
 STAMP_INPUTS_pdn = $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 STAMP_INPUTS_place = $(BUILD)/pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
-STAMP_INPUTS_cts = $(BUILD)/placed.odb flow/cts.tcl $(FLOW_COMMON)
+STAMP_INPUTS_cts = $(BUILD)/placed.odb flow/cts.tcl flow/scan.tcl $(FLOW_COMMON)
 STAMP_INPUTS_route = $(BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON)
 
 floorplan: $(BUILD)/floorplan.odb
@@ -157,7 +157,7 @@ FORCE:
 .PHONY: scan-check xcheck
 
 scan-check:
-	SIMULATE="$(SIMULATE)" python3 scripts/scan_shift --layout $(BUILD)/final.def --chains $(BUILD)/reports/scan_chains.tsv
+	SIMULATE="$(SIMULATE)" python3 scripts/scan_shift --layout $(BUILD)/final.def --chains $(BUILD)/reports/scan_chains_tree.tsv
 
 xcheck:
 	SIMULATE="$(SIMULATE)" python3 scripts/xcheck --layout $(BUILD)/final.def --engines $(ENGINES)

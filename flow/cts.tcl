@@ -1,4 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
+source [file join $flow_dir scan.tcl]
 
 load_stage placed
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
@@ -17,6 +18,9 @@ estimate_parasitics -placement
 hook pre_cts
 clock_tree_synthesis -buf_list $tech(clock_buffers) -root_buf [lindex $tech(clock_buffers) end] \
   -max_skew $flow(clock_skew) -apply_ndr none
+
+# chains again, now by clock net
+scan_restitch $flow(scan_chains) $flow(scan_host_chains) $build/reports/scan_chains_tree.txt
 
 # constraints again, now counted from the mean clock arrival
 set ::clock_tree_built 1

@@ -174,20 +174,51 @@ proc scan_units {insts} {
   return $units
 }
 
-proc scan_order {units} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
+# a point's place along the Hilbert curve over the die
+proc scan_key {x y} {
+  set die [[ord::get_db_block] getDieArea]
   set span [expr {max([$die dx], [$die dy])}]
   set order 10
   set size [expr {1 << $order}]
+  set column [expr {min($size - 1, int(double($x - [$die xMin]) / $span * $size))}]
+  set row [expr {min($size - 1, int(double($y - [$die yMin]) / $span * $size))}]
+  return [scan_hilbert $order $column $row]
+}
+
+proc scan_order {units} {
   set keyed {}
   foreach unit $units {
     set box [[lindex $unit 0] getBBox]
-    set x [expr {min($size - 1, int(double([$box xCenter] - [$die xMin]) / $span * $size))}]
-    set y [expr {min($size - 1, int(double([$box yCenter] - [$die yMin]) / $span * $size))}]
-    lappend keyed [list [scan_hilbert $order $x $y] $unit]
+    lappend keyed [list [scan_key [$box xCenter] [$box yCenter]] $unit]
   }
   return [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+}
+
+# units grouped by the net at their clock pins, the groups in the order of their centres and the units
+# in place order within each group
+proc scan_order_by_clock {units} {
+  set members {}
+  foreach unit $units {
+    set net [[[lindex $unit 0] findITerm CLK] getNet]
+    dict lappend members [$net getName] $unit
+  }
+  set keyed {}
+  dict for {net group} $members {
+    set x 0.0
+    set y 0.0
+    foreach unit $group {
+      set box [[lindex $unit 0] getBBox]
+      set x [expr {$x + [$box xCenter]}]
+      set y [expr {$y + [$box yCenter]}]
+    }
+    set count [llength $group]
+    lappend keyed [list [scan_key [expr {round($x / $count)}] [expr {round($y / $count)}]] [scan_order $group]]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend ordered {*}[lindex $entry 1]
+  }
+  return $ordered
 }
 
 # consecutive units into chains of nearly equal length
@@ -234,11 +265,10 @@ proc scan_output_net {inst} {
   return $net
 }
 
-proc scan_stitch {chain_count host_chains report_file} {
-  set db [ord::get_db]
-  set block [ord::get_db_block]
+# scan flip-flops by clock port, and the chain numbers of each port
+proc scan_domains {chain_count host_chains} {
   set domains {clk_core {} clk_host {}}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
@@ -254,7 +284,13 @@ proc scan_stitch {chain_count host_chains report_file} {
       lappend core_chains $chain
     }
   }
-  set plan [list clk_core $core_chains clk_host $host_chains]
+  list $domains [list clk_core $core_chains clk_host $host_chains]
+}
+
+proc scan_stitch {chain_count host_chains report_file} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  lassign [scan_domains $chain_count $host_chains] domains plan
 
   set and_master [$db findMaster AND2x2_ASAP7_75t_L]
   set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
@@ -338,4 +374,83 @@ proc scan_stitch {chain_count host_chains report_file} {
     }
   }
   stage_log "scan: stitched $chain_count chains"
+}
+
+# once the tree is built, the chains are stitched again with the flip-flops of each last clock net in a
+# row, since on the layout of run 11 a link between two clock nets needed a hold buffer in 54% of cases
+# and a link within one in under 1%; the ports, their buffers and the chain lengths stay
+proc scan_restitch {chain_count host_chains report_file} {
+  set block [ord::get_db_block]
+  lassign [scan_domains $chain_count $host_chains] domains plan
+
+  # every scan input comes free first
+  foreach domain [dict keys $domains] {
+    foreach inst [dict get $domains $domain] {
+      [$inst findITerm SI] disconnect
+    }
+  }
+  for {set number 0} {$number < $chain_count} {incr number} {
+    set gate [$block findInst "scan_out_gate_$number"]
+    $gate setDoNotTouch 0
+    [$gate findITerm A] disconnect
+  }
+
+  set report [open $report_file w]
+  puts $report "chain\tdomain\tlength\tfirst\tlast"
+  set listing [open [file rootname $report_file].tsv w]
+  puts $listing "chain\tdomain\tposition\tinstance"
+  set links 0
+  foreach {domain numbers} $plan {
+    set units [scan_order_by_clock [scan_units [dict get $domains $domain]]]
+    set chains [scan_split $units [llength $numbers]]
+    foreach number $numbers flops $chains {
+      set input [$block findInst "scan_in_buffer_$number"]
+      set previous [[$input findITerm Y] getNet]
+      scan_place_near $input [[lindex $flops 0] getBBox]
+      set clock ""
+      set position 0
+      foreach inst $flops {
+        [$inst findITerm SI] connect $previous
+        set previous [scan_output_net $inst]
+        set net [[$inst findITerm CLK] getNet]
+        if {$position > 0 && $net ne $clock} {
+          incr links
+        }
+        set clock $net
+        puts $listing "$number\t$domain\t$position\t[$inst getName]"
+        incr position
+      }
+      set gate [$block findInst "scan_out_gate_$number"]
+      [$gate findITerm A] connect $previous
+      scan_place_near $gate [[lindex $flops end] getBBox]
+      scan_place_near [$block findInst "scan_out_buffer_$number"] [[lindex $flops end] getBBox]
+      puts $report "$number\t$domain\t[llength $flops]\t[[lindex $flops 0] getName]\t[[lindex $flops end] getName]"
+    }
+  }
+  close $listing
+  close $report
+
+  # buffers that only the old links used
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        continue
+      }
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set found 1
+    }
+  }
+  stage_log "scan: chains stitched again by clock net, $links links between clock nets, $removed buffers of the old links removed"
 }
