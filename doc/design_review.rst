@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second set of cases came from a later reading of the plan, a third round covered the changes that the specification made to the plan, and a fourth covered the move of the clock entry to the southwest corner with the clock structure built for it. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose cover has not yet run, or has failed, says so.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second set of cases came from a later reading of the plan, a third round covered the changes that the specification made to the plan, and a fourth covered the move of the clock entry to the southwest corner with the clock structure built for it and the later changes of the clock tree stage. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose cover has not yet run, or has failed, says so.
 
 .. list-table::
    :header-rows: 1
@@ -42,17 +42,17 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A Berlekamp-Massey iteration takes about 520 ps at the slow corner, not 300.
      - low
      - The iteration is one general multiply, one XOR and one select between registers placed at their processing element.
-     - Sign-off slack at the slow corner, runs 04 and 09 (+21.1 ps in run 09).
+     - Sign-off slack at the slow corner, runs 04, 09, 11 and 12 (+23.7 ps in run 12).
    * - N2
      - The SRAM Liberty view charges 3.8 mW per SRAM at 1.4 GHz when the clock runs, against the 1.5 mW of the drop budget.
      - medium
      - Each SRAM's clock is gated per access inside fecd_sram.
-     - Sign-off power and ir checks. Power passed in runs 03 and 04. The drop passed in run 03, missed by 0.1 to 0.16 points in run 04 after the grid's via stacks were cut to four rows for a metal width rule, passed at 1.27% in run 05 with denser M5 straps, and passed at 1.17% in the release run 09.
+     - Sign-off power and ir checks. Power passed in runs 03 and 04. The drop passed in run 03, missed by 0.1 to 0.16 points in run 04 after the grid's via stacks were cut to four rows for a metal width rule, passed at 1.27% in run 05 with denser M5 straps, passed at 1.17% in the release run 09, and at 1.16% in the release run 12.
    * - N3
      - The clock trunk from the southwest corner to the middle of the die costs about 87 ps of the 380 ps insertion.
      - low
      - Watched at clock tree synthesis.
-     - make clock-report on the release layout with the clock entering at the southwest corner (run 09): 340.7 ps of insertion and 54.5 ps of skew at the slow corner, against caps of 380 and 60 ps.
+     - make clock-report on the release layout with the clock entering at the southwest corner (run 12): 337.2 ps of insertion and 54.2 ps of skew at the slow corner, against caps of 380 and 60 ps.
    * - N4
      - Virtual rows before the first row after a reset were undefined.
      - medium
@@ -67,7 +67,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - ing_ready must be valid 714 - 21 - 320 = 373 ps after the clock edge at the port, but the plan allows 380 ps of insertion delay to the register that drives it.
      - high
      - The port budgets count from the mean clock arrival at the block's registers, since the clock spine delivers the same mean to the blocks on both sides of the port. The registers on port paths are then held within 30 ps of the mean, and the output path gets 373 ps from there. The ingress registers stand at the west edge next to the pins.
-     - Sign-off clocks and slack checks, which passed in runs 03, 04 and 09. In run 09, with the clock entering at the southwest corner, the port registers lie within 18.4 ps of the mean arrival at the slow corner.
+     - Sign-off clocks and slack checks, which passed in runs 03, 04, 09, 11 and 12. In run 12, with the clock entering at the southwest corner, the port registers lie within 18.3 ps of the mean arrival at the slow corner.
    * - S3
      - Successive decodes that each correct 8 words whose checks fall in one flag bank queue 8 reads in 4 cycles against 4 served, so the 48-cycle bound fails, and a late clear could erase a new row's anchors.
      - high
@@ -133,3 +133,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - The clock report measures each corner in a session with only that corner's libraries: 217.3 ps of insertion and 38.7 ps of skew at the fast corner.
      - make clock-report on the release layout, run 10.
+   * - U2
+     - The plan gives the clock trunk a rule of twice the width and spacing. The router builds no wider rule on this kit and routed the trunk at the least width, while the estimates priced it at the rule's width. The gated trunk of egress FIFO entry 0 was estimated at 12.3 ps and extracted at 36.3 ps, and routing added 36 ps of skew on the release layout.
+     - medium
+     - No clock net gets a rule, so the estimates price each trunk net as it is routed. On the same placement the routed skew fell from 54.5 to 44.9 ps at the slow corner.
+     - make clock-report and the whole sign-off, run 11.
+   * - U3
+     - The plan stitches the chains by placement alone. On the layout of run 11, 5,141 of the 9,701 links between clk_core flip-flops joined two last clock nets, and 2,800 of them took 3,245 hold buffers for shift mode, against 30 buffers on the 4,560 links within one net.
+     - low
+     - The clock tree stage stitches the chains again with the flip-flops of each last clock net in a row, keeping ports, domains and lengths: 662 links between clock nets and 1,178 hold buffers in all.
+     - make scan-check, which traces and shifts every chain of the final layout, and the whole sign-off, run 12.

@@ -9,7 +9,7 @@ Outline
 
 The outline holds the standard cells and the memories at 63% utilization with an aspect near 1.6. The standard cell area is taken after the scan flip-flops are swapped in. The core width is the larger of two figures. One is the width that the aspect gives. The other is the width that twelve banks and seven channels of 10 um need along each long edge, which are six pin channels and the clock entry. The width is then rounded up to a whole site. The height is the core area over the width, rounded to the nearest multiple of 8 rows. A multiple of 8 rows of 0.27 um is also a whole number of M4 pitches, so the pins of the north banks fall on M4 tracks. The die adds a margin of 2.16 um on each side of the core.
 
-The figures below come from run 09, the release run.
+The figures below come from run 12, the release run. Runs 09, 11 and 12 share the floorplan and the placement.
 
 =========================================================  ======================
 quantity                                                   value
@@ -28,7 +28,7 @@ stage       utilization
 ==========  ===========
 floorplan   63.0%
 placement   65.3%
-final       66.6%
+final       66.1%
 ==========  ===========
 
 Memories
@@ -43,9 +43,9 @@ north    141.60 um   banks 0, 4, 8, 12, 16, 20  banks 2, 6, 10, 14, 18, 22
 south    2.16 um     banks 1, 5, 9, 13, 17, 21  banks 3, 7, 11, 15, 19, 23
 =======  ==========  =========================  =========================
 
-In run 09 the flag banks stand at y = 71.28 um and span x = 116.02 um to 178.92 um, near the middle of the core.
+In run 12 the flag banks stand at y = 71.28 um and span x = 116.02 um to 178.92 um, near the middle of the core.
 
-The memory has all its pins on one edge. Banks therefore stand in facing pairs, six along each edge, the north row from the west corner and the south row from one channel east of it (see Pins). The west bank of a pair is mirrored and the east bank is not, so both face a pin channel between them. Neighbouring pairs stand back to back 0.072 um apart, which is the wide-metal spacing of M4, since the memories' obstructions are wide metal. The channel width is what remains of the core width after twelve banks, shared equally among seven channels and rounded down to a whole site. Each memory then moves east to the first place where an M5 track crosses its pins, and its pins must lie on M4 tracks. In run 09 each channel is 12.65 um wide.
+The memory has all its pins on one edge. Banks therefore stand in facing pairs, six along each edge, the north row from the west corner and the south row from one channel east of it (see Pins). The west bank of a pair is mirrored and the east bank is not, so both face a pin channel between them. Neighbouring pairs stand back to back 0.072 um apart, which is the wide-metal spacing of M4, since the memories' obstructions are wide metal. The channel width is what remains of the core width after twelve banks, shared equally among seven channels and rounded down to a whole site. Each memory then moves east to the first place where an M5 track crosses its pins, and its pins must lie on M4 tracks. In run 12 each channel is 12.65 um wide.
 
 The flag banks follow the same rule. Flag banks 0 and 1 face each other across a channel, and flag bank 2 stands back to back with flag bank 1, facing east.
 
@@ -54,7 +54,7 @@ Soft blockages keep the global placer out of every pin channel, from the core ed
 Pins
 ====
 
-clk_core enters at the southwest corner of the block, where the clock spine of the DSP ends. To keep that corner free of memories, the south bank row starts one channel east of the core corner, and the north row starts at the corner as before. The core width is then shared by seven channels of one width: the six pin channels of each row and the clock entry. In run 09 the first south bank stands 12.68 um east of the core corner. The banks fill the rest of both long edges. Side pins therefore lie between the bank rows, and the south pins lie over the south banks, where they reach the core on M5.
+clk_core enters at the southwest corner of the block, where the clock spine of the DSP ends. To keep that corner free of memories, the south bank row starts one channel east of the core corner, and the north row starts at the corner as before. The core width is then shared by seven channels of one width: the six pin channels of each row and the clock entry. In run 12 the first south bank stands 12.68 um east of the core corner. The banks fill the rest of both long edges. Side pins therefore lie between the bank rows, and the south pins lie over the south banks, where they reach the core on M5.
 
 ==========================================  =====  =====  ==========================================
 pins                                        edge   layer  place
@@ -94,7 +94,7 @@ M8 to M9          0.114 x 0.114 um      The default V8 arrays are denser than th
 memory M4 to M5   the default           The memories' supply pins run on M4 under the M5 straps.
 ================  ====================  ==============================================================
 
-The stack from M5 to M8 is the only use of M6 and M7 by the grid. The M9 straps run the height of the core. In run 09 there are 18 of them for VDD and 18 for VSS, and the abstract lists them as the supply pins. The M5 pitch of 5.4 um comes from run 05, where the 10.8 um pitch before it left a static drop of 2.16%. Run 09 gives 1.17% (8.2 mV).
+The stack from M5 to M8 is the only use of M6 and M7 by the grid. The M9 straps run the height of the core. In run 12 there are 18 of them for VDD and 18 for VSS, and the abstract lists them as the supply pins. The M5 pitch of 5.4 um comes from run 05, where the 10.8 um pitch before it left a static drop of 2.16%. Run 12 gives 1.16% (8.1 mV).
 
 Taps
 ====
@@ -106,7 +106,9 @@ Scan
 
 After the floorplan every flip-flop becomes its scan twin under the same name, except the four flip-flops of the two reset synchronizers. After global placement the flip-flops of each clock domain are ordered along a Hilbert curve over the die and cut into chains of nearly equal length. The first stage of a synchronizer stays next to its second, so no chain ends on a first stage. Each scan_in port drives its chain through a buffer of its own, and each scan_out port is the chain's end gated by test_mode, so it reads 0 in functional operation.
 
-The figures below come from run 09.
+Once the clock tree is built, flow/cts.tcl stitches the chains again. In each clock domain the flip-flops are grouped by the net at their clock pins, the last net of the tree. The groups follow one another along the same Hilbert curve by their centres, and the flip-flops of a group follow one another in place order. The chains keep their ports, port cells, domains and lengths. A link within one clock net sees almost no skew, while a link between two nets sees the skew between them and needs hold buffers in shift mode at the fast corner. On the layout of run 11, which was stitched by place alone, 5,141 of the 9,701 links between clk_core flip-flops joined two clock nets, and 2,800 of them took 3,245 hold buffers, against 30 on the 4,560 links within one net. Stitched again, the chains of run 12 have 662 links between clock nets, and the layout has 1,178 hold buffers in all instead of 4,144. ``make check-floorplan`` holds the placed design to the chain list of placement (reports/scan_chains.tsv), and ``make scan-check`` traces and shifts the chains of the final layout against the list of the clock tree stage (reports/scan_chains_tree.tsv).
+
+The figures below come from run 12.
 
 =======  ========  ==========  ==========
 chains   clock     flip-flops  per chain
@@ -125,7 +127,7 @@ The registers lie far from the corner entry. The engines stand in the east half 
 Structure
 ---------
 
-flow/clock_structure.tcl finds the clock gates on clk_core by master, and places each memory's gate at the memory's clock pin before the tree is built. The clock pin lies at the top of the memory's pin edge, so the gate stands in the pin channel, 0.54 um from the memory, and the gated net is a few um long. The 96 register gates (engine stages, bank inputs, read lanes, write-back slots and egress entries) stay where placement put them. flow/cts.tcl then builds the tree from the pin and gives the trunk its rule.
+flow/clock_structure.tcl finds the clock gates on clk_core by master, and places each memory's gate at the memory's clock pin before the tree is built. The clock pin lies at the top of the memory's pin edge, so the gate stands in the pin channel, 0.54 um from the memory, and the gated net is a few um long. The 96 register gates (engine stages, bank inputs, read lanes, write-back slots and egress entries) stay where placement put them. flow/cts.tcl then builds the tree from the pin.
 
 =============================  ==============================================
 item                           value
@@ -133,38 +135,39 @@ item                           value
 clock buffers                  BUFx4, BUFx8, BUFx12f and BUFx16f in LVT
 root buffer                    BUFx16f
 routing layers                 M4 to M7
-trunk rule                     twice the width and twice the spacing
-wire estimate                  M5's resistance and capacitance
+trunk rule                     none, as for every clock net
+wire estimate                  the fitted values of the layers
 skew bound                     30 ps
 cap on skew                    60 ps
 cap on insertion delay         380 ps
 =============================  ==============================================
 
-The trunk is every clock net that drives only clock buffers. The skew bound sits below the cap because paths into gated branches pay the full skew. The caps are the limits of ``make clock-report``, which measures each corner on the extracted wires without on-chip derates.
+The plan gives the trunk a rule of twice the width and twice the spacing. The flow gave it that rule until run 11, but the router keeps the least width and spacing for wider rules on every signal layer of this kit, while the estimates price a clock net at its rule's width. Routed trunk nets then came out up to three times slower than the tree was balanced for (run 11), so no clock net gets a rule. The estimates price each clock net by the fitted values of the layers that it will take. The skew bound sits below the cap because paths into gated branches pay the full skew. The caps are the limits of ``make clock-report``, which measures each corner on the extracted wires without on-chip derates.
 
 Budget by level
 ---------------
 
-The tree has three levels of trunk, a distribution down to the clock gates and the last buffers, and the leaves behind them. The figures below are late arrivals at the slow corner without on-chip derates, read on the clock tree stage's placement estimates of run 07 (build/clock, layout of 21:08).
+The tree has three levels of trunk, a distribution down to the clock gates and the last buffers, and the leaves behind them. The figures below are late arrivals at the slow corner without on-chip derates, read pin by pin on the clock tree database of run 12 at placement estimates.
 
 ============  ====================================================  ==================  ==========
 level         cells                                                 arrival at output   budget
 ============  ====================================================  ==================  ==========
-trunk         the BUFx16f root at the pin and two buffers in a      55.3, 95.9 and      140 ps
-              chain, then three branches                            132.3 to 136.5 ps
+trunk         the BUFx16f root at the pin and two buffers in a      58.0, 104.5 and     155 ps
+              chain, then three branches                            141.9 to 150.7 ps
 distribution  levels 4 to 6, down to the clock gates                gates reached at    140 ps
-                                                                    163.9 to 272.8 ps
+                                                                    177.7 to 283.5 ps
 leaf          levels 7 to 9 and the gated branches                  registers at        40 ps
-                                                                    281.9 to 311.5 ps
-routing       the extracted wires against the estimates             +29 ps              60 ps
+                                                                    304.3 to 322.7 ps
+routing       the extracted wires against the estimates             +14.5 ps at the     45 ps
+                                                                    latest register
 ============  ====================================================  ==================  ==========
 
-The budgets add up to the 380 ps cap, and the trunk takes over a third of it. The skew cap of 60 ps is shared between the tree builder's bound of 30 ps and what routing adds, which was 31 to 36 ps on the layouts with the corner entry. The routed skew of 54.5 ps thus leaves 5.5 ps below the cap.
+The budgets add up to the 380 ps cap, and the trunk takes over a third of it. The skew cap of 60 ps is shared between the tree builder's bound of 30 ps and what routing adds. In run 12 routing took the latest register from 322.7 to 337.2 ps and the earliest from 304.3 to 283.0 ps, so the skew grew from 18.4 to 54.2 ps and leaves 5.8 ps below the cap. The registers nearest the entry arrive about 2 ps earlier than estimated at each of the nine cells before them, because the extracted loads of those cells are smaller than the estimated ones. The latest registers sit behind the gated trunk of egress FIFO entry 0, whose leaf buffers placement leaves at x = 47, 215 and 252 um. Its wire to the far leaf buffer was extracted at 24.0 ps in run 11 and at 32.7 ps in run 12, on the same tree and estimate, as the router took another way. The flow corrects neither part.
 
 Structures that were tried
 --------------------------
 
-Three structures with cells of their own were built up to the tree on the placement of 20:02 in run 07 (build/clock), before the flow took the fitted wire values. They are judged by the tree builder's figures (CTS-0901) on placement estimates at the slow corner. In each, a BUFx16f root at the corner, a repeater half way and a hub at the middle of the registers were marked dont_touch, which the builder keeps. The builder then balances the gated branches only below the hub, so these levels stand in front of every clock gate. The taps were one BUFx16f at the middle of each cluster of the floorplan: the north and the south row, each in a west and an east half, and the middle band in the ingress column, the centre with the flag banks, write-back and scheduler, and the engines to the east.
+Three structures with cells of their own were built up to the tree on the placement of 20:02 in run 07 (build/clock), before the flow took the fitted wire values. They are judged by the tree builder's own figures on placement estimates at the slow corner. In each, a BUFx16f root at the corner, a repeater half way and a hub at the middle of the registers were marked dont_touch, which the builder keeps. The builder then balances the gated branches only below the hub, so these levels stand in front of every clock gate. The taps were one BUFx16f at the middle of each cluster of the floorplan: the north and the south row, each in a west and an east half, and the middle band in the ingress column, the centre with the flag banks, write-back and scheduler, and the engines to the east.
 
 ============================================================  ==================  ==========  =====
 structure                                                     latency             skew        depth
@@ -188,12 +191,12 @@ every gate at its registers, trunk on M4 to M7                 20:58      345.3 
 memory gates at their memories, trunk on M4 to M7              21:08      340.7 ps      54.5 ps   122.5 ps      29.3 ps
 =============================================================  =========  ============  ========  ============  ============
 
-On the tree builder's estimates the third and fourth trees had 26.5 and 18.3 ps of skew. Routing added 31 and 36 ps, where the stock tree of run 05 (build/pdnfix) gained 5 ps. The latest registers of the slow corner are gated ones (write-back slots and egress entries), and the earliest are free registers near the middle and the ingress registers. The cause of the added skew has not been found.
+On the tree builder's estimates the third and fourth trees had 26.5 and 18.3 ps of skew. Routing added 31 and 36 ps, where the stock tree of run 05 (build/pdnfix) gained 5 ps. The latest registers of the slow corner are gated ones (write-back slots and egress entries), and the earliest are free registers near the middle and the ingress registers. Run 11 found one cause in the trunk rule, which the router did not build. On the placement of run 09, routing without the rule added 26 ps.
 
 Results
 -------
 
-The adopted tree is that of the final layout of 21:08 in run 07, and run 09 built the same tree with the same figures. The fast-corner figures of these tables were measured with both corners loaded in one session, which makes them too early. Measured one corner to a session (run 10), the release layout gives 217.3 ps of insertion and 38.7 ps of skew at the fast corner, and the same slow figures. For comparison, the stock tree (no gate placed, the same flow and placement) was built in build/clock/stock, and build/pdnfix (run 05) holds the stock tree with clk_core on the west edge at y = 45.18 um and the platform's wire values. Insertion and skew come from the scripts of ``make clock-report`` on each layout, on build/pdnfix on its routed layout, since it has no ECO stage. The slew is the tree builder's largest slew at a register at the slow corner, on placement estimates. Hold buffers are those that the clock tree, routing and ECO stages inserted.
+The adopted tree is that of the final layout of 21:08 in run 07, and runs 09, 11 and 12 built the same tree. The fast-corner figures of run 07 were measured with both corners loaded in one session, which makes them too early. Measured one corner to a session (run 10), the layout of run 09 gives 217.3 ps of insertion and 38.7 ps of skew at the fast corner, and the same slow figures. Runs 11 and 12 were measured one corner to a session. For comparison, the stock tree (no gate placed, the same flow and placement) was built in build/clock/stock, and build/pdnfix (run 05) holds the stock tree with clk_core on the west edge at y = 45.18 um and the platform's wire values. Insertion and skew come from the scripts of ``make clock-report`` on each layout, on build/pdnfix on its routed layout, since it has no ECO stage. The slew is the tree builder's largest slew at a register at the slow corner, on placement estimates. Hold buffers are those that the clock tree, routing and ECO stages inserted.
 
 =========================================  ==========  ==========  ==========  ==========  ========  ============
 layout                                     slow        slow skew   fast        fast skew   slew      hold buffers
@@ -202,28 +205,30 @@ layout                                     slow        slow skew   fast        f
 build/pdnfix, stock tree, west pin         299.9 ps    35.0 ps     108.5 ps    23.7 ps     33.4 ps   2,395
 build/clock/stock, stock tree, corner      350.9 ps    53.7 ps     120.5 ps    30.2 ps     45.3 ps   5,156
 build/clock, memory gates at memories      340.7 ps    54.5 ps     122.5 ps    29.3 ps     36.9 ps   4,197
+run 11, no trunk rule                      327.9 ps    44.9 ps     203.8 ps    29.9 ps     36.9 ps   4,144
+run 12, chains again by clock net          337.2 ps    54.2 ps     214.7 ps    39.8 ps     36.9 ps   1,178
 =========================================  ==========  ==========  ==========  ==========  ========  ============
 
-Against the stock tree at the same entry and flow, placing the memory gates takes 10 ps off the insertion delay at the slow corner, 19% of the hold buffers and 8 ps off the leaf slew, with the same skew. Against build/pdnfix the tree is 41 ps later and has 20 ps more skew at the slow corner, and the hold buffers nearly double. Both corner-entry layouts lose most of the skew in routing, which adds 31 to 36 ps where build/pdnfix gained 11 ps. At the tree stage the stock tree reads 310.9 to 333.8 ps at the corner against 283.1 to 307.0 ps in build/pdnfix, but the two also differ in their wire values and setup margins, so the share of the corner entry is not known.
+Against the stock tree at the same entry and flow, placing the memory gates takes 10 ps off the insertion delay at the slow corner, 19% of the hold buffers and 8 ps off the leaf slew, with the same skew. Against build/pdnfix the tree is 41 ps later and has 20 ps more skew at the slow corner, and the hold buffers nearly double. Most of those hold buffers stood on scan links between two clock nets, and the chains stitched again by clock net in run 12 leave 1,178 (see Scan). Both corner-entry layouts lose most of the skew in routing, which adds 31 to 36 ps where build/pdnfix gained 11 ps. At the tree stage the stock tree reads 310.9 to 333.8 ps at the corner against 283.1 to 307.0 ps in build/pdnfix, but the two also differ in their wire values and setup margins, so the share of the corner entry is not known.
 
-The final layout of run 09 ends the ECO stage with +17.0 ps of setup and +10.1 ps of hold in the flow's own timing. Its whole sign-off passes, with these figures:
+The final layout of run 12 ends the ECO stage with +17.1 ps of setup and +10.0 ps of hold in the flow's own timing. Its whole sign-off passes, with these figures:
 
 =====================================================  ==============  ==========
 figure                                                 value           limit
 =====================================================  ==============  ==========
-setup slack                                            +21.1 ps
-hold slack                                             +7.0 ps
-clock slew at registers, typical corner                37.5 ps         60 ps
-clk_core port registers from the mean arrival, slow    18.4 ps         35.7 ps
-clk_core port registers from the mean arrival, fast    9.4 ps          35.7 ps
+setup slack                                            +23.7 ps
+hold slack                                             +9.8 ps
+clock slew at registers, typical corner                34.3 ps         60 ps
+clk_core port registers from the mean arrival, slow    18.3 ps         35.7 ps
+clk_core port registers from the mean arrival, fast    9.2 ps          35.7 ps
 =====================================================  ==============  ==========
 
-The ingress registers thus stay within the window that the port budgets need. The earliest port register is u_buffer.accepted_delay[0], 18.4 ps before the mean of 298 ps at the slow corner.
+The ingress registers thus stay within the window that the port budgets need. The earliest port register is u_buffer.accepted_delay[0], 18.3 ps before the mean of 300 ps at the slow corner.
 
 Threshold voltages
 ==================
 
-Synthesis maps to LVT and SLVT, and the layout keeps SLVT to at most 35% of the standard cells. ``make check-vt`` checks the share on the final layout. In run 09, 22.1% of the standard cells are SLVT.
+Synthesis maps to LVT and SLVT, and the layout keeps SLVT to at most 35% of the standard cells. ``make check-vt`` checks the share on the final layout. In run 12, 21.5% of the standard cells are SLVT.
 
 Setup margins
 =============
@@ -244,24 +249,24 @@ The largest losses belong to endpoints that had that much slack at the stage, su
 
 Part of the clock tree stage's loss comes from the routing stage's own changes rather than from the wires. Timed at placement estimates on both databases, these changes take 5.9 ps at the median and 46.5 ps at worst. Before detailed routing, the routing stage's setup repair sizes all cells together for slack and area, and it slows cells on paths that met. Run 06 traces two endpoints of the layout of 17:25 to this. The routing stage's setup repair has since been limited to cells of failing paths, through an option of the layout tool that the hooks add.
 
-flow/settings.tcl holds the margins of the table. Each later layout was built with them, and the derivation moves by a step from one layout to the next: 50, 25 and 5 ps on build/rc2 (run 06) and 50, 15 and 10 ps on the release layout (run 09). Run 08 built a layout with the margins and wire values taken one step further, which lost slack and broke the stage rule at ing_ready, so the margins of run 06 stay. The hold margin is 10 ps at every stage.
+flow/settings.tcl holds the margins of the table. Each later layout was built with them, and the derivation moves by a step from one layout to the next: 50, 25 and 5 ps on build/rc2 (run 06), 50, 15 and 10 ps on the layout of run 09, and 50, 15 and 5 ps on the release layout (run 12). Run 08 built a layout with the margins and wire values taken one step further, which lost slack and broke the stage rule at ing_ready, so the margins of run 06 stay. The hold margin is 10 ps at every stage.
 
-On the release layout (run 09), over the 393 endpoints within 50 ps of failing after extraction:
+On the release layout (run 12), over the 561 endpoints within 50 ps of failing after extraction:
 
 ==========  ======  ===============  ===============  =====  ===============  =======
 stage       median  90th percentile  99th percentile  worst  worst of lowest  derived
 ==========  ======  ===============  ===============  =====  ===============  =======
-placement   23.7    39.0             66.4             230.7  47.5             50 ps
-clock tree  4.5     16.7             34.4             74.4   12.0             15 ps
-routing     -7.9    -1.4             5.6              37.8   5.2              10 ps
+placement   27.1    43.5             95.5             181.1  49.0             50 ps
+clock tree  6.0     19.6             47.9             75.2   10.8             15 ps
+routing     -12.1   -1.4             3.9              40.4   -0.2             5 ps
 ==========  ======  ===============  ===============  =====  ===============  =======
 
-No endpoint that meets the 30 ps clock tree margin after the tree fails after routing and extraction, measured before the ECO stage, and the least extracted slack among them is +17.0 ps.
+No endpoint that meets the 30 ps clock tree margin after the tree fails after routing and extraction, measured before the ECO stage, and the least extracted slack among them is +17.1 ps.
 
 Wire resistance and capacitance
 ===============================
 
-flow/layer_rc.tcl holds resistance and capacitance per routing layer, fitted to this block's extraction. ``make layer-rc`` runs scripts/fit_layer_rc on a routed layout, and the script names that layout in the file's first line. Every stage estimates with these values: set_parasitics in flow/common.tcl reads the platform's values, which give the vias, and then flow/layer_rc.tcl. M8 and M9 take the extraction rules' resistance. Clock wires are estimated at the fitted M5 values. The fitted clock wire value (63.8 ohm/um) lumps the via stacks at the sinks into the wire, and it is not used. On build/rc (run 06) both give the 288 clock nets longer than 50 um the same placement estimate, 56.2% of them within 8% of the extraction.
+flow/layer_rc.tcl holds resistance and capacitance per routing layer, fitted to this block's extraction. ``make layer-rc`` runs scripts/fit_layer_rc on a routed layout, and the script names that layout in the file's first line. Every stage estimates with these values: set_parasitics in flow/common.tcl reads the platform's values, which give the vias, and then flow/layer_rc.tcl. M8 and M9 take the extraction rules' resistance. set_parasitics gives clock wires the fitted M5 values, for estimators that price every clock net by one value. The layout tool's estimates price each clock net by the fitted values of the layers that it will take, and the value for clock wires changes none of them: in run 12 the fitted M5 values and the fitted clock wire value (63.8 ohm/um, which lumps the via stacks at the sinks into the wire) give the 282 clock nets longer than 50 um the same placement estimate, 29.8% of them within 8% of the extraction.
 
 The values below were fitted on build/rc in run 06 by ``make layer-rc``, from the 6,462 signal nets longer than 50 um against their global-route lengths. The last two columns count those nets with wire on the layer and those with most of their wire on it.
 
@@ -276,7 +281,7 @@ M6     11.9                12.0              0.176              0.163           
 M7     12.5                17.0              0.147              0.158            3,528   628
 =====  ==================  ================  =================  ===============  ======  =======
 
-``make rc-correlation`` compares the global-route estimate with the extraction on the same routed database and constraints. The extraction is that of scripts/extract_routed, with the platform's rules file (one model) and the coupling to neighbouring nets counted to ground. Neither side counts pin capacitance, and the estimate counts no via capacitance. On build/rc (run 06) the estimate is within 8% of the extraction on 60.8% of the 6,750 nets longer than 50 um, against the specification's 90%. The estimated worst setup slack lies 8.6 ps from the extracted one, within the specification's 20 ps. On the release layout (run 09) the figures are 56.7% of 6,794 nets and 13.4 ps, and runs/09-release.rst gives them by layer. By main layer and by routed length, for the signal nets of run 06:
+``make rc-correlation`` compares the global-route estimate with the extraction on the same routed database and constraints. The extraction is that of scripts/extract_routed, with the platform's rules file (one model) and the coupling to neighbouring nets counted to ground. Neither side counts pin capacitance, and the estimate counts no via capacitance. On build/rc (run 06) the estimate is within 8% of the extraction on 60.8% of the 6,750 nets longer than 50 um, against the specification's 90%. The estimated worst setup slack lies 8.6 ps from the extracted one, within the specification's 20 ps. On the release layout (run 12) the figures are 60.1% of 6,854 nets and 12.2 ps, and runs/12-release.rst gives them by layer. By main layer and by routed length, for the signal nets of run 06:
 
 ====================  =====  ============  ============  ===============
 nets                  count  within 8%     median error  90th percentile

@@ -22,7 +22,7 @@ gds                flow/gds.py                final.def                         
 views              flow/views.tcl             final.odb, final.gds                  views/
 =================  =========================  ====================================  ====================================
 
-flow/scan.tcl holds the scan procedures that the floorplan (flop swap) and placement (stitching) stages call. final.odb and final.def are the final layout, which the GDS, the views, the sign-off and the checks read.
+flow/scan.tcl holds the scan procedures that the floorplan (flop swap), placement (stitching) and clock tree (stitching again by clock net) stages call. final.odb and final.def are the final layout, which the GDS, the views, the sign-off and the checks read.
 
 Technology set-up
 =================
@@ -45,12 +45,12 @@ fillers.txt                   DECAPx10 to DECAPx1, FILLER and FILLERxp5 of every
                               the tap and end cap cell TAPCELL                                        1
 ============================  ======================================================================  =====
 
-The counts are those of the kit on this machine, as written by ``make views`` in run 09, the release run, on the final layout of commit dd23793. Each don't-use rule applies to every flavour. A cell that two rules bar stands under the first. The don't-use list is the same set of cells that the layout stages bar through set_dont_use. Synthesis bars the scan flip-flops and the clock gates as well, since the scan step swaps the flip-flops in and the design instantiates its own gates. The tree is built from the four buffers, with BUFx16f at the root. The inverters are listed in the set-up, and the flow gives them to no stage.
+The counts are those of the kit on this machine, as written by ``make views`` in run 12, the release run, on the final layout of commit a5790bc. Each don't-use rule applies to every flavour. A cell that two rules bar stands under the first. The don't-use list is the same set of cells that the layout stages bar through set_dont_use. Synthesis bars the scan flip-flops and the clock gates as well, since the scan step swaps the flip-flops in and the design instantiates its own gates. The tree is built from the four buffers, with BUFx16f at the root. The inverters are listed in the set-up, and the flow gives them to no stage.
 
 Threshold voltages
 ------------------
 
-Synthesis maps to LVT and SLVT, and the layout stages may use all three flavours. SLVT cells may be at most 35% of the standard cells of a layout, tap, fill and decap cells not counted. LVT and RVT are unrestricted. scripts/check_vt_share counts the cells of a DEF and fails above the limit. It judges the final layout, final.def, which the views and the sign-off read. The final layout of run 09 has 22.1% SLVT cells, 25.7% LVT and 52.2% RVT, by ``python3 scripts/check_vt_share build/flow/final.def``.
+Synthesis maps to LVT and SLVT, and the layout stages may use all three flavours. SLVT cells may be at most 35% of the standard cells of a layout, tap, fill and decap cells not counted. LVT and RVT are unrestricted. scripts/check_vt_share counts the cells of a DEF and fails above the limit. It judges the final layout, final.def, which the views and the sign-off read. The final layout of run 12 has 21.5% SLVT cells, 26.9% LVT and 51.7% RVT, by ``python3 scripts/check_vt_share build/flow/final.def``.
 
 Layers
 ------
@@ -70,7 +70,7 @@ flow/settings.tcl        all of it: utilization, aspect, core margin, pin channe
                          macro halo and gaps, tap distance, layers, placement density,
                          clock entry and skew bound, scan chains, stage margins
 flow/floorplan.tcl       all of it: outline rule, memory placement, blockages, pins       the scan swap call, the floorplan report, the hook
-flow/cts.tcl             all of it: tree options, trunk rule, repair after the tree       load_stage, report_stage, save_stage
+flow/cts.tcl             all of it: tree options, chains again, repair after the tree     load_stage, report_stage, save_stage
 flow/common.tcl          nothing                                                          library and technology reading, parasitics (set_parasitics),
                                                                                           the scenes slow and fast by func and shift (read_constraints),
                                                                                           stage loading, saving and reports, hooks
@@ -79,7 +79,7 @@ flow/technology.py       the platform folder, the flavours (--platform, --vts) a
 flow/layer_rc.tcl        its own fit, written by ``make layer-rc`` on its own layout      the file format that set_parasitics sources
 flow/pdn.tcl             nothing                                                          the grid: rails on M1 and M2, M5 straps, M8 and M9 mesh with
                                                                                           the M9 supply pins, the via rules, the macro grid
-flow/scan.tcl            nothing                                                          flop swap and stitching by place
+flow/scan.tcl            nothing                                                          flop swap, stitching by place and again by clock net
 flow/place.tcl           nothing                                                          placement, port buffers, repair, tie cells
 flow/route.tcl           nothing                                                          global route, repair, fill, detailed route
 flow/eco.tcl             nothing                                                          sizing and hold repair on the routed layout

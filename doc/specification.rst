@@ -238,7 +238,7 @@ A core reset alone clears every core register: the buffer holds nothing valid, r
 
 A host reset alone clears the host side and empties the egress FIFO. The packets in the FIFO are lost. The core egress restarts the packet it was writing from its header once the host reset has ended, and holds the following rows until then, so ingress can stall during a long host reset. Decoding continues.
 
-There are two modes. In func, scan_en and test_mode are 0. In shift, scan_en and test_mode are 1 and both clocks run at 100 MHz on their own ports. Scan is full mux-D scan with 32 chains, each within one clock domain, stitched by placement. The reset synchronizers are bypassed in test mode. Clock gates are ICG cells behind fecd_clock_gate, with their test enable on scan_en. Gating covers each engine stage, each SRAM, each bank queue and the crossbar lanes. An SRAM's clock runs only in cycles with an access, because its Liberty view charges 2.7 pJ a cycle at the clock pin (3.8 mW ungated at 1.4 GHz) against the 1.5 mW that the drop budget assumes.
+There are two modes. In func, scan_en and test_mode are 0. In shift, scan_en and test_mode are 1 and both clocks run at 100 MHz on their own ports. Scan is full mux-D scan with 32 chains, each within one clock domain, stitched by placement and stitched again once the clock tree is built, so that the flip-flops of each last clock net follow one another. The reset synchronizers are bypassed in test mode. Clock gates are ICG cells behind fecd_clock_gate, with their test enable on scan_en. Gating covers each engine stage, each SRAM, each bank queue and the crossbar lanes. An SRAM's clock runs only in cycles with an access, because its Liberty view charges 2.7 pJ a cycle at the clock pin (3.8 mW ungated at 1.4 GHz) against the 1.5 mW that the drop budget assumes.
 
 RTL freeze
 ==========

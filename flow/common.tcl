@@ -42,8 +42,8 @@ proc set_parasitics {} {
   # the platform gives the supply layers no resistance
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-  # clock nets run on M4 to M7 and are priced at M5's fitted values, not at the fitted clock wire value,
-  # which lumps the via stacks of every sink into the wire
+  # clock nets run on M4 to M7; an estimator that prices every clock net by one value takes M5's fitted
+  # values, not the fitted clock wire value, which lumps the via stacks of every sink into the wire
   set_wire_rc -clock -layer M5
 }
 

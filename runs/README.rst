@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run that decided something. WNS is the worst setup slack at the slow corner and hold the worst hold slack over all corners, unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after. The pictures layout.png, placement.png and congestion.png are those of run 09, made by ``make layout-picture``, and signoff.csv holds run 09's figures, written by the sign-off command's ``--record``.
+Each row is one run that decided something. WNS is the worst setup slack at the slow corner and hold the worst hold slack over all corners, unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after. The pictures layout.png, placement.png and congestion.png are those of run 12, made by ``make layout-picture``, and signoff.csv holds run 12's figures, written by the sign-off command's ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +106,21 @@ Each row is one run that decided something. WNS is the worst setup slack at the 
      - n/a
      - n/a
      - 10-clock-report.rst
+   * - 11
+     - whole sign-off on a clean checkout of 313beaf, no wider rule on clock nets: SIGNOFF PASS, rc-correlation missed
+     - +19.5
+     - 0
+     - +8.3
+     - not measured
+     - 0
+     - 15,804 cells, die 54,749
+     - 11-clock-rule.rst
+   * - 12
+     - release 1.1, ``make signoff`` on a clean checkout of a5790bc, chains stitched again by clock net: SIGNOFF PASS, rc-correlation missed
+     - +23.7
+     - 0
+     - +9.8
+     - 0 (peak 85.7%)
+     - 0
+     - 15,673 cells, die 54,749
+     - 12-release.rst
