@@ -167,4 +167,4 @@ fast     egress out   hold   59.50       51.87            54.30       +2.43     
 
 The netlist with its parasitics gave the block's own slack in every group. The largest model difference was 3.42 ps, on the setup of the egress outputs at the fast corner.
 
-``make check-views-selftest`` runs the same check on a copy of the views with egr_ready moved 20 um into the block in the abstract and every setup check of the slow model made 20 ps shorter. It passes only if the check fails on the pin's edge, on the routing and on the model. On the views of run 09 (``make check-views-selftest`` on the release build after the run) it failed on all three: egr_ready was off its edge, global routing stopped on congestion because no track reached the buried pin, and the model differed by +21.23 ps (ingress in) and +22.53 ps (egress in) against the bound of 10 ps. It was not run on the views of run 12. The check also failed when the fast parasitics file was removed, and when the fast model was cut short, which the layout tool could not read.
+``make check-views-selftest`` runs the same check on a copy of the views with egr_ready moved 20 um into the block in the abstract and every setup check of the slow model made 20 ps shorter. It passes only if the check fails on the pin's edge, on the routing and on the model. On the views of run 12 (``make check-views-selftest`` on the release build after the run) it failed on all three: egr_ready was off its edge, global routing stopped on congestion because no track reached the buried pin, and the model differed by +21.19 ps (ingress in) and +22.45 ps (egress in) against the bound of 10 ps. The check also failed when the fast parasitics file was removed, and when the fast model was cut short, which the layout tool could not read.
