@@ -377,8 +377,8 @@ proc scan_stitch {chain_count host_chains report_file} {
 }
 
 # once the tree is built, the chains are stitched again with the flip-flops of each last clock net in a
-# row, since on the layout of run 11 a link between two clock nets needed a hold buffer in 54% of cases
-# and a link within one in under 1%; the ports, their buffers and the chain lengths stay
+# row, because a link between two clock nets needed a hold buffer in 54% of cases and a link within one
+# net in under 1% (run 11)
 proc scan_restitch {chain_count host_chains report_file} {
   set block [ord::get_db_block]
   lassign [scan_domains $chain_count $host_chains] domains plan
