@@ -22,6 +22,14 @@ set flow(supply_layers) {M8 M9}
 # placement
 set flow(place_density) 0.70
 
+# unit placement bounds
+# the ends and the middle are shares of the core width, counted from its west edge
+set flow(unit_west_end) 0.25
+set flow(unit_east_end) 0.85
+set flow(unit_middle) 0.22
+# Manhattan distance in um from a lane register to the farthest mouth of its banks' channels
+set flow(lane_reach) 70
+
 # clock tree
 # clk_core enters 1 um above the core's south edge, in um
 set flow(clock_entry) 1.0
