@@ -30,6 +30,7 @@ module thames_fecd_tb;
   localparam int TAKE_LATENCY = 2;
   localparam int CUT_LATE_WORDS = 4;
   localparam int SHORT_RESET = 3;
+  localparam int PAUSE_AFTER_RESET = 12;
 
   localparam logic [31:0] RUN_SENTINEL = 32'hdead_beef;
   localparam logic [63:0] STATUS_SENTINEL = 64'hffff_ffff_0000_0000;
@@ -172,6 +173,9 @@ module thames_fecd_tb;
   int short_resets_cutting = 0;
   bit release_transfer = 1'b0;
   bit core_release_pending = 1'b0;
+  bit host_pause = 1'b0;
+  bit host_clock_held = 1'b0;
+  int host_pauses = 0;
 
   int row_packets = 0;
   real first_row_time = 0.0;
@@ -862,6 +866,13 @@ module thames_fecd_tb;
     case (event_kind)
       EVENT_CORE_RESET: begin
         next_cycle_zero = event_cycle + event_length + 2;
+
+        // host clock held over a short core reset
+        // the host side then first samples the core's run state after the core side has restarted, and it must still
+        // clear its pointers before the core side writes
+        if (host_pause && event_length <= SHORT_RESET)
+          host_clock_held = 1'b1;
+
         #(RESET_PHASE * core_period - SETTLE);
         rst_core_n = 1'b0;
         wait_core_cycle(event_cycle + event_length);
@@ -869,6 +880,12 @@ module thames_fecd_tb;
         rst_core_n = 1'b1;
         core_release_time = $realtime;
         core_release_pending = 1'b1;
+        if (host_clock_held) begin
+          wait_core_cycle(event_cycle + event_length + PAUSE_AFTER_RESET);
+          host_clock_held = 1'b0;
+          host_pauses++;
+          $display("run %s: clk_host stopped from core cycle %0d to %0d", test_name, event_cycle, run_cycle);
+        end
         if (event_length <= SHORT_RESET) begin
           short_resets++;
           if (zero_fill)
@@ -921,6 +938,7 @@ module thames_fecd_tb;
     if ($value$plusargs("cases=%s", case_root))
       case_root = {case_root, "/"};
     latency_report = $test$plusargs("latency_report");
+    host_pause = $test$plusargs("host_pause");
     load_vectors();
     if (!failed)
       set_up_run();
@@ -929,7 +947,11 @@ module thames_fecd_tb;
       forever #(core_period / 2.0) clk_core = ~clk_core;
       begin
         #(HOST_OFFSET);
-        forever #(HOST_PERIOD / 2.0) clk_host = ~clk_host;
+        forever begin
+          #(HOST_PERIOD / 2.0);
+          if (clk_host || !host_clock_held)
+            clk_host = ~clk_host;
+        end
       end
     join_none
     if (failed)
@@ -956,6 +978,8 @@ module thames_fecd_tb;
       fail($sformatf("%0d of %0d short core resets fell inside an egress packet", short_resets_cutting, short_resets));
     if (!failed && short_resets > 0 && (cut_zero_packets < short_resets || !release_transfer))
       fail("the packet cut by the short core reset did not end in zero words taken through the end of the reset");
+    if (!failed && host_pause && host_pauses == 0)
+      fail("+host_pause found no short core reset over which to stop clk_host");
     if (!failed && row_packets > 0 && latency_checked == 0)
       fail("no row packet was checked against the egress latency bound");
     if (!failed)
