@@ -101,6 +101,91 @@ Taps
 
 Tap cells stand every 25 um in each row, and the same cell closes each row as an end cap. They keep 0.54 um from the memories. Rows down to 2.0 um wide get taps too, so that the narrow rows in the pin channels can hold the hold buffers.
 
+Unit placement
+==============
+
+Unit placement check
+--------------------
+
+The units are placed along the data flow. The ingress stands at the west end beside its pins, and each crossbar lane register stands at the mouths of the bank channels that it reads. The engines take the middle band between the two lane rows, the flag banks, the write-back and the scheduler take its middle, and the egress stands at the east end with the whole clk_host domain.
+
+``make check-floorplan`` holds the placed design to this plan. It finds every flip-flop of the placed DEF by its hierarchical name and gives each unit's register centroid and bounding box, both in full and over the 5th to 95th percentile on each axis, since a few registers by the pins widen the full box. The figures go to the log and to reports/units.tsv in the build folder. The clk_host domain is taken from the DEF's nets. It holds every flip-flop that the clk_host port clocks through buffers and clock gates.
+
+===========  =======================================================================
+unit         registers
+===========  =======================================================================
+ingress      u_ingress
+buffer       u_buffer
+crossbar     u_crossbar
+scheduler    u_scheduler
+engine[N]    g_engine[N]
+writeback    u_writeback
+egress_core  u_egress, outside u_egress.u_fifo and u_egress.u_host
+egress_fifo  u_egress.u_fifo, outside the clk_host domain
+clk_host     u_egress.u_host and every other flip-flop on the clk_host clock net
+other        the port row registers of the top level and the core reset synchronizer
+===========  =======================================================================
+
+In run 12 the clk_host domain holds 101 registers: the 72 of u_egress.u_host, the 27 of the egress FIFO's host side and the 2 of the host reset synchronizer.
+
+Lane g_phase[q].g_lane[v] reads the six banks 8 floor(k/2) + b + 4 (k mod 2), k = 0 to 5, where b is q for v = 0 and (q + 2) mod 4 for v = 1. They form three facing pairs in one half of one bank row, so each lane reads three pin channels, which it shares with one other lane. The check finds each channel between two banks whose pin edges face each other, from the memory's abstract and the banks' orientations. The mouth of a channel is the point on its centre line at the edge of the bank row that faces the middle band. For each lane bit the check gives the Manhattan distance to the nearest and to the farthest mouth of its lane's channels, and for each lane the worst of both.
+
+The bounds are settings of flow/settings.tcl. The figures in um are those of the floorplan of run 12.
+
+=============  ======  =======================================================  =======================
+setting        value   rule                                                     bound
+=============  ======  =======================================================  =======================
+unit_west_end  0.25    the ingress register centroid lies west of this share    x < 74.76 um
+                       of the core width
+unit_east_end  0.85    every egress_core, egress_fifo and clk_host register     x > 249.01 um
+                       lies east of this share of the core width
+unit_middle    0.22    the writeback and scheduler centroids lie within this    x = 115.42 to 179.31 um
+                       share of the core width around the core's centre
+channel_mouth  6.0 um  every engine register lies in the middle band, this far  y = 50.16 to 135.60 um
+                       from both bank rows
+lane_reach     70 um   every lane bit lies within this Manhattan distance of
+                       the farthest mouth of its lane's channels
+=============  ======  =======================================================  =======================
+
+Two further rules need no setting. The 90% boxes of the engines must not overlap, and every lane bit must lie on its banks' side of the middle band's centre line (y = 92.88 um in run 12).
+
+The flag banks of run 12 span x = 116.02 to 178.92 um, which is 62.9 um or 0.217 of the core width around its centre. The write-back writes them and reads and writes the data banks of both halves, and the scheduler serves both engines and the egress. Both centroids must therefore lie over the flag banks, and unit_middle is their span rounded up to 0.22.
+
+The ingress takes its ports on the west edge between the bank rows and writes the banks of both halves over the shared write buses. unit_west_end keeps its centroid in the west quarter of the core, which ends at x = 74.76 um between the middle channels of the west half (x = 71.39 um north and 84.06 um south), so that the middle stays free for the flag banks, the write-back and the scheduler.
+
+The egress has 1,903 registers in run 12 (683 egress_core, 1,119 egress_fifo and 101 clk_host), with 694.8 um2 of cell area. Registers are 29% of the standard cell area of the block, but the egress is mostly FIFO storage, so its logic is taken as large as its registers. It then needs about 1,990 um2 at the placement density of 0.70. East of 0.85 of the core width the middle band is 43.56 by 85.44 um (3,722 um2), which holds the egress at 53% and leaves room for the select logic of the east lanes, whose outer channels lie at x = 256.09 um north and 268.76 um south. The FIFO in that strip also keeps each entry's gated clock net short. In run 12 the leaf buffers of entry 0 stood at x = 47, 215 and 252 um (see Budget by level).
+
+The bank read leaves 714 ps less 21.0 ps of clock uncertainty, 26.5 ps of setup and 239.8 ps of memory access, which is about 400 ps for the wire and the 6-way select at the slow corner (run 12, with the memory's derate). Both the memories and the lane registers are behind clock gates, so a lane path pays the full skew cap of 60 ps, and the placement estimate overstates its slack by up to the 50 ps placement margin of the release layout. That leaves 290 ps at placement. On the placed layout of run 12 the worst path into each of the 512 lane bits is fitted by 146 ps plus 0.50 ps per um of Manhattan distance from the memory pin to the register, at placement estimates. The 146 ps are the three levels of the select. Timing alone would allow 288 um from pin to register, and the lanes of run 12 met timing with 130.3 ps of slack at placement although they stood in the middle of the core, so the bound comes from the geometry. The outer channels of a lane lie 46.2 um on either side of the middle one. The two lanes that share them hold 128 bits of about 0.79 um2 each with their select (one SDFHx1 and three AO cells), which is 144 um2 at the placement density, a square of 12 um. Such a square just inside the middle mouth reaches 46.2 + 1.5 x 12 = 64.2 um from the farthest mouth at its far corner, and lane_reach rounds this up to 70 um. The rd_out pins lie in the lowest 18.2 um of each bank, so a south bank's pins lie up to 42.0 um deep in its channel and 6.3 um from the channel's centre line. A bit at the reach is then at most 118 um from its farthest pin, or 205 ps on the fit, which leaves 85 ps of the 290 ps.
+
+The placed layout of run 12 breaks the plan, and ``make check-floorplan`` fails on it with 24 lines, while its other checks pass. Only the ingress keeps its bound.
+
+===========================================  ================================================  =======================
+rule                                         run 12                                            bound
+===========================================  ================================================  =======================
+ingress centroid                             x = 13.27 um                                      x < 74.76 um
+egress_core registers west of the east end   683 of 683, the westmost at x = 6.56 um           0
+egress_fifo registers west of the east end   818 of 1,119, the westmost at x = 20.93 um        0
+clk_host registers west of the east end      71 of 101, the westmost at x = 26.43 um           0
+engine[0] registers outside the middle band  100 of 1,127, the farthest at y = 140.80 um       0
+engine[1] registers outside the middle band  88 of 1,127, the farthest at y = 164.83 um        0
+overlap of the engines' 90% boxes            x = 241.25 to 245.62 um, y = 70.07 to 136.13 um   none
+writeback centroid                           x = 98.65 um                                      x = 115.42 to 179.31 um
+scheduler centroid                           x = 19.65 um                                      x = 115.42 to 179.31 um
+lane bits beyond the reach                   all 512, the worst of a lane 141.19 to 235.57 um  0
+                                             from its farthest mouth
+lane bits past the band's centre line        20 to 37 in each lane                             0
+===========================================  ================================================  =======================
+
+Three of the lines that failed:
+
+.. code-block:: text
+
+   FAIL: lane g_phase[3].g_lane[0]: 64 bits lie more than 70 um from the farthest mouth of their banks' channels, lane_word[20] 235.57 um
+   FAIL: 818 of 1119 egress_fifo registers stand west of the east end at 249.01 um, the westmost u_egress.u_fifo.staged$_SDFF_PP0_ at x = 20.93 um
+   FAIL: the 90% boxes of engine[0] and engine[1] overlap in x = 241.25 to 245.62 um, y = 70.07 to 136.13 um
+
+A copy of the same DEF passes, in which the registers of the egress, the engines, the lanes, the write-back and the scheduler were moved onto grids within the bounds and every other cell was left in place. Its cells overlap, so it shows only that the bounds can be met together. No layout built with unit regions has been checked yet.
+
 Scan
 ====
 
