@@ -342,13 +342,13 @@ proc scan_stitch {chain_count host_chains report_file} {
   close $listing
   close $report
 
-  # constant drivers that only scan_out had
+  # constant drivers that only scan_out had; the spare cells' open outputs are kept under dont_touch
   set removed 1
   while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
       set master_name [[$inst getMaster] getName]
-      if {![string match TIE* $master_name] && ![string match BUF* $master_name]} {
+      if {(![string match TIE* $master_name] && ![string match BUF* $master_name]) || [$inst isDoNotTouch]} {
         continue
       }
       set loaded 0
@@ -436,7 +436,7 @@ proc scan_restitch {chain_count host_chains report_file} {
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set output [$inst findITerm Y]

@@ -14,6 +14,27 @@ set flow(min_row_width) 2.0
 # taps
 set flow(tap_distance) 25
 
+# spare cells
+# one group in each tile of the band between the bank rows, tiles of at most this side in um
+set flow(spare_tile) 32
+# the kit has no MUX2, so AO22x1 with a spare inverter on the select stands in for it
+set flow(spare_mix) {
+  INVx2_ASAP7_75t_L 2
+  INVx4_ASAP7_75t_L 1
+  BUFx2_ASAP7_75t_L 1
+  BUFx4_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 1
+  NAND2x2_ASAP7_75t_L 1
+  NOR2x1_ASAP7_75t_L 1
+  NOR2x2_ASAP7_75t_L 1
+  AOI22x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 2
+  DFFASRHQNx1_ASAP7_75t_L 2
+}
+# spare inputs tied high; all others are tied low, so a spare flip-flop is held in reset
+set flow(spare_high_pins) {SETN}
+
 # routing and supply layers
 set flow(signal_layers) M2-M7
 set flow(clock_layers) M4-M7
