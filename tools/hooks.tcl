@@ -11,3 +11,14 @@ proc hook_pre_eco {} {
 proc hook_pre_route {} {
   lappend ::flow(route_setup_options) -few_cells
 }
+
+# clock nets are routed first and give way last in detailed routing
+proc hook_clock_routes {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend names [$net getName]
+    }
+  }
+  lappend ::flow(clock_route_options) -first_nets $names
+}
