@@ -74,3 +74,42 @@ scheme = "qualified"
 from = ["u_egress.u_fifo.g_entry[*].word"]
 to = ["u_egress.u_host.egr_data", "u_egress.u_host.row_packet"]
 reason = "egress FIFO words, read on clk_host only at entries that the synchronized write pointer shows as written"
+
+# deliberate faults
+# the sign-off builds its bench without the RTL assertions, so a fault that only an assertion catches runs its
+# bench run again in the simulator, with the assertions evaluated
+[[fault]]
+patch = "tests/faults/flight_release.patch"
+command = "make bench-run RUN=workload"
+says = "fecd_scheduler.sv:412:"
+
+[[fault]]
+patch = "tests/faults/row_completion.patch"
+command = "make bench-run RUN=smoke"
+says = "fecd_buffer.sv:698:"
+
+[[fault]]
+patch = "tests/faults/bank_access.patch"
+command = "make bench-run RUN=workload"
+says = "fecd_buffer.sv:571:"
+
+[[fault]]
+patch = "tests/faults/late_finality.patch"
+fails = "bench:run/test=smoke"
+
+[[fault]]
+patch = "tests/faults/finality_entry.patch"
+fails = "bench:run/test=finality"
+
+# committed views
+[[rebuilt]]
+committed = "views/thames_fecd.lef"
+built = "$build/views/thames_fecd.lef"
+
+[[rebuilt]]
+committed = "views/thames_fecd_slow.lib"
+built = "$build/views/thames_fecd_slow.lib"
+
+[[rebuilt]]
+committed = "views/thames_fecd_fast.lib"
+built = "$build/views/thames_fecd_fast.lib"
