@@ -51,17 +51,19 @@ The RTL asserts that every decode leaves flight by its tick plus 62 cycles, that
 
 ``make bench-faults`` applies each deliberate fault in tests/faults to a copy of the RTL in the build folder and requires its run to fail at the named check:
 
-====================  ============================================================  ==========  ===================================================
-fault                 change                                                        run         fails at
-====================  ============================================================  ==========  ===================================================
-flight_release        flight entry 5 is never released                              workload    fecd_scheduler.sv line 412 (R1, S3)
-row_completion        ingress words for bank 3 are never written                    smoke       fecd_buffer.sv line 698 (T2)
-bank_access           an egress read is granted in a decode read's bank cycle       workload    fecd_buffer.sv lines 567, 571
-late_finality         rows become final 3 rows (about one flight) late              smoke       the bench's egress latency bound, at row 0
-finality_entry        the finality check overlooks flight entry 5                   finality    the confirmed mask of row 123
-====================  ============================================================  ==========  ===================================================
+====================  ============================================================  ==========  ===================================================  ================================
+fault                 change                                                        run         fails at                                             caught in the sign-off by
+====================  ============================================================  ==========  ===================================================  ================================
+flight_release        flight entry 5 is never released                              workload    fecd_scheduler.sv line 412 (R1, S3)                  make bench-run, line 412
+row_completion        ingress words for bank 3 are never written                    smoke       fecd_buffer.sv line 698 (T2)                         make bench-run, line 698
+bank_access           an egress read is granted in a decode read's bank cycle       workload    fecd_buffer.sv lines 567, 571                        make bench-run, line 571
+late_finality         rows become final 3 rows (about one flight) late              smoke       the bench's egress latency bound, at row 0           bench item run/test=smoke
+finality_entry        the finality check overlooks flight entry 5                   finality    the confirmed mask of row 123                        bench item run/test=finality
+====================  ============================================================  ==========  ===================================================  ================================
 
-Each was seen to fail as listed. The finality run also fails with each of the 16 flight entries left out of the finality check alone, made the same way as finality_entry. With the two late decodes that the run had before, only entries 3 and 6 failed it.
+Each was seen to fail as listed. The finality run also fails with each of the 16 flight entries left out of the finality check alone, made the same way as finality_entry. With the two late decodes that the run had before, only entries 3 and 6 failed it. In the runs of the first three faults the bench's own checks failed too, later than the assertion (a status counter, ing_ready inside a packet and an egress word).
+
+The whole sign-off plants the same five faults, which signoff/thames_fecd.toml lists as [[fault]], each in a copy of the project. Its bench is built without the RTL assertions, so the three faults that are named by an assertion run their bench run again in the four-state simulator with ``make bench-run RUN=NAME`` in the copy. That run must fail and print the source line of the assertion (the last column). The other two must turn the sign-off bench's item of their run from pass to fail. In build/faults-check/run1 (``signoff run signoff/thames_fecd.toml --only faults -j 2``) all five were caught, and the check took 168 s. The project with its build folders is over 3 GB, so each copy holds the tracked files and the built files of up to 1 MB, about 1.3 GB, and leaves out the 1,853 larger built files, none of which a fault needs. In the first such run (build/faults-check/run1-first) the three assertion faults were not caught, because ``make bench-run`` printed only the summary line of the failed run and not the assertion's line.
 
 Other checks
 ============
