@@ -4,9 +4,17 @@ source [file join $flow_dir scan.tcl]
 load_stage pdn
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 
-# global placement, then the chains stitched by place
+# global placement within the unit regions, then the chains stitched by place
+# the regions bind global placement alone: cells that later steps add or move may stand anywhere
 hook pre_place
+source [file join $flow_dir regions.tcl]
 global_placement -timing_driven -routability_driven -density $flow(place_density)
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 scan_stitch $flow(scan_chains) $flow(scan_host_chains) $build/reports/scan_chains.txt
 
 # electrical repair; scan_en is held by case analysis yet needs its buffer tree

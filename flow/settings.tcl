@@ -68,3 +68,11 @@ set flow(setup_margin,place) 45
 set flow(setup_margin,cts) 30
 set flow(setup_margin,route) 10
 set flow(hold_margin) 10
+
+# unit regions for global placement, in um
+# nets read by more registers than this serve every unit and do not pull logic into one
+set flow(region_wide_net) 64
+set flow(region_density) 0.6
+set flow(region_min_width) 8.0
+set flow(lane_region_width) 24
+set flow(lane_region_depth) 10
