@@ -7,6 +7,9 @@ estimate_parasitics -placement
 
 # memory clock gates of clk_core beside their memories
 source [file join $flow_dir clock_structure.tcl]
+
+# the tree is built and timed with the values fitted to this block's extracted clock nets
+source [file join $flow_dir clock_layer_rc.tcl]
 estimate_parasitics -placement
 
 # clock tree
@@ -30,6 +33,10 @@ report_clock_latency -digits 1 > $build/reports/cts.clocks.txt
 report_clock_skew -digits 1 >> $build/reports/cts.clocks.txt
 
 # repair with the clock tree margin, then hold at every corner and in both modes
+# the signal values come back first: the layout tool prices most clock wire by the signal wire value and the
+# rest by the values of M4 to M7, all of which the data nets share, so the clock values would misprice them
+set_parasitics
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $flow(setup_margin,cts)
 repair_timing -hold -hold_margin $flow(hold_margin)
 repair_scan_enable

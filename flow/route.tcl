@@ -23,8 +23,11 @@ report_stage global_route
 filler_placement $tech(fillers)
 global_connect
 
-# detailed routing
-detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+# detailed routing, clock nets first so that their shape does not follow the signal routes
+set flow(clock_route_options) {}
+hook clock_routes
+detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  {*}$flow(clock_route_options)
 hook route
 check_placement
 save_stage routed
