@@ -46,6 +46,8 @@ stage_log "eco: before, [worst_slacks]"
 set flow(eco_hold_options) {}
 hook pre_eco
 
+source [file join $flow_dir clock_repair.tcl]
+
 remove_fillers
 lassign [layout_state] cells_before pins_before
 

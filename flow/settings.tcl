@@ -69,6 +69,13 @@ set flow(setup_margin,cts) 30
 set flow(setup_margin,route) 10
 set flow(hold_margin) 10
 
+# clock skew repair
+# clk_core skew aimed at in the ECO stage, at the slow corner on the extracted wires, in ps; it leaves room
+# below the 50 ps that keeps 10 ps inside the cap for what the rerouted nets add
+set flow(clock_repair_skew) 45
+# largest clock slew at the sinks of a delayed net, at the slow corner, in ps
+set flow(clock_repair_slew) 45
+
 # unit regions for global placement, in um
 # nets read by more registers than this serve every unit and do not pull logic into one
 set flow(region_wide_net) 64
