@@ -310,6 +310,69 @@ clk_core port registers from the mean arrival, fast    9.2 ps          35.7 ps
 
 The ingress registers thus stay within the window that the port budgets need. The earliest port register is u_buffer.accepted_delay[0], 18.3 ps before the mean of 300 ps at the slow corner.
 
+Clock wire values
+-----------------
+
+The clock tree stage builds and times the tree with values fitted to this block's extracted clock nets (flow/clock_layer_rc.tcl). ``make clock-rc`` runs scripts/fit_layer_rc with TIMING_FIT=clock on a routed layout, and the file's first line names that layout. The current file was fitted on run 12's routed layout. The signal values of flow/layer_rc.tcl come back before the stage repairs the data paths, because the layout tool prices clock and data wires with the same values.
+
+The layout tool's placement estimate prices a clock net neither by the clock wire value nor by the layers that the router gives it. Each value was raised on its own on run 12's clock tree database, and the clock arrivals were read at the slow corner without derates. Half as much capacitance on M4 to M7 moved every register by 47.5 ps at the median, a tenfold signal wire value moved 11,556 of the 11,755 registers, and the clock wire value and the values of M2 and M3 moved none. On run 12's routed layout the placement estimate prices 23,430 um of clock wire (78%) at the signal wire value and 6,472 um at the values of M4 to M7. The leaf nets are routed mostly on M2 and M3, since the clock layers bind only nets that reach no register clock pin. The estimate places no via capacitance.
+
+Against the extraction of run 12's routed layout, the placement estimate with the flow's values gives these errors of clock wire capacitance:
+
+==================================  =====  ===========  ======
+clock nets                          count  within 8%    median
+==================================  =====  ===========  ======
+all                                 1,048  40.7%        -2.6%
+longer than 50 um                   282    29.8%        -11.9%
+100 to 200 um long                  55     12.7%        -24.6%
+longer than 200 um                  22     0.0%         -27.8%
+routed mainly on M4                 181    39.2%        +6.2%
+routed mainly on M6                 256    26.6%        -13.9%
+fanout 2 to 4                       135    31.9%        -10.2%
+fanout 16 or more                   400    51.8%        -0.9%
+driver within 100 um of the pin     118    46.6%        +5.3%
+behind clock gates                  123    32.5%        -11.4%
+==================================  =====  ===========  ======
+
+The errors add up along the paths. The registers nearest the pin arrive 21.0 ps earlier after extraction at the median. Half of it lies in front of the root: the 72.9 um of wire from the clk_core pin to the root buffer is estimated at 10.8 fF against 7.2 fF extracted, so the driving cell that the constraints give the port has a slew of 49.1 ps there against 38.9 ps. That part is common to every register and costs insertion, not skew. The rest lies in the trunk near the entry, on short M4 and M5 nets whose capacitance is overestimated. The latest registers sit behind the gated trunks of the egress FIFO entries, about 200 um of M6 each, estimated at 29 to 32 fF against 45 to 48 fF extracted. Behind entry 0 that wire takes 31.7 ps after extraction against 18.6 ps estimated.
+
+The fit takes the clock nets' estimate lengths from the change of the estimate when one value alone is raised, and fits capacitance on every clock net and resistance on the 282 longer than 50 um, in the way of the signal fit. Values that fit below zero keep the flow's (M7, the capacitance of M4 and the resistance of M6). On run 12's routed layout:
+
+=======  ======================  ======================
+value    flow, ohm/um and fF/um  fitted, ohm/um and fF/um
+=======  ======================  ======================
+M4       20.4, 0.182             17.0, 0.182
+M5       18.5, 0.174             12.1, 0.151
+M6       12.0, 0.163             12.0, 0.269
+signal   21.0, 0.174             28.2, 0.172
+=======  ======================  ======================
+
+With the fitted values, 40.1% of the clock nets longer than 50 um lie within 8% of the extraction, against 29.8%, and the gated branches come to -1.5% at the median. Run 12's tree then reads 318.6 to 352.2 ps, 33.5 ps of skew, against 283.0 to 337.2 ps extracted. The skew error falls from 35.8 to 20.6 ps, but the registers nearest the pin now read 35.8 ps late at the median, because M6 prices the pin wire as well. Neither the via stacks nor the port's slew can be given to the layout tool apart from these values.
+
+The router's detailed routing takes the clock nets as its first nets (the hook clock_routes in the layout tool's hooks), so they are routed first and give way last. Its global routing has no such order, and the clock nets take their layers from set_routing_layers as before.
+
+The flow was run from run 12's placement in the layout build/clockrc, which made every figure of the last column. Arrivals and skew are those of ``make clock-report`` on the final layout. The tree-stage estimate reads the new tree at the slow corner without derates, and the correlation figures come from ``make rc-correlation`` at the flow's values.
+
+==================================================  ==============  ==============
+figure                                              run 12          build/clockrc
+==================================================  ==============  ==============
+tree-stage estimate, flow's values                  304.3 to 322.7  328.9 to 354.0
+                                                    ps, 18.4 ps     ps, 25.1 ps
+tree-stage estimate, fitted clock values            318.6 to 352.2  350.9 to 364.9
+                                                    ps, 33.5 ps     ps, 14.0 ps
+routed and extracted, slow corner                   283.0 to 337.2  322.8 to 361.1
+                                                    ps, 54.2 ps     ps, 38.2 ps
+clk_core skew, slow and fast corner                 54.2, 39.8 ps   38.2, 23.2 ps
+clk_core insertion, slow and fast corner            337.2, 214.7    361.1, 229.0
+                                                    ps              ps
+clock nets within 8%, placement estimate            29.8%           33.4%
+clock nets within 8%, global-route estimate         20.2%           26.9%
+setup slack after the ECO stage                     +17.1 ps        +9.7 ps
+hold slack after the ECO stage                      +10.0 ps        +10.1 ps
+==================================================  ==============  ==============
+
+The skew falls by 16.0 ps at the slow corner and 16.6 ps at the fast corner, and the routed tree comes within 4 ps of its estimate at the latest register. The insertion delay grows by 23.9 ps and leaves 18.9 ps below the cap, and the setup slack after the ECO stage falls by 7.4 ps. The extraction still puts the earliest registers 28.1 ps before the estimate, so most of the remaining skew comes from the trunk near the entry. The fitted values do not read the new tree better than the flow's values. On the routed layout of build/clockrc, the placement estimate puts the skew 24.2 ps below the extracted with the fitted values and 13.1 ps with the flow's, and a fit repeated on that layout (``make clock-rc``) fails its skew check. The new tree also stands its root at the pin, with 2.3 um of wire in front of it. The shares of the routing order, the values and the root's place in the gain were not separated, and no sign-off ran on build/clockrc.
+
 Threshold voltages
 ==================
 
