@@ -29,6 +29,13 @@ reason = "the scan flip-flops are swapped in and stitched into chains after plac
 [[macro]]
 name = "fakeram_256x64"
 
+# runs beyond the twelve that design.json holds
+[[extra_bench]]
+top = "thames_fecd_tb"
+files = ["tb/thames_fecd_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=core_reset +host_pause"]
+
 # crossings
 [[crossing]]
 scheme = "reset"
