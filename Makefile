@@ -65,10 +65,10 @@ synth-counts:
 	done
 
 # layout
-STAMP_INPUTS_floorplan = $(NETLIST) flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON)
+STAMP_INPUTS_floorplan = $(NETLIST) flow/floorplan.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON)
 STAMP_INPUTS_pdn = $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
-STAMP_INPUTS_place = $(BUILD)/pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
-STAMP_INPUTS_cts = $(BUILD)/placed.odb flow/cts.tcl flow/scan.tcl $(FLOW_COMMON)
+STAMP_INPUTS_place = $(BUILD)/pdn.odb flow/place.tcl flow/regions.tcl flow/scan.tcl $(FLOW_COMMON)
+STAMP_INPUTS_cts = $(BUILD)/placed.odb flow/cts.tcl flow/clock_layer_rc.tcl flow/scan.tcl $(FLOW_COMMON)
 STAMP_INPUTS_route = $(BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON)
 
 floorplan: $(BUILD)/floorplan.odb
@@ -140,7 +140,7 @@ congestion-map: $(BUILD)/cts.odb
 # checks
 check-floorplan: $(BUILD)/placed.odb
 	python3 scripts/check_floorplan $(BUILD)/placed.def --settings flow/settings.tcl --technology $(TECHNOLOGY) \
-	  --chains $(BUILD)/reports/scan_chains.tsv --sdc $(SDC)
+	  --chains $(BUILD)/reports/scan_chains.tsv --sdc $(SDC) --units-report $(BUILD)/reports/units.tsv
 
 check-vt: $(BUILD)/final.odb
 	python3 scripts/check_vt_share $(BUILD)/final.def
@@ -172,7 +172,7 @@ run_timing = mkdir -p $(TIMING_BUILD); rm -f $(TIMING_BUILD)/$(1).txt; \
 	$(TIMING_ENV) $(2) $(LAYOUT) scripts/$(1) > $(TIMING_BUILD)/$(1).log 2>&1; status=$$?; \
 	cat $(TIMING_BUILD)/$(1).txt 2>/dev/null || tail -3 $(TIMING_BUILD)/$(1).log; exit $$status
 
-.PHONY: clock-report rc-correlation layer-rc
+.PHONY: clock-report rc-correlation layer-rc clock-rc
 
 $(TIMING_BUILD)/routed.spef: $(BUILD)/routed.odb scripts/extract_routed
 	@$(call run_timing,extract_routed,TIMING_DB=$(BUILD)/routed.odb TIMING_SPEF=$@)
@@ -197,6 +197,13 @@ rc-correlation: $(BUILD)/routed.odb $(BUILD)/cts.odb $(BUILD)/placed.odb $(TIMIN
 
 layer-rc: $(BUILD)/routed.odb $(TIMING_BUILD)/routed.spef
 	@$(call run_timing,fit_layer_rc,TIMING_DB=$(BUILD)/routed.odb TIMING_SPEF=$(TIMING_BUILD)/routed.spef)
+
+# values for clock nets in flow/clock_layer_rc.tcl, fitted on the routed layout's clock nets
+clock-rc: $(BUILD)/routed.odb $(TIMING_BUILD)/routed.spef
+	@mkdir -p $(TIMING_BUILD); rm -f $(TIMING_BUILD)/fit_clock_rc.txt; \
+	$(TIMING_ENV) TIMING_FIT=clock TIMING_DB=$(BUILD)/routed.odb TIMING_SPEF=$(TIMING_BUILD)/routed.spef \
+	  $(LAYOUT) scripts/fit_layer_rc > $(TIMING_BUILD)/fit_clock_rc.log 2>&1; status=$$?; \
+	cat $(TIMING_BUILD)/fit_clock_rc.txt 2>/dev/null || tail -3 $(TIMING_BUILD)/fit_clock_rc.log; exit $$status
 
 # equivalence of the routed layout with the RTL
 EQUIV_BUILD ?= build/equiv
@@ -275,7 +282,7 @@ check-views-selftest:
 
 # timing repair on the routed layout, with only the repaired cells placed and their nets routed again;
 # its database is the final one, which the GDS, the views, the sign-off and the checks read
-STAMP_INPUTS_eco = $(BUILD)/routed.odb flow/eco.tcl $(FLOW_COMMON)
+STAMP_INPUTS_eco = $(BUILD)/routed.odb flow/eco.tcl flow/clock_repair.tcl $(FLOW_COMMON)
 
 .PHONY: eco check-eco
 
@@ -308,7 +315,7 @@ OWN_CHECKS := scan-check xcheck clock-report rc-correlation check-vt check-floor
 layout-counts:
 	python3 scripts/layout_counts --def $(BUILD)/final.def --gds $(BUILD)/final.gds --netlist $(SIGNOFF_BUILD)/layout/final.v
 
-signoff: gds
+signoff: gds views
 	@mkdir -p $(dir $(SIGNOFF_BUILD)); rm -f $(SIGNOFF_SUMMARY)
 	-$(SIGNOFF) signoff/thames_fecd.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD) > $(SIGNOFF_BUILD).log 2>&1
 	@verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_BUILD).log | tail -1); \
@@ -327,7 +334,7 @@ BENCH_RUN = SIMULATE="$(SIMULATE)" SIMULATE_THREADS=$(BENCH_THREADS) SIMULATE_CA
 	python3 tb/run_bench
 WRAP_CASES := $(BENCH_BUILD)/cases
 
-.PHONY: bench-assert bench-faults bench-wrap
+.PHONY: bench-assert bench-faults bench-run bench-wrap
 
 ci-function: bench-assert
 
@@ -347,6 +354,14 @@ bench-faults:
 		--patch tests/faults/late_finality.patch --expect 'leaves egress in cycle [0-9]+, after cycle'
 	$(BENCH_RUN) --build $(BENCH_BUILD)/fault-finality-entry --runs +test=finality \
 		--patch tests/faults/finality_entry.patch --expect 'egress line [0-9]+ \(word 0 of the packet'
+
+# one sign-off bench run (RUN=workload) with the RTL assertions evaluated, on rtl/ as it stands, as the
+# sign-off's faults check runs it on its copies with a fault planted; a failed run shows its first lines
+# that name an RTL source line, so that the check can see which assertion failed
+bench-run:
+	@test -n "$(RUN)" || { echo "bench-run: RUN names no bench run"; exit 1; }
+	$(BENCH_RUN) --build $(BENCH_BUILD)/run-$(RUN) --runs +test=$(RUN) || \
+	  { grep -m 3 -E '/rtl/\w+\.sv:[0-9]+:' $(BENCH_BUILD)/run-$(RUN)/run.test=$(RUN).log; exit 1; }
 
 # 9,700 rows through the row number wrap at 9,600, with vectors written to the build folder
 bench-wrap:
