@@ -186,6 +186,78 @@ Three of the lines that failed:
 
 A copy of the same DEF passes, in which the registers of the egress, the engines, the lanes, the write-back and the scheduler were moved onto grids within the bounds and every other cell was left in place. Its cells overlap, so it shows only that the bounds can be met together. No layout built with unit regions has been checked yet.
 
+Spare cells
+===========
+
+Groups of spare cells stand over the core for later metal-only changes. flow/spares.tcl places them at the end of the floorplan stage, after the outline, taps, blockages and pins, so the outline is derived from the synthesized cells alone and the spares raise the utilization. Each group is placed on free sites nearest the centre of its tile, clear of the memories' halo, the taps and the soft blockages of the pin channels. The spares are firm cells, so neither the placer nor legalization moves them. The combinational spares and the ties are also dont_touch, so no repair sizes or removes them, and the scan stitch keeps every dont_touch cell whose output is open. The spare flip-flops are left without dont_touch, because a dont_touch flip-flop stops the clock tree builder. Nothing times through a spare, so no repair reaches them either.
+
+Tile size
+---------
+
+A late fix wires a spare into the logic that it mends, so the wire runs to the spare and back. A spare at a Manhattan distance d from that logic therefore adds about 2d of wire. This detour is allowed 5% of the clk_core period (36 ps) at the slow corner when an x2 spare drives it. NAND2x2 and BUFx2 in LVT take 2.6 and 2.4 ps per fF at that corner, and the fitted signal wire has 21.0 ohm/um and 0.174 fF/um (flow/layer_rc.tcl). The delay of 2d of wire is then 2.6 x 0.174 x 2d + 0.021 x 0.174 x (2d)^2 / 2 ps, which reaches 36 ps at 2d = 63 um, so a spare may stand up to 32 um from the logic it mends. A group at the centre of a tile of a x b um reaches every point of the tile within (a + b) / 2, so tiles of at most 32 um on a side meet that bound.
+
+The logic lies in the band between the bank rows, and the tiles cover that band. The bank rows hold only the memories and their pin channels, whose cells use the nearest group of the band. In the layout build build/spares the band runs from y = 44.16 um to 141.60 um, so the 290.4 um of core width and 97.4 um of height take 10 columns and 4 rows of tiles of 29.04 x 24.36 um. The farthest point of a tile is then 26.7 um from its group. A cell deep in a pin channel can be up to about 57 um from the nearest group, so a fix there needs the x4 buffers or more slack.
+
+Mix
+---
+
+Every group holds the cells below, all LVT, and one TIELOx1 and one TIEHIx1 that tie their inputs. The kit has no MUX2, so AO22x1 stands in for it, with a spare inverter on the select. The kit's scan flip-flops (SDFHx and SDFLx) have no reset, and neither has DFFHQN. DFFASRHQNx1, with asynchronous set and reset and an inverted output, is the kit's only flip-flop with reset, and the flow's don't-use list allows it, since the reset synchronizers use it. A synchronous reset can be built from the spare gates in front of its D pin.
+
+==========================  =====  ==============================
+cell                        count  use
+==========================  =====  ==============================
+INVx2_ASAP7_75t_L           2      inversion, MUX2 select
+INVx4_ASAP7_75t_L           1      inversion, drive
+BUFx2_ASAP7_75t_L           1      delay, drive
+BUFx4_ASAP7_75t_L           1      drive
+NAND2x1_ASAP7_75t_L         1      logic
+NAND2x2_ASAP7_75t_L         1      logic
+NOR2x1_ASAP7_75t_L          1      logic
+NOR2x2_ASAP7_75t_L          1      logic
+AOI22x1_ASAP7_75t_L         1      logic
+XOR2x1_ASAP7_75t_L          1      logic, parity
+AO22x1_ASAP7_75t_L          2      MUX2 with an inverter, logic
+DFFASRHQNx1_ASAP7_75t_L     2      register with reset
+==========================  =====  ==============================
+
+Each input is tied to the group's TIELOx1, except SETN of the flip-flops, which goes to the TIEHIx1. A spare flip-flop thus has its clock and data held low and its reset asserted, so it holds a known state. The outputs are left open. The cells of a group are named spare_C_R_NN after the column C and row R of the tile, and its ties spare_C_R_tie_low and spare_C_R_tie_high. flow/settings.tcl holds the tile size and the mix.
+
+Scan and timing
+---------------
+
+The spare flip-flops stay out of the scan chains. Their clock is tied, so a chained spare would shift nothing until a change wires its clock, and it holds no state that a test must reach. The spares are created after the scan swap, and the stitch takes only the scan flip-flops (SDFH), so it does not pick up a DFFASRHQNx1.
+
+No clock reaches a spare flip-flop, and both clock trees keep the sink counts of run 12 (11,755 for clk_core and 101 for clk_host). The timer sees each spare flip-flop as an unclocked register. In OpenSTA's check_setup neither the constant on the clock pin nor set_case_analysis or set_disable_timing on it changes that. The D pin is driven by a tie cell, which has no arrival, so it is not an unconstrained endpoint.
+
+Results
+-------
+
+The figures below come from the layout build build/spares, which ran the flow of release 1.1 with the spare cells on the synthesis of run 12. Slack is the flow's own figure at each stage (placement estimates with ideal clocks, then propagated clocks, then the flow's extraction), and the hold buffers are the cells named hold in the final DEF.
+
+===========================================  ====================  ====================
+quantity                                     build/spares          run 12
+===========================================  ====================  ====================
+groups                                       40                    none
+spare cells, ties excluded                   600                   none
+ties                                         80                    none
+spare area, ties excluded                    87.5 um2              none
+utilization at the floorplan                 63.2%                 63.0%
+die                                          294.732 x 185.76 um   294.732 x 185.76 um
+setup slack after placement                  +7.9 ps               +50.5 ps
+setup slack after the clock tree             -9.7 ps               +20.2 ps
+setup slack after routing                    +8.1 ps               +17.1 ps
+hold slack after routing                     +8.6 ps               +8.0 ps
+setup slack of the final layout              +10.7 ps              +17.1 ps
+hold slack of the final layout               +10.1 ps              +10.0 ps
+routed wire length                           1,231,709 um          1,234,088 um
+hold buffers                                 1,141                 1,179
+links between clock nets in the scan chains  691                   662
+===========================================  ====================  ====================
+
+The spares change the global placement, whose timing estimate ended at a total negative slack of -133.7 ns against -36.7 ns in run 12. The placement repair then stopped at +7.9 ps, short of its 45 ps margin. The later stages recovered most of it, and the final layout keeps 6.4 ps less setup slack than run 12. Every spare keeps its master, place and ties from the floorplan to the final layout.
+
+``make layout-counts`` lists the spare cells of the final layout by master, and fails if a group of reports/spares.txt lacks a cell of the mix or if a spare input is not on a net driven by its tie cell. On copies of the final DEF of build/spares with one spare removed, or with the clock pin of one spare flip-flop taken off its tie net, it fails.
+
 Scan
 ====
 
