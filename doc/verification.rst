@@ -38,6 +38,17 @@ finality        16 codewords first found clean by their last decode at the end o
                 pause for 6 to 8 cycles between words
 ==============  ============================================================================================  ============
 
+The sign-off takes at most twelve runs from design.json, so a thirteenth is listed in the sign-off configuration as an extra run of the same testbench. The sign-off's coverage and mutant checks count it, but not at a release, and its bench check does not run it. ``make bench-assert`` runs it with the others.
+
+==============================  ==========================================================================================
+run                             what it shows
+==============================  ==========================================================================================
+core_reset +host_pause          the core_reset run with clk_host held low from the start of the 3-cycle core reset until
+                                12 core cycles after its end (about 11 ns). The host side first sees the core's run state
+                                again after the core side has restarted, and it must still clear its side of the egress
+                                FIFO before the core side runs. The packet cut by the reset must end as in core_reset.
+==============================  ==========================================================================================
+
 The wrap run is not among the sign-off runs. ``make bench-wrap`` writes its vectors to the build folder and runs it in the four-state simulator: 9,700 rows at 52 Gb/s through the wrap of row numbers at 9,600, with every egress word compared. It passes there (1.3 s) and in Verilator (217,793 core cycles, 4 s), with the latency bound below.
 
 Every run also checks the egress latency bound of the specification (Finality and egress) on every row packet. The header of row m is taken no earlier than cycle 16f, where f is the first frame with 16f - 8 at or after the completion of row m + 370. It is taken no later than S(r) + 8 cycles after cycle 16f + 59, or S(r) + 11 cycles after the host took the last word of the packet before it, whichever is later. S(r) is the specification's grant time of the r flag-word reads of the header (4 cycles for the single read from row 20 on), and the bench adds 2 cycles to the specification's figures because the host takes a word up to one host cycle after it is offered. From row 20 on the bounds are cycle 16f + 71 and 15 cycles after the packet before. The bench takes the completion cycles from the ingress packets it sees accepted. The first packet after a host or core reset, and packets that start within 16 ns of a core reset, are exempt from the upper bound, and the end of a host stall counts as the end of a packet. Every run also checks the reset gating of ing_ready and egr_valid, the handshake rules, egr_last on the last word of every packet, that no control output is unknown after reset, that scan_out is 0, and two watchdogs. Every run except backpressure also checks that ing_ready is high whenever a word is offered outside a core reset, since with a host that never stalls the egress must keep pace with the rows. This check fails when the host reset of the host_reset run is lengthened to 1,500 cycles.
@@ -47,7 +58,7 @@ Assertions in the RTL
 
 The RTL asserts that every decode leaves flight by its tick plus 62 cycles, that real rows lie in the window and virtual rows at most 369 rows below N, that a row's words and flag clears are written when it completes, that no bank sees two accesses in a cycle, and that ingress writes are never refused. The sign-off command builds the bench without assertions, so its bench, coverage and mutant checks do not evaluate them.
 
-``make bench-assert`` runs every sign-off run in the four-state simulator, which evaluates the immediate and concurrent assertions of the RTL and fails a run in which any of them fails (tb/run_bench, through the make variable SIMULATE). It is part of ``make ci-function`` and took 14 s for the 12 runs on two threads. A run passes only with exit 0 and BENCH PASS as its last line.
+``make bench-assert`` runs every sign-off run in the four-state simulator, which evaluates the immediate and concurrent assertions of the RTL and fails a run in which any of them fails (tb/run_bench, through the make variable SIMULATE). It is part of ``make ci-function`` and took 8.5 s for the 13 runs on two threads (build/bench-mutants). A run passes only with exit 0 and BENCH PASS as its last line.
 
 ``make bench-faults`` applies each deliberate fault in tests/faults to a copy of the RTL in the build folder and requires its run to fail at the named check:
 
@@ -68,41 +79,54 @@ The whole sign-off plants the same five faults, which signoff/thames_fecd.toml l
 Other checks
 ============
 
-=======================  ========================================================================================
-check                    function
-=======================  ========================================================================================
-make -C model proof      bank map, codeword spread, start separation and flag map, by enumeration
-make -C model selftest   the model's decoder against its encoder
-make scan-check          traces all 32 scan chains in the final netlist and shifts a pattern through each
-make xcheck              four-state simulation of the RTL and the final netlist from unknown state: no control
-                         output unknown after either reset
-make layout-counts       the cells of each master in the final DEF, the GDS and the netlist that the sign-off
-                         writes from the layout agree
-=======================  ========================================================================================
+========================  ========================================================================================
+check                     function
+========================  ========================================================================================
+make -C model proof       bank map, codeword spread, start separation and flag map, by enumeration
+make -C model selftest    the model's decoder against its encoder
+make scan-check           traces all 32 scan chains in the final netlist and shifts a pattern through each
+make xcheck               four-state simulation of the RTL and the final netlist from unknown state: no control
+                          output unknown after either reset
+make layout-counts        the cells of each master in the final DEF, the GDS and the netlist that the sign-off
+                          writes from the layout agree
+scripts/prove_flag_reset  the reset value of upper in the flag banks never reaches a write of their SRAMs,
+                          by a proof on fecd_buffer (see Mutants)
+========================  ========================================================================================
 
-Each of these was seen to fail on a deliberately damaged input (a wrong bank map, a broken decoder, a netlist with a broken chain or a clock gate's test input tied low, a netlist with a control output left undriven, and the GDS of a layout before its ECO stage against the DEF after it, where 52 masters differed).
+Each of these was seen to fail on a deliberately damaged input (a wrong bank map, a broken decoder, a netlist with a broken chain or a clock gate's test input tied low, a netlist with a control output left undriven, the GDS of a layout before its ECO stage against the DEF after it, where 52 masters differed, and flag banks whose input registers load only in reset).
 
 Mutants
 =======
 
-``signoff run signoff/thames_fecd.toml --only mutants`` draws 30 mutants over all modules and 20 in control logic. With the runs of this page it caught 27 of the 30 (90%, where the bar is 85%) and 20 of the 20 in control logic (100%, bar 70%). Three more were proved to change no output and were replaced. The three survivors below have no port-level test, for the reasons given, which come from reading the RTL and were not shown by a run.
+``signoff run signoff/thames_fecd.toml --only mutants -j 2`` draws 30 mutants over all modules and 20 in control logic. On commit 60911a7 (build/mutants/s5-final) it caught 28 of the 30 (93.3%, where the bar is 85%) and 20 of the 20 in control logic (100%, bar 70%). Mutants 26 and 28 of the first draw and 96 of the control draw were proved to change no output and were replaced. None was set aside. The twelve runs of design.json, which alone count at a release, catch 27 of the 30 (90.0%) and 20 of the 20.
 
-=========  ===================================================  ==================================================================
-mutant     change                                               why no port-level test catches it
-=========  ===================================================  ==================================================================
-1          fecd_egress_fifo.sv line 73, core_alive rises        The wait lets the host clear its side of the FIFO before the core
-           without waiting for the echo of the host side        side runs, however short the core reset. At 1.4 and 1.0 GHz even
-                                                                the shortest core reset keeps core_alive low for more than two
-                                                                host cycles, so the host sees it fall either way. The core also
-                                                                writes nothing for hundreds of cycles after a core reset, until
-                                                                row 0 is final.
-13         the test enable of the clock gate of crossbar lane   The gate then always passes the clock, and the lane register also
-           0 of phase 1 inverted                                loads in the cycles in which its phase reads nothing. No engine
-                                                                takes the lane word in those cycles, so only power changes.
-24         fecd_buffer.sv line 678, the reset value of upper    upper drives only the top byte of the write data of flag bank 1.
-           for flag bank 1 stuck at 1                           It loads at the bank's input clock together with the write enable
-                                                                and address, so its reset value never reaches a write.
-=========  ===================================================  ==================================================================
+=========  =======================================================  ==============================================================
+mutant     change                                                   result
+=========  =======================================================  ==============================================================
+1          fecd_egress_fifo.sv line 73, core_alive rises without    Caught by core_reset +host_pause, at the fifth nonzero word
+           waiting for the echo of the host side                    after the short core reset (word 7 of the packet it cuts).
+                                                                    With its clock held, the host side never sees core_alive
+                                                                    low. It keeps its read pointer and goes on reading the FIFO
+                                                                    after the core side has cleared its own pointers. With the
+                                                                    host clock running at 1.0 GHz, even the shortest core reset
+                                                                    keeps core_alive low for more than two host cycles, so the
+                                                                    host sees it fall either way.
+13         the test enable of the clock gate of crossbar lane 0 of  Survives. With scan_en at 0 the gate always passes the clock,
+           phase 1 inverted (pin SE of                              and the lane register also loads in the cycles in which its
+           u_crossbar.g_phase[1].g_lane[0].u_clock_gate.u_icg)      phase reads nothing. No engine takes the lane word in those
+                                                                    cycles. With scan_en at 1 the gate follows its enable. The
+                                                                    RTL has no scan chains (scan_out is 0), and the specification
+                                                                    gives the ports no function in test mode, so no run can show
+                                                                    the lane register at a port.
+24         fecd_buffer.sv line 678, the reset value of upper for    Survives in the sign-off. scripts/prove_flag_reset proves
+           flag bank 1 stuck at 1                                   that it changes no write of the flag banks' SRAMs.
+=========  =======================================================  ==============================================================
+
+The check replaces a mutant whose own proof shows that it changes no output, and sets aside one that changes only a RAM's pins while idle, or that shows only when a clock gate's test pin rises where [[inserted]] holds that input at 0 (scan_en and test_mode are held at 0 there). Mutant 24 is of the first kind that is set aside and mutant 13 fits the second by its wording, but the check decided neither. Its proof cuts out kit cells and macros and compares their pins, so for mutant 13 it fails at once on the SE pin of the ICG cell (proofs/proof13.log: "The network has no latches. Running CEC." and then "SATISFIABLE"). The log of the proof for mutant 24 is empty. The analysis that would set them aside, a PDR run over the whole design (proofs/spread13.log and spread24.log), is stopped undecided by its CPU limit of 39 s, in frame 2 for mutant 13 and in frame 4 for mutant 24. Both therefore stay survivors, as in the earlier runs of the check.
+
+``scripts/prove_flag_reset --build DIR`` copies fecd_buffer and its submodules to DIR and adds, in every flag bank, a second set of the bank's input registers with upper reset to 1, clocked by the same gated clock. It flags every cycle in which the bank is accessed (bank_enable, which drives the SRAM's ce_in) while the two write words differ. Yosys reads the copy with the clock gates as the testbench's latch model of the ICG cell, and with the clock, the reset, the test enable, every other input and the SRAMs' read data free in every step. ABC's PDR then proves from a start of zeros that no flag is ever raised. It passed in 14 s (build/mutants-s5/proof, an invariant of 27 clauses). upper drives only the top byte of bank_data, the write word of its SRAM, and the SRAM stores a word only in a cycle with ce_in and we_in, so the mutant changes no SRAM content and no output. With ``--damage`` the clock gate of the bank inputs is enabled only in reset, so the reset values reach every write, and the check failed with a counterexample in frame 3 (build/mutants-s5/proof-damage).
+
+A proof of the same kind was tried for mutant 13 on the whole design, with scan_en and test_mode at 0. It had the inverted gate beside the real one on every lane and a flag for a cycle in which a syndrome unit loads while a lane of its engine's phase differs between the two. ABC's PDR had not decided it after 600 s, with 2,212 flip-flops in the cone (build/mutants-s5/lane), so mutant 13 has neither a test nor a proof.
 
 Known weaknesses
 ================
@@ -115,4 +139,8 @@ Known weaknesses
 * The late clean codewords of the finality run were found by a search with the model over the gaps between rows, and are listed in the generator. A change to the row timing or the schedule moves their ticks. The generator then fails, because it requires all 16 ticks.
 * The bench allows up to 4 words of a packet cut by a core reset to be the expected words before the zeros, a figure taken from the two-stage synchronizer and the output register, since the specification gives no count.
 * The wrap run runs outside sign-off, and the row sequence number of the egress header (modulo 65,536) does not wrap in any run.
+* The run core_reset +host_pause holds clk_host low for about 11 ns. The specification gives clk_host only as 1.0 GHz and neither allows nor excludes a stopped host clock. The run stands for a host clock so much slower than clk_core that a short core reset falls between two host edges.
+* core_reset +host_pause is an extra run, so at a release the mutants check counts 27 of 30 without it.
+* Mutant 13 has no test and no proof. In the final netlist a clock gate whose test input does not follow scan_en is caught by make scan-check, which failed on a netlist with a clock gate's test input tied low.
+* The proof for mutant 24 covers fecd_buffer alone. That upper drives only the write word of its SRAM, and that the SRAM stores a word only with ce_in and we_in, were read from the RTL and the SRAM's simulation model, not proved.
 * Only ENGINES = 2 has vectors. The RTL at 3 and 4 engines was run only in unit tests.
