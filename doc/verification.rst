@@ -126,7 +126,7 @@ The check replaces a mutant whose own proof shows that it changes no output, and
 
 ``scripts/prove_flag_reset --build DIR`` copies fecd_buffer and its submodules to DIR and adds, in every flag bank, a second set of the bank's input registers with upper reset to 1, clocked by the same gated clock. It flags every cycle in which the bank is accessed (bank_enable, which drives the SRAM's ce_in) while the two write words differ. Yosys reads the copy with the clock gates as the testbench's latch model of the ICG cell, and with the clock, the reset, the test enable, every other input and the SRAMs' read data free in every step. ABC's PDR then proves from a start of zeros that no flag is ever raised. It passed in 14 s (build/mutants-s5/proof, an invariant of 27 clauses). upper drives only the top byte of bank_data, the write word of its SRAM, and the SRAM stores a word only in a cycle with ce_in and we_in, so the mutant changes no SRAM content and no output. With ``--damage`` the clock gate of the bank inputs is enabled only in reset, so the reset values reach every write, and the check failed with a counterexample in frame 3 (build/mutants-s5/proof-damage).
 
-A proof of the same kind was tried for mutant 13 on the whole design, with scan_en and test_mode at 0. It had the inverted gate beside the real one on every lane and a flag for a cycle in which a syndrome unit loads while a lane of its engine's phase differs between the two. ABC's PDR had not decided it after 600 s, with 2,212 flip-flops in the cone (build/mutants-s5/lane), so mutant 13 has neither a test nor a proof.
+A proof of the same kind was tried for mutant 13 on the whole design, with scan_en and test_mode at 0. It had the inverted gate beside the real one on every lane and a flag for a cycle in which a syndrome unit loads while a lane of its engine's phase differs between the two. The model of its cone has 15,519 latches, and ABC's PDR had not decided it after 600 s, nor after 1,500 s with signal correspondence applied first (build/mutants-s5/lane), so mutant 13 has neither a test nor a proof.
 
 Known weaknesses
 ================
