@@ -489,7 +489,7 @@ column_class[1] to chosen_bank[5], build/skew (worst)   +17.6 ps  310.8 ps  274.
 
 After the repair the ten worst paths are mostly those of the bank sequencers in u_buffer, with 36 to 38 ps between launch and capture, and the write-back path is the ninth.
 
-``make check-eco`` passes on the final layout of build/skew, with 110,075 nets routed and no router violation. The repair has not yet run in a whole flow from synthesis, and no leaf needed an inserted buffer, so that branch of flow/clock_repair.tcl has not run on a layout. The three leaf nets left in the second round had no size that met the limits. The layout tool's own repair of the tree was not tried again.
+``make check-eco`` passes on the final layout of build/skew, with 110,075 nets routed and no router violation, and ``make equiv`` proves it equal to the RTL. The slack and clocks groups of the sign-off, run alone on that layout (build/skew/signoff-slack), pass with +23.3 ps of setup and +9.7 ps of hold slack, where run 12 had +23.7 and +9.8 ps. The sign-off's clock skew figure falls from 55.1 to 49.0 ps and the clock slew stays at 34.3 ps. The clk_core port registers lie up to 26.5 ps from the mean arrival, against 18.3 ps in run 12 and a limit of 35.7 ps, and which registers set that figure was not looked into. No whole sign-off was run. The repair has not yet run in a whole flow from synthesis, and no leaf needed an inserted buffer, so that branch of flow/clock_repair.tcl has not run on a layout. The three leaf nets left in the second round had no size that met the limits. The layout tool's own repair of the tree was not tried again.
 
 Threshold voltages
 ==================
