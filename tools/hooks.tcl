@@ -12,13 +12,36 @@ proc hook_pre_route {} {
   lappend ::flow(route_setup_options) -few_cells
 }
 
-# clock nets are routed first and give way last in detailed routing
+# clock nets are routed first and give way last in detailed routing: a net with a length bound goes
+# first, and twice its pin spread plus 20 um leaves room for any tree shape while ruling out detours
 proc hook_clock_routes {} {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-      lappend names [$net getName]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
     }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set spread [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+    set_net_routing -max_length [expr {2.0 * $spread + 20.0}] [get_nets [$net getName]]
+    incr count
   }
-  lappend ::flow(clock_route_options) -first_nets $names
+  puts "flow: clock routes: $count clock nets bound to twice their pin spread"
 }
