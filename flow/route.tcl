@@ -23,11 +23,10 @@ report_stage global_route
 filler_placement $tech(fillers)
 global_connect
 
-# detailed routing, clock nets first so that their shape does not follow the signal routes
-set flow(clock_route_options) {}
+# detailed routing, clock nets first so that their shape does not follow the signal routes; the hooks
+# give them a length bound, which the router takes as the reason to route them first
 hook clock_routes
-detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  {*}$flow(clock_route_options)
+detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 hook route
 check_placement
 save_stage routed
