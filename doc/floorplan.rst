@@ -229,6 +229,8 @@ The spare flip-flops stay out of the scan chains. Their clock is tied, so a chai
 
 No clock reaches a spare flip-flop, and both clock trees keep the sink counts of run 12 (11,755 for clk_core and 101 for clk_host). The timer sees each spare flip-flop as an unclocked register. In OpenSTA's check_setup neither the constant on the clock pin nor set_case_analysis or set_disable_timing on it changes that. The D pin is driven by a tie cell, which has no arrival, so it is not an unconstrained endpoint.
 
+The sign-off's timing checks record which register clock pins hold a logic constant before the constraints are read, and do not count those as unclocked. A clock pin held by a tie cell in the netlist is therefore accepted, while one held only by set_case_analysis in the SDC would still count. On the placed DEF of build/spares (``--early``) and on its final layout (``--only timing``) the constrained check passed in both modes, with no register clock pin without a clock and no unconstrained endpoint, and the 80 spare clock pins were listed as tied. The reset exceptions of the SDC take every asynchronous pin of the registers, so they also name the spare flip-flops' RESETN and SETN, and the exceptions check passed with them.
+
 Results
 -------
 
@@ -252,9 +254,13 @@ hold slack of the final layout               +10.1 ps              +10.0 ps
 routed wire length                           1,231,709 um          1,234,088 um
 hold buffers                                 1,141                 1,179
 links between clock nets in the scan chains  691                   662
+sign-off setup slack                         +16.8 ps              +23.7 ps
+sign-off hold slack                          +9.8 ps               +9.8 ps
 ===========================================  ====================  ====================
 
 The spares change the global placement, whose timing estimate ended at a total negative slack of -133.7 ns against -36.7 ns in run 12. The placement repair then stopped at +7.9 ps, short of its 45 ps margin. The later stages recovered most of it, and the final layout keeps 6.4 ps less setup slack than run 12. Every spare keeps its master, place and ties from the floorplan to the final layout.
+
+Equivalence (``make equiv``) passed in 27 s without a change, since the checker compares the outputs and the spare flip-flops reach none. The sign-off of build/spares ran the lvs check and the timing, routing and drc checks in two runs. lvs, slack, clocks, constrained, exceptions, sdc, corners, parasitics, routing and drc passed. electrical failed at one pin at the slow and typical corners: the input of the slew buffer load_slew13196 on the path to egr_data[54] sees 355 ps at the slow corner against the limit of 320 ps. Its driver stands 128 um from it, where run 12 placed the same driver 110 um from its buffer, so the miss comes from the changed placement, not from a spare. ``make scan-check`` passed on the 32 chains of 11,825 flip-flops.
 
 ``make layout-counts`` lists the spare cells of the final layout by master, and fails if a group of reports/spares.txt lacks a cell of the mix or if a spare input is not on a net driven by its tie cell. On copies of the final DEF of build/spares with one spare removed, or with the clock pin of one spare flip-flop taken off its tie net, it fails.
 
