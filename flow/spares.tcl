@@ -6,8 +6,7 @@ set spare_dbu [$spare_block getDbUnitsPerMicron]
 set core [$spare_block getCoreArea]
 set band_low [$core yMin]
 set band_high [$core yMax]
-set row_height [[lindex [$spare_block getRows] 0] getSite]
-set row_height [$row_height getHeight]
+set row_height [[[lindex [$spare_block getRows] 0] getSite] getHeight]
 foreach inst [$spare_block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
