@@ -291,5 +291,61 @@ foreach round {1 2} {
   log_tree "round $round" $bounds
 }
 
+# a capture register that fails setup by a few ps takes its clock later, where the hold of its inputs and
+# the setup of its outputs leave room at both corners; the tree's latest arrival stays the bound
+proc pin_slack {pins kind} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin $kind]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [sta::time_sta_ui $worst]
+}
+
+set late_leaves [dict create]
+foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  set pin [$end endpoint]
+  if {[get_property $pin is_port] || [get_name [$end endpoint_clock]] ne "clk_core"} {
+    continue
+  }
+  set clock_pin [clock_input [get_cells -of_objects $pin]]
+  set net [get_full_name [get_nets -of_objects $clock_pin]]
+  if {![dict exists $leaves $net]} {
+    continue
+  }
+  set need [expr {$flow(clock_repair_setup) - [sta::time_sta_ui [$end slack]]}]
+  if {![dict exists $late_leaves $net] || [dict get $late_leaves $net] < $need} {
+    dict set late_leaves $net $need
+  }
+}
+
+if {[dict size $late_leaves]} {
+  remove_fillers
+  lassign [layout_state] cells_before pins_before
+  global_route -start_incremental
+  set delayed 0
+  dict for {net need} $late_leaves {
+    set sinks [dict get $leaves $net]
+    set cells [get_cells -of_objects $sinks]
+    set inputs [get_pins -of_objects $cells -filter "direction == input"]
+    set outputs [get_pins -of_objects $cells -filter "direction == output"]
+    set room [expr {min([pin_slack $inputs slack_min] - $flow(hold_margin), [pin_slack $outputs slack_max])}]
+    if {$room < $need} {
+      continue
+    }
+    set span [without_derates { leaf_span $sinks }]
+    set change [without_derates { delay_leaf $net $sinks [expr {[lindex $span 0] + $need}] $bounds }]
+    if {[lindex $change 0] ne {}} {
+      incr delayed
+    }
+  }
+  stage_log "clock repair: [dict size $late_leaves] clock nets capture failing setup paths, $delayed delayed"
+  reroute_clock_edits $cells_before $pins_before
+  set spans [without_derates { tree_spans $leaves }]
+  log_tree "setup round" [tree_bounds $spans]
+}
+
 write_path_clocks $paths "after the clock skew repair"
 close $paths

@@ -70,11 +70,13 @@ set flow(setup_margin,route) 10
 set flow(hold_margin) 10
 
 # clock skew repair
-# clk_core skew aimed at in the ECO stage, at the slow corner on the extracted wires, in ps; it leaves room
-# below the 50 ps that keeps 10 ps inside the cap for what the rerouted nets add
-set flow(clock_repair_skew) 45
+# clk_core skew aimed at in the ECO stage, at the slow corner on the extracted wires, in ps; the tree stage's
+# bound, since a setup path into an early register pays the whole spread
+set flow(clock_repair_skew) 30
 # largest clock slew at the sinks of a delayed net, at the slow corner, in ps
 set flow(clock_repair_slew) 45
+# slack that a late capture clock aims to give a failing setup path, in ps
+set flow(clock_repair_setup) 3
 
 # unit regions for global placement, in um
 # nets read by more registers than this serve every unit and do not pull logic into one
