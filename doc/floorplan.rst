@@ -104,10 +104,46 @@ Tap cells stand every 25 um in each row, and the same cell closes each row as an
 Unit placement
 ==============
 
+The units are placed along the data flow. The ingress stands at the west end beside its pins, and each crossbar lane register stands at the mouths of the bank channels that it reads. The engines take the middle band between the two lane rows, the flag banks, the write-back and the scheduler take its middle, and the egress stands at the east end with the whole clk_host domain.
+
+Unit regions
+------------
+
+Global placement keeps each unit in a region of its own, which flow/regions.tcl derives from the places of the memories. The netlist is flat, so the script finds the registers and clock gates of a unit by their hierarchical names and its logic by walking back from the inputs of those registers. A logic cell that only one unit's registers read belongs to that unit. Logic that several units read stays free, so that it can stand between them, and the walk stops at nets read by more than 64 registers (resets and enables), which serve every unit. The bank queues, address logic and write buses of u_buffer have no region and stand along the bank rows beside their memories, and the lane selects of u_crossbar go with their lanes.
+
+The regions lie in the band between the two bank rows. Each is sized for the cell area of its unit at a density of 0.6 (flow(region_density)), against the placement density of 0.70 over the whole core.
+
+=================  ==================================================================
+region             place
+=================  ==================================================================
+ingress            the west end of the band, at least 8 um wide, beside the ingress
+                   pins
+lanes (four)       24 x 10 um at the mouth of the middle channel of each half of a
+                   bank row, shared by the two lanes that read that half
+engine 0, 1        the band between the two lane rows, from the ingress and the egress
+                   to the middle block, in two equal parts
+scheduler          the top of the middle block, above the flag banks
+egress             the east end of the band, the core side, the FIFO and the clk_host
+                   side together
+=================  ==================================================================
+
+The middle block holds the flag banks and is as wide as the flag banks, the scheduler and the write-back need at the region density. It is moved along the band so that the two engines get equal areas, since the egress takes more of the east end than the ingress takes of the west end. The write-back has room there but no region. With a region around the flag banks for it, global placement without timing gave 14% more wire than without (1.153 against 1.012 m, with no regions at all 0.845 m; run 13), while the write-back left free stays over the flag banks by itself. Run 13 also records a region for the 24-way bank read selects below the flag banks, which cost 27 ps at the clock tree stage and is not used.
+
+The regions bind global placement alone. flow/place.tcl removes them before the scan chains are stitched, so that legalization, repair, the clock tree and the hold buffers can use any free site. In run 13 the regions and their contents are:
+
+=================  ======  ==========  ===========  =======
+region             cells   cell area   region area  density
+=================  ======  ==========  ===========  =======
+ingress            867     176 um2     771 um2      0.23
+lanes, each        514     101 um2     240 um2      0.42
+engine 0           22,400  3,116 um2   5,340 um2    0.58
+engine 1           22,370  3,131 um2   5,340 um2    0.59
+scheduler          6,758   993 um2     1,654 um2    0.60
+egress             4,244   927 um2     1,545 um2    0.60
+=================  ======  ==========  ===========  =======
+
 Unit placement check
 --------------------
-
-The units are placed along the data flow. The ingress stands at the west end beside its pins, and each crossbar lane register stands at the mouths of the bank channels that it reads. The engines take the middle band between the two lane rows, the flag banks, the write-back and the scheduler take its middle, and the egress stands at the east end with the whole clk_host domain.
 
 ``make check-floorplan`` holds the placed design to this plan. It finds every flip-flop of the placed DEF by its hierarchical name and gives each unit's register centroid and bounding box, both in full and over the 5th to 95th percentile on each axis, since a few registers by the pins widen the full box. The figures go to the log and to reports/units.tsv in the build folder. The clk_host domain is taken from the DEF's nets. It holds every flip-flop that the clk_host port clocks through buffers and clock gates.
 
@@ -388,6 +424,54 @@ clk_core port registers from the mean arrival, fast    9.2 ps          35.7 ps
 
 The ingress registers thus stay within the window that the port budgets need. The earliest port register is u_buffer.accepted_delay[0], 18.3 ps before the mean of 300 ps at the slow corner.
 
+Skew repair
+-----------
+
+Routing leaves clk_core with more skew than the tree was built for, because the registers nearest the entry arrive earlier and those behind the gated trunk of egress FIFO entry 0 later than estimated (see Budget by level). The ECO stage evens out the leaves on the extracted wires before it repairs setup and hold (flow/clock_repair.tcl). It reads the late arrival of every flip-flop and memory clock pin at both corners without on-chip derates, as ``make clock-report`` does, and groups the pins by the last buffer or clock gate that drives them. A net is delayed when its earliest pin arrives more than ``flow(clock_repair_skew)`` (30 ps, the tree stage's bound) before the latest pin of the tree at the slow corner. The clock buffers and their variants in the other threshold voltages are tried in turn on the net's driver. Of those that lift the earliest pin past that mark, the one that lifts it least is kept. A choice must leave every pin of the net no later than the tree's latest pin at either corner, and the slew at the pins within ``flow(clock_repair_slew)`` (45 ps) at the slow corner. A clock buffer is inserted ahead of the driver only where no size is enough. The changed cells are legalized, their nets are routed again and the layout is extracted, and a second round follows while the skew is above the aim.
+
+ASAP7 has no delay cell, and the steps of the clock buffers are coarse. The figures below were read on the extracted routed layout of run 12 (build/skew) at the driver of clkbuf_leaf_73_clk_core, a BUFx12f in LVT that clocks 25 registers, in a session that is not kept.
+
+===========================================  ============  ============  ==============
+change of the driver                         slow corner   fast corner   slew, slow
+===========================================  ============  ============  ==============
+none (BUFx12f, LVT)                          285.7 ps      175.5 ps      22.8 ps
+BUFx12f in RVT                               +8.3 ps       +3.2 ps       26.7 ps
+BUFx8 in LVT                                 +10.6 ps      +5.8 ps       32.0 ps
+BUFx4 in LVT                                 +21.7 ps      +11.2 ps      53.0 ps
+BUFx8 in LVT inserted ahead                  +24.5 ps      +11.6 ps      22.1 ps
+===========================================  ============  ============  ==============
+
+The repair was first run with a mark of 45 ps on a copy of run 12's routed layout (build/skew), and ``make clock-report`` measured its final layout. In the first round 165 leaf nets started before 292.2 ps, and every one of them took a slower driver. Routing them again moved the earliest register to 288.4 ps, so a second round resized 26 more drivers and found none for 3. No buffer was inserted. The two rounds took the worst hold slack of the flow's own timing from +8.0 to +7.4 ps, and the ECO stage's hold repair then inserted 8 hold buffers and resized one cell.
+
+=========================================  ==========  ==========
+figure                                     run 12      build/skew
+=========================================  ==========  ==========
+clk_core insertion, slow                   337.2 ps    337.2 ps
+clk_core skew, slow                        54.2 ps     47.7 ps
+clk_core insertion, fast                   214.7 ps    214.7 ps
+clk_core skew, fast                        39.8 ps     37.4 ps
+setup slack after the ECO stage            +17.1 ps    +17.6 ps
+hold slack after the ECO stage             +10.0 ps    +10.0 ps
+=========================================  ==========  ==========
+
+The skew at the slow corner leaves 12.3 ps below its cap and the insertion 42.8 ps. The slacks are the flow's own timing at the end of the ECO stage. The latest registers, and hence the insertion delay, are unchanged, since the repair only delays early leaves.
+
+The ECO stage writes the launch and capture clock arrivals of the ten worst setup paths at the slow corner, with derates, before and after the repair to reports/eco_paths.txt, and ``make clock-report`` gives the same table for the final layout. In run 12 the worst path runs from the write-back slot register u_writeback.g_unit[1].g_slot[12].word_bank[2] to u_writeback.write_port[0], and nine of the ten worst paths start at that register. Their capture registers were among the early ones, so the repair relieves them:
+
+======================================================  ========  ========  ========
+path, at the slow corner                                slack     launch    capture
+======================================================  ========  ========  ========
+word_bank[2] to write_port[0], run 12                   +17.1 ps  336.0 ps  265.0 ps
+word_bank[2] to write_port[0], build/skew               +20.5 ps  336.0 ps  267.2 ps
+column_class[1] to chosen_bank[5], build/skew (worst)   +17.6 ps  310.8 ps  274.0 ps
+======================================================  ========  ========  ========
+
+After the repair the ten worst paths are mostly those of the bank sequencers in u_buffer, with 36 to 38 ps between launch and capture, and the write-back path is the ninth.
+
+A last round serves setup. For each register that fails setup at the slow corner after the skew rounds, the net at its clock pin is delayed until the path has ``flow(clock_repair_setup)`` (3 ps) of slack, where the hold slack at the inputs of that net's registers, less the 10 ps hold margin, and the setup slack at their outputs both exceed the delay. The tree's latest pin stays the bound. On the region layouts of run 13 a mark of 30 ps took the ECO stage from -1.7 to +0.4 ps and the setup round alone to +0.9 ps, so the flow uses both.
+
+``make check-eco`` passes on the final layout of build/skew, with 110,075 nets routed and no router violation, and ``make equiv`` proves it equal to the RTL. The slack and clocks groups of the sign-off, run alone on that layout (build/skew/signoff-slack), pass with +23.3 ps of setup and +9.7 ps of hold slack, where run 12 had +23.7 and +9.8 ps. The sign-off's clock skew figure falls from 55.1 to 49.0 ps and the clock slew stays at 34.3 ps. The clk_core port registers lie up to 26.5 ps from the mean arrival, against 18.3 ps in run 12 and a limit of 35.7 ps, and which registers set that figure was not looked into. No whole sign-off was run on build/skew. The release layout of run 14 ran the repair in the whole flow, and its figures are in Results below. The three leaf nets left in the second round had no size that met the limits. The layout tool's own repair of the tree was not tried again.
+
 Clock wire values
 -----------------
 
@@ -427,7 +511,7 @@ signal   21.0, 0.174             28.2, 0.172
 
 With the fitted values, 40.1% of the clock nets longer than 50 um lie within 8% of the extraction, against 29.8%, and the gated branches come to -1.5% at the median. Run 12's tree then reads 318.6 to 352.2 ps, 33.5 ps of skew, against 283.0 to 337.2 ps extracted. The skew error falls from 35.8 to 20.6 ps, but the registers nearest the pin now read 35.8 ps late at the median, because M6 prices the pin wire as well. Neither the via stacks nor the port's slew can be given to the layout tool apart from these values.
 
-The router's detailed routing takes the clock nets as its first nets (the hook clock_routes in the layout tool's hooks), so they are routed first and give way last. Its global routing has no such order, and the clock nets take their layers from set_routing_layers as before.
+The router's detailed routing routes the clock nets first. A net with a length bound goes first and gives way last, so the hook clock_routes (tools/hooks.tcl) bounds each clock net to twice the spread of its pins plus 20 um, which leaves room for any tree shape and rules out long detours. An earlier form of the hook named the clock nets as the router's first nets, and the routed DEF came out byte for byte the same as without it (run 13). Global routing has no such order, and the clock nets take their layers from set_routing_layers as before. On the region placement of run 13 the bound took the routed setup slack from -94.1 to -4.3 ps. Without the bound the bank reads into the egress and write-back selects failed by up to 94.1 ps, and with it they met; the cause was not traced further. The slow-corner skew after routing went from 36.3 to 39.3 ps.
 
 The flow was run from run 12's placement in the layout build/clockrc, which made every figure of the last column. Arrivals and skew are those of ``make clock-report`` on the final layout. The tree-stage estimate reads the new tree at the slow corner without derates, and the correlation figures come from ``make rc-correlation`` at the flow's values.
 
@@ -450,52 +534,6 @@ hold slack after the ECO stage                      +10.0 ps        +10.1 ps
 ==================================================  ==============  ==============
 
 The skew falls by 16.0 ps at the slow corner and 16.6 ps at the fast corner, and the routed tree comes within 4 ps of its estimate at the latest register. The insertion delay grows by 23.9 ps and leaves 18.9 ps below the cap, and the setup slack after the ECO stage falls by 7.4 ps. The extraction still puts the earliest registers 28.1 ps before the estimate, so most of the remaining skew comes from the trunk near the entry. The fitted values do not read the new tree better than the flow's values. On the routed layout of build/clockrc, the placement estimate puts the skew 24.2 ps below the extracted with the fitted values and 13.1 ps with the flow's, and a fit repeated on that layout (``make clock-rc``) fails its skew check. The new tree also stands its root at the pin, with 2.3 um of wire in front of it. The shares of the routing order, the values and the root's place in the gain were not separated, and no sign-off ran on build/clockrc.
-
-Skew repair
------------
-
-Routing leaves clk_core with more skew than the tree was built for, because the registers nearest the entry arrive earlier and those behind the gated trunk of egress FIFO entry 0 later than estimated (see Budget by level). The ECO stage evens out the leaves on the extracted wires before it repairs setup and hold (flow/clock_repair.tcl). It reads the late arrival of every flip-flop and memory clock pin at both corners without on-chip derates, as ``make clock-report`` does, and groups the pins by the last buffer or clock gate that drives them. A net is delayed when its earliest pin arrives more than ``flow(clock_repair_skew)`` (45 ps) before the latest pin of the tree at the slow corner. The clock buffers and their variants in the other threshold voltages are tried in turn on the net's driver. Of those that lift the earliest pin past that mark, the one that lifts it least is kept. A choice must leave every pin of the net no later than the tree's latest pin at either corner, and the slew at the pins within ``flow(clock_repair_slew)`` (45 ps) at the slow corner. A clock buffer is inserted ahead of the driver only where no size is enough. The changed cells are legalized, their nets are routed again and the layout is extracted, and a second round follows while the skew is above the aim.
-
-ASAP7 has no delay cell, and the steps of the clock buffers are coarse. The figures below were read on the extracted routed layout of run 12 (build/skew) at the driver of clkbuf_leaf_73_clk_core, a BUFx12f in LVT that clocks 25 registers, in a session that is not kept.
-
-===========================================  ============  ============  ==============
-change of the driver                         slow corner   fast corner   slew, slow
-===========================================  ============  ============  ==============
-none (BUFx12f, LVT)                          285.7 ps      175.5 ps      22.8 ps
-BUFx12f in RVT                               +8.3 ps       +3.2 ps       26.7 ps
-BUFx8 in LVT                                 +10.6 ps      +5.8 ps       32.0 ps
-BUFx4 in LVT                                 +21.7 ps      +11.2 ps      53.0 ps
-BUFx8 in LVT inserted ahead                  +24.5 ps      +11.6 ps      22.1 ps
-===========================================  ============  ============  ==============
-
-The ECO stage was run on a copy of run 12's routed layout (build/skew), and ``make clock-report`` measured its final layout. In the first round 165 leaf nets started before 292.2 ps, and every one of them took a slower driver. Routing them again moved the earliest register to 288.4 ps, so a second round resized 26 more drivers and found none for 3. No buffer was inserted. The two rounds took the worst hold slack of the flow's own timing from +8.0 to +7.4 ps, and the ECO stage's hold repair then inserted 8 hold buffers and resized one cell.
-
-=========================================  ==========  ==========
-figure                                     run 12      build/skew
-=========================================  ==========  ==========
-clk_core insertion, slow                   337.2 ps    337.2 ps
-clk_core skew, slow                        54.2 ps     47.7 ps
-clk_core insertion, fast                   214.7 ps    214.7 ps
-clk_core skew, fast                        39.8 ps     37.4 ps
-setup slack after the ECO stage            +17.1 ps    +17.6 ps
-hold slack after the ECO stage             +10.0 ps    +10.0 ps
-=========================================  ==========  ==========
-
-The skew at the slow corner leaves 12.3 ps below its cap and the insertion 42.8 ps. The slacks are the flow's own timing at the end of the ECO stage. The latest registers, and hence the insertion delay, are unchanged, since the repair only delays early leaves.
-
-The ECO stage writes the launch and capture clock arrivals of the ten worst setup paths at the slow corner, with derates, before and after the repair to reports/eco_paths.txt, and ``make clock-report`` gives the same table for the final layout. In run 12 the worst path runs from the write-back slot register u_writeback.g_unit[1].g_slot[12].word_bank[2] to u_writeback.write_port[0], and nine of the ten worst paths start at that register. Their capture registers were among the early ones, so the repair relieves them:
-
-======================================================  ========  ========  ========
-path, at the slow corner                                slack     launch    capture
-======================================================  ========  ========  ========
-word_bank[2] to write_port[0], run 12                   +17.1 ps  336.0 ps  265.0 ps
-word_bank[2] to write_port[0], build/skew               +20.5 ps  336.0 ps  267.2 ps
-column_class[1] to chosen_bank[5], build/skew (worst)   +17.6 ps  310.8 ps  274.0 ps
-======================================================  ========  ========  ========
-
-After the repair the ten worst paths are mostly those of the bank sequencers in u_buffer, with 36 to 38 ps between launch and capture, and the write-back path is the ninth.
-
-``make check-eco`` passes on the final layout of build/skew, with 110,075 nets routed and no router violation, and ``make equiv`` proves it equal to the RTL. The slack and clocks groups of the sign-off, run alone on that layout (build/skew/signoff-slack), pass with +23.3 ps of setup and +9.7 ps of hold slack, where run 12 had +23.7 and +9.8 ps. The sign-off's clock skew figure falls from 55.1 to 49.0 ps and the clock slew stays at 34.3 ps. The clk_core port registers lie up to 26.5 ps from the mean arrival, against 18.3 ps in run 12 and a limit of 35.7 ps, and which registers set that figure was not looked into. No whole sign-off was run. The repair has not yet run in a whole flow from synthesis, and no leaf needed an inserted buffer, so that branch of flow/clock_repair.tcl has not run on a layout. The three leaf nets left in the second round had no size that met the limits. The layout tool's own repair of the tree was not tried again.
 
 Threshold voltages
 ==================

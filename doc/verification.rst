@@ -88,12 +88,13 @@ make scan-check           traces all 32 scan chains in the final netlist and shi
 make xcheck               four-state simulation of the RTL and the final netlist from unknown state: no control
                           output unknown after either reset
 make layout-counts        the cells of each master in the final DEF, the GDS and the netlist that the sign-off
-                          writes from the layout agree
+                          writes from the layout agree, and every spare cell group is whole with its inputs
+                          on its tie cells
 scripts/prove_flag_reset  the reset value of upper in the flag banks never reaches a write of their SRAMs,
                           by a proof on fecd_buffer (see Mutants)
 ========================  ========================================================================================
 
-Each of these was seen to fail on a deliberately damaged input (a wrong bank map, a broken decoder, a netlist with a broken chain or a clock gate's test input tied low, a netlist with a control output left undriven, the GDS of a layout before its ECO stage against the DEF after it, where 52 masters differed, and flag banks whose input registers load only in reset).
+Each of these was seen to fail on a deliberately damaged input (a wrong bank map, a broken decoder, a netlist with a broken chain or a clock gate's test input tied low, a netlist with a control output left undriven, the GDS of a layout before its ECO stage against the DEF after it, where 52 masters differed, final DEFs with a spare cell removed or a spare clock pin off its tie, and flag banks whose input registers load only in reset).
 
 Mutants
 =======
