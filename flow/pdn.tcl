@@ -14,6 +14,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.288 -pitch 5.4 -offset 2.7 -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 16.0 -offset 4.0 -starts_with POWER
+# the last ground strap of the pairs lies 13 um below the top of the core, where the drop on VSS passed 2%,
+# so one more ground strap follows it half a pitch above
+set core [[ord::get_db_block] getCoreArea]
+set core_height [expr {[$core dy] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set top_ground [expr {8.0 + 16.0 * floor(($core_height - 8.0 - 0.8) / 16.0)}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 16.0 -offset [expr {$top_ground + 8.0}] -nets VSS -number_of_straps 1
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 16.0 -offset 4.0 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
