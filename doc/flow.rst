@@ -82,7 +82,8 @@ flow/pdn.tcl             nothing                                                
 flow/scan.tcl            nothing                                                          flop swap, stitching by place and again by clock net
 flow/place.tcl           nothing                                                          placement, port buffers, repair, tie cells
 flow/route.tcl           nothing                                                          global route, repair, fill, detailed route
-flow/eco.tcl             nothing                                                          sizing and hold repair on the routed layout
+flow/eco.tcl             nothing                                                          clock skew repair, test input trees, weak drivers of long nets,
+                                                                                          sizing and hold repair in rounds on the routed layout
 flow/gds.py              nothing                                                          the GDS merge
 flow/views.tcl           nothing                                                          abstract, netlist, constraints, models and parasitics
 scripts/check_views      the top's name, port groups and pin edges at its head            the reading of each view and the comparison
@@ -90,7 +91,14 @@ constraints/             its own SDC, which takes its mode from FECD_MODE       
 tools/hooks.tcl          nothing                                                          the layout tool's own settings
 =======================  ===============================================================  ===============================================================
 
-The grid's strap pitches were set for this block's current (doc/floorplan.rst, Power grid), so a block that keeps them checks its own drop. flow/common.tcl's read_constraints reads the SDC for the modes func and shift with FECD_MODE set, and repair_scan_enable lifts the case analysis on a port named scan_en. A block with other modes or another scan enable name changes those two procedures in its own copy.
+The grid's strap pitches were set for this block's current (doc/floorplan.rst, Power grid), so a block that keeps them checks its own drop. flow/common.tcl's read_constraints reads the SDC for the modes func and shift with FECD_MODE set, and repair_test_inputs lifts the case analysis on the test inputs that test_inputs names with their values (test_mode, scan_en and scan_in). A block with other modes or other test input names changes read_constraints and test_inputs in its own copy.
+
+ECO stage
+=========
+
+flow/eco.tcl mends the routed layout on its extracted wires. It first evens out the clock leaves (flow/clock_repair.tcl, doc/floorplan.rst, Skew repair). Then it repairs in rounds. Each round lifts the case analysis on the test inputs and repairs their buffer trees for slew, since the sign-off times the slew on those trees while the earlier stages repair only the scan_en tree. It gives the driver of a net with more than 80 um of wire (flow(long_net)) whose extracted slew passes 256 ps the cell of the same function and threshold voltage with at least twice its drive, sizes cells for setup, buffers where sizing leaves a miss, and repairs hold. Only new and resized cells are legalized, and only the nets whose pins changed or moved are routed again. A round ends with the extraction, and the next round starts while the setup slack is negative, up to three rounds (flow(eco_rounds)).
+
+A net that is routed again can come out slower than the estimate on which it was repaired. The router ran some long nets along M2 and M3 in steps of a few um with a cut at every step, for example a bank read net of 212 um with 124 cuts between M2 and M3, whose wire took 292 ps at the slow corner. The hook long_nets (tools/hooks.tcl) therefore keeps every signal net whose pins spread over more than 80 um to M4 to M7 (flow(long_net_layers)) when the ECO stage routes it again. The same bound for the whole routing stage made global routing 23 ps worse and detailed routing took four times as long (runs 14), so it applies to the ECO stage alone.
 
 Views
 =====

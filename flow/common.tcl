@@ -66,17 +66,27 @@ proc read_constraints {} {
   }
 }
 
-# scan_en is constant in both modes, so the timer gives its buffer tree no slew; the repair sees the
-# tree with the case analysis lifted, which then returns with the values of the constraints
-proc repair_scan_enable {} {
-  foreach {mode value} {func 0 shift 1} {
+# the test inputs are constant in one mode or both, so the timer gives their buffer trees no slew; the repair
+# sees those trees with the case analysis lifted, which then returns with the values of the constraints
+set test_inputs {func {test_mode 0 scan_en 0 scan_in* 0} shift {test_mode 1 scan_en 1}}
+
+proc repair_test_inputs {ports} {
+  dict for {mode values} $::test_inputs {
     set_mode $mode
-    unset_case_analysis [get_ports scan_en]
+    dict for {port value} $values {
+      if {$port in $ports} {
+        unset_case_analysis [get_ports $port]
+      }
+    }
   }
   repair_design
-  foreach {mode value} {func 0 shift 1} {
+  dict for {mode values} $::test_inputs {
     set_mode $mode
-    set_case_analysis $value [get_ports scan_en]
+    dict for {port value} $values {
+      if {$port in $ports} {
+        set_case_analysis $value [get_ports $port]
+      }
+    }
   }
   set_mode func
 }

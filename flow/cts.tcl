@@ -39,7 +39,7 @@ set_parasitics
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $flow(setup_margin,cts)
 repair_timing -hold -hold_margin $flow(hold_margin)
-repair_scan_enable
+repair_test_inputs scan_en
 detailed_placement
 estimate_parasitics -placement
 hook cts

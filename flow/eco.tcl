@@ -48,73 +48,157 @@ hook pre_eco
 
 source [file join $flow_dir clock_repair.tcl]
 
-remove_fillers
-lassign [layout_state] cells_before pins_before
+# long nets that a round routes again stay on the upper layers; the hooks give them those layers
+hook long_nets
 
-# sizing first, buffers only where sizing leaves a miss
-global_route -start_incremental
-repair_timing -setup -setup_margin $flow(setup_margin,route) -skip_pin_swap -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal -skip_last_gasp
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin $flow(setup_margin,route) -skip_pin_swap -skip_gate_cloning
-}
-repair_timing -hold -hold_margin $flow(hold_margin) {*}$flow(eco_hold_options)
+# rounds of repair, each on the extracted wires of the round before, since a net that the router
+# takes anew can come out slower than its estimate
+set round 0
+while {1} {
+  incr round
+  remove_fillers
+  lassign [layout_state] cells_before pins_before
 
-# legalize only new and resized cells
-set edited [changed_cells $cells_before]
-set locked {}
-set movable [dict create]
-foreach inst $edited {
-  dict set movable [$inst getName] 1
-}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  global_route -start_incremental
+
+  # the sign-off times the slew on the test input trees, which the earlier stages repair for scan_en alone
+  repair_test_inputs {test_mode scan_en scan_in*}
+
+  # weak drivers of long nets
+  # the driver of a net with more than flow(long_net) of wire whose slew passes flow(eco_long_net_slew) takes
+  # the cell of the same function and threshold voltage with at least twice its drive, since the repair's
+  # estimates saw such a net within the limit and the router may have given it a long string of vias
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set upsized 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![signal_net $net] || [$net getWire] eq "NULL" ||
+        [[$net getWire] getLength] < $flow(long_net) * $dbu} {
+      continue
+    }
+    set slew 0.0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+      set slew [expr {max($slew, [get_property [get_pins [$iterm getName]] slew_max])}]
+    }
+    if {$driver eq "" || $slew < $flow(eco_long_net_slew) || [$driver isDoNotTouch]} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^([A-Z][A-Z0-9]*)x(p?)(\d+)(p\d+)?(_ASAP7_75t_\w+)$} $master -> family point whole fraction threshold] ||
+        [regexp {^(HB|DFF|SDF|ICG|DHL|DLL|TIE)} $family]} {
+      continue
+    }
+    set drive [expr {$point eq "p" ? "0.$whole" : "$whole.[string range $fraction 1 end]0"}]
+    set choice ""
+    set choice_drive 0.0
+    foreach candidate [[ord::get_db] getLibs] {
+      foreach cell [$candidate getMasters] {
+        set name [$cell getName]
+        if {![regexp "^${family}x(p?)(\\d+)(p\\d+)?${threshold}\$" $name -> point whole fraction] ||
+            [lsearch -exact $tech(dont_use) $name] >= 0} {
+          continue
+        }
+        set size [expr {$point eq "p" ? "0.$whole" : "$whole.[string range $fraction 1 end]0"}]
+        if {$size >= 2.0 * $drive && ($choice eq "" || $size < $choice_drive)} {
+          set choice $name
+          set choice_drive $size
+        }
+      }
+    }
+    if {$choice ne ""} {
+      $driver swapMaster [[ord::get_db] findMaster $choice]
+      incr upsized
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+  stage_log "eco: $upsized drivers of nets over $flow(long_net) um upsized"
 
-# rewire the nets whose pins changed or moved
-set changed [changed_cells $cells_before]
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[signal_net $net]} {
+  # sizing first, buffers only where sizing leaves a miss
+  repair_timing -setup -setup_margin $flow(setup_margin,route) -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin $flow(setup_margin,route) -skip_pin_swap -skip_gate_cloning
+  }
+  repair_timing -hold -hold_margin $flow(hold_margin) {*}$flow(eco_hold_options)
+
+  # legalize only new and resized cells
+  set edited [changed_cells $cells_before]
+  set locked {}
+  set movable [dict create]
+  foreach inst $edited {
+    dict set movable [$inst getName] 1
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # rewire the nets whose pins changed or moved
+  set changed [changed_cells $cells_before]
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[signal_net $net]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[signal_net $net] && (![dict exists $pins_before [$net getName]] ||
+        [dict get $pins_before [$net getName]] != [llength [$net getITerms]] + [llength [$net getBTerms]])} {
       dict set nets [$net getName] $net
     }
   }
-}
-foreach net [[ord::get_db_block] getNets] {
-  if {[signal_net $net] && (![dict exists $pins_before [$net getName]] ||
-      [dict get $pins_before [$net getName]] != [llength [$net getITerms]] + [llength [$net getBTerms]])} {
-    dict set nets [$net getName] $net
+  set removed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  stage_log "eco: [llength $changed] cells changed, wires of $removed of [dict size $nets] touched nets removed"
+  global_route -end_incremental
+
+  # fill goes in ahead of the router, since decap cells placed after it can break spacing to its wires
+  filler_placement $tech(fillers)
+  global_connect
+
+  detailed_route -output_drc $build/reports/eco_round${round}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+  check_placement
+  extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing
+  set figures($round) [worst_slacks]
+  set slack($round) [sta::worst_slack_cmd max]
+  stage_log "eco: round $round, $figures($round)"
+
+  # every round is kept, since routing a few nets again can leave the layout worse than the round before
+  write_db $build/eco_round$round.odb
+  write_def $build/eco_round$round.def
+  report_stage eco_round$round
+  if {$slack($round) >= 0 || $round >= $flow(eco_rounds)} {
+    break
   }
 }
-set removed 0
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
+
+# the round with the best setup slack is the final layout
+set best 1
+foreach kept [array names slack] {
+  if {$slack($kept) > $slack($best)} {
+    set best $kept
   }
 }
-stage_log "eco: [llength $changed] cells changed, wires of $removed of [dict size $nets] touched nets removed"
-global_route -end_incremental
-
-# fill goes in ahead of the router, since decap cells placed after it can break spacing to its wires
-filler_placement $tech(fillers)
-global_connect
-
-detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-check_placement
-save_stage final
-write_def $build/final.def
-
-extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing
-stage_log "eco: after, [worst_slacks]"
-report_stage eco
+foreach {kept final} [list eco_round$best.odb final.odb eco_round$best.def final.def \
+    reports/eco_round${best}_drc.rpt reports/eco_drc.rpt reports/eco_round$best.timing.txt reports/eco.timing.txt \
+    reports/eco_round$best.units.txt reports/eco.units.txt] {
+  file copy -force $build/$kept $build/$final
+}
+stage_log "eco: after, round $best of $round, $figures($best)"

@@ -29,7 +29,7 @@ estimate_parasitics -placement
 
 # setup repair with the placement margin, ahead of the clock tree
 repair_timing -setup -setup_margin $flow(setup_margin,place)
-repair_scan_enable
+repair_test_inputs scan_en
 detailed_placement
 estimate_parasitics -placement
 hook place

@@ -14,7 +14,7 @@ global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin $flow(setup_margin,route) {*}$flow(route_setup_options)
 repair_timing -hold -hold_margin $flow(hold_margin)
-repair_scan_enable
+repair_test_inputs scan_en
 detailed_placement
 global_route -end_incremental
 report_stage global_route

@@ -69,6 +69,14 @@ set flow(setup_margin,cts) 30
 set flow(setup_margin,route) 10
 set flow(hold_margin) 10
 
+# long nets in the ECO stage, in um of pin spread or routed wire: the nets routed again keep to the upper
+# layers, and a driver is upsized where the slew at the pins passes 80% of the libraries' 320 ps limit, in ps
+set flow(long_net) 80
+set flow(long_net_layers) M4-M7
+set flow(eco_long_net_slew) 256
+# rounds of repair and routing in the ECO stage at most
+set flow(eco_rounds) 3
+
 # clock skew repair
 # clk_core skew aimed at in the ECO stage, at the slow corner on the extracted wires, in ps; the tree stage's
 # bound, since a setup path into an early register pays the whole spread
