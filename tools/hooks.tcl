@@ -45,3 +45,24 @@ proc hook_clock_routes {} {
   }
   puts "flow: clock routes: $count clock nets bound to twice their pin spread"
 }
+
+# long signal nets that the ECO stage routes again keep to the layers of flow(long_net_layers), since the
+# router otherwise runs some of them along M2 and M3 in steps of a few um, with a cut at every step
+proc hook_long_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > $::flow(long_net) * $dbu} {
+      lappend nets [$net getName]
+    }
+  }
+  if {[llength $nets]} {
+    set_net_routing -layers $::flow(long_net_layers) [get_nets $nets]
+  }
+  puts "flow: long nets: [llength $nets] signal nets over $::flow(long_net) um kept to $::flow(long_net_layers)"
+}
