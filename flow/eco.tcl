@@ -48,9 +48,6 @@ hook pre_eco
 
 source [file join $flow_dir clock_repair.tcl]
 
-# long nets that a round routes again stay on the upper layers; the hooks give them those layers
-hook long_nets
-
 # rounds of repair, each on the extracted wires of the round before, since a net that the router
 # takes anew can come out slower than its estimate
 set round 0
@@ -167,6 +164,10 @@ while {1} {
     }
   }
   stage_log "eco: [llength $changed] cells changed, wires of $removed of [dict size $nets] touched nets removed"
+
+  # long nets routed again stay on the upper layers; the hooks give them those layers
+  set flow(eco_routed_nets) [dict keys $nets]
+  hook long_nets
   global_route -end_incremental
 
   # fill goes in ahead of the router, since decap cells placed after it can break spacing to its wires
