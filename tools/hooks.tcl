@@ -47,22 +47,22 @@ proc hook_clock_routes {} {
 }
 
 # long signal nets that the ECO stage routes again keep to the layers of flow(long_net_layers), since the
-# router otherwise runs some of them along M2 and M3 in steps of a few um, with a cut at every step
+# router otherwise runs some of them along M2 and M3 in steps of a few um, with a cut at every step; the
+# stage names the nets in flow(eco_routed_nets), and a bound on every long net had the router take all of
+# them anew
 proc hook_long_nets {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-      continue
-    }
+  foreach name $::flow(eco_routed_nets) {
+    set net [$block findNet $name]
     set box [$net getTermBBox]
     if {[$box dx] + [$box dy] > $::flow(long_net) * $dbu} {
-      lappend nets [$net getName]
+      lappend nets $net
     }
   }
-  if {[llength $nets]} {
-    set_net_routing -layers $::flow(long_net_layers) [get_nets $nets]
+  foreach net $nets {
+    set_net_routing -layers $::flow(long_net_layers) [get_nets [$net getName]]
   }
-  puts "flow: long nets: [llength $nets] signal nets over $::flow(long_net) um kept to $::flow(long_net_layers)"
+  puts "flow: long nets: [llength $nets] of [llength $::flow(eco_routed_nets)] nets routed again kept to $::flow(long_net_layers)"
 }
