@@ -58,8 +58,20 @@ while {1} {
 
   global_route -start_incremental
 
-  # the sign-off times the slew on the test input trees, which the earlier stages repair for scan_en alone
+  # the sign-off times the slew on the test input trees, which the earlier stages repair for scan_en alone;
+  # the scan_out buffers stand by the last flip-flop of their chain under dont_touch, so their port nets can
+  # cross the block, and the repair may buffer those nets here
+  set port_buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_out_buffer_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      lappend port_buffers $inst
+    }
+  }
   repair_test_inputs {test_mode scan_en scan_in*}
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 1
+  }
 
   # weak drivers of long nets
   # the driver of a net with more than flow(long_net) of wire whose slew passes flow(eco_long_net_slew) takes
