@@ -80,6 +80,7 @@ M1     rails along the rows                0.018 um
 M2     rails along the rows                0.018 um
 M5     straps                              0.12 um   0.288 um  5.4 um    2.7 um
 M8     straps                              1.6 um    2.4 um    16.0 um   4.0 um
+M8     one ground strap at the top         1.6 um                        176.0 um
 M9     straps, the block's supply pins     1.6 um    2.4 um    16.0 um   4.0 um
 =====  ==================================  ========  ========  ========  ========
 
@@ -94,7 +95,7 @@ M8 to M9          0.114 x 0.114 um      The default V8 arrays are denser than th
 memory M4 to M5   the default           The memories' supply pins run on M4 under the M5 straps.
 ================  ====================  ==============================================================
 
-The stack from M5 to M8 is the only use of M6 and M7 by the grid. The M9 straps run the height of the core. In run 12 there are 18 of them for VDD and 18 for VSS, and the abstract lists them as the supply pins. The M5 pitch of 5.4 um comes from run 05, where the 10.8 um pitch before it left a static drop of 2.16%. Run 12 gives 1.16% (8.1 mV).
+The M8 pairs start at 4 um from the core's south edge, so the last ground strap of the pairs lies at 168 um and the top rows, 13.4 um above it, fed their ground current along the M5 straps. The drop on VSS reached 2.21% there in run 14, in the northeast corner beside the north bank row, where the write-back and its buffers stand. One more ground strap half a pitch above the last one (176 um) takes the top rows to within 5.4 um of ground on M8, while the last supply strap at 180 um already lies 1.4 um below the top. The stack from M5 to M8 is the only use of M6 and M7 by the grid. The M9 straps run the height of the core. In run 12 there are 18 of them for VDD and 18 for VSS, and the abstract lists them as the supply pins. The M5 pitch of 5.4 um comes from run 05, where the 10.8 um pitch before it left a static drop of 2.16%. Run 12 gives 1.16% (8.1 mV).
 
 Taps
 ====
@@ -193,26 +194,27 @@ The egress has 1,903 registers in run 12 (683 egress_core, 1,119 egress_fifo and
 
 The bank read leaves 714 ps less 21.0 ps of clock uncertainty, 26.5 ps of setup and 239.8 ps of memory access, which is about 400 ps for the wire and the 6-way select at the slow corner (run 12, with the memory's derate). Both the memories and the lane registers are behind clock gates, so a lane path pays the full skew cap of 60 ps, and the placement estimate overstates its slack by up to the 50 ps placement margin of the release layout. That leaves 290 ps at placement. On the placed layout of run 12 the worst path into each of the 512 lane bits is fitted by 146 ps plus 0.50 ps per um of Manhattan distance from the memory pin to the register, at placement estimates. The 146 ps are the three levels of the select. Timing alone would allow 288 um from pin to register, and the lanes of run 12 met timing with 130.3 ps of slack at placement although they stood in the middle of the core, so the bound comes from the geometry. The outer channels of a lane lie 46.2 um on either side of the middle one. The two lanes that share them hold 128 bits of about 0.79 um2 each with their select (one SDFHx1 and three AO cells), which is 144 um2 at the placement density, a square of 12 um. Such a square just inside the middle mouth reaches 46.2 + 1.5 x 12 = 64.2 um from the farthest mouth at its far corner, and lane_reach rounds this up to 70 um. The rd_out pins lie in the lowest 18.2 um of each bank, so a south bank's pins lie up to 42.0 um deep in its channel and 6.3 um from the channel's centre line. A bit at the reach is then at most 118 um from its farthest pin, or 205 ps on the fit, which leaves 85 ps of the 290 ps.
 
-The placed layout of run 12 breaks the plan, and ``make check-floorplan`` fails on it with 24 lines, while its other checks pass. Only the ingress keeps its bound.
+The placed layout of run 12 breaks the plan, and ``make check-floorplan`` fails on it with 24 lines, while its other checks pass. Only the ingress keeps its bound. The placed layout of the release run (run 15), built with the unit regions, passes every rule.
 
-===========================================  ================================================  =======================
-rule                                         run 12                                            bound
-===========================================  ================================================  =======================
-ingress centroid                             x = 13.27 um                                      x < 74.76 um
-egress_core registers west of the east end   683 of 683, the westmost at x = 6.56 um           0
-egress_fifo registers west of the east end   818 of 1,119, the westmost at x = 20.93 um        0
-clk_host registers west of the east end      71 of 101, the westmost at x = 26.43 um           0
-engine[0] registers outside the middle band  100 of 1,127, the farthest at y = 140.80 um       0
-engine[1] registers outside the middle band  88 of 1,127, the farthest at y = 164.83 um        0
-overlap of the engines' 90% boxes            x = 241.25 to 245.62 um, y = 70.07 to 136.13 um   none
-writeback centroid                           x = 98.65 um                                      x = 115.42 to 179.31 um
-scheduler centroid                           x = 19.65 um                                      x = 115.42 to 179.31 um
-lane bits beyond the reach                   all 512, the worst of a lane 141.19 to 235.57 um  0
-                                             from its farthest mouth
-lane bits past the band's centre line        20 to 37 in each lane                             0
-===========================================  ================================================  =======================
+===========================================  ===============================================  ===============================  ======================
+rule                                         run 12                                           run 15                           bound
+===========================================  ===============================================  ===============================  ======================
+ingress centroid                             x = 13.27 um                                     x = 6.07 um                      x < 74.76 um
+egress_core registers west of the east end   683 of 683, the westmost at x = 6.56 um          none, the westmost at 276.88 um  0
+egress_fifo registers west of the east end   818 of 1,119, the westmost at x = 20.93 um       none, the westmost at 277.97 um  0
+clk_host registers west of the east end      71 of 101, the westmost at x = 26.43 um          none, the westmost at 289.20 um  0
+engine[0] registers outside the middle band  100 of 1,127, the farthest at y = 140.80 um      none, y = 54.67 to 131.08 um     0
+engine[1] registers outside the middle band  88 of 1,127, the farthest at y = 164.83 um       none, y = 54.67 to 131.08 um     0
+overlap of the engines' 90% boxes            x = 241.25 to 245.62 um, y = 70.07 to 136.13 um  none, x = 12.05 to 78.13 and     none
+                                                                                              211.22 to 274.64 um
+writeback centroid                           x = 98.65 um                                     x = 160.55 um                    x = 115.42 to 179.31 um
+scheduler centroid                           x = 19.65 um                                     x = 147.35 um                    x = 115.42 to 179.31 um
+lane bits beyond the reach                   all 512, the worst of a lane 141.19 to 235.57    none, the worst of a lane 66.20  0
+                                             um from its farthest mouth                       to 68.08 um
+lane bits past the band's centre line        20 to 37 in each lane                            none                             0
+===========================================  ===============================================  ===============================  ======================
 
-Three of the lines that failed:
+Three of the lines that failed on run 12:
 
 .. code-block:: text
 
@@ -220,7 +222,8 @@ Three of the lines that failed:
    FAIL: 818 of 1119 egress_fifo registers stand west of the east end at 249.01 um, the westmost u_egress.u_fifo.staged$_SDFF_PP0_ at x = 20.93 um
    FAIL: the 90% boxes of engine[0] and engine[1] overlap in x = 241.25 to 245.62 um, y = 70.07 to 136.13 um
 
-A copy of the same DEF passes, in which the registers of the egress, the engines, the lanes, the write-back and the scheduler were moved onto grids within the bounds and every other cell was left in place. Its cells overlap, so it shows only that the bounds can be met together. No layout built with unit regions has been checked yet.
+On run 15 the units stand where the plan puts them. The ingress sits at the west edge, engine 0 west and engine 1 east of the middle block, the write-back and the scheduler over the flag banks, and the egress with the whole clk_host domain in the last 15 um of the core. Each lane's bits lie within 21 um of the nearest and 68 um of the farthest mouth of its channels.
+
 
 Spare cells
 ===========

@@ -98,7 +98,7 @@ ECO stage
 
 flow/eco.tcl mends the routed layout on its extracted wires. It first evens out the clock leaves (flow/clock_repair.tcl, doc/floorplan.rst, Skew repair). Then it repairs in rounds. Each round lifts the case analysis on the test inputs and repairs their buffer trees for slew, since the sign-off times the slew on those trees while the earlier stages repair only the scan_en tree. It gives the driver of a net with more than 80 um of wire (flow(long_net)) whose extracted slew passes 256 ps the cell of the same function and threshold voltage with at least twice its drive, sizes cells for setup, buffers where sizing leaves a miss, and repairs hold. Only new and resized cells are legalized, and only the nets whose pins changed or moved are routed again. A round ends with the extraction, and the next round starts while the setup slack is negative, up to three rounds (flow(eco_rounds)).
 
-A net that is routed again can come out slower than the estimate on which it was repaired. The router ran some long nets along M2 and M3 in steps of a few um with a cut at every step, for example a bank read net of 212 um with 124 cuts between M2 and M3, whose wire took 292 ps at the slow corner. The hook long_nets (tools/hooks.tcl) therefore keeps every signal net whose pins spread over more than 80 um to M4 to M7 (flow(long_net_layers)) when the ECO stage routes it again. The same bound for the whole routing stage made global routing 23 ps worse and detailed routing took four times as long (runs 14), so it applies to the ECO stage alone.
+A net that is routed again can come out slower than the estimate on which it was repaired. The router ran some long nets along M2 and M3 in steps of a few um with a cut at every step, for example a bank read net of 212 um with 124 cuts between M2 and M3, whose wire took 292 ps at the slow corner. The hook long_nets (tools/hooks.tcl) therefore keeps each net that a round routes again to M4 to M7 (flow(long_net_layers)) where its pins spread over more than 80 um. The ECO stage names those nets in flow(eco_routed_nets). The same bound on every long net of the routing stage made global routing 24 ps worse and detailed routing four times as long, and on every long net of the ECO stage the router took all 4,011 of them anew (run 14), so it applies only to the nets that a round routes again.
 
 Views
 =====
