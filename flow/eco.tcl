@@ -60,7 +60,7 @@ while {1} {
 
   # the sign-off times the slew on the test input trees, which the earlier stages repair for scan_en alone;
   # the scan_out buffers stand by the last flip-flop of their chain under dont_touch, so their port nets can
-  # cross the block, and the repair may buffer those nets here
+  # cross the block, and the repair may buffer or upsize those nets here
   set port_buffers {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match scan_out_buffer_* [$inst getName]]} {
@@ -69,9 +69,6 @@ while {1} {
     }
   }
   repair_test_inputs {test_mode scan_en scan_in*}
-  foreach inst $port_buffers {
-    $inst setDoNotTouch 1
-  }
 
   # weak drivers of long nets
   # the driver of a net with more than flow(long_net) of wire whose slew passes flow(eco_long_net_slew) takes
@@ -123,6 +120,9 @@ while {1} {
     }
   }
   stage_log "eco: $upsized drivers of nets over $flow(long_net) um upsized"
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 1
+  }
 
   # sizing first, buffers only where sizing leaves a miss
   repair_timing -setup -setup_margin $flow(setup_margin,route) -skip_pin_swap -skip_gate_cloning \
