@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run that decided something. WNS is the worst setup slack at the slow corner and hold the worst hold slack over all corners, unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after. The pictures layout.png, placement.png and congestion.png are those of run 12, made by ``make layout-picture``, and signoff.csv holds run 12's figures, written by the sign-off command's ``--record``.
+Each row is one run that decided something. WNS is the worst setup slack at the slow corner and hold the worst hold slack over all corners, unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after. The pictures layout.png, placement.png and congestion.png are those of run 15, made by ``make layout-picture``, and signoff.csv holds run 15's figures, written by the sign-off command's ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +124,30 @@ Each row is one run that decided something. WNS is the worst setup slack at the 
      - 0
      - 15,673 cells, die 54,749
      - 12-release.rst
+   * - 13
+     - trial layouts with unit regions, spare cells, fitted clock values, clock length bounds and the skew repair, each through the ECO stage, no sign-off
+     - +0.4 (trial h, ECO stage)
+     - n/a
+     - +10.0
+     - 0
+     - not run
+     - n/a
+     - 13-unit-regions.rst
+   * - 14
+     - ``make signoff`` on a clean checkout of ec54bc5, stopped when the disk filled: electrical and ir failed; then grid and ECO trials
+     - +0.4 (flow, ECO stage)
+     - n/a
+     - +10.0
+     - 0 (peak 94.2%)
+     - not run
+     - n/a
+     - 14-release-trials.rst
+   * - 15
+     - release 1.2, ``make signoff`` on a clean checkout of 01924c0, unit regions: SIGNOFF FAIL on one slew 1.7 ps over, rc-correlation missed
+     - +9.5
+     - 0
+     - +9.4
+     - 0 (peak 88.9%)
+     - 0
+     - 15,791 cells, die 54,749
+     - 15-release.rst
