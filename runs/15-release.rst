@@ -1,8 +1,8 @@
-===================
-Run 15: release 1.2
-===================
+=====================================
+Run 15: the first release run of 1.2
+=====================================
 
-Release 1.2 rebuilds the released block with the units placed along the data flow, a clock tree that is repaired on the routed layout, spare cells, one more ground strap and an ECO stage that repairs in rounds. ``make signoff THREADS=6 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit 01924c0. It synthesized the RTL, built the layout through the ECO stage and the GDS, wrote the views, ran the whole sign-off with ``--record``, the project's own checks and the read-back of the views, in 68 minutes 21 seconds. ``make layout-picture`` then drew the pictures of this folder from the same build. The RTL and its synthesis are those of release 1.1.
+Run 15 was the first release run of release 1.2, which rebuilds the released block with the units placed along the data flow, a clock tree that is repaired on the routed layout, spare cells, one more ground strap and an ECO stage that repairs in rounds. ``make signoff THREADS=6 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit 01924c0. It synthesized the RTL, built the layout through the ECO stage and the GDS, wrote the views, ran the whole sign-off with ``--record``, the project's own checks and the read-back of the views, in 68 minutes 21 seconds. ``make layout-picture`` then drew the pictures of this folder from the same build. The RTL and its synthesis are those of release 1.1.
 
 The layout equals, byte for byte in its final DEF, the layout that the same flow built at 6 threads in a scratch build from commit c548df1, from which the committed views were taken. Release 1.1 (run 12) was built again from commit a5790bc at 6 threads for the figures of the first column below, and its flow gave run 12's figures exactly (setup +17.1 ps after the ECO stage, routed wire 1,234,093 um, the same congestion).
 
@@ -123,7 +123,7 @@ The sign-off command gave SIGNOFF FAIL with 29 checks passed and one failed::
     views: pass
     check-views: pass
 
-The slew miss lies on the port net of scan_out[15]. Its buffer stands under dont_touch by the last flip-flop of chain 15, at (284.1, 157.1) um, and drives 351 um of wire, mostly on M6 and M7, to the pin at the south edge. The ECO stage's test input repair lifted the dont_touch and buffered the net of scan_out[14], whose buffer drove 368 um at 343 ps on the layout before, but the flow's timing put scan_out_buffer_15 just within the limit, and the buffer was under dont_touch again when the weak drivers were upsized. The flow after the release commit (14f00d3) keeps the scan_out buffers free through the upsizing as well. A scratch build of that flow at 6 threads upsized 23 drivers in its first round, against 16, and ended the ECO stage at +2.4 ps of setup and +10.0 ps of hold. The miss stands in signoff/pending until a sign-off runs on it.
+The slew miss lies on the port net of scan_out[15]. Its buffer stands under dont_touch by the last flip-flop of chain 15, at (284.1, 157.1) um, and drives 351 um of wire, mostly on M6 and M7, to the pin at the south edge. The ECO stage's test input repair lifted the dont_touch and buffered the net of scan_out[14], whose buffer drove 368 um at 343 ps on the layout before, but the flow's timing put scan_out_buffer_15 just within the limit, and the buffer was under dont_touch again when the weak drivers were upsized. The flow after the release commit (14f00d3) keeps the scan_out buffers free through the upsizing as well. A scratch build of that flow at 6 threads upsized 23 drivers in its first round, against 16, and ended the ECO stage at +2.4 ps of setup and +10.0 ps of hold. The release run of that flow (run 16) passes the electrical check.
 
 rc-correlation missed two targets, both in signoff/pending:
 

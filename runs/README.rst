@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run that decided something. WNS is the worst setup slack at the slow corner and hold the worst hold slack over all corners, unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after. The pictures layout.png, placement.png and congestion.png are those of run 15, made by ``make layout-picture``, and signoff.csv holds run 15's figures, written by the sign-off command's ``--record``.
+Each row is one run that decided something. WNS is the worst setup slack at the slow corner and hold the worst hold slack over all corners, unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after. The pictures layout.png, placement.png and congestion.png are those of run 16, made by ``make layout-picture``, and signoff.csv holds run 16's figures, written by the sign-off command's ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +151,12 @@ Each row is one run that decided something. WNS is the worst setup slack at the 
      - 0
      - 15,791 cells, die 54,749
      - 15-release.rst
+   * - 16
+     - release 1.2, ``make signoff`` on a clean checkout of 57e2b37, scan_out buffers upsized in the ECO stage: SIGNOFF PASS, rc-correlation missed
+     - +8.2
+     - 0
+     - +9.4
+     - 0 (peak 88.9%)
+     - 0
+     - 15,791 cells, die 54,749
+     - 16-release.rst
