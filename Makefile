@@ -33,6 +33,7 @@ help:
 	@echo "make check-selftest   each check run on damaged inputs, where it must fail"
 	@echo "make signoff-early    constraints and taps on the placed design"
 	@echo "make views            hand-off views of the final layout in $(BUILD)/views"
+	@echo "make proofs           proofs that the surviving mutants of the sign-off change no output"
 
 # stamps, renewed only when an input's content changes
 $(STAMPS)/%: FORCE
@@ -301,13 +302,31 @@ check-eco: $(BUILD)/final.odb
 layout-picture: $(BUILD)/final.odb placement-picture congestion-map
 	python3 scripts/picture layout $(BUILD)/final.def --technology $(TECHNOLOGY) --output runs/layout.png > $(BUILD)/layout-picture.log 2>&1
 
+# proofs that mutants of the sign-off that survive its bench change no output, and the same proofs on damaged
+# copies, which must end with a counterexample
+PROOF_BUILD ?= build/proofs
+
+.PHONY: proofs proofs-selftest
+
+proofs:
+	python3 scripts/prove_flag_reset --build $(PROOF_BUILD)/flag-reset
+	python3 scripts/prove_lane_gate --build $(PROOF_BUILD)/lane-gate
+
+proofs-selftest:
+	@mkdir -p $(PROOF_BUILD); for proof in flag_reset lane_gate; do \
+	  python3 scripts/prove_$$proof --build $(PROOF_BUILD)/$$proof-damage --damage > $(PROOF_BUILD)/$$proof-damage.log 2>&1; \
+	  cat $(PROOF_BUILD)/$$proof-damage.log; \
+	  grep -q '^FAIL .* frame [0-9]* of the counterexample' $(PROOF_BUILD)/$$proof-damage.log || \
+	    { echo "proofs-selftest: FAIL: the damaged copy of $$proof gave no counterexample"; exit 1; }; \
+	done
+
 # whole sign-off from a clean checkout, with the project's own checks of the targets it does not measure;
 # fails unless the verdict is PASS or OPEN and every own check passes
 SIGNOFF_BUILD ?= build/signoff/thames_fecd
 SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY := $(SIGNOFF_BUILD).summary
-OWN_CHECKS := scan-check xcheck clock-report rc-correlation check-vt check-floorplan equiv layout-counts
+OWN_CHECKS := scan-check xcheck clock-report rc-correlation check-vt check-floorplan equiv layout-counts proofs
 
 .PHONY: signoff layout-counts
 

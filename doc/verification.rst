@@ -92,9 +92,11 @@ make layout-counts        the cells of each master in the final DEF, the GDS and
                           on its tie cells
 scripts/prove_flag_reset  the reset value of upper in the flag banks never reaches a write of their SRAMs,
                           by a proof on fecd_buffer (see Mutants)
+scripts/prove_lane_gate   with scan_en at 0 an engine's syndrome stage loads only after a cycle in which the
+                          lanes that it takes were clocked, by a proof on the whole block (see Mutants)
 ========================  ========================================================================================
 
-Each of these was seen to fail on a deliberately damaged input (a wrong bank map, a broken decoder, a netlist with a broken chain or a clock gate's test input tied low, a netlist with a control output left undriven, the GDS of a layout before its ECO stage against the DEF after it, where 52 masters differed, final DEFs with a spare cell removed or a spare clock pin off its tie, and flag banks whose input registers load only in reset).
+Each of these was seen to fail on a deliberately damaged input (a wrong bank map, a broken decoder, a netlist with a broken chain or a clock gate's test input tied low, a netlist with a control output left undriven, the GDS of a layout before its ECO stage against the DEF after it, where 52 masters differed, final DEFs with a spare cell removed or a spare clock pin off its tie, flag banks whose input registers load only in reset, and lanes that take the enable of the cycle before).
 
 Mutants
 =======
@@ -112,11 +114,10 @@ mutant     change                                                   result
                                                                     host clock running at 1.0 GHz, even the shortest core reset
                                                                     keeps core_alive low for more than two host cycles, so the
                                                                     host sees it fall either way.
-13         the test enable of the clock gate of crossbar lane 0 of  Survives. With scan_en at 0 the gate always passes the clock,
-           phase 1 inverted (pin SE of                              and the lane register also loads in the cycles in which its
-           u_crossbar.g_phase[1].g_lane[0].u_clock_gate.u_icg)      phase reads nothing. No engine takes the lane word in those
-                                                                    cycles. With scan_en at 1 the gate follows its enable. The
-                                                                    RTL has no scan chains (scan_out is 0), and the specification
+13         the test enable of the clock gate of crossbar lane 0 of  Survives in the sign-off. scripts/prove_lane_gate proves that
+           phase 1 inverted (pin SE of                              it changes no word that an engine takes while scan_en is 0.
+           u_crossbar.g_phase[1].g_lane[0].u_clock_gate.u_icg)      With scan_en at 1 the gate follows its enable, but the RTL
+                                                                    has no scan chains (scan_out is 0) and the specification
                                                                     gives the ports no function in test mode, so no run can show
                                                                     the lane register at a port.
 24         fecd_buffer.sv line 678, the reset value of upper for    Survives in the sign-off. scripts/prove_flag_reset proves
@@ -127,7 +128,9 @@ The check replaces a mutant whose own proof shows that it changes no output, and
 
 ``scripts/prove_flag_reset --build DIR`` copies fecd_buffer and its submodules to DIR and adds, in every flag bank, a second set of the bank's input registers with upper reset to 1, clocked by the same gated clock. It flags every cycle in which the bank is accessed (bank_enable, which drives the SRAM's ce_in) while the two write words differ. Yosys reads the copy with the clock gates as the testbench's latch model of the ICG cell, and with the clock, the reset, the test enable, every other input and the SRAMs' read data free in every step. ABC's PDR then proves from a start of zeros that no flag is ever raised. It passed in 14 s (build/mutants-s5/proof, an invariant of 27 clauses). upper drives only the top byte of bank_data, the write word of its SRAM, and the SRAM stores a word only in a cycle with ce_in and we_in, so the mutant changes no SRAM content and no output. With ``--damage`` the clock gate of the bank inputs is enabled only in reset, so the reset values reach every write, and the check failed with a counterexample in frame 3 (build/mutants-s5/proof-damage).
 
-A proof of the same kind was tried for mutant 13 on the whole design, with scan_en and test_mode at 0. It had the inverted gate beside the real one on every lane and a flag for a cycle in which a syndrome unit loads while a lane of its engine's phase differs between the two. The model of its cone has 15,519 latches, and ABC's PDR had not decided it after 600 s, nor after 1,500 s with signal correspondence applied first (build/mutants-s5/lane), so mutant 13 has neither a test nor a proof.
+With scan_en at 0 the mutant's gate passes the clock in every cycle, so the lane register also loads in the cycles in which its own enable is 0. ``scripts/prove_lane_gate --build DIR`` copies the RTL to DIR and gives each lane register a registered copy of its clock enable, and each engine a flag for a cycle in which its syndrome stage loads (start or collecting, the stage's clock enable) while the lanes of its phase were not clocked in the cycle before. Yosys reads the whole block with the clock gates as the testbench's latch model of the ICG cell, scan_en and test_mode at 0, the clock and the reset free in every step, the SRAMs' read data free, and the scheduler's inputs and slot checks (slot_open, slot_clean, slot_overlap) free, which only adds behaviour. What is left of the model's cone is 207 flip-flops, and ABC's PDR proves from a start of zeros that neither flag is ever raised, in 105 s with an invariant of 4,953 clauses (build/proofs/lane-gate, make proofs). In every cycle in which a syndrome stage loads, the lanes that it takes were therefore clocked at the edge before, and a lane register clocked in every cycle holds the same word there. The lane words reach only the engines' syndrome stages (read from fecd_crossbar, thames_fecd and fecd_engine, not proved), so the mutant changes no output while scan_en is 0. With ``--damage`` the lanes take the enable of the cycle before, and the check failed with a counterexample in frame 67 after 25 s (build/proofs/lane_gate-damage, make proofs-selftest). ``make proofs`` runs both proofs, and ``make signoff`` runs it among its own checks. ``make proofs-selftest`` runs both damaged copies, which must end with a counterexample.
+
+Two earlier forms of the proof for mutant 13 stayed undecided. Each had the mutant's lane register beside the real one and a flag for a syndrome stage that loads while the two differ. With nothing cut, the cone had 15,519 latches, and ABC's PDR had not decided it after 600 s, nor after 1,500 s with signal correspondence applied first (build/mutants-s5/lane). With the scheduler's inputs free the cone still held 5,264 flip-flops, most of them the lane words and syndromes, and PDR had not decided it after 900 s (a scratch run that was not kept). The check on the clock enables alone leaves the data out of the cone.
 
 Known weaknesses
 ================
@@ -142,6 +145,7 @@ Known weaknesses
 * The wrap run runs outside sign-off, and the row sequence number of the egress header (modulo 65,536) does not wrap in any run.
 * The run core_reset +host_pause holds clk_host low for about 11 ns. The specification gives clk_host only as 1.0 GHz and neither allows nor excludes a stopped host clock. The run stands for a host clock so much slower than clk_core that a short core reset falls between two host edges.
 * core_reset +host_pause is an extra run, so at a release the mutants check counts 27 of 30 without it.
-* Mutant 13 has no test and no proof. In the final netlist a clock gate whose test input does not follow scan_en is caught by make scan-check, which failed on a netlist with a clock gate's test input tied low.
+* The proofs for mutants 13 and 24 stand outside the sign-off, which still counts both as survivors. In the final netlist a clock gate whose test input does not follow scan_en is caught by make scan-check, which failed on a netlist with a clock gate's test input tied low.
+* The proof for mutant 13 holds the syndrome stages' loads against the lane clocks. That the lane words reach nothing else was read from the RTL, not proved.
 * The proof for mutant 24 covers fecd_buffer alone. That upper drives only the write word of its SRAM, and that the SRAM stores a word only with ce_in and we_in, were read from the RTL and the SRAM's simulation model, not proved.
 * Only ENGINES = 2 has vectors. The RTL at 3 and 4 engines was run only in unit tests.
