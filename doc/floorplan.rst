@@ -435,6 +435,8 @@ Skew repair
 
 Routing leaves clk_core with more skew than the tree was built for, because the registers nearest the entry arrive earlier and those behind the gated trunk of egress FIFO entry 0 later than estimated (see Budget by level). The ECO stage evens out the leaves on the extracted wires before it repairs setup and hold (flow/clock_repair.tcl). It reads the late arrival of every flip-flop and memory clock pin at both corners without on-chip derates, as ``make clock-report`` does, and groups the pins by the last buffer or clock gate that drives them. A net is delayed when its earliest pin arrives more than ``flow(clock_repair_skew)`` (30 ps, the tree stage's bound) before the latest pin of the tree at the slow corner. The clock buffers and their variants in the other threshold voltages are tried in turn on the net's driver. Of those that lift the earliest pin past that mark, the one that lifts it least is kept. A choice must leave every pin of the net no later than the tree's latest pin at either corner, and the slew at the pins within ``flow(clock_repair_slew)`` (45 ps) at the slow corner. A clock buffer is inserted ahead of the driver only where no size is enough. The changed cells are legalized, their nets are routed again and the layout is extracted, and a second round follows while the skew is above the aim.
 
+Before the early leaves are delayed, the late ones are advanced. A leaf net whose latest sink arrives after ``flow(clock_repair_latest)`` (355 ps at the slow corner) tries the threshold voltage twins of its driver, and for a buffer the other clock buffers. Of those that leave no sink before the tree's earliest at either corner and the slew within 45 ps, it takes the slowest that brings the net within the aim, or else the fastest that gains. Two such rounds run, each followed by legalization, routing and extraction, and the earliest leaves are then delayed to 30 ps below the new latest. The aim lies 25 ps below the cap, since the leaves came out about 6 ps later once the larger drivers were placed and routed, and a lower aim resized more drivers and ended later, because their load slows the clock gates above them (run 17).
+
 ASAP7 has no delay cell, and the steps of the clock buffers are coarse. The figures below were read on the extracted routed layout of run 12 (build/skew) at the driver of clkbuf_leaf_73_clk_core, a BUFx12f in LVT that clocks 25 registers, in a session that is not kept.
 
 ===========================================  ============  ============  ==============

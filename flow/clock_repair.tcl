@@ -185,6 +185,42 @@ proc delay_leaf {net pins threshold bounds} {
   list $choice $best
 }
 
+# a late net takes the slowest driver that brings its sinks within the target, or else the fastest that gains;
+# none may leave a sink before the tree's earliest at either corner or pass the slew bound
+proc better_advance {span best target bounds} {
+  global flow
+  lassign $span slow_first slow_last fast_first - slew
+  lassign $bounds tree_slow_first - tree_fast_first
+  if {$slow_first < $tree_slow_first || $fast_first < $tree_fast_first || $slew > $flow(clock_repair_slew)} {
+    return 0
+  }
+  set best_last [lindex $best 1]
+  if {$slow_last <= $target} {
+    return [expr {$best_last > $target || $slow_last > $best_last}]
+  }
+  expr {$best_last > $target && $slow_last < $best_last}
+}
+
+proc advance_leaf {net pins target bounds} {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+  set master [get_property $driver ref_name]
+  set best [leaf_span $pins]
+  set choice {}
+  foreach cell [delay_cells $master] {
+    replace_cell $driver $cell
+    set span [leaf_span $pins]
+    replace_cell $driver $master
+    if {[better_advance $span $best $target $bounds]} {
+      set best $span
+      set choice $cell
+    }
+  }
+  if {$choice ne {}} {
+    replace_cell $driver $choice
+  }
+  list $choice $best
+}
+
 # only the changed cells are legalized; a threshold voltage twin has the same pins, so its wires stay
 proc reroute_clock_edits {cells_before pins_before} {
   global build tech
@@ -261,6 +297,37 @@ write_path_clocks $paths "before the clock skew repair"
 set spans [without_derates { tree_spans $leaves }]
 set bounds [tree_bounds $spans]
 log_tree "before" $bounds
+
+# the latest leaves first, so that the early ones are then delayed to the lower bound; a second round takes
+# the nets that the first one left late, since larger leaf drivers load the gates above them
+foreach round {1 2} {
+  set late [dict filter $spans script {net span} { expr {[lindex $span 1] > $flow(clock_repair_latest)} }]
+  if {![dict size $late]} {
+    break
+  }
+  remove_fillers
+  lassign [layout_state] cells_before pins_before
+  global_route -start_incremental
+  set changes [without_derates {
+    lmap net [dict keys $late] { advance_leaf $net [dict get $leaves $net] $flow(clock_repair_latest) $bounds }
+  }]
+  set resized [llength [lsearch -all -not -exact [lmap change $changes { lindex $change 0 }] {}]]
+  set short 0
+  foreach change $changes {
+    if {[lindex $change 1 1] > $flow(clock_repair_latest)} {
+      incr short
+    }
+  }
+  stage_log [format "clock repair: late round %d, %d clock nets end after %.1f ps, %d drivers resized, %d still later" \
+    $round [dict size $late] $flow(clock_repair_latest) $resized $short]
+  reroute_clock_edits $cells_before $pins_before
+  set spans [without_derates { tree_spans $leaves }]
+  set bounds [tree_bounds $spans]
+  log_tree "late round $round" $bounds
+  if {!$resized} {
+    break
+  }
+}
 
 # two rounds at most
 foreach round {1 2} {

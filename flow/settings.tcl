@@ -81,7 +81,11 @@ set flow(eco_rounds) 3
 # clk_core skew aimed at in the ECO stage, at the slow corner on the extracted wires, in ps; the tree stage's
 # bound, since a setup path into an early register pays the whole spread
 set flow(clock_repair_skew) 30
-# largest clock slew at the sinks of a delayed net, at the slow corner, in ps
+# latest clk_core arrival aimed at in the ECO stage, at the slow corner on the extracted wires, in ps; 25 ps
+# below the 380 ps cap, since the leaves come out about 6 ps later once the resized drivers are placed and
+# routed; a lower aim resizes more leaf drivers, whose load then slows the clock gates above them
+set flow(clock_repair_latest) 355
+# largest clock slew at the sinks of a delayed or advanced net, at the slow corner, in ps
 set flow(clock_repair_slew) 45
 # slack that a late capture clock aims to give a failing setup path, in ps
 set flow(clock_repair_setup) 3
