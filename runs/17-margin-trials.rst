@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run 17: the clock tree stage margin and the late leaves
-=====================================================
+=======================================================
 
 Run 17 is a set of trials on the release 1.2 layout (run 15), aimed at the clock tree stage margin rule, which 142 endpoints break there, and at the insertion delay, which keeps 12.1 ps below its cap against the 20 ps aimed at. Each trial ran the flow at 6 threads from the release layout's synthesis or from one of its saved stages, on a copy of the repository. Slack is the flow's own at the slow corner, and the rule is judged by ``make rc-correlation`` on the routed layout before the ECO stage.
 
