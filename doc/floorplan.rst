@@ -410,6 +410,7 @@ build/clock, memory gates at memories      340.7 ps    54.5 ps     122.5 ps    2
 run 11, no trunk rule                      327.9 ps    44.9 ps     203.8 ps    29.9 ps     36.9 ps   4,144
 run 12, chains again by clock net          337.2 ps    54.2 ps     214.7 ps    39.8 ps     36.9 ps   1,178
 run 15, unit regions and skew repair       368.0 ps    32.2 ps     237.8 ps    30.6 ps     not read  1,067
+run 18, late leaves advanced               362.8 ps    31.9 ps     235.3 ps    30.1 ps     not read  1,061
 =========================================  ==========  ==========  ==========  ==========  ========  ============
 
 Against the stock tree at the same entry and flow, placing the memory gates takes 10 ps off the insertion delay at the slow corner, 19% of the hold buffers and 8 ps off the leaf slew, with the same skew. Against build/pdnfix the tree is 41 ps later and has 20 ps more skew at the slow corner, and the hold buffers nearly double. Most of those hold buffers stood on scan links between two clock nets, and the chains stitched again by clock net in run 12 leave 1,178 (see Scan). Both corner-entry layouts lose most of the skew in routing, which adds 31 to 36 ps where build/pdnfix gained 11 ps. At the tree stage the stock tree reads 310.9 to 333.8 ps at the corner against 283.1 to 307.0 ps in build/pdnfix, but the two also differ in their wire values and setup margins, so the share of the corner entry is not known.
@@ -428,7 +429,7 @@ clk_core port registers from the mean arrival, fast    9.2 ps          35.7 ps
 
 The ingress registers thus stay within the window that the port budgets need. The earliest port register is u_buffer.accepted_delay[0], 18.3 ps before the mean of 300 ps at the slow corner.
 
-The release layout of run 15 builds the same tree from the unit placement, and the ECO stage evens out its leaves. It ends the ECO stage with +3.7 ps of setup and +10.0 ps of hold in the flow's own timing, and its sign-off gives +9.5 ps of setup and +9.4 ps of hold, a clock slew of 37.7 ps at the typical corner and clk_core port registers within 8.8 ps of the mean arrival at the slow corner. Its insertion delay keeps 12.0 ps below the cap, and its latest registers are the write-back slot words u_writeback.g_unit[0].g_slot[7].word[*] over the flag banks.
+The release layout of run 15 builds the same tree from the unit placement, and the ECO stage evens out its leaves. It ends the ECO stage with +3.7 ps of setup and +10.0 ps of hold in the flow's own timing, and its sign-off gives +9.5 ps of setup and +9.4 ps of hold, a clock slew of 37.7 ps at the typical corner and clk_core port registers within 8.8 ps of the mean arrival at the slow corner. Its insertion delay keeps 12.0 ps below the cap, and its latest registers are the write-back slot words u_writeback.g_unit[0].g_slot[7].word[*] over the flag banks. The release run of commit 4800aaa (run 18) advances those leaves in the ECO stage and gives +11.0 ps of setup and +9.8 ps of hold at sign-off, a clock slew of 37.1 ps and port registers within 8.2 ps of the mean arrival, with the insertion 17.2 ps below the cap.
 
 Skew repair
 -----------
@@ -478,7 +479,7 @@ After the repair the ten worst paths are mostly those of the bank sequencers in 
 
 A last round serves setup. For each register that fails setup at the slow corner after the skew rounds, the net at its clock pin is delayed until the path has ``flow(clock_repair_setup)`` (3 ps) of slack, where the hold slack at the inputs of that net's registers, less the 10 ps hold margin, and the setup slack at their outputs both exceed the delay. The tree's latest pin stays the bound. On the region layouts of run 13 a mark of 30 ps took the ECO stage from -1.7 to +0.4 ps and the setup round alone to +0.9 ps, so the flow uses both.
 
-``make check-eco`` passes on the final layout of build/skew, with 110,075 nets routed and no router violation, and ``make equiv`` proves it equal to the RTL. The slack and clocks groups of the sign-off, run alone on that layout (build/skew/signoff-slack), pass with +23.3 ps of setup and +9.7 ps of hold slack, where run 12 had +23.7 and +9.8 ps. The sign-off's clock skew figure falls from 55.1 to 49.0 ps and the clock slew stays at 34.3 ps. The clk_core port registers lie up to 26.5 ps from the mean arrival, against 18.3 ps in run 12 and a limit of 35.7 ps, and which registers set that figure was not looked into. No whole sign-off was run on build/skew. On the release layout of run 15 the repair took the slow-corner skew from 42.9 ps (325.3 to 368.1 ps) to 32.2 ps in two rounds and a setup round, with 189 drivers resized and 10 buffers inserted, and the fast-corner skew from 35.4 to 30.6 ps. The latest register, and so the insertion of 368.0 ps, stayed where routing left it. The three leaf nets left in the second round had no size that met the limits. The layout tool's own repair of the tree was not tried again.
+``make check-eco`` passes on the final layout of build/skew, with 110,075 nets routed and no router violation, and ``make equiv`` proves it equal to the RTL. The slack and clocks groups of the sign-off, run alone on that layout (build/skew/signoff-slack), pass with +23.3 ps of setup and +9.7 ps of hold slack, where run 12 had +23.7 and +9.8 ps. The sign-off's clock skew figure falls from 55.1 to 49.0 ps and the clock slew stays at 34.3 ps. The clk_core port registers lie up to 26.5 ps from the mean arrival, against 18.3 ps in run 12 and a limit of 35.7 ps, and which registers set that figure was not looked into. No whole sign-off was run on build/skew. On the release layout of run 15 the repair took the slow-corner skew from 42.9 ps (325.3 to 368.1 ps) to 32.2 ps in two rounds and a setup round, with 189 drivers resized and 10 buffers inserted, and the fast-corner skew from 35.4 to 30.6 ps. The latest register, and so the insertion of 368.0 ps, stayed where routing left it. The three leaf nets left in the second round had no size that met the limits. The late rounds that followed in run 18 took the insertion to 362.8 ps (run 17). The layout tool's own repair of the tree was not tried again.
 
 Clock wire values
 -----------------

@@ -101,7 +101,7 @@ Each of these was seen to fail on a deliberately damaged input (a wrong bank map
 Mutants
 =======
 
-``signoff run signoff/thames_fecd.toml --only mutants -j 2`` draws 30 mutants over all modules and 20 in control logic. On commit 60911a7 (build/mutants/s5-final) it caught 28 of the 30 (93.3%, where the bar is 85%) and 20 of the 20 in control logic (100%, bar 70%). Mutants 26 and 28 of the first draw and 96 of the control draw were proved to change no output and were replaced. None was set aside. The twelve runs of design.json, which alone count at a release, catch 27 of the 30 (90.0%) and 20 of the 20. The whole sign-off runs of release 1.2 (runs 15 and 16, commits 01924c0 and 57e2b37) gave the same figures, with mutants 13 and 24 surviving and 26, 28 and 96 proved equivalent, and its faults check caught each of the five deliberate faults by the check or run that signoff/thames_fecd.toml names for it.
+``signoff run signoff/thames_fecd.toml --only mutants -j 2`` draws 30 mutants over all modules and 20 in control logic. On commit 60911a7 (build/mutants/s5-final) it caught 28 of the 30 (93.3%, where the bar is 85%) and 20 of the 20 in control logic (100%, bar 70%). Mutants 26 and 28 of the first draw and 96 of the control draw were proved to change no output and were replaced. None was set aside. The twelve runs of design.json, which alone count at a release, catch 27 of the 30 (90.0%) and 20 of the 20. The whole sign-off runs of release 1.2 (runs 15, 16 and 18, commits 01924c0, 57e2b37 and 4800aaa) gave the same figures, with mutants 13 and 24 surviving and 26, 28 and 96 proved equivalent, and its faults check caught each of the five deliberate faults by the check or run that signoff/thames_fecd.toml names for it.
 
 =========  =======================================================  ==============================================================
 mutant     change                                                   result

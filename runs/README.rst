@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run that decided something. WNS is the worst setup slack at the slow corner and hold the worst hold slack over all corners, unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after. The pictures layout.png, placement.png and congestion.png are those of run 16, made by ``make layout-picture``, and signoff.csv holds run 16's figures, written by the sign-off command's ``--record``.
+Each row is one run that decided something. WNS is the worst setup slack at the slow corner and hold the worst hold slack over all corners, unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after. The pictures layout.png, placement.png and congestion.png are those of run 18, made by ``make layout-picture``, and signoff.csv holds run 18's figures, written by the sign-off command's ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +160,21 @@ Each row is one run that decided something. WNS is the worst setup slack at the 
      - 0
      - 15,791 cells, die 54,749
      - 16-release.rst
+   * - 17
+     - trials at the clock tree stage margin rule (A, B, C) and late leaf rounds in the ECO stage (D), on run 15's layout
+     - A -7.9, C -97.7 routed; D +5.3 after ECO
+     - n/a
+     - D +10.0
+     - B 134% at global route
+     - n/a
+     - as run 15
+     - 17-margin-trials.rst
+   * - 18
+     - release 1.2, ``make signoff`` on a clean checkout of 4800aaa, late clock leaves advanced in the ECO stage: SIGNOFF PASS, rc-correlation missed
+     - +11.0
+     - 0
+     - +9.8
+     - 0 (peak 88.9%)
+     - 0
+     - 15,792 cells, die 54,749
+     - 18-release.rst
