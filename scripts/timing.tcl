@@ -35,8 +35,10 @@ proc verdict {pass text} {
   }
 }
 
+# a database by its place in the build folder, since the build folder itself lies anywhere
 proc database_label {path} {
-  return "$path of [clock format [file mtime $path] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
+  set name [file join {*}[lrange [file split $path] end-1 end]]
+  return "the build's $name of [clock format [file mtime $path] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
 }
 
 # flow settings and procedures, the scratch folder and the thread count
