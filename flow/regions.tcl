@@ -9,18 +9,11 @@ proc dbu {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-# units by the hierarchical names of their registers and clock gates; the lanes go by the half of a
-# bank row that they read
+# units by the hierarchical names of their registers and clock gates; only the ingress and the egress get
+# a region, but every unit seeds the walk below, so that logic that other units also read stays free
 set unit_prefixes {
   u_ingress.                             ingress
-  u_crossbar.g_phase[0].g_lane[0].       lanes_north_west
-  u_crossbar.g_phase[2].g_lane[1].       lanes_north_west
-  u_crossbar.g_phase[0].g_lane[1].       lanes_north_east
-  u_crossbar.g_phase[2].g_lane[0].       lanes_north_east
-  u_crossbar.g_phase[1].g_lane[0].       lanes_south_west
-  u_crossbar.g_phase[3].g_lane[1].       lanes_south_west
-  u_crossbar.g_phase[1].g_lane[1].       lanes_south_east
-  u_crossbar.g_phase[3].g_lane[0].       lanes_south_east
+  u_crossbar.                            crossbar
   g_engine[0].                           engine_0
   g_engine[1].                           engine_1
   u_scheduler.                           scheduler
@@ -127,143 +120,40 @@ foreach inst [$block getInsts] {
   dict set unit_area $unit [expr {[dict get $unit_area $unit] + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# memories by name
-set north {}
-set south {}
-set flag_boxes {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set entry [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-  if {[regexp {u_bank_(\d+)\.u_ram$} [$inst getName] -> number]} {
-    set bank [scan $number %d]
-    if {$bank % 2 == 0} {
-      dict set north $bank $entry
-    } else {
-      dict set south $bank $entry
-    }
-  } else {
-    lappend flag_boxes $entry
-  }
-}
-
+# the band between the bank rows
 set core [$block getCoreArea]
 set core_lx [um [$core xMin]]
 set core_ux [um [$core xMax]]
 set band_low -1e9
-dict for {bank box} $south {
-  set band_low [expr {max($band_low, [lindex $box 3])}]
-}
 set band_high 1e9
-dict for {bank box} $north {
-  set band_high [expr {min($band_high, [lindex $box 1])}]
+foreach inst [$block getInsts] {
+  if {![regexp {u_bank_(\d+)\.u_ram$} [$inst getName] -> number]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[scan $number %d] % 2 == 0} {
+    set band_high [expr {min($band_high, [um [$box yMin]])}]
+  } else {
+    set band_low [expr {max($band_low, [um [$box yMax]])}]
+  }
 }
 set band_low [expr {$band_low + $flow(macro_halo)}]
 set band_high [expr {$band_high - $flow(macro_halo)}]
 
-# pin channel of a bank: the gap between it and the bank that faces it
-proc channel_of {banks bank} {
-  lassign [dict get $banks $bank] lx ly ux uy
-  set best {}
-  dict for {other box} $banks {
-    if {$other == $bank} {
-      continue
-    }
-    set gap_low [expr {min($ux, [lindex $box 2])}]
-    set gap_high [expr {max($lx, [lindex $box 0])}]
-    set width [expr {$gap_high - $gap_low}]
-    if {$width > 1.0 && ($best eq "" || $width < [lindex $best 2])} {
-      set best [list $gap_low $gap_high $width]
-    }
-  }
-  return [lrange $best 0 1]
-}
-
-# a lane reads six banks in three channels of one half of a row, which it shares with the other
-# lane of that half; both registers stand at the mouth of the middle channel, so the farthest read
-# crosses one pair of banks
-set lane_boxes [dict create]
-foreach phase {0 1 2 3} {
-  foreach lane {0 1} {
-    set base [expr {$lane == 0 ? $phase : ($phase + 2) % 4}]
-    set banks [expr {$phase % 2 == 0 ? $north : $south}]
-    set centres {}
-    for {set k 0} {$k < 6} {incr k} {
-      lassign [channel_of $banks [expr {8 * ($k / 2) + $base + 4 * ($k % 2)}]] low high
-      lappend centres [expr {($low + $high) / 2.0}]
-    }
-    set centres [lsort -real -unique $centres]
-    set middle [lindex $centres [expr {[llength $centres] / 2}]]
-    set half [expr {$flow(lane_region_width) / 2.0}]
-    if {$phase % 2 == 0} {
-      set box [list [expr {$middle - $half}] [expr {$band_high - $flow(lane_region_depth)}] [expr {$middle + $half}] $band_high]
-    } else {
-      set box [list [expr {$middle - $half}] $band_low [expr {$middle + $half}] [expr {$band_low + $flow(lane_region_depth)}]]
-    }
-    set side [expr {$phase % 2 == 0 ? "north" : "south"}]
-    set end [expr {$middle < ($core_lx + $core_ux) / 2.0 ? "west" : "east"}]
-    dict set lane_boxes lanes_${side}_$end $box
-  }
-}
-
-# each region is sized for its unit's cells at one density; the ends take the ingress and the egress,
-# the middle block the flag banks with the write-back around them and the scheduler above, and the
-# two engines share what is left of the band between the lane rows
-# the write-back gets room in the middle block but no region: a region around the flag banks made
-# global placement's wires 14% longer, while the write-back left free stays in the middle by itself
+# the ingress and the egress hold the ends of the band beside their pins, each sized for its cells at one
+# density; the other units are placed by timing, which puts each lane register between the two engines
+# that it feeds and each bank read select where its banks' reads converge (doc/floorplan.rst, Unit placement)
 proc unit_area {unit} {
   return [expr {[dict exists $::unit_area $unit] ? [dict get $::unit_area $unit] : 0.0}]
 }
 
-set flag_lx 1e9
-set flag_ux -1e9
-set flag_ly 1e9
-set flag_uy -1e9
-foreach box $flag_boxes {
-  lassign $box lx ly ux uy
-  set flag_lx [expr {min($flag_lx, $lx - $flow(macro_halo))}]
-  set flag_ly [expr {min($flag_ly, $ly - $flow(macro_halo))}]
-  set flag_ux [expr {max($flag_ux, $ux + $flow(macro_halo))}]
-  set flag_uy [expr {max($flag_uy, $uy + $flow(macro_halo))}]
-}
 set density $flow(region_density)
 set band [expr {$band_high - $band_low}]
 set west_ux [expr {$core_lx + max($flow(region_min_width), [unit_area ingress] / $density / $band)}]
 set east_lx [expr {$core_ux - max($flow(region_min_width), [unit_area egress] / $density / $band)}]
-
-set inner_low [expr {$band_low + $flow(lane_region_depth)}]
-set inner_high [expr {$band_high - $flow(lane_region_depth)}]
-set inner [expr {$inner_high - $inner_low}]
-set flag_area [expr {($flag_ux - $flag_lx) * ($flag_uy - $flag_ly)}]
-set middle_width [expr {(([unit_area writeback] + [unit_area scheduler]) / $density + $flag_area) / $inner}]
-set middle_centre [expr {($flag_lx + $flag_ux) / 2.0}]
-set middle_lx [expr {$middle_centre - $middle_width / 2.0}]
-set middle_ux [expr {$middle_centre + $middle_width / 2.0}]
-set scheduler_low [expr {$inner_high - [unit_area scheduler] / $density / $middle_width}]
-if {$scheduler_low < $flag_uy} {
-  error "regions: the scheduler does not fit above the flag banks"
-}
-
-# the engines get equal areas
-set engine_area [expr {(($middle_lx - $west_ux) + ($east_lx - $middle_ux)) / 2.0}]
-set shift [expr {$engine_area - ($middle_lx - $west_ux)}]
-set middle_lx [expr {$middle_lx + $shift}]
-set middle_ux [expr {$middle_ux + $shift}]
-if {$middle_lx > $flag_lx || $middle_ux < $flag_ux} {
-  error "regions: the middle block no longer holds the flag banks"
-}
-
 set regions [dict create \
-  ingress   [list [list $core_lx $band_low $west_ux $band_high]] \
-  egress    [list [list $east_lx $band_low $core_ux $band_high]] \
-  engine_0  [list [list $west_ux $inner_low $middle_lx $inner_high]] \
-  engine_1  [list [list $middle_ux $inner_low $east_lx $inner_high]] \
-  scheduler [list [list $middle_lx $scheduler_low $middle_ux $inner_high]]]
-dict for {unit box} $lane_boxes {
-  dict set regions $unit [list $box]
-}
+  ingress [list [list $core_lx $band_low $west_ux $band_high]] \
+  egress  [list [list $east_lx $band_low $core_ux $band_high]]]
 
 # regions and their members
 set report [open $build/reports/regions.tsv w]

@@ -48,8 +48,9 @@ set flow(place_density) 0.70
 set flow(unit_west_end) 0.25
 set flow(unit_east_end) 0.85
 set flow(unit_middle) 0.22
-# Manhattan distance in um from a lane register to the farthest mouth of its banks' channels
-set flow(lane_reach) 70
+# Manhattan distance in um from a lane register to the farthest mouth of its banks' channels, which the bank
+# read's timing allows (doc/floorplan.rst, Unit placement check)
+set flow(lane_reach) 240
 
 # clock tree
 # clk_core enters 1 um above the core's south edge, in um
@@ -95,5 +96,3 @@ set flow(clock_repair_setup) 3
 set flow(region_wide_net) 64
 set flow(region_density) 0.6
 set flow(region_min_width) 8.0
-set flow(lane_region_width) 24
-set flow(lane_region_depth) 10
