@@ -64,10 +64,10 @@ set flow(scan_host_chains) {31}
 
 # setup margins, in ps
 # each margin covers the worst slack lost to the extraction by the endpoints that its stage left within 20 ps
-# of its worst slack, on the layout of build/rc (doc/floorplan.rst, setup margins)
-set flow(setup_margin,place) 45
+# of its worst slack, on the layout of the unit plan with the margins before these (doc/floorplan.rst, Setup margins)
+set flow(setup_margin,place) 50
 set flow(setup_margin,cts) 30
-set flow(setup_margin,route) 10
+set flow(setup_margin,route) 5
 set flow(hold_margin) 10
 
 # long nets in the ECO stage, in um of pin spread or routed wire: the nets routed again keep to the upper
