@@ -105,48 +105,42 @@ Tap cells stand every 25 um in each row, and the same cell closes each row as an
 Unit placement
 ==============
 
-The units are placed along the data flow. The ingress stands at the west end beside its pins, and each crossbar lane register stands at the mouths of the bank channels that it reads. The engines take the middle band between the two lane rows, the flag banks, the write-back and the scheduler take its middle, and the egress stands at the east end with the whole clk_host domain.
+The units are placed along the data flow. The ingress stands at the west end beside its pins, and the egress at the east end with the whole clk_host domain. Between them, timing-driven placement arranges the crossbar, the engines, the write-back and the scheduler, and each unit ends up where its outputs' loads are.
+
+Each crossbar lane register feeds the phase select of both engines, because with two engines each engine takes every phase in turn. A syndrome register sums the real lane of its phase, which reads the west half of a bank row, and the virtual lane, which reads the east half, so the inputs of every syndrome stage come from both halves. A lane register therefore belongs between the two engines, and the select in front of it carries the bank reads to that point. The engines stand at the two ends of the band, one beside the ingress and one beside the egress, and the eight lanes stand together in the gap between them. The bank read selects of the egress and of the write-back take words from all 24 banks, and they stand near the middle, where those reads converge, while their registers carry the distance to their units. Timing puts the scheduler beside the egress.
+
+Release 1.2 held every unit in a region and put the lane registers at the mouths of their bank channels. One leg of every lane then crossed the middle block to the far engine, and the clock tree stage margin rule broke at 142 endpoints (runs 15 and 18). Run 19 compares the region sets.
 
 Unit regions
 ------------
 
-Global placement keeps each unit in a region of its own, which flow/regions.tcl derives from the places of the memories. The netlist is flat, so the script finds the registers and clock gates of a unit by their hierarchical names and its logic by walking back from the inputs of those registers. A logic cell that only one unit's registers read belongs to that unit. Logic that several units read stays free, so that it can stand between them, and the walk stops at nets read by more than 64 registers (resets and enables), which serve every unit. The bank queues, address logic and write buses of u_buffer have no region and stand along the bank rows beside their memories, and the lane selects of u_crossbar go with their lanes.
+Global placement keeps the ingress and the egress in regions of their own, which flow/regions.tcl derives from the places of the memories. The netlist is flat, so the script finds the registers and clock gates of a unit by their hierarchical names and its logic by walking back from the inputs of those registers. A logic cell that only one unit's registers read belongs to that unit. Logic that several units read stays free, and the walk stops at nets read by more than 64 registers (resets and enables), which serve every unit. The crossbar, the engines, the scheduler and the write-back seed the walk too, although they get no region, so that logic that they share with the ingress or the egress is not pulled to the ends.
 
-The regions lie in the band between the two bank rows. Each is sized for the cell area of its unit at a density of 0.6 (flow(region_density)), against the placement density of 0.70 over the whole core.
+Each region spans the band between the two bank rows and is as wide as its unit's cell area needs at a density of 0.6 (flow(region_density)), and at least 8 um. The placement density over the whole core is 0.70. The regions bind global placement alone. flow/place.tcl removes them before the scan chains are stitched, so that legalization, repair, the clock tree and the hold buffers can use any free site.
 
-=================  ==================================================================
-region             place
-=================  ==================================================================
-ingress            the west end of the band, at least 8 um wide, beside the ingress
-                   pins
-lanes (four)       24 x 10 um at the mouth of the middle channel of each half of a
-                   bank row, shared by the two lanes that read that half
-engine 0, 1        the band between the two lane rows, from the ingress and the egress
-                   to the middle block, in two equal parts
-scheduler          the top of the middle block, above the flag banks
-egress             the east end of the band, the core side, the FIFO and the clk_host
-                   side together
-=================  ==================================================================
+=================  ======  ==========  ===========  =======  ==============================
+region             cells   cell area   region area  density  place
+=================  ======  ==========  ===========  =======  ==============================
+ingress            867     176 um2     771 um2      0.23     x = 2.2 to 10.2 um
+egress             4,244   927 um2     1,545 um2    0.60     x = 276.5 to 292.6 um
+=================  ======  ==========  ===========  =======  ==============================
 
-The middle block holds the flag banks and is as wide as the flag banks, the scheduler and the write-back need at the region density. It is moved along the band so that the two engines get equal areas, since the egress takes more of the east end than the ingress takes of the west end. The write-back has room there but no region. With a region around the flag banks for it, global placement without timing gave 14% more wire than without (1.153 against 1.012 m, with no regions at all 0.845 m; run 13), while the write-back left free stays over the flag banks by itself. Run 13 also records a region for the 24-way bank read selects below the flag banks, which cost 27 ps at the clock tree stage and is not used.
+Both span y = 44.7 to 141.1 um. Run 19 judged five region sets by the wire of global placement without timing and three of them by the flow's timing up to routing. Holding the lanes at the bank mouths cost ten times the lane wire of free lanes and, with the engines free, a bank read into the egress select of 365 ps after routing. Both engines in the middle, one above the other, missed placement by 17 ps. With only the ingress and the egress held, the routed layout met setup by 23.9 ps before the ECO stage, with less wire than release 1.1:
 
-The regions bind global placement alone. flow/place.tcl removes them before the scan chains are stitched, so that legalization, repair, the clock tree and the hold buffers can use any free site. In run 13 the regions and their contents are:
+=====================  ==============  ==============  ==============
+figure                 release 1.1     release 1.2     release 1.3
+=====================  ==============  ==============  ==============
+routed wire            1,234,093 um    1,444,081 um    1,214,451 um
+lane nets              9,254 um        15,689 um       6,003 um
+bank read nets         232,715 um      260,948 um      227,994 um
+=====================  ==============  ==============  ==============
 
-=================  ======  ==========  ===========  =======
-region             cells   cell area   region area  density
-=================  ======  ==========  ===========  =======
-ingress            867     176 um2     771 um2      0.23
-lanes, each        514     101 um2     240 um2      0.42
-engine 0           22,400  3,116 um2   5,340 um2    0.58
-engine 1           22,370  3,131 um2   5,340 um2    0.59
-scheduler          6,758   993 um2     1,654 um2    0.60
-egress             4,244   927 um2     1,545 um2    0.60
-=================  ======  ==========  ===========  =======
+The lane nets are the nets of the 512 lane register outputs, and the bank read nets those of the 1,728 memory read data pins, both in the final DEF of each release's release run (runs 12, 18 and 20).
 
 Unit placement check
 --------------------
 
-``make check-floorplan`` holds the placed design to this plan. It finds every flip-flop of the placed DEF by its hierarchical name and gives each unit's register centroid and bounding box, both in full and over the 5th to 95th percentile on each axis, since a few registers by the pins widen the full box. The figures go to the log and to reports/units.tsv in the build folder. The clk_host domain is taken from the DEF's nets. It holds every flip-flop that the clk_host port clocks through buffers and clock gates.
+``make check-floorplan`` holds the placed design to this plan. It finds every flip-flop of the placed DEF by its hierarchical name and gives each unit's register centroid and bounding box, both in full and over the 5th to 95th percentile on each axis (the 90% box), since a few registers by the pins widen the full box. The figures go to the log and to reports/units.tsv in the build folder. The clk_host domain is taken from the DEF's nets. It holds every flip-flop that the clk_host port clocks through buffers and clock gates.
 
 ===========  =======================================================================
 unit         registers
@@ -163,11 +157,9 @@ clk_host     u_egress.u_host and every other flip-flop on the clk_host clock net
 other        the port row registers of the top level and the core reset synchronizer
 ===========  =======================================================================
 
-In run 12 the clk_host domain holds 101 registers: the 72 of u_egress.u_host, the 27 of the egress FIFO's host side and the 2 of the host reset synchronizer.
+Lane g_phase[q].g_lane[v] reads the six banks 8 floor(k/2) + b + 4 (k mod 2), k = 0 to 5, where b is q for v = 0 and (q + 2) mod 4 for v = 1. They form three facing pairs in one half of one bank row, so each lane reads three pin channels. The check finds each channel between two banks whose pin edges face each other, from the memory's abstract and the banks' orientations. The mouth of a channel is the point on its centre line at the edge of the bank row that faces the middle band. For each lane bit the check gives the Manhattan distance to the nearest and to the farthest mouth of its lane's channels.
 
-Lane g_phase[q].g_lane[v] reads the six banks 8 floor(k/2) + b + 4 (k mod 2), k = 0 to 5, where b is q for v = 0 and (q + 2) mod 4 for v = 1. They form three facing pairs in one half of one bank row, so each lane reads three pin channels, which it shares with one other lane. The check finds each channel between two banks whose pin edges face each other, from the memory's abstract and the banks' orientations. The mouth of a channel is the point on its centre line at the edge of the bank row that faces the middle band. For each lane bit the check gives the Manhattan distance to the nearest and to the farthest mouth of its lane's channels, and for each lane the worst of both.
-
-The bounds are settings of flow/settings.tcl. The figures in um are those of the floorplan of run 12.
+The bounds are settings of flow/settings.tcl, except the rule for the engines. The figures in um are those of the floorplan of the release run (run 20).
 
 =============  ======  =======================================================  =======================
 setting        value   rule                                                     bound
@@ -176,53 +168,41 @@ unit_west_end  0.25    the ingress register centroid lies west of this share    
                        of the core width
 unit_east_end  0.85    every egress_core, egress_fifo and clk_host register     x > 249.01 um
                        lies east of this share of the core width
-unit_middle    0.22    the writeback and scheduler centroids lie within this    x = 115.42 to 179.31 um
-                       share of the core width around the core's centre
-channel_mouth  6.0 um  every engine register lies in the middle band, this far  y = 50.16 to 135.60 um
-                       from both bank rows
-lane_reach     70 um   every lane bit lies within this Manhattan distance of
+(none)                 the engines' 90% boxes lie apart in x, and every lane    the gap between the
+                       bit lies in the gap between them                         engines' boxes
+lane_reach     240 um  every lane bit lies within this Manhattan distance of
                        the farthest mouth of its lane's channels
+unit_middle    0.22    the writeback centroid lies within this share of the     x = 115.42 to 179.31 um
+                       core width around the core's centre
 =============  ======  =======================================================  =======================
 
-Two further rules need no setting. The 90% boxes of the engines must not overlap, and every lane bit must lie on its banks' side of the middle band's centre line (y = 92.88 um in run 12).
+The write-back reads and writes the data banks of both halves and takes the corrections of both engines, so its centroid must lie in the middle. The flag banks span 0.217 of the core width around its centre, and unit_middle is that span rounded up to 0.22. unit_west_end keeps the ingress in the west quarter of the core, next to its ports.
 
-The flag banks of run 12 span x = 116.02 to 178.92 um, which is 62.9 um or 0.217 of the core width around its centre. The write-back writes them and reads and writes the data banks of both halves, and the scheduler serves both engines and the egress. Both centroids must therefore lie over the flag banks, and unit_middle is their span rounded up to 0.22.
+The egress has 1,903 registers (683 egress_core, 1,119 egress_fifo and 101 clk_host), with 694.8 um2 of cell area in run 12. Registers are 29% of the standard cell area of the block, but the egress is mostly FIFO storage, so its logic is taken as large as its registers. It then needs about 1,990 um2 at the placement density of 0.70. East of 0.85 of the core width the band is 43.56 by 96.4 um, which holds the egress with room to spare. The FIFO in that strip also keeps each entry's gated clock net short.
 
-The ingress takes its ports on the west edge between the bank rows and writes the banks of both halves over the shared write buses. unit_west_end keeps its centroid in the west quarter of the core, which ends at x = 74.76 um between the middle channels of the west half (x = 71.39 um north and 84.06 um south), so that the middle stays free for the flag banks, the write-back and the scheduler.
+The lane reach comes from the bank read's timing. The bank read leaves 714 ps less 21.0 ps of clock uncertainty, 26.5 ps of setup and 239.8 ps of memory access, which is about 400 ps for the wire and the 6-way select at the slow corner (run 12, with the memory's derate). Both the memories and the lane registers are behind clock gates, so a lane path pays the full skew cap of 60 ps, and the placement estimate overstates its slack by up to the 50 ps placement margin. That leaves 290 ps at placement. On the placed layout of run 12 the worst path into each of the 512 lane bits is fitted by 146 ps plus 0.50 ps per um of Manhattan distance from the memory pin to the register, at placement estimates. The 146 ps are the three levels of the select, so timing allows 288 um from pin to register. The rd_out pins lie in the lowest 18.2 um of each bank, so a south bank's pins lie up to 42.0 um deep in its channel and 6.3 um from the channel's centre line. A bit 240 um from its farthest mouth is then at most 288 um from its farthest pin.
 
-The egress has 1,903 registers in run 12 (683 egress_core, 1,119 egress_fifo and 101 clk_host), with 694.8 um2 of cell area. Registers are 29% of the standard cell area of the block, but the egress is mostly FIFO storage, so its logic is taken as large as its registers. It then needs about 1,990 um2 at the placement density of 0.70. East of 0.85 of the core width the middle band is 43.56 by 85.44 um (3,722 um2), which holds the egress at 53% and leaves room for the select logic of the east lanes, whose outer channels lie at x = 256.09 um north and 268.76 um south. The FIFO in that strip also keeps each entry's gated clock net short. In run 12 the leaf buffers of entry 0 stood at x = 47, 215 and 252 um (see Budget by level).
-
-The bank read leaves 714 ps less 21.0 ps of clock uncertainty, 26.5 ps of setup and 239.8 ps of memory access, which is about 400 ps for the wire and the 6-way select at the slow corner (run 12, with the memory's derate). Both the memories and the lane registers are behind clock gates, so a lane path pays the full skew cap of 60 ps, and the placement estimate overstates its slack by up to the 50 ps placement margin of the release layout. That leaves 290 ps at placement. On the placed layout of run 12 the worst path into each of the 512 lane bits is fitted by 146 ps plus 0.50 ps per um of Manhattan distance from the memory pin to the register, at placement estimates. The 146 ps are the three levels of the select. Timing alone would allow 288 um from pin to register, and the lanes of run 12 met timing with 130.3 ps of slack at placement although they stood in the middle of the core, so the bound comes from the geometry. The outer channels of a lane lie 46.2 um on either side of the middle one. The two lanes that share them hold 128 bits of about 0.79 um2 each with their select (one SDFHx1 and three AO cells), which is 144 um2 at the placement density, a square of 12 um. Such a square just inside the middle mouth reaches 46.2 + 1.5 x 12 = 64.2 um from the farthest mouth at its far corner, and lane_reach rounds this up to 70 um. The rd_out pins lie in the lowest 18.2 um of each bank, so a south bank's pins lie up to 42.0 um deep in its channel and 6.3 um from the channel's centre line. A bit at the reach is then at most 118 um from its farthest pin, or 205 ps on the fit, which leaves 85 ps of the 290 ps.
-
-The placed layout of run 12 breaks the plan, and ``make check-floorplan`` fails on it with 24 lines, while its other checks pass. Only the ingress keeps its bound. The placed layout of the release run (run 15), built with the unit regions, passes every rule.
+The placed layout of the release 1.2 run (run 15) breaks the plan, and ``make check-floorplan`` fails on it with one line for each of the eight lanes, while its other rules pass. The release run of release 1.3 (run 20) passes every rule.
 
 ===========================================  ===============================================  ===============================  ======================
-rule                                         run 12                                           run 15                           bound
+rule                                         run 15                                           run 20                           bound
 ===========================================  ===============================================  ===============================  ======================
-ingress centroid                             x = 13.27 um                                     x = 6.07 um                      x < 74.76 um
-egress_core registers west of the east end   683 of 683, the westmost at x = 6.56 um          none, the westmost at 276.88 um  0
-egress_fifo registers west of the east end   818 of 1,119, the westmost at x = 20.93 um       none, the westmost at 277.97 um  0
-clk_host registers west of the east end      71 of 101, the westmost at x = 26.43 um          none, the westmost at 289.20 um  0
-engine[0] registers outside the middle band  100 of 1,127, the farthest at y = 140.80 um      none, y = 54.67 to 131.08 um     0
-engine[1] registers outside the middle band  88 of 1,127, the farthest at y = 164.83 um       none, y = 54.67 to 131.08 um     0
-overlap of the engines' 90% boxes            x = 241.25 to 245.62 um, y = 70.07 to 136.13 um  none, x = 12.05 to 78.13 and     none
-                                                                                              211.22 to 274.64 um
-writeback centroid                           x = 98.65 um                                     x = 160.55 um                    x = 115.42 to 179.31 um
-scheduler centroid                           x = 19.65 um                                     x = 147.35 um                    x = 115.42 to 179.31 um
-lane bits beyond the reach                   all 512, the worst of a lane 141.19 to 235.57    none, the worst of a lane 66.20  0
-                                             um from its farthest mouth                       to 68.08 um
-lane bits past the band's centre line        20 to 37 in each lane                            none                             0
+ingress centroid                             x = 6.07 um                                      x = 6.77 um                      x < 74.76 um
+egress, FIFO and clk_host registers west     none, the westmost at 276.88 um                  none, the westmost at 276.72 um  0
+of the east end
+gap between the engines' 90% boxes           x = 78.13 to 211.22 um                           x = 68.47 to 199.71 um           apart
+lane bits outside that gap                   27 to 63 in each lane                            none, x = 98.95 to 191.24 um     0
+lane bits beyond the reach                   none, the worst 68.08 um                         none, the worst 234.94 um        0
+writeback centroid                           x = 160.55 um                                    x = 129.45 um                    x = 115.42 to 179.31 um
 ===========================================  ===============================================  ===============================  ======================
 
-Three of the lines that failed on run 12:
+One of the lines that fail on run 15:
 
 .. code-block:: text
 
-   FAIL: lane g_phase[3].g_lane[0]: 64 bits lie more than 70 um from the farthest mouth of their banks' channels, lane_word[20] 235.57 um
-   FAIL: 818 of 1119 egress_fifo registers stand west of the east end at 249.01 um, the westmost u_egress.u_fifo.staged$_SDFF_PP0_ at x = 20.93 um
-   FAIL: the 90% boxes of engine[0] and engine[1] overlap in x = 241.25 to 245.62 um, y = 70.07 to 136.13 um
+   FAIL: lane g_phase[3].g_lane[0]: 63 bits lie outside the gap between the engines at x = 78.13 to 211.22 um, lane_word[11] by 23.44 um
 
-On run 15 the units stand where the plan puts them. The ingress sits at the west edge, engine 0 west and engine 1 east of the middle block, the write-back and the scheduler over the flag banks, and the egress with the whole clk_host domain in the last 15 um of the core. Each lane's bits lie within 21 um of the nearest and 68 um of the farthest mouth of its channels.
+``make check-selftest`` also moves one lane register to the west end and expects the check to fail.
 
 
 Spare cells
@@ -411,6 +391,7 @@ run 11, no trunk rule                      327.9 ps    44.9 ps     203.8 ps    2
 run 12, chains again by clock net          337.2 ps    54.2 ps     214.7 ps    39.8 ps     36.9 ps   1,178
 run 15, unit regions and skew repair       368.0 ps    32.2 ps     237.8 ps    30.6 ps     not read  1,067
 run 18, late leaves advanced               362.8 ps    31.9 ps     235.3 ps    30.1 ps     not read  1,061
+run 20, units placed by timing             317.0 ps    30.3 ps     196.3 ps    22.0 ps     not read  1,088
 =========================================  ==========  ==========  ==========  ==========  ========  ============
 
 Against the stock tree at the same entry and flow, placing the memory gates takes 10 ps off the insertion delay at the slow corner, 19% of the hold buffers and 8 ps off the leaf slew, with the same skew. Against build/pdnfix the tree is 41 ps later and has 20 ps more skew at the slow corner, and the hold buffers nearly double. Most of those hold buffers stood on scan links between two clock nets, and the chains stitched again by clock net in run 12 leave 1,178 (see Scan). Both corner-entry layouts lose most of the skew in routing, which adds 31 to 36 ps where build/pdnfix gained 11 ps. At the tree stage the stock tree reads 310.9 to 333.8 ps at the corner against 283.1 to 307.0 ps in build/pdnfix, but the two also differ in their wire values and setup margins, so the share of the corner entry is not known.
@@ -430,6 +411,8 @@ clk_core port registers from the mean arrival, fast    9.2 ps          35.7 ps
 The ingress registers thus stay within the window that the port budgets need. The earliest port register is u_buffer.accepted_delay[0], 18.3 ps before the mean of 300 ps at the slow corner.
 
 The release layout of run 15 builds the same tree from the unit placement, and the ECO stage evens out its leaves. It ends the ECO stage with +3.7 ps of setup and +10.0 ps of hold in the flow's own timing, and its sign-off gives +9.5 ps of setup and +9.4 ps of hold, a clock slew of 37.7 ps at the typical corner and clk_core port registers within 8.8 ps of the mean arrival at the slow corner. Its insertion delay keeps 12.0 ps below the cap, and its latest registers are the write-back slot words u_writeback.g_unit[0].g_slot[7].word[*] over the flag banks. The release run of commit 4800aaa (run 18) advances those leaves in the ECO stage and gives +11.0 ps of setup and +9.8 ps of hold at sign-off, a clock slew of 37.1 ps and port registers within 8.2 ps of the mean arrival, with the insertion 17.2 ps below the cap.
+
+Release 1.3 (run 20) builds the same tree on the placement of the new unit plan, where the engines stand at the two ends of the band and the write-back slots over the middle. The tree stage is unchanged. The latest register arrives at 316.8 ps at the slow corner on the routed layout before the ECO stage and at 317.0 ps after it, 63.0 ps below the cap, so no leaf reaches the 355 ps aim of the late rounds and the ECO stage only delays the earliest leaves, which took the skew from 42.0 to 30.3 ps. The latest registers are now lane registers of phase 1 (u_crossbar.g_phase[1].g_lane[0].lane_word[*]) behind their lane clock gate. The sign-off gives +25.8 ps of setup and +9.6 ps of hold, a clock slew of 33.7 ps at the typical corner and clk_core port registers within 4.9 ps of the mean arrival at the slow corner.
 
 Skew repair
 -----------
@@ -554,33 +537,21 @@ Setup margins
 
 Each stage repairs setup against a margin that covers the slack its timing model overstates. ``make rc-correlation`` times every endpoint under each stage's model and on the extraction of the routed layout before the ECO stage, and takes the difference as the slack lost. A stage's repair stops at its margin, so the endpoints that it leaves lowest (within 20 ps of the stage's worst slack) are those that a loss can make fail. Each margin is the worst loss among them, rounded up to 5 ps. At the clock tree a further rule holds: no endpoint that meets the clock tree margin after the tree may fail after routing and extraction, and ``make rc-correlation`` fails when one does.
 
-The margins were derived in run 06 on the layout build/rc (routed at 20:10), which was built with margins of 35, 20 and 5 ps, and the table gives its figures. The percentiles are over the 730 endpoints within 50 ps of failing after extraction, in ps. A negative figure is a gain.
+flow/settings.tcl holds 50, 30 and 5 ps for placement, the clock tree and routing. The table gives them as the release layout of release 1.3 (run 20) derives them, over the 511 endpoints within 50 ps of failing after extraction, in ps. A negative figure is a gain.
 
-==========  =========================================  ======  ===============  ===============  =====  ===============  ======
-stage       timing model                               median  90th percentile  99th percentile  worst  worst of lowest  margin
-==========  =========================================  ======  ===============  ===============  =====  ===============  ======
-placement   ideal clocks, placement estimates          31.2    47.9             95.2             131.1  44.5             45 ps
-clock tree  propagated clocks, placement estimates     6.8     18.1             45.3             123.0  28.3             30 ps
-routing     propagated clocks, global-route estimates  -8.4    -1.1             6.6              65.1   7.1              10 ps
-==========  =========================================  ======  ===============  ===============  =====  ===============  ======
+==========  =========================================  ======  ===============  ===============  =====  ===============  =======  ======
+stage       timing model                               median  90th percentile  99th percentile  worst  worst of lowest  derived  margin
+==========  =========================================  ======  ===============  ===============  =====  ===============  =======  ======
+placement   ideal clocks, placement estimates          37.1    46.6             80.6             101.7  50.1             55 ps    50 ps
+clock tree  propagated clocks, placement estimates     7.8     19.4             33.7             87.1   21.4             25 ps    30 ps
+routing     propagated clocks, global-route estimates  -7.1    -2.0             3.7              55.9   3.7              5 ps     5 ps
+==========  =========================================  ======  ===============  ===============  =====  ===============  =======  ======
 
-The largest losses belong to endpoints that had that much slack at the stage, such as the write data of the memories. u_bank_11 wd_in[57] had +170.4 ps at the clock tree stage and +47.5 ps after extraction, and on the routed database the placement and global-route estimates put it 123 and 65 ps above the extraction. On build/rc no endpoint that met the clock tree margin fails after extraction, and the least extracted slack among them is +3.1 ps.
+No endpoint that meets the 30 ps clock tree margin after the tree fails after routing and extraction, measured before the ECO stage, and the least extracted slack among them is +23.9 ps. Judged with the derived clock tree margin of 25 ps instead, by scripts/rc_correlation on the same layout in trial B2 of run 19, the rule holds as well, with the same least slack. The largest losses belong to endpoints that had that much slack at the stage, such as the bank read selects of the write-back: u_writeback.return_data[27] had +130.3 ps at the clock tree stage and +43.2 ps after extraction.
 
-Part of the clock tree stage's loss comes from the routing stage's own changes rather than from the wires. Timed at placement estimates on both databases, these changes take 5.9 ps at the median and 46.5 ps at worst. Before detailed routing, the routing stage's setup repair sizes all cells together for slack and area, and it slows cells on paths that met. Run 06 traces two endpoints of the layout of 17:25 to this. The routing stage's setup repair has since been limited to cells of failing paths, through an option of the layout tool that the hooks add.
+The margins move by a step from one layout to the next, because each stage repairs to its margin and so sets the endpoints that the next derivation sees. Run 06 derived 45, 30 and 10 ps on the layout build/rc, which had been built with 35, 20 and 5 ps, and those stayed in the flow up to release 1.2: the layouts built with them derived 50, 25 and 5 ps (build/rc2, run 06), 50, 15 and 10 ps (run 09) and 50, 15 and 5 ps (release 1.1, run 12), and run 08, with the margins one step further, lost slack and broke the rule at ing_ready. Release 1.2's unit regions broke the rule at 142 endpoints and derived 60, 65 and 15 ps, and a layout built with those moved the clock tree past its insertion cap (run 17). The unit plan of release 1.3, built with 45, 30 and 10 ps, derived 50, 30 and 5 ps, and the layout built with those (trial B2 of run 19, which run 20 rebuilds) met setup after routing by 23.9 ps against 17.5 ps and kept the rule. It derives 55, 25 and 5 ps in turn. The margins stay at 50, 30 and 5 ps, since the clock tree margin, which the rule uses, covers its derived value, and a further step was not tried. The hold margin is 10 ps at every stage.
 
-flow/settings.tcl holds the margins of the table. Each later layout was built with them, and the derivation moves by a step from one layout to the next: 50, 25 and 5 ps on build/rc2 (run 06), 50, 15 and 10 ps on the layout of run 09, and 50, 15 and 5 ps on the release layout (run 12). Run 08 built a layout with the margins and wire values taken one step further, which lost slack and broke the stage rule at ing_ready, so the margins of run 06 stay. The hold margin is 10 ps at every stage.
-
-On the release layout (run 12), over the 561 endpoints within 50 ps of failing after extraction:
-
-==========  ======  ===============  ===============  =====  ===============  =======
-stage       median  90th percentile  99th percentile  worst  worst of lowest  derived
-==========  ======  ===============  ===============  =====  ===============  =======
-placement   27.1    43.5             95.5             181.1  49.0             50 ps
-clock tree  6.0     19.6             47.9             75.2   10.8             15 ps
-routing     -12.1   -1.4             3.9              40.4   -0.2             5 ps
-==========  ======  ===============  ===============  =====  ===============  =======
-
-No endpoint that meets the 30 ps clock tree margin after the tree fails after routing and extraction, measured before the ECO stage, and the least extracted slack among them is +17.1 ps.
+Part of the clock tree stage's loss comes from the routing stage's own changes rather than from the wires. Timed at placement estimates on both databases, these changes take 0.0 ps at the median and 24.6 ps at worst on run 20. Before detailed routing, the routing stage's setup repair would size all cells together for slack and area and slow cells on paths that met, which run 06 traced on the layout of 17:25. The routing stage's setup repair is therefore limited to cells of failing paths, through an option of the layout tool that the hooks add.
 
 Wire resistance and capacitance
 ===============================
@@ -619,3 +590,5 @@ all signal nets       6,462  63.3%         -0.8%         16.1%
 ====================  =====  ============  ============  ===============
 
 The error of a net splits into the global route's length against the routed length, both priced at the fitted values, and the extracted capacitance per routed um against the fitted value. The second part has the larger spread (standard deviation of the log ratio 0.172 against 0.136), and the two largely cancel (correlation -0.82). Where routing is densest, the global route is 22.6% longer than the routed wire at the median, and the extraction gives 20.6% more per um than the fitted value, through coupling. A value per layer cannot follow the second part: with its median removed, it alone leaves 38.3% of the nets within 8%. Run 06 records three attempts at the cause, and the target stays open in signoff/pending. The best figure is 63.8%, on build/rc2 in run 06, from the same global routes priced by the extraction's own rules.
+
+On the release layout of release 1.3 (run 20) the estimate is within 8% of the extraction on 57.5% of the 6,746 signal nets longer than 50 um, and the estimated worst setup slack lies 7.8 ps from the extracted one. Release 1.2 (run 18) gave 61.9% of 8,557 nets and 0.6 ps. By main layer the share runs from 75.0% on M2 to 53.8% on M5, and by routing density it is lowest in the sparsest third of the nets (51.7%), where the extracted capacitance per routed um spreads most around the fitted value (30.3% at the 90th percentile of the size). The new placement has 1,811 fewer long nets, and the cause of the lower share among those that remain was not traced further. The values of flow/layer_rc.tcl were not fitted again on this layout.

@@ -81,6 +81,7 @@ flow/pdn.tcl             nothing                                                
                                                                                           the M9 supply pins, the via rules, the macro grid
 flow/scan.tcl            nothing                                                          flop swap, stitching by place and again by clock net
 flow/place.tcl           nothing                                                          placement, port buffers, repair, tie cells
+flow/regions.tcl         its units by register name, and which of them get a region       the walk from the registers, the regions' report
 flow/route.tcl           nothing                                                          global route, repair, fill, detailed route
 flow/eco.tcl             nothing                                                          clock skew repair, test input trees, weak drivers of long nets,
                                                                                           sizing and hold repair in rounds on the routed layout

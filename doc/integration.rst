@@ -4,7 +4,7 @@ Integration notes
 
 Thames-FECD is delivered as one hard block, thames_fecd, for each of the eight 50 Gb/s streams of the DSP. The block is 294.732 by 185.76 um, with its signal pins on the west, east and south edges, its supply pins on M9 over the whole block, and two asynchronous clock domains. This page gives what the chip has to provide and what it gets. Port behaviour, packet formats and the outcome of colliding requests are in the interface description (doc/interface.rst).
 
-Unless a figure names another run or build, it comes from run 18, the release run of release 1.2, on the final layout of commit 4800aaa and the views that ``make views`` wrote from it.
+Unless a figure names another run or build, it comes from run 20, the release run of release 1.3, on the final layout of commit e5d57b7 and the views that ``make views`` wrote from it.
 
 Pins
 ====
@@ -51,15 +51,15 @@ Clocks
 
 clk_core (1.4 GHz, 714 ps) enters at the southwest corner. flow/floorplan.tcl places it on the west edge, on the first M4 track at least 1 um (flow(clock_entry)) above the core's south edge, where the DSP's clock spine ends. The south bank row starts one channel east of the corner, so the clock enters the core in the channel west of the south banks. clk_host (1.0 GHz, 1000 ps) enters on the east edge and is asynchronous to clk_core. Each clock feeds one balanced tree over all its registers, clock gates and SRAM clock pins. In shift mode both clocks run at 100 MHz on their own ports.
 
-The timing models carry the insertion delay that the chip sees from each clock pin to the block's registers (min_clock_tree_path and max_clock_tree_path). The figures below are for a rising edge with a 0 ps transition at the pin, without on-chip derates, from the models of run 18. The reference arrivals are those of the port budgets, with the constraints' driving cell at the clock port and the on-chip derates.
+The timing models carry the insertion delay that the chip sees from each clock pin to the block's registers (min_clock_tree_path and max_clock_tree_path). The figures below are for a rising edge with a 0 ps transition at the pin, without on-chip derates, from the models of run 20. The reference arrivals are those of the port budgets, with the constraints' driving cell at the clock port and the on-chip derates.
 
 ========  ======  =================  ===============  ==========================
 clock     corner  earliest register  latest register  reference, early and late
 ========  ======  =================  ===============  ==========================
-clk_core  slow    307.0 ps           354.2 ps         306.4 and 356.3 ps
-clk_core  fast    193.2 ps           230.9 ps         197.4 and 228.1 ps
-clk_host  slow    51.8 ps            58.0 ps          61.4 and 73.8 ps
-clk_host  fast    34.1 ps            38.1 ps          38.2 and 45.2 ps
+clk_core  slow    261.2 ps           308.6 ps         259.7 and 304.0 ps
+clk_core  fast    162.8 ps           192.0 ps         167.9 and 195.2 ps
+clk_host  slow    50.4 ps            57.1 ps          63.1 and 75.3 ps
+clk_host  fast    32.8 ps            37.8 ps          38.6 and 45.5 ps
 ========  ======  =================  ===============  ==========================
 
 Supply
@@ -67,7 +67,7 @@ Supply
 
 The block has one supply, VDD, and one ground, VSS. Both are brought out as M9 straps, which are the block's supply pins: 18 for each net, 1.6 um wide at a 16 um pitch, VDD from x = 5.36 um and VSS from x = 9.36 um, each running from y = 2.151 to 183.609 um. The chip's grid must connect to every strap on M9. The abstract blocks M1 to M7, which carry the block's signals, and M8, which carries its supply mesh, over the whole outline, and it leaves M9 free of obstructions, so the chip's straps can land on the supply pins.
 
-The static drop inside the block is held to 2% of the supply on each rail, with the supply at the block's M9 pins and 1.5 mW in each of the 27 SRAMs. That power holds because each SRAM's clock runs only in cycles with an access (doc/specification.rst, Clocks, resets and modes). The chip's own drop to the M9 pins adds to the block's. In run 18, on the grid with M5 straps at a 5.4 um pitch and one more ground strap on M8 at the top of the core, the drop was 1.53% (10.7 mV) on VDD and 1.59% (11.1 mV) on VSS, both at the clock entry in the southwest corner. Runs 15 and 16, before the ECO stage advanced the latest clock leaves, gave 1.51% and 1.74%. Run 12 had 1.16% (8.1 mV); the unit regions of release 1.2 crowd the middle band more. That analysis took the power of each instance from the workload at the typical corner, which puts 1.9 to 2.2 mW in each SRAM, more than the budget assumes. The drop is an estimate, since the SRAMs' power rests on their Liberty view alone.
+The static drop inside the block is held to 2% of the supply on each rail, with the supply at the block's M9 pins and 1.5 mW in each of the 27 SRAMs. That power holds because each SRAM's clock runs only in cycles with an access (doc/specification.rst, Clocks, resets and modes). The chip's own drop to the M9 pins adds to the block's. In run 20, on the grid with M5 straps at a 5.4 um pitch and one more ground strap on M8 at the top of the core, the drop was 0.91% (6.4 mV) on VDD, at a clock leaf buffer near the north bank row in the west half, and 1.00% (7.0 mV) on VSS, at an input buffer by the west edge. Release 1.2 (run 18) gave 1.53% and 1.59%, with the units held in regions that crowded the middle band, and release 1.1 (run 12) 1.16% (8.1 mV). That analysis took the power of each instance from the workload at the typical corner, which puts 1.9 to 2.2 mW in each SRAM, more than the budget assumes. The drop is an estimate, since the SRAMs' power rests on their Liberty view alone.
 
 Test
 ====
@@ -123,7 +123,7 @@ The two parasitics files come from the platform's extraction rules, which hold a
 
 The abstract and the two timing models are also committed at the root of the repository, as views/thames_fecd.lef, views/thames_fecd_slow.lib and views/thames_fecd_fast.lib. They are generated by ``make views`` from the final layout (flow/views.tcl) and must not be edited by hand, which the first comment line of each file says. flow/views.tcl writes that line in place of the layout tool's own first line, which carries the tool's version, and the files hold no date, host name or build folder. A view built from the same layout therefore equals its committed copy. The sign-off's rebuilt check compares each committed view with the one in views/ of the build folder. Liberty figures may differ by 1% or 0.5 ps, and all other content must be equal. ``make signoff`` runs ``make views`` before the sign-off for that check. The GDS, the netlist, the parasitics, the constraints and the lists are not committed and stay build products of ``make views``.
 
-The committed views come from the release 1.2 layout (run 18, commit 4800aaa). The timing models were written by flow/views.tcl, one corner a session as ``make views`` runs it, from the ECO stage of that flow at 6 threads on the routed layout of run 16 (trial D of run 17), whose final DEF equals run 18's. The abstract is unchanged since run 16. The sign-off's rebuilt check of run 18 found all three equal to the ones that the run built.
+The committed views come from the release 1.3 layout (run 20, commit e5d57b7). The timing models were written by flow/views.tcl, one corner a session as ``make views`` runs it, from the same flow at 6 threads in a scratch build (trial B2 of run 19), whose final DEF equals run 20's. The abstract is unchanged since run 16. The sign-off's rebuilt check of run 20 found all three equal to the ones that the run built.
 
 Checks of the views
 ===================
@@ -144,31 +144,31 @@ A model at the top cannot take the credit for the clock path that a port's regis
 The bounds are these:
 
 - Netlist and parasitics, 0.5 ps. The netlist, the parasitics and the constraints are those of the block's own timing, so only the rounding of the reports (0.01 ps) may differ. A larger difference means a lost net, parasitic or constraint.
-- Timing model, 10 ps, which is the setup margin of the flow's last stage (flow(setup_margin,route)). The flow keeps that margin against the error of its own timing estimates at routing and in the ECO, and a model whose error stays within it hides no more than the block already keeps in reserve. scripts/check_views reads the bound from flow/settings.tcl.
+- Timing model, 5 ps, which is the setup margin of the flow's last stage (flow(setup_margin,route)). The flow keeps that margin against the error of its own timing estimates at routing and in the ECO, and a model whose error stays within it hides no more than the block already keeps in reserve. scripts/check_views reads the bound from flow/settings.tcl.
 
-In run 18, where ``make check-views`` ran as the last part of ``make signoff``, every comparison passed. Slacks are in ps.
+In run 20, where ``make check-views`` ran as the last part of ``make signoff``, every comparison passed. Slacks are in ps.
 
 =======  ===========  =====  ==========  ===============  ==========  ============  ==========
 corner   ports        check  block own   block no credit  model       model diff    netlist
 =======  ===========  =====  ==========  ===============  ==========  ============  ==========
-slow     ingress in   setup  34.30       34.30            34.42       +0.12         34.30
-slow     ingress in   hold   71.95       71.95            71.76       -0.19         71.95
-slow     ingress out  setup  57.96       42.55            42.23       -0.32         57.96
-slow     ingress out  hold   116.74      101.33           101.20      -0.13         116.74
-slow     egress in    setup  268.87      268.87           269.41      +0.54         268.87
-slow     egress in    hold   74.63       74.63            73.85       -0.78         74.63
-slow     egress out   setup  292.69      286.47           285.26      -1.21         292.69
-slow     egress out   hold   116.66      110.23           110.89      +0.66         116.66
-fast     ingress in   setup  149.05      149.05           149.12      +0.07         149.05
-fast     ingress in   hold   22.69       22.69            22.59       -0.10         22.69
-fast     ingress out  setup  190.35      180.39           179.98      -0.41         190.35
-fast     ingress out  hold   56.54       46.59            46.49       -0.10         56.54
-fast     egress in    setup  412.76      412.76           413.20      +0.44         412.76
-fast     egress in    hold   34.22       34.22            33.51       -0.71         34.22
-fast     egress out   setup  441.69      438.47           437.47      -1.00         441.69
-fast     egress out   hold   51.26       47.79            48.34       +0.55         51.26
+slow     ingress in   setup  80.25       80.25            80.36       +0.11         80.25
+slow     ingress in   hold   45.26       45.26            45.05       -0.21         45.26
+slow     ingress out  setup  74.73       61.03            60.52       -0.51         74.73
+slow     ingress out  hold   152.29      138.59           138.37      -0.22         152.29
+slow     egress in    setup  194.21      194.21           194.66      +0.45         194.21
+slow     egress in    hold   66.36       66.36            65.56       -0.80         66.36
+slow     egress out   setup  251.78      245.74           244.55      -1.19         251.78
+slow     egress out   hold   116.44      110.40           111.04      +0.64         116.44
+fast     ingress in   setup  214.62      214.62           214.67      +0.05         214.62
+fast     ingress in   hold   19.93       19.93            19.81       -0.12         19.93
+fast     ingress out  setup  210.81      202.44           202.16      -0.28         210.81
+fast     ingress out  hold   64.40       56.03            55.87       -0.16         64.40
+fast     egress in    setup  380.57      380.57           381.02      +0.45         380.57
+fast     egress in    hold   28.22       28.22            27.59       -0.63         28.22
+fast     egress out   setup  414.55      411.38           410.43      -0.95         414.55
+fast     egress out   hold   51.35       48.18            48.75       +0.57         51.35
 =======  ===========  =====  ==========  ===============  ==========  ============  ==========
 
-The netlist with its parasitics gave the block's own slack in every group. The largest model difference was 1.21 ps, on the setup of the egress outputs at the slow corner. Run 12 had 3.42 ps.
+The netlist with its parasitics gave the block's own slack in every group. The largest model difference was 1.19 ps, on the setup of the egress outputs at the slow corner. Run 18 had 1.21 ps and run 12 3.42 ps.
 
 ``make check-views-selftest`` runs the same check on a copy of the views with egr_ready moved 20 um into the block in the abstract and every setup check of the slow model made 20 ps shorter. It passes only if the check fails on the pin's edge, on the routing and on the model. On the views of run 12 (``make check-views-selftest`` on the release build after the run) it failed on all three: egr_ready was off its edge, global routing stopped on congestion because no track reached the buried pin, and the model differed by +21.19 ps (ingress in) and +22.45 ps (egress in) against the bound of 10 ps. The check also failed when the fast parasitics file was removed, and when the fast model was cut short, which the layout tool could not read.

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run that decided something. WNS is the worst setup slack at the slow corner and hold the worst hold slack over all corners, unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after. The pictures layout.png, placement.png and congestion.png are those of run 18, made by ``make layout-picture``, and signoff.csv holds run 18's figures, written by the sign-off command's ``--record``.
+Each row is one run that decided something. WNS is the worst setup slack at the slow corner and hold the worst hold slack over all corners, unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after. The pictures layout.png, placement.png and congestion.png are those of run 20, made by ``make layout-picture``, and signoff.csv holds run 20's figures, written by the sign-off command's ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +178,21 @@ Each row is one run that decided something. WNS is the worst setup slack at the 
      - 0
      - 15,792 cells, die 54,749
      - 18-release.rst
+   * - 19
+     - trials of unit plans (A engines stacked, L lanes at the bank mouths, B ingress and egress only, B2 B with the derived margins) and of a global-route layer adjustment (B3), from release 1.2's synthesis
+     - A -34.2 at the tree; L -129.4, B +17.5, B2 +23.9, B3 +21.8 routed; B +19.2, B2 +23.7 after ECO
+     - n/a
+     - B2 +10.1
+     - B peak 84.1%, A 90.4% (congestion map)
+     - 0 (B, B2, B3)
+     - not read, die 54,749
+     - 19-unit-plan-trials.rst
+   * - 20
+     - release 1.3, ``make signoff`` on a clean checkout of e5d57b7, only the ingress and the egress in unit regions, margins 50, 30 and 5 ps: SIGNOFF PASS, rc-correlation missed on the wire capacitance alone
+     - +25.8
+     - 0
+     - +9.6
+     - 0 (peak 87.3%)
+     - 0
+     - 15,634 cells, die 54,749
+     - 20-release.rst
