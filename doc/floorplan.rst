@@ -304,7 +304,7 @@ Clock tree
 
 clk_core enters at the southwest corner and clk_host on the east edge. Each clock gets one tree over all its flip-flops and clock gates, built from a BUFx16f root at the pin. The SRAM clock pins hang behind their clock gates on the same tree, so they are balanced with the registers and no separate memory tree leads them.
 
-The registers lie far from the corner entry. The engines stand in the east half of the middle band, the write-back slots, flag banks and scheduler in the middle, the ingress registers and the bank input pool to the west, and the bank rows with their read lanes along the long edges. clk_core drives 4,679 sinks directly: ungated flip-flops and 123 clock gates (ICGx2). The gates clock the other 7,172 flip-flops and all 27 memories, so the deepest branches of the tree lie behind them.
+The registers lie far from the corner entry. In release 1.3 the engines stand at the two ends of the middle band, the lane registers between them near the south bank row, the write-back slots over the middle beside the flag banks, the scheduler by the egress at the east end, and the bank queues along the bank rows (see Unit placement). clk_core drives 4,679 sinks directly: ungated flip-flops and 123 clock gates (ICGx2). The gates clock the other 7,172 flip-flops and all 27 memories, so the deepest branches of the tree lie behind them.
 
 Structure
 ---------
