@@ -21,7 +21,7 @@ LAYOUT_ENV := FLOW_BUILD=$(BUILD) FLOW_TECHNOLOGY=$(TECHNOLOGY) FLOW_SDC=$(SDC) 
 	FLOW_NETLIST=$(NETLIST) FLOW_HOOKS=$(LAYOUT_HOOKS)
 
 .PHONY: help technology synth synth-counts floorplan pdn place cts route gds pictures \
-	check-floorplan check-vt check-selftest signoff-early FORCE
+	check-floorplan check-vt check-selftest signoff-early net-lengths FORCE
 
 help:
 	@echo "make synth            synthesis at ENGINES=$(ENGINES)"
@@ -30,6 +30,7 @@ help:
 	@echo "make pictures         pictures of the placed and routed design"
 	@echo "make check-floorplan  floorplan, scan and layer targets on the placed design"
 	@echo "make check-vt         SLVT share of the final layout"
+	@echo "make net-lengths      routed wire of the lane and bank read nets, cuts of the long nets"
 	@echo "make check-selftest   each check run on damaged inputs, where it must fail"
 	@echo "make signoff-early    constraints and taps on the placed design"
 	@echo "make views            hand-off views of the final layout in $(BUILD)/views"
@@ -145,6 +146,10 @@ check-floorplan: $(BUILD)/placed.odb
 
 check-vt: $(BUILD)/final.odb
 	python3 scripts/check_vt_share $(BUILD)/final.def
+
+# routed wire of the final layout, of the lane and bank read nets, and the cuts of the long nets
+net-lengths: $(BUILD)/final.odb
+	python3 scripts/net_lengths $(BUILD)/final.def
 
 check-selftest: $(BUILD)/placed.odb
 	bash scripts/check_selftest $(BUILD)

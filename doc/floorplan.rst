@@ -135,7 +135,7 @@ lane nets              9,254 um        15,689 um       6,003 um
 bank read nets         232,715 um      260,948 um      227,994 um
 =====================  ==============  ==============  ==============
 
-The lane nets are the nets of the 512 lane register outputs, and the bank read nets those of the 1,728 memory read data pins, both in the final DEF of each release's release run (runs 12, 18 and 20).
+The lane nets are the nets of the 512 lane register outputs, and the bank read nets those of the 1,728 memory read data pins, both in the final DEF of each release's release run (runs 12, 18 and 20); the figures of release 1.3 come from ``make net-lengths``.
 
 Unit placement check
 --------------------

@@ -98,16 +98,16 @@ Keeping a quarter of the tracks of M2 to M7 out of global routing (set_global_ro
 figure                                          run 15           run 15 with      trial B2         trial B3, B2
                                                                  the adjustment                    with it
 ==============================================  ===============  ===============  ===============  ===============
-nets over 80 um of routed wire                  4,744            not counted      3,672            3,733
-cuts per 100 um, median / 90th percentile       51.8 / 96.3      47.9 / 94.0      39.1 / 96.7      41.5 / 91.9
-routed wire                                     1,443,228 um     1,479,329 um     1,214,354 um     1,220,763 um
+nets over 80 um of routed wire                  4,836            5,037            3,672            3,733
+cuts per 100 um, median / 90th percentile       51.2 / 95.7      47.3 / 93.3      39.1 / 96.7      41.5 / 91.9
+routed wire                                     1,443,229 um     1,479,329 um     1,214,354 um     1,220,763 um
 routed setup slack before the ECO stage         -23.2 ps         -23.7 ps         +23.9 ps         +21.8 ps
 capacitance within 8% (rc-correlation)          61.9%            54.6%            57.5%            54.5%
 WNS estimate against extraction                 0.6 ps           0.7 ps           7.8 ps           5.4 ps
 stage margin rule, endpoints broken             142              102              0                0
 ==============================================  ===============  ===============  ===============  ===============
 
-The cut counts of this table come from a parse of the routed DEF, which counts 4,744 long nets on run 15 where run 17 counted 4,875. The new plan lowers the cuts more than the adjustment does, because it has fewer long nets and less crowded gcells (median usage 20.0% against 23.3%). What remains is mostly the detailed router's track changes in the crowded gcells beside the bank rows.
+The wire and cut figures of this table come from scripts/net_lengths on each routed DEF (``make net-lengths`` runs it on the final one). It finds 4,836 long nets on run 15, where the guide comparison above counted 4,744 and run 17 4,875, since each counts the long nets a little differently. The new plan lowers the cuts more than the adjustment does, because it has fewer long nets and less crowded gcells (median usage 20.0% against 23.3%). What remains is mostly the detailed router's track changes in the crowded gcells beside the bank rows.
 
 The wire values of the flow already carry the average cut count. A fit of the extracted resistance of the long nets of run 15 against their length on each layer and their cuts between each pair gives 17.1, 11.7 and 8.1 ohm per cut (V1 to V3, V4 to V5, V6), the platform's own values, and the cuts carry 29% of a long net's resistance at the median (41% at the 90th percentile). The fitted signal wire value of 21.0 ohm/um (flow/layer_rc.tcl) already includes them at the average, so a resistance per um for the cuts would count them twice and would still miss the nets with twice the median cut density, which are those that fail. The wire values therefore stay as they are.
 
@@ -127,4 +127,4 @@ The new plan has new bounds in ``make check-floorplan`` (doc/floorplan.rst, Unit
 Not run
 =======
 
-No trial ran the sign-off, and trials A and L ran no ECO stage. The global-placement lengths of the region sets come from a scratch script that is not kept, and the lane and bank read lengths of the final DEFs from another. The wire capacitance correlation of trials B and B2 (56.9% and 57.5% within 8%) was read but not worked on.
+No trial ran the sign-off, and trials A and L ran no ECO stage. The global-placement lengths of the region sets and the comparison of guides with routes come from scratch scripts that are not kept. The lane and bank read lengths of the final DEFs come from scripts/net_lengths. The wire capacitance correlation of trials B and B2 (56.9% and 57.5% within 8%) was read but not worked on.
