@@ -7,3 +7,4 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 SIGNOFF = signoff run
 LAYOUT_HOOKS = tools/hooks.tcl
 SIMULATE = bash tools/simulate.sh
+COMPARE_NETLISTS = bash tools/compare_netlists.sh
