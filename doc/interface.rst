@@ -67,7 +67,7 @@ address     register          bits   reset value  function
 0x01        STATUS_INTERVAL   15..0  64           row packets between status packets; 0 sends none; below 3 the status packets take egress below 50 Gb/s
 ==========  ================  =====  ===========  ======================================================================
 
-A write to another address is accepted and ignored. A new WINDOW value applies from the first frame whose window is sampled at least 4 cycles after the write is accepted. A new STATUS_INTERVAL applies to the row packets that follow the write's arrival at the egress, which is within 8 core cycles of acceptance. The registers cannot be read back.
+A write to another address is accepted and ignored. A write changes its register 2 core cycles after its word is accepted. A new WINDOW value applies from the first frame whose window is sampled at least 4 cycles after the write is accepted. A new STATUS_INTERVAL applies to the row packets that follow the write's arrival at the egress, which is within 8 core cycles of acceptance. The registers have no read address. From release 1.4, word 0 of every status packet carries both of them, so a host can see whether a write took effect; release 1.3 gives 0 in those bits.
 
 Egress packets
 ==============
@@ -97,12 +97,26 @@ Status packet:
 =====  ==============================================================================
 word   content
 =====  ==============================================================================
-0      bits 63..60 = 2, bits 15..0 = row packets sent since the core reset, modulo 65,536, other bits 0
+0      the status header, below
 1      bits 31..0 decodes started, bits 63..32 clean decodes
 2      bits 31..0 corrected decodes, bits 63..32 corrected symbols
 3      bits 31..0 miscorrected decodes, bits 63..32 uncorrectable decodes
 4      bits 31..0 overlap stalls, bits 47..32 dropped ingress packets, bits 63..48 0
 =====  ==============================================================================
+
+Status header (word 0):
+
+=======  ================================================================================
+bits     field
+=======  ================================================================================
+63..60   2
+59..40   0
+39..32   WINDOW, as the register holds it after the clamp to 4..192
+31..16   STATUS_INTERVAL
+15..0    row packets sent since the core reset, modulo 65,536
+=======  ================================================================================
+
+Release 1.3 gives 0 in bits 39..16. WINDOW and STATUS_INTERVAL are those of the registers in the cycle in which the status header enters the egress FIFO, the cycle in which the counters are sampled.
 
 The counters start at 0 at a core reset and wrap (32 bits, 16 for dropped packets). A decode counts as started at its tick. Its outcome counts in the cycle in which its write-back finishes, at most 62 cycles after the tick, and a corrected decode adds its corrected symbols at the same time. An overlap stall counts at its tick. All counters are sampled in the cycle in which the status header enters the egress FIFO. A status packet follows the row packet that brings the count of row packets since the last status packet (or since reset) to STATUS_INTERVAL or more. The count matters when STATUS_INTERVAL is lowered below it, in which case the status packet follows the next row packet.
 

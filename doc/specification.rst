@@ -157,7 +157,7 @@ A new row r may start only when row r - 384 has left egress. The buffer therefor
 
 The row packet header carries the confirmed mask: bit c is set when the symbols of column c are anchored, that is, when the flag bits of row m or those of row m + d(c) are set. All flag bits of a row are equal, since a row's flag words are only ever cleared or set whole, and they no longer change once the row's codeword has left the window. The egress therefore reads flag word A of each row once and keeps the clean bits of rows m to m + 178 in a register.
 
-Status packets are inserted after every STATUS_INTERVAL-th row packet, as described in the interface description.
+Status packets are inserted after every STATUS_INTERVAL-th row packet, as described in the interface description. From release 1.4 the status header also carries WINDOW and STATUS_INTERVAL as the registers hold them when the header enters the egress FIFO. WINDOW comes from the ingress on the west edge and the header is built in the egress on the east edge, so that path crosses the block.
 
 Memories
 ========
