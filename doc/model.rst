@@ -14,7 +14,7 @@ Schedule
 
 The model follows the schedule cycle by cycle: row completion at a + 64, N(f) and WINDOW sampled at 16f - 8, sweeps and bases, the unserved phases and the free-engine rule, clean marking, overlap stalls, the anchor rule with the clean bits and the rows before row 0, finality, egress order, the confirmed masks and the status packets.
 
-The specification bounds the time a decode stays in flight but does not fix it. Every run is therefore modelled three times, with the latest release that the specification allows (tick + 62) and with two earlier ones, and the generator fails unless the egress payload is the same in all three. Status counters are written as lower and upper bounds over the three.
+The specification bounds the time a decode stays in flight but does not fix it. Every run is therefore modelled three times, with the latest release that the specification allows (tick + 62) and with two earlier ones, and the generator fails unless the egress payload is the same in all three. Status counters are written as lower and upper bounds over the three. Word 0 of a status packet is written as the pairs of WINDOW and STATUS_INTERVAL values that the registers can hold while its header may enter the FIFO, since that cycle too is known only within bounds.
 
 Scripts
 =======

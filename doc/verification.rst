@@ -31,7 +31,10 @@ core_reset      rst_core_n asserted between clock edges in mid-row, a word offer
                 and ingress one in the new cycle 0
 host_reset      rst_host_n asserted between clock edges inside a row packet; the bench realigns on the next   R5, T3
                 header
-config          configuration writes and malformed packets in mid-traffic                                     T4
+config          configuration writes and malformed packets in mid-traffic, and word 0 of its eight status     T4
+                packets after WINDOW writes that the clamp changes (2, 200, and 300 of which the register
+                takes 44), a dropped write, a write to address 0x80 and STATUS_INTERVAL = 65535 accepted
+                between a row's start and its status header, each with one allowed pair
 finality        16 codewords first found clean by their last decode at the end of the window, one at each     T1
                 tick of the 64-cycle pattern, still in flight as rows n - 178 could become final, shown in
                 those rows' confirmed masks; five gaps of 8 to 56 cycles between rows; row packets that
@@ -50,6 +53,19 @@ core_reset +host_pause          the core_reset run with clk_host held low from t
 ==============================  ==========================================================================================
 
 The wrap run is not among the sign-off runs. ``make bench-wrap`` writes its vectors to the build folder and runs it in the four-state simulator: 9,700 rows at 52 Gb/s through the wrap of row numbers at 9,600, with every egress word compared. It passes there (1.3 s) and in Verilator (217,793 core cycles, 4 s), with the latency bound below.
+
+Every run checks word 0 of every status packet, the backpressure run included:
+
+=======  ===================================================================================================
+bits     check
+=======  ===================================================================================================
+63..60   2
+59..40   0
+39..16   WINDOW and STATUS_INTERVAL equal to one of the pairs that registers.mem gives for the packet
+15..0    row packets sent since the core reset, as in egress.mem
+=======  ===================================================================================================
+
+The model lists every pair that the registers hold while the status header can enter the FIFO (tests/cases/README.rst, Status bounds). In the current vectors every status packet has one pair, so the check is exact. A run fails when registers.mem is missing, holds fewer lines than egress.mem has status packets or lacks its end mark, and when a run with status packets ends without a status header checked. The core_reset run shows the reset values 192 and 64 after the core reset, where the stream before it had written 50 and 16.
 
 Every run also checks the egress latency bound of the specification (Finality and egress) on every row packet. The header of row m is taken no earlier than cycle 16f, where f is the first frame with 16f - 8 at or after the completion of row m + 370. It is taken no later than S(r) + 8 cycles after cycle 16f + 59, or S(r) + 11 cycles after the host took the last word of the packet before it, whichever is later. S(r) is the specification's grant time of the r flag-word reads of the header (4 cycles for the single read from row 20 on), and the bench adds 2 cycles to the specification's figures because the host takes a word up to one host cycle after it is offered. From row 20 on the bounds are cycle 16f + 71 and 15 cycles after the packet before. The bench takes the completion cycles from the ingress packets it sees accepted. The first packet after a host or core reset, and packets that start within 16 ns of a core reset, are exempt from the upper bound, and the end of a host stall counts as the end of a packet. Every run also checks the reset gating of ing_ready and egr_valid, the handshake rules, egr_last on the last word of every packet, that no control output is unknown after reset, that scan_out is 0, and two watchdogs. Every run except backpressure also checks that ing_ready is high whenever a word is offered outside a core reset, since with a host that never stalls the egress must keep pace with the rows. This check fails when the host reset of the host_reset run is lengthened to 1,500 cycles.
 
@@ -132,6 +148,25 @@ With scan_en at 0 the mutant's gate passes the clock in every cycle, so the lane
 
 Two earlier forms of the proof for mutant 13 stayed undecided. Each had the mutant's lane register beside the real one and a flag for a syndrome stage that loads while the two differ. With nothing cut, the cone had 15,519 latches, and ABC's PDR had not decided it after 600 s, nor after 1,500 s with signal correspondence applied first (build/mutants-s5/lane). With the scheduler's inputs free the cone still held 5,264 flip-flops, most of them the lane words and syndromes, and PDR had not decided it after 900 s (a scratch run that was not kept). The check on the clock enables alone leaves the data out of the cone.
 
+Mutants of the status word change
+---------------------------------
+
+``scripts/eco_mutants`` (``make eco-mutants``) mutates the lines of release 1.4 that put WINDOW and STATUS_INTERVAL into word 0 of the status packet, in fecd_egress and at the new window port of thames_fecd. Each mutant is a patch that tb/run_bench applies to its own copy of the RTL. The script first runs the unchanged RTL, then tries each mutant on the runs whose vectors hold status packets, config and core_reset first, and stops at the first run that fails. It exits with 1 when a mutant survives and with 2 when a run cannot be made, including a failure of the unchanged RTL. A mutant costs one compile and one run of about 1 s, so the mutants are not grouped.
+
+===========  ==========================================================================  ======================================================
+mutants      change                                                                      caught
+===========  ==========================================================================  ======================================================
+1 to 16      each bit of WINDOW (word bits 39..32) stuck at 0 and at 1                   config, status packets 0, 1, 2 or 4
+17 to 48     each bit of STATUS_INTERVAL (word bits 31..16) stuck at 0 and at 1          config, status packets 0, 5 or 6
+49 to 68     each of word bits 59..40 stuck at 1                                         config, status packet 0, bits 59..40 not 0
+69           the two fields swapped                                                      config, status packet 0
+70           the egress's row_interval register in place of status_interval              config, status packet 5, STATUS_INTERVAL 16 for 65535
+71           the window port of fecd_egress left unconnected                             config, egr_data unknown in status packet 0
+72, 73       the window port tied to 192, or driven by status_interval[7:0]              config, status packet 0
+===========  ==========================================================================  ======================================================
+
+All 73 were caught by the config run, in 28 s with four jobs on the whole machine and in 43 to 52 s with the script held to four cores (``taskset -c 0-3``). row_interval is the copy of STATUS_INTERVAL that a row takes as it opens, so it differs from the register only after a write that arrives between a row's start and the status packet that follows it. The config run accepts STATUS_INTERVAL = 65535 there, 10 cycles after row 95 can be final, which is also the only status packet that shows bits 15..7 of the register set. With ``--damage`` (``make eco-mutants-selftest``) the list gains an equivalent mutant, the 20 zero bits written as 20'h00000, which passed all twelve runs with status packets, and the script ended with exit 1 (57 to 59 s on four cores). With the testbench of release 1.3, which expects bits 39..16 to be 0, the script stopped at the unchanged RTL with exit 2.
+
 Known weaknesses
 ================
 
@@ -149,3 +184,5 @@ Known weaknesses
 * The proof for mutant 13 holds the syndrome stages' loads against the lane clocks. That the lane words reach nothing else was read from the RTL, not proved.
 * The proof for mutant 24 covers fecd_buffer alone. That upper drives only the write word of its SRAM, and that the SRAM stores a word only with ce_in and we_in, were read from the RTL and the SRAM's simulation model, not proved.
 * Only ENGINES = 2 has vectors. The RTL at 3 and 4 engines was run only in unit tests.
+* The model bounds the cycle in which a status header enters the FIFO over about 200 cycles, so a configuration write that falls in that span allows two pairs, and the bench cannot tell which one the RTL took. The config run keeps its writes outside these spans.
+* The STATUS_INTERVAL write of the config run at status packet 5 has 2 cycles of margin on either side in the model, between the latest cycle in which the header of row 95 can enter the FIFO (8 cycles after the row is final) and the earliest for its status header (14 cycles after). The RTL showed about 13 cycles on either side. The config run lists the pairs it expects, so a change of its row timing that moves the write makes the generator fail.
