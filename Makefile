@@ -233,10 +233,11 @@ CI_THREADS ?= 4
 
 .PHONY: ci ci-function ci-flow ci-early check-flow
 
-ci: ci-function ci-flow ci-early check-floorplan equiv
+ci: ci-function ci-flow ci-early check-floorplan equiv ci-eco
 
-ci-function:
-	$(SIGNOFF) signoff/thames_fecd.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_BUILD)/function
+# the function of release 1.4, on the patched copy of the sources
+ci-function: $(ECO_DESIGN)
+	$(SIGNOFF) signoff/thames_fecd_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_BUILD)/function
 
 ci-flow: route gds eco check-eco
 
@@ -325,26 +326,43 @@ proofs-selftest:
 	    { echo "proofs-selftest: FAIL: the damaged copy of $$proof gave no counterexample"; exit 1; }; \
 	done
 
-# whole sign-off from a clean checkout, with the project's own checks of the targets it does not measure;
-# fails unless the verdict is PASS or OPEN and every own check passes
-SIGNOFF_BUILD ?= build/signoff/thames_fecd
+# whole sign-off from a clean checkout of release 1.4: the base layout, the change on its spares, the command on
+# the patched layout, and the project's own checks of the targets that the command does not measure; those that
+# measure a stage of the base run on the base. Fails unless the verdict is PASS or OPEN and every own check passes
+SIGNOFF_BUILD ?= build/signoff/thames_fecd-eco
 SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY := $(SIGNOFF_BUILD).summary
-OWN_CHECKS := scan-check xcheck clock-report rc-correlation check-vt check-floorplan equiv layout-counts proofs
+LAYOUT_CHANGE ?=
+PATCHED = BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" LAYOUT_CHANGE=$(ECO_DIFF)/record.json \
+	SIGNOFF_BUILD=$(SIGNOFF_BUILD) -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.def -o $(ECO_BUILD)/final.gds \
+	-o $(ECO_NETLIST)
+OWN_CHECKS_PATCHED := scan-check xcheck clock-report check-vt equiv layout-counts
+OWN_CHECKS_BASE := rc-correlation check-floorplan proofs
+OWN_CHECKS_CHANGE := eco-proof eco-check eco-mutants
 
 .PHONY: signoff layout-counts
 
 # the GDS and the netlist that the sign-off wrote from the layout hold the final layout's cells
 layout-counts:
-	python3 scripts/layout_counts --def $(BUILD)/final.def --gds $(BUILD)/final.gds --netlist $(SIGNOFF_BUILD)/layout/final.v
+	python3 scripts/layout_counts --def $(BUILD)/final.def --gds $(BUILD)/final.gds --netlist $(SIGNOFF_BUILD)/layout/final.v \
+	  $(if $(LAYOUT_CHANGE),--change $(LAYOUT_CHANGE))
 
-signoff: gds views
+signoff: eco-patch
+	$(MAKE) --no-print-directory $(PATCHED) views
 	@mkdir -p $(dir $(SIGNOFF_BUILD)); rm -f $(SIGNOFF_SUMMARY)
-	-$(SIGNOFF) signoff/thames_fecd.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD) > $(SIGNOFF_BUILD).log 2>&1
+	-$(SIGNOFF) signoff/thames_fecd_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD) > $(SIGNOFF_BUILD).log 2>&1
 	@verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_BUILD).log | tail -1); \
 	  echo "signoff: $${verdict:-no verdict} (log $(SIGNOFF_BUILD).log)" >> $(SIGNOFF_SUMMARY)
-	@for check in $(OWN_CHECKS) views check-views; do \
+	@for check in $(OWN_CHECKS_PATCHED) check-views; do \
+	  if $(MAKE) --no-print-directory $(PATCHED) $$check > $(SIGNOFF_BUILD).$$check.log 2>&1; then state=pass; else state=FAIL; fi; \
+	  echo "$$check: $$state on the patched layout (log $(SIGNOFF_BUILD).$$check.log)" >> $(SIGNOFF_SUMMARY); \
+	done
+	@for check in $(OWN_CHECKS_BASE); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_BUILD).$$check.log 2>&1; then state=pass; else state=FAIL; fi; \
+	  echo "$$check: $$state on the base (log $(SIGNOFF_BUILD).$$check.log)" >> $(SIGNOFF_SUMMARY); \
+	done
+	@for check in $(OWN_CHECKS_CHANGE); do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_BUILD).$$check.log 2>&1; then state=pass; else state=FAIL; fi; \
 	  echo "$$check: $$state (log $(SIGNOFF_BUILD).$$check.log)" >> $(SIGNOFF_SUMMARY); \
 	done
@@ -360,7 +378,7 @@ WRAP_CASES := $(BENCH_BUILD)/cases
 
 .PHONY: bench-assert bench-faults bench-run bench-wrap
 
-ci-function: bench-assert
+ci-function: bench-assert eco-bench-assert eco-mutants
 
 # every sign-off bench run, with the RTL assertions evaluated
 bench-assert:
@@ -391,3 +409,173 @@ bench-run:
 bench-wrap:
 	python3 model/gen_cases.py --only wrap --output $(WRAP_CASES)
 	$(BENCH_RUN) --build $(BENCH_BUILD)/wrap --cases $(WRAP_CASES) --runs +test=wrap
+
+# functional change of release 1.4 on the spare cells of release 1.3's final layout: the RTL and bench
+# changes in eco/ go onto a copy of the sources, the copy is synthesized, and the difference between the
+# base layout's netlist and that synthesis is placed on spares of the base layout and routed
+ECO_BUILD ?= build/eco
+ECO_SOURCE := $(ECO_BUILD)/src
+ECO_PATCHES := eco/status_registers.patch eco/status_registers_bench.patch
+ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_SYNTH := $(ECO_BUILD)/synth-e$(ENGINES)
+ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_THREADS ?= 4
+ECO_COPIED := rtl tb model tests design.json
+
+.PHONY: eco-source eco-synth eco-base eco-plan eco-synthesis eco-layout eco-gds eco-proof eco-patch ci-eco
+
+$(ECO_STAMPS)/%: FORCE
+	@flow/stamp $@ $(STAMP_INPUTS_eco-$*)
+
+STAMP_INPUTS_eco-source = $(ECO_PATCHES) scripts/eco_design $(shell git ls-files $(ECO_COPIED) 2>/dev/null)
+
+eco-source: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_STAMPS)/source
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 --batch --forward -d $(ECO_SOURCE) -i $(abspath $$patch) || exit 1; done
+	rm -rf $(ECO_BUILD)/faults
+	mkdir -p $(ECO_BUILD)/faults
+	for fault in tests/faults/*.patch; do \
+	  sed -E 's#^(---|\+\+\+) ([ab])/#\1 \2/$(ECO_SOURCE)/#' $$fault > $(ECO_BUILD)/faults/$$(basename $$fault) || exit 1; \
+	done
+	python3 scripts/eco_design --source $(ECO_SOURCE) --output $@
+
+STAMP_INPUTS_eco-synth = $(RTL_FILES) $(ECO_PATCHES) $(SDC) tools/synthesis.tcl $(TECHNOLOGY) ENGINES=$(ENGINES)
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_STAMPS)/synth: $(ECO_DESIGN) $(TECHNOLOGY)
+
+$(ECO_NETLIST): $(ECO_STAMPS)/synth
+	@mkdir -p $(ECO_SYNTH)
+	FECD_MODE=func $(SYNTHESIZE) $(TECHNOLOGY) $(SDC) $(ENGINES) $(ECO_SYNTH) $(ECO_RTL_FILES) > $(ECO_SYNTH)/synthesis.log 2>&1
+	@grep -E 'FLOW-040' $(ECO_SYNTH)/synthesis.log
+
+# the base is release 1.3's final layout, rebuilt by the unchanged flow; its DEF must hash as release 1.3's did
+eco-base: $(ECO_BUILD)/base.ok
+
+$(ECO_BUILD)/base.ok: $(BUILD)/final.def eco/base.sha256
+	@mkdir -p $(ECO_BUILD)
+	@expected=$$(awk '{print $$1}' eco/base.sha256); built=$$(sha256sum $(BUILD)/final.def | awk '{print $$1}'); \
+	  if [[ $$built != $$expected ]]; then \
+	    echo "eco-base: FAIL: $(BUILD)/final.def hashes $$built, release 1.3's final DEF $$expected"; exit 1; fi; \
+	  echo "eco-base: $(BUILD)/final.def is release 1.3's final DEF ($$built)"; echo $$built > $@
+
+# the registers whose next state differs, and the spares that carry the change
+ECO_DIFF := $(ECO_BUILD)/difference
+STAMP_INPUTS_eco-plan = $(ECO_BUILD)/base.ok $(ECO_NETLIST) scripts/eco_netlist.py scripts/eco_diff scripts/eco_map \
+	flow/eco_netlist.tcl flow/eco_slacks.tcl flow/eco_settings.tcl tools/compare_netlists.sh
+
+eco-plan: $(ECO_DIFF)/plan.tsv
+
+$(ECO_STAMPS)/plan: $(ECO_BUILD)/base.ok $(ECO_NETLIST)
+
+$(ECO_DIFF)/plan.tsv: $(ECO_STAMPS)/plan
+	@mkdir -p $(ECO_DIFF)
+	FLOW_TECHNOLOGY=$(TECHNOLOGY) ECO_DB=$(BUILD)/final.odb ECO_NETLIST=$(ECO_DIFF)/base.v \
+	  $(LAYOUT) flow/eco_netlist.tcl > $(ECO_DIFF)/base_netlist.log 2>&1
+	tclsh <<< 'source $(TECHNOLOGY); puts [join [concat $$tech(libs,slow) [list $$tech(memory_lib)]] "\n"]' > $(ECO_DIFF)/libraries.txt
+	$(COMPARE_NETLISTS) --golden $(ECO_DIFF)/base.v --candidate $(ECO_NETLIST) --technology $(TECHNOLOGY) \
+	  --work $(ECO_DIFF)/compare --threads $(ECO_THREADS); status=$$?; \
+	  if [[ $$status -eq 0 ]]; then echo "eco-plan: FAIL: the synthesis of the changed RTL equals the base layout"; exit 1; fi; \
+	  [[ $$status -eq 1 ]]
+	python3 scripts/eco_diff --base $(ECO_DIFF)/base.v --new $(ECO_NETLIST) --libraries $(ECO_DIFF)/libraries.txt \
+	  --report $(ECO_DIFF)/compare/report.json --constant scan_en=0 --constant test_mode=0 \
+	  --output $(ECO_DIFF)/difference.json > $(ECO_DIFF)/difference.log 2>&1 || { tail -3 $(ECO_DIFF)/difference.log; exit 1; }
+	python3 -c 'import json; print("\n".join(e["register"] for e in json.load(open("$(ECO_DIFF)/difference.json"))["registers"]))' \
+	  > $(ECO_DIFF)/registers.txt
+	FLOW_BUILD=$(ECO_DIFF) FLOW_TECHNOLOGY=$(TECHNOLOGY) FLOW_SDC=$(SDC) FLOW_HOOKS=$(LAYOUT_HOOKS) ECO_BASE=$(BUILD)/final.odb \
+	  ECO_REGISTERS=$(ECO_DIFF)/registers.txt ECO_SLACKS=$(ECO_DIFF)/base_slacks.tsv $(LAYOUT) flow/eco_slacks.tcl \
+	  > $(ECO_DIFF)/base_slacks.log 2>&1
+	python3 scripts/eco_map --difference $(ECO_DIFF)/difference.json --base $(ECO_DIFF)/base.v --def $(BUILD)/final.def \
+	  --libraries $(ECO_DIFF)/libraries.txt --settings flow/eco_settings.tcl --slacks $(ECO_DIFF)/base_slacks.tsv --plan $@.part \
+	  --record $(ECO_DIFF)/record.json | tee $(ECO_DIFF)/map.log
+	mv $@.part $@
+
+# the netlist that the patched layout is held to: the base synthesis with the changed registers' next-state cones
+# taken from the synthesis of the changed RTL, proved equal to that synthesis; the sign-off's equivalence check
+# then meets the base's structure everywhere but those cones
+ECO_CHANGE_NETLIST := $(ECO_BUILD)/change_synthesis.v
+
+eco-synthesis: $(ECO_CHANGE_NETLIST)
+
+$(ECO_CHANGE_NETLIST): $(ECO_DIFF)/plan.tsv scripts/eco_synthesis $(NETLIST)
+	python3 scripts/eco_synthesis --base $(NETLIST) --new $(ECO_NETLIST) --difference $(ECO_DIFF)/difference.json \
+	  --libraries $(ECO_DIFF)/libraries.txt --output $@.part
+	$(COMPARE_NETLISTS) --golden $(ECO_NETLIST) --candidate $@.part --technology $(TECHNOLOGY) \
+	  --work $(ECO_BUILD)/change_proof --threads $(ECO_THREADS)
+	mv $@.part $@
+
+# the patch on a copy of the base database, routed incrementally
+STAMP_INPUTS_eco-layout = $(ECO_DIFF)/plan.tsv flow/eco_patch.tcl flow/eco_settings.tcl $(FLOW_COMMON)
+
+eco-layout: $(ECO_BUILD)/final.odb
+
+$(ECO_STAMPS)/layout: $(ECO_DIFF)/plan.tsv
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def &: $(ECO_STAMPS)/layout
+	@mkdir -p $(ECO_BUILD)/reports
+	cp $(BUILD)/reports/scan_chains.tsv $(BUILD)/reports/scan_chains_tree.tsv $(BUILD)/reports/spares.txt $(ECO_BUILD)/reports/
+	cp $(TECHNOLOGY) $(ECO_BUILD)/technology.tcl
+	FLOW_BUILD=$(ECO_BUILD) FLOW_TECHNOLOGY=$(TECHNOLOGY) FLOW_SDC=$(SDC) FLOW_HOOKS=$(LAYOUT_HOOKS) \
+	  ECO_BASE=$(BUILD)/final.odb ECO_PLAN=$(ECO_DIFF)/plan.tsv $(LAYOUT) flow/eco_patch.tcl > $(ECO_BUILD)/patch.log 2>&1
+	@grep 'flow: eco patch' $(ECO_BUILD)/patch.log
+
+STAMP_INPUTS_eco-gds = $(ECO_BUILD)/final.def flow/gds.py $(TECHNOLOGY)
+
+eco-gds: $(ECO_BUILD)/final.gds
+
+$(ECO_STAMPS)/gds: $(ECO_BUILD)/final.odb
+
+$(ECO_BUILD)/final.gds: $(ECO_STAMPS)/gds
+	$(KLAYOUT) -zz -rd def=$(ECO_BUILD)/final.def -rd output=$@ -rd technology=$(TECHNOLOGY) -r flow/gds.py > $(ECO_BUILD)/gds.log 2>&1
+
+# the patched layout equals the synthesis of the changed RTL, register by register
+eco-proof: $(ECO_BUILD)/final.odb $(ECO_NETLIST)
+	FLOW_TECHNOLOGY=$(TECHNOLOGY) ECO_DB=$(ECO_BUILD)/final.odb ECO_NETLIST=$(ECO_BUILD)/patched.v \
+	  $(LAYOUT) flow/eco_netlist.tcl > $(ECO_BUILD)/patched_netlist.log 2>&1
+	$(COMPARE_NETLISTS) --golden $(ECO_NETLIST) --candidate $(ECO_BUILD)/patched.v --technology $(TECHNOLOGY) \
+	  --work $(ECO_BUILD)/proof --threads $(ECO_THREADS)
+
+eco-patch: eco-gds eco-synthesis eco-proof
+
+# the bench of release 1.4 on the patched copy of the sources; eco-bench-run takes the copy as it stands, since
+# the sign-off's faults check plants its faults there
+.PHONY: eco-bench-assert eco-bench-run eco-mutants eco-mutants-selftest
+
+eco-bench-assert: $(ECO_DESIGN)
+	$(BENCH_RUN) --root $(ECO_SOURCE) --build $(BENCH_BUILD)/eco-assert
+
+eco-bench-run:
+	@test -n "$(RUN)" || { echo "eco-bench-run: RUN names no bench run"; exit 1; }
+	@test -f $(ECO_DESIGN) || { echo "eco-bench-run: no patched copy of the sources in $(ECO_SOURCE)"; exit 1; }
+	$(BENCH_RUN) --root $(ECO_SOURCE) --build $(BENCH_BUILD)/eco-run-$(RUN) --runs +test=$(RUN) || \
+	  { grep -m 3 -E '/rtl/\w+\.sv:[0-9]+:' $(BENCH_BUILD)/eco-run-$(RUN)/run.test=$(RUN).log; exit 1; }
+
+# mutants of the status word 0 lines of release 1.4, each of which a bench run must catch
+ECO_MUTANTS = SIMULATE="$(SIMULATE)" python3 scripts/eco_mutants --root $(ECO_SOURCE)
+
+eco-mutants: $(ECO_DESIGN)
+	$(ECO_MUTANTS) --build $(BENCH_BUILD)/eco-mutants
+
+# an equivalent mutant added to the list must survive, so the script must end with exit 1
+eco-mutants-selftest: $(ECO_DESIGN)
+	$(ECO_MUTANTS) --build $(BENCH_BUILD)/eco-mutants-damage --damage; status=$$?; \
+	  [[ $$status -eq 1 ]] || { echo "eco-mutants-selftest: FAIL: the script ended with exit $$status, not 1"; exit 1; }
+
+# the patched layout: routed whole and clean, with no negative slack, frozen against its base and equal to the
+# synthesis of the changed RTL
+.PHONY: eco-check
+
+eco-check: $(ECO_BUILD)/final.odb
+	CHECK_STAGE=final CHECK_OUTPUT=$(ECO_BUILD)/reports/eco_patch_check.txt FLOW_BUILD=$(ECO_BUILD) FLOW_TECHNOLOGY=$(TECHNOLOGY) \
+	  FLOW_SDC=$(SDC) FLOW_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) scripts/check_routed.tcl > $(ECO_BUILD)/check_patch.log 2>&1
+	python3 scripts/check_flow --build $(ECO_BUILD) --stage eco_patch --routed-check $(ECO_BUILD)/reports/eco_patch_check.txt
+
+ci-eco: eco-synthesis eco-proof eco-check
+	$(SIGNOFF) signoff/thames_fecd_eco.toml --only lock,frozen,equiv -j $(CI_THREADS) --out $(CI_BUILD)/eco

@@ -101,6 +101,31 @@ flow/eco.tcl mends the routed layout on its extracted wires. It first evens out 
 
 A net that is routed again can come out slower than the estimate on which it was repaired. The router ran some long nets along M2 and M3 in steps of a few um with a cut at every step, for example a bank read net of 212 um with 124 cuts between M2 and M3, whose wire took 292 ps at the slow corner. The hook long_nets (tools/hooks.tcl) therefore keeps each net that a round routes again to M4 to M7 (flow(long_net_layers)) where its pins spread over more than 80 um. The ECO stage names those nets in flow(eco_routed_nets). The same bound on every long net of the routing stage made global routing 24 ps worse and detailed routing four times as long, and on every long net of the ECO stage the router took all 4,011 of them anew (run 14), so it applies only to the nets that a round routes again.
 
+Functional change on the spares
+===============================
+
+A functional change after tape-out of the base layers is made in metal on the spare cells (doc/floorplan.rst, Spare cells). The change of release 1.4 (doc/interface.rst, Status packet) is kept as patches in eco/: status_registers.patch for the RTL and status_registers_bench.patch for the model, the testbench and its vectors. rtl/, tb/ and tests/ stay as release 1.3 has them, so the unchanged flow rebuilds release 1.3's final layout in build/flow, and ``make eco-base`` holds its final DEF to the content hash of release 1.3's in eco/base.sha256. ``make eco-patch`` then runs the stages below in build/eco.
+
+=================  ==========================  ==============================================  ======================================
+make target        script                      reads                                           writes
+=================  ==========================  ==============================================  ======================================
+eco-source         scripts/eco_design          rtl/, tb/, model/, tests/, the patches          src/, design.json, faults/
+eco-synth          tools/synthesis.tcl         the patched RTL                                 synth-e2/thames_fecd.v
+eco-base           (sha256sum)                 build/flow/final.def, eco/base.sha256           base.ok
+eco-plan           scripts/eco_diff,           the base's final.odb as a netlist, the new      difference/plan.tsv, record.json
+                   scripts/eco_map             synthesis, the base's final.def
+eco-synthesis      scripts/eco_synthesis       the base synthesis, the new synthesis           change_synthesis.v
+eco-layout         flow/eco_patch.tcl          the base's final.odb, the plan                  final.odb, final.def
+eco-gds            flow/gds.py                 final.def                                       final.gds
+eco-proof          (netlist comparison)        final.odb, the new synthesis                    proof/
+=================  ==========================  ==============================================  ======================================
+
+The difference comes from the two netlists, not from the RTL patch. The equivalence checker compares the base layout's netlist (scan held off) with the synthesis of the changed RTL register by register and lists the registers whose next state differs. scripts/eco_diff then simulates both netlists on 32,768 patterns of the leaves of those registers' cones (registers, inputs and memory outputs): half at random with a bias for each bus, half around the checker's counterexamples with a few leaves flipped. It looks among the base nets that depend only on those leaves for a select, one net or the AND of two, that is set wherever the old and new next states differ, and for each register a base net that equals the new next state wherever the select is set. Each changed register then takes old | (select & value), since its old next state is 0 under the select. Where no such select and values exist the stage fails and says so, since the mapping handles only this form.
+
+scripts/eco_map places that form on spares. A merge cell takes the old next state and the select and value, in one of four forms: AO22 (old and 1, select and value), AOI22 (the complements), NAND2 of the old complement and a NAND2 of select and value, or XOR2 of the old next state and a NOR2 of the complements. Each cell of a merge must stand within flow(spare_reach) (32 um, flow/eco_settings.tcl) of the register or of the driver of its old next state, the bound from which the tile size is derived (doc/floorplan.rst, Tile size). The select is built once, NOR2 of the complements of its two nets beside the changed registers, with a buffer and an inverter. A value net whose nearest pin stands beyond reach of its merge gets a spare buffer, or a spare inverter on its complement, beside one of its pins, so that the existing net gains only a short branch. Which registers the spares can carry is a packing problem, so the script tries 20,000 random orders and choices of the merges and keeps the packing with the fewest registers left over, then the fewest merges through XOR2, then the shortest detours of the old next states. A register that no spare within reach can carry gets one new cell (flow(eco_new_cell), AO21x1) at its own place, and the plan records which groups were within reach and all taken.
+
+flow/eco_patch.tcl applies the plan to a copy of the base database. It takes each spare's inputs off its ties and wires it in, moves each changed register's D pin to its merge, and puts new cells on free sites with every other cell locked, filler cells removed and placed again around them. It destroys the wires of every net whose pins changed, routes them incrementally, keeping the long ones to M4 to M7 (the hook long_nets), extracts and writes the final database and DEF. ``make eco-proof`` proves the patched layout equal to the synthesis of the changed RTL. scripts/eco_synthesis writes the netlist that the sign-off's equivalence check holds the layout to (doc/verification.rst, Release 1.4), and ``make eco-check`` holds the patched layout to the routing and slack rules of the flow's own check.
+
 Views
 =====
 
