@@ -115,11 +115,11 @@ says = "fecd_buffer.sv:571:"
 
 [[fault]]
 patch = "build/eco/faults/late_finality.patch"
-fails = "bench:run/test=smoke,cases=build/eco/src/tests/cases"
+fails = "bench:run/test=smoke,cases=cases"
 
 [[fault]]
 patch = "build/eco/faults/finality_entry.patch"
-fails = "bench:run/test=finality,cases=build/eco/src/tests/cases"
+fails = "bench:run/test=finality,cases=cases"
 
 # committed views, renewed from the patched layout
 [[rebuilt]]
