@@ -544,6 +544,14 @@ eco-proof: $(ECO_BUILD)/final.odb $(ECO_NETLIST)
 
 eco-patch: eco-gds eco-synthesis eco-proof
 
+# the spares used, the cells added and the nets routed again, over the patched layout
+.PHONY: eco-picture
+
+eco-picture: $(ECO_BUILD)/final.odb
+	python3 scripts/picture patch $(ECO_BUILD)/final.def --technology $(TECHNOLOGY) --record $(ECO_DIFF)/record.json \
+	  --output runs/patch.png > $(ECO_BUILD)/patch-picture.log 2>&1
+	@cat $(ECO_BUILD)/patch-picture.log
+
 # the bench of release 1.4 on the patched copy of the sources; eco-bench-run takes the copy as it stands, since
 # the sign-off's faults check plants its faults there
 .PHONY: eco-bench-assert eco-bench-run eco-mutants eco-mutants-selftest
