@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second set of cases came from a later reading of the plan, a third round covered the changes that the specification made to the plan, and a fourth covered the move of the clock entry to the southwest corner with the clock structure built for it and the later changes of the clock tree stage. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose cover has not yet run, or has failed, says so.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second set of cases came from a later reading of the plan, a third round covered the changes that the specification made to the plan, a fourth covered the move of the clock entry to the southwest corner with the clock structure built for it and the later changes of the clock tree stage, and a fifth the functional change of release 1.4 on the spare cells (rows E1 to E4). Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose cover has not yet run, or has failed, says so.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +143,24 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - The clock tree stage stitches the chains again with the flip-flops of each last clock net in a row, keeping ports, domains and lengths: 662 links between clock nets and 1,178 hold buffers in all.
      - make scan-check, which traces and shifts every chain of the final layout, and the whole sign-off, run 12.
+   * - E1
+     - Word 0 of the status packet takes WINDOW, whose register stands in the ingress on the west edge, 270 um from the egress FIFO's input register on the east edge. The first patch hung each new merge on the nearest existing net of the value, a copy in the scheduler, and the scheduler's paths from WINDOW lost 193 ps of setup slack to the added wire (-169.4 ps after extraction, run 21).
+     - high
+     - A value net whose nearest pin stands beyond reach of its merge gets a spare buffer beside one of its pins, or a spare inverter on a net of its complement, so the existing net gains a short branch and the spare drives the long one (scripts/eco_map).
+     - The patched layout's extracted timing in the change stage and the whole sign-off on the patched layout, runs 21 and 22.
+   * - E2
+     - The new connections add short paths from the select logic beside the egress FIFO to its input register, which could miss hold at the fast corner.
+     - low
+     - None needed: the changed registers keep 45 to 47 ps of hold slack after extraction.
+     - The change stage's report of the changed registers' hold slack, and the sign-off's hold check at the fast corner, runs 21 and 22.
+   * - E3
+     - Each of the 24 changed registers needs its own merge cell within 32 um, but the registers stand at the east edge within reach of two or three spare groups, and a group holds six cells that can merge (two AO22, one AOI22, one XOR2 and two NAND2, which need a term gate). Six registers reach only one group.
+     - medium
+     - The spares carry 21 registers, and each of the other three gets one AO21 cell on free sites, so release 1.4 is not metal-only. An exact solution of the packing found no plan with more than 21 (run 21). A spare mix with more merge cells in the groups by the egress FIFO would be needed for a change of this width.
+     - The sign-off's frozen check with placement kept in place of base_layers, run 22.
+   * - E4
+     - A merge beside the FIFO puts the old next state's path through a detour of up to 63 um and one more gate, where the base left 94 to 154 ps of slack on the changed registers.
+     - medium
+     - The packing keeps the plan that leaves the most slack at the register that keeps the least, by the base slack less an estimate of each merge's delay and detour, and the select is built from the pair of base nets that stand fewest gates behind a register.
+     - The sign-off's setup check on the patched layout, run 22.
+

@@ -85,6 +85,10 @@ flow/regions.tcl         its units by register name, and which of them get a reg
 flow/route.tcl           nothing                                                          global route, repair, fill, detailed route
 flow/eco.tcl             nothing                                                          clock skew repair, test input trees, weak drivers of long nets,
                                                                                           sizing and hold repair in rounds on the routed layout
+flow/eco_settings.tcl    the spare reach and the cell that a change adds where no spare   nothing
+                         can carry it
+flow/eco_patch.tcl       nothing                                                          the edits of a change's plan, free sites for added cells,
+                                                                                          incremental routing of the touched nets
 flow/gds.py              nothing                                                          the GDS merge
 flow/views.tcl           nothing                                                          abstract, netlist, constraints, models and parasitics
 scripts/check_views      the top's name, port groups and pin edges at its head            the reading of each view and the comparison

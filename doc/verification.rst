@@ -110,7 +110,11 @@ scripts/prove_flag_reset  the reset value of upper in the flag banks never reach
                           by a proof on fecd_buffer (see Mutants)
 scripts/prove_lane_gate   with scan_en at 0 an engine's syndrome stage loads only after a cycle in which the
                           lanes that it takes were clocked, by a proof on the whole block (see Mutants)
+make eco-base             the base's final DEF hashes as release 1.3's (eco/base.sha256)
+make eco-proof            the patched layout equals the synthesis of the changed RTL, register by register
 ========================  ========================================================================================
+
+On the patched layout, ``make layout-counts`` takes the change's record and leaves the 56 spares that the change wired in out of the tie check. Without the record it failed there on 112 spare inputs off their ties (run 22's build). ``make eco-base`` failed with a hash file whose first eight digits were zeroed, and the netlist comparison of ``make eco-proof`` finds the base layout different from the synthesis of the changed RTL at the 24 changed registers in every run of ``make eco-plan``.
 
 Each of these was seen to fail on a deliberately damaged input (a wrong bank map, a broken decoder, a netlist with a broken chain or a clock gate's test input tied low, a netlist with a control output left undriven, the GDS of a layout before its ECO stage against the DEF after it, where 52 masters differed, final DEFs with a spare cell removed or a spare clock pin off its tie, flag banks whose input registers load only in reset, and lanes that take the enable of the cycle before).
 
@@ -165,7 +169,27 @@ mutants      change                                                             
 72, 73       the window port tied to 192, or driven by status_interval[7:0]              config, status packet 0
 ===========  ==========================================================================  ======================================================
 
-All 73 were caught by the config run, in 28 s with four jobs on the whole machine and in 43 to 52 s with the script held to four cores (``taskset -c 0-3``). row_interval is the copy of STATUS_INTERVAL that a row takes as it opens, so it differs from the register only after a write that arrives between a row's start and the status packet that follows it. The config run accepts STATUS_INTERVAL = 65535 there, 10 cycles after row 95 can be final, which is also the only status packet that shows bits 15..7 of the register set. With ``--damage`` (``make eco-mutants-selftest``) the list gains an equivalent mutant, the 20 zero bits written as 20'h00000, which passed all twelve runs with status packets, and the script ended with exit 1 (57 to 59 s on four cores). With the testbench of release 1.3, which expects bits 39..16 to be 0, the script stopped at the unchanged RTL with exit 2.
+All 73 were caught by the config run, in 22 s with four jobs in the release run of release 1.4 (run 22), and in 43 to 52 s when the script was held to four cores (``taskset -c 0-3``) in a scratch run. row_interval is the copy of STATUS_INTERVAL that a row takes as it opens, so it differs from the register only after a write that arrives between a row's start and the status packet that follows it. The config run accepts STATUS_INTERVAL = 65535 there, 10 cycles after row 95 can be final, which is also the only status packet that shows bits 15..7 of the register set. With ``--damage`` (``make eco-mutants-selftest``) the list gains an equivalent mutant, the 20 zero bits written as 20'h00000, which passed all twelve runs with status packets, and the script ended with exit 1 (57 to 59 s on four cores). With the testbench of release 1.3, which expects bits 39..16 to be 0, the script stopped at the unchanged RTL with exit 2.
+
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 with the change of the status header (doc/interface.rst, Status packet) made on the spare cells of release 1.3's final layout (doc/flow.rst, Functional change on the spares). Its RTL, model, testbench and vectors are a patched copy of the sources in build/eco/src, and signoff/thames_fecd_eco.toml judges the patched layout in build/eco with the same locked limits. The testbench runs, the faults and the mutants above run on that copy. The five deliberate faults are the patches of tests/faults with their paths moved into the copy, and the three that an assertion names run ``make eco-bench-run RUN=NAME``.
+
+===========================================  =====================================================================================
+check                                        what it holds the patched layout to
+===========================================  =====================================================================================
+sign-off equiv                               build/eco/change_synthesis.v, the base synthesis with the 24 changed registers'
+                                             next-state cones copied from the synthesis of the changed RTL
+sign-off rtl                                 the changed RTL
+sign-off frozen                              release 1.3's final DEF: placement, pins, pin order, outline, clock tree, M8 and M9
+``make eco-synthesis``                       change_synthesis.v equal to the whole synthesis of the changed RTL
+``make eco-proof``                           the patched layout equal to the whole synthesis of the changed RTL
+``make equiv`` on build/eco                  the patched layout equal to the changed RTL
+``make eco-mutants``                         73 mutants of the changed lines, each caught by a bench run
+===========================================  =====================================================================================
+
+The sign-off's equivalence check against the whole synthesis of the changed RTL left 437 registers undecided after 805 s (run 21), all in the engines' syndrome and search arithmetic, which synthesis had structured differently from the base's. The change netlist keeps the base's structure there, and the check passed on it in 82 s in run 21 and in the release run (run 22). The netlist comparison of ``make eco-synthesis`` proves the change netlist equal to the whole synthesis, register by register, so the two checks together hold the layout to the synthesis of the changed RTL.
 
 Known weaknesses
 ================
@@ -186,3 +210,5 @@ Known weaknesses
 * Only ENGINES = 2 has vectors. The RTL at 3 and 4 engines was run only in unit tests.
 * The model bounds the cycle in which a status header enters the FIFO over about 200 cycles, so a configuration write that falls in that span allows two pairs, and the bench cannot tell which one the RTL took. The config run keeps its writes outside these spans.
 * The STATUS_INTERVAL write of the config run at status packet 5 has 2 cycles of margin on either side in the model, between the latest cycle in which the header of row 95 can enter the FIFO (8 cycles after the row is final) and the earliest for its status header (14 cycles after). The RTL showed about 13 cycles on either side. The config run lists the pairs it expects, so a change of its row timing that moves the write makes the generator fail.
+* The change stage finds a difference of one form only: an existing select and, for each changed register, an existing value, with the old next state 0 under the select. Another change stops the stage with a message, and its patch must be written by other means.
+
