@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run that decided something. WNS is the worst setup slack at the slow corner and hold the worst hold slack over all corners, unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after. The pictures layout.png, placement.png and congestion.png are those of run 20, made by ``make layout-picture``, and signoff.csv holds run 20's figures, written by the sign-off command's ``--record``.
+Each row is one run that decided something. WNS is the worst setup slack at the slow corner and hold the worst hold slack over all corners, unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after. The pictures layout.png, placement.png and patch.png are those of run 22, drawn from its patched layout by scripts/picture (``make eco-picture`` for patch.png). congestion.png is that of run 20, made by ``make layout-picture``, whose clock tree database run 22 rebuilt unchanged. signoff.csv holds the figures of run 20 (thames_fecd) and run 22 (thames_fecd-eco), written by the sign-off command's ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +196,21 @@ Each row is one run that decided something. WNS is the worst setup slack at the 
      - 0
      - 15,634 cells, die 54,749
      - 20-release.rst
+   * - 21
+     - change of release 1.4 on release 1.3's final layout, twelve plans: value drives, select, packing of the merges on the spares
+     - +15.9 (flow's extraction, plan P12)
+     - 0
+     - +10.1
+     - n/a
+     - 0
+     - 3 cells added
+     - 21-change-trials.rst
+   * - 22
+     - release 1.4, ``make signoff`` on a clean checkout of e83241e, the change on 56 spares and 3 added cells: SIGNOFF PASS, rc-correlation on the base missed on the wire capacitance alone
+     - +23.7
+     - 0
+     - +9.7
+     - n/a (base peak 87.3%)
+     - 0
+     - 15,634 cells, die 54,749
+     - 22-release.rst
