@@ -36,7 +36,7 @@ The change
 ==========
 
 .. image:: patch.png
-   :alt: the patched layout with the 56 spares used in yellow, the 3 added cells in red and the wires of the 121 nets routed again by layer
+   :alt: the patched layout with the 56 spares used in yellow, the 3 added cells in red and the wires of the 121 nets that the plan names, by layer
 
 The change stage found the 24 changed registers (staged_data[16] to [39] of the egress FIFO), built the select from _034956_ and the complement of _034432_, and placed the change as trial P12 of run 21 did, with the same result. 56 of the 600 spares are wired in, and three registers take an added AO21x1:
 
@@ -70,7 +70,7 @@ spare_6_2, spare_3_3
 the other 28 groups       the whole mix (15 cells each)
 ========================  ================================================================
 
-The stage destroyed and routed again the wires of 121 nets, 59 of them new and 62 whose pins changed (among them the tie nets of the used spares). The new nets have 2,543 um of wire, and the 62 others went from 2,008 to 3,016 um, so the routed wire grew by 3,556 um to 1,218,007 um. The long value nets, up to 182 um from a drive in spare_3_3 to its merge, were kept to M4 to M7.
+The stage touched 133 nets: 59 new ones, the 62 existing nets that the plan names, and 12 tie nets that lost spare inputs. It destroyed the wires of the 74 existing ones and routed all 133, keeping the 28 whose pins spread over 80 um to M4 to M7. The new nets have 2,543 um of wire, and the 62 named existing nets went from 2,008 to 3,016 um, so the routed wire grew by 3,556 um to 1,218,007 um. The longest new value net runs 182 um from its drive in spare_3_3 to its merge.
 
 Slack of the changed registers in ps at the slow corner, on the base (flow/eco_slacks.tcl) and on the patched layout, by the global-route estimate and after extraction (reports/eco_patch_estimate.txt and eco_patch_extracted.txt):
 
@@ -92,6 +92,87 @@ the other 17           93.7   26.1      43.9       45.6      46.2
 
 The estimate of global routing is up to 41 ps pessimistic here, and the change stage judges the extracted figures. The worst changed register keeps 15.9 ps by the flow's extraction and 23.7 ps by the sign-off's, where release 1.3's worst path, at 25.8 ps, ran from bank 19's read data to the write-back. The design's hold slack is that of paths the change does not touch.
 
+Spares used
+===========
+
+Each spare of the change, with its distance to the register or driver that it mends (a merge or term gate) or to the pin of the net that it drives (a drive), from the plan's record:
+
+============  =======  =========  ====  ==================================
+spare         master   group      um    mends
+============  =======  =========  ====  ==================================
+spare_9_0_08  NOR2x2   spare_9_0  15.2  select
+spare_9_0_04  BUFx4    spare_9_0  1.6   select drive
+spare_9_0_02  INVx4    spare_9_0  2.2   select complement
+spare_9_0_05  NAND2x1  spare_9_0  16.1  staged_data[26] (merge)
+spare_9_0_06  NAND2x2  spare_9_0  15.8  staged_data[26] (select and value)
+spare_9_2_03  BUFx2    spare_9_2  27.8  staged_data[26] value (drive)
+spare_9_0_10  XOR2x1   spare_9_0  15.9  staged_data[27] (merge)
+spare_9_0_07  NOR2x1   spare_9_0  17.3  staged_data[27] (select and value)
+spare_9_2_00  INVx2    spare_9_2  28.1  staged_data[27] value (drive)
+spare_9_0_09  AOI22x1  spare_9_0  17.5  staged_data[29] (merge)
+spare_9_2_02  INVx4    spare_9_2  26.4  staged_data[29] value (drive)
+spare_9_2_04  BUFx4    spare_9_2  26.0  staged_data[31] value (drive)
+spare_9_1_06  NAND2x2  spare_9_1  18.4  staged_data[16] (merge)
+spare_9_1_05  NAND2x1  spare_9_1  18.7  staged_data[16] (select and value)
+spare_9_2_01  INVx2    spare_9_2  30.6  staged_data[16] value (drive)
+spare_9_1_10  XOR2x1   spare_9_1  15.8  staged_data[17] (merge)
+spare_9_1_08  NOR2x2   spare_9_1  16.8  staged_data[17] (select and value)
+spare_9_3_04  BUFx4    spare_9_3  10.2  staged_data[17] value (drive)
+spare_9_1_09  AOI22x1  spare_9_1  31.1  staged_data[22] (merge)
+spare_9_3_03  BUFx2    spare_9_3  6.5   staged_data[22] value (drive)
+spare_9_0_12  AO22x1   spare_9_0  11.6  staged_data[23] (merge)
+spare_9_3_00  INVx2    spare_9_3  7.5   staged_data[23] value (drive)
+spare_9_0_11  AO22x1   spare_9_0  12.4  staged_data[25] (merge)
+spare_9_3_01  INVx2    spare_9_3  7.5   staged_data[25] value (drive)
+spare_9_3_02  INVx4    spare_9_3  11.7  staged_data[30] value (drive)
+spare_9_2_10  XOR2x1   spare_9_2  22.8  staged_data[33] (merge)
+spare_9_2_08  NOR2x2   spare_9_2  23.9  staged_data[33] (select and value)
+spare_8_3_04  BUFx4    spare_8_3  30.5  staged_data[33] value (drive)
+spare_9_1_11  AO22x1   spare_9_1  7.2   staged_data[34] (merge)
+spare_8_3_03  BUFx2    spare_8_3  30.2  staged_data[34] value (drive)
+spare_9_2_11  AO22x1   spare_9_2  22.4  staged_data[36] (merge)
+spare_7_3_04  BUFx4    spare_7_3  9.9   staged_data[36] value (drive)
+spare_9_2_06  NAND2x2  spare_9_2  25.6  staged_data[39] (merge)
+spare_9_2_05  NAND2x1  spare_9_2  25.9  staged_data[39] (select and value)
+spare_7_2_04  BUFx4    spare_7_2  31.9  staged_data[39] value (drive)
+spare_9_1_12  AO22x1   spare_9_1  20.1  staged_data[18] (merge)
+spare_7_3_03  BUFx2    spare_7_3  30.7  staged_data[18] value (drive)
+spare_8_0_11  AO22x1   spare_8_0  31.2  staged_data[19] (merge)
+spare_7_3_02  INVx4    spare_7_3  30.7  staged_data[19] value (drive)
+spare_8_0_10  XOR2x1   spare_8_0  30.7  staged_data[20] (merge)
+spare_8_0_08  NOR2x2   spare_8_0  31.8  staged_data[20] (select and value)
+spare_8_2_04  BUFx4    spare_8_2  16.4  staged_data[20] value (drive)
+spare_8_0_12  AO22x1   spare_8_0  31.8  staged_data[21] (merge)
+spare_6_2_04  BUFx4    spare_6_2  26.0  staged_data[21] value (drive)
+spare_8_0_09  AOI22x1  spare_8_0  31.9  staged_data[24] (merge)
+spare_7_2_03  BUFx2    spare_7_2  22.8  staged_data[24] value (drive)
+spare_6_2_03  BUFx2    spare_6_2  18.8  staged_data[28] value (drive)
+spare_9_2_09  AOI22x1  spare_9_2  26.2  staged_data[38] (merge)
+spare_8_3_02  INVx4    spare_8_3  25.6  staged_data[38] value (drive)
+spare_9_3_10  XOR2x1   spare_9_3  26.7  staged_data[32] (merge)
+spare_9_3_08  NOR2x2   spare_9_3  27.8  staged_data[32] (select and value)
+spare_3_3_04  BUFx4    spare_3_3  10.0  staged_data[32] value (drive)
+spare_9_2_12  AO22x1   spare_9_2  25.2  staged_data[35] (merge)
+spare_8_3_01  INVx2    spare_8_3  25.6  staged_data[35] value (drive)
+spare_8_1_09  AOI22x1  spare_8_1  31.0  staged_data[37] (merge)
+spare_8_3_00  INVx2    spare_8_3  27.0  staged_data[37] value (drive)
+============  =======  =========  ====  ==================================
+
+Nets routed again
+=================
+
+The 59 new nets are eco_select_raw, eco_select and eco_select_n, the merge output eco_staged_data_N__next of each register, the term eco_staged_data_N__term of each NAND2 and XOR2 merge and eco_feed_SPARE of each drive. The 62 existing nets that the plan names are the old next states and the value nets that the merges and drives read, the two select nets of the base and the tie-high nets of the groups whose AO22 merges take a constant 1:
+
+.. code-block:: text
+
+   _034432_ _034957_ _034969_ _045710_ _045713_ _045714_ _045717_ _045720_ _045722_ _045723_ _045763_
+   _045783_ _045786_ _045790_ _045792_ _045793_ _045796_ _045798_ _045799_ _045801_ _045802_ _045804_
+   _045805_ _045807_ _045830_ _045833_ _045834_ _045874_ _047160_ _059843_ _059845_ _059881_ _061123_
+   _061124_ net12040 net12041 net13092 net13096 net13415 net15012 net16820 net17882 net17968 net17980
+   net19541 net658 net664 net671 net691 net697 net730 net738 net7425 net7426 net743 net7445 net746 net9972
+   spare_8_0_high spare_9_0_high spare_9_1_high spare_9_2_high
+
+
 Release 1.3 against release 1.4
 ===============================
 
@@ -107,7 +188,7 @@ port registers from the mean arrival  4.9 ps                5.0 ps
 placed cells                          107,987               107,990
 cell area                             15,633.7 um2          15,634.0 um2
 spares used, left                     0, 600                56, 544
-nets routed again by the change       none                  121 (189 changed)
+nets routed again by the change       none                  133 (189 changed)
 routed wire                           1,214,451 um          1,218,007 um
 power, workload at TT                 96.1 mW               96.1 mW
 static drop, VDD and VSS              0.91%, 1.00%          0.91%, 1.00%
