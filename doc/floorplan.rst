@@ -244,7 +244,7 @@ Each input is tied to the group's TIELOx1, except SETN of the flip-flops, which 
 Use in release 1.4
 ------------------
 
-The change of release 1.4 (doc/flow.rst, Functional change on the spares) needs a merge cell for each of the 24 bits of the egress FIFO's input register that word 0 of a status packet now fills. Those registers stand at the east edge (x = 278 to 281 um), where a merge within 32 um of a register or of the driver of its old next state can stand only in the groups spare_9_0 to spare_9_2 and spare_8_0 to spare_8_2. A group holds six cells that can merge (two AO22, one AOI22, one XOR2 with a NOR2 as its term, and two NAND2, one of them the other's term), and six of the registers reach spare_9_0 alone. The spares carry 21 registers, which is the most that any packing allows, and the other three each take one added AO21x1 on free sites, so release 1.4 is not a metal-only change. A change of this width at one place would need more merge cells in the groups beside the egress FIFO, which a new floorplan would have to place.
+The change of release 1.4 (doc/flow.rst, Functional change on the spares) needs a merge cell for each of the 24 bits of the egress FIFO's input register that word 0 of a status packet now fills. Those registers stand at the east edge (x = 278 to 281 um), where a merge within 32 um of a register or of the driver of its old next state can stand only in the groups spare_9_0 to spare_9_2 and spare_8_0 to spare_8_2. A group holds six cells that can merge (two AO22, one AOI22, one XOR2 with a NOR2 as its term, and two NAND2, one of them the other's term), and six of the registers reach spare_9_0 alone. The spares carry 21 registers with 56 spare cells, which is the most that any packing of the four merge forms of the change stage allows (run 21), and the other three each take one added AO21x1 on free sites, so release 1.4 is not a metal-only change (run 22). A change of this width at one place would need more merge cells in the groups beside the egress FIFO, which a new floorplan would have to place.
 
 Scan and timing
 ---------------
