@@ -2,7 +2,7 @@
 Run 22: release 1.4, the status header on the spares
 =====================================================
 
-Run 22 is the release run of release 1.4 on commit e83241e. ``make signoff THREADS=6 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record`` ran on a clean checkout in 66 minutes 29 seconds. It rebuilt release 1.3's final layout with the unchanged flow, checked that its final DEF hashes as run 20's, made the change of eco/ on it (doc/flow.rst, Functional change on the spares), wrote the views of the patched layout and ran the sign-off on signoff/thames_fecd_eco.toml and the own checks. A clean-checkout run of .ci/run on the same commit, which ran beside it, passed in 31 minutes 16 seconds, and one on commit c5506d5, which adds only the record's tools and documents and the numpy install of .ci/run, passed on an otherwise idle machine in 26 minutes 56 seconds. The pictures patch.png, layout.png and placement.png of this folder were drawn from the same build by ``make eco-picture`` and scripts/picture.
+Run 22 is the release run of release 1.4 on commit e83241e. ``make signoff THREADS=6 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record`` ran on a clean checkout in 66 minutes 29 seconds. It rebuilt release 1.3's final layout with the unchanged flow, checked that its final DEF hashes as run 20's, made the change of eco/ on it (doc/flow.rst, Functional change on the spares), wrote the views of the patched layout and ran the sign-off on signoff/thames_fecd_eco.toml and the own checks. A clean-checkout run of .ci/run on the same commit, which ran beside it, passed in 31 minutes 16 seconds, and one on commit c5506d5, which differs from it in documents, the picture and wire-sum options of two scripts, unused code taken out of the change scripts and the numpy install of .ci/run, passed on an otherwise idle machine in 26 minutes 56 seconds. The pictures patch.png, layout.png and placement.png of this folder were drawn from the same build by ``make eco-picture`` and scripts/picture.
 
 Verdict
 =======
