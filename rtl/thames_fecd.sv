@@ -382,6 +382,7 @@ module thames_fecd
     .count_uncorrectable (count_uncorrectable),
     .count_stalls        (count_stalls),
     .count_dropped       (dropped_packets),
+    .window              (window),
     .status_interval     (status_interval),
     .egr_valid           (egr_valid),
     .egr_ready           (egr_ready),
