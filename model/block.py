@@ -8,6 +8,7 @@ PHASE_OFFSET = [1, 0, 3, 2]
 WINDOW_RESET = 192
 STATUS_INTERVAL_RESET = 64
 INTERVAL_ARRIVAL = 8
+REGISTER_DELAY = 2
 
 # cycles after the tick through which a decode stays in flight, per outcome
 LATEST_RELEASE = {"clean": 62, "corrected": 62, "miscorrected": 62, "uncorrectable": 62}
@@ -30,6 +31,18 @@ class Ambiguous(Exception):
 def clamp_window(value):
     value &= 0xFF
     return min(max(value, 4), 192)
+
+
+def status_word(sequence, window, interval):
+    return (2 << 60) | (window << 32) | (interval << 16) | (sequence & 0xFFFF)
+
+
+def flag_grant(row):
+    # S(r) for the flag reads of the row's header
+    reads = 16 if row < 8 else 6 if row < 18 else 5 if row < 20 else 1
+    if reads == 1:
+        return 4
+    return reads + 6 if reads <= 10 else reads + 12
 
 
 def unserved(engines, sweep):
@@ -171,6 +184,28 @@ class Block:
         elif address == 1:
             self.interval_writes.append((t, value & 0xFFFF))
 
+    def registers_at(self, cycle):
+        window = WINDOW_RESET
+        interval = STATUS_INTERVAL_RESET
+        for accepted, value in self.window_writes:
+            if accepted + REGISTER_DELAY <= cycle:
+                window = value
+        for accepted, value in self.interval_writes:
+            if accepted + REGISTER_DELAY <= cycle:
+                interval = value
+        return window, interval
+
+    def status_words(self, status, earliest, latest):
+        # word 0 for every pair of values that the registers hold in a cycle from earliest to latest
+        pairs = [self.registers_at(earliest)]
+        changes = sorted(accepted + REGISTER_DELAY for accepted, _ in self.window_writes + self.interval_writes)
+        for cycle in changes:
+            if earliest < cycle <= latest:
+                pair = self.registers_at(cycle)
+                if pair not in pairs:
+                    pairs.append(pair)
+        return [status_word(status.after_row + 1, window, interval) for window, interval in pairs]
+
     # schedule
 
     def sample(self, t):
@@ -310,14 +345,15 @@ class Block:
         self.slow_taken.append(taken)
         return time, taken
 
-    def interval_for(self, fast_start, slow_start):
+    def interval_for(self, fast_start, header_latest):
+        # a row has started once its header is in the FIFO, so a later write applies from the next row
         interval = STATUS_INTERVAL_RESET
         for accepted, value in self.interval_writes:
             if accepted + INTERVAL_ARRIVAL < fast_start:
                 interval = value
-            elif accepted < slow_start + INTERVAL_ARRIVAL:
+            elif accepted < header_latest:
                 raise Ambiguous("STATUS_INTERVAL write at %d meets a row start in %d..%d"
-                                % (accepted, fast_start, slow_start))
+                                % (accepted, fast_start, header_latest))
         return interval
 
     def send_row(self, m, final):
@@ -344,13 +380,14 @@ class Block:
         self.row_leave.append(written)
         self.egress.append(packet)
 
-        interval = self.interval_for(packet.fast_start, packet.slow_start)
+        interval = self.interval_for(packet.fast_start, max(packet.slow_start, final + flag_grant(m) + 1))
         self.since_status += 1
         if interval and self.since_status >= interval:
             self.since_status = 0
             status = StatusPacket()
             status.after_row = m
-            status.header = (2 << 60) | ((m + 1) & 0xFFFF)
+            # the register fields depend on the cycle in which the header enters the FIFO, which is only bounded
+            status.header = status_word(m + 1, 0, 0)
             status.sample_earliest = self.fast_free
             self.fast_free += 5
             written, _ = self.slow_write(self.slow_written[-1] + 1)

@@ -15,6 +15,7 @@ COUNTERS = ["decodes started", "clean", "corrected", "corrected symbols", "misco
             "overlap stalls"]
 DRAIN = 2500
 CUT_MARGIN = 200
+MAX_PAIRS = 4
 
 
 class Run:
@@ -33,6 +34,7 @@ class Run:
         self.model = Block
         self.cut_egress = False
         self.more_events = []
+        self.registers = None
 
     def host_blocks(self):
         start, length = self.event
@@ -142,6 +144,32 @@ def status_bounds(run, results):
     return bounds
 
 
+def register_pairs(word):
+    return (word >> 32) & 0xFF, (word >> 16) & 0xFFFF
+
+
+def register_bounds(run, results):
+    # word 0 over every cycle in which any release timing lets the status header enter the FIFO
+    statuses = {name: [p for p in results[name][-1].egress if not isinstance(p, RowPacket)] for name, _ in VARIANTS}
+    bounds = []
+    for i in range(len(statuses["latest"])):
+        earliest = min(statuses[name][i].sample_earliest for name, _ in VARIANTS)
+        latest = max(statuses[name][i].sample_latest for name, _ in VARIANTS)
+        words = []
+        for name, _ in VARIANTS:
+            for word in results[name][-1].status_words(statuses[name][i], earliest, latest):
+                if word not in words:
+                    words.append(word)
+        if len(words) > MAX_PAIRS:
+            raise RuntimeError("%s: status packet %d allows %d register pairs, more than the %d that registers.mem holds"
+                               % (run.name, i, len(words), MAX_PAIRS))
+        bounds.append(words)
+    pairs = [[register_pairs(word) for word in words] for words in bounds]
+    if run.registers is not None and pairs != run.registers:
+        raise RuntimeError("%s: the status packets allow the register pairs %s, not %s" % (run.name, pairs, run.registers))
+    return bounds
+
+
 def maybe_missing(run, results):
     if run.kind != "host_reset":
         return set()
@@ -183,6 +211,7 @@ def write_run(run, results, folder):
     primary = results["latest"][-1]
     missing = maybe_missing(run, results)
     bounds = status_bounds(run, results)
+    registers = register_bounds(run, results)
 
     ingress = []
     for origin, items, _ in run.epochs:
@@ -216,6 +245,12 @@ def write_run(run, results, folder):
             status.append("%08x%08x" % (a, b))
         status.append("%08x%08x" % (dropped, dropped))
 
+    pairs = []
+    for words in registers:
+        fields = [(word >> 16) & 0xFFFFFF for word in words] + [0] * (MAX_PAIRS - len(words))
+        pairs.append("%02x" % len(words) + "".join("%06x" % field for field in fields))
+    pairs.append("%02x" % 0x80 + "0" * 6 * MAX_PAIRS)
+
     control = [len(ingress), len(egress), len(bounds), run.engines, 0, run.event[0], run.event[1],
                len(run.more_events)]
     for cycle, length in run.more_events:
@@ -223,10 +258,10 @@ def write_run(run, results, folder):
 
     os.makedirs(folder, exist_ok=True)
     for name, lines in (("ingress.mem", ingress), ("egress.mem", egress), ("status.mem", status),
-                        ("run.mem", ["%08x" % v for v in control])):
+                        ("registers.mem", pairs), ("run.mem", ["%08x" % v for v in control])):
         with open(os.path.join(folder, name), "w") as handle:
             handle.write("\n".join(lines) + "\n")
-    return bounds, missing
+    return bounds, missing, registers
 
 
 def outcome_counts(models):
@@ -263,11 +298,11 @@ def generate(run, folder):
     for check in run.checks:
         for name, _ in VARIANTS:
             check(results[name][-1], name)
-    bounds, missing = write_run(run, results, folder)
-    return summarize(run, results, bounds, missing)
+    bounds, missing, registers = write_run(run, results, folder)
+    return summarize(run, results, bounds, missing, registers)
 
 
-def summarize(run, results, bounds, missing):
+def summarize(run, results, bounds, missing, registers):
     models = results["latest"]
     primary = models[-1]
     decodes, counts, symbols, stalls = outcome_counts(models)
@@ -299,6 +334,7 @@ def summarize(run, results, bounds, missing):
         "missing": len(missing),
         "unconfirmed": sum(1 for p in rows if (p.header >> 45) & 0x7FFF != 0x7FFF),
         "passes": decodes / completed if completed else 0.0,
+        "registers": registers,
     }
 
 
@@ -796,15 +832,32 @@ MALFORMED = [
 ]
 
 
+# STATUS_INTERVAL = 65535 is accepted this many cycles after the last word of ingress row 465, once the header of
+# egress row 95 can be in the FIFO and before its status header can enter it
+TIGHT_WRITE = 82
+
+
 def run_config(engines):
     run = Run("config", engines, "Configuration writes and malformed packets between rows: STATUS_INTERVAL "
               "= 16 at cycle 0, six malformed packets from row 40 on, a write to an unused address, WINDOW = "
               "100 accepted exactly 4 cycles before the window is sampled, WINDOW = 40 accepted 3 cycles "
-              "before, WINDOW = 300 (acting as 192), and, in pauses of the rows while rows leave, "
-              "STATUS_INTERVAL = 24 and then STATUS_INTERVAL = 0.")
+              "before, and WINDOW = 300, of which the register takes 44. While rows leave, each between two "
+              "status packets, come WINDOW = 2 (acting as 4), WINDOW = 200 (acting as 192), a configuration "
+              "write of 2 words followed by a write to address 0x80, neither of which changes a register, and "
+              "WINDOW = 147. STATUS_INTERVAL = 65535 is accepted after the header of egress row 95 has entered "
+              "the FIFO and before its status header can, so that status packet still follows row 95 and "
+              "carries the new value. STATUS_INTERVAL = 12, below the count of rows since that status packet, "
+              "and then STATUS_INTERVAL = 0 come in pauses of the rows.")
     rows = 520
     stream = Stream(1111, rows)
     limited(stream, 0.01, range(rows))
+
+    def pause(schedule, address, value):
+        # a pause in the rows leaves egress idle, so the write meets no row start
+        schedule.cursor += 160
+        schedule.config(address, value)
+        schedule.cursor += 160
+        schedule.delay += 320
 
     def before(row, schedule):
         if 40 <= row < 40 + len(MALFORMED):
@@ -817,12 +870,23 @@ def run_config(engines):
             schedule.config(0, 40, schedule.cursor + (5 - schedule.cursor) % 16)
         elif row == 300:
             schedule.config(0, 300)
-        elif row in (423, 500):
-            # a pause in the rows leaves egress idle, so the write meets no row start
+        elif row == 402:
+            schedule.config(0, 2)
+        elif row == 418:
+            schedule.config(0, 200)
+        elif row == 434:
+            schedule.packet([(traffic.config_word(0, 8), False), (0, True)])
+            schedule.config(0x80, 19)
+        elif row == 450:
+            schedule.config(0, 147)
+        elif row == 466:
+            schedule.config(1, 0xFFFF, schedule.cursor - 1 + TIGHT_WRITE)
             schedule.cursor += 160
-            schedule.config(1, 24 if row == 423 else 0)
-            schedule.cursor += 160
-            schedule.delay += 320
+            schedule.delay += 240
+        elif row == 481:
+            pause(schedule, 1, 12)
+        elif row == 502:
+            pause(schedule, 1, 0)
 
     schedule = Schedule()
     schedule.config(1, 16, 0)
@@ -831,7 +895,9 @@ def run_config(engines):
     run.epochs.append((0, items, None))
     run.streams.append(stream)
     run.error_rate = "The symbol error rate is 1e-2, with at most 8 errors in a codeword."
-    run.checks = [expect_drops(len(MALFORMED))]
+    run.checks = [expect_drops(len(MALFORMED) + 1)]
+    run.registers = [[(44, 16)], [(4, 16)], [(192, 16)], [(192, 16)], [(147, 16)], [(147, 0xFFFF)], [(147, 12)],
+                     [(147, 12)]]
     return run
 
 
@@ -884,28 +950,33 @@ README_BODY = """
 Files
 =====
 
-Every run has a folder with four files of plain hexadecimal lines for ``$readmemh``, read from the
+Every run has a folder with five files of plain hexadecimal lines for ``$readmemh``, read from the
 project's root as ``tests/cases/<run>/<file>``. Cycle numbers count clk_core cycles from cycle 0 as the
 specification defines it.
 
-===========  ==========================================================================================
-file         content
-===========  ==========================================================================================
-ingress.mem  one word a line, 26 digits: cycle (32 bits), flags (8 bits), data (64 bits). Flag bit 0 is
-             ing_last. The cycle is the earliest in which the bench offers the word. The last line has
-             flag bit 7 set and carries no word.
-egress.mem   one expected egress word a line, 18 digits: flags (8 bits), data (64 bits). Flag bit 0 is
-             egr_last, bit 1 marks status words 1 to 4 (compared against status.mem), bit 2 a header,
-             bit 3 a word that a host reset may lose, and bit 7 the end of the list.
-status.mem   eight lines for each status packet in egress order: the bounds of decodes started, clean,
-             corrected, corrected symbols, miscorrected, uncorrectable and overlap stalls, then the
-             dropped-packet count, each as lower (32 bits) and upper (32 bits). The received counter
-             must lie within the bounds, and for dropped packets the two are equal.
-run.mem      32-bit words: ingress lines, egress lines (both counting the end-of-list line), status
-             packets, ENGINES, the first row sequence number, the cycle of the mid-run event, its length
-             in cycles and the number of further events of the same kind, followed by the cycle and
-             length of each further event.
-===========  ==========================================================================================
+=============  ========================================================================================
+file           content
+=============  ========================================================================================
+ingress.mem    one word a line, 26 digits: cycle (32 bits), flags (8 bits), data (64 bits). Flag bit 0
+               is ing_last. The cycle is the earliest in which the bench offers the word. The last line
+               has flag bit 7 set and carries no word.
+egress.mem     one expected egress word a line, 18 digits: flags (8 bits), data (64 bits). Flag bit 0 is
+               egr_last, bit 1 marks status words 1 to 4 (compared against status.mem), bit 2 a header,
+               bit 3 a word that a host reset may lose, and bit 7 the end of the list. Bits 39..16 of a
+               status header are 0 here, since registers.mem gives them.
+status.mem     eight lines for each status packet in egress order: the bounds of decodes started, clean,
+               corrected, corrected symbols, miscorrected, uncorrectable and overlap stalls, then the
+               dropped-packet count, each as lower (32 bits) and upper (32 bits). The received counter
+               must lie within the bounds, and for dropped packets the two are equal.
+registers.mem  one line for each status packet in egress order, 26 digits: the number of allowed pairs
+               (8 bits, 1 to 4), then four pairs of WINDOW (8 bits) and STATUS_INTERVAL (16 bits), the
+               unused ones 0. Bits 39..32 and 31..16 of the status header must equal one of the pairs.
+               The last line has bit 7 of its first byte set and carries no pair.
+run.mem        32-bit words: ingress lines, egress lines (both counting the end-of-list line), status
+               packets, ENGINES, the first row sequence number, the cycle of the mid-run event, its
+               length in cycles and the number of further events of the same kind, followed by the
+               cycle and length of each further event.
+=============  ========================================================================================
 
 Rows are placed so that the last word of every row is offered in a cycle a with a mod 16 = 8, and the
 words of a packet in consecutive cycles, except where the finality run pauses inside a row packet.
@@ -943,11 +1014,34 @@ release is counted as a possible decode in the upper bounds. In the window run o
 absence of miscorrected and uncorrectable decodes and a nonzero stall count are bounded, and in the
 backpressure run only the dropped count.
 
+A configuration write changes its register 2 cycles after it is accepted. For each status packet,
+registers.mem lists every pair of WINDOW and STATUS_INTERVAL values that the registers hold in some cycle
+from the earliest to the latest sampling cycle of any of the three runs, in the order in which they
+occur. A write accepted after the latest sampling cycle of one status packet and at least 2 cycles
+before the earliest of the next therefore leaves the next with a single pair, and the bench checks
+it exactly. The pairs are checked in every run, the backpressure run included. A STATUS_INTERVAL write
+applies to a row packet when it is accepted more than 8 cycles before the row can start. It does not
+apply when it is accepted in or after the latest cycle in which the row's header can enter the FIFO,
+taken as 8 or S(r) + 1 cycles after the row is final, whichever is later, and later while the FIFO is
+full. The generator fails on a write between the two.
+
 The wrap run (``python3 model/gen_cases.py --only wrap --output FOLDER``, also ``make bench-wrap``) is not
 written here, since its 9,700 rows take 8 MB of vectors. It is the same kind of run as workload, at a symbol
 error rate of 5e-3 with at most 8 errors in a codeword, and passes the wrap of row numbers at 9,600.
 
 """
+
+
+def register_text(registers):
+    if not registers:
+        return ""
+    names = [" or ".join("(%d, %d)" % register_pairs(word) for word in words) for words in registers]
+    if len(set(names)) == 1 and len(registers[0]) == 1:
+        window, interval = register_pairs(registers[0][0])
+        return (" Word 0 of every status packet carries WINDOW = %d and STATUS_INTERVAL = %d."
+                % (window, interval))
+    return (" Word 0 of the status packets carries (WINDOW, STATUS_INTERVAL) = %s, in egress order."
+            % ", ".join(names))
 
 
 def run_table(summaries):
@@ -993,6 +1087,7 @@ def run_table(summaries):
             text += " %d egress rows have a confirmed mask with a column not set." % s["unconfirmed"]
         if s["missing"]:
             text += " %d rows may be lost to the host reset." % s["missing"]
+        text += register_text(s["registers"])
         lines.append(text)
         lines.append("")
     return "\n".join(lines)

@@ -9,6 +9,8 @@ module thames_fecd_tb;
   localparam int RUN_WORDS = 8 + 2 * MAX_EVENTS;
   localparam int MAX_STATUS_LINES = 8192;
   localparam int STATUS_LINES = 8;
+  localparam int MAX_STATUS = MAX_STATUS_LINES / STATUS_LINES;
+  localparam int MAX_PAIRS = 4;
   localparam int ROW_WORDS = 14;
   localparam int STATUS_WORDS = 5;
   localparam int ROW_PAYLOAD_BITS = 832;
@@ -34,6 +36,8 @@ module thames_fecd_tb;
 
   localparam logic [31:0] RUN_SENTINEL = 32'hdead_beef;
   localparam logic [63:0] STATUS_SENTINEL = 64'hffff_ffff_0000_0000;
+  localparam logic [103:0] PAIRS_SENTINEL = {8'h7f, {96{1'b1}}};
+  localparam logic [103:0] PAIRS_END = {8'h80, 96'd0};
 
   typedef enum int {
     EVENT_NONE,
@@ -98,6 +102,7 @@ module thames_fecd_tb;
   logic [103:0] ingress [MAX_INGRESS];
   logic [71:0] egress [MAX_EGRESS];
   logic [63:0] status_bounds [MAX_STATUS_LINES];
+  logic [103:0] register_pairs [MAX_STATUS + 1];
   int ingress_count = 0;
   int egress_count = 0;
   int status_count = 0;
@@ -181,6 +186,7 @@ module thames_fecd_tb;
   real first_row_time = 0.0;
   real last_row_time = 0.0;
   int status_packets = 0;
+  int status_headers = 0;
   longint first_started = 0;
   longint last_started = 0;
   longint packet_started = 0;
@@ -215,12 +221,13 @@ module thames_fecd_tb;
   endfunction
 
   task automatic load_vectors;
-    string files [4] = '{"run.mem", "ingress.mem", "egress.mem", "status.mem"};
+    string files [5] = '{"run.mem", "ingress.mem", "egress.mem", "status.mem", "registers.mem"};
     string folder;
     int line;
     int position;
     int length;
     int statuses;
+    int pairs;
     logic [71:0] entry;
 
     folder = {case_root, test_name, "/"};
@@ -232,6 +239,8 @@ module thames_fecd_tb;
       egress[i] = '0;
     for (int i = 0; i < MAX_STATUS_LINES; i++)
       status_bounds[i] = STATUS_SENTINEL;
+    foreach (register_pairs[i])
+      register_pairs[i] = PAIRS_SENTINEL;
 
     foreach (files[i]) begin
       if (!readable({folder, files[i]})) begin
@@ -263,6 +272,7 @@ module thames_fecd_tb;
     $readmemh({folder, "ingress.mem"}, ingress);
     $readmemh({folder, "egress.mem"}, egress);
     $readmemh({folder, "status.mem"}, status_bounds);
+    $readmemh({folder, "registers.mem"}, register_pairs);
 
     // end marks where run.mem says, with or without the mark counted
     ingress_count = end_line(run_words[0], 1'b1);
@@ -320,6 +330,31 @@ module thames_fecd_tb;
     end
     if (status_bounds[status_count * STATUS_LINES] != STATUS_SENTINEL) begin
       fail("status.mem has more lines than run.mem counts");
+      return;
+    end
+
+    // one line of register pairs for each status packet, then the end mark
+    for (int i = 0; i < status_count; i++) begin
+      pairs = int'(register_pairs[i][103:96]);
+      if ($isunknown(register_pairs[i]) || pairs < 1 || pairs > MAX_PAIRS) begin
+        fail($sformatf("registers.mem line %0d is missing or malformed, so word 0 of status packet %0d cannot be checked: %h",
+                       i, i, register_pairs[i]));
+        return;
+      end
+      for (int k = pairs; k < MAX_PAIRS; k++) begin
+        if (register_pairs[i][95 - 24 * k -: 24] != 0) begin
+          fail($sformatf("registers.mem line %0d has a pair beyond the %0d that it counts", i, pairs));
+          return;
+        end
+      end
+    end
+    if (register_pairs[status_count] != PAIRS_END) begin
+      fail($sformatf("registers.mem has no end mark at line %0d, after the %0d status packets of egress.mem", status_count,
+                     status_count));
+      return;
+    end
+    if (status_count < MAX_STATUS && register_pairs[status_count + 1] != PAIRS_SENTINEL) begin
+      fail("registers.mem has lines after its end mark");
       return;
     end
   endtask
@@ -547,6 +582,41 @@ module thames_fecd_tb;
                      packet_status_index, expected_index, status_name(counter), value, bounds[63:32], bounds[31:0]));
   endtask
 
+  function automatic string allowed_pairs(input logic [103:0] line);
+    string text;
+    text = "";
+    for (int k = 0; k < int'(line[103:96]) && k < MAX_PAIRS; k++)
+      text = {text, k == 0 ? "" : " or ", $sformatf("WINDOW %0d and STATUS_INTERVAL %0d", line[95 - 24 * k -: 8],
+                                                  line[87 - 24 * k -: 16])};
+    return text;
+  endfunction
+
+  // word 0 carries the registers as they were when the header entered the FIFO, one of the model's pairs
+  task automatic check_status_header(input logic [63:0] data, input logic [63:0] expected);
+    logic [103:0] line;
+    bit found;
+    line = register_pairs[packet_status_index];
+    status_headers++;
+    if (data[63:60] != 4'd2 || data[15:0] != expected[15:0]) begin
+      fail($sformatf("egress line %0d (word 0 of status packet %0d): expected type 2 and row packets %0d, got %h",
+                     expected_index, packet_status_index, expected[15:0], data));
+      return;
+    end
+    if (data[59:40] != 0) begin
+      fail($sformatf("status packet %0d (egress line %0d) word 0 has bits 59..40 = %h, not 0", packet_status_index,
+                     expected_index, data[59:40]));
+      return;
+    end
+    found = 1'b0;
+    for (int k = 0; k < int'(line[103:96]) && k < MAX_PAIRS; k++) begin
+      if (data[39:16] == line[95 - 24 * k -: 24])
+        found = 1'b1;
+    end
+    if (!found)
+      fail($sformatf("status packet %0d (egress line %0d) word 0 has WINDOW %0d and STATUS_INTERVAL %0d, expected %s",
+                     packet_status_index, expected_index, data[39:32], data[31:16], allowed_pairs(line)));
+  endtask
+
   task automatic check_status_word(input int position, input logic [63:0] data);
     case (position)
       1: begin
@@ -746,6 +816,8 @@ module thames_fecd_tb;
     if (entry[65] && !zero_word) begin
       check_status_word(word_in_packet, data);
       note_figures(data);
+    end else if (entry[66] && entry[63:60] == 4'd2 && !zero_word) begin
+      check_status_header(data, entry[63:0]);
     end else if (!entry[65] && !zero_word && data != entry[63:0]) begin
       fail($sformatf("egress line %0d (word %0d of the packet at line %0d): expected %h, got %h",
                      expected_index, word_in_packet, packet_start, entry[63:0], data));
@@ -982,12 +1054,14 @@ module thames_fecd_tb;
       fail("+host_pause found no short core reset over which to stop clk_host");
     if (!failed && row_packets > 0 && latency_checked == 0)
       fail("no row packet was checked against the egress latency bound");
+    if (!failed && status_count > 0 && status_headers == 0)
+      fail($sformatf("none of the %0d status packets of egress.mem had its word 0 checked", status_count));
     if (!failed)
       $display("run %s: %0d row packets checked against the egress latency bound, the latest %0d cycles after its bound from finality (%0d flag reads) and %0d after its bound from the packet before",
                test_name, latency_checked, latency_worst_final, latency_worst_reads, latency_worst_follow);
     if (!failed) begin
-      $display("run %s: %0d ingress words in, %0d egress lines matched, %0d row packets, %0d core cycles",
-               test_name, ingress_index, expected_index, row_packets, run_cycle);
+      $display("run %s: %0d ingress words in, %0d egress lines matched, %0d row packets, %0d status headers checked against registers.mem, %0d core cycles",
+               test_name, ingress_index, expected_index, row_packets, status_headers, run_cycle);
       $display("BENCH PASS");
       $finish;
     end
