@@ -65,8 +65,8 @@ set flow(scan_host_chains) {31}
 # setup margins, in ps
 # each margin covers the worst slack lost to the extraction by the endpoints that its stage left within 20 ps
 # of its worst slack, on the layout of the unit plan with the margins before these (doc/floorplan.rst, Setup margins)
-set flow(setup_margin,place) 50
-set flow(setup_margin,cts) 30
+set flow(setup_margin,place) 55
+set flow(setup_margin,cts) 25
 set flow(setup_margin,route) 5
 set flow(hold_margin) 10
 
