@@ -233,11 +233,10 @@ CI_THREADS ?= 4
 
 .PHONY: ci ci-function ci-flow ci-early check-flow
 
-ci: ci-function ci-flow ci-early check-floorplan equiv ci-eco
+ci: ci-function ci-flow ci-early check-floorplan equiv
 
-# the function of release 1.4, on the patched copy of the sources
-ci-function: $(ECO_DESIGN)
-	$(SIGNOFF) signoff/thames_fecd_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_BUILD)/function
+ci-function:
+	$(SIGNOFF) signoff/thames_fecd.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_BUILD)/function
 
 ci-flow: route gds eco check-eco
 
@@ -326,20 +325,13 @@ proofs-selftest:
 	    { echo "proofs-selftest: FAIL: the damaged copy of $$proof gave no counterexample"; exit 1; }; \
 	done
 
-# whole sign-off from a clean checkout of release 1.4: the base layout, the change on its spares, the command on
-# the patched layout, and the project's own checks of the targets that the command does not measure; those that
-# measure a stage of the base run on the base. Fails unless the verdict is PASS or OPEN and every own check passes
-SIGNOFF_BUILD ?= build/signoff/thames_fecd-eco
+# whole sign-off from a clean checkout, with the project's own checks of the targets it does not measure;
+# fails unless the verdict is PASS or OPEN and every own check passes
+SIGNOFF_BUILD ?= build/signoff/thames_fecd
 SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY := $(SIGNOFF_BUILD).summary
-LAYOUT_CHANGE ?=
-PATCHED = BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" LAYOUT_CHANGE=$(ECO_DIFF)/record.json \
-	SIGNOFF_BUILD=$(SIGNOFF_BUILD) -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.def -o $(ECO_BUILD)/final.gds \
-	-o $(ECO_NETLIST)
-OWN_CHECKS_PATCHED := scan-check xcheck clock-report check-vt equiv layout-counts
-OWN_CHECKS_BASE := rc-correlation check-floorplan proofs
-OWN_CHECKS_CHANGE := eco-proof eco-check eco-mutants
+OWN_CHECKS := scan-check xcheck clock-report rc-correlation check-vt check-floorplan equiv layout-counts proofs
 
 .PHONY: signoff layout-counts
 
@@ -348,21 +340,12 @@ layout-counts:
 	python3 scripts/layout_counts --def $(BUILD)/final.def --gds $(BUILD)/final.gds --netlist $(SIGNOFF_BUILD)/layout/final.v \
 	  $(if $(LAYOUT_CHANGE),--change $(LAYOUT_CHANGE))
 
-signoff: eco-patch
-	$(MAKE) --no-print-directory $(PATCHED) views
+signoff: gds views
 	@mkdir -p $(dir $(SIGNOFF_BUILD)); rm -f $(SIGNOFF_SUMMARY)
-	-$(SIGNOFF) signoff/thames_fecd_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD) > $(SIGNOFF_BUILD).log 2>&1
+	-$(SIGNOFF) signoff/thames_fecd.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD) > $(SIGNOFF_BUILD).log 2>&1
 	@verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_BUILD).log | tail -1); \
 	  echo "signoff: $${verdict:-no verdict} (log $(SIGNOFF_BUILD).log)" >> $(SIGNOFF_SUMMARY)
-	@for check in $(OWN_CHECKS_PATCHED) check-views; do \
-	  if $(MAKE) --no-print-directory $(PATCHED) $$check > $(SIGNOFF_BUILD).$$check.log 2>&1; then state=pass; else state=FAIL; fi; \
-	  echo "$$check: $$state on the patched layout (log $(SIGNOFF_BUILD).$$check.log)" >> $(SIGNOFF_SUMMARY); \
-	done
-	@for check in $(OWN_CHECKS_BASE); do \
-	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_BUILD).$$check.log 2>&1; then state=pass; else state=FAIL; fi; \
-	  echo "$$check: $$state on the base (log $(SIGNOFF_BUILD).$$check.log)" >> $(SIGNOFF_SUMMARY); \
-	done
-	@for check in $(OWN_CHECKS_CHANGE); do \
+	@for check in $(OWN_CHECKS) check-views; do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_BUILD).$$check.log 2>&1; then state=pass; else state=FAIL; fi; \
 	  echo "$$check: $$state (log $(SIGNOFF_BUILD).$$check.log)" >> $(SIGNOFF_SUMMARY); \
 	done
@@ -378,7 +361,7 @@ WRAP_CASES := $(BENCH_BUILD)/cases
 
 .PHONY: bench-assert bench-faults bench-run bench-wrap
 
-ci-function: bench-assert eco-bench-assert eco-mutants
+ci-function: bench-assert status-mutants
 
 # every sign-off bench run, with the RTL assertions evaluated
 bench-assert:
@@ -405,17 +388,30 @@ bench-run:
 	$(BENCH_RUN) --build $(BENCH_BUILD)/run-$(RUN) --runs +test=$(RUN) || \
 	  { grep -m 3 -E '/rtl/\w+\.sv:[0-9]+:' $(BENCH_BUILD)/run-$(RUN)/run.test=$(RUN).log; exit 1; }
 
+# mutants of the lines that fill status word 0, each of which a bench run must catch
+STATUS_MUTANTS = SIMULATE="$(SIMULATE)" python3 scripts/status_mutants
+
+.PHONY: status-mutants status-mutants-selftest
+
+status-mutants:
+	$(STATUS_MUTANTS) --build $(BENCH_BUILD)/status-mutants
+
+# an equivalent mutant added to the list must survive, so the script must end with exit 1
+status-mutants-selftest:
+	$(STATUS_MUTANTS) --build $(BENCH_BUILD)/status-mutants-damage --damage; status=$$?; \
+	  [[ $$status -eq 1 ]] || { echo "status-mutants-selftest: FAIL: the script ended with exit $$status, not 1"; exit 1; }
+
 # 9,700 rows through the row number wrap at 9,600, with vectors written to the build folder
 bench-wrap:
 	python3 model/gen_cases.py --only wrap --output $(WRAP_CASES)
 	$(BENCH_RUN) --build $(BENCH_BUILD)/wrap --cases $(WRAP_CASES) --runs +test=wrap
 
-# functional change of release 1.4 on the spare cells of release 1.3's final layout: the RTL and bench
-# changes in eco/ go onto a copy of the sources, the copy is synthesized, and the difference between the
-# base layout's netlist and that synthesis is placed on spares of the base layout and routed
+# functional change on the spare cells of the released layout: the RTL and bench changes in eco/ go onto a copy
+# of the sources, the copy is synthesized, and the difference between the base layout's netlist and that synthesis
+# is placed on spares of the base layout and routed. Release 1.4 was built so (run 22); eco/ holds no change now
 ECO_BUILD ?= build/eco
 ECO_SOURCE := $(ECO_BUILD)/src
-ECO_PATCHES := eco/status_registers.patch eco/status_registers_bench.patch
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_SYNTH := $(ECO_BUILD)/synth-e$(ENGINES)
@@ -424,7 +420,7 @@ ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_THREADS ?= 4
 ECO_COPIED := rtl tb model tests design.json
 
-.PHONY: eco-source eco-synth eco-base eco-plan eco-synthesis eco-layout eco-gds eco-proof eco-patch ci-eco
+.PHONY: eco-source eco-synth eco-base eco-plan eco-synthesis eco-layout eco-gds eco-proof eco-patch
 
 $(ECO_STAMPS)/%: FORCE
 	@flow/stamp $@ $(STAMP_INPUTS_eco-$*)
@@ -434,6 +430,7 @@ STAMP_INPUTS_eco-source = $(ECO_PATCHES) scripts/eco_design $(shell git ls-files
 eco-source: $(ECO_DESIGN)
 
 $(ECO_DESIGN): $(ECO_STAMPS)/source
+	@test -n "$(ECO_PATCHES)" || { echo "eco-source: eco/ holds no change"; exit 1; }
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
@@ -456,15 +453,15 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth
 	FECD_MODE=func $(SYNTHESIZE) $(TECHNOLOGY) $(SDC) $(ENGINES) $(ECO_SYNTH) $(ECO_RTL_FILES) > $(ECO_SYNTH)/synthesis.log 2>&1
 	@grep -E 'FLOW-040' $(ECO_SYNTH)/synthesis.log
 
-# the base is release 1.3's final layout, rebuilt by the unchanged flow; its DEF must hash as release 1.3's did
+# the base is the released final layout, rebuilt by the unchanged flow; its DEF must hash as the release's did
 eco-base: $(ECO_BUILD)/base.ok
 
 $(ECO_BUILD)/base.ok: $(BUILD)/final.def eco/base.sha256
 	@mkdir -p $(ECO_BUILD)
 	@expected=$$(awk '{print $$1}' eco/base.sha256); built=$$(sha256sum $(BUILD)/final.def | awk '{print $$1}'); \
 	  if [[ $$built != $$expected ]]; then \
-	    echo "eco-base: FAIL: $(BUILD)/final.def hashes $$built, release 1.3's final DEF $$expected"; exit 1; fi; \
-	  echo "eco-base: $(BUILD)/final.def is release 1.3's final DEF ($$built)"; echo $$built > $@
+	    echo "eco-base: FAIL: $(BUILD)/final.def hashes $$built, the released final DEF $$expected"; exit 1; fi; \
+	  echo "eco-base: $(BUILD)/final.def is the released final DEF ($$built)"; echo $$built > $@
 
 # the registers whose next state differs, and the spares that carry the change
 ECO_DIFF := $(ECO_BUILD)/difference
@@ -552,9 +549,9 @@ eco-picture: $(ECO_BUILD)/final.odb
 	  --output runs/patch.png > $(ECO_BUILD)/patch-picture.log 2>&1
 	@cat $(ECO_BUILD)/patch-picture.log
 
-# the bench of release 1.4 on the patched copy of the sources; eco-bench-run takes the copy as it stands, since
-# the sign-off's faults check plants its faults there
-.PHONY: eco-bench-assert eco-bench-run eco-mutants eco-mutants-selftest
+# the bench on the patched copy of the sources; eco-bench-run takes the copy as it stands, since the sign-off's
+# faults check plants its faults there
+.PHONY: eco-bench-assert eco-bench-run
 
 eco-bench-assert: $(ECO_DESIGN)
 	$(BENCH_RUN) --root $(ECO_SOURCE) --build $(BENCH_BUILD)/eco-assert
@@ -565,17 +562,6 @@ eco-bench-run:
 	$(BENCH_RUN) --root $(ECO_SOURCE) --build $(BENCH_BUILD)/eco-run-$(RUN) --runs +test=$(RUN) || \
 	  { grep -m 3 -E '/rtl/\w+\.sv:[0-9]+:' $(BENCH_BUILD)/eco-run-$(RUN)/run.test=$(RUN).log; exit 1; }
 
-# mutants of the status word 0 lines of release 1.4, each of which a bench run must catch
-ECO_MUTANTS = SIMULATE="$(SIMULATE)" python3 scripts/eco_mutants --root $(ECO_SOURCE)
-
-eco-mutants: $(ECO_DESIGN)
-	$(ECO_MUTANTS) --build $(BENCH_BUILD)/eco-mutants
-
-# an equivalent mutant added to the list must survive, so the script must end with exit 1
-eco-mutants-selftest: $(ECO_DESIGN)
-	$(ECO_MUTANTS) --build $(BENCH_BUILD)/eco-mutants-damage --damage; status=$$?; \
-	  [[ $$status -eq 1 ]] || { echo "eco-mutants-selftest: FAIL: the script ended with exit $$status, not 1"; exit 1; }
-
 # the patched layout: routed whole and clean, with no negative slack, frozen against its base and equal to the
 # synthesis of the changed RTL
 .PHONY: eco-check
@@ -584,6 +570,3 @@ eco-check: $(ECO_BUILD)/final.odb
 	CHECK_STAGE=final CHECK_OUTPUT=$(ECO_BUILD)/reports/eco_patch_check.txt FLOW_BUILD=$(ECO_BUILD) FLOW_TECHNOLOGY=$(TECHNOLOGY) \
 	  FLOW_SDC=$(SDC) FLOW_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) scripts/check_routed.tcl > $(ECO_BUILD)/check_patch.log 2>&1
 	python3 scripts/check_flow --build $(ECO_BUILD) --stage eco_patch --routed-check $(ECO_BUILD)/reports/eco_patch_check.txt
-
-ci-eco: eco-synthesis eco-proof eco-check
-	$(SIGNOFF) signoff/thames_fecd_eco.toml --only lock,frozen,equiv -j $(CI_THREADS) --out $(CI_BUILD)/eco
