@@ -108,7 +108,46 @@ A net that is routed again can come out slower than the estimate on which it was
 Functional change on the spares
 ===============================
 
-A functional change after tape-out of the base layers is made in metal on the spare cells (doc/floorplan.rst, Spare cells). The change of release 1.4 (doc/interface.rst, Status packet) is kept as patches in eco/: status_registers.patch for the RTL and status_registers_bench.patch for the model, the testbench and its vectors. rtl/, tb/ and tests/ stay as release 1.3 has them, so the unchanged flow rebuilds release 1.3's final layout in build/flow, and ``make eco-base`` holds its final DEF to the content hash of release 1.3's in eco/base.sha256. ``make eco-patch`` then runs the stages below in build/eco.
+A functional change after tape-out of the base layers is made in metal on the spare cells (doc/floorplan.rst, Spare cells). The change stage takes a released final layout as its base, places the difference between that layout's netlist and the synthesis of the changed RTL on spares within reach, routes the touched nets again and proves the result equal to that synthesis. It last ran in run 22, where it made release 1.4 on release 1.3's layout. That change is now part of rtl/, tb/, model/ and tests/cases/, so eco/ holds no change and ``make eco-source`` stops with "eco/ holds no change". The stage stays in the Makefile for the next change.
+
+Preparing a change
+------------------
+
+A change is made on a checkout whose sources are those of the release it changes, so that the unchanged flow rebuilds the release's final layout in build/flow. The change itself goes into eco/ and into a sign-off configuration of its own:
+
+=======================  ==================================================================================
+file                     content
+=======================  ==================================================================================
+eco/NAME.patch           the RTL change, a patch of rtl/ taken from the root of the repository (``-p1``)
+eco/NAME_bench.patch     the same change in the model, the testbench and the vectors of tests/cases
+eco/base.sha256          the content hash of the release's final DEF, one line as ``sha256sum final.def``
+                         prints it in the release run's build folder
+signoff/NAME_eco.toml    the sign-off configuration of the patched layout
+=======================  ==================================================================================
+
+make applies every eco/\*.patch in name order to a copy of rtl/, tb/, model/, tests/ and design.json in build/eco/src, and writes the deliberate faults of tests/faults with their paths moved into that copy (build/eco/faults). ``make eco-base`` fails unless the rebuilt build/flow/final.def hashes as eco/base.sha256 gives, so the change is always placed on the released layout.
+
+The change's configuration keeps the locked limits (the include of signoff/thames_fecd.limits.toml) and adds a [frozen] table that holds the patched layout to the base's final DEF. Release 1.4's signoff/thames_fecd_eco.toml is the example (``git show v1.4:signoff/thames_fecd_eco.toml``). It differs from signoff/thames_fecd.toml in these entries:
+
+=====================  ======================================================================================
+entry                  release 1.4's value
+=====================  ======================================================================================
+name, design           thames_fecd-eco, build/eco/design.json
+[vars] build           build/eco
+[files] synth          build/eco/change_synthesis.v, the change netlist of ``make eco-synthesis``
+[frozen]               start build/flow/final.def, placement, pins, pin order, outline and clock tree kept,
+                       layers M8 and M9, and a reason
+[[extra_bench]]        the testbench of build/eco/src, with +cases=build/eco/src/tests/cases
+[[fault]]              the patches in build/eco/faults, and ``make eco-bench-run RUN=NAME`` for the three
+                       faults that an assertion names
+=====================  ======================================================================================
+
+Release 1.4 added three cells on free sites, so its [frozen] table keeps placement and the supply layers. A change that the spares carry alone can keep the base layers (base_layers) in their place. The change netlist stands in for the synthesis of the changed RTL because the equivalence check against the whole new synthesis left 437 registers of the engines' arithmetic undecided (doc/verification.rst, Release 1.4).
+
+Steps
+-----
+
+``make eco-patch`` runs the steps below in build/eco.
 
 =================  ==========================  ==============================================  ======================================
 make target        script                      reads                                           writes
@@ -124,11 +163,23 @@ eco-gds            flow/gds.py                 final.def                        
 eco-proof          (netlist comparison)        final.odb, the new synthesis                    proof/
 =================  ==========================  ==============================================  ======================================
 
-The difference comes from the two netlists, not from the RTL patch. The equivalence checker compares the base layout's netlist (scan held off) with the synthesis of the changed RTL register by register and lists the registers whose next state differs. scripts/eco_diff then simulates both netlists on 32,768 patterns of the leaves of those registers' cones (registers, inputs and memory outputs): half at random with a bias for each bus, half around the checker's counterexamples with a few leaves flipped. It looks among the base nets that depend only on those leaves for a select, one net or the AND of two, that is set wherever the old and new next states differ, and for each register a base net that equals the new next state wherever the select is set. Each changed register then takes old | (select & value), since its old next state is 0 under the select. Where no such select and values exist the stage fails and says so, since the mapping handles only this form.
+Then ``make eco-check`` holds the patched layout to the routing and slack rules of the flow's own check, ``make eco-bench-assert`` runs every bench run of the patched copy with the RTL assertions, and ``make eco-picture`` draws the spares used, the added cells and the nets routed again into runs/patch.png. The sign-off command judges the patched layout with the change's configuration (``signoff run signoff/NAME_eco.toml``).
+
+``make signoff`` and ``make ci`` build and judge the layout of rtl/ and do not run the change. For a change release both must run the stage and take the change's configuration, as release 1.4's Makefile did (tag v1.4, the targets signoff, ci-function and ci-eco). There the own checks read the patched layout through the variable PATCHED (BUILD=build/eco, the RTL files of the copy, and LAYOUT_CHANGE with the plan's record, which names the spares that the change took off their ties), while the checks that measure a stage the change does not rebuild (rc-correlation, check-floorplan) and the proofs stayed on the base.
+
+How the change is found and placed
+----------------------------------
+
+The difference comes from the two netlists, not from the RTL patch. The equivalence checker compares the base layout's netlist (scan held off) with the synthesis of the changed RTL register by register and lists the registers whose next state differs. scripts/eco_diff then simulates both netlists on 32,768 patterns of the leaves of those registers' cones (registers, inputs and memory outputs): half at random with a bias for each bus, half around the checker's counterexamples with a few leaves flipped. It looks among the base nets that depend only on those leaves for a select, one net or the AND of two, that is set wherever the old and new next states differ, and for each register a base net that equals the new next state wherever the select is set. Each changed register then takes old | (select & value), since its old next state is 0 under the select.
 
 scripts/eco_map places that form on spares. A merge cell takes the old next state and the select and value, in one of four forms: AO22 (old and 1, select and value), AOI22 (the complements), NAND2 of the old complement and a NAND2 of select and value, or XOR2 of the old next state and a NOR2 of the complements. Each cell of a merge must stand within flow(spare_reach) (32 um, flow/eco_settings.tcl) of the register or of the driver of its old next state, the bound from which the tile size is derived (doc/floorplan.rst, Tile size). The select is built once, NOR2 of the complements of its two nets beside the changed registers, with a buffer and an inverter. A value net whose nearest pin stands beyond reach of its merge gets a spare buffer, or a spare inverter on its complement, beside one of its pins, so that the existing net gains only a short branch. Which registers the spares can carry is a packing problem, so the script tries 20,000 random orders and choices of the merges and keeps the packing with the fewest registers left over, then the fewest merges through XOR2, then the shortest detours of the old next states. A register that no spare within reach can carry gets one new cell (flow(eco_new_cell), AO21x1) at its own place, and the plan records which groups were within reach and all taken.
 
-flow/eco_patch.tcl applies the plan to a copy of the base database. It takes each spare's inputs off its ties and wires it in, moves each changed register's D pin to its merge, and puts new cells on free sites with every other cell locked, filler cells removed and placed again around them. It destroys the wires of every net whose pins changed, routes them incrementally, keeping the long ones to M4 to M7 (the hook long_nets), extracts and writes the final database and DEF. ``make eco-proof`` proves the patched layout equal to the synthesis of the changed RTL. scripts/eco_synthesis writes the netlist that the sign-off's equivalence check holds the layout to (doc/verification.rst, Release 1.4), and ``make eco-check`` holds the patched layout to the routing and slack rules of the flow's own check.
+flow/eco_patch.tcl applies the plan to a copy of the base database. It takes each spare's inputs off its ties and wires it in, moves each changed register's D pin to its merge, and puts new cells on free sites with every other cell locked, filler cells removed and placed again around them. It destroys the wires of every net whose pins changed, routes them incrementally, keeping the long ones to M4 to M7 (the hook long_nets), extracts and writes the final database and DEF. ``make eco-proof`` proves the patched layout equal to the synthesis of the changed RTL, and scripts/eco_synthesis writes the change netlist, the base synthesis with the changed registers' next-state cones taken from the new synthesis, which ``make eco-synthesis`` proves equal to that synthesis.
+
+Limits of the stage
+-------------------
+
+The stage handles a change of the next state of registers that both netlists name, with a select of one net or the AND of two, an existing value for each register and the old next state 0 under the select. It stops with a message on any other difference, for example a register added or removed, a difference at an output port or a select of three terms, and such a change must be patched by other means. It ranks its packings by an estimate of each merge's delay that was fitted to one trial (run 21) and repairs no timing itself, so a patched layout that misses setup or hold is left to the sign-off to report. doc/verification.rst, Known weaknesses, lists what the stage leaves unchecked.
 
 Views
 =====
@@ -140,3 +191,76 @@ To write views from an existing final database without running the layout again,
     make -o build/NAME/final.odb -o build/NAME/final.def BUILD=build/NAME THREADS=2 views
 
 ``make check-views`` reads each view back with the tool that consumes it and compares the timing of the views with the block's own. ``make check-views-selftest`` runs the same check on a damaged copy of the views, where it must fail. Both are described in doc/integration.rst.
+
+Make targets
+============
+
+``make ci`` is the test command that CI runs on a clean checkout, and ``make signoff`` is the whole sign-off with the project's own checks. The other targets run single steps and checks.
+
+=============================  ================================================================================
+target                         function
+=============================  ================================================================================
+make ci                        ci-function (the sign-off's lock, design, bench, coverage and mutants checks,
+                               bench-assert and status-mutants), ci-flow (route, gds, eco and check-eco),
+                               ci-early (the early sign-off on the placed design), check-floorplan and equiv
+make signoff                   the layout from the RTL to the GDS and views, the sign-off command on
+                               signoff/thames_fecd.toml and the own checks, one line each, failing unless
+                               the verdict is SIGNOFF PASS or SIGNOFF OPEN and every own check passes
+make synth                     synthesis at ENGINES = 2 (``make synth-counts`` for 2, 3 and 4)
+make floorplan ... gds         the layout stages, each saved as a database in build/flow, where ``make eco``
+                               writes the final layout (final.odb, final.def)
+make views                     hand-off views of the final layout: GDS, LEF, Liberty and SPEF at SS and FF,
+                               netlist, SDC of both modes, and the cell lists
+make check-views               reads each view back and compares the timing models with the block
+make scan-check                traces and shifts all 32 scan chains in the final netlist
+make xcheck                    four-state simulation: no control output unknown after either reset
+make clock-report              clk_core and clk_host skew and insertion at both corners
+make rc-correlation            estimated against extracted wire capacitance and slack, setup margins by stage
+make layer-rc                  per-layer R and C fitted to this block's extraction (flow/layer_rc.tcl)
+make check-vt                  SLVT share of the final layout
+make net-lengths               routed wire of the final layout, its lane and bank read nets, and the cuts per
+                               100 um of its long nets
+make check-floorplan           floorplan, pin, scan and layer targets on the placed design
+make equiv                     equivalence of the final netlist with the RTL
+make layout-counts             cells of the final layout, its GDS and the sign-off netlist, master by master
+make proofs                    proofs that mutants 13 and 24, which survive the sign-off's bench, change no
+                               output in functional operation
+make bench-assert              every bench run with the RTL assertions evaluated
+make bench-faults              deliberate faults that each assertion and the latency bound must catch
+make bench-wrap                9,700 rows through the row number wrap (outside CI)
+make status-mutants            73 mutants of the lines that fill status word 0, each of which a bench run
+                               must catch (``make status-mutants-selftest`` adds an equivalent one)
+make eco-patch                 a change in eco/ on the released final layout in build/eco, proved equal to
+                               the synthesis of the changed RTL (Functional change on the spares)
+make eco-check                 the patched layout's routing and slack against signoff/pending
+make eco-bench-assert          every bench run of the patched copy of the sources, with the assertions
+make eco-picture               the picture runs/patch.png of the spares used and the nets routed again
+make layout-picture            the pictures in runs/: layout, placement by unit, congestion map
+make -C model proof            bank map, codeword spread, start separation and flag map, by enumeration
+make -C model selftest         the reference decoder against its encoder
+=============================  ================================================================================
+
+Folders
+=======
+
+==============  ==============================================================================
+folder          content
+==============  ==============================================================================
+rtl/            SystemVerilog, one module per file
+tb/             the self-checking testbench, its runner and simulation models of the SRAM and
+                clock gate
+model/          the reference model, the bank-map proof and the vector generator
+tests/          vectors written by the model (cases/) and deliberate faults (faults/)
+eco/            the patches of the next functional change on the spares and the hash of its
+                base, only while such a change is made
+constraints/    constraints of both modes
+flow/           the layout flow library: technology set-up, floorplan, power grid, scan,
+                placement, clock tree, routing, ECO, change on the spares, GDS, views
+scripts/        the project's own checks and pictures
+signoff/        sign-off configuration, locked limits and the pending list
+views/          the committed abstract and timing models (doc/integration.rst)
+doc/            specification, interface, design review, floorplan and clocking, flow, model,
+                verification, integration notes
+runs/           the run table, the record of each run that decided something, pictures
+tools/          everything that names the synthesis, layout, simulation and equivalence tools
+==============  ==============================================================================

@@ -110,11 +110,12 @@ scripts/prove_flag_reset  the reset value of upper in the flag banks never reach
                           by a proof on fecd_buffer (see Mutants)
 scripts/prove_lane_gate   with scan_en at 0 an engine's syndrome stage loads only after a cycle in which the
                           lanes that it takes were clocked, by a proof on the whole block (see Mutants)
-make eco-base             the base's final DEF hashes as release 1.3's (eco/base.sha256)
+make eco-base             for a change on the spares, the rebuilt final DEF hashes as the released one
+                          (eco/base.sha256)
 make eco-proof            the patched layout equals the synthesis of the changed RTL, register by register
 ========================  ========================================================================================
 
-On the patched layout, ``make layout-counts`` takes the change's record and leaves the 56 spares that the change wired in out of the tie check. Without the record it failed there on 112 spare inputs off their ties (run 22's build). ``make eco-base`` failed with a hash file whose first eight digits were zeroed, and the netlist comparison of ``make eco-proof`` finds the base layout different from the synthesis of the changed RTL at the 24 changed registers in every run of ``make eco-plan``.
+On a patched layout, ``make layout-counts`` takes the change's record (LAYOUT_CHANGE) and leaves the spares that the change wired in out of the tie check. Without the record it failed on the patched layout of run 22 on 112 spare inputs off their ties. In the work on release 1.4, ``make eco-base`` failed with a hash file whose first eight digits were zeroed, and the netlist comparison of ``make eco-proof`` found the base layout different from the synthesis of the changed RTL at the 24 changed registers in every run of ``make eco-plan``.
 
 Each of these was seen to fail on a deliberately damaged input (a wrong bank map, a broken decoder, a netlist with a broken chain or a clock gate's test input tied low, a netlist with a control output left undriven, the GDS of a layout before its ECO stage against the DEF after it, where 52 masters differed, final DEFs with a spare cell removed or a spare clock pin off its tie, flag banks whose input registers load only in reset, and lanes that take the enable of the cycle before).
 
@@ -152,10 +153,10 @@ With scan_en at 0 the mutant's gate passes the clock in every cycle, so the lane
 
 Two earlier forms of the proof for mutant 13 stayed undecided. Each had the mutant's lane register beside the real one and a flag for a syndrome stage that loads while the two differ. With nothing cut, the cone had 15,519 latches, and ABC's PDR had not decided it after 600 s, nor after 1,500 s with signal correspondence applied first (build/mutants-s5/lane). With the scheduler's inputs free the cone still held 5,264 flip-flops, most of them the lane words and syndromes, and PDR had not decided it after 900 s (a scratch run that was not kept). The check on the clock enables alone leaves the data out of the cone.
 
-Mutants of the status word change
----------------------------------
+Mutants of status word 0
+------------------------
 
-``scripts/eco_mutants`` (``make eco-mutants``) mutates the lines of release 1.4 that put WINDOW and STATUS_INTERVAL into word 0 of the status packet, in fecd_egress and at the new window port of thames_fecd. Each mutant is a patch that tb/run_bench applies to its own copy of the RTL. The script first runs the unchanged RTL, then tries each mutant on the runs whose vectors hold status packets, config and core_reset first, and stops at the first run that fails. It exits with 1 when a mutant survives and with 2 when a run cannot be made, including a failure of the unchanged RTL. A mutant costs one compile and one run of about 1 s, so the mutants are not grouped.
+``scripts/status_mutants`` (``make status-mutants``, part of ``make ci-function``) mutates the lines of rtl/ that put WINDOW and STATUS_INTERVAL into word 0 of the status packet, in fecd_egress and at the window port of thames_fecd. With ``--root`` it mutates a copy of the sources instead, as it did on the patched copy of release 1.4 under the name scripts/eco_mutants. Each mutant is a patch that tb/run_bench applies to its own copy of the RTL. The script first runs the unchanged RTL, then tries each mutant on the runs whose vectors hold status packets, config and core_reset first, and stops at the first run that fails. It exits with 1 when a mutant survives and with 2 when a run cannot be made, including a failure of the unchanged RTL. A mutant costs one compile and one run of about 1 s, so the mutants are not grouped.
 
 ===========  ==========================================================================  ======================================================
 mutants      change                                                                      caught
@@ -169,15 +170,17 @@ mutants      change                                                             
 72, 73       the window port tied to 192, or driven by status_interval[7:0]              config, status packet 0
 ===========  ==========================================================================  ======================================================
 
-All 73 were caught by the config run, in 22 s with four jobs in the release run of release 1.4 (run 22), and in 43 to 52 s when the script was held to four cores (``taskset -c 0-3``) in a scratch run. row_interval is the copy of STATUS_INTERVAL that a row takes as it opens, so it differs from the register only after a write that arrives between a row's start and the status packet that follows it. The config run accepts STATUS_INTERVAL = 65535 there, 10 cycles after row 95 can be final, which is also the only status packet that shows bits 15..7 of the register set. With ``--damage`` (``make eco-mutants-selftest``) the list gains an equivalent mutant, the 20 zero bits written as 20'h00000, which passed all twelve runs with status packets, and the script ended with exit 1 (57 to 59 s on four cores). With the testbench of release 1.3, which expects bits 39..16 to be 0, the script stopped at the unchanged RTL with exit 2.
+All 73 are caught by the config run. On rtl/ the script took 22 s with four jobs, as on the patched copy in the release run of release 1.4 (run 22), and 43 to 52 s when it was held to four cores (``taskset -c 0-3``) in a scratch run. row_interval is the copy of STATUS_INTERVAL that a row takes as it opens, so it differs from the register only after a write that arrives between a row's start and the status packet that follows it. The config run accepts STATUS_INTERVAL = 65535 there, 10 cycles after row 95 can be final, which is also the only status packet that shows bits 15..7 of the register set. With ``--damage`` (``make status-mutants-selftest``) the list gains an equivalent mutant, the 20 zero bits written as 20'h00000, which passed all twelve runs with status packets, and the script ended with exit 1 (57 to 59 s on four cores). With the testbench of release 1.3, which expects bits 39..16 to be 0, the script stopped at the unchanged RTL with exit 2.
 
 Release 1.4
 ===========
 
-Release 1.4 is release 1.3 with the change of the status header (doc/interface.rst, Status packet) made on the spare cells of release 1.3's final layout (doc/flow.rst, Functional change on the spares). Its RTL, model, testbench and vectors are a patched copy of the sources in build/eco/src, and signoff/thames_fecd_eco.toml judges the patched layout in build/eco with the same locked limits. The testbench runs, the faults and the mutants above run on that copy. The five deliberate faults are the patches of tests/faults with their paths moved into the copy, and the three that an assertion names run ``make eco-bench-run RUN=NAME``.
+Release 1.4 was release 1.3 with the change of the status header (doc/interface.rst, Status packet) made on the spare cells of release 1.3's final layout (doc/flow.rst, Functional change on the spares). The change is now part of rtl/, tb/, model/ and tests/cases/, and the testbench checks word 0 of every status packet against the model in every run (Runs). signoff/thames_fecd.toml judges the layout of rtl/ again, and its equivalence check compares the final layout with the synthesis of rtl/.
+
+In release 1.4 the RTL, model, testbench and vectors were a patched copy of the sources in build/eco/src, and signoff/thames_fecd_eco.toml (tag v1.4) judged the patched layout in build/eco with the same locked limits. The testbench runs, the faults and the mutants ran on that copy. The five deliberate faults were the patches of tests/faults with their paths moved into the copy, and the three that an assertion names ran ``make eco-bench-run RUN=NAME``. The patched layout of run 22 was held to the following:
 
 ===========================================  =====================================================================================
-check                                        what it holds the patched layout to
+check                                        what it held the patched layout to
 ===========================================  =====================================================================================
 sign-off equiv                               build/eco/change_synthesis.v, the base synthesis with the 24 changed registers'
                                              next-state cones copied from the synthesis of the changed RTL
@@ -186,18 +189,23 @@ sign-off frozen                              release 1.3's final DEF: placement,
 ``make eco-synthesis``                       change_synthesis.v equal to the whole synthesis of the changed RTL
 ``make eco-proof``                           the patched layout equal to the whole synthesis of the changed RTL
 ``make equiv`` on build/eco                  the patched layout equal to the changed RTL
-``make eco-mutants``                         73 mutants of the changed lines, each caught by a bench run
+``make eco-mutants``                         73 mutants of the changed lines, each caught by a bench run (now
+                                             ``make status-mutants``)
 ===========================================  =====================================================================================
 
-The sign-off's equivalence check against the whole synthesis of the changed RTL left 437 registers undecided after 805 s (run 21), all in the engines' syndrome and search arithmetic, which synthesis had structured differently from the base's. The change netlist keeps the base's structure there, and the check passed on it in 82 s in run 21 and in the release run (run 22). The netlist comparison of ``make eco-synthesis`` proves the change netlist equal to the whole synthesis, register by register, so the two checks together hold the layout to the synthesis of the changed RTL.
+The sign-off's equivalence check against the whole synthesis of the changed RTL left 437 registers undecided after 805 s (run 21), all in the engines' syndrome and search arithmetic, which synthesis had structured differently from the base's. The change netlist kept the base's structure there, and the check passed on it in 82 s in run 21 and in the release run (run 22). The netlist comparison of ``make eco-synthesis`` proved the change netlist equal to the whole synthesis, register by register, so the two checks together held the layout to the synthesis of the changed RTL.
 
 Known weaknesses
 ================
+
+Testbench and proofs
+--------------------
 
 * The status counters are compared against bounds from three plausible release timings, not against exact values.
 * The known-zero anchor case and the syndrome set S0 = 0, S1 to S15 = 1 show only in the counters, because the zipper code repairs their payload through the partner codewords either way.
 * With two engines a sweep decodes every second row, and the flag bank of a codeword's anchor checks follows n mod 3, so decodes that correct 8 words checked in one bank come at best every third decode, 24 cycles apart. The hazard of review item S3, 8 checks queued in 4 cycles, needs four engines.
 * The egress latency bound holds a row that is final late only when it is the first of a run of late rows, or follows a packet that was on time. Rows that are all late by the same amount are caught at the first row after reset or after an idle egress.
+* The egress latency bound is derived from the specification, and the RTL meets it without a cycle to spare in the rows that are final last.
 * The bench takes cycle 16f + 59 as the cycle in which a row is final, since the ports do not show when its last decode leaves flight. Headers of rows with no decode in flight were taken 11 to 12 cycles after cycle 16f (finality run), which is all the allowance that the bound gives after finality from row 20 on (S(1) + 8 = 12 at the take). A row whose last decode leaves flight at cycle 16f + 58, and whose flag read then waits in its bank, would show whether the RTL keeps to the bound there. No run makes one on a row that the bound from the packet before does not cover, so that case is not checked.
 * The late clean codewords of the finality run were found by a search with the model over the gaps between rows, and are listed in the generator. A change to the row timing or the schedule moves their ticks. The generator then fails, because it requires all 16 ticks.
 * The bench allows up to 4 words of a packet cut by a core reset to be the expected words before the zeros, a figure taken from the two-stage synchronizer and the output register, since the specification gives no count.
@@ -210,5 +218,18 @@ Known weaknesses
 * Only ENGINES = 2 has vectors. The RTL at 3 and 4 engines was run only in unit tests.
 * The model bounds the cycle in which a status header enters the FIFO over about 200 cycles, so a configuration write that falls in that span allows two pairs, and the bench cannot tell which one the RTL took. The config run keeps its writes outside these spans.
 * The STATUS_INTERVAL write of the config run at status packet 5 has 2 cycles of margin on either side in the model, between the latest cycle in which the header of row 95 can enter the FIFO (8 cycles after the row is final) and the earliest for its status header (14 cycles after). The RTL showed about 13 cycles on either side. The config run lists the pairs it expects, so a change of its row timing that moves the write makes the generator fail.
-* The change stage finds a difference of one form only: an existing select and, for each changed register, an existing value, with the old next state 0 under the select. Another change stops the stage with a message, and its patch must be written by other means.
 
+Layout
+------
+
+* The router still steps long nets between layers. The nets over 80 um carry a median of 39 cuts per 100 um (90th percentile 96, make net-lengths on the patched layout of run 22), mostly track changes of the detailed router where its guide stays on one layer. Keeping a quarter of the tracks out of global routing did not pay on the new plan, and the flow does not use it (run 19).
+* The lane registers stand up to 234.9 um from the farthest mouth of their banks' channels, close to the 240 um that the bank read's timing allows (doc/floorplan.rst, Unit placement check). The bank reads meet timing, but a placement that moved the lanes a few um further would fail the check.
+* The margins still move by a step from one layout to the next: the release layout derives 55, 25 and 5 ps against the 50, 30 and 5 ps it was built with, and the further step was not tried.
+
+Change stage
+------------
+
+* A changed register that no spare within reach can merge takes an added cell, and the change is then not metal-only. In release 1.4 each of the 24 changed registers needed its own merge cell within 32 um, six of them reached only one spare group, and a group holds six cells that can merge, so three registers took an added AO21x1 (doc/floorplan.rst, Use in release 1.4). An exact solution of the packing found no plan with more than 21 carried (run 21).
+* The stage finds only one form of difference, an existing select and, for each changed register, an existing value, with the old next state 0 under the select. Another change stops the stage with a message, and its patch must be written by other means. The stage ranks its plans by an estimate of each merge's delay that was fitted to one trial (run 21), and it repairs no timing itself.
+* The sign-off's equivalence check of a patched layout must take the change netlist, the base synthesis with the changed registers' cones from the new synthesis, because against the whole new synthesis it left 437 registers of the engines' arithmetic undecided (Release 1.4). The netlist comparison of ``make eco-synthesis`` proves the change netlist equal to that synthesis.
+* ``make ci`` does not run the stage, and eco/ holds no change to run it on, so it was last run in run 22. A change to the flow or to the scripts that it shares with the stage can break it unseen until the next change is made.

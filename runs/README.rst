@@ -214,3 +214,30 @@ Each row is one run that decided something. WNS is the worst setup slack at the 
      - 0
      - 15,634 cells, die 54,749
      - 22-release.rst
+
+Release comparisons
+===================
+
+Release 1.4 against release 1.3
+-------------------------------
+
+Release 1.4 (run 22) was release 1.3's layout (run 20) with the status header changed on its spare cells, so the two differ only where the change touched the layout.
+
+=========================================  ====================  ====================
+figure                                     release 1.3 (run 20)  release 1.4 (run 22)
+=========================================  ====================  ====================
+sign-off verdict                           SIGNOFF PASS          SIGNOFF PASS
+setup, hold (sign-off)                     +25.8 ps, +9.6 ps     +23.7 ps, +9.7 ps
+placed cells                               107,987               107,990
+cells added, moved, removed by the change  none                  3, 0, 0
+spares used, left                          0, 600                56, 544
+nets routed again by the change            none                  133 (189 changed)
+routed wire                                1,214,451 um          1,218,007 um
+power, workload at TT                      96.1 mW               96.1 mW
+static drop, VDD and VSS                   0.91%, 1.00%          0.91%, 1.00%
+clk_core skew and insertion, slow          30.3 ps, 317.0 ps     30.1 ps, 317.0 ps
+faults and rebuilt checks                  5 caught, 3 equal     5 caught, 3 equal
+mutants that survive                       13 and 24, proofs     13 and 24, proofs
+=========================================  ====================  ====================
+
+The setup slack fell by 2.1 ps, on the path of a changed register whose merge stands 31 um away, and nothing else measured moved by more than its last digit, since no base cell, clock net or supply shape moved. Release 1.4's timing models in views/ came from the patched layout, and its abstract was release 1.3's. Release 1.3 held only the ingress and the egress in unit regions and left the other units to timing-driven placement (runs 19 and 20), and release 1.2 brought the skew repair on the routed layout, spare cells, the ECO stage in rounds, the deliberate faults, committed views and the proofs for mutants 13 and 24 (runs 13 to 18). Release 1.4 kept all of them.
