@@ -44,10 +44,9 @@ set flow(supply_layers) {M8 M9}
 set flow(place_density) 0.70
 
 # unit placement bounds
-# the ends and the middle are shares of the core width, counted from its west edge
+# the ends are shares of the core width, counted from its west edge
 set flow(unit_west_end) 0.25
 set flow(unit_east_end) 0.85
-set flow(unit_middle) 0.22
 # Manhattan distance in um from a lane register to the farthest mouth of its banks' channels, which the bank
 # read's timing allows (doc/floorplan.rst, Unit placement check)
 set flow(lane_reach) 240
