@@ -67,9 +67,10 @@ synth-counts:
 	done
 
 # layout
-STAMP_INPUTS_floorplan = $(NETLIST) flow/floorplan.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON)
+STAMP_INPUTS_floorplan = $(NETLIST) flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON)
 STAMP_INPUTS_pdn = $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
-STAMP_INPUTS_place = $(BUILD)/pdn.odb flow/place.tcl flow/regions.tcl flow/scan.tcl $(FLOW_COMMON)
+STAMP_INPUTS_place = $(BUILD)/pdn.odb flow/place.tcl flow/regions.tcl flow/scan.tcl flow/spares.tcl \
+	flow/eco_settings.tcl $(FLOW_COMMON)
 STAMP_INPUTS_cts = $(BUILD)/placed.odb flow/cts.tcl flow/clock_layer_rc.tcl flow/scan.tcl $(FLOW_COMMON)
 STAMP_INPUTS_route = $(BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON)
 

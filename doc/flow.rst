@@ -22,7 +22,7 @@ gds                flow/gds.py                final.def                         
 views              flow/views.tcl             final.odb, final.gds                  views/
 =================  =========================  ====================================  ====================================
 
-flow/scan.tcl holds the scan procedures that the floorplan (flop swap), placement (stitching) and clock tree (stitching again by clock net) stages call. final.odb and final.def are the final layout, which the GDS, the views, the sign-off and the checks read.
+flow/scan.tcl holds the scan procedures that the floorplan (flop swap), placement (stitching) and clock tree (stitching again by clock net) stages call. flow/spares.tcl, which the placement stage sources after global placement, sizes and places the spare cells by the load of each tile (doc/floorplan.rst, Spare cells). final.odb and final.def are the final layout, which the GDS, the views, the sign-off and the checks read.
 
 Technology set-up
 =================
@@ -68,7 +68,8 @@ file                     a block sets                                           
 Makefile                 TOP, ENGINES and the SDC path, design.json with the RTL files    the stages, stamps, views and checks
 flow/settings.tcl        all of it: utilization, aspect, core margin, pin channel,        nothing
                          macro halo and gaps, tap distance, layers, placement density,
-                         clock entry and skew bound, scan chains, stage margins
+                         spare tiles, change width and mix, clock entry and skew bound,
+                         scan chains, stage margins
 flow/floorplan.tcl       all of it: outline rule, memory placement, blockages, pins       the scan swap call, the floorplan report, the hook
 flow/cts.tcl             all of it: tree options, chains again, repair after the tree     load_stage, report_stage, save_stage
 flow/common.tcl          nothing                                                          library and technology reading, parasitics (set_parasitics),
@@ -80,7 +81,9 @@ flow/layer_rc.tcl        its own fit, written by ``make layer-rc`` on its own la
 flow/pdn.tcl             nothing                                                          the grid: rails on M1 and M2, M5 straps, M8 and M9 mesh with
                                                                                           the M9 supply pins, the via rules, the macro grid
 flow/scan.tcl            nothing                                                          flop swap, stitching by place and again by clock net
-flow/place.tcl           nothing                                                          placement, port buffers, repair, tie cells
+flow/place.tcl           nothing                                                          placement, spare cells, port buffers, repair, tie cells
+flow/spares.tcl          nothing                                                          tiles, tile loads, the size, mix and place of each spare
+                                                                                          group, the spare report
 flow/regions.tcl         its units by register name, and which of them get a region       the walk from the registers, the regions' report
 flow/route.tcl           nothing                                                          global route, repair, fill, detailed route
 flow/eco.tcl             nothing                                                          clock skew repair, test input trees, weak drivers of long nets,

@@ -225,8 +225,6 @@ set_io_pin_constraint -pin_names [port_names {egr_* clk_host rst_host_n}] -regio
 set_io_pin_constraint -pin_names [port_names {test_mode scan_en scan_in* scan_out*}] -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0
 
-source [file join $flow_dir spares.tcl]
-
 # record
 set report [open $build/reports/floorplan.txt w]
 puts $report "cell_area_um2 [format %.1f $cell_area]"

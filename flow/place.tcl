@@ -15,6 +15,10 @@ foreach region [$block getRegions] {
   }
   odb::dbRegion_destroy $region
 }
+
+# spares sized and placed by the load of each tile; legalization moves the logic off their sites
+source [file join $flow_dir spares.tcl]
+
 scan_stitch $flow(scan_chains) $flow(scan_host_chains) $build/reports/scan_chains.txt
 
 # electrical repair; scan_en is held by case analysis yet needs its buffer tree

@@ -14,27 +14,6 @@ set flow(min_row_width) 2.0
 # taps
 set flow(tap_distance) 25
 
-# spare cells
-# one group in each tile of the band between the bank rows, tiles of at most this side in um
-set flow(spare_tile) 32
-# the kit has no MUX2, so AO22x1 with a spare inverter on the select stands in for it
-set flow(spare_mix) {
-  INVx2_ASAP7_75t_L 2
-  INVx4_ASAP7_75t_L 1
-  BUFx2_ASAP7_75t_L 1
-  BUFx4_ASAP7_75t_L 1
-  NAND2x1_ASAP7_75t_L 1
-  NAND2x2_ASAP7_75t_L 1
-  NOR2x1_ASAP7_75t_L 1
-  NOR2x2_ASAP7_75t_L 1
-  AOI22x1_ASAP7_75t_L 1
-  XOR2x1_ASAP7_75t_L 1
-  AO22x1_ASAP7_75t_L 2
-  DFFASRHQNx1_ASAP7_75t_L 2
-}
-# spare inputs tied high; all others are tied low, so a spare flip-flop is held in reset
-set flow(spare_high_pins) {SETN}
-
 # routing and supply layers
 set flow(signal_layers) M2-M7
 set flow(clock_layers) M4-M7
@@ -42,6 +21,36 @@ set flow(supply_layers) {M8 M9}
 
 # placement
 set flow(place_density) 0.70
+
+# spare cells, placed after global placement
+# one group in each tile of the band between the bank rows, tiles of at most this side in um
+set flow(spare_tile) 32
+# a change of 24 registers at any register's place finds this many merge cells within reach, a quarter more than
+# it needs, since the packing also seeks term gates, the select and the value drives there
+set flow(spare_change) 24
+set flow(spare_merges) 30
+# a register asks for merge cells where its bucket of this side in um and the eight around it hold a change
+set flow(spare_bucket) 4.0
+# a group fills runs of at most this length in um on the rows nearest its spot
+set flow(spare_span) 4.0
+# every group holds these, then merges, drives and flip-flops by its tile's load
+# the kit has no MUX2, so AO22x1 with a spare inverter on the select stands in for it
+set flow(spare_base) {
+  INVx2_ASAP7_75t_L 2
+  INVx4_ASAP7_75t_L 1
+  BUFx2_ASAP7_75t_L 1
+  BUFx4_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 1
+  NAND2x2_ASAP7_75t_L 1
+  NOR2x2_ASAP7_75t_L 1
+  AOI22x1_ASAP7_75t_L 1
+}
+# one BUFx4 and one INVx2 more for each this many logic cells of the tile
+set flow(spare_logic_per_drive) 1000
+# one DFFASRHQNx1 for each this many registers of the tile
+set flow(spare_registers_per_flop) 400
+# spare inputs tied high; all others are tied low, so a spare flip-flop is held in reset
+set flow(spare_high_pins) {SETN}
 
 # unit placement bounds
 # the ends are shares of the core width, counted from its west edge
