@@ -32,6 +32,7 @@ help:
 	@echo "make check-vt         SLVT share of the final layout"
 	@echo "make net-lengths      routed wire of the lane and bank read nets, cuts of the long nets"
 	@echo "make check-selftest   each check run on damaged inputs, where it must fail"
+	@echo "make spare-check      release 1.4's change and each unit's densest registers packed onto the spares"
 	@echo "make signoff-early    constraints and taps on the placed design"
 	@echo "make views            hand-off views of the final layout in $(BUILD)/views"
 	@echo "make proofs           proofs that the surviving mutants of the sign-off change no output"
@@ -541,6 +542,33 @@ eco-proof: $(ECO_BUILD)/final.odb $(ECO_NETLIST)
 	  --work $(ECO_BUILD)/proof --threads $(ECO_THREADS)
 
 eco-patch: eco-gds eco-synthesis eco-proof
+
+# the spare plan: release 1.4's change at its registers' places in a layout, and a change of the same width at
+# the densest place of each unit, packed onto the layout's spares as the change stage packs them; judges the
+# layout as it stands (SPARE_STAGE placed or final) and builds none
+SPARE_STAGE ?= final
+SPARE_CHECK_BUILD ?= $(BUILD)/spare-check
+SPARE_CHECK_THREADS ?= 4
+SPARE_CHECK = python3 scripts/spare_check --def $(BUILD)/$(SPARE_STAGE).def --netlist $(SPARE_CHECK_BUILD)/$(SPARE_STAGE).v \
+	--libraries $(SPARE_CHECK_BUILD)/libraries.txt --technology $(TECHNOLOGY) --change eco/status_word0.tsv \
+	--eco-settings flow/eco_settings.tcl --jobs $(SPARE_CHECK_THREADS)
+
+.PHONY: spare-check spare-check-netlist spare-check-selftest
+
+spare-check-netlist:
+	@mkdir -p $(SPARE_CHECK_BUILD)
+	FLOW_TECHNOLOGY=$(TECHNOLOGY) ECO_DB=$(BUILD)/$(SPARE_STAGE).odb ECO_NETLIST=$(SPARE_CHECK_BUILD)/$(SPARE_STAGE).v \
+	  $(LAYOUT) flow/eco_netlist.tcl > $(SPARE_CHECK_BUILD)/netlist.log 2>&1
+	tclsh <<< 'source $(TECHNOLOGY); puts [join [concat $$tech(libs,slow) [list $$tech(memory_lib)]] "\n"]' \
+	  > $(SPARE_CHECK_BUILD)/libraries.txt
+
+spare-check: spare-check-netlist
+	$(SPARE_CHECK) --work $(SPARE_CHECK_BUILD)/$(SPARE_STAGE)
+
+# the same layout with every group cut to the merge cells of the old fixed mix must fail
+spare-check-selftest: spare-check-netlist
+	$(SPARE_CHECK) --work $(SPARE_CHECK_BUILD)/$(SPARE_STAGE)-damaged --damage; status=$$?; \
+	  [[ $$status -eq 1 ]] || { echo "spare-check-selftest: FAIL: the damaged layout ended with exit $$status, not 1"; exit 1; }
 
 # the spares used, the cells added and the nets routed again, over the patched layout
 .PHONY: eco-picture
