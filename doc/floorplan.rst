@@ -2,7 +2,7 @@
 Floorplan and clocking
 =======================
 
-This page describes the floorplan, the supply grid, the scan chains and the clock trees of thames_fecd as the layout scripts build them at ENGINES = 2. The scripts are flow/floorplan.tcl, flow/pdn.tcl, flow/place.tcl, flow/scan.tcl and flow/cts.tcl, with their settings in flow/settings.tcl. Each figure names the layout run that produced it.
+This page describes the floorplan, the supply grid, the spare cells, the scan chains and the clock trees of thames_fecd as the layout scripts build them at ENGINES = 2. The scripts are flow/floorplan.tcl, flow/pdn.tcl, flow/place.tcl, flow/spares.tcl, flow/scan.tcl and flow/cts.tcl, with their settings in flow/settings.tcl. Each figure names the layout run that produced it.
 
 Outline
 =======
@@ -208,85 +208,196 @@ One of the lines that fail on run 15:
 Spare cells
 ===========
 
-Groups of spare cells stand over the core for later metal-only changes. flow/spares.tcl places them at the end of the floorplan stage, after the outline, taps, blockages and pins, so the outline is derived from the synthesized cells alone and the spares raise the utilization. Each group is placed on free sites nearest the centre of its tile, clear of the memories' halo, the taps and the soft blockages of the pin channels. The spares are firm cells, so neither the placer nor legalization moves them. The combinational spares and the ties are also dont_touch, so no repair sizes or removes them, and the scan stitch keeps every dont_touch cell whose output is open. The spare flip-flops are left without dont_touch, because a dont_touch flip-flop stops the clock tree builder. Nothing times through a spare, so no repair reaches them either.
+Groups of spare cells stand over the band between the bank rows for later changes in metal. flow/spares.tcl sizes and places them in the placement stage, right after global placement and before the scan stitch and legalization, from the registers and logic cells that global placement puts in each tile. The outline is derived from the synthesized cells alone, so the floorplan's utilization of 63% excludes the spares and they raise it. The spares are firm cells, so legalization moves the logic off their sites and never moves them. The combinational spares and the ties are also dont_touch, so no repair sizes or removes them, and the scan stitch keeps every dont_touch cell whose output is open. The spare flip-flops are left without dont_touch, because a dont_touch flip-flop stops the clock tree builder. Nothing times through a spare, so no repair reaches them either.
+
+The spares are placed after global placement because the plan follows the registers, and their places are not known before it. Only the ingress and the egress are held in regions, and timing-driven placement arranges the crossbar, the engines, the scheduler and the write-back (see Unit placement). A plan made in the floorplan stage would have to guess the load of each tile from the unit plan, and a tile that the guess left light would lack merge cells where a unit actually lands. Global placement does not see the spares, which take about 0.4% of the core.
 
 Tile size
 ---------
 
-A late fix wires a spare into the logic that it mends, so the wire runs to the spare and back. A spare at a Manhattan distance d from that logic therefore adds about 2d of wire. This detour is allowed 5% of the clk_core period (36 ps) at the slow corner when an x2 spare drives it. NAND2x2 and BUFx2 in LVT take 2.6 and 2.4 ps per fF at that corner, and the fitted signal wire has 21.0 ohm/um and 0.174 fF/um (flow/layer_rc.tcl). The delay of 2d of wire is then 2.6 x 0.174 x 2d + 0.021 x 0.174 x (2d)^2 / 2 ps, which reaches 36 ps at 2d = 63 um, so a spare may stand up to 32 um from the logic it mends. A group at the centre of a tile of a x b um reaches every point of the tile within (a + b) / 2, so tiles of at most 32 um on a side meet that bound.
+A late fix wires a spare into the logic that it mends, so the wire runs to the spare and back. A spare at a Manhattan distance d from that logic therefore adds about 2d of wire. This detour is allowed 5% of the clk_core period (36 ps) at the slow corner when an x2 spare drives it. NAND2x2 and BUFx2 in LVT take 2.6 and 2.4 ps per fF at that corner, and the fitted signal wire has 21.0 ohm/um and 0.174 fF/um (flow/layer_rc.tcl). The delay of 2d of wire is then 2.6 x 0.174 x 2d + 0.021 x 0.174 x (2d)^2 / 2 ps, which reaches 36 ps at 2d = 63 um, so a spare may stand up to 32 um from the logic it mends (flow(spare_reach) in flow/eco_settings.tcl). Tiles of at most 32 um on a side (flow(spare_tile)) cover the band, so every point of a tile lies within reach of its group. In trial S2 the band runs from y = 44.16 um to 141.60 um, so the 290.6 um of core width and 97.4 um of height take 10 columns and 4 rows of tiles of 29.06 x 24.36 um. The group of column C and row R is named spare_C_R, its cells spare_C_R_NN and its ties spare_C_R_tie_low and spare_C_R_tie_high.
 
-The logic lies in the band between the bank rows, and the tiles cover that band. The bank rows hold only the memories and their pin channels, whose cells use the nearest group of the band. In the layout build build/spares the band runs from y = 44.16 um to 141.60 um, so the 290.4 um of core width and 97.4 um of height take 10 columns and 4 rows of tiles of 29.04 x 24.36 um. The farthest point of a tile is then 26.7 um from its group. A cell deep in a pin channel can be up to about 57 um from the nearest group, so a fix there needs the x4 buffers or more slack.
+Each group stands at the point nearest its tile's centre that has a free run of 4 um (flow(spare_span)) around it, clear of the memories' halo, the taps and the soft blockages of the pin channels. Its cells fill runs of at most 4 um on the rows nearest that spot, so that they stay together, and the farthest cell of a group stands 1.8 to 2.8 um from its spot. The flag banks cover the centres of tiles 4_1, 5_1, 4_2 and 5_2, whose groups stand just below the flag banks (y = 70.6 um) and just above them (y = 114.1 um).
 
-Mix
----
+Size of a group
+---------------
 
-Every group holds the cells below, all LVT, and one TIELOx1 and one TIEHIx1 that tie their inputs. The kit has no MUX2, so AO22x1 stands in for it, with a spare inverter on the select. The kit's scan flip-flops (SDFHx and SDFLx) have no reset, and neither has DFFHQN. DFFASRHQNx1, with asynchronous set and reset and an inverted output, is the kit's only flip-flop with reset, and the flow's don't-use list allows it, since the reset synchronizers use it. A synchronous reset can be built from the spare gates in front of its D pin.
+A change of release 1.4's kind ORs a term into the next state of each changed register, so every register needs its own merge cell within reach of the register or of the driver of its old next state. The 24 registers of release 1.4 stand in one column at the east edge, and six of them reached only one group (see Use in release 1.4). The plan therefore asks that a change of 24 registers (flow(spare_change)) at the place of any register find a merge cell for each within reach, with a quarter more (30, flow(spare_merges)) because the packing also takes term gates, the select gate and the value drives from the same groups.
 
-==========================  =====  ==============================
-cell                        count  use
-==========================  =====  ==============================
-INVx2_ASAP7_75t_L           2      inversion, MUX2 select
-INVx4_ASAP7_75t_L           1      inversion, drive
-BUFx2_ASAP7_75t_L           1      delay, drive
-BUFx4_ASAP7_75t_L           1      drive
-NAND2x1_ASAP7_75t_L         1      logic
-NAND2x2_ASAP7_75t_L         1      logic
-NOR2x1_ASAP7_75t_L          1      logic
-NOR2x2_ASAP7_75t_L          1      logic
-AOI22x1_ASAP7_75t_L         1      logic
-XOR2x1_ASAP7_75t_L          1      logic, parity
-AO22x1_ASAP7_75t_L          2      MUX2 with an inverter, logic
-DFFASRHQNx1_ASAP7_75t_L     2      register with reset
-==========================  =====  ==============================
+A register asks for merge cells when its 4 um bucket and the eight around it hold at least 24 registers (flow(spare_bucket)), since only such a place can hold a change of that width. Its demand of 30 merge cells is shared equally by the k groups whose spots lie within 28 um of it, the reach less the 4 um run of a group. Each group holds the largest share that any register asks of it, ceil(30 / k). The sum over the groups within reach of any asking register is then at least 30. Spots stand 29.06 um apart along a row of tiles and 24.36 um across, so a register beside a spot or near the band's edge often reaches that group alone, and most groups hold 30 merge cells. Trial S2 gives the shares below.
 
-Each input is tied to the group's TIELOx1, except SETN of the flip-flops, which goes to the TIEHIx1. A spare flip-flop thus has its clock and data held low and its reset asserted, so it holds a known state. The outputs are left open. The cells of a group are named spare_C_R_NN after the column C and row R of the tile, and its ties spare_C_R_tie_low and spare_C_R_tie_high. flow/settings.tcl holds the tile size and the mix.
+====================================  ======  ==============
+fewest groups within reach            groups  merge cells
+====================================  ======  ==============
+1                                     22      30
+2                                     16      15
+3                                     1       10
+no register asks                      1       0
+====================================  ======  ==============
+
+The merge cells are two thirds AO22x1 and one third XOR2x1, each XOR2 with a NOR2x1 for its term. AO22 takes the new value in its own polarity and XOR2 with its NOR2 term takes the complement, so a change finds merges whichever polarity its values hold. The AOI22 and NAND2 forms of the change stage also need the complement of the old next state, which the logic seldom holds as a net of its own (see Planning check), so they stay in the base mix only. The other cells follow the tile's logic and registers.
+
+==========================  ==================================================  ======================
+cell                        count in a group                                    use
+==========================  ==================================================  ======================
+AO22x1_ASAP7_75t_L          two thirds of the merge cells                       merge, MUX2 with an
+                                                                                inverter
+XOR2x1_ASAP7_75t_L          one third of the merge cells                        merge, parity
+NOR2x1_ASAP7_75t_L          one for each XOR2                                   term of a merge
+INVx2_ASAP7_75t_L           2, and one for each 1,000 logic cells of the tile   value drive, inversion
+BUFx4_ASAP7_75t_L           1, and one for each 1,000 logic cells of the tile   value drive
+INVx4_ASAP7_75t_L           1                                                   inversion, drive
+BUFx2_ASAP7_75t_L           1                                                   select drive, delay
+NAND2x1_ASAP7_75t_L         1                                                   logic
+NAND2x2_ASAP7_75t_L         1                                                   logic
+NOR2x2_ASAP7_75t_L          1                                                   select, logic
+AOI22x1_ASAP7_75t_L         1                                                   logic
+DFFASRHQNx1_ASAP7_75t_L     one for each 400 registers of the tile              register with reset
+==========================  ==================================================  ======================
+
+Release 1.4 took 24 value drives for its 24 registers from nine groups between x = 101 and 283 um, each beside a pin of a value net, so the drives follow the logic cells, which hold such pins. The kit has no MUX2, so AO22 stands in for it, with a spare inverter on the select. DFFASRHQNx1, with asynchronous set and reset and an inverted output, is the kit's only flip-flop with reset, and the flow's don't-use list allows it. A synchronous reset can be built from the spare gates in front of its D pin. Every input is tied to the group's TIELOx1, except SETN of the flip-flops, which goes to the TIEHIx1. A spare flip-flop thus has its clock and data held low and its reset asserted. The outputs are left open. flow/settings.tcl holds the tile size, the change width and margin, the run length, the base mix and the drive and flip-flop rates.
+
+Groups
+------
+
+The table gives each group of trial S2 with the figures that set it: the fewest groups within reach of an asking register for its merge cells, the tile's logic cells for the drive pairs (BUFx4 and INVx2) beyond the base, and its registers for the flip-flops. Registers and logic cells are counted by their centres after global placement, those outside the band in the nearest tile. The base adds 9 cells to every group, and the ties are not counted.
+
+=========  ============  =========  ===========  ===============  ===========  ============  ==========  =====
+group      spot, um      registers  logic cells  fewest in reach  AO22 + XOR2  drives added  flip-flops  cells
+=========  ============  =========  ===========  ===============  ===========  ============  ==========  =====
+spare_0_0  16.7, 56.3    276        4,854        1                20 + 10      5             1           60
+spare_1_0  45.8, 56.3    162        3,246        1                20 + 10      4             1           58
+spare_2_0  74.8, 56.3    59         2,759        2                10 + 5       3             1           36
+spare_3_0  103.9, 56.3   196        2,107        1                20 + 10      3             1           56
+spare_4_0  132.9, 56.3   259        1,008        2                10 + 5       2             1           34
+spare_5_0  162.0, 56.3   26         1,526        3                7 + 3        2             1           27
+spare_6_0  191.1, 56.3   202        1,947        1                20 + 10      2             1           54
+spare_7_0  220.1, 56.3   448        2,183        1                20 + 10      3             2           57
+spare_8_0  249.2, 56.3   469        2,082        1                20 + 10      3             2           57
+spare_9_0  278.3, 56.6   611        1,140        1                20 + 10      2             2           55
+spare_0_1  16.7, 80.6    124        2,251        2                10 + 5       3             1           36
+spare_1_1  45.8, 80.6    169        3,117        2                10 + 5       4             1           38
+spare_2_1  74.8, 80.6    123        3,150        2                10 + 5       4             1           38
+spare_3_1  103.9, 80.6   128        2,476        1                20 + 10      3             1           56
+spare_4_1  130.8, 70.6   18         93           2                10 + 5       1             1           32
+spare_5_1  162.0, 70.6   1          190          none             0 + 0        1             1           12
+spare_6_1  191.1, 80.6   303        1,579        2                10 + 5       2             1           34
+spare_7_1  220.1, 80.6   612        2,392        2                10 + 5       3             2           37
+spare_8_1  249.2, 80.6   582        2,493        2                10 + 5       3             2           37
+spare_9_1  278.3, 80.6   709        1,444        1                20 + 10      2             2           55
+spare_0_2  16.7, 105.2   381        1,839        1                20 + 10      2             1           54
+spare_1_2  45.8, 105.2   246        3,345        2                10 + 5       4             1           38
+spare_2_2  74.8, 105.2   221        3,686        2                10 + 5       4             1           38
+spare_3_2  103.9, 104.9  162        3,092        1                20 + 10      4             1           58
+spare_4_2  130.8, 114.1  2          312          2                10 + 5       1             1           32
+spare_5_2  162.0, 114.1  54         383          2                10 + 5       1             1           32
+spare_6_2  191.1, 105.2  313        1,981        1                20 + 10      2             1           54
+spare_7_2  220.1, 105.2  486        3,069        2                10 + 5       4             2           39
+spare_8_2  249.2, 105.2  494        3,138        2                10 + 5       4             2           39
+spare_9_2  278.3, 104.9  715        1,314        1                20 + 10      2             2           55
+spare_0_3  16.7, 129.5   445        1,386        1                20 + 10      2             2           55
+spare_1_3  45.8, 129.5   421        2,870        1                20 + 10      3             2           57
+spare_2_3  74.8, 129.5   113        3,060        1                20 + 10      4             1           58
+spare_3_3  103.9, 129.2  201        2,380        1                20 + 10      3             1           56
+spare_4_3  132.9, 129.5  17         2,899        2                10 + 5       3             1           36
+spare_5_3  162.0, 129.5  141        2,638        1                20 + 10      3             1           56
+spare_6_3  191.1, 129.5  256        3,119        1                20 + 10      4             1           58
+spare_7_3  220.1, 129.5  389        2,663        1                20 + 10      3             1           56
+spare_8_3  249.2, 129.5  441        2,178        1                20 + 10      3             2           57
+spare_9_3  278.3, 129.5  854        4,020        1                20 + 10      5             3           62
+=========  ============  =========  ===========  ===============  ===========  ============  ==========  =====
+
+reports/spares.txt lists each group with its spot, its tile's registers and logic cells, the fewest groups within reach of a register that set its share, its merge cells and the distance of its farthest cell, and then each group's mix. ``make layout-counts`` fails if a group of the final layout lacks a cell of its own mix or if a spare input is not on a net driven by its tie cell.
+
+Planning check
+--------------
+
+``make spare-check`` judges a layout's spares by the change stage's own packing. It writes a netlist from the layout (SPARE_STAGE final or placed) with flow/eco_netlist.tcl, as the change stage does, and scripts/spare_check runs scripts/eco_map on that netlist and the layout's DEF for two kinds of change. It fails unless the spares carry all 24 registers of release 1.4 with no added cell, and it gives the same figure for a change of 24 registers at the densest place of each unit.
+
+Release 1.4's function is already in the RTL, so the layout holds the merged logic and no net of the old next state. eco/status_word0.tsv, written by hand from rtl/fecd_egress.sv, names the 24 registers u_egress.u_fifo.staged_data[16] to [39] and the register whose value each one takes, u_ingress.status_interval[0] to [15] and u_ingress.window[0] to [7]. The script finds them in the layout's netlist by name and simulates the cones of their next states on 32,768 patterns, half random with a bias for each bus and half taken from the random patterns that set the select, with 4% of the leaves flipped. The select is where a register's next state follows its value, the difference of its next state with the value registers held at 1 and at 0, and the old next state is its next state with them held at 0, which is release 1.3's. As in the change stage, the select is taken as the AND of two nets of the layout, and the value nets are the nets that equal a value or its complement on every pattern. The registers stand at their places in the layout, and the driver of each register's D net stands for the driver of its old next state.
+
+For each unit, as make check-floorplan defines the units, the densest place is the set of 24 of its registers whose farthest member lies nearest to one of them (Manhattan). The hypothetical change puts release 1.4's select and values onto those 24 registers, value k onto the k-th register, with each register's present next state as its old one, taken as 0 under the select.
+
+The model has these limits.
+
+* The signatures come from simulation, so a net taken as equal to a value or a select may differ in states that no pattern reached.
+* No net of the layout holds an old next state or its complement, so only the AO22 form and the XOR2 form with its NOR2 term can merge. On release 1.3's layout the change stage could also use AOI22 and NAND2 pairs, so the check is the stricter.
+* The value nets keep the pins that the change's own logic gives them in the layout, so the check finds more value pins within reach than a real change would and takes fewer value drives. A missing drive makes the change stage let the value net take the load itself, so it does not decide whether a register is carried.
+* The packing is ranked without timing, by each merge's estimated cost alone, since every register is given the same slack.
+* The hypothetical change of a unit keeps release 1.4's select and values, whose nets stand at the ingress and the egress, and it assumes the form old | (select & value) for registers whose logic may not allow it.
+
+On the final layout of the old plan (600 spares, built from the same sources in build tA), the check fails. Some lines of its output:
+
+.. code-block:: text
+
+   release_1_4   12 of 24 carried, 12 added,  35 spares
+   ingress        6 of 24 carried, 18 added,  14 spares   2.81 um at (7.5, 102.4)
+   egress_core    5 of 24 carried, 19 added,  15 spares   2.48 um at (290.8, 132.1)
+   egress_fifo    5 of 24 carried, 19 added,  34 spares   2.59 um at (281.9, 47.4)
+   spare_check: FAIL: the spares carry 12 of the 24 registers of release 1.4
+
+``make spare-check-selftest`` runs the check on a copy of the layout with every group cut to the merge cells of the old mix (two AO22, one AOI22, one XOR2 and two NAND2), and requires it to fail. On trial S2's final layout the copy carries 13 of release 1.4's 24 registers and 7 to 17 at the units' densest places.
 
 Use in release 1.4
 ------------------
 
-The change of release 1.4 (doc/flow.rst, Functional change on the spares) needs a merge cell for each of the 24 bits of the egress FIFO's input register that word 0 of a status packet now fills. Those registers stand at the east edge (x = 278 to 281 um), where a merge within 32 um of a register or of the driver of its old next state can stand only in the groups spare_9_0 to spare_9_2 and spare_8_0 to spare_8_2. A group holds six cells that can merge (two AO22, one AOI22, one XOR2 with a NOR2 as its term, and two NAND2, one of them the other's term), and six of the registers reach spare_9_0 alone. The spares carry 21 registers with 56 spare cells, which is the most that any packing of the four merge forms of the change stage allows (run 21), and the other three each take one added AO21x1 on free sites, so release 1.4 is not a metal-only change (run 22). A change of this width at one place would need more merge cells in the groups beside the egress FIFO, which a new floorplan would have to place.
+The change of release 1.4 (doc/flow.rst, Functional change on the spares) was made on release 1.3's final layout, whose 40 groups each held the same 15 cells, 600 in all (87.5 um2). Each of the 24 changed registers, the bits of the egress FIFO's input register that word 0 of a status packet now fills, needed its own merge cell within 32 um of the register or of its old next state's driver. They stood at the east edge (x = 278 to 281 um), within reach of spare_8_0 to spare_8_2 and spare_9_0 to spare_9_2 only, and six of them reached spare_9_0 alone. A group held six cells that can merge, so the spares carried 21 registers with 56 spare cells, and the other three each took an added AO21x1 on free sites (runs 21 and 22). The plan above sizes every group for such a change.
 
 Scan and timing
 ---------------
 
 The spare flip-flops stay out of the scan chains. Their clock is tied, so a chained spare would shift nothing until a change wires its clock, and it holds no state that a test must reach. The spares are created after the scan swap, and the stitch takes only the scan flip-flops (SDFH), so it does not pick up a DFFASRHQNx1.
 
-No clock reaches a spare flip-flop, and both clock trees keep the sink counts of run 12 (11,755 for clk_core and 101 for clk_host). The timer sees each spare flip-flop as an unclocked register. In OpenSTA's check_setup neither the constant on the clock pin nor set_case_analysis or set_disable_timing on it changes that. The D pin is driven by a tie cell, which has no arrival, so it is not an unconstrained endpoint.
-
-The sign-off's timing checks record which register clock pins hold a logic constant before the constraints are read, and do not count those as unclocked. A clock pin held by a tie cell in the netlist is therefore accepted, while one held only by set_case_analysis in the SDC would still count. On the placed DEF of build/spares (``--early``) and on its final layout (``--only timing``) the constrained check passed in both modes, with no register clock pin without a clock and no unconstrained endpoint, and the 80 spare clock pins were listed as tied. The reset exceptions of the SDC take every asynchronous pin of the registers, so they also name the spare flip-flops' RESETN and SETN, and the exceptions check passed with them.
+No clock reaches a spare flip-flop, and the timer sees each as an unclocked register. In OpenSTA's check_setup neither the constant on the clock pin nor set_case_analysis or set_disable_timing on it changes that. The D pin is driven by a tie cell, which has no arrival, so it is not an unconstrained endpoint. The sign-off's timing checks record which register clock pins hold a logic constant before the constraints are read, and do not count those as unclocked. A clock pin held by a tie cell in the netlist is therefore accepted, while one held only by set_case_analysis in the SDC would still count. With the old plan's 80 spare flip-flops (build/spares, release 1.1's flow), the constrained check passed in both modes on the placed and on the final layout and listed their 80 clock pins as tied. The reset exceptions of the SDC take every asynchronous pin of the registers, so they also name the spare flip-flops' RESETN and SETN.
 
 Results
 -------
 
-The figures below come from the layout build build/spares, which ran the flow of release 1.1 with the spare cells on the synthesis of run 12. Slack is the flow's own figure at each stage (placement estimates with ideal clocks, then propagated clocks, then the flow's extraction), and the hold buffers are the cells named hold in the final DEF.
+Trials S1 and S2 ran the flow on the sources of commit 80a2b1f, which hold release 1.4's function in the RTL, from one synthesis. Trial S1 (build/s1) had half of the merge cells as AO22x1, a quarter as AOI22x1 and the rest as XOR2x1, and trial S2 (build/s2) is the plan above. The old plan's figures come from a layout of the same sources and synthesis with 600 spares at the floorplan (build tA), and run 22's from release 1.3's layout, the base of release 1.4. Slack is the flow's own figure at each stage. The congestion is that of a fresh global route of the clock tree stage's database (flow/congestion.tcl), and the static drop is the sign-off's ir check.
 
-===========================================  ====================  ====================
-quantity                                     build/spares          run 12
-===========================================  ====================  ====================
-groups                                       40                    none
-spare cells, ties excluded                   600                   none
-ties                                         80                    none
-spare area, ties excluded                    87.5 um2              none
-utilization at the floorplan                 63.2%                 63.0%
-die                                          294.732 x 185.76 um   294.732 x 185.76 um
-setup slack after placement                  +7.9 ps               +50.5 ps
-setup slack after the clock tree             -9.7 ps               +20.2 ps
-setup slack after routing                    +8.1 ps               +17.1 ps
-hold slack after routing                     +8.6 ps               +8.0 ps
-setup slack of the final layout              +10.7 ps              +17.1 ps
-hold slack of the final layout               +10.1 ps              +10.0 ps
-routed wire length                           1,231,709 um          1,234,088 um
-hold buffers                                 1,141                 1,179
-links between clock nets in the scan chains  691                   662
-sign-off setup slack                         +16.8 ps              +23.7 ps
-sign-off hold slack                          +9.8 ps               +9.8 ps
-===========================================  ====================  ====================
+========================================  ================  =================  ===============  =================
+figure                                    trial S1          trial S2           old plan (tA)    run 22 (base)
+========================================  ================  =================  ===============  =================
+groups                                    40                40                 40               40
+spare cells, ties excluded                1,720             1,859              600              600
+spare area, ties excluded                 219.1 um2         234.4 um2          87.5 um2         87.5 um2
+share of the core                         0.42%             0.44%              0.17%            0.17%
+utilization at the floorplan              63.1%             63.1%              63.1%            63.0%
+utilization of the final layout           not built         66.2%              66.0%            66.1%
+setup slack after placement               +37.3 ps          +44.4 ps           +52.4 ps         not recorded
+setup slack after the clock tree          +27.2 ps          +25.7 ps           not recorded     not recorded
+setup slack after routing                 +11.6 ps          +14.6 ps           +25.1 ps         not recorded
+setup, hold slack of the final layout     not built         +14.6, +10.1 ps    +24.0, +10.0 ps  +25.8, +9.6 ps
+congestion median, 99th percentile, peak  not measured      19.7, 64.3, 87.8%  not measured     20.0, 60.7, 87.3%
+static drop, VDD and VSS                  not measured      0.99%, 1.03%       not measured     0.91%, 1.00%
+release 1.4 carried, no cell added        24 of 24, placed  24 of 24           12 of 24         21 of 24
+units carrying 24 at the densest place    8 of 9, placed    9 of 9             0 of 9           not checked
+========================================  ================  =================  ===============  =================
 
-The spares change the global placement, whose timing estimate ended at a total negative slack of -133.7 ns against -36.7 ns in run 12. The placement repair then stopped at +7.9 ps, short of its 45 ps margin. The later stages recovered most of it, and the final layout keeps 6.4 ps less setup slack than run 12. Every spare keeps its master, place and ties from the floorplan to the final layout. The release layout of run 15 holds the same 600 spare cells and 80 ties, which ``make layout-counts`` found whole and tied.
+Run 22's slack is the sign-off's figure for release 1.3's layout (run 20, the same layout), and its 21 registers are those that the change stage carried on that layout with all four merge forms. The spare plan costs 147 um2 of cells over the old plan, 0.28% of the core, and the final utilization rises by 0.2 points. In trial S2 global placement sees no spare, and legalization moves the logic off the spares' sites. Its placement slack is 8.0 ps lower and its routed slack 10.5 ps lower than the old plan's. The worst path after routing runs from the scheduler into g_engine[1]'s syndrome registers and loses 62 ps to the capture clock arriving early, so the loss was not traced to the spares, and one trial of each plan does not separate the plan from the spread between layouts. The congestion peak lies at (145.6, 71.0) um, at the south edge of the flag banks between the groups spare_4_1 and spare_5_1, 0.5 points above run 22's. The static drop peaks at (83, 62 to 65) um on both rails, 14 to 17 um from the nearest group (spare_2_0), 0.08 points above run 22's on VDD and 0.03 on VSS, where the trial's synthesis of the changed RTL also differs from run 22's.
 
-Equivalence (``make equiv``) passed in 27 s without a change, since the checker compares the outputs and the spare flip-flops reach none. The sign-off of build/spares ran the lvs check and the timing, routing and drc checks in two runs. lvs, slack, clocks, constrained, exceptions, sdc, corners, parasitics, routing and drc passed. electrical failed at one pin at the slow and typical corners: the input of the slew buffer load_slew13196 on the path to egr_data[54] sees 355 ps at the slow corner against the limit of 320 ps. Its driver stands 128 um from it, where run 12 placed the same driver 110 um from its buffer, so the miss comes from the changed placement, not from a spare. ``make scan-check`` passed on the 32 chains of 11,825 flip-flops.
+Trial S2 carries release 1.4's change on 47 spares with no added cell, and a change of 24 at every unit's densest place on 36 to 59 spares:
 
-``make layout-counts`` lists the spare cells of the final layout by master, and fails if a group of reports/spares.txt lacks a cell of the mix or if a spare input is not on a net driven by its tie cell. On copies of the final DEF of build/spares with one spare removed, or with the clock pin of one spare flip-flop taken off its tie net, it fails.
+.. code-block:: text
+
+   release_1_4   24 of 24 carried, 0 added,  47 spares
+   ingress       24 of 24 carried, 0 added,  36 spares   2.92 um at (7.9, 107.3)
+   buffer        24 of 24 carried, 0 added,  47 spares   2.65 um at (190.3, 137.5)
+   crossbar      24 of 24 carried, 0 added,  59 spares   2.75 um at (130.3, 58.8)
+   scheduler     24 of 24 carried, 0 added,  57 spares   2.70 um at (259.8, 55.9)
+   engine[0]     24 of 24 carried, 0 added,  56 spares   2.81 um at (17.0, 76.8)
+   engine[1]     24 of 24 carried, 0 added,  55 spares   3.13 um at (102.5, 120.6)
+   writeback     24 of 24 carried, 0 added,  49 spares   2.86 um at (220.0, 103.1)
+   egress_core   24 of 24 carried, 0 added,  42 spares   2.65 um at (290.0, 129.3)
+   egress_fifo   24 of 24 carried, 0 added,  56 spares   2.54 um at (282.4, 65.0)
+
+On trial S1's placed layout the ingress carried 22 of 24 at (7.5, 133.5) um, where only spare_0_3 lies within reach and 8 of its 30 merge cells were AOI22, which the check's model cannot use. Trial S2 takes those cells as XOR2 with a NOR2 term.
+
+scripts/layout_counts passed on trial S2's final DEF, its GDS and the netlist that the sign-off's ir check wrote from it, with all 1,859 spares whole and tied, and it failed on a copy of that DEF without spare_9_0_03 (group spare_9_0 short by one AO22x1).
+
+``make check-floorplan`` fails on trial S2's placed layout in two unit rules, the engines' 90% boxes overlapping at x = 46.8 to 80.1 um and the write-back centroid at x = 228.6 um, and in the same two rules on a placed layout of the old plan from the same sources (build tA), so the failure comes from the unit placement of the present RTL and not from the spares.
+
+The final figures of the plan (spare area, final utilization, congestion peak and static drop) will come from the release run, and those above are the trials'. The trials ran no sign-off check but ir, and no change was made on the new spares by the change stage itself. In trial S2, 329 of the 11,461 registers that ask for merge cells stand in the pin channels at global placement, out of reach of every group, and a change among them would find no spare. On the placed layout 261 registers in the north channels and 105 in the south stand more than 28 um from every spot.
 
 Scan
 ====
