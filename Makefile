@@ -333,7 +333,7 @@ SIGNOFF_BUILD ?= build/signoff/thames_fecd
 SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY := $(SIGNOFF_BUILD).summary
-OWN_CHECKS := scan-check xcheck clock-report rc-correlation check-vt check-floorplan equiv layout-counts proofs
+OWN_CHECKS := scan-check xcheck clock-report rc-correlation check-vt check-floorplan spare-check equiv layout-counts proofs
 
 .PHONY: signoff layout-counts
 

@@ -107,7 +107,7 @@ Unit placement
 
 The units are placed along the data flow. The ingress stands at the west end beside its pins, and the egress at the east end with the whole clk_host domain. Between them, timing-driven placement arranges the crossbar, the engines, the write-back and the scheduler, and each unit ends up where its outputs' loads are.
 
-Each crossbar lane register feeds the phase select of both engines, because with two engines each engine takes every phase in turn. A syndrome register sums the real lane of its phase, which reads the west half of a bank row, and the virtual lane, which reads the east half, so the inputs of every syndrome stage come from both halves. A lane register therefore belongs between the two engines, and the select in front of it carries the bank reads to that point. The engines stand at the two ends of the band, one beside the ingress and one beside the egress, and the eight lanes stand together in the gap between them. The bank read selects of the egress and of the write-back take words from all 24 banks, and they stand near the middle, where those reads converge, while their registers carry the distance to their units. Timing puts the scheduler beside the egress.
+Each crossbar lane register feeds the phase select of both engines, because with two engines each engine takes every phase in turn. A syndrome register sums the real lane of its phase, which reads the west half of a bank row, and the virtual lane, which reads the east half, so the inputs of every syndrome stage come from both halves. The bank read selects of the egress and of the write-back take words from all 24 banks, and they stand near the middle, where those reads converge, while their registers carry the distance to their units. In release 1.3 timing put the engines at the two ends of the band, the lanes in the gap between them and the write-back over the middle. On the netlist of release 2.0 it puts engine 0 at the west end, engine 1 over the west half of the middle, and the write-back and the scheduler in the east half beside the egress, with the lanes between the engines' centres and the bank row that they read. Holding the engines at the two ends with regions cost 20 to 50 ps of setup slack in each of four trials (run 23), so the engines and the write-back are left to timing.
 
 Release 1.2 held every unit in a region and put the lane registers at the mouths of their bank channels. One leg of every lane then crossed the middle block to the far engine, and the clock tree stage margin rule broke at 142 endpoints (runs 15 and 18). Run 19 compares the region sets.
 
