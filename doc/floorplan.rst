@@ -576,7 +576,9 @@ column_class[1] to chosen_bank[5], build/skew (worst)   +17.6 ps  310.8 ps  274.
 
 After the repair the ten worst paths are mostly those of the bank sequencers in u_buffer, with 36 to 38 ps between launch and capture, and the write-back path is the ninth.
 
-A last round serves setup. For each register that fails setup at the slow corner after the skew rounds, the net at its clock pin is delayed until the path has ``flow(clock_repair_setup)`` (3 ps) of slack, where the hold slack at the inputs of that net's registers, less the 10 ps hold margin, and the setup slack at their outputs both exceed the delay. The tree's latest pin stays the bound. On the region layouts of run 13 a mark of 30 ps took the ECO stage from -1.7 to +0.4 ps and the setup round alone to +0.9 ps, so the flow uses both.
+A last round gives the worst setup paths useful skew. After the skew rounds, every clk_core path below ``flow(clock_repair_setup)`` (30 ps of slack at the slow corner) has its capture leaf delayed, the worst first, and the paths still below that mark then have their launch leaf advanced. The drivers are tried as in the skew rounds, and each leaf takes the least change that brings its worst path to the mark, or else the most that stays within its room. A later capture leaf must leave the hold slack at its registers' data inputs above the 10 ps hold margin and the setup slack of the paths that they launch above the mark. An earlier launch leaf must leave the setup slack at its registers' inputs above the mark and the hold slack of the paths that they launch above the margin. Each corner is judged on its own, with the 5% derates counted against the room. Hold into scan inputs is left out of the room, because the scan links bind hold at almost every leaf, and the hold repair of the ECO rounds pads them at no cost to the shift paths, which have hundreds of ps of setup. The tree's latest and earliest pins stay the bounds, so insertion and skew keep their figures.
+
+Before this form the round only delayed the capture leaves of failing paths, up to 3 ps of slack. On the region layouts of run 13 the skew rounds with a mark of 30 ps took the ECO stage from -1.7 to +0.4 ps, and that round to +0.9 ps. Its room check read pin slacks that the timer gives in ps and converted them once more, so the room was about 10^13 ps and never bound. On the routed layout of commit 80a2b1f the useful skew round delayed 13 capture leaves and advanced 3 launch leaves by resizing their drivers, and the ECO stage then inserted 9 hold buffers against 8 without the round. The ECO stage ended at +30.5 ps of setup slack against +24.0 ps, and the slack group of the sign-off gave +33.5 ps of setup against +25.2 ps, with the hold slack of +9.8 ps unchanged. Insertion and skew moved by less than 0.5 ps at either corner.
 
 ``make check-eco`` passes on the final layout of build/skew, with 110,075 nets routed and no router violation, and ``make equiv`` proves it equal to the RTL. The slack and clocks groups of the sign-off, run alone on that layout (build/skew/signoff-slack), pass with +23.3 ps of setup and +9.7 ps of hold slack, where run 12 had +23.7 and +9.8 ps. The sign-off's clock skew figure falls from 55.1 to 49.0 ps and the clock slew stays at 34.3 ps. The clk_core port registers lie up to 26.5 ps from the mean arrival, against 18.3 ps in run 12 and a limit of 35.7 ps, and which registers set that figure was not looked into. No whole sign-off was run on build/skew. On the release layout of run 15 the repair took the slow-corner skew from 42.9 ps (325.3 to 368.1 ps) to 32.2 ps in two rounds and a setup round, with 189 drivers resized and 10 buffers inserted, and the fast-corner skew from 35.4 to 30.6 ps. The latest register, and so the insertion of 368.0 ps, stayed where routing left it. The three leaf nets left in the second round had no size that met the limits. The late rounds that followed in run 18 took the insertion to 362.8 ps (run 17). The layout tool's own repair of the tree was not tried again.
 

@@ -358,57 +358,141 @@ foreach round {1 2} {
   log_tree "round $round" $bounds
 }
 
-# a capture register that fails setup by a few ps takes its clock later, where the hold of its inputs and
-# the setup of its outputs leave room at both corners; the tree's latest arrival stays the bound
-proc pin_slack {pins kind} {
+# useful skew for the worst setup paths
+# a clk_core path below flow(clock_repair_setup) at the slow corner takes its capture leaf later, and then
+# its launch leaf earlier, as far as the other paths of those registers allow at each corner: hold less the
+# hold margin on the side that loses hold, setup less the aim on the side that loses setup; the tree's
+# latest and earliest arrivals stay the bounds, so insertion and skew keep their figures
+
+# worst slack at one corner, over both modes, of the paths to the given pins or from the given cells, in ps;
+# for hold, paths into scan inputs are left out, since the ECO rounds' hold repair pads the scan links, whose
+# shift paths have hundreds of ps of setup to spare
+proc corner_slack {corner kind direction objects} {
   set worst 1e30
-  foreach pin $pins {
-    set slack [get_property $pin $kind]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
+  foreach mode {func shift} {
+    foreach path [find_timing_paths -path_delay $kind $direction $objects -scene ${corner}_$mode \
+        -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+      if {$kind eq "min" && [string match */SI [get_full_name [$path endpoint]]]} {
+        continue
+      }
+      set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+      break
     }
   }
-  return [sta::time_sta_ui $worst]
+  return $worst
 }
 
-set late_leaves [dict create]
-foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-  set pin [$end endpoint]
-  if {[get_property $pin is_port] || [get_name [$end endpoint_clock]] ne "clk_core"} {
-    continue
+proc data_inputs {cells} {
+  set pins {}
+  foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+    if {![llength [get_property $pin clocks]]} {
+      lappend pins $pin
+    }
   }
-  set clock_pin [clock_input [get_cells -of_objects $pin]]
-  set net [get_full_name [get_nets -of_objects $clock_pin]]
-  if {![dict exists $leaves $net]} {
-    continue
+  return $pins
+}
+
+# worst slack of the ends below the aim by capture leaf and by launch leaf
+proc ends_below {aim leaves} {
+  set capture [dict create]
+  set launch [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $aim] {
+    set pin [$end endpoint]
+    if {[get_property $pin is_port] || [get_name [$end endpoint_clock]] ne "clk_core"} {
+      continue
+    }
+    set slack [sta::time_sta_ui [$end slack]]
+    set net [get_full_name [get_nets -of_objects [clock_input [get_cells -of_objects $pin]]]]
+    if {[dict exists $leaves $net] && (![dict exists $capture $net] || [dict get $capture $net] > $slack)} {
+      dict set capture $net $slack
+    }
+    set start [$end startpoint]
+    if {[get_property $start is_port] || [get_name [$end startpoint_clock]] ne "clk_core"} {
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects [clock_input [get_cells -of_objects $start]]]]
+    if {[dict exists $leaves $net] && (![dict exists $launch $net] || [dict get $launch $net] > $slack)} {
+      dict set launch $net $slack
+    }
   }
-  set need [expr {$flow(clock_repair_setup) - [sta::time_sta_ui [$end slack]]}]
-  if {![dict exists $late_leaves $net] || [dict get $late_leaves $net] < $need} {
-    dict set late_leaves $net $need
+  list $capture $launch
+}
+
+# the rooms are in ps of clock arrival without derates, and a clock change moves a slack by up to 1.05
+# times as much
+proc delay_rooms {cells} {
+  global flow
+  lmap corner {slow fast} {
+    set hold [expr {[corner_slack $corner min -to [data_inputs $cells]] - $flow(hold_margin)}]
+    set setup [expr {[corner_slack $corner max -from $cells] - $flow(clock_repair_setup)}]
+    expr {min($hold, $setup) / 1.05}
   }
 }
 
-if {[dict size $late_leaves]} {
+proc advance_rooms {cells} {
+  global flow
+  lmap corner {slow fast} {
+    set setup [expr {[corner_slack $corner max -to [data_inputs $cells]] - $flow(clock_repair_setup)}]
+    set hold [expr {[corner_slack $corner min -from $cells] - $flow(hold_margin)}]
+    expr {min($setup, $hold) / 1.05}
+  }
+}
+
+proc log_skew {kind net worst choice before after} {
+  stage_log [format "clock repair: %s %s at %.1f ps, %s, sinks %.1f to %.1f ps at slow, now %.1f to %.1f ps" \
+    $kind $net $worst [expr {$choice eq {} ? "unchanged" : $choice}] {*}[lrange $before 0 1] {*}[lrange $after 0 1]]
+}
+
+lassign [ends_below $flow(clock_repair_setup) $leaves] capture launch
+if {[dict size $capture] || [dict size $launch]} {
   remove_fillers
   lassign [layout_state] cells_before pins_before
   global_route -start_incremental
+  lassign [tree_bounds $spans] tree_slow_first tree_slow_last tree_fast_first tree_fast_last
+
+  # later capture leaves, the worst first
   set delayed 0
-  dict for {net need} $late_leaves {
+  foreach {net worst} [lsort -stride 2 -index 1 -real $capture] {
     set sinks [dict get $leaves $net]
     set cells [get_cells -of_objects $sinks]
-    set inputs [get_pins -of_objects $cells -filter "direction == input"]
-    set outputs [get_pins -of_objects $cells -filter "direction == output"]
-    set room [expr {min([pin_slack $inputs slack_min] - $flow(hold_margin), [pin_slack $outputs slack_max])}]
-    if {$room < $need} {
+    set need [expr {$flow(clock_repair_setup) - [corner_slack slow max -to [data_inputs $cells]]}]
+    if {$need <= 0} {
       continue
     }
+    lassign [delay_rooms $cells] slow_room fast_room
     set span [without_derates { leaf_span $sinks }]
-    set change [without_derates { delay_leaf $net $sinks [expr {[lindex $span 0] + $need}] $bounds }]
-    if {[lindex $change 0] ne {}} {
+    set limits [list $tree_slow_first [expr {min($tree_slow_last, [lindex $span 1] + $slow_room)}] \
+      $tree_fast_first [expr {min($tree_fast_last, [lindex $span 3] + $fast_room)}]]
+    lassign [without_derates { delay_leaf $net $sinks [expr {[lindex $span 0] + $need / 0.95}] $limits }] change after
+    log_skew capture $net $worst [lrange $change 0 1] $span $after
+    if {$change ne {}} {
       incr delayed
     }
   }
-  stage_log "clock repair: [dict size $late_leaves] clock nets capture failing setup paths, $delayed delayed"
+
+  # earlier launch leaves for the paths still below the aim
+  lassign [ends_below $flow(clock_repair_setup) $leaves] - launch
+  set advanced 0
+  foreach {net worst} [lsort -stride 2 -index 1 -real $launch] {
+    set sinks [dict get $leaves $net]
+    set cells [get_cells -of_objects $sinks]
+    set need [expr {$flow(clock_repair_setup) - [corner_slack slow max -from $cells]}]
+    if {$need <= 0} {
+      continue
+    }
+    lassign [advance_rooms $cells] slow_room fast_room
+    set span [without_derates { leaf_span $sinks }]
+    set limits [list [expr {max($tree_slow_first, [lindex $span 0] - $slow_room)}] $tree_slow_last \
+      [expr {max($tree_fast_first, [lindex $span 2] - $fast_room)}] $tree_fast_last]
+    lassign [without_derates { advance_leaf $net $sinks [expr {[lindex $span 1] - $need / 1.05}] $limits }] change after
+    log_skew launch $net $worst $change $span $after
+    if {$change ne {}} {
+      incr advanced
+    }
+  }
+
+  stage_log [format "clock repair: setup round below %.1f ps, %d capture leaves, %d delayed, %d launch leaves, %d advanced" \
+    $flow(clock_repair_setup) [dict size $capture] $delayed [dict size $launch] $advanced]
   reroute_clock_edits $cells_before $pins_before
   set spans [without_derates { tree_spans $leaves }]
   log_tree "setup round" [tree_bounds $spans]

@@ -96,8 +96,9 @@ set flow(clock_repair_skew) 30
 set flow(clock_repair_latest) 355
 # largest clock slew at the sinks of a delayed or advanced net, at the slow corner, in ps
 set flow(clock_repair_slew) 45
-# slack that a late capture clock aims to give a failing setup path, in ps
-set flow(clock_repair_setup) 3
+# setup slack at the slow corner below which a path takes useful skew in the ECO stage, and the slack that
+# its other paths keep, in ps
+set flow(clock_repair_setup) 30
 
 # unit regions for global placement, in um
 # nets read by more registers than this serve every unit and do not pull logic into one
