@@ -159,50 +159,37 @@ other        the port row registers of the top level and the core reset synchron
 
 Lane g_phase[q].g_lane[v] reads the six banks 8 floor(k/2) + b + 4 (k mod 2), k = 0 to 5, where b is q for v = 0 and (q + 2) mod 4 for v = 1. They form three facing pairs in one half of one bank row, so each lane reads three pin channels. The check finds each channel between two banks whose pin edges face each other, from the memory's abstract and the banks' orientations. The mouth of a channel is the point on its centre line at the edge of the bank row that faces the middle band. For each lane bit the check gives the Manhattan distance to the nearest and to the farthest mouth of its lane's channels.
 
-The bounds are settings of flow/settings.tcl, except the rule for the engines. The figures in um are those of the floorplan of the release run (run 20).
+The bounds are settings of flow/settings.tcl. The figures in um are those of the floorplan of release 2.0's release run (run 24).
 
-=============  ======  =======================================================  =======================
-setting        value   rule                                                     bound
-=============  ======  =======================================================  =======================
-unit_west_end  0.25    the ingress register centroid lies west of this share    x < 74.76 um
+=============  ======  =====================================================  =============
+setting        value   rule                                                   bound
+=============  ======  =====================================================  =============
+unit_west_end  0.25    the ingress register centroid lies west of this share  x < 74.82 um
                        of the core width
-unit_east_end  0.85    every egress_core, egress_fifo and clk_host register     x > 249.01 um
+unit_east_end  0.85    every egress_core, egress_fifo and clk_host register   x > 249.19 um
                        lies east of this share of the core width
-(none)                 the engines' 90% boxes lie apart in x, and every lane    the gap between the
-                       bit lies in the gap between them                         engines' boxes
-lane_reach     240 um  every lane bit lies within this Manhattan distance of
+lane_reach     229 um  every lane bit lies within this Manhattan distance of
                        the farthest mouth of its lane's channels
-unit_middle    0.22    the writeback centroid lies within this share of the     x = 115.42 to 179.31 um
-                       core width around the core's centre
-=============  ======  =======================================================  =======================
+=============  ======  =====================================================  =============
 
-The write-back reads and writes the data banks of both halves and takes the corrections of both engines, so its centroid must lie in the middle. The flag banks span 0.217 of the core width around its centre, and unit_middle is that span rounded up to 0.22. unit_west_end keeps the ingress in the west quarter of the core, next to its ports.
+unit_west_end keeps the ingress in the west quarter of the core, next to its ports. Up to release 1.4 the check also asked that the engines' 90% boxes lie apart with every lane bit in the gap between them, and that the write-back's centroid lie within 0.22 of the core width around the centre. Those rules described where timing had put the units in release 1.3, and on release 2.0's netlist every plan that held the engines there lost 20 ps or more of setup slack (run 23), so they were dropped. A plan like release 1.2's, with the lanes at the bank mouths, is caught by the clock tree stage margin rule of ``make rc-correlation``, which it broke at 142 endpoints (run 18).
 
 The egress has 1,903 registers (683 egress_core, 1,119 egress_fifo and 101 clk_host), with 694.8 um2 of cell area in run 12. Registers are 29% of the standard cell area of the block, but the egress is mostly FIFO storage, so its logic is taken as large as its registers. It then needs about 1,990 um2 at the placement density of 0.70. East of 0.85 of the core width the band is 43.56 by 96.4 um, which holds the egress with room to spare. The FIFO in that strip also keeps each entry's gated clock net short.
 
-The lane reach comes from the bank read's timing. The bank read leaves 714 ps less 21.0 ps of clock uncertainty, 26.5 ps of setup and 239.8 ps of memory access, which is about 400 ps for the wire and the 6-way select at the slow corner (run 12, with the memory's derate). Both the memories and the lane registers are behind clock gates, so a lane path pays the full skew cap of 60 ps, and the placement estimate overstates its slack by up to the 50 ps placement margin. That leaves 290 ps at placement. On the placed layout of run 12 the worst path into each of the 512 lane bits is fitted by 146 ps plus 0.50 ps per um of Manhattan distance from the memory pin to the register, at placement estimates. The 146 ps are the three levels of the select, so timing allows 288 um from pin to register. The rd_out pins lie in the lowest 18.2 um of each bank, so a south bank's pins lie up to 42.0 um deep in its channel and 6.3 um from the channel's centre line. A bit 240 um from its farthest mouth is then at most 288 um from its farthest pin.
+The lane reach comes from the bank read's timing. The bank read leaves 714 ps less 21.0 ps of clock uncertainty, 26.5 ps of setup and 239.8 ps of memory access, which is about 400 ps for the wire and the 6-way select at the slow corner (run 12, with the memory's derate). Both the memories and the lane registers are behind clock gates, so a lane path pays the full skew cap of 60 ps, and the placement estimate overstates its slack by up to the 55 ps placement margin. That leaves 285 ps at placement. On the placed layout of run 12 the worst path into each of the 512 lane bits is fitted by 146 ps plus 0.50 ps per um of Manhattan distance from the memory pin to the register, at placement estimates. The 146 ps are the three levels of the select, so timing allows 278 um from pin to register. The rd_out pins lie in the lowest 18.2 um of each bank, so a south bank's pins lie up to 42.0 um deep in its channel and 6.3 um from the channel's centre line. A bit 229 um from its farthest mouth is then at most 278 um from its farthest pin. Up to release 1.4 the placement margin was 50 ps and the lane reach 240 um.
 
-The placed layout of the release 1.2 run (run 15) breaks the plan, and ``make check-floorplan`` fails on it with one line for each of the eight lanes, while its other rules pass. The release run of release 1.3 (run 20) passes every rule.
+The release layouts of releases 1.3 and 2.0 pass every rule. On the placed layout of release 2.0 the lane bits stand at most 227.86 um from the farthest mouth of their channels, 12.1 um inside release 1.3's lane reach of 240 um and 1.1 um inside the present 229 um, against 234.94 um in release 1.3.
 
-===========================================  ===============================================  ===============================  ======================
-rule                                         run 15                                           run 20                           bound
-===========================================  ===============================================  ===============================  ======================
-ingress centroid                             x = 6.07 um                                      x = 6.77 um                      x < 74.76 um
-egress, FIFO and clk_host registers west     none, the westmost at 276.88 um                  none, the westmost at 276.72 um  0
+========================================  =========================  =========================  ============
+rule                                      run 20 (release 1.3)       run 24 (release 2.0)       bound
+========================================  =========================  =========================  ============
+ingress centroid                          x = 6.77 um                x = 7.07 um                x < 74.82 um
+egress, FIFO and clk_host registers west  none                       none                       0
 of the east end
-gap between the engines' 90% boxes           x = 78.13 to 211.22 um                           x = 68.47 to 199.71 um           apart
-lane bits outside that gap                   27 to 63 in each lane                            none, x = 98.95 to 191.24 um     0
-lane bits beyond the reach                   none, the worst 68.08 um                         none, the worst 234.94 um        0
-writeback centroid                           x = 160.55 um                                    x = 129.45 um                    x = 115.42 to 179.31 um
-===========================================  ===============================================  ===============================  ======================
+lane bits beyond the reach                none, the worst 234.94 um  none, the worst 227.86 um  0
+========================================  =========================  =========================  ============
 
-One of the lines that fail on run 15:
-
-.. code-block:: text
-
-   FAIL: lane g_phase[3].g_lane[0]: 63 bits lie outside the gap between the engines at x = 78.13 to 211.22 um, lane_word[11] by 23.44 um
-
-``make check-selftest`` also moves one lane register to the west end and expects the check to fail.
+``make check-selftest`` moves one lane register of the north banks to the southeast corner of the band, 345.86 um from the farthest mouth of its channels, and expects the check to fail.
 
 
 Spare cells

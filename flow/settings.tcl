@@ -58,7 +58,7 @@ set flow(unit_west_end) 0.25
 set flow(unit_east_end) 0.85
 # Manhattan distance in um from a lane register to the farthest mouth of its banks' channels, which the bank
 # read's timing allows (doc/floorplan.rst, Unit placement check)
-set flow(lane_reach) 240
+set flow(lane_reach) 229
 
 # clock tree
 # clk_core enters 1 um above the core's south edge, in um
