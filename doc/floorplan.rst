@@ -642,39 +642,41 @@ Setup margins
 
 Each stage repairs setup against a margin that covers the slack its timing model overstates. ``make rc-correlation`` times every endpoint under each stage's model and on the extraction of the routed layout before the ECO stage, and takes the difference as the slack lost. A stage's repair stops at its margin, so the endpoints that it leaves lowest (within 20 ps of the stage's worst slack) are those that a loss can make fail. Each margin is the worst loss among them, rounded up to 5 ps. At the clock tree a further rule holds: no endpoint that meets the clock tree margin after the tree may fail after routing and extraction, and ``make rc-correlation`` fails when one does.
 
-flow/settings.tcl holds 50, 30 and 5 ps for placement, the clock tree and routing. The table gives them as the release layout of release 1.3 (run 20) derives them, over the 511 endpoints within 50 ps of failing after extraction, in ps. A negative figure is a gain.
+flow/settings.tcl holds 55, 25 and 5 ps for placement, the clock tree and routing, the margins that release 1.3's layout derived. The table gives them as the release layout of release 2.0 (run 24) derives them, over the 518 endpoints within 50 ps of failing after extraction, in ps. A negative figure is a gain.
 
 ==========  =========================================  ======  ===============  ===============  =====  ===============  =======  ======
 stage       timing model                               median  90th percentile  99th percentile  worst  worst of lowest  derived  margin
 ==========  =========================================  ======  ===============  ===============  =====  ===============  =======  ======
-placement   ideal clocks, placement estimates          37.1    46.6             80.6             101.7  50.1             55 ps    50 ps
-clock tree  propagated clocks, placement estimates     7.8     19.4             33.7             87.1   21.4             25 ps    30 ps
-routing     propagated clocks, global-route estimates  -7.1    -2.0             3.7              55.9   3.7              5 ps     5 ps
+placement   ideal clocks, placement estimates          34.0    49.4             120.9            140.5  41.4             45 ps    55 ps
+clock tree  propagated clocks, placement estimates     4.4     13.6             83.4             104.5  8.6              10 ps    25 ps
+routing     propagated clocks, global-route estimates  -7.0    0.0              69.8             87.8   2.5              5 ps     5 ps
 ==========  =========================================  ======  ===============  ===============  =====  ===============  =======  ======
 
-No endpoint that meets the 30 ps clock tree margin after the tree fails after routing and extraction, measured before the ECO stage, and the least extracted slack among them is +23.9 ps. Judged with the derived clock tree margin of 25 ps instead, by scripts/rc_correlation on the same layout in trial B2 of run 19, the rule holds as well, with the same least slack. The largest losses belong to endpoints that had that much slack at the stage, such as the bank read selects of the write-back: u_writeback.return_data[27] had +130.3 ps at the clock tree stage and +43.2 ps after extraction.
+No endpoint that meets the 25 ps clock tree margin after the tree fails after routing and extraction, measured before the ECO stage, and the least extracted slack among them is +17.0 ps. The clock tree stage of release 2.0 ended at +16.7 ps, short of its margin, so the endpoints that it left lowest are few and lost little, and the derived clock tree margin falls to 10 ps.
 
-The margins move by a step from one layout to the next, because each stage repairs to its margin and so sets the endpoints that the next derivation sees. Run 06 derived 45, 30 and 10 ps on the layout build/rc, which had been built with 35, 20 and 5 ps, and those stayed in the flow up to release 1.2: the layouts built with them derived 50, 25 and 5 ps (build/rc2, run 06), 50, 15 and 10 ps (run 09) and 50, 15 and 5 ps (release 1.1, run 12), and run 08, with the margins one step further, lost slack and broke the rule at ing_ready. Release 1.2's unit regions broke the rule at 142 endpoints and derived 60, 65 and 15 ps, and a layout built with those moved the clock tree past its insertion cap (run 17). The unit plan of release 1.3, built with 45, 30 and 10 ps, derived 50, 30 and 5 ps, and the layout built with those (trial B2 of run 19, which run 20 rebuilds) met setup after routing by 23.9 ps against 17.5 ps and kept the rule. It derives 55, 25 and 5 ps in turn. The margins stay at 50, 30 and 5 ps, since the clock tree margin, which the rule uses, covers its derived value, and a further step was not tried. The hold margin is 10 ps at every stage.
+The margins move from one layout to the next, because each stage repairs to its margin and so sets the endpoints that the next derivation sees. Run 06 derived 45, 30 and 10 ps on the layout build/rc, which had been built with 35, 20 and 5 ps, and those stayed in the flow up to release 1.2: the layouts built with them derived 50, 25 and 5 ps (build/rc2, run 06), 50, 15 and 10 ps (run 09) and 50, 15 and 5 ps (release 1.1, run 12), and run 08, with the margins one step further, lost slack and broke the rule at ing_ready. Release 1.2's unit regions broke the rule at 142 endpoints and derived 60, 65 and 15 ps, and a layout built with those moved the clock tree past its insertion cap (run 17). The unit plan of release 1.3, built with 45, 30 and 10 ps, derived 50, 30 and 5 ps, and the layout built with those (run 20) derived 55, 25 and 5 ps. Release 2.0 is built with those and derives 45, 10 and 5 ps, so the layout does not derive the margins that it was built with. The trial layouts of run 23 with the same margins derived 20, 20 and 5 ps (C3) and 45, 10 and 5 ps (C4), so the derivation follows the layout more than the margins. The margins are not stepped again, since the rule holds with them on both layouts of run 23 where it was measured (C3 and C4). The hold margin is 10 ps at every stage.
 
-Part of the clock tree stage's loss comes from the routing stage's own changes rather than from the wires. Timed at placement estimates on both databases, these changes take 0.0 ps at the median and 24.6 ps at worst on run 20. Before detailed routing, the routing stage's setup repair would size all cells together for slack and area and slow cells on paths that met, which run 06 traced on the layout of 17:25. The routing stage's setup repair is therefore limited to cells of failing paths, through an option of the layout tool that the hooks add.
+Part of the clock tree stage's loss comes from the routing stage's own changes rather than from the wires. Timed at placement estimates on both databases, these changes took 0.0 ps at the median and 24.6 ps at worst on run 20. Before detailed routing, the routing stage's setup repair would size all cells together for slack and area and slow cells on paths that met, which run 06 traced on the layout of 17:25. The routing stage's setup repair is therefore limited to cells of failing paths, through an option of the layout tool that the hooks add.
 
 Wire resistance and capacitance
 ===============================
 
 flow/layer_rc.tcl holds resistance and capacitance per routing layer, fitted to this block's extraction. ``make layer-rc`` runs scripts/fit_layer_rc on a routed layout, and the script names that layout in the file's first line. Every stage estimates with these values: set_parasitics in flow/common.tcl reads the platform's values, which give the vias, and then flow/layer_rc.tcl. M8 and M9 take the extraction rules' resistance. set_parasitics gives clock wires the fitted M5 values, for estimators that price every clock net by one value. The layout tool's estimates price each clock net by the fitted values of the layers that it will take, and the value for clock wires changes none of them: in run 12 the fitted M5 values and the fitted clock wire value (63.8 ohm/um, which lumps the via stacks at the sinks into the wire) give the 282 clock nets longer than 50 um the same placement estimate, 29.8% of them within 8% of the extraction.
 
-The values below were fitted on build/rc in run 06 by ``make layer-rc``, from the 6,462 signal nets longer than 50 um against their global-route lengths. The last two columns count those nets with wire on the layer and those with most of their wire on it.
+The values below were fitted by ``make layer-rc`` in the second of three rounds on the trial layouts of release 2.0 (run 23), on the 6,654 signal nets longer than 50 um of trial C1 against their global-route lengths. Release 2.0 is built with them. Run 06's values, fitted on build/rc, served up to release 1.4.
 
-=====  ==================  ================  =================  ===============  ======  =======
-layer  platform R, ohm/um  fitted R, ohm/um  platform C, fF/um  fitted C, fF/um  routed  mainly
-=====  ==================  ================  =================  ===============  ======  =======
-M2     46.2                39.4              0.185              0.204            6,351   498
-M3     36.3                30.5              0.154              0.157            6,462   378
-M4     20.3                20.4              0.189              0.182            6,423   1,244
-M5     19.3                18.5              0.172              0.174            6,204   1,489
-M6     11.9                12.0              0.176              0.163            5,374   2,225
-M7     12.5                17.0              0.147              0.158            3,528   628
-=====  ==================  ================  =================  ===============  ======  =======
+=====  ==================  ========  =============  =================  ========  =============
+layer  platform R, ohm/um  run 06 R  release 2.0 R  platform C, fF/um  run 06 C  release 2.0 C
+=====  ==================  ========  =============  =================  ========  =============
+M2     46.2                39.4      27.8           0.185              0.204     0.201
+M3     36.3                30.5      34.2           0.154              0.157     0.151
+M4     20.3                20.4      19.4           0.189              0.182     0.179
+M5     19.3                18.5      18.7           0.172              0.174     0.164
+M6     11.9                12.0      11.9           0.176              0.163     0.163
+M7     12.5                17.0      17.9           0.147              0.158     0.164
+=====  ==================  ========  =============  =================  ========  =============
+
+Each round fitted the values on a layout built with the previous round's. The first round, on a layout built with run 06's values, moved M2's resistance by 30.9% and the capacitances by up to 4.6%, the second by 2.9% and 2.8%, and the third by up to 22.6% in resistance and 3.7% in capacitance. Two layouts built with the same values (trials C3 and C4) gave fits that differ by up to 20.9% in M2's resistance and 3.8% in capacitance, so the fit itself moves by more than 2% from one layout to the next, and the values did not settle within 2% (run 23). M2 carries the least of the long nets' wire and its resistance is the least determined.
 
 ``make rc-correlation`` compares the global-route estimate with the extraction on the same routed database and constraints. The extraction is that of scripts/extract_routed, with the platform's rules file (one model) and the coupling to neighbouring nets counted to ground. Neither side counts pin capacitance, and the estimate counts no via capacitance. On build/rc (run 06) the estimate is within 8% of the extraction on 60.8% of the 6,750 nets longer than 50 um, against the specification's 90%. The estimated worst setup slack lies 8.6 ps from the extracted one, within the specification's 20 ps. On the release layout (run 12) the figures are 60.1% of 6,854 nets and 12.2 ps, and runs/12-release.rst gives them by layer. By main layer and by routed length, for the signal nets of run 06:
 
@@ -696,4 +698,4 @@ all signal nets       6,462  63.3%         -0.8%         16.1%
 
 The error of a net splits into the global route's length against the routed length, both priced at the fitted values, and the extracted capacitance per routed um against the fitted value. The second part has the larger spread (standard deviation of the log ratio 0.172 against 0.136), and the two largely cancel (correlation -0.82). Where routing is densest, the global route is 22.6% longer than the routed wire at the median, and the extraction gives 20.6% more per um than the fitted value, through coupling. A value per layer cannot follow the second part: with its median removed, it alone leaves 38.3% of the nets within 8%. Run 06 records three attempts at the cause, and the target stays open in signoff/pending. The best figure is 63.8%, on build/rc2 in run 06, from the same global routes priced by the extraction's own rules.
 
-On the release layout of release 1.3 (run 20) the estimate is within 8% of the extraction on 57.5% of the 6,746 signal nets longer than 50 um, and the estimated worst setup slack lies 7.8 ps from the extracted one. Release 1.2 (run 18) gave 61.9% of 8,557 nets and 0.6 ps. By main layer the share runs from 75.0% on M2 to 53.8% on M5, and by routing density it is lowest in the sparsest third of the nets (51.7%), where the extracted capacitance per routed um spreads most around the fitted value (30.3% at the 90th percentile of the size). The new placement has 1,811 fewer long nets, and the cause of the lower share among those that remain was not traced further. The values of flow/layer_rc.tcl were not fitted again on this layout.
+On the release layout of release 1.3 (run 20) the estimate is within 8% of the extraction on 57.5% of the 6,746 signal nets longer than 50 um, against 61.9% of 8,557 nets in release 1.2 (run 18). Split into its two parts, the error of release 1.3 is smaller in each: the global route overstates the routed length by 10.0% at the median against 19.0%, and the extraction gives 12.3% less than the fitted value per um against 18.8%, since the plan of release 1.3 routes less densely. The two parts cancel less, however (correlation -0.79 against -0.86), so the spread of the estimate grows from 0.098 to 0.106 and fewer nets fall within 8%. Neither part alone accounts for the fall (run 23). On the release layout of release 2.0 (run 24) the estimate is within 8% on 56.1% of 6,722 nets, each part is narrower again and the two cancel less again (correlation -0.76), and the estimated worst setup slack lies 5.6 ps from the extracted one. The target stays open in signoff/pending.
