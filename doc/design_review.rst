@@ -164,3 +164,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The packing keeps the plan that leaves the most slack at the register that keeps the least, by the base slack less an estimate of each merge's delay and detour, and the select is built from the pair of base nets that stand fewest gates behind a register.
      - The sign-off's setup check on the patched layout, run 22.
 
+   * - F1
+     - On release 2.0's netlist timing-driven placement puts engine 0 at the west end and the write-back in the east half, so the plan's rules that the lanes stand between the engines and the write-back in the middle fail. Holding the engines at the ends with regions lost 20 to 70 ps of setup after global routing in every trial, and two trials came out of routing with 56 and 61 ps of clk_core skew.
+     - medium
+     - The engines and the write-back are left to timing, and the plan check keeps the ends, pins and the lane reach, now derived as 229 um from the 55 ps placement margin. The failure that the dropped rules guarded against, lanes far from one engine as in release 1.2, breaks the clock tree stage margin rule, which make rc-correlation checks on every release layout.
+     - make check-floorplan and make rc-correlation on the release layout, runs 23 and 24.
+   * - F2
+     - The spare plan that carries a change of 24 registers anywhere holds 1,867 cells and 235 um2 against 600 cells and 87.5 um2. The spares are placed after global placement, so legalization moves logic off their sites, which could raise the utilization, the congestion at the groups and the static drop.
+     - low
+     - Each group packs into runs of at most 4 um, and the spares add 0.28% of the core. The final utilization, the congestion peak and the static drop are measured on the release layout against run 22.
+     - make spare-check, make congestion-map and the sign-off's ir check, run 24.
+   * - F3
+     - Useful skew in the ECO stage delays capture leaves and advances launch leaves of the worst setup paths, which could break hold with its 8 ps uncertainty at the fast corner or push the tree past its skew or insertion cap.
+     - medium
+     - A leaf moves only within the hold slack of its registers' data inputs less the 10 ps hold margin and within the setup slack of their other paths, at each corner with the derates, and the tree's earliest and latest pins stay the bounds. Scan inputs are left to the hold repair of the ECO rounds.
+     - The sign-off's hold check at the fast corner and make clock-report on the release layout, runs 23 and 24.

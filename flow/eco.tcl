@@ -89,7 +89,11 @@ while {1} {
       }
       set slew [expr {max($slew, [get_property [get_pins [$iterm getName]] slew_max])}]
     }
-    if {$driver eq "" || $slew < $flow(eco_long_net_slew) || [$driver isDoNotTouch]} {
+    # a scan_out buffer beside its chain's last flip-flop drives a port net that can cross the block, where the
+    # sign-off's extraction read 332 ps of slew at a BUFx2 that the flow's estimate had within the mark (run 23),
+    # so each one on a long net takes twice its drive in the first round whatever its estimated slew
+    if {$driver eq "" || [$driver isDoNotTouch] ||
+        ($slew < $flow(eco_long_net_slew) && ($round > 1 || [lsearch -exact $port_buffers $driver] < 0))} {
       continue
     }
     set master [[$driver getMaster] getName]
