@@ -224,6 +224,9 @@ make check-vt                  SLVT share of the final layout
 make net-lengths               routed wire of the final layout, its lane and bank read nets, and the cuts per
                                100 um of its long nets
 make check-floorplan           floorplan, pin, scan and layer targets on the placed design
+make spare-check               release 1.4's change and a change of 24 registers at each unit's densest place,
+                               packed onto the spares of the final layout (``make spare-check-selftest`` cuts
+                               the groups to the old mix and must fail)
 make equiv                     equivalence of the final netlist with the RTL
 make layout-counts             cells of the final layout, its GDS and the sign-off netlist, master by master
 make proofs                    proofs that mutants 13 and 24, which survive the sign-off's bench, change no
@@ -254,8 +257,8 @@ tb/             the self-checking testbench, its runner and simulation models of
                 clock gate
 model/          the reference model, the bank-map proof and the vector generator
 tests/          vectors written by the model (cases/) and deliberate faults (faults/)
-eco/            the patches of the next functional change on the spares and the hash of its
-                base, only while such a change is made
+eco/            release 1.4's changed registers for the spare planning check, and the patches
+                and base hash of a functional change on the spares while one is made
 constraints/    constraints of both modes
 flow/           the layout flow library: technology set-up, floorplan, power grid, scan,
                 placement, clock tree, routing, ECO, change on the spares, GDS, views

@@ -2,9 +2,9 @@
 Integration notes
 =================
 
-Thames-FECD is delivered as one hard block, thames_fecd, for each of the eight 50 Gb/s streams of the DSP. The block is 294.732 by 185.76 um, with its signal pins on the west, east and south edges, its supply pins on M9 over the whole block, and two asynchronous clock domains. This page gives what the chip has to provide and what it gets. Port behaviour, packet formats and the outcome of colliding requests are in the interface description (doc/interface.rst).
+Thames-FECD is delivered as one hard block, thames_fecd, for each of the eight 50 Gb/s streams of the DSP. The block is 294.948 by 185.76 um, with its signal pins on the west, east and south edges, its supply pins on M9 over the whole block, and two asynchronous clock domains. This page gives what the chip has to provide and what it gets. Port behaviour, packet formats and the outcome of colliding requests are in the interface description (doc/interface.rst).
 
-Unless a figure names another run or build, it comes from run 22, the release run of release 1.4, on the patched layout of commit e83241e and the views that ``make views`` wrote from it. Release 1.4 is release 1.3's layout with three added cells and 56 spare cells wired in, so its pins, clocks, supplies and abstract are release 1.3's, and the figures of run 20 that this page kept hold for both.
+Unless a figure names another run or build, it comes from run 24, the release run of release 2.0, on the final layout of commit 78e5b2c and the views that ``make views`` wrote from it. Release 2.0 replaces release 1.4's layout with a full new layout of the same function and the same pins: every port keeps its name, direction, edge and layer, and word 0 of the status packet is that of release 1.4. The die is 0.216 um wider than release 1.4's (294.732 um), because the sources synthesize to 51.6 um2 more cell area at the same utilization, and the pin placer has moved pins along their edges, so the chip must take the new abstract and timing models.
 
 Pins
 ====
@@ -12,22 +12,22 @@ Pins
 Signal pins are 0.084 by 0.024 um rectangles at the die edge, on M4 along the west and east edges and on M5 along the south edge. flow/floorplan.tcl gives each group its edge and span, and the pin placer chooses the places within the span from the placement. The side spans lie between the bank rows (from 44.70 to 141.06 um), because the banks fill both long edges.
 
 =========================  =====  =====  ==============================  ================================  ========================
-ports                      edge   layer  span of the script              places in runs 12 and 16          clock
+ports                      edge   layer  span of the script              places in run 24                  clock
 =========================  =====  =====  ==============================  ================================  ========================
 clk_core                   west   M4     first M4 track 1 um above the   y = 3.18 um
                                          core's south edge
-ing_valid, ing_data[63:0]  west   M4     y from 46.70 to 141.06 um       y from 98.99 to 133.26 um         clk_core
+ing_valid, ing_data[63:0]  west   M4     y from 46.70 to 141.06 um       y from 77.96 to 133.07 um         clk_core
 ing_last
-ing_ready                  west   M4     y from 46.70 to 141.06 um       y = 115.21 um                     clk_core
-rst_core_n                 west   M4     y from 46.70 to 141.06 um       y = 62.70 um                      asynchronous
-clk_host                   east   M4     y from 44.70 to 141.06 um       y = 56.08 um
-egr_ready                  east   M4     y from 44.70 to 141.06 um       y = 54.83 um                      clk_host
-egr_valid, egr_data[63:0]  east   M4     y from 44.70 to 141.06 um       y from 50.99 to 63.47 um          clk_host
+ing_ready                  west   M4     y from 46.70 to 141.06 um       y = 103.88 um                     clk_core
+rst_core_n                 west   M4     y from 46.70 to 141.06 um       y = 52.43 um                      asynchronous
+clk_host                   east   M4     y from 44.70 to 141.06 um       y = 55.40 um
+egr_ready                  east   M4     y from 44.70 to 141.06 um       y = 52.14 um                      clk_host
+egr_valid, egr_data[63:0]  east   M4     y from 44.70 to 141.06 um       y from 50.60 to 62.89 um          clk_host
 egr_last
-rst_host_n                 east   M4     y from 44.70 to 141.06 um       y = 61.84 um                      asynchronous
-test_mode, scan_en         south  M5     the whole edge                  x = 48.97 and 104.17 um           static
-scan_in[31:0]              south  M5     the whole edge                  x from 1.07 to 292.81 um          shift clocks
-scan_out[31:0]             south  M5     the whole edge                  x from 87.85 to 93.04 um          shift clocks
+rst_host_n                 east   M4     y from 44.70 to 141.06 um       y = 51.66 um                      asynchronous
+test_mode, scan_en         south  M5     the whole edge                  x = 42.64 and 103.88 um           static
+scan_in[31:0]              south  M5     the whole edge                  x from 1.07 to 293.87 um          shift clocks
+scan_out[31:0]             south  M5     the whole edge                  x from 90.16 to 96.20 um          shift clocks
 =========================  =====  =====  ==============================  ================================  ========================
 
 Port budgets
@@ -140,7 +140,7 @@ The two parasitics files come from the platform's extraction rules, which hold a
 
 The abstract and the two timing models are also committed at the root of the repository, as views/thames_fecd.lef, views/thames_fecd_slow.lib and views/thames_fecd_fast.lib. They are generated by ``make views`` from the final layout (flow/views.tcl) and must not be edited by hand, which the first comment line of each file says. flow/views.tcl writes that line in place of the layout tool's own first line, which carries the tool's version, and the files hold no date, host name or build folder. A view built from the same layout therefore equals its committed copy. The sign-off's rebuilt check compares each committed view with the one in views/ of the build folder. Liberty figures may differ by 1% or 0.5 ps, and all other content must be equal. ``make signoff`` runs ``make views`` before the sign-off for that check. The GDS, the netlist, the parasitics, the constraints and the lists are not committed and stay build products of ``make views``.
 
-The committed views come from the patched layout of release 1.4 (run 22, commit e83241e). The timing models were written by flow/views.tcl, one corner a session as ``make views`` runs it, from the change stage at 6 threads in a scratch build with the same plan, and the sign-off's rebuilt check of run 22 found all three equal to the ones that the run built. The abstract is unchanged since run 16, since the change moved no pin. Against release 1.3's, the slow model's minimum period of clk_core moved from 690.3 to 698.1 ps with the worst slack of the changed registers, and the area of both models grew by the three added cells.
+The committed views come from the final layout of release 2.0 (run 24, commit 486ae3b), written by flow/views.tcl one corner a session as ``make views`` runs it, and the sign-off's rebuilt check of run 24 found all three equal to the ones that the run built. Against release 1.4's, the abstract has the die 0.216 um wider and the pins at new places along their edges, and the timing models are those of a new layout.
 
 Checks of the views
 ===================
