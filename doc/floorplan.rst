@@ -382,9 +382,9 @@ On trial S1's placed layout the ingress carried 22 of 24 at (7.5, 133.5) um, whe
 
 scripts/layout_counts passed on trial S2's final DEF, its GDS and the netlist that the sign-off's ir check wrote from it, with all 1,859 spares whole and tied, and it failed on a copy of that DEF without spare_9_0_03 (group spare_9_0 short by one AO22x1).
 
-``make check-floorplan`` fails on trial S2's placed layout in two unit rules, the engines' 90% boxes overlapping at x = 46.8 to 80.1 um and the write-back centroid at x = 228.6 um, and in the same two rules on a placed layout of the old plan from the same sources (build tA), so the failure comes from the unit placement of the present RTL and not from the spares.
+Trial S2's placed layout broke the two unit rules that make check-floorplan then had, with the engines' 90% boxes overlapping and the write-back in the east half, and so did a placed layout of the old plan from the same sources (build tA). Those rules were dropped for release 2.0 (see Unit placement check and run 23).
 
-The final figures of the plan (spare area, final utilization, congestion peak and static drop) will come from the release run, and those above are the trials'. The trials ran no sign-off check but ir, and no change was made on the new spares by the change stage itself. In trial S2, 329 of the 11,461 registers that ask for merge cells stand in the pin channels at global placement, out of reach of every group, and a change among them would find no spare. On the placed layout 261 registers in the north channels and 105 in the south stand more than 28 um from every spot.
+On the release layout of release 2.0 (run 24) the plan holds 1,867 spares in 40 groups (235.1 um2), and ``make spare-check`` carries release 1.4's change on 46 spares and a change of 24 registers at every unit's densest place on 35 to 57 spares, with no added cell. Against release 1.3's layout, the base of release 1.4 (run 22), the final utilization is 66.3% against 66.1%, the congestion of a fresh global route on the clock tree database has a median of 20.0%, a 99th percentile of 60.0% and a peak of 87.8% against 20.0, 60.7 and 87.3%, and the static drop is 1.05% on VDD and 1.21% on VSS against 0.91% and 1.00%, with its peak at the ingress end, at (2.4, 118.3) um on VSS. No change was made on the new spares by the change stage itself. 380 of the 11,829 registers stand beyond the reach of every group at global placement, mostly in the pin channels, and a change among them would find no spare.
 
 Scan
 ====

@@ -163,29 +163,29 @@ The bounds are these:
 - Netlist and parasitics, 0.5 ps. The netlist, the parasitics and the constraints are those of the block's own timing, so only the rounding of the reports (0.01 ps) may differ. A larger difference means a lost net, parasitic or constraint.
 - Timing model, 5 ps, which is the setup margin of the flow's last stage (flow(setup_margin,route)). The flow keeps that margin against the error of its own timing estimates at routing and in the ECO, and a model whose error stays within it hides no more than the block already keeps in reserve. scripts/check_views reads the bound from flow/settings.tcl.
 
-In run 20, where ``make check-views`` ran as the last part of ``make signoff``, every comparison passed. Slacks are in ps.
+In run 24, where ``make check-views`` ran as the last part of ``make signoff``, every comparison passed. Slacks are in ps.
 
-=======  ===========  =====  ==========  ===============  ==========  ============  ==========
-corner   ports        check  block own   block no credit  model       model diff    netlist
-=======  ===========  =====  ==========  ===============  ==========  ============  ==========
-slow     ingress in   setup  80.25       80.25            80.36       +0.11         80.25
-slow     ingress in   hold   45.26       45.26            45.05       -0.21         45.26
-slow     ingress out  setup  74.73       61.03            60.52       -0.51         74.73
-slow     ingress out  hold   152.29      138.59           138.37      -0.22         152.29
-slow     egress in    setup  194.21      194.21           194.66      +0.45         194.21
-slow     egress in    hold   66.36       66.36            65.56       -0.80         66.36
-slow     egress out   setup  251.78      245.74           244.55      -1.19         251.78
-slow     egress out   hold   116.44      110.40           111.04      +0.64         116.44
-fast     ingress in   setup  214.62      214.62           214.67      +0.05         214.62
-fast     ingress in   hold   19.93       19.93            19.81       -0.12         19.93
-fast     ingress out  setup  210.81      202.44           202.16      -0.28         210.81
-fast     ingress out  hold   64.40       56.03            55.87       -0.16         64.40
-fast     egress in    setup  380.57      380.57           381.02      +0.45         380.57
-fast     egress in    hold   28.22       28.22            27.59       -0.63         28.22
-fast     egress out   setup  414.55      411.38           410.43      -0.95         414.55
-fast     egress out   hold   51.35       48.18            48.75       +0.57         51.35
-=======  ===========  =====  ==========  ===============  ==========  ============  ==========
+======  ===========  =====  =========  ===============  ======  ==========  =======
+corner  ports        check  block own  block no credit  model   model diff  netlist
+======  ===========  =====  =========  ===============  ======  ==========  =======
+slow    ingress in   setup  51.51      51.51            51.75   +0.24       51.51
+slow    ingress in   hold   49.28      49.28            48.98   -0.30       49.28
+slow    ingress out  setup  65.41      39.75            39.37   -0.38       65.41
+slow    ingress out  hold   135.08     119.73           119.47  -0.26       135.08
+slow    egress in    setup  210.81     210.81           211.19  +0.38       210.81
+slow    egress in    hold   95.89      95.89            95.24   -0.65       95.89
+slow    egress out   setup  261.93     255.77           254.58  -1.19       261.93
+slow    egress out   hold   118.87     110.28           110.95  +0.67       118.87
+fast    ingress in   setup  194.53     194.53           194.68  +0.15       194.53
+fast    ingress in   hold   14.44      14.44            14.23   -0.21       14.44
+fast    ingress out  setup  193.30     177.48           177.24  -0.24       193.30
+fast    ingress out  hold   56.35      46.75            46.63   -0.12       56.35
+fast    egress in    setup  390.73     390.73           391.11  +0.38       390.73
+fast    egress in    hold   44.43      44.43            43.79   -0.64       44.43
+fast    egress out   setup  421.69     418.44           417.44  -1.00       421.69
+fast    egress out   hold   51.88      47.22            47.78   +0.56       51.88
+======  ===========  =====  =========  ===============  ======  ==========  =======
 
-The netlist with its parasitics gave the block's own slack in every group. The largest model difference was 1.19 ps, on the setup of the egress outputs at the slow corner. Run 18 had 1.21 ps and run 12 3.42 ps.
+The netlist with its parasitics gave the block's own slack in every group. The largest model difference was 1.19 ps, on the setup of the egress outputs at the slow corner, as in run 20. Run 12 had 3.42 ps.
 
 ``make check-views-selftest`` runs the same check on a copy of the views with egr_ready moved 20 um into the block in the abstract and every setup check of the slow model made 20 ps shorter. It passes only if the check fails on the pin's edge, on the routing and on the model. On the views of run 12 (``make check-views-selftest`` on the release build after the run) it failed on all three: egr_ready was off its edge, global routing stopped on congestion because no track reached the buried pin, and the model differed by +21.19 ps (ingress in) and +22.45 ps (egress in) against the bound of 10 ps. The check also failed when the fast parasitics file was removed, and when the fast model was cut short, which the layout tool could not read.

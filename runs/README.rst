@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run that decided something. WNS is the worst setup slack at the slow corner and hold the worst hold slack over all corners, unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after. The pictures layout.png, placement.png and patch.png are those of run 22, drawn from its patched layout by scripts/picture (``make eco-picture`` for patch.png). congestion.png is that of run 20, made by ``make layout-picture``, whose clock tree database run 22 rebuilt unchanged. signoff.csv holds the figures of run 20 (thames_fecd) and run 22 (thames_fecd-eco), written by the sign-off command's ``--record``.
+Each row is one run that decided something. WNS is the worst setup slack at the slow corner and hold the worst hold slack over all corners, unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after. The pictures layout.png, placement.png and congestion.png are those of release 2.0's layout, drawn by ``make layout-picture`` on the build of the first attempt of run 24, whose clock tree database and final layout run 24 rebuilt. patch.png is that of run 22 (``make eco-picture``). signoff.csv holds the figures of run 24 (thames_fecd) and run 22 (thames_fecd-eco), written by the sign-off command's ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -214,9 +214,49 @@ Each row is one run that decided something. WNS is the worst setup slack at the 
      - 0
      - 15,634 cells, die 54,749
      - 22-release.rst
+   * - 23
+     - trial layouts of release 2.0: unit plans, spare plan, useful skew, three rounds of fitted wire values
+     - +23.8 (flow, trial C4)
+     - 0
+     - +10.1
+     - n/a (peak 87.8%)
+     - 0
+     - die 54,790
+     - 23-release-trials.rst
+   * - 24
+     - release 2.0, ``make signoff`` on a clean checkout of 486ae3b: SIGNOFF PASS, rc-correlation missed on the wire capacitance alone
+     - +27.6
+     - 0
+     - +9.8
+     - n/a (peak 87.8%)
+     - 0
+     - 15,758 cells, die 54,790
+     - 24-release.rst
 
 Release comparisons
 ===================
+
+Release 2.0 against release 1.4
+-------------------------------
+
+Release 2.0 (run 24) is a full new layout of the same function and pins as release 1.4 (run 22). runs/24-release.rst gives the whole comparison, including the figures of release 1.3's layout where release 1.4 kept them.
+
+=========================================  ====================  ====================
+figure                                     release 1.4 (run 22)  release 2.0 (run 24)
+=========================================  ====================  ====================
+setup, hold (sign-off)                     +23.7 ps, +9.7 ps     +27.6 ps, +9.8 ps
+shift setup at SS                          +251.8 ps             +276.3 ps
+clk_core skew, slow and fast               30.1 ps, 22.0 ps      29.1 ps, 20.6 ps
+clk_core insertion, slow and fast          317.0 ps, 196.3 ps    340.0 ps, 212.0 ps
+cells of the layout netlist                107,990               109,419
+spare cells and area                       600, 87.5 um2         1,867, 235.1 um2
+utilization, final                         66.1%                 66.3%
+routed wire                                1,218,007 um          1,215,126 um
+power, workload at TT                      96.1 mW               96.0 mW
+static drop, VDD and VSS                   0.91%, 1.00%          1.05%, 1.21%
+SLVT share                                 20.2%                 19.5%
+wire capacitance within 8%                 57.5%                 56.1%
+=========================================  ====================  ====================
 
 Release 1.4 against release 1.3
 -------------------------------
