@@ -11,7 +11,7 @@ Release 2.0 is a full new layout of rtl/, which holds release 1.4's status heade
 Two earlier attempts
 ====================
 
-The first release run, on commit 78e5b2c, stopped twice and is not the release. Its first sign-off stopped at once on files that a killed run had left in the output folder (``SIGNOFF ERROR: ... holds files that signoff did not write``), so the folder was removed and ``make signoff`` run again on the same build. That run passed 28 checks and failed two:
+Release runs on commits b31fe21 and 6a8e5e1 were stopped in their layout stages when the lane reach and then the scan_out buffers' drive were changed. The run on commit 78e5b2c stopped twice and is not the release either. Its first sign-off stopped at once on files that a killed run had left in the output folder (``SIGNOFF ERROR: ... holds files that signoff did not write``), so the folder was removed and ``make signoff`` run again on the same build. That run passed 28 checks and failed two:
 
 .. code-block:: text
 
