@@ -36,6 +36,8 @@ help:
 	@echo "make signoff-early    constraints and taps on the placed design"
 	@echo "make views            hand-off views of the final layout in $(BUILD)/views"
 	@echo "make proofs           proofs that the surviving mutants of the sign-off change no output"
+	@echo "make bank-accesses    bank accesses of the workload run by kind, against the function's need"
+	@echo "make power-breakdown  the sign-off's power split by part, unit and threshold voltage"
 
 # stamps, renewed only when an input's content changes
 $(STAMPS)/%: FORCE
@@ -342,6 +344,15 @@ layout-counts:
 	python3 scripts/layout_counts --def $(BUILD)/final.def --gds $(BUILD)/final.gds --netlist $(SIGNOFF_BUILD)/layout/final.v \
 	  $(if $(LAYOUT_CHANGE),--change $(LAYOUT_CHANGE))
 
+# the power of a sign-off run split by part, unit and threshold voltage; POWER_SIGNOFF names the design's folder
+# of another run, such as one of signoff run --only power with its own --out
+POWER_SIGNOFF ?= $(SIGNOFF_BUILD)
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	python3 scripts/power_breakdown --signoff $(POWER_SIGNOFF) --limits signoff/thames_fecd.limits.toml
+
 signoff: gds views
 	@mkdir -p $(dir $(SIGNOFF_BUILD)); rm -f $(SIGNOFF_SUMMARY)
 	-$(SIGNOFF) signoff/thames_fecd.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD) > $(SIGNOFF_BUILD).log 2>&1
@@ -407,6 +418,14 @@ status-mutants-selftest:
 bench-wrap:
 	python3 model/gen_cases.py --only wrap --output $(WRAP_CASES)
 	$(BENCH_RUN) --build $(BENCH_BUILD)/wrap --cases $(WRAP_CASES) --runs +test=wrap
+
+# accesses of each bank by kind on the workload run, against the accesses that the function needs
+BANK_ACCESS_BUILD ?= build/bank-accesses
+
+.PHONY: bank-accesses
+
+bank-accesses:
+	SIMULATE="$(SIMULATE)" SIMULATE_THREADS=$(BENCH_THREADS) python3 scripts/bank_accesses --build $(BANK_ACCESS_BUILD)
 
 # functional change on the spare cells of the released layout: the RTL and bench changes in eco/ go onto a copy
 # of the sources, the copy is synthesized, and the difference between the base layout's netlist and that synthesis
