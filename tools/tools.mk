@@ -7,4 +7,6 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 SIGNOFF = signoff run
 LAYOUT_HOOKS = tools/hooks.tcl
 SIMULATE = bash tools/simulate.sh
+# the simulator's options that start the design's registers from random two-state values
+SIMULATE_RANDOM_START = --two-state=random:SEED --two-state-module $(TOP)
 COMPARE_NETLISTS = bash tools/compare_netlists.sh
