@@ -290,8 +290,9 @@ check-views:
 check-views-selftest:
 	$(CHECK_VIEWS) --out $(BUILD)/check-views-selftest --damage
 
-# timing repair on the routed layout, with only the repaired cells placed and their nets routed again;
-# its database is the final one, which the GDS, the views, the sign-off and the checks read
+# timing repair on the routed layout, with only the repaired cells placed and their nets routed again, then
+# power recovery; the recovered database is the final one, which the GDS, the views, the sign-off and the
+# checks read
 STAMP_INPUTS_eco = $(BUILD)/routed.odb flow/eco.tcl flow/clock_repair.tcl $(FLOW_COMMON)
 
 .PHONY: eco check-eco
@@ -300,12 +301,20 @@ eco: $(BUILD)/final.odb
 
 $(STAMPS)/eco: $(BUILD)/routed.odb
 
-$(BUILD)/final.odb $(BUILD)/final.def &: $(STAMPS)/eco
+$(BUILD)/eco.odb $(BUILD)/eco.def &: $(STAMPS)/eco
 	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(BUILD)/eco.log 2>&1
+
+# power recovery: threshold voltage swaps on the ECO stage's layout, with its wires
+STAMP_INPUTS_recover = $(BUILD)/eco.odb flow/recover.tcl $(FLOW_COMMON)
+
+$(STAMPS)/recover: $(BUILD)/eco.odb
+
+$(BUILD)/final.odb $(BUILD)/final.def &: $(STAMPS)/recover
+	$(LAYOUT_ENV) $(LAYOUT) flow/recover.tcl > $(BUILD)/recover.log 2>&1
 
 check-eco: $(BUILD)/final.odb
 	CHECK_STAGE=final CHECK_OUTPUT=$(BUILD)/reports/eco_check.txt $(LAYOUT_ENV) $(LAYOUT) scripts/check_routed.tcl > $(BUILD)/check_eco.log 2>&1
-	python3 scripts/check_flow --build $(BUILD) --stage eco --routed-check $(BUILD)/reports/eco_check.txt
+	python3 scripts/check_flow --build $(BUILD) --stage final --routed-check $(BUILD)/reports/eco_check.txt
 
 # small picture of the final layout for the README
 layout-picture: $(BUILD)/final.odb placement-picture congestion-map
@@ -335,7 +344,8 @@ SIGNOFF_BUILD ?= build/signoff/thames_fecd
 SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY := $(SIGNOFF_BUILD).summary
-OWN_CHECKS := scan-check xcheck clock-report rc-correlation check-vt check-floorplan spare-check equiv layout-counts proofs
+OWN_CHECKS := scan-check xcheck clock-report rc-correlation check-vt check-floorplan spare-check equiv layout-counts proofs \
+	power-breakdown
 
 .PHONY: signoff layout-counts
 
@@ -350,8 +360,12 @@ POWER_SIGNOFF ?= $(SIGNOFF_BUILD)
 
 .PHONY: power-breakdown
 
+# release 2.1's power target (doc/specification.rst, Power)
+POWER_TARGET_MW := 86.4
+
 power-breakdown:
-	python3 scripts/power_breakdown --signoff $(POWER_SIGNOFF) --limits signoff/thames_fecd.limits.toml
+	python3 scripts/power_breakdown --signoff $(POWER_SIGNOFF) --limits signoff/thames_fecd.limits.toml \
+	  --target-mw $(POWER_TARGET_MW)
 
 signoff: gds views
 	@mkdir -p $(dir $(SIGNOFF_BUILD)); rm -f $(SIGNOFF_SUMMARY)
@@ -374,7 +388,7 @@ WRAP_CASES := $(BENCH_BUILD)/cases
 
 .PHONY: bench-assert bench-faults bench-run bench-wrap
 
-ci-function: bench-assert status-mutants
+ci-function: bench-assert status-mutants gate-mutants
 
 # every sign-off bench run, with the RTL assertions evaluated
 bench-assert:
@@ -383,11 +397,11 @@ bench-assert:
 # each deliberate fault in tests/faults must fail its run at the named assertion or check
 bench-faults:
 	$(BENCH_RUN) --build $(BENCH_BUILD)/fault-flight --runs +test=workload \
-		--patch tests/faults/flight_release.patch --expect 'fecd_scheduler\.sv:412\b'
+		--patch tests/faults/flight_release.patch --expect 'fecd_scheduler\.sv:555\b'
 	$(BENCH_RUN) --build $(BENCH_BUILD)/fault-completion --runs +test=smoke \
-		--patch tests/faults/row_completion.patch --expect 'fecd_buffer\.sv:(698|700|701|702)\b'
+		--patch tests/faults/row_completion.patch --expect 'fecd_buffer\.sv:(790|792|793|794)\b'
 	$(BENCH_RUN) --build $(BENCH_BUILD)/fault-bank --runs +test=workload \
-		--patch tests/faults/bank_access.patch --expect 'fecd_buffer\.sv:(567|571)\b'
+		--patch tests/faults/bank_access.patch --expect 'fecd_buffer\.sv:(656|660)\b'
 	$(BENCH_RUN) --build $(BENCH_BUILD)/fault-finality --runs +test=smoke \
 		--patch tests/faults/late_finality.patch --expect 'leaves egress in cycle [0-9]+, after cycle'
 	$(BENCH_RUN) --build $(BENCH_BUILD)/fault-finality-entry --runs +test=finality \
@@ -402,17 +416,30 @@ bench-run:
 	  { grep -m 3 -E '/rtl/\w+\.sv:[0-9]+:' $(BENCH_BUILD)/run-$(RUN)/run.test=$(RUN).log; exit 1; }
 
 # mutants of the lines that fill status word 0, each of which a bench run must catch
-STATUS_MUTANTS = SIMULATE="$(SIMULATE)" python3 scripts/status_mutants
+LINE_MUTANTS = SIMULATE="$(SIMULATE)" python3 scripts/line_mutants
 
 .PHONY: status-mutants status-mutants-selftest
 
 status-mutants:
-	$(STATUS_MUTANTS) --build $(BENCH_BUILD)/status-mutants
+	$(LINE_MUTANTS) --build $(BENCH_BUILD)/status-mutants
 
 # an equivalent mutant added to the list must survive, so the script must end with exit 1
 status-mutants-selftest:
-	$(STATUS_MUTANTS) --build $(BENCH_BUILD)/status-mutants-damage --damage; status=$$?; \
+	$(LINE_MUTANTS) --build $(BENCH_BUILD)/status-mutants-damage --damage; status=$$?; \
 	  [[ $$status -eq 1 ]] || { echo "status-mutants-selftest: FAIL: the script ended with exit $$status, not 1"; exit 1; }
+
+# mutants of the clock gates and the bank write data of release 2.1, each of which a bench run must catch; those
+# of reset terms in reset.tsv show only from random register values, so their runs start from three random states.
+# equivalent.tsv lists the mutants that no run can catch, and missed.tsv those that no run catches yet
+# (doc/verification.rst, Mutants of the clock gates)
+GATE_MUTANTS := $(filter-out tests/mutants/reset.tsv tests/mutants/equivalent.tsv tests/mutants/missed.tsv,$(wildcard tests/mutants/*.tsv))
+
+.PHONY: gate-mutants
+
+gate-mutants:
+	$(LINE_MUTANTS) --build $(BENCH_BUILD)/gate-mutants $(addprefix --list ,$(sort $(GATE_MUTANTS)))
+	$(LINE_MUTANTS) --build $(BENCH_BUILD)/reset-mutants --list tests/mutants/reset.tsv \
+	  --random-start "$(SIMULATE_RANDOM_START)" --seeds 3
 
 # 9,700 rows through the row number wrap at 9,600, with vectors written to the build folder
 bench-wrap:

@@ -17,7 +17,8 @@ pdn                flow/pdn.tcl               floorplan.odb                     
 place              flow/place.tcl             pdn.odb                               placed.odb, placed.def
 cts                flow/cts.tcl               placed.odb                            cts.odb
 route              flow/route.tcl             cts.odb                               routed.odb, routed.def
-eco                flow/eco.tcl               routed.odb                            final.odb, final.def
+eco                flow/eco.tcl               routed.odb                            eco.odb, eco.def
+eco                flow/recover.tcl           eco.odb                               final.odb, final.def
 gds                flow/gds.py                final.def                             final.gds
 views              flow/views.tcl             final.odb, final.gds                  views/
 =================  =========================  ====================================  ====================================
@@ -107,6 +108,11 @@ ECO stage
 flow/eco.tcl mends the routed layout on its extracted wires. It first evens out the clock leaves (flow/clock_repair.tcl, doc/floorplan.rst, Skew repair). Then it repairs in rounds. Each round lifts the case analysis on the test inputs and repairs their buffer trees for slew, since the sign-off times the slew on those trees while the earlier stages repair only the scan_en tree. It gives the driver of a net with more than 80 um of wire (flow(long_net)) whose extracted slew passes 256 ps the cell of the same function and threshold voltage with at least twice its drive, sizes cells for setup, buffers where sizing leaves a miss, and repairs hold. Only new and resized cells are legalized, and only the nets whose pins changed or moved are routed again. A round ends with the extraction, and the next round starts while the setup slack is negative, up to three rounds (flow(eco_rounds)).
 
 A net that is routed again can come out slower than the estimate on which it was repaired. The router ran some long nets along M2 and M3 in steps of a few um with a cut at every step, for example a bank read net of 212 um with 124 cuts between M2 and M3, whose wire took 292 ps at the slow corner. The hook long_nets (tools/hooks.tcl) therefore keeps each net that a round routes again to M4 to M7 (flow(long_net_layers)) where its pins spread over more than 80 um. The ECO stage names those nets in flow(eco_routed_nets). The same bound on every long net of the routing stage made global routing 24 ps worse and detailed routing four times as long, and on every long net of the ECO stage the router took all 4,011 of them anew (run 14), so it applies only to the nets that a round routes again.
+
+Power recovery
+--------------
+
+flow/recover.tcl takes the ECO stage's layout (eco.odb) on its extracted wires and gives SLVT cells of the data paths the LVT cell of the same function and size, which has the same footprint and pins, so no cell moves and every wire stands. The cells are tried from the most setup slack down. A cell keeps LVT only where every path through it keeps 15 ps of setup slack (flow(recover_floor)), and a register only where its data input keeps its hold slack or the 10 ps hold margin. Clock tree cells, clock gates, tie cells, spares and dont_touch cells keep their flavour. The floor is three times the routing stage's margin, and the sign-off read 3.3 ps more setup slack than the ECO stage on release 2.0's layout (run 24). An LVT cell takes 10 to 20% less internal energy per transition than its SLVT twin at the typical corner, while the RVT twin saves only 2 to 5% more, so the stage swaps to LVT alone. ``make eco`` runs both scripts. The result is final.odb and final.def.
 
 Functional change on the spares
 ===============================

@@ -238,7 +238,18 @@ A core reset alone clears every core register: the buffer holds nothing valid, r
 
 A host reset alone clears the host side and empties the egress FIFO. The packets in the FIFO are lost. The core egress restarts the packet it was writing from its header once the host reset has ended, and holds the following rows until then, so ingress can stall during a long host reset. Decoding continues.
 
-There are two modes. In func, scan_en and test_mode are 0. In shift, scan_en and test_mode are 1 and both clocks run at 100 MHz on their own ports. Scan is full mux-D scan with 32 chains, each within one clock domain, stitched by placement and stitched again once the clock tree is built, so that the flip-flops of each last clock net follow one another. The reset synchronizers are bypassed in test mode. Clock gates are ICG cells behind fecd_clock_gate, with their test enable on scan_en. Gating covers each engine stage, each SRAM, each bank queue and the crossbar lanes. An SRAM's clock runs only in cycles with an access, because its Liberty view charges 2.7 pJ a cycle at the clock pin (3.8 mW ungated at 1.4 GHz) against the 1.5 mW that the drop budget assumes.
+There are two modes. In func, scan_en and test_mode are 0. In shift, scan_en and test_mode are 1 and both clocks run at 100 MHz on their own ports. Scan is full mux-D scan with 32 chains, each within one clock domain, stitched by placement and stitched again once the clock tree is built, so that the flip-flops of each last clock net follow one another. The reset synchronizers are bypassed in test mode. Clock gates are ICG cells behind fecd_clock_gate, with their test enable on scan_en. Gating covers each engine stage, each SRAM, each bank queue and the crossbar lanes. An SRAM's clock runs only in cycles with an access, because its Liberty view charges 2.7 pJ a cycle at the clock pin (3.8 mW ungated at 1.4 GHz) against the 1.5 mW that the drop budget assumes. Register groups that load rarely have gates of their own as well (Power).
+
+Power
+=====
+
+The block's power is the sign-off's power_mw: the workload run over its whole length on the final netlist with extracted wires, in func mode at the typical corner, with 1.5 mW added for each of the 27 SRAMs. Release 2.0 measured 96.0 mW. The target of release 2.1 is at most 86.4 mW, 10% below, with the same function and workload. The 40.5 mW added for the SRAMs and their access energy, which follows the accesses that the function needs (Bank access), lie outside any measure of the design.
+
+Three measures of release 2.1 act on the rest:
+
+* A register group whose clock ran every cycle while it loaded in few of them has a clock gate of its own, enabled in the cycles in which the group loads and in reset, since every reset is synchronous. Under the gated clock the group loads on every edge.
+* A data bank's write data is zero outside its write cycles, so the write buses reach only the bank that writes.
+* After the ECO stage, the layout flow gives SLVT cells of the data paths LVT where every path keeps 15 ps of setup slack (doc/flow.rst, Power recovery).
 
 RTL freeze
 ==========

@@ -156,7 +156,7 @@ Two earlier forms of the proof for mutant 13 stayed undecided. Each had the muta
 Mutants of status word 0
 ------------------------
 
-``scripts/status_mutants`` (``make status-mutants``, part of ``make ci-function``) mutates the lines of rtl/ that put WINDOW and STATUS_INTERVAL into word 0 of the status packet, in fecd_egress and at the window port of thames_fecd. With ``--root`` it mutates a copy of the sources instead, as it did on the patched copy of release 1.4 under the name scripts/eco_mutants. Each mutant is a patch that tb/run_bench applies to its own copy of the RTL. The script first runs the unchanged RTL, then tries each mutant on the runs whose vectors hold status packets, config and core_reset first, and stops at the first run that fails. It exits with 1 when a mutant survives and with 2 when a run cannot be made, including a failure of the unchanged RTL. A mutant costs one compile and one run of about 1 s, so the mutants are not grouped.
+``scripts/line_mutants`` (``make status-mutants``, part of ``make ci-function``) mutates the lines of rtl/ that put WINDOW and STATUS_INTERVAL into word 0 of the status packet, in fecd_egress and at the window port of thames_fecd. With ``--root`` it mutates a copy of the sources instead, as it did on the patched copy of release 1.4 under the name scripts/eco_mutants. The script was named scripts/status_mutants until release 2.0. Each mutant is a patch that tb/run_bench applies to its own copy of the RTL. The script first runs the unchanged RTL, then tries each mutant on the runs whose vectors hold status packets, config and core_reset first, and stops at the first run that fails. It exits with 1 when a mutant survives and with 2 when a run cannot be made, including a failure of the unchanged RTL. A mutant costs one compile and one run of about 1 s, so the mutants are not grouped.
 
 ===========  ==========================================================================  ======================================================
 mutants      change                                                                      caught
@@ -171,6 +171,51 @@ mutants      change                                                             
 ===========  ==========================================================================  ======================================================
 
 All 73 are caught by the config run. On rtl/ the script took 22 s with four jobs, as on the patched copy in the release run of release 1.4 (run 22), and 43 to 52 s when it was held to four cores (``taskset -c 0-3``) in a scratch run. row_interval is the copy of STATUS_INTERVAL that a row takes as it opens, so it differs from the register only after a write that arrives between a row's start and the status packet that follows it. The config run accepts STATUS_INTERVAL = 65535 there, 10 cycles after row 95 can be final, which is also the only status packet that shows bits 15..7 of the register set. With ``--damage`` (``make status-mutants-selftest``) the list gains an equivalent mutant, the 20 zero bits written as 20'h00000, which passed all twelve runs with status packets, and the script ended with exit 1 (57 to 59 s on four cores). With the testbench of release 1.3, which expects bits 39..16 to be 0, the script stopped at the unchanged RTL with exit 2.
+
+Mutants of the clock gates
+--------------------------
+
+Release 2.1 gates register groups that load rarely and holds the banks' write data at zero outside their write cycles (doc/specification.rst, Power). ``make gate-mutants`` (part of ``make ci-function``) runs scripts/line_mutants on the mutants listed in tests/mutants: for each new gate, its enable stuck at 1, stuck at 0, and without its reset term, and for the write data, the select stuck, without either of its terms, and the isolation removed. Each line of a list holds a name, a file, the old text and the new text. The script tries each mutant on every run of design.json, config and core_reset first, and a mutant must fail one of them.
+
+A gate's reset term lets the synchronous reset reach its registers. Removing it shows only where a register held another value than its reset value when the reset came, which a start from zeros or from unknown values does not give, since an unknown enable clocks the register in reset. The mutants in tests/mutants/reset.tsv therefore run from random register values (``--random-start``, the simulator's two-state start with three seeds, SIMULATE_RANDOM_START in tools/tools.mk), and the unchanged RTL must pass the same runs first. Of the 26 mutants that the plain runs left, the random starts caught two: the walk start gate of the write-back without its reset term (config, seed 2, a wrong word at egress line 11) and the gate of the decision counters without its reset term (config, seed 3, a count of miscorrected decodes of 2,708,069,510 in status packet 0).
+
+Of the 124 mutants as first written, 87 were caught by plain runs (buffer.tsv, control.tsv and scheduler.tsv now hold them), one of them by an RTL assertion of fecd_scheduler (the slot rows' gate without its reset term). The 37 that survived all twelve runs then ran from six random starts each (scripts/line_mutants with ``--random-start`` and ``--seeds 6``, 784 s and 365 s with three and four jobs). The two above were caught. 29 change no output, for the reasons below, which were read from the RTL and not proved. They stand in tests/mutants/equivalent.tsv, which no target runs. The other six are listed misses (below).
+
+=============================================================  ====================================================================================
+mutants                                                        why no run can catch them
+=============================================================  ====================================================================================
+bank write data: isolation removed, select stuck at 1,         an SRAM stores wd_in only in a cycle with ce_in and we_in, and rd_out does not
+select without bank_enable, select without bank_write          depend on wd_in
+sequencer stepping state without its reset term                with active at 1 the gate is open in reset, and at 0 it holds its reset value;
+                                                               the other registers of the group load at the next start before they are read
+sequencer start row without its reset term                     row and early are read only while load or active is high, and load sets them
+clear row and tag stuck at 1                                   the row stays the same from column 0 to 14 of a row, and both clears leave
+                                                               within 2 cycles, so loading it again changes nothing
+clear row and tag, egress queue slot, egress_data, the         data registers read only under a valid bit that resets on the free clock
+write-back's returned words, without their reset terms
+egress_data, the write-back's returned words, the egress       read only in the cycle after the enable, which loads them
+returned word and the FIFO's staged word stuck at 1
+write-back job row and entry, pending words, anchors,          read only after the event that loads them (a job, a walk, a search start) or
+context start, without their reset terms                       overwritten whole before a search reads them
+write-back clean, commit and decision counters stuck at 1      outside the enable the increment is zero
+egress request row and request count without their reset      discard is true from the second cycle of a reset, which lasts at least two edges,
+terms                                                          and the drain state reloads both from sent_*
+scheduler clean ring stuck at 1                                with the clock running every cycle, each bit keeps its own select, as before
+scheduler clean ring without its reset term                    each clean bit is cleared as its row completes, and is read only for rows
+                                                               completed since the reset
+scheduler slot rows stuck at 1                                 their inputs change only at a frame's sample, so a reload gives the same values
+scheduler decision state without its reset term                position is 0 in reset, so the enable is on and the reset arrives
+scheduler flight entry rows without their reset term           an entry's rows load at the edge that sets its valid bit, which resets on its own,
+                                                               and are read only while it is set
+=============================================================  ====================================================================================
+
+The six mutants in tests/mutants/missed.tsv survive every run, from zeros and from random starts, and are not shown to be equivalent:
+
+* The scheduler's frame sample and top row gates stuck at 1, and the top row gate without its reset term. The ports stayed the same as those of the unchanged RTL, cycle for cycle, on all thirteen runs, but no argument covers every case. The top row gate without its reset term can start the first sweep after a core reset from another row.
+* The ingress queue slot gates stuck at 1, which would overwrite a word that waits two cycles or more in its slot. No run was seen to keep a word there that long.
+* The clean ring's set and clear with the group taken from the low row bits only. The set differs only when a set and a clear fall in different groups in the same cycle, which no run has. The clear changes the cycle in which ing_ready falls twice in the backpressure run (core cycles 11,568 and 11,584), which the testbench does not check.
+
+The testbench and its vectors are locked for release 2.1, so these stand as known weaknesses (Known weaknesses).
 
 Release 1.4
 ===========
@@ -215,6 +260,7 @@ Testbench and proofs
 * The proofs for mutants 13 and 24 stand outside the sign-off, which still counts both as survivors. In the final netlist a clock gate whose test input does not follow scan_en is caught by make scan-check, which failed on a netlist with a clock gate's test input tied low.
 * The proof for mutant 13 holds the syndrome stages' loads against the lane clocks. That the lane words reach nothing else was read from the RTL, not proved.
 * The proof for mutant 24 covers fecd_buffer alone. That upper drives only the write word of its SRAM, and that the SRAM stores a word only with ce_in and we_in, were read from the RTL and the SRAM's simulation model, not proved.
+* Six mutants of the clock gates of release 2.1 survive every run and are not shown to be equivalent (Mutants of the clock gates, tests/mutants/missed.tsv). 29 more are argued to be equivalent from the RTL, without a proof. The reset terms of two gates show only from random register values.
 * Only ENGINES = 2 has vectors. The RTL at 3 and 4 engines was run only in unit tests.
 * The model bounds the cycle in which a status header enters the FIFO over about 200 cycles, so a configuration write that falls in that span allows two pairs, and the bench cannot tell which one the RTL took. The config run keeps its writes outside these spans.
 * The STATUS_INTERVAL write of the config run at status packet 5 has 2 cycles of margin on either side in the model, between the latest cycle in which the header of row 95 can enter the FIFO (8 cycles after the row is final) and the earliest for its status header (14 cycles after). The RTL showed about 13 cycles on either side. The config run lists the pairs it expects, so a change of its row timing that moves the write makes the generator fail.

@@ -206,14 +206,14 @@ while {1} {
   }
 }
 
-# the round with the best setup slack is the final layout
+# the round with the best setup slack goes on to power recovery
 set best 1
 foreach kept [array names slack] {
   if {$slack($kept) > $slack($best)} {
     set best $kept
   }
 }
-foreach {kept final} [list eco_round$best.odb final.odb eco_round$best.def final.def \
+foreach {kept final} [list eco_round$best.odb eco.odb eco_round$best.def eco.def \
     reports/eco_round${best}_drc.rpt reports/eco_drc.rpt reports/eco_round$best.timing.txt reports/eco.timing.txt \
     reports/eco_round$best.units.txt reports/eco.units.txt] {
   file copy -force $build/$kept $build/$final

@@ -86,6 +86,11 @@ set flow(eco_long_net_slew) 256
 # rounds of repair and routing in the ECO stage at most
 set flow(eco_rounds) 3
 
+# power recovery after the ECO stage: an SLVT cell of a data path takes LVT where every path through it keeps
+# this setup slack at the slow corner, in ps; three times the routing stage's margin, while the sign-off read
+# 3.3 ps more slack than the ECO stage on release 2.0's layout (run 24)
+set flow(recover_floor) 15
+
 # clock skew repair
 # clk_core skew aimed at in the ECO stage, at the slow corner on the extracted wires, in ps; the tree stage's
 # bound, since a setup path into an early register pays the whole spread

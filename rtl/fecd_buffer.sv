@@ -63,20 +63,32 @@ module fecd_buffer
 
   // row completion, 64 cycles after acceptance
   logic [63:0] accepted_delay;
+  logic        complete_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accepted_delay <= '0;
-      row_complete_row <= '0;
     end else begin
       accepted_delay <= {accepted_delay[62:0], row_accepted};
-      if (row_complete) begin
-        row_complete_row <= row_increment(row_complete_row);
-      end
     end
   end
 
   assign row_complete = accepted_delay[63];
+
+  fecd_clock_gate u_complete_clock_gate (
+    .clk         (clk),
+    .enable      (row_complete || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (complete_clk)
+  );
+
+  always_ff @(posedge complete_clk) begin
+    if (!rst_n) begin
+      row_complete_row <= '0;
+    end else begin
+      row_complete_row <= row_increment(row_complete_row);
+    end
+  end
 
   // decode read sequencers, one per tick phase
   logic [3:0][5:0] real_select_next;
@@ -106,6 +118,8 @@ module fecd_buffer
     logic       far_real_bit;
     logic [2:0] far_virtual_residue;
     logic       far_below;
+    logic       step_clk;
+    logic       start_clk;
 
     assign step = column_class == 2'd2 ? 9'd20 : 9'd8;
     assign load = read_start && read_phase == 2'(q);
@@ -134,26 +148,47 @@ module fecd_buffer
       virtual_select_far[q][{far_class, far_virtual_residue[2] ^ far_shift}] = far_active && !far_below;
     end
 
-    always_ff @(posedge clk) begin
+    // clocks of the stepping state and of the start row
+    fecd_clock_gate u_step_clock_gate (
+      .clk         (clk),
+      .enable      (load || active || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (step_clk)
+    );
+
+    fecd_clock_gate u_start_clock_gate (
+      .clk         (clk),
+      .enable      (load || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (start_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+      if (!rst_n) begin
+        row <= '0;
+        early <= 1'b0;
+      end else begin
+        row <= read_row;
+        early <= read_early;
+      end
+    end
+
+    always_ff @(posedge step_clk) begin
       if (!rst_n) begin
         active <= 1'b0;
         column <= '0;
         column_class <= '0;
         column_group <= '0;
-        row <= '0;
         virtual_row <= '0;
-        early <= 1'b0;
         below <= 1'b0;
       end else if (load) begin
         active <= 1'b1;
         column <= '0;
         column_class <= '0;
         column_group <= '0;
-        row <= read_row;
         virtual_row <= ring400_subtract(read_row, 9'(column_offset(4'd0)));
-        early <= read_early;
         below <= read_early && read_row < 9'(column_offset(4'd0));
-      end else if (active) begin
+      end else begin
         active <= column != 4'd14;
         column <= column + 4'd1;
         column_class <= column_class == 2'd2 ? 2'd0 : column_class + 2'd1;
@@ -387,21 +422,37 @@ module fecd_buffer
   logic [2:0] clear_tag;
   logic       clear_half;
   logic       clear_free;
+  logic       clear_start;
+  logic       clear_clk;
 
   assign clear_free = !write_port[CLEAR_PORT].valid || write_grant[CLEAR_PORT];
   assign clear_half = !clear_pending[0];
+  assign clear_start = row_word_valid && row_word_ready && row_word_column == 4'd0;
+
+  fecd_clock_gate u_clear_clock_gate (
+    .clk         (clk),
+    .enable      (clear_start || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
+    if (!rst_n) begin
+      clear_row <= '0;
+      clear_tag <= '0;
+    end else begin
+      clear_row <= row_mod384(row_word_row);
+      clear_tag <= row_word_row[2:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_pending <= '0;
-      clear_row <= '0;
-      clear_tag <= '0;
       write_port[CLEAR_PORT] <= '0;
     end else begin
-      if (row_word_valid && row_word_ready && row_word_column == 4'd0) begin
+      if (clear_start) begin
         clear_pending <= 2'b11;
-        clear_row <= row_mod384(row_word_row);
-        clear_tag <= row_word_row[2:0];
       end else if (clear_free && clear_pending != 2'b00) begin
         clear_pending[clear_half] <= 1'b0;
       end
@@ -429,12 +480,42 @@ module fecd_buffer
   assign queue_push = egress_read_valid && egress_read_ready;
   assign queue_pop = egress_free && queue_count != 3'd0;
 
+  for (genvar slot = 0; slot < EGRESS_QUEUE; slot++) begin : g_egress_slot
+    logic       slot_clk;
+    logic       flag;
+    logic [3:0] column;
+    ring_row_t  data_row;
+    ring_row_t  flag_row;
+
+    fecd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_tail == 2'(slot) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (!rst_n) begin
+        flag <= 1'b0;
+        column <= '0;
+        data_row <= '0;
+        flag_row <= '0;
+      end else begin
+        flag <= egress_read_flag;
+        column <= egress_read_column;
+        data_row <= row_mod400(egress_read_row);
+        flag_row <= row_mod384(egress_read_row);
+      end
+    end
+
+    assign queue_flag[slot] = flag;
+    assign queue_column[slot] = column;
+    assign queue_data_row[slot] = data_row;
+    assign queue_flag_row[slot] = flag_row;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_flag <= '0;
-      queue_column <= '0;
-      queue_data_row <= '0;
-      queue_flag_row <= '0;
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
@@ -442,10 +523,6 @@ module fecd_buffer
       read_port[EGRESS_PORT] <= '0;
     end else begin
       if (queue_push) begin
-        queue_flag[queue_tail] <= egress_read_flag;
-        queue_column[queue_tail] <= egress_read_column;
-        queue_data_row[queue_tail] <= row_mod400(egress_read_row);
-        queue_flag_row[queue_tail] <= row_mod384(egress_read_row);
         queue_tail <= queue_tail + 2'd1;
       end
       if (queue_pop) begin
@@ -468,20 +545,32 @@ module fecd_buffer
 
   logic [1:0]      egress_return;
   logic [1:0][4:0] egress_return_bank;
+  logic            egress_data_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       egress_return <= '0;
       egress_return_bank <= '0;
       egress_data_valid <= 1'b0;
-      egress_data <= '0;
     end else begin
       egress_return <= {egress_return[0], read_grant[EGRESS_PORT]};
       egress_return_bank <= {egress_return_bank[0], read_port[EGRESS_PORT].bank};
       egress_data_valid <= egress_return[1];
-      if (egress_return[1]) begin
-        egress_data <= read_data[egress_return_bank[1]];
-      end
+    end
+  end
+
+  fecd_clock_gate u_egress_clock_gate (
+    .clk         (clk),
+    .enable      (egress_return[1] || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (egress_data_clk)
+  );
+
+  always_ff @(posedge egress_data_clk) begin
+    if (!rst_n) begin
+      egress_data <= '0;
+    end else begin
+      egress_data <= read_data[egress_return_bank[1]];
     end
   end
 
@@ -659,6 +748,7 @@ module fecd_buffer
 
     if (b < DATA_BANKS) begin : g_data
       logic [1:0] source;
+      logic       write_cycle;
 
       always_ff @(posedge input_clk) begin
         if (!rst_n) begin
@@ -668,7 +758,9 @@ module fecd_buffer
         end
       end
 
-      assign bank_data[b] = write_bus[source];
+      // the write data is held at zero outside write cycles, so that the memory's data pins do not follow the buses
+      assign write_cycle = bank_enable[b] && bank_write[b];
+      assign bank_data[b] = write_cycle ? write_bus[source] : '0;
     end else begin : g_flag
       logic set;
       logic upper;

@@ -137,6 +137,9 @@ module fecd_egress (
   logic [13:0]    tap_row;
   logic [4:0]     reserved;
   logic [6:0]     outstanding;
+  logic           request_row_end;
+  logic           request_row_clk;
+  logic           request_count_clk;
 
   logic           return_valid;
   logic [63:0]    return_data;
@@ -159,6 +162,9 @@ module fecd_egress (
   logic [15:0]    sent_count;
   logic [4:0]     sent_warm;
   logic [4:0]     sent_warm_next;
+  logic           sent_clk;
+  logic           sent_count_clk;
+  logic           return_clk;
 
   logic           status_active;
   logic           status_write;
@@ -223,12 +229,9 @@ module fecd_egress (
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       request_state <= DRAIN;
-      request_row <= '0;
-      request_warm <= '0;
       request_tap <= '0;
       request_offset <= '0;
       request_column <= '0;
-      request_count <= '0;
       egress_read_valid <= 1'b0;
       egress_read_flag <= 1'b0;
       egress_read_row <= '0;
@@ -236,9 +239,6 @@ module fecd_egress (
     end else if (!core_run || request_state == DRAIN) begin
       // a host reset abandons the requests not yet taken and restarts from the row that has not left egress
       request_state <= core_run && outstanding == '0 ? CHECK : DRAIN;
-      request_row <= sent_row;
-      request_warm <= sent_warm;
-      request_count <= sent_count;
       egress_read_valid <= 1'b0;
     end else begin
       if (taken) begin
@@ -283,18 +283,14 @@ module fecd_egress (
             egress_read_column <= request_column;
             request_column <= request_column + 4'd1;
             if (request_column == LAST_COLUMN) begin
-              request_row <= next_row(request_row);
-              request_warm <= request_warm_next;
               request_tap <= first_tap(request_warm_next);
               request_offset <= tap_offset(first_tap(request_warm_next));
-              request_count <= request_count_next;
               request_state <= due_after_row ? STATUS : OPEN;
             end
           end
         end
         STATUS: begin
           if (status_done) begin
-            request_count <= '0;
             request_tap <= first_tap(request_warm);
             request_offset <= tap_offset(first_tap(request_warm));
             request_state <= OPEN;
@@ -304,6 +300,48 @@ module fecd_egress (
           request_state <= DRAIN;
         end
       endcase
+    end
+  end
+
+  // row, warm-up and row count of the requests on clocks that run only as a row ends or the requests restart
+  assign request_row_end = request_state == DATA && reserve && request_column == LAST_COLUMN;
+
+  fecd_clock_gate u_request_row_gate (
+    .clk         (clk_core),
+    .enable      (discard || request_row_end || !rst_core_n),
+    .test_enable (test_enable),
+    .gated_clk   (request_row_clk)
+  );
+
+  always_ff @(posedge request_row_clk) begin
+    if (!rst_core_n) begin
+      request_row <= '0;
+      request_warm <= '0;
+    end else if (discard) begin
+      request_row <= sent_row;
+      request_warm <= sent_warm;
+    end else begin
+      request_row <= next_row(request_row);
+      request_warm <= request_warm_next;
+    end
+  end
+
+  fecd_clock_gate u_request_count_gate (
+    .clk         (clk_core),
+    .enable      (discard || request_row_end || status_done || !rst_core_n),
+    .test_enable (test_enable),
+    .gated_clk   (request_count_clk)
+  );
+
+  always_ff @(posedge request_count_clk) begin
+    if (!rst_core_n) begin
+      request_count <= '0;
+    end else if (discard) begin
+      request_count <= sent_count;
+    end else if (status_done) begin
+      request_count <= '0;
+    end else begin
+      request_count <= request_count_next;
     end
   end
 
@@ -343,7 +381,15 @@ module fecd_egress (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // the buffer changes egress_data only with a returned word, so the copy is clocked only then
+  fecd_clock_gate u_return_gate (
+    .clk         (clk_core),
+    .enable      (egress_data_valid),
+    .test_enable (test_enable),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
     return_data <= egress_data;
   end
 
@@ -360,10 +406,6 @@ module fecd_egress (
       writer_tap <= '0;
       writer_column <= '0;
       writer_last <= 1'b0;
-      sent_row <= '0;
-      sent_sequence <= '0;
-      sent_count <= '0;
-      sent_warm <= '0;
     end else if (discard) begin
       writer_data <= 1'b0;
       writer_tap <= first_tap(sent_warm);
@@ -385,14 +427,42 @@ module fecd_egress (
       if (row_done) begin
         writer_data <= 1'b0;
         writer_tap <= first_tap(sent_warm_next);
-        sent_row <= next_row(sent_row);
-        sent_sequence <= sent_sequence + 16'd1;
-        sent_count <= sent_count == '1 ? sent_count : sent_count + 16'd1;
-        sent_warm <= sent_warm_next;
       end
-      if (status_done) begin
-        sent_count <= '0;
-      end
+    end
+  end
+
+  // rows sent, on clocks that run only as a row or a status packet is done
+  fecd_clock_gate u_sent_gate (
+    .clk         (clk_core),
+    .enable      (row_done || !rst_core_n),
+    .test_enable (test_enable),
+    .gated_clk   (sent_clk)
+  );
+
+  always_ff @(posedge sent_clk) begin
+    if (!rst_core_n) begin
+      sent_row <= '0;
+      sent_sequence <= '0;
+      sent_warm <= '0;
+    end else begin
+      sent_row <= next_row(sent_row);
+      sent_sequence <= sent_sequence + 16'd1;
+      sent_warm <= sent_warm_next;
+    end
+  end
+
+  fecd_clock_gate u_sent_count_gate (
+    .clk         (clk_core),
+    .enable      (row_done || status_done || !rst_core_n),
+    .test_enable (test_enable),
+    .gated_clk   (sent_count_clk)
+  );
+
+  always_ff @(posedge sent_count_clk) begin
+    if (!rst_core_n || status_done) begin
+      sent_count <= '0;
+    end else begin
+      sent_count <= sent_count == '1 ? sent_count : sent_count + 16'd1;
     end
   end
 

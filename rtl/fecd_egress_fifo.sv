@@ -40,6 +40,8 @@ module fecd_egress_fifo (
   logic [4:0]  write_gray;
   logic [4:0]  read_gray_core;
   logic [4:0]  read_pointer_core;
+  logic        staged_clk;
+  logic        pointer_clk;
 
   logic        host_fifo_rst_n;
   logic        fetch;
@@ -98,17 +100,31 @@ module fecd_egress_fifo (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  fecd_clock_gate u_staged_gate (
+    .clk         (clk_core),
+    .enable      (write),
+    .test_enable (test_enable),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
     staged_data <= write_data;
   end
 
   assign store = staged && core_run;
 
-  always_ff @(posedge clk_core) begin
+  fecd_clock_gate u_pointer_gate (
+    .clk         (clk_core),
+    .enable      (store || !core_fifo_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (!core_fifo_rst_n) begin
       write_pointer <= '0;
       write_gray <= '0;
-    end else if (store) begin
+    end else begin
       write_pointer <= write_pointer + 5'd1;
       write_gray <= binary_to_gray(write_pointer + 5'd1);
     end

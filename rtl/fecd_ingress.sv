@@ -1,6 +1,7 @@
 module fecd_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        ing_valid,
   input  logic        ing_last,
   input  logic [63:0] ing_data,
@@ -62,6 +63,10 @@ module fecd_ingress (
   logic [13:0]  write_row;
   logic [13:0]  accepted_row;
   logic [7:0]   window_value;
+  logic         dropped_clk;
+  logic         window_clk;
+  logic         interval_clk;
+  logic         write_row_clk;
 
   // port
   assign ing_ready = ready && rst_n;
@@ -149,10 +154,17 @@ module fecd_ingress (
   end
 
   // dropped packets
-  always_ff @(posedge clk) begin
+  fecd_clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      (drop || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk) begin
     if (!rst_n) begin
       dropped_packets <= '0;
-    end else if (drop) begin
+    end else begin
       dropped_packets <= dropped_packets + 16'd1;
     end
   end
@@ -167,17 +179,33 @@ module fecd_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  fecd_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      ((configuration_write && port_data[59:52] == ADDRESS_WINDOW) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (!rst_n) begin
       window <= WINDOW_MAX;
+    end else begin
+      window <= window_value;
+    end
+  end
+
+  fecd_clock_gate u_interval_gate (
+    .clk         (clk),
+    .enable      ((configuration_write && port_data[59:52] == ADDRESS_STATUS_INTERVAL) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (interval_clk)
+  );
+
+  always_ff @(posedge interval_clk) begin
+    if (!rst_n) begin
       status_interval <= STATUS_INTERVAL_RESET;
-    end else if (configuration_write) begin
-      if (port_data[59:52] == ADDRESS_WINDOW) begin
-        window <= window_value;
-      end
-      if (port_data[59:52] == ADDRESS_STATUS_INTERVAL) begin
-        status_interval <= port_data[15:0];
-      end
+    end else begin
+      status_interval <= port_data[15:0];
     end
   end
 
@@ -202,13 +230,25 @@ module fecd_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      if (push && write_slot == 2'(slot)) begin
-        queue_data[slot] <= port_data;
-        queue_column[slot] <= column;
-      end
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_queue
+    logic        slot_clk;
+    logic [63:0] data;
+    logic [3:0]  data_column;
+
+    fecd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (push && write_slot == 2'(slot)),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data <= port_data;
+      data_column <= column;
     end
+
+    assign queue_data[slot] = data;
+    assign queue_column[slot] = data_column;
   end
 
   assign row_word_valid = queue_count != '0;
@@ -232,10 +272,17 @@ module fecd_ingress (
   assign row_word_row = write_row;
 
   // only a well-formed row writes column 14, so the row number moves on with it and a dropped row's number is reused
-  always_ff @(posedge clk) begin
+  fecd_clock_gate u_write_row_gate (
+    .clk         (clk),
+    .enable      ((take && row_word_column == LAST_COLUMN) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (write_row_clk)
+  );
+
+  always_ff @(posedge write_row_clk) begin
     if (!rst_n) begin
       write_row <= '0;
-    end else if (take && row_word_column == LAST_COLUMN) begin
+    end else begin
       write_row <= write_row == LAST_ROW ? '0 : write_row + 14'd1;
     end
   end

@@ -5,6 +5,7 @@ module fecd_scheduler
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  test_enable,
   input  logic [7:0]                            window,
   input  logic                                  row_complete,
   input  row_t                                  row_complete_row,
@@ -59,38 +60,68 @@ module fecd_scheduler
   row_t      newest_full;
   ring_row_t newest_ring;
   ring_row_t newest_ring_next;
+  logic      newest_clk;
 
-  assign newest_ring_next = newest_ring == 9'd383 ? 9'd0 : newest_ring + 9'd1;
+  // the ring row after the newest has a register of its own, so that the clean bits' gates decode it from a flop
+  fecd_clock_gate u_newest_gate (
+    .clk         (clk),
+    .enable      (row_complete || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (newest_clk)
+  );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge newest_clk) begin
     if (!rst_n) begin
       have_rows <= 1'b0;
       newest_full <= row_t'(ROW_COUNT - 1);
       newest_row <= 9'd399;
       newest_ring <= 9'd383;
+      newest_ring_next <= '0;
       settled <= 1'b0;
-    end else if (row_complete) begin
+    end else begin
       have_rows <= 1'b1;
       newest_full <= row_complete_row;
       newest_row <= newest_row == 9'd399 ? 9'd0 : newest_row + 9'd1;
       newest_ring <= newest_ring_next;
+      newest_ring_next <= newest_ring_next == 9'd383 ? 9'd0 : newest_ring_next + 9'd1;
       settled <= settled || row_complete_row >= 14'd399;
     end
   end
 
   // clean bits, cleared as a row completes and set as its codeword is found clean
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      clean_ring <= '0;
-    end else begin
-      for (int i = 0; i < 384; i++) begin
-        if (clean_set && clean_set_row == 9'(i)) begin
-          clean_ring[i] <= 1'b1;
-        end else if (row_complete && newest_ring_next == 9'(i)) begin
-          clean_ring[i] <= 1'b0;
+  // a group of 32 rows takes a clock edge only when one of its rows is set or cleared, so the bits that the edge
+  // does not write must still hold through their own select
+  for (genvar g = 0; g < 12; g++) begin : g_clean
+    logic        clean_clk;
+    logic        group_set;
+    logic        group_cleared;
+    logic [31:0] clean_bits;
+
+    assign group_set = clean_set && clean_set_row[8:5] == 4'(g);
+    assign group_cleared = row_complete && newest_ring_next[8:5] == 4'(g);
+
+    fecd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (group_set || group_cleared || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (clean_clk)
+    );
+
+    always_ff @(posedge clean_clk) begin
+      if (!rst_n) begin
+        clean_bits <= '0;
+      end else begin
+        for (int i = 0; i < 32; i++) begin
+          if (clean_set && clean_set_row == 9'(32 * g + i)) begin
+            clean_bits[i] <= 1'b1;
+          end else if (row_complete && newest_ring_next == 9'(32 * g + i)) begin
+            clean_bits[i] <= 1'b0;
+          end
         end
       end
     end
+
+    assign clean_ring[32 * g +: 32] = clean_bits;
   end
 
   // sweep update with N(f) and the window, at 16f - 7
@@ -111,43 +142,71 @@ module fecd_scheduler
   logic [7:0] frame_window;
   logic       frame_settled;
   ring_row_t  frame_distance;
+  logic       frame_clk;
+  logic       top_clk;
 
   assign next_distance = ring400_distance(newest_row, next_top_row);
   assign next_below = next_distance >= 9'(window) || (!settled && next_distance > newest_row);
   assign new_sweep = !sweep_active || next_below;
   assign base_offset = newest_row[1:0] - 2'd1;
 
-  always_ff @(posedge clk) begin
+  // frame sample
+  fecd_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (sample || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
     if (!rst_n) begin
-      sweep_active <= 1'b0;
-      sweep <= 2'd3;
-      top_row <= '0;
-      top_ring_row <= '0;
       frame_valid <= 1'b0;
       frame_newest <= '0;
       frame_newest_full <= '0;
       frame_window <= '0;
       frame_settled <= 1'b0;
-      frame_distance <= '0;
-    end else if (sample) begin
+    end else begin
       frame_valid <= have_rows;
       frame_newest <= newest_row;
       frame_newest_full <= newest_full;
       frame_window <= window;
       frame_settled <= settled;
-      if (have_rows) begin
-        sweep_active <= 1'b1;
-        if (new_sweep) begin
-          sweep <= sweep + 2'd1;
-          top_row <= ring400_subtract(newest_row, 9'(base_offset));
-          top_ring_row <= ring384_subtract(newest_ring, 9'(base_offset));
-          frame_distance <= 9'(base_offset);
-        end else begin
-          top_row <= next_top_row;
-          top_ring_row <= next_top_ring_row;
-          frame_distance <= next_distance;
-        end
+    end
+  end
+
+  // top row, moved only once rows have completed
+  fecd_clock_gate u_top_gate (
+    .clk         (clk),
+    .enable      ((sample && have_rows) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (top_clk)
+  );
+
+  always_ff @(posedge top_clk) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b0;
+      top_row <= '0;
+      top_ring_row <= '0;
+      frame_distance <= '0;
+    end else begin
+      sweep_active <= 1'b1;
+      if (new_sweep) begin
+        top_row <= ring400_subtract(newest_row, 9'(base_offset));
+        top_ring_row <= ring384_subtract(newest_ring, 9'(base_offset));
+        frame_distance <= 9'(base_offset);
+      end else begin
+        top_row <= next_top_row;
+        top_ring_row <= next_top_ring_row;
+        frame_distance <= next_distance;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep <= 2'd3;
+    end else if (sample && have_rows && new_sweep) begin
+      sweep <= sweep + 2'd1;
     end
   end
 
@@ -157,15 +216,23 @@ module fecd_scheduler
   ring_row_t [3:0] slot_row;
   ring_row_t [3:0] slot_ring_row;
   logic [3:0]      slot_open;
+  logic            slot_clk;
 
-  always_ff @(posedge clk) begin
+  fecd_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slots || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (!rst_n) begin
       next_top_row <= '0;
       next_top_ring_row <= '0;
       slot_row <= '0;
       slot_ring_row <= '0;
       slot_open <= '0;
-    end else if (slots) begin
+    end else begin
       next_top_row <= ring400_subtract(top_row, 9'd4);
       next_top_ring_row <= ring384_subtract(top_ring_row, 9'd4);
       for (int q = 0; q < 4; q++) begin
@@ -312,8 +379,18 @@ module fecd_scheduler
   // decision, tick and launch
   logic                    launch;
   logic [ENGINE_WIDTH-1:0] launch_engine;
+  logic                    decide_clk;
+  logic                    start_clk;
+  logic                    stall_clk;
 
-  always_ff @(posedge clk) begin
+  fecd_clock_gate u_decide_gate (
+    .clk         (clk),
+    .enable      (decide || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (decide_clk)
+  );
+
+  always_ff @(posedge decide_clk) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_stall <= 1'b0;
@@ -321,32 +398,63 @@ module fecd_scheduler
       pending_ring_row <= '0;
       pending_phase <= '0;
       pending_engine <= '0;
-      read_start <= 1'b0;
       tick_count <= '0;
-      launch <= '0;
+    end else begin
+      pending_valid <= decision_start;
+      pending_stall <= decision_stall;
+      pending_row <= slot_row[decide_phase];
+      pending_ring_row <= slot_ring_row[decide_phase];
+      pending_phase <= decide_phase;
+      pending_engine <= engine_choice;
+      tick_count <= tick_count + 4'd1;
+    end
+  end
+
+  // launches and counts
+  fecd_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      ((decide && pending_valid) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    if (!rst_n) begin
       launch_engine <= '0;
       engine_tag <= '0;
-      engine_phase <= '0;
-      engine_start <= '0;
       count_started <= '0;
+    end else begin
+      launch_engine <= pending_engine;
+      engine_tag <= tick_count;
+      count_started <= count_started + 32'd1;
+    end
+  end
+
+  fecd_clock_gate u_stall_gate (
+    .clk         (clk),
+    .enable      ((decide && pending_stall) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (stall_clk)
+  );
+
+  always_ff @(posedge stall_clk) begin
+    if (!rst_n) begin
       count_stalls <= '0;
     end else begin
+      count_stalls <= count_stalls + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_start <= 1'b0;
+      launch <= '0;
+      engine_phase <= '0;
+      engine_start <= '0;
+    end else begin
       read_start <= decision_start;
-      if (decide) begin
-        pending_valid <= decision_start;
-        pending_stall <= decision_stall;
-        pending_row <= slot_row[decide_phase];
-        pending_ring_row <= slot_ring_row[decide_phase];
-        pending_phase <= decide_phase;
-        pending_engine <= engine_choice;
-        tick_count <= tick_count + 4'd1;
-        count_started <= count_started + 32'(pending_valid);
-        count_stalls <= count_stalls + 32'(pending_stall);
-      end
       launch <= decide && pending_valid;
       if (decide && pending_valid) begin
-        launch_engine <= pending_engine;
-        engine_tag <= tick_count;
         for (int e = 0; e < ENGINES; e++) begin
           if (pending_engine == ENGINE_WIDTH'(e)) begin
             engine_phase[e] <= pending_phase;
@@ -364,17 +472,39 @@ module fecd_scheduler
   assign read_early = !settled;
 
   // decodes in flight from the tick until their write-back releases them
+  for (genvar k = 0; k < FLIGHT_ENTRIES; k++) begin : g_flight
+    logic      entry_clk;
+    ring_row_t row;
+    ring_row_t ring_row;
+
+    fecd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      ((decide && pending_valid && tick_count == 4'(k)) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        row <= '0;
+        ring_row <= '0;
+      end else begin
+        row <= pending_row;
+        ring_row <= pending_ring_row;
+      end
+    end
+
+    assign flight_row[k] = row;
+    assign flight_ring_row[k] = ring_row;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flight_valid <= '0;
-      flight_row <= '0;
-      flight_ring_row <= '0;
     end else begin
       for (int k = 0; k < FLIGHT_ENTRIES; k++) begin
         if (decide && pending_valid && tick_count == 4'(k)) begin
           flight_valid[k] <= 1'b1;
-          flight_row[k] <= pending_row;
-          flight_ring_row[k] <= pending_ring_row;
         end else if (release_entry[k]) begin
           flight_valid[k] <= 1'b0;
         end
@@ -387,22 +517,35 @@ module fecd_scheduler
   logic final_checked;
   logic final_advance;
 
+  logic final_clk;
+
   // a check made for a row that has since become final is dropped
   assign final_advance = final_checked && final_clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      final_row <= '0;
-      final_ring_row <= '0;
       final_clear <= 1'b0;
       final_checked <= 1'b0;
     end else begin
       final_checked <= !lookup && !final_advance && compared_row == final_ring_row;
       final_clear <= frame_valid && row_difference(frame_newest_full, final_row) >= 14'(FINAL_DISTANCE) && !any_touches;
-      if (final_advance) begin
-        final_row <= row_increment(final_row);
-        final_ring_row <= final_ring_row == 9'd399 ? 9'd0 : final_ring_row + 9'd1;
-      end
+    end
+  end
+
+  fecd_clock_gate u_final_gate (
+    .clk         (clk),
+    .enable      (final_advance || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
+    if (!rst_n) begin
+      final_row <= '0;
+      final_ring_row <= '0;
+    end else begin
+      final_row <= row_increment(final_row);
+      final_ring_row <= final_ring_row == 9'd399 ? 9'd0 : final_ring_row + 9'd1;
     end
   end
 

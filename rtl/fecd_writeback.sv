@@ -134,6 +134,8 @@ module fecd_writeback
   logic [ENGINES-1:0][3:0]                unit_symbols;
   logic [ENGINES-1:0]                     unit_miscorrected;
   logic [ENGINES-1:0]                     unit_uncorrectable;
+  logic [ENGINES-1:0]                     unit_job_valid;
+  logic [ENGINES-1:0]                     unit_committed;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_unit
     localparam int BASE = 2 * SLOTS * e;
@@ -155,6 +157,8 @@ module fecd_writeback
     logic [1:0] job_remaining;
     logic [1:0] job_in_port;
     logic       job_done;
+    logic       job_clk;
+    ring_row_t  job_ring_row;
 
     assign job_remaining = job_pending & ~(flag_taken && flag_taken_engine == ENGINE_WIDTH'(e) ? 2'b01 << flag_taken_half : 2'b00);
     assign job_in_port = flag_request.valid && flag_engine == ENGINE_WIDTH'(e) ? 2'b01 << flag_half : 2'b00;
@@ -166,13 +170,9 @@ module fecd_writeback
       if (!rst_n) begin
         job_valid <= 1'b0;
         job_pending <= '0;
-        job_row[e] <= '0;
-        job_entry <= '0;
       end else if (clean_valid[e] && clean[e]) begin
         job_valid <= 1'b1;
         job_pending <= 2'b11;
-        job_row[e] <= flight_ring_row[clean_tag[e]];
-        job_entry <= clean_tag[e];
       end else begin
         job_pending <= job_remaining;
         if (job_done) begin
@@ -180,6 +180,26 @@ module fecd_writeback
         end
       end
     end
+
+    fecd_clock_gate u_job_gate (
+      .clk         (clk),
+      .enable      ((clean_valid[e] && clean[e]) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk) begin
+      if (!rst_n) begin
+        job_ring_row <= '0;
+        job_entry <= '0;
+      end else begin
+        job_ring_row <= flight_ring_row[clean_tag[e]];
+        job_entry <= clean_tag[e];
+      end
+    end
+
+    assign job_row[e] = job_ring_row;
+    assign unit_job_valid[e] = job_valid;
 
     // anchors of both partners of every word, looked up before the search
     ring_row_t [1:0]       pending_row;
@@ -200,19 +220,14 @@ module fecd_writeback
     logic                  lookup_real_complete;
     logic                  lookup_virtual_before;
     logic [8:0]            walk_offset;
+    logic                  walk_clk;
 
     assign walk_offset = 9'(column_offset(walk_column));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        pending_row <= '0;
-        pending_entry <= '0;
-        walk_parity <= 1'b0;
         walk_active <= 1'b0;
-        walk_target <= 1'b0;
         walk_column <= '0;
-        walk_row <= '0;
-        walk_ring_row <= '0;
         lookup_valid <= 1'b0;
         lookup_target <= 1'b0;
         lookup_column <= '0;
@@ -220,18 +235,10 @@ module fecd_writeback
         lookup_virtual_index <= '0;
         lookup_real_complete <= 1'b0;
         lookup_virtual_before <= 1'b0;
-        real_anchor <= '0;
-        virtual_anchor <= '0;
       end else begin
         if (clean_valid[e] && !clean[e]) begin
-          pending_row[walk_parity] <= flight_row[clean_tag[e]];
-          pending_entry[walk_parity] <= clean_tag[e];
-          walk_parity <= !walk_parity;
           walk_active <= 1'b1;
-          walk_target <= walk_parity;
           walk_column <= '0;
-          walk_row <= flight_row[clean_tag[e]];
-          walk_ring_row <= flight_ring_row[clean_tag[e]];
         end else if (walk_active) begin
           walk_active <= walk_column != 4'd14;
           walk_column <= walk_column + 4'd1;
@@ -243,11 +250,82 @@ module fecd_writeback
         lookup_virtual_index <= ring384_subtract(walk_ring_row, walk_offset);
         lookup_real_complete <= ring400_distance(newest_row, walk_row) >= walk_offset;
         lookup_virtual_before <= !settled && walk_row < walk_offset;
-        if (lookup_valid) begin
-          real_anchor[lookup_target][lookup_column] <= lookup_real_complete && clean_ring[lookup_real_index];
-          virtual_anchor[lookup_target][lookup_column] <= lookup_virtual_before || clean_ring[lookup_virtual_index];
+      end
+    end
+
+    // walk start, pending words and anchors on clocks that run only as they are written
+    fecd_clock_gate u_walk_gate (
+      .clk         (clk),
+      .enable      ((clean_valid[e] && !clean[e]) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (walk_clk)
+    );
+
+    always_ff @(posedge walk_clk) begin
+      if (!rst_n) begin
+        walk_parity <= 1'b0;
+        walk_target <= 1'b0;
+        walk_row <= '0;
+        walk_ring_row <= '0;
+      end else begin
+        walk_parity <= !walk_parity;
+        walk_target <= walk_parity;
+        walk_row <= flight_row[clean_tag[e]];
+        walk_ring_row <= flight_ring_row[clean_tag[e]];
+      end
+    end
+
+    for (genvar p = 0; p < 2; p++) begin : g_pending
+      logic       pending_clk;
+      ring_row_t  row;
+      logic [3:0] entry;
+
+      fecd_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      ((clean_valid[e] && !clean[e] && walk_parity == 1'(p)) || !rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (pending_clk)
+      );
+
+      always_ff @(posedge pending_clk) begin
+        if (!rst_n) begin
+          row <= '0;
+          entry <= '0;
+        end else begin
+          row <= flight_row[clean_tag[e]];
+          entry <= clean_tag[e];
         end
       end
+
+      assign pending_row[p] = row;
+      assign pending_entry[p] = entry;
+    end
+
+    // a walk writes one column of its anchors a cycle
+    for (genvar p = 0; p < 2; p++) begin : g_anchor
+      logic        anchor_clk;
+      logic [14:0] real_columns;
+      logic [14:0] virtual_columns;
+
+      fecd_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      ((lookup_valid && lookup_target == 1'(p)) || !rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (anchor_clk)
+      );
+
+      always_ff @(posedge anchor_clk) begin
+        if (!rst_n) begin
+          real_columns <= '0;
+          virtual_columns <= '0;
+        end else begin
+          real_columns[lookup_column] <= lookup_real_complete && clean_ring[lookup_real_index];
+          virtual_columns[lookup_column] <= lookup_virtual_before || clean_ring[lookup_virtual_index];
+        end
+      end
+
+      assign real_anchor[p] = real_columns;
+      assign virtual_anchor[p] = virtual_columns;
     end
 
     // search results, one column a cycle, placed into slots as they arrive
@@ -304,8 +382,6 @@ module fecd_writeback
       if (!rst_n) begin
         search_parity <= 1'b0;
         search_virtual_row <= '0;
-        context_row <= '0;
-        context_entry <= '0;
         context_hit <= '0;
       end else begin
         if (search_valid[e]) begin
@@ -315,8 +391,6 @@ module fecd_writeback
         end
         if (search_valid[e]) begin
           if (search_start) begin
-            context_row[search_parity] <= pending_row[search_parity];
-            context_entry[search_parity] <= pending_entry[search_parity];
             context_hit[search_parity] <= anchor_hit;
           end else begin
             context_hit[search_parity] <= context_hit[search_parity] || anchor_hit;
@@ -326,6 +400,33 @@ module fecd_writeback
           search_parity <= !search_parity;
         end
       end
+    end
+
+    // row and entry of a context, taken as its search starts
+    for (genvar p = 0; p < 2; p++) begin : g_context_start
+      logic       start_clk;
+      ring_row_t  row;
+      logic [3:0] entry;
+
+      fecd_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      ((search_start && search_parity == 1'(p)) || !rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (start_clk)
+      );
+
+      always_ff @(posedge start_clk) begin
+        if (!rst_n) begin
+          row <= '0;
+          entry <= '0;
+        end else begin
+          row <= pending_row[p];
+          entry <= pending_entry[p];
+        end
+      end
+
+      assign context_row[p] = row;
+      assign context_entry[p] = entry;
     end
 
     // word slots, eight for each of the two decodes that can be between search and write
@@ -523,6 +624,7 @@ module fecd_writeback
     end
 
     assign unit_clean_done[e] = job_done;
+    assign unit_committed[e] = |(context_busy & context_decided & context_commit);
     assign unit_corrected[e] = |context_done;
     assign unit_symbols[e] = context_done[0] ? context_symbols[0] : context_done[1] ? context_symbols[1] : 4'd0;
     assign unit_miscorrected[e] = decided_now && result_correctable[e] && !found_commit && !found_overflow;
@@ -639,21 +741,39 @@ module fecd_writeback
       return_valid <= '0;
       return_slot <= '0;
       return_bank <= '0;
-      return_data <= '0;
       merging <= '0;
     end else begin
       for (int t = 0; t < 2; t++) begin
         return_valid[t] <= {return_valid[t][0], read_grant[t]};
         return_slot[t] <= {return_slot[t][0], read_slot[t]};
         return_bank[t] <= {return_bank[t][0], read_port[t].bank};
-        if (return_valid[t][1]) begin
-          return_data[t] <= read_data[return_bank[t][1]];
-        end
       end
       for (int i = 0; i < ENTRIES; i++) begin
         merging[i] <= return_valid[i % 2][1] && return_slot[i % 2][1] == pair_t'(i / 2);
       end
     end
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_return
+    logic        return_clk;
+    logic [63:0] word;
+
+    fecd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (return_valid[t][1] || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (return_clk)
+    );
+
+    always_ff @(posedge return_clk) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= read_data[return_bank[t][1]];
+      end
+    end
+
+    assign return_data[t] = word;
   end
 
   // flag words of the oldest clean codeword, the lower half first
@@ -745,34 +865,77 @@ module fecd_writeback
     end
   end
 
-  always_ff @(posedge clk) begin
+  // counters, each on a clock that runs while an outcome of its kind can occur. the enables come from registers a
+  // level or two ahead of the outcomes, so a counter is clocked in a few more cycles than it counts
+  logic clean_count_clk;
+  logic commit_count_clk;
+  logic decision_count_clk;
+
+  fecd_clock_gate u_clean_count_gate (
+    .clk         (clk),
+    .enable      (|unit_job_valid || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (clean_count_clk)
+  );
+
+  fecd_clock_gate u_commit_count_gate (
+    .clk         (clk),
+    .enable      (|unit_committed || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (commit_count_clk)
+  );
+
+  fecd_clock_gate u_decision_count_gate (
+    .clk         (clk),
+    .enable      (|(search_valid & result_valid) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (decision_count_clk)
+  );
+
+  always_ff @(posedge clean_count_clk) begin
     if (!rst_n) begin
       count_clean <= '0;
+    end else begin
+      logic [31:0] clean_sum;
+      clean_sum = count_clean;
+      for (int e = 0; e < ENGINES; e++) begin
+        clean_sum = clean_sum + 32'(unit_clean_done[e]);
+      end
+      count_clean <= clean_sum;
+    end
+  end
+
+  always_ff @(posedge commit_count_clk) begin
+    if (!rst_n) begin
       count_corrected <= '0;
       count_symbols <= '0;
+    end else begin
+      logic [31:0] corrected_sum;
+      logic [31:0] symbol_sum;
+      corrected_sum = count_corrected;
+      symbol_sum = count_symbols;
+      for (int e = 0; e < ENGINES; e++) begin
+        corrected_sum = corrected_sum + 32'(unit_corrected[e]);
+        symbol_sum = symbol_sum + 32'(unit_symbols[e]);
+      end
+      count_corrected <= corrected_sum;
+      count_symbols <= symbol_sum;
+    end
+  end
+
+  always_ff @(posedge decision_count_clk) begin
+    if (!rst_n) begin
       count_miscorrected <= '0;
       count_uncorrectable <= '0;
     end else begin
-      logic [31:0] clean_sum;
-      logic [31:0] corrected_sum;
-      logic [31:0] symbol_sum;
       logic [31:0] miscorrected_sum;
       logic [31:0] uncorrectable_sum;
-      clean_sum = count_clean;
-      corrected_sum = count_corrected;
-      symbol_sum = count_symbols;
       miscorrected_sum = count_miscorrected;
       uncorrectable_sum = count_uncorrectable;
       for (int e = 0; e < ENGINES; e++) begin
-        clean_sum = clean_sum + 32'(unit_clean_done[e]);
-        corrected_sum = corrected_sum + 32'(unit_corrected[e]);
-        symbol_sum = symbol_sum + 32'(unit_symbols[e]);
         miscorrected_sum = miscorrected_sum + 32'(unit_miscorrected[e]);
         uncorrectable_sum = uncorrectable_sum + 32'(unit_uncorrectable[e]);
       end
-      count_clean <= clean_sum;
-      count_corrected <= corrected_sum;
-      count_symbols <= symbol_sum;
       count_miscorrected <= miscorrected_sum;
       count_uncorrectable <= uncorrectable_sum;
     end

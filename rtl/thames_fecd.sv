@@ -59,6 +59,7 @@ module thames_fecd
   fecd_ingress u_ingress (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .test_enable      (scan_en),
     .ing_valid        (ing_valid),
     .ing_last         (ing_last),
     .ing_data         (ing_data),
@@ -84,20 +85,32 @@ module thames_fecd
   logic       port_row_free;
   logic       following_row_free;
   logic       row_passed;
+  logic       port_row_clk;
 
   // sent_row only grows, so a check one cycle old errs only towards waiting
   // the port row moves on a cycle after the last word, so that the port loads only the one-bit row_passed
+  fecd_clock_gate u_port_row_clock_gate (
+    .clk         (clk_core),
+    .enable      (row_passed || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (port_row_clk)
+  );
+
+  always_ff @(posedge port_row_clk) begin
+    if (!rst_n) begin
+      port_row <= {14'd2, 14'd1, 14'd0};
+    end else begin
+      port_row <= {row_increment(port_row[2]), port_row[2], port_row[1]};
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       row_passed <= 1'b0;
-      port_row <= {14'd2, 14'd1, 14'd0};
       port_row_free <= 1'b1;
       following_row_free <= 1'b1;
     end else begin
       row_passed <= row_accepted;
-      if (row_passed) begin
-        port_row <= {row_increment(port_row[2]), port_row[2], port_row[1]};
-      end
       port_row_free <= row_difference(port_row[row_passed], sent_row) < 14'd384;
       following_row_free <= row_difference(row_passed ? port_row[2] : port_row[1], sent_row) < 14'd384;
     end
@@ -223,6 +236,7 @@ module thames_fecd
   ) u_scheduler (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .test_enable      (scan_en),
     .window           (window),
     .row_complete     (row_complete),
     .row_complete_row (row_complete_row),

@@ -88,17 +88,17 @@ reason = "egress FIFO words, read on clk_host only at entries that the synchroni
 [[fault]]
 patch = "tests/faults/flight_release.patch"
 command = "make bench-run RUN=workload"
-says = "fecd_scheduler.sv:412:"
+says = "fecd_scheduler.sv:555:"
 
 [[fault]]
 patch = "tests/faults/row_completion.patch"
 command = "make bench-run RUN=smoke"
-says = "fecd_buffer.sv:698:"
+says = "fecd_buffer.sv:790:"
 
 [[fault]]
 patch = "tests/faults/bank_access.patch"
 command = "make bench-run RUN=workload"
-says = "fecd_buffer.sv:571:"
+says = "fecd_buffer.sv:660:"
 
 [[fault]]
 patch = "tests/faults/late_finality.patch"
