@@ -179,3 +179,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - A leaf moves only within the hold slack of its registers' data inputs less the 10 ps hold margin and within the setup slack of their other paths, at each corner with the derates, and the tree's earliest and latest pins stay the bounds. Scan inputs are left to the hold repair of the ECO rounds.
      - The sign-off's hold check at the fast corner and make clock-report on the release layout, runs 23 and 24.
+   * - G1
+     - Release 2.1 adds 87 clock gates on 2,375 register bits. A gate's enable reaches the gate at the root of its branch, 100 to 150 ps before the leaves, through up to 9 levels of logic. A gate whose reset term is missing leaves its registers out of the synchronous reset, and a gate whose test enable does not follow scan_en breaks the chains in shift mode. The tree builder balances gated against free branches coarsely, so skew could rise.
+     - medium
+     - Every gate takes the register group's load condition or reset as its enable and scan_en as its test enable, and its registers load on every gated edge, so the gate is the only place where they hold. The enables' setup is timed at the gates' pins in both modes, and make clock-report judges skew and insertion over every register.
+     - make gate-mutants (mutants of every enable, reset terms from random register values, runs 25 and 26), make scan-check, the sign-off's slack and clocks checks and make clock-report, run 26.
+   * - G2
+     - A data bank's write data is now zero outside its write cycles. An SRAM that took its data a cycle other than its write cycle would store zero.
+     - low
+     - The select is bank_enable and bank_write, the registered inputs of the access cycle itself, so the write cycle gets the word from its write bus as before. The held data and the isolation's mutants change no output (doc/verification.rst, Mutants of the clock gates).
+     - The testbench's runs with assertions, the sign-off's bench on the final netlist and its equivalence check against the synthesis of rtl/, run 26.
+   * - G3
+     - The power recovery stage slows paths after routing by giving SLVT cells LVT. Hold at the fast corner could change with the new cells' input loads and a register's hold time, and a path that met after the clock tree could end below zero at sign-off.
+     - medium
+     - A swap stands only where every path through the cell keeps 15 ps of setup slack at the slow corner and a register's data input keeps its hold slack or the 10 ps hold margin. Clock tree cells and gates keep their cells. On release 2.0's layout the sign-off read +16.3 ps of setup and +9.7 ps of hold after the swaps, against +27.6 and +9.8 ps.
+     - The sign-off's slack check at both corners in both modes, run 25 on release 2.0's layout and run 26.

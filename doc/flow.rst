@@ -210,14 +210,16 @@ Make targets
 target                         function
 =============================  ================================================================================
 make ci                        ci-function (the sign-off's lock, design, bench, coverage and mutants checks,
-                               bench-assert and status-mutants), ci-flow (route, gds, eco and check-eco),
+                               bench-assert, status-mutants and gate-mutants), ci-flow (route, gds, eco and
+                               check-eco),
                                ci-early (the early sign-off on the placed design), check-floorplan and equiv
 make signoff                   the layout from the RTL to the GDS and views, the sign-off command on
                                signoff/thames_fecd.toml and the own checks, one line each, failing unless
                                the verdict is SIGNOFF PASS or SIGNOFF OPEN and every own check passes
 make synth                     synthesis at ENGINES = 2 (``make synth-counts`` for 2, 3 and 4)
 make floorplan ... gds         the layout stages, each saved as a database in build/flow, where ``make eco``
-                               writes the final layout (final.odb, final.def)
+                               writes the ECO stage's layout (eco.odb) and, after power recovery, the final
+                               layout (final.odb, final.def)
 make views                     hand-off views of the final layout: GDS, LEF, Liberty and SPEF at SS and FF,
                                netlist, SDC of both modes, and the cell lists
 make check-views               reads each view back and compares the timing models with the block
@@ -242,6 +244,11 @@ make bench-faults              deliberate faults that each assertion and the lat
 make bench-wrap                9,700 rows through the row number wrap (outside CI)
 make status-mutants            73 mutants of the lines that fill status word 0, each of which a bench run
                                must catch (``make status-mutants-selftest`` adds an equivalent one)
+make gate-mutants              mutants of the clock gates and the banks' write data, each of which a bench
+                               run must catch, those of reset terms from random register values
+make power-breakdown           the sign-off's power split by part, unit and threshold voltage, with the
+                               gates' open shares, failing above release 2.1's target of 86.4 mW
+make bank-accesses             each bank's accesses on the workload by kind, against the function's need
 make eco-patch                 a change in eco/ on the released final layout in build/eco, proved equal to
                                the synthesis of the changed RTL (Functional change on the spares)
 make eco-check                 the patched layout's routing and slack against signoff/pending
