@@ -178,7 +178,7 @@ The egress has 1,903 registers (683 egress_core, 1,119 egress_fifo and 101 clk_h
 
 The lane reach comes from the bank read's timing. The bank read leaves 714 ps less 21.0 ps of clock uncertainty, 26.5 ps of setup and 239.8 ps of memory access, which is about 400 ps for the wire and the 6-way select at the slow corner (run 12, with the memory's derate). Both the memories and the lane registers are behind clock gates, so a lane path pays the full skew cap of 60 ps, and the placement estimate overstates its slack by up to the 55 ps placement margin. That leaves 285 ps at placement. On the placed layout of run 12 the worst path into each of the 512 lane bits is fitted by 146 ps plus 0.50 ps per um of Manhattan distance from the memory pin to the register, at placement estimates. The 146 ps are the three levels of the select, so timing allows 278 um from pin to register. The rd_out pins lie in the lowest 18.2 um of each bank, so a south bank's pins lie up to 42.0 um deep in its channel and 6.3 um from the channel's centre line. A bit 229 um from its farthest mouth is then at most 278 um from its farthest pin. Up to release 1.4 the placement margin was 50 ps and the lane reach 240 um.
 
-The release layouts of releases 1.3 and 2.0 pass every rule. On the placed layout of release 2.0 the lane bits stand at most 227.86 um from the farthest mouth of their channels, 12.1 um inside release 1.3's lane reach of 240 um and 1.1 um inside the present 229 um, against 234.94 um in release 1.3.
+The release layouts of releases 1.3 and 2.0 pass every rule. On the placed layout of release 2.0 the lane bits stand at most 227.86 um from the farthest mouth of their channels, 12.1 um inside release 1.3's lane reach of 240 um and 1.1 um inside the present 229 um, against 234.94 um in release 1.3. Release 2.1 misses the lane reach: on its placed layout 13 bits of g_phase[0].g_lane[0] stand up to 237.43 um and 9 bits of g_phase[2].g_lane[1] up to 235.27 um from their farthest mouths, because timing-driven placement of the gated netlist pulls these north-bank lanes toward the engines in the south half of the band (run 26). Its bank reads meet timing at sign-off, and signoff/pending lists the miss (lane_reach), which ``make check-floorplan`` then reports without failing.
 
 ========================================  =========================  =========================  ============
 rule                                      run 20 (release 1.3)       run 24 (release 2.0)       bound

@@ -2,9 +2,9 @@
 Integration notes
 =================
 
-Thames-FECD is delivered as one hard block, thames_fecd, for each of the eight 50 Gb/s streams of the DSP. The block is 294.948 by 185.76 um, with its signal pins on the west, east and south edges, its supply pins on M9 over the whole block, and two asynchronous clock domains. This page gives what the chip has to provide and what it gets. Port behaviour, packet formats and the outcome of colliding requests are in the interface description (doc/interface.rst).
+Thames-FECD is delivered as one hard block, thames_fecd, for each of the eight 50 Gb/s streams of the DSP. The block is 294.354 by 185.76 um, with its signal pins on the west, east and south edges, its supply pins on M9 over the whole block, and two asynchronous clock domains. This page gives what the chip has to provide and what it gets. Port behaviour, packet formats and the outcome of colliding requests are in the interface description (doc/interface.rst).
 
-Unless a figure names another run or build, it comes from run 24, the release run of release 2.0, on the final layout of commit 78e5b2c and the views that ``make views`` wrote from it. Release 2.0 replaces release 1.4's layout with a full new layout of the same function and the same pins: every port keeps its name, direction, edge and layer, and word 0 of the status packet is that of release 1.4. The die is 0.216 um wider than release 1.4's (294.732 um), because the sources synthesize to 51.6 um2 more cell area at the same utilization, and the pin placer has moved pins along their edges, so the chip must take the new abstract and timing models.
+Unless a figure names another run or build, it comes from run 26, the release run of release 2.1, on the final layout of commit 572a721 and the views that ``make views`` wrote from it. Release 2.1 has release 2.0's pins and function: every port keeps its name, direction, edge and layer, and the testbench of release 2.0 passes unchanged. It is a new layout with clock gates on the register groups that load rarely, the banks' write data held at zero outside their writes, and LVT in place of SLVT wherever the paths keep their slack, which takes the block's power on the workload from 96.0 to 88.0 mW (Power). The die is 0.594 um narrower than release 2.0's (294.948 um), because the gated sources synthesize to less cell area at the same utilization, and the pin placer has moved pins along their edges, so the chip must take the new abstract and timing models.
 
 Pins
 ====
@@ -12,22 +12,22 @@ Pins
 Signal pins are 0.084 by 0.024 um rectangles at the die edge, on M4 along the west and east edges and on M5 along the south edge. flow/floorplan.tcl gives each group its edge and span, and the pin placer chooses the places within the span from the placement. The side spans lie between the bank rows (from 44.70 to 141.06 um), because the banks fill both long edges.
 
 =========================  =====  =====  ==============================  ================================  ========================
-ports                      edge   layer  span of the script              places in run 24                  clock
+ports                      edge   layer  span of the script              places in run 26                  clock
 =========================  =====  =====  ==============================  ================================  ========================
 clk_core                   west   M4     first M4 track 1 um above the   y = 3.18 um
                                          core's south edge
-ing_valid, ing_data[63:0]  west   M4     y from 46.70 to 141.06 um       y from 77.96 to 133.07 um         clk_core
+ing_valid, ing_data[63:0]  west   M4     y from 46.70 to 141.06 um       y from 122.12 to 135.28 um        clk_core
 ing_last
-ing_ready                  west   M4     y from 46.70 to 141.06 um       y = 103.88 um                     clk_core
-rst_core_n                 west   M4     y from 46.70 to 141.06 um       y = 52.43 um                      asynchronous
-clk_host                   east   M4     y from 44.70 to 141.06 um       y = 55.40 um
-egr_ready                  east   M4     y from 44.70 to 141.06 um       y = 52.14 um                      clk_host
-egr_valid, egr_data[63:0]  east   M4     y from 44.70 to 141.06 um       y from 50.60 to 62.89 um          clk_host
+ing_ready                  west   M4     y from 46.70 to 141.06 um       y = 131.53 um                     clk_core
+rst_core_n                 west   M4     y from 46.70 to 141.06 um       y = 125.00 um                     asynchronous
+clk_host                   east   M4     y from 44.70 to 141.06 um       y = 136.91 um
+egr_ready                  east   M4     y from 44.70 to 141.06 um       y = 136.81 um                     clk_host
+egr_valid, egr_data[63:0]  east   M4     y from 44.70 to 141.06 um       y from 120.49 to 141.04 um        clk_host
 egr_last
-rst_host_n                 east   M4     y from 44.70 to 141.06 um       y = 51.66 um                      asynchronous
-test_mode, scan_en         south  M5     the whole edge                  x = 42.64 and 103.88 um           static
-scan_in[31:0]              south  M5     the whole edge                  x from 1.07 to 293.87 um          shift clocks
-scan_out[31:0]             south  M5     the whole edge                  x from 90.16 to 96.20 um          shift clocks
+rst_host_n                 east   M4     y from 44.70 to 141.06 um       y = 125.77 um                     asynchronous
+test_mode, scan_en         south  M5     the whole edge                  x = 255.56 and 148.81 um          static
+scan_in[31:0]              south  M5     the whole edge                  x from 1.07 to 293.20 um          shift clocks
+scan_out[31:0]             south  M5     the whole edge                  x from 54.73 to 69.32 um          shift clocks
 =========================  =====  =====  ==============================  ================================  ========================
 
 Port budgets
@@ -68,6 +68,11 @@ Supply
 The block has one supply, VDD, and one ground, VSS. Both are brought out as M9 straps, which are the block's supply pins: 18 for each net, 1.6 um wide at a 16 um pitch, VDD from x = 5.36 um and VSS from x = 9.36 um, each running from y = 2.151 to 183.609 um. The chip's grid must connect to every strap on M9. The abstract blocks M1 to M7, which carry the block's signals, and M8, which carries its supply mesh, over the whole outline, and it leaves M9 free of obstructions, so the chip's straps can land on the supply pins.
 
 The static drop inside the block is held to 2% of the supply on each rail, with the supply at the block's M9 pins and 1.5 mW in each of the 27 SRAMs. That power holds because each SRAM's clock runs only in cycles with an access (doc/specification.rst, Clocks, resets and modes). The chip's own drop to the M9 pins adds to the block's. In run 20, on the grid with M5 straps at a 5.4 um pitch and one more ground strap on M8 at the top of the core, the drop was 0.91% (6.4 mV) on VDD, at a clock leaf buffer near the north bank row in the west half, and 1.00% (7.0 mV) on VSS, at an input buffer by the west edge. Release 1.2 (run 18) gave 1.53% and 1.59%, with the units held in regions that crowded the middle band, and release 1.1 (run 12) 1.16% (8.1 mV). That analysis took the power of each instance from the workload at the typical corner, which puts 1.9 to 2.2 mW in each SRAM, more than the budget assumes. The drop is an estimate, since the SRAMs' power rests on their Liberty view alone.
+
+Power
+-----
+
+On the workload run at the typical corner the block takes 87.96 mW by the sign-off's figure (run 26), against 96.04 mW for release 2.0. That figure holds 1.5 mW for each of the 27 SRAMs by the specification's budget (40.5 mW), 17.7 mW of the SRAMs' own Liberty power and 29.7 mW in the standard cells, of which 4.9 mW is the clock tree and its gates. The workload is 52 Gb/s of payload with about 1.9 decodes a codeword. An SRAM's clock runs only in its access cycles, and 81.6% of the register bits sit behind a clock gate, so the power follows the traffic. The figures rest on the SRAMs' typical-only Liberty view and are estimates. ``make power-breakdown`` splits them by part and unit (runs 25 and 26).
 
 Test
 ====

@@ -232,6 +232,24 @@ Each row is one run that decided something. WNS is the worst setup slack at the 
      - 0
      - 15,758 cells, die 54,790
      - 24-release.rst
+   * - 25
+     - power breakdown of release 2.0; LVT for SLVT on its routed database, and trial 1 of the gated RTL
+     - +16.3 (swaps), +14.7 (trial 1)
+     - 0
+     - +9.7
+     - n/a
+     - 0
+     - 96.04, 95.56, 90.90 mW
+     - 25-power-breakdown.rst
+   * - 26
+     - release 2.1, ``make signoff`` on a clean checkout of 572a721: SIGNOFF PASS, power target, lane reach and lane gate proof missed (listed)
+     - +15.2
+     - 0
+     - +9.6
+     - n/a (peak 80.4%)
+     - 0
+     - 15,639 cells, die 54,679
+     - 26-release.rst
 
 Release comparisons
 ===================
