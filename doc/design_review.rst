@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second set of cases came from a later reading of the plan, a third round covered the changes that the specification made to the plan, a fourth covered the move of the clock entry to the southwest corner with the clock structure built for it and the later changes of the clock tree stage, and a fifth the functional change of release 1.4 on the spare cells (rows E1 to E4). Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose cover has not yet run, or has failed, says so.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second set of cases came from a later reading of the plan, a third round covered the changes that the specification made to the plan, a fourth covered the move of the clock entry to the southwest corner with the clock structure built for it and the later changes of the clock tree stage, and a fifth the functional change of release 1.4 on the spare cells (rows E1 to E4). Row W1 holds a fault that stress runs found after release 2.1 and the change that answers it. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose cover has not yet run, or has failed, says so.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +194,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - A swap stands only where every path through the cell keeps 15 ps of setup slack at the slow corner and a register's data input keeps its hold slack or the 10 ps hold margin. Clock tree cells and gates keep their cells. On release 2.0's layout the sign-off read +16.3 ps of setup and +9.7 ps of hold after the swaps, against +27.6 and +9.8 ps.
      - The sign-off's slack check at both corners in both modes, run 25 on release 2.0's layout and run 26.
+   * - W1
+     - With ENGINES = 2, rows back to back at the ingress port's full rate and dense errors, a corrected decode was still writing 63 to 65 cycles after its tick. Its last words were found in the last columns of the search, in banks that the decode reads and the ingress took in most cycles after the decision. The write-back's age of 4 bits wrapped at tick + 61, so the late decode then ranked as the youngest and lost its bank to a younger decode, and the scheduler gave its flight entry to a new decode while the entry was valid. The late release then cleared the new decode's entry, which hid that decode from the overlap and finality checks for the rest of its flight.
+     - high
+     - The age counts on past 15 for a decode still busy after 16 ticks. The first write port takes the oldest decode's lowest ready word and the second its highest ready word in another bank, or the next decode's lowest, in place of one port for the even and one for the odd slots. A word may be written in the cycle in which its read data returns, one cycle earlier than before (doc/specification.rst, Write-back ports). The bound is not guaranteed by construction, since the decode reads can take one bank in 7 of 12 cycles.
+     - make stress (three loads, each decode's flight against tick + 62, seen to fail on release 2.1 and with late releases), the scheduler's assertion in every bench run, run 27.

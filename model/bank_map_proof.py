@@ -1,4 +1,5 @@
 import argparse
+import itertools
 import sys
 
 ROWS = 9600
@@ -191,6 +192,37 @@ def flag_map(flags, variant):
     return None
 
 
+def busiest_bank(variant, window):
+    # the most cycles of any window in which one data bank serves decode reads, with two phases reading in each of two
+    # frames, as with two engines, over every choice of phases and row residues
+    def busy(phases, residues):
+        cycles = {}
+        for cycle in range(16):
+            for phase in phases:
+                column = (cycle - 4 * phase) % 16
+                if column == 15:
+                    continue
+                row = residues[phase]
+                for place in (bank(row, column, variant), bank(row - DELAYS[column], column, variant)):
+                    cycles.setdefault(place, set()).add(cycle)
+        return cycles
+
+    choices = [[phase + 4 * ((choice >> phase) & 1) for phase in range(4)] for choice in range(16)]
+    pairs = list(itertools.combinations(range(4), 2))
+    worst = 0
+    for phases_first in pairs:
+        for phases_second in pairs:
+            for first in choices:
+                for second in choices:
+                    early = busy(phases_first, first)
+                    late = busy(phases_second, second)
+                    for place in range(24):
+                        marks = [cycle in early.get(place, ()) for cycle in range(16)]
+                        marks += [cycle in late.get(place, ()) for cycle in range(16)]
+                        worst = max(worst, max(sum(marks[i:i + window]) for i in range(len(marks) - window + 1)))
+    return worst
+
+
 def main():
     parser = argparse.ArgumentParser(description="enumerate the bank map, schedule and flag map properties")
     parser.add_argument("--map", choices=["spec", "wrong", "lanes"], default="spec",
@@ -238,6 +270,10 @@ def main():
     else:
         print("(d) pass: flag words of a row in two flag banks, 384 rows on 3 x 256 flag words, "
               "400 rows on 24 x 250 data words, all without collision")
+
+    # a figure for the write-back's share of the banks, not a property
+    print("(e) figure: with two engines the decode reads take one data bank in at most %d of any 12 consecutive cycles "
+          "and %d of any 6" % (busiest_bank(arguments.map, 12), busiest_bank(arguments.map, 6)))
 
     return 1 if failures else 0
 

@@ -57,6 +57,8 @@ module fecd_writeback
   localparam int ENGINE_WIDTH = ENGINES > 1 ? $clog2(ENGINES) : 1;
 
   typedef logic [ID_WIDTH-2:0] pair_t;
+  typedef logic [ID_WIDTH-1:0] slot_t;
+  typedef logic [4:0] age_t;
 
   // banks that the ingress has chosen, and with the decode reads taken, for the access cycle
   function automatic logic bank_reserved(input logic [4:0] bank);
@@ -97,18 +99,19 @@ module fecd_writeback
   // state of the shared ports, which every unit reads
   bank_read_t [1:0]        read_port;
   bank_read_t [1:0]        write_port;
-  logic [1:0][3:0]         read_age;
-  logic [1:0][3:0]         write_age;
+  age_t [1:0]              read_age;
+  age_t [1:0]              write_age;
   pair_t [1:0]             read_slot;
-  pair_t [1:0]             write_slot;
+  slot_t [1:0]             write_slot;
   logic [1:0]              read_granted;
-  logic [1:0]              write_granted;
+  logic [1:0][ENTRIES-1:0] write_taken;
+  logic [ENTRIES-1:0]      write_granted_entry;
   pair_t [1:0]             granted_read_slot;
-  pair_t [1:0]             granted_write_slot;
   logic [1:0][1:0]         return_valid;
   pair_t [1:0][1:0]        return_slot;
   logic [1:0][1:0][4:0]    return_bank;
   logic [1:0][63:0]        return_data;
+  logic [ENTRIES-1:0]      returning;
   logic [ENTRIES-1:0]      merging;
   logic [ENGINE_WIDTH-1:0] flag_engine;
   logic                    flag_taken;
@@ -121,7 +124,10 @@ module fecd_writeback
   logic [ENTRIES-1:0][4:0]                entry_bank;
   logic [ENTRIES-1:0][7:0]                entry_address;
   logic [ENTRIES-1:0][63:0]               entry_data;
-  logic [CONTEXTS-1:0][3:0]               context_age;
+  logic [ENTRIES-1:0][4:0]                held_bank;
+  logic [ENTRIES-1:0][7:0]                held_address;
+  logic [ENTRIES-1:0]                     held_unwritten;
+  age_t [CONTEXTS-1:0]                    context_age;
   logic [ENGINES-1:0][1:0]                job_offer;
   logic [ENGINES-1:0][3:0]                job_age;
   ring_row_t [ENGINES-1:0]                job_row;
@@ -373,8 +379,21 @@ module fecd_writeback
     assign decided_now = search_valid[e] && result_valid[e];
 
     // an idle context is aged by the decode that it takes next, which holds until that decode's search starts
+    // a decode still busy after 16 ticks counts on past 15, so that it stays ahead of younger ones
     for (genvar p = 0; p < 2; p++) begin : g_age
-      assign context_age[2 * e + p] = tick_count - (context_busy[p] ? context_entry[p] : pending_entry[p]);
+      logic [3:0] tick_age;
+      logic       late;
+
+      assign tick_age = tick_count - (context_busy[p] ? context_entry[p] : pending_entry[p]);
+      assign context_age[2 * e + p] = late && tick_age != 4'd15 ? {1'b1, tick_age} : {1'b0, tick_age};
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          late <= 1'b0;
+        end else begin
+          late <= context_busy[p] && (late || tick_age == 4'd15);
+        end
+      end
     end
 
     // the virtual row of the next column is stepped one column ahead
@@ -455,6 +474,13 @@ module fecd_writeback
     assign entry_address[BASE +: 2*SLOTS] = unit_address;
     assign entry_data[BASE +: 2*SLOTS] = unit_data;
 
+    // writes take a slot's registered bank, since no slot is written while it is being placed
+    for (genvar i = 0; i < 2 * SLOTS; i++) begin : g_held_word
+      assign held_bank[BASE + i] = slot_bank[i];
+      assign held_address[BASE + i] = slot_address[i];
+      assign held_unwritten[BASE + i] = slot_valid[i] && !slot_write_issued[i] && !recent_write[i];
+    end
+
     always_comb begin
       for (int i = 0; i < 2 * SLOTS; i++) begin
         logic here;
@@ -481,14 +507,15 @@ module fecd_writeback
         pair_t pair;
         pair = pair_t'((BASE + i) / 2);
         recent_read[i] = read_granted[i % 2] && granted_read_slot[i % 2] == pair;
-        recent_write[i] = write_granted[i % 2] && granted_write_slot[i % 2] == pair;
+        recent_write[i] = write_granted_entry[BASE + i];
         offered[i] = recent_read[i] || recent_write[i];
         offered[i] = offered[i] || (read_port[i % 2].valid && read_slot[i % 2] == pair);
-        offered[i] = offered[i] || (write_port[i % 2].valid && write_slot[i % 2] == pair);
+        offered[i] = offered[i] || write_taken[0][BASE + i] || write_taken[1][BASE + i];
       end
     end
 
-    // a word found now may be read at once, and a word merging now may be written
+    // a word found now may be read at once, and a word whose read data returns now may be written, its data then
+    // merging in its request cycle
     always_comb begin
       for (int i = 0; i < 2 * SLOTS; i++) begin
         if (allocate_virtual[i]) begin
@@ -504,7 +531,7 @@ module fecd_writeback
           unit_address[i] = slot_address[i];
           unit_read_candidate[i] = slot_valid[i] && !slot_read_issued[i] && !slot_busy[i] && !bank_reserved(slot_bank[i]) && !offered[i];
         end
-        unit_write_candidate[i] = slot_valid[i] && context_commit[i / SLOTS] && (slot_ready[i] || merging[BASE + i])
+        unit_write_candidate[i] = slot_valid[i] && context_commit[i / SLOTS] && (slot_ready[i] || merging[BASE + i] || returning[BASE + i])
           && !slot_write_issued[i] && !slot_busy[i] && !bank_reserved(slot_bank[i]) && !offered[i];
       end
     end
@@ -673,26 +700,105 @@ module fecd_writeback
     end
   end
 
-  // two reads and two writes for all units, each port serving the even or the odd slots and offering afresh every cycle
+  // two reads and two writes for all units, offered afresh every cycle. a read port serves the even or the odd slots,
+  // since each merges its own return data
   logic [1:0][CONTEXTS-1:0][SLOTS/2-1:0] read_class;
-  logic [1:0][CONTEXTS-1:0][SLOTS/2-1:0] write_class;
   logic [1:0]                            read_found;
-  logic [1:0]                            write_found;
   pair_t [1:0]                           read_pick;
-  pair_t [1:0]                           write_pick;
+  logic [1:0]                            write_found;
+  slot_t [1:0]                           write_pick;
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
       for (int c = 0; c < CONTEXTS; c++) begin
         for (int k = 0; k < SLOTS / 2; k++) begin
           read_class[t][c][k] = read_candidate[c * SLOTS + 2 * k + t];
-          write_class[t][c][k] = write_candidate[c * SLOTS + 2 * k + t];
         end
       end
       read_found[t] = |read_class[t];
-      write_found[t] = |write_class[t];
       read_pick[t] = pick_oldest(read_class[t], context_older);
-      write_pick[t] = pick_oldest(write_class[t], context_older);
+    end
+  end
+
+  // the first write port takes the oldest decode's lowest ready word and the second its highest ready word in another
+  // bank, or else the next decode's lowest. on both, words that share their bank with another unwritten word of their
+  // decode go first. the bank comparisons within a decode are made on the slots' registered banks,
+  // beside the candidates, and the picks are one-hot, so a slot's port state is a register of its own
+  logic [CONTEXTS-1:0][SLOTS-1:0][SLOTS-1:0] write_same;
+  logic [CONTEXTS-1:0][SLOTS-1:0]            write_crowded;
+  logic [CONTEXTS-1:0][SLOTS-1:0]            write_low;
+  logic [CONTEXTS-1:0][SLOTS-1:0]            write_other;
+  logic [CONTEXTS-1:0]                       write_first;
+  logic [CONTEXTS-1:0]                       write_second;
+  logic [1:0][ENTRIES-1:0]                   write_choice;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        write_crowded[c][k] = 1'b0;
+        for (int j = 0; j < SLOTS; j++) begin
+          write_same[c][k][j] = j != k && held_bank[c * SLOTS + k] == held_bank[c * SLOTS + j];
+          write_crowded[c][k] = write_crowded[c][k] || (write_same[c][k][j] && held_unwritten[c * SLOTS + j]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic [SLOTS-1:0] candidate;
+      logic [SLOTS-1:0] first_pool;
+      logic [SLOTS-1:0] apart;
+      logic [SLOTS-1:0] second_pool;
+      logic             below;
+      int               ahead;
+      candidate = write_candidate[c*SLOTS +: SLOTS];
+      first_pool = |(candidate & write_crowded[c]) ? candidate & write_crowded[c] : candidate;
+      below = 1'b0;
+      for (int k = 0; k < SLOTS; k++) begin
+        write_low[c][k] = first_pool[k] && !below;
+        below = below || first_pool[k];
+      end
+      for (int k = 0; k < SLOTS; k++) begin
+        apart[k] = candidate[k] && !write_low[c][k] && (write_same[c][k] & write_low[c]) == '0;
+      end
+      second_pool = |(apart & write_crowded[c]) ? apart & write_crowded[c] : apart;
+      below = 1'b0;
+      for (int k = SLOTS - 1; k >= 0; k--) begin
+        write_other[c][k] = second_pool[k] && !below;
+        below = below || second_pool[k];
+      end
+      ahead = 0;
+      for (int j = 0; j < CONTEXTS; j++) begin
+        if (j != c && |write_candidate[j*SLOTS +: SLOTS] && context_older[j][c]) begin
+          ahead++;
+        end
+      end
+      write_first[c] = |candidate && ahead == 0;
+      write_second[c] = |candidate && ahead == 1;
+    end
+    write_choice = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (write_first[c]) begin
+        write_choice[0][c*SLOTS +: SLOTS] = write_low[c];
+        write_choice[1][c*SLOTS +: SLOTS] = write_other[c];
+      end
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int j = 0; j < CONTEXTS; j++) begin
+        if (write_second[c] && write_first[j] && write_other[j] == '0) begin
+          write_choice[1][c*SLOTS +: SLOTS] = write_low[c];
+        end
+      end
+    end
+    for (int t = 0; t < 2; t++) begin
+      write_found[t] = |write_choice[t];
+      write_pick[t] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (write_choice[t][i]) begin
+          write_pick[t] = slot_t'(i);
+        end
+      end
     end
   end
 
@@ -705,9 +811,9 @@ module fecd_writeback
       read_slot <= '0;
       write_slot <= '0;
       read_granted <= '0;
-      write_granted <= '0;
+      write_taken <= '0;
+      write_granted_entry <= '0;
       granted_read_slot <= '0;
-      granted_write_slot <= '0;
     end else begin
       for (int t = 0; t < 2; t++) begin
         read_port[t].valid <= read_found[t];
@@ -716,26 +822,36 @@ module fecd_writeback
         read_age[t] <= context_age[read_pick[t] / pair_t'(SLOTS / 2)];
         read_slot[t] <= read_pick[t];
         write_port[t].valid <= write_found[t];
-        write_port[t].bank <= entry_bank[{write_pick[t], 1'(t)}];
-        write_port[t].address <= entry_address[{write_pick[t], 1'(t)}];
-        write_age[t] <= context_age[write_pick[t] / pair_t'(SLOTS / 2)];
+        write_port[t].bank <= held_bank[write_pick[t]];
+        write_port[t].address <= held_address[write_pick[t]];
+        write_age[t] <= context_age[write_pick[t] / slot_t'(SLOTS)];
         write_slot[t] <= write_pick[t];
       end
       read_granted <= read_grant;
-      write_granted <= write_grant;
+      write_taken <= write_choice;
+      write_granted_entry <= (write_taken[0] & {ENTRIES{write_grant[0]}}) | (write_taken[1] & {ENTRIES{write_grant[1]}});
       granted_read_slot <= read_slot;
-      granted_write_slot <= write_slot;
     end
   end
 
-  // a write's word is final by its request cycle, so the buffer takes it from the slot
+  // a write's word is final by its request cycle, except for a slot that merges its read data in that cycle, whose
+  // word is taken with the data added
   always_comb begin
     for (int t = 0; t < 2; t++) begin
-      write_data[t] = entry_data[{write_slot[t], 1'(t)}];
+      write_data[t] = entry_data[write_slot[t]];
+      if (merging[write_slot[t]]) begin
+        write_data[t] = write_data[t] ^ return_data[write_slot[t][0]];
+      end
     end
   end
 
   // read data returns two cycles after the grant, and the merging slot is found a cycle ahead
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      returning[i] = return_valid[i % 2][1] && return_slot[i % 2][1] == pair_t'(i / 2);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_valid <= '0;
@@ -749,7 +865,7 @@ module fecd_writeback
         return_bank[t] <= {return_bank[t][0], read_port[t].bank};
       end
       for (int i = 0; i < ENTRIES; i++) begin
-        merging[i] <= return_valid[i % 2][1] && return_slot[i % 2][1] == pair_t'(i / 2);
+        merging[i] <= returning[i];
       end
     end
   end
@@ -824,7 +940,7 @@ module fecd_writeback
   // ages are taken as the requests are offered, so they compare without the tick count
   logic [3:0]      port_valid;
   logic [3:0][4:0] port_bank;
-  logic [3:0][3:0] port_age;
+  age_t [3:0]      port_age;
   logic [3:0]      port_yield;
 
   always_comb begin
