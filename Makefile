@@ -38,6 +38,7 @@ help:
 	@echo "make proofs           proofs that the surviving mutants of the sign-off change no output"
 	@echo "make bank-accesses    bank accesses of the workload run by kind, against the function's need"
 	@echo "make power-breakdown  the sign-off's power split by part, unit and threshold voltage"
+	@echo "make stress           the write-back under the heaviest loads, each decode's flight against its bound"
 
 # stamps, renewed only when an input's content changes
 $(STAMPS)/%: FORCE
@@ -345,7 +346,7 @@ SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY := $(SIGNOFF_BUILD).summary
 OWN_CHECKS := scan-check xcheck clock-report rc-correlation check-vt check-floorplan spare-check equiv layout-counts proofs \
-	power-breakdown
+	power-breakdown stress
 
 .PHONY: signoff layout-counts
 
@@ -388,7 +389,7 @@ WRAP_CASES := $(BENCH_BUILD)/cases
 
 .PHONY: bench-assert bench-faults bench-run bench-wrap
 
-ci-function: bench-assert status-mutants gate-mutants
+ci-function: bench-assert stress status-mutants gate-mutants
 
 # every sign-off bench run, with the RTL assertions evaluated
 bench-assert:
@@ -440,6 +441,31 @@ gate-mutants:
 	$(LINE_MUTANTS) --build $(BENCH_BUILD)/gate-mutants $(addprefix --list ,$(sort $(GATE_MUTANTS)))
 	$(LINE_MUTANTS) --build $(BENCH_BUILD)/reset-mutants --list tests/mutants/reset.tsv \
 	  --random-start "$(SIMULATE_RANDOM_START)" --seeds 3
+
+# the write-back under the heaviest loads that the ports allow, with every decode's flight measured against its bound
+# of 62 cycles (doc/verification.rst, Stress runs)
+STRESS_BUILD ?= build/stress
+STRESS_JOBS ?= 8
+STRESS = SIMULATE="$(SIMULATE)" SIMULATE_THREADS=$(BENCH_THREADS) python3 scripts/stress
+
+.PHONY: stress stress-sweep stress-selftest
+
+stress:
+	$(STRESS) --build $(STRESS_BUILD)/rtl
+
+# each load again with 72 other seeds of its errors, outside CI (about 2 minutes with 8 jobs)
+stress-sweep:
+	$(STRESS) --build $(STRESS_BUILD)/sweep --load-seeds 8100 72 --jobs $(STRESS_JOBS)
+
+# with each decode's release held back, the monitor must report a flight beyond the bound
+stress-selftest:
+	rm -rf $(STRESS_BUILD)/late && mkdir -p $(STRESS_BUILD)/late && cp -r rtl design.json $(STRESS_BUILD)/late
+	mkdir -p $(STRESS_BUILD)/late/tb && cp -r tb/models $(STRESS_BUILD)/late/tb
+	patch -p1 --batch -s -d $(STRESS_BUILD)/late -i $(abspath tests/faults/flight_release.patch)
+	$(STRESS) --build $(STRESS_BUILD)/late-run --root $(STRESS_BUILD)/late --loads banked > $(STRESS_BUILD)/late-run.log; \
+	  status=$$?; cat $(STRESS_BUILD)/late-run.log; \
+	  [[ $$status -eq 1 ]] && grep -q 'still in flight' $(STRESS_BUILD)/late-run.log || \
+	  { echo "stress-selftest: FAIL: the run with late releases ended with exit $$status"; exit 1; }
 
 # 9,700 rows through the row number wrap at 9,600, with vectors written to the build folder
 bench-wrap:
