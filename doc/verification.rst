@@ -81,9 +81,9 @@ The RTL asserts that every decode leaves flight by its tick plus 62 cycles, that
 ====================  ============================================================  ==========  ===================================================  ================================
 fault                 change                                                        run         fails at                                             caught in the sign-off by
 ====================  ============================================================  ==========  ===================================================  ================================
-flight_release        flight entry 5 is never released                              workload    fecd_scheduler.sv line 412 (R1, S3)                  make bench-run, line 412
-row_completion        ingress words for bank 3 are never written                    smoke       fecd_buffer.sv line 698 (T2)                         make bench-run, line 698
-bank_access           an egress read is granted in a decode read's bank cycle       workload    fecd_buffer.sv lines 567, 571                        make bench-run, line 571
+flight_release        flight entry 5 is never released                              workload    fecd_scheduler.sv line 555 (R1, S3)                  make bench-run, line 555
+row_completion        ingress words for bank 3 are never written                    smoke       fecd_buffer.sv line 790 (T2)                         make bench-run, line 790
+bank_access           an egress read is granted in a decode read's bank cycle       workload    fecd_buffer.sv lines 656, 660                        make bench-run, line 660
 late_finality         rows become final 3 rows (about one flight) late              smoke       the bench's egress latency bound, at row 0           bench item run/test=smoke
 finality_entry        the finality check overlooks flight entry 5                   finality    the confirmed mask of row 123                        bench item run/test=finality
 ====================  ============================================================  ==========  ===================================================  ================================
@@ -91,6 +91,39 @@ finality_entry        the finality check overlooks flight entry 5               
 Each was seen to fail as listed. The finality run also fails with each of the 16 flight entries left out of the finality check alone, made the same way as finality_entry. With the two late decodes that the run had before, only entries 3 and 6 failed it. In the runs of the first three faults the bench's own checks failed too, later than the assertion (a status counter, ing_ready inside a packet and an egress word).
 
 The whole sign-off plants the same five faults, which signoff/thames_fecd.toml lists as [[fault]], each in a copy of the project. Its bench is built without the RTL assertions, so the three faults that are named by an assertion run their bench run again in the four-state simulator with ``make bench-run RUN=NAME`` in the copy. That run must fail and print the source line of the assertion (the last column). The other two must turn the sign-off bench's item of their run from pass to fail. In build/faults-check/run1 (``signoff run signoff/thames_fecd.toml --only faults -j 2``) all five were caught, and the check took 168 s. The project with its build folders is over 3 GB, so each copy holds the tracked files and the built files of up to 1 MB, about 1.3 GB, and leaves out the 1,853 larger built files, none of which a fault needs. In the first such run (build/faults-check/run1-first) the three assertion faults were not caught, because ``make bench-run`` printed only the summary line of the failed run and not the assertion's line.
+
+Stress runs
+===========
+
+The sign-off runs keep the rows at up to 52 Gb/s with a host that takes every egress word, and they bound the errors of most runs, so the write-back meets fewer words in crowded banks than the ports allow. ``make stress`` (part of ``make ci-function``) runs a second testbench, tests/stress/fecd_stress_tb.sv, on three loads that model/gen_stress.py writes to the build folder. The testbench drives the ingress words as fast as ing_ready takes them, or with a given row spacing, and takes egress words with egr_ready high in 97% of the host cycles (seeded). It checks the port handshakes and counts the packets, but compares no payload. The monitor tests/monitors/flight_monitor.sv, bound into the scheduler, takes the cycle in which each flight entry is set (the tick, cycle 0) and the cycle of its release, fails the run when a decode is still in flight at its tick plus 63 or an entry is set while valid, and prints the flight of every decode from 55 cycles up and the longest (FIGURE flight_max). The RTL assertions are evaluated in the same runs.
+
+======  ================================================================================================================
+load    rows, rate and errors (STATUS_INTERVAL 2, WINDOW 192, 2,400 rows)
+======  ================================================================================================================
+full    rows back to back at the port's full rate, symbol errors at 3% and 4.5% in alternating blocks of 250 rows, and
+        every 7 to 15 rows a codeword that carries a codeword of weight 17 split into 9 errors and 8 other positions on 8
+        words, which the decoder takes as 8 corrections
+paced   rows every 26 cycles (about 45 Gb/s), errors at 4% and 6%, the same weight-17 codewords
+banked  rows at full rate, and every row that is 0 or 1 modulo 4 with exactly 8 errors on real words in 3 data banks.
+        Since every d(c) is 2 modulo 4, these rows share no codeword and every such decode corrects its 8 words
+======  ================================================================================================================
+
+``make stress-sweep`` runs each load again with 72 other seeds of its errors (8100 to 8171), outside CI. Results of run 27, on release 2.1's RTL (git archive of tag v2.1, with ``--root``) and on rtl/:
+
+==========================  ===================================================  ===================================================
+runs                        release 2.1                                          rtl/
+==========================  ===================================================  ===================================================
+make stress                 full 63, paced 63, banked 64 (5 decodes released     full 62, paced 61, banked 61, all pass
+                            at 63, 2 never, their entries set again while
+                            valid), all three fail
+seeds 8100 to 8147 and      full fails 1 of 72, paced 10 of 72 (63 and 64),      216 of 216 pass: flight_max 60 to 62 for full,
+8200 to 8223 (scratch)      banked 68 of 72                                      60 to 62 for paced, 60 and 61 for banked
+make stress-sweep           not run                                              216 of 216 pass, 38 full and 42 paced runs at 62
+make stress, egress seeds   not run                                              all pass, flight_max 61 or 62 (full), 61 (paced),
+1 to 8                                                                           60 or 61 (banked)
+==========================  ===================================================  ===================================================
+
+The figures are the longest flight of a run in cycles after the tick. ``make stress-selftest`` applies tests/faults/flight_release.patch to a copy of the RTL, and the banked load must then fail at the monitor (it did, with flight entry 5 still in flight 63 cycles after its tick). The full and paced loads with their own seeds were chosen because they fail on release 2.1. A bench that drives full rate and a host below 100% was also seen to end with STRESS FAIL on a cut ingress file and on a cycle budget too short for the load.
 
 Other checks
 ============
@@ -261,6 +294,7 @@ Testbench and proofs
 * The proof for mutant 13 holds the syndrome stages' loads against the lane clocks. That the lane words reach nothing else was read from the RTL, not proved.
 * The proof for mutant 24 covers fecd_buffer alone. That upper drives only the write word of its SRAM, and that the SRAM stores a word only with ce_in and we_in, were read from the RTL and the SRAM's simulation model, not proved.
 * Six mutants of the clock gates of release 2.1 survive every run and are not shown to be equivalent (Mutants of the clock gates, tests/mutants/missed.tsv). 29 more are argued to be equivalent from the RTL, without a proof. The reset terms of two gates show only from random register values.
+* The write-back's bound of 62 cycles in flight is not guaranteed by construction (doc/specification.rst, Write-back ports). It rests on the stress runs, in which the longest flight reaches 62 cycles, the bound itself, in most runs of the full and paced loads. A load that crowds the banks more than these can still break it, and the scheduler's assertion and the monitor are then the only checks that see it. The stress bench compares no payload.
 * Only ENGINES = 2 has vectors. The RTL at 3 and 4 engines was run only in unit tests.
 * The model bounds the cycle in which a status header enters the FIFO over about 200 cycles, so a configuration write that falls in that span allows two pairs, and the bench cannot tell which one the RTL took. The config run keeps its writes outside these spans.
 * The STATUS_INTERVAL write of the config run at status packet 5 has 2 cycles of margin on either side in the model, between the latest cycle in which the header of row 95 can enter the FIFO (8 cycles after the row is final) and the earliest for its status header (14 cycles after). The RTL showed about 13 cycles on either side. The config run lists the pairs it expects, so a change of its row timing that moves the write makes the generator fail.
