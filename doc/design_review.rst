@@ -197,5 +197,5 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - W1
      - With ENGINES = 2, rows back to back at the ingress port's full rate and dense errors, a corrected decode was still writing 63 to 65 cycles after its tick. Its last words were found in the last columns of the search, in banks that the decode reads and the ingress took in most cycles after the decision. The write-back's age of 4 bits wrapped at tick + 61, so the late decode then ranked as the youngest and lost its bank to a younger decode, and the scheduler gave its flight entry to a new decode while the entry was valid. The late release then cleared the new decode's entry, which hid that decode from the overlap and finality checks for the rest of its flight.
      - high
-     - The age counts on past 15 for a decode still busy after 16 ticks. The first write port takes the oldest decode's lowest ready word and the second its highest ready word in another bank, or the next decode's lowest, in place of one port for the even and one for the odd slots. A word may be written in the cycle in which its read data returns, one cycle earlier than before (doc/specification.rst, Write-back ports). The bound is not guaranteed by construction, since the decode reads can take one bank in 7 of 12 cycles.
+     - The age counts on past 15 for a decode still busy after 16 ticks. The first write port takes the oldest decode's lowest ready word and the second its highest ready word in another bank, or the next decode's lowest, in place of one port for the even and one for the odd slots, and words of a bank that holds another unwritten word of their decode go first. A word may be written in the cycle in which its read data returns, one cycle earlier than before (doc/specification.rst, Write-back ports). The bound is not guaranteed by construction, since the decode reads can take one bank in 7 of 12 cycles.
      - make stress (three loads, each decode's flight against tick + 62, seen to fail on release 2.1 and with late releases), the scheduler's assertion in every bench run, run 27.

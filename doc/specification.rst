@@ -211,7 +211,7 @@ Over one row period the data banks offer 559 accesses, and the flag banks 70.
 Write-back ports
 ----------------
 
-The write-back holds the words of up to four decodes between search and write, two for each engine, each in one of 8 slots. It has two read ports and two write ports into the data banks, shared by all of them, and each port offers one word a cycle. A word is offered for reading from the cycle in which the search finds it, and for writing from the cycle in which its read data returns, once its decode has committed. A write in that cycle carries the returning data merged in. The first read port serves the even slots and the second the odd slots, since each returns its data to its own slots, and each offers the lowest slot of the oldest decode that has a word to read. The first write port offers the lowest slot of the oldest decode that has a word to write, and the second that decode's highest slot in another bank, or else the lowest slot of the next oldest decode if its bank differs from the first port's.
+The write-back holds the words of up to four decodes between search and write, two for each engine, each in one of 8 slots. It has two read ports and two write ports into the data banks, shared by all of them, and each port offers one word a cycle. A word is offered for reading from the cycle in which the search finds it, and for writing from the cycle in which its read data returns, once its decode has committed. A write in that cycle carries the returning data merged in. The first read port serves the even slots and the second the odd slots, since each returns its data to its own slots, and each offers the lowest slot of the oldest decode that has a word to read. The first write port offers the lowest slot of the oldest decode that has a word to write, and the second that decode's highest slot in another bank, or else the lowest slot of the next oldest decode. On both, a word whose bank holds another unwritten word of its decode goes before the others, as the slots stood in the cycle before, because those banks need more of their free cycles.
 
 Decodes are ranked by their age, the ticks since their own tick. The age counts on past 15 for a decode still busy 16 ticks after its tick, so a late decode never ranks below a younger one. Of two decodes of one age the lower-numbered context goes first. At a bank, the ports' requests follow the same order, and a decode's reads go before its writes.
 

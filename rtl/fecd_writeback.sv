@@ -55,9 +55,9 @@ module fecd_writeback
   localparam int ENTRIES = CONTEXTS * SLOTS;
   localparam int ID_WIDTH = $clog2(ENTRIES);
   localparam int ENGINE_WIDTH = ENGINES > 1 ? $clog2(ENGINES) : 1;
+  localparam logic [ENTRIES-1:0] ODD_SLOTS = {ENTRIES/2{2'b10}};
 
   typedef logic [ID_WIDTH-2:0] pair_t;
-  typedef logic [ID_WIDTH-1:0] slot_t;
   typedef logic [4:0] age_t;
 
   // banks that the ingress has chosen, and with the decode reads taken, for the access cycle
@@ -102,7 +102,6 @@ module fecd_writeback
   age_t [1:0]              read_age;
   age_t [1:0]              write_age;
   pair_t [1:0]             read_slot;
-  slot_t [1:0]             write_slot;
   logic [1:0]              read_granted;
   logic [1:0][ENTRIES-1:0] write_taken;
   logic [ENTRIES-1:0]      write_granted_entry;
@@ -706,7 +705,9 @@ module fecd_writeback
   logic [1:0]                            read_found;
   pair_t [1:0]                           read_pick;
   logic [1:0]                            write_found;
-  slot_t [1:0]                           write_pick;
+  logic [1:0][4:0]                       write_bank;
+  logic [1:0][7:0]                       write_address;
+  age_t [1:0]                            write_order;
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
@@ -725,6 +726,7 @@ module fecd_writeback
   // decode go first. the bank comparisons within a decode are made on the slots' registered banks,
   // beside the candidates, and the picks are one-hot, so a slot's port state is a register of its own
   logic [CONTEXTS-1:0][SLOTS-1:0][SLOTS-1:0] write_same;
+  logic [CONTEXTS-1:0][SLOTS-1:0]            crowded_next;
   logic [CONTEXTS-1:0][SLOTS-1:0]            write_crowded;
   logic [CONTEXTS-1:0][SLOTS-1:0]            write_low;
   logic [CONTEXTS-1:0][SLOTS-1:0]            write_other;
@@ -735,12 +737,24 @@ module fecd_writeback
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       for (int k = 0; k < SLOTS; k++) begin
-        write_crowded[c][k] = 1'b0;
-        for (int j = 0; j < SLOTS; j++) begin
-          write_same[c][k][j] = j != k && held_bank[c * SLOTS + k] == held_bank[c * SLOTS + j];
-          write_crowded[c][k] = write_crowded[c][k] || (write_same[c][k][j] && held_unwritten[c * SLOTS + j]);
+        write_same[c][k][k] = 1'b0;
+        for (int j = k + 1; j < SLOTS; j++) begin
+          write_same[c][k][j] = held_bank[c * SLOTS + k] == held_bank[c * SLOTS + j];
+          write_same[c][j][k] = write_same[c][k][j];
         end
       end
+      for (int k = 0; k < SLOTS; k++) begin
+        crowded_next[c][k] = |(write_same[c][k] & held_unwritten[c*SLOTS +: SLOTS]);
+      end
+    end
+  end
+
+  // a slot's crowding is taken a cycle late, which only delays the order it gives
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_crowded <= '0;
+    end else begin
+      write_crowded <= crowded_next;
     end
   end
 
@@ -793,10 +807,14 @@ module fecd_writeback
     end
     for (int t = 0; t < 2; t++) begin
       write_found[t] = |write_choice[t];
-      write_pick[t] = '0;
+      write_bank[t] = '0;
+      write_address[t] = '0;
+      write_order[t] = '0;
       for (int i = 0; i < ENTRIES; i++) begin
         if (write_choice[t][i]) begin
-          write_pick[t] = slot_t'(i);
+          write_bank[t] = write_bank[t] | held_bank[i];
+          write_address[t] = write_address[t] | held_address[i];
+          write_order[t] = write_order[t] | context_age[i / SLOTS];
         end
       end
     end
@@ -809,7 +827,6 @@ module fecd_writeback
       read_age <= '0;
       write_age <= '0;
       read_slot <= '0;
-      write_slot <= '0;
       read_granted <= '0;
       write_taken <= '0;
       write_granted_entry <= '0;
@@ -822,10 +839,9 @@ module fecd_writeback
         read_age[t] <= context_age[read_pick[t] / pair_t'(SLOTS / 2)];
         read_slot[t] <= read_pick[t];
         write_port[t].valid <= write_found[t];
-        write_port[t].bank <= held_bank[write_pick[t]];
-        write_port[t].address <= held_address[write_pick[t]];
-        write_age[t] <= context_age[write_pick[t] / slot_t'(SLOTS)];
-        write_slot[t] <= write_pick[t];
+        write_port[t].bank <= write_bank[t];
+        write_port[t].address <= write_address[t];
+        write_age[t] <= write_order[t];
       end
       read_granted <= read_grant;
       write_taken <= write_choice;
@@ -838,9 +854,17 @@ module fecd_writeback
   // word is taken with the data added
   always_comb begin
     for (int t = 0; t < 2; t++) begin
-      write_data[t] = entry_data[write_slot[t]];
-      if (merging[write_slot[t]]) begin
-        write_data[t] = write_data[t] ^ return_data[write_slot[t][0]];
+      write_data[t] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (write_taken[t][i]) begin
+          write_data[t] = write_data[t] | entry_data[i];
+        end
+      end
+      if (|(write_taken[t] & merging & ~ODD_SLOTS)) begin
+        write_data[t] = write_data[t] ^ return_data[0];
+      end
+      if (|(write_taken[t] & merging & ODD_SLOTS)) begin
+        write_data[t] = write_data[t] ^ return_data[1];
       end
     end
   end
