@@ -242,6 +242,9 @@ make proofs                    proofs that mutants 13 and 24, which survive the 
 make bench-assert              every bench run with the RTL assertions evaluated
 make bench-faults              deliberate faults that each assertion and the latency bound must catch
 make bench-wrap                9,700 rows through the row number wrap (outside CI)
+make stress                    the stress loads of the write-back, each decode's flight against tick + 62
+                               (``make stress-sweep`` runs 72 other error seeds of each load outside CI, and
+                               ``make stress-selftest`` must fail with late releases)
 make status-mutants            73 mutants of the lines that fill status word 0, each of which a bench run
                                must catch (``make status-mutants-selftest`` adds an equivalent one)
 make gate-mutants              mutants of the clock gates and the banks' write data, each of which a bench
