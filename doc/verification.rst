@@ -182,7 +182,7 @@ The check replaces a mutant whose own proof shows that it changes no output, and
 
 ``scripts/prove_flag_reset --build DIR`` copies fecd_buffer and its submodules to DIR and adds, in every flag bank, a second set of the bank's input registers with upper reset to 1, clocked by the same gated clock. It flags every cycle in which the bank is accessed (bank_enable, which drives the SRAM's ce_in) while the two write words differ. Yosys reads the copy with the clock gates as the testbench's latch model of the ICG cell, and with the clock, the reset, the test enable, every other input and the SRAMs' read data free in every step. ABC's PDR then proves from a start of zeros that no flag is ever raised. It passed in 14 s (build/mutants-s5/proof, an invariant of 27 clauses). upper drives only the top byte of bank_data, the write word of its SRAM, and the SRAM stores a word only in a cycle with ce_in and we_in, so the mutant changes no SRAM content and no output. With ``--damage`` the clock gate of the bank inputs is enabled only in reset, so the reset values reach every write, and the check failed with a counterexample in frame 3 (build/mutants-s5/proof-damage).
 
-With scan_en at 0 the mutant's gate passes the clock in every cycle, so the lane register also loads in the cycles in which its own enable is 0. ``scripts/prove_lane_gate --build DIR`` copies the RTL to DIR and gives each lane register a registered copy of its clock enable, and each engine a flag for a cycle in which its syndrome stage loads (start or collecting, the stage's clock enable) while the lanes of its phase were not clocked in the cycle before. Yosys reads the whole block with the clock gates as the testbench's latch model of the ICG cell, scan_en and test_mode at 0, the clock and the reset free in every step, the SRAMs' read data free, and the scheduler's inputs and slot checks (slot_open, slot_clean, slot_overlap) free, which only adds behaviour. What is left of the model's cone is 207 flip-flops, and ABC's PDR proves from a start of zeros that neither flag is ever raised, in 105 s with an invariant of 4,953 clauses (build/proofs/lane-gate, make proofs). In every cycle in which a syndrome stage loads, the lanes that it takes were therefore clocked at the edge before, and a lane register clocked in every cycle holds the same word there. The lane words reach only the engines' syndrome stages (read from fecd_crossbar, thames_fecd and fecd_engine, not proved), so the mutant changes no output while scan_en is 0. With ``--damage`` the lanes take the enable of the cycle before, and the check failed with a counterexample in frame 67 after 25 s (build/proofs/lane_gate-damage, make proofs-selftest). ``make proofs`` runs both proofs, and ``make signoff`` runs it among its own checks. ``make proofs-selftest`` runs both damaged copies, which must end with a counterexample.
+With scan_en at 0 the mutant's gate passes the clock in every cycle, so the lane register also loads in the cycles in which its own enable is 0. ``scripts/prove_lane_gate --build DIR`` copies the RTL to DIR and gives each lane register a registered copy of its clock enable, and each engine a flag for a cycle in which its syndrome stage loads (start or collecting, the stage's clock enable) while the lanes of its phase were not clocked in the cycle before. Yosys reads the whole block with the clock gates as the testbench's latch model of the ICG cell, scan_en and test_mode at 0, the clock and the reset free in every step, the SRAMs' read data free, and the scheduler's inputs and slot checks (slot_open, slot_clean, slot_overlap) free, which only adds behaviour. What is left of the model's cone is 207 flip-flops, and ABC's PDR proves from a start of zeros that neither flag is ever raised, in 105 s with an invariant of 4,953 clauses on release 2.0's RTL (build/proofs/lane-gate, make proofs). On release 2.1's RTL it stayed undecided after its limit of 600 s, and on release 2.2's RTL it was proved in 523 s with 7,045 clauses (run 27). In every cycle in which a syndrome stage loads, the lanes that it takes were therefore clocked at the edge before, and a lane register clocked in every cycle holds the same word there. The lane words reach only the engines' syndrome stages (read from fecd_crossbar, thames_fecd and fecd_engine, not proved), so the mutant changes no output while scan_en is 0. With ``--damage`` the lanes take the enable of the cycle before, and the check failed with a counterexample in frame 67 after 25 s (build/proofs/lane_gate-damage, make proofs-selftest). ``make proofs`` runs both proofs, and ``make signoff`` runs it among its own checks. ``make proofs-selftest`` runs both damaged copies, which must end with a counterexample.
 
 Two earlier forms of the proof for mutant 13 stayed undecided. Each had the mutant's lane register beside the real one and a flag for a syndrome stage that loads while the two differ. With nothing cut, the cone had 15,519 latches, and ABC's PDR had not decided it after 600 s, nor after 1,500 s with signal correspondence applied first (build/mutants-s5/lane). With the scheduler's inputs free the cone still held 5,264 flip-flops, most of them the lane words and syndromes, and PDR had not decided it after 900 s (a scratch run that was not kept). The check on the clock enables alone leaves the data out of the cone.
 

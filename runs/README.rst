@@ -250,6 +250,15 @@ Each row is one run that decided something. WNS is the worst setup slack at the 
      - 0
      - 15,639 cells, die 54,679
      - 26-release.rst
+   * - 27
+     - release 2.2, the write-back's flight under dense errors; stress runs fail on release 2.1 and pass on the changed write-back; ``make signoff`` on a clean checkout of 793eb22: SIGNOFF PASS, power target and lane reach missed (listed)
+     - +10.3
+     - 0
+     - +9.8
+     - n/a (peak 88.5%)
+     - 0
+     - 16,125 cells, die 54,970
+     - 27-write-back-flight.rst
 
 Release comparisons
 ===================

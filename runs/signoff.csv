@@ -2,19 +2,19 @@ name,figure,value
 thames_fecd,bench_overlap_stalls,2
 thames_fecd,bench_passes_per_codeword,1.909
 thames_fecd,bench_payload_gbps,52.05
-thames_fecd,cell_area_um2,15638.9
-thames_fecd,core_area_um2,52623.8
-thames_fecd,die_area_um2,54679.2
+thames_fecd,cell_area_um2,16125
+thames_fecd,core_area_um2,52907.9
+thames_fecd,die_area_um2,54970.1
 thames_fecd,excepted_endpoints,316
 thames_fecd,exceptions,11
-thames_fecd,hold_slack_ns,0.009608
+thames_fecd,hold_slack_ns,0.009803
 thames_fecd,max_delays_ns,0.714
 thames_fecd,period_ns,0.714
-thames_fecd,power_mw,87.9559
-thames_fecd,setup_slack_ns,0.015185
-thames_fecd,synth_cells,92923
-thames_fecd,timed_endpoints,51894
-thames_fecd,wire_length_um,1.15663e+06
+thames_fecd,power_mw,88.8861
+thames_fecd,setup_slack_ns,0.010339
+thames_fecd,synth_cells,97777
+thames_fecd,timed_endpoints,52366
+thames_fecd,wire_length_um,1.25171e+06
 thames_fecd-eco,bench_overlap_stalls,2
 thames_fecd-eco,bench_passes_per_codeword,1.909
 thames_fecd-eco,bench_payload_gbps,52.05
