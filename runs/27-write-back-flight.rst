@@ -91,4 +91,4 @@ power, workload at TT                      87.96 mW              88.89 mW
 
 The change costs 4,854 synthesized cells, 486 um2 of cell area, 4.9 ps of setup slack and 0.93 mW, and the stage slacks show the clock tree stage 5.1 ps short of zero, which the routing stage and the ECO stage recovered. ``make ci`` on a clean clone of 793eb22 passed in 41 min 19 s beside the sign-off.
 
-Not run in this run: ``make spare-check-selftest``, ``make check-selftest`` and ``make bench-faults`` (the sign-off's faults check planted the five faults, and all were caught). The power of the change was not split by ``make power-breakdown`` into parts beyond its total.
+After the sign-off, ``make check-selftest`` (5 of 5 bad inputs caught) and ``make spare-check-selftest`` (the damaged layout ended with exit 1) passed on the release build, and ``make bench-faults`` saw all five faults on rtl/, as the sign-off's faults check did. The power of the change was not split by ``make power-breakdown`` into parts beyond its total.
