@@ -113,13 +113,14 @@ banked  rows at full rate, and every row that is 0 or 1 modulo 4 with exactly 8 
 ==========================  ===================================================  ===================================================
 runs                        release 2.1                                          rtl/
 ==========================  ===================================================  ===================================================
-make stress                 full 63, paced 63, banked 64 (5 decodes released     full 62, paced 61, banked 61, all pass
+make stress                 full 63, paced 63, banked 64 (5 decodes released     full 62, paced 62, banked 61, all pass
                             at 63, 2 never, their entries set again while
                             valid), all three fail
-seeds 8100 to 8147 and      full fails 1 of 72, paced 10 of 72 (63 and 64),      216 of 216 pass: flight_max 60 to 62 for full,
-8200 to 8223 (scratch)      banked 68 of 72                                      60 to 62 for paced, 60 and 61 for banked
-make stress-sweep           not run                                              216 of 216 pass, 38 full and 42 paced runs at 62
-make stress, egress seeds   not run                                              all pass, flight_max 61 or 62 (full), 61 (paced),
+seeds 8100 to 8147 and      full fails 1 of 72, paced 10 of 72 (63 and 64),      ``--load-seeds 8200 24``: 72 of 72 pass, 11 full and
+8200 to 8223 (scratch)      banked 68 of 72                                      17 paced runs at 62
+make stress-sweep           not run                                              216 of 216 pass, 43 full and 54 paced runs at 62,
+                                                                                 none of banked above 61
+make stress, egress seeds   not run                                              all pass, flight_max 61 or 62 (full), 62 (paced),
 1 to 8                                                                           60 or 61 (banked)
 ==========================  ===================================================  ===================================================
 

@@ -72,7 +72,7 @@ Own checks: scan-check, xcheck, clock-report, check-vt, check-floorplan, spare-c
 figure                                     release 2.1 (run 26)  release 2.2 (run 27)
 =========================================  ====================  ====================
 sign-off verdict                           SIGNOFF PASS          SIGNOFF PASS
-longest flight, make stress                63, 63, 64 (fail)     62, 61, 61
+longest flight, make stress                63, 63, 64 (fail)     62, 62, 61
 setup, hold (sign-off)                     +15.2 ps, +9.6 ps     +10.3 ps, +9.8 ps
 shift setup, slow corner                   not compared          +280.4 ps
 stage slacks, placed, clock tree, routed   not compared          +20.0, -5.1, +6.0 ps (ECO stage +5.8)
