@@ -178,7 +178,9 @@ The egress has 1,903 registers (683 egress_core, 1,119 egress_fifo and 101 clk_h
 
 The lane reach comes from the bank read's timing. The bank read leaves 714 ps less 21.0 ps of clock uncertainty, 26.5 ps of setup and 239.8 ps of memory access, which is about 400 ps for the wire and the 6-way select at the slow corner (run 12, with the memory's derate). Both the memories and the lane registers are behind clock gates, so a lane path pays the full skew cap of 60 ps, and the placement estimate overstates its slack by up to the 55 ps placement margin. That leaves 285 ps at placement. On the placed layout of run 12 the worst path into each of the 512 lane bits is fitted by 146 ps plus 0.50 ps per um of Manhattan distance from the memory pin to the register, at placement estimates. The 146 ps are the three levels of the select, so timing allows 278 um from pin to register. The rd_out pins lie in the lowest 18.2 um of each bank, so a south bank's pins lie up to 42.0 um deep in its channel and 6.3 um from the channel's centre line. A bit 229 um from its farthest mouth is then at most 278 um from its farthest pin. Up to release 1.4 the placement margin was 50 ps and the lane reach 240 um.
 
-The release layouts of releases 1.3 and 2.0 pass every rule. On the placed layout of release 2.0 the lane bits stand at most 227.86 um from the farthest mouth of their channels, 12.1 um inside release 1.3's lane reach of 240 um and 1.1 um inside the present 229 um, against 234.94 um in release 1.3. Release 2.1 misses the lane reach: on its placed layout 13 bits of g_phase[0].g_lane[0] stand up to 237.43 um and 9 bits of g_phase[2].g_lane[1] up to 235.27 um from their farthest mouths, because timing-driven placement of the gated netlist pulls these north-bank lanes toward the engines in the south half of the band (run 26). Its bank reads meet timing at sign-off, and signoff/pending lists the miss (lane_reach), which ``make check-floorplan`` then reports without failing.
+The release layouts of releases 1.3 and 2.0 pass every rule. On the placed layout of release 2.0 the lane bits stand at most 227.86 um from the farthest mouth of their channels, 1.1 um inside the lane reach of 229 um, against 234.94 um in release 1.3 (then inside its reach of 240 um). On release 2.2's placed layout one bit of g_phase[2].g_lane[1] stands 229.48 um from its farthest mouth (run 27), because timing-driven placement of the gated netlist pulls the north-bank lanes toward the engines in the south half of the band. The bank reads meet timing at sign-off, and signoff/pending lists the miss in its lane_reach row.
+
+The lane_reach row opens with the lanes that it waives, each with its figure (g_phase[2].g_lane[1] up to 229.48 um). The check reports such a lane without failing only while its farthest bit lies within that figure. It fails on any other lane beyond the reach, on a named lane beyond its figure, on a named lane that meets the reach, and on a row that opens with no lane.
 
 ========================================  =========================  =========================  ============
 rule                                      run 20 (release 1.3)       run 24 (release 2.0)       bound
@@ -189,7 +191,7 @@ of the east end
 lane bits beyond the reach                none, the worst 234.94 um  none, the worst 227.86 um  0
 ========================================  =========================  =========================  ============
 
-``make check-selftest`` moves one lane register of the north banks to the southeast corner of the band, 345.86 um from the farthest mouth of its channels, and expects the check to fail.
+``make check-selftest`` moves the first register of a north-bank lane to the southeast corner of the band, about 346 um from the farthest mouth of its channels, and expects the check to fail. It does so for g_phase[0].g_lane[0] with no pending list and with signoff/pending, and for g_phase[2].g_lane[1], which the lane_reach row names, with signoff/pending. It also runs the unchanged layout with a lane_reach row that names no lane, and with one that names g_phase[1].g_lane[0], which meets the reach, and expects both to fail.
 
 
 Spare cells

@@ -304,7 +304,7 @@ Layout
 ------
 
 * The router still steps long nets between layers. The nets over 80 um carry a median of 39 cuts per 100 um on release 1.4's layout (90th percentile 96, make net-lengths on the patched layout of run 22), mostly track changes of the detailed router where its guide stays on one layer. Keeping a quarter of the tracks out of global routing did not pay, and the flow does not use it (run 19). This was not measured again on release 2.0.
-* Two lane registers of release 2.1 stand up to 237.43 um from the farthest mouth of their banks' channels, beyond the 229 um that the bank read's timing allows with the 55 ps placement margin (doc/floorplan.rst, Unit placement check), while release 2.0 met the reach by 1.1 um. The bank reads meet timing, and signoff/pending lists the miss. Regions that hold the lanes near their bank rows were not tried.
+* One lane register of release 2.2 (g_phase[2].g_lane[1].lane_word[58]) stands 229.48 um from the farthest mouth of its banks' channels, beyond the 229 um that the bank read's timing allows with the 55 ps placement margin (doc/floorplan.rst, Unit placement check), while release 2.0 met the reach by 1.1 um. The bank reads meet timing, and signoff/pending lists the miss for that lane up to that figure. Regions that hold the lanes near their bank rows were not tried.
 * Global placement arranges the units differently from one layout to the next with nearly the same inputs. Trial layouts of release 2.0 that differed only in their wire values or in one setting of the setup repair ended placement between -4.7 and +48.3 ps (run 23), and the release layout was taken from the best of them. A change that moves placement can lose 20 ps or more.
 * The margins move from one layout to the next: release 2.0 derives 45, 10 and 5 ps against the 55, 25 and 5 ps that it was built with, and its clock tree stage ended short of its margin.
 * The spare plan's check models release 1.4's change from signatures of simulation and with the AO22 and XOR2 forms alone, and 380 registers in the bank rows' pin channels stand beyond the reach of every spare group (doc/floorplan.rst, Planning check).
