@@ -232,7 +232,7 @@ returned word and the FIFO's staged word stuck at 1
 write-back job row and entry, pending words, anchors,          read only after the event that loads them (a job, a walk, a search start) or
 context start, without their reset terms                       overwritten whole before a search reads them
 write-back clean, commit and decision counters stuck at 1      outside the enable the increment is zero
-egress request row and request count without their reset      discard is true from the second cycle of a reset, which lasts at least two edges,
+egress request row and request count without their reset       discard is true from the second cycle of a reset, which lasts at least two edges,
 terms                                                          and the drain state reloads both from sent_*
 scheduler clean ring stuck at 1                                with the clock running every cycle, each bit keeps its own select, as before
 scheduler clean ring without its reset term                    each clean bit is cleared as its row completes, and is read only for rows
