@@ -39,6 +39,7 @@ help:
 	@echo "make bank-accesses    bank accesses of the workload run by kind, against the function's need"
 	@echo "make power-breakdown  the sign-off's power split by part, unit and threshold voltage"
 	@echo "make stress           the write-back under the heaviest loads, each decode's flight against its bound"
+	@echo "make host-stall       ingress wait after a host stall of egress at 50 Gb/s, at several stall lengths"
 
 # stamps, renewed only when an input's content changes
 $(STAMPS)/%: FORCE
@@ -466,6 +467,17 @@ stress-selftest:
 	  status=$$?; cat $(STRESS_BUILD)/late-run.log; \
 	  [[ $$status -eq 1 ]] && grep -q 'still in flight' $(STRESS_BUILD)/late-run.log || \
 	  { echo "stress-selftest: FAIL: the run with late releases ended with exit $$status"; exit 1; }
+
+# ingress wait after one host stall of egress at 50 Gb/s, at 35 start times for each length, outside CI (about 2
+# minutes); a stall of up to 8 row times must cost the ingress no wait (doc/interface.rst, Throughput and latency)
+HOST_STALL_BUILD ?= build/host-stall
+HOST_STALL_JOBS ?= 4
+
+.PHONY: host-stall
+
+host-stall:
+	SIMULATE="$(SIMULATE)" SIMULATE_THREADS=1 python3 scripts/host_stall --build $(HOST_STALL_BUILD) \
+	  --rows-of-stall 0 7 8 9 10 11 13 --hold-rows 8 --jobs $(HOST_STALL_JOBS)
 
 # 9,700 rows through the row number wrap at 9,600, with vectors written to the build folder
 bench-wrap:

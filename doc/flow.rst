@@ -245,6 +245,8 @@ make bench-wrap                9,700 rows through the row number wrap (outside C
 make stress                    the stress loads of the write-back, each decode's flight against tick + 62
                                (``make stress-sweep`` runs 72 other error seeds of each load outside CI, and
                                ``make stress-selftest`` must fail with late releases)
+make host-stall                ingress wait after one host stall of egress at 50 Gb/s, failing when a stall
+                               of up to 8 row times makes the ingress wait (outside CI)
 make status-mutants            73 mutants of the lines that fill status word 0, each of which a bench run
                                must catch (``make status-mutants-selftest`` adds an equivalent one)
 make gate-mutants              mutants of the clock gates and the banks' write data, each of which a bench

@@ -126,6 +126,11 @@ make stress, egress seeds   not run                                             
 
 The figures are the longest flight of a run in cycles after the tick. ``make stress-selftest`` applies tests/faults/flight_release.patch to a copy of the RTL, and the banked load must then fail at the monitor (it did, with flight entry 5 still in flight 63 cycles after its tick). The full and paced loads with their own seeds were chosen because they fail on release 2.1. A bench that drives full rate and a host below 100% was also seen to end with STRESS FAIL on a cut ingress file and on a cycle budget too short for the load.
 
+Host stall
+==========
+
+``make host-stall``, outside CI, runs a third testbench, tests/stall/fecd_stall_tb.sv, on 800 rows that model/gen_stall.py writes at a symbol error rate of 1e-2. The bench offers a row every 16.64 ns (50 Gb/s) and holds egr_ready low for one stall of 7 to 13 row times, at 35 start times for each length, or for none, and counts the cycles in which the ingress waits. It checks the handshakes and the packet counts, with the flight monitor of the stress runs bound in, and compares no payload. The target fails on any wait before the stall and when a stall of up to 8 row times makes the ingress wait, the limit of the interface description (Throughput and latency). In run 28 no stall of up to 8 row times made it wait, and 4 of the 35 stalls of 9 row times did, for up to 3 cycles.
+
 Other checks
 ============
 

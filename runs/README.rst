@@ -259,6 +259,15 @@ Each row is one run that decided something. WNS is the worst setup slack at the 
      - 0
      - 16,125 cells, die 54,970
      - 27-write-back-flight.rst
+   * - 28
+     - RTL simulation of release 2.2, ingress wait after one host stall of egress at 50 Gb/s (make host-stall)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28-host-stall.rst
 
 Release comparisons
 ===================
