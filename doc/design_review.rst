@@ -86,7 +86,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - S6
      - The egress header reads the flag words of its own row. The flag ring holds 384 rows, so with 29 rows waiting for egress, row m + 384 could clear row m's flags before row m left.
      - medium
-     - A new row r starts only when row r - 384 has left egress, which leaves 13 rows of egress slack instead of 29.
+     - A new row r starts only when row r - 384 has left egress, which leaves 13 row slots beyond the live rows and the row being written, instead of 29. Rows that wait to complete and final rows whose packet has not left egress also take them (interface description, Throughput and latency).
      - Bench run backpressure.
    * - T1
      - Finality judged on the actual completion of row m + 370 let row 40 become final at cycle 9654, while frame 603, sampled before that completion, still started codeword 218 = 40 + 178 at cycle 9656.

@@ -501,7 +501,7 @@ run 20, units placed by timing             317.0 ps    30.3 ps     196.3 ps    2
 
 Against the stock tree at the same entry and flow, placing the memory gates takes 10 ps off the insertion delay at the slow corner, 19% of the hold buffers and 8 ps off the leaf slew, with the same skew. Against build/pdnfix the tree is 41 ps later and has 20 ps more skew at the slow corner, and the hold buffers nearly double. Most of those hold buffers stood on scan links between two clock nets, and the chains stitched again by clock net in run 12 leave 1,178 (see Scan). Both corner-entry layouts lose most of the skew in routing, which adds 31 to 36 ps where build/pdnfix gained 11 ps. At the tree stage the stock tree reads 310.9 to 333.8 ps at the corner against 283.1 to 307.0 ps in build/pdnfix, but the two also differ in their wire values and setup margins, so the share of the corner entry is not known.
 
-The final layout of run 12 ends the ECO stage with +17.1 ps of setup and +10.0 ps of hold in the flow's own timing. Its whole sign-off passes, with these figures:
+The final layout of run 12 ends the ECO stage with +17.1 ps of setup and +10.0 ps of hold in the flow's own timing. The sign-off command gives SIGNOFF PASS on it, with these figures:
 
 =====================================================  ==============  ==========
 figure                                                 value           limit

@@ -107,7 +107,7 @@ bits     field
 59..40   0
 39..32   WINDOW, as the register holds it after the clamp to 4..192
 31..16   STATUS_INTERVAL
-15..0    row packets sent since the core reset, modulo 65,536
+15..0    row packets sent since the core reset, those lost in a host reset included, modulo 65,536
 =======  ================================================================================
 
 Both values are sampled in the cycle in which the status header enters the egress FIFO, together with the counters. A write changes its register 2 core cycles after its word is accepted, and a write to another address or a dropped configuration packet changes neither. Release 1.3 gives 0 in bits 39..16, and since WINDOW is never below 4, a nonzero bits 39..32 tells the host that the block is release 1.4 or later.

@@ -35,7 +35,7 @@ Transfers
 
 Both data ports use the usual valid/ready handshake. A word moves in a cycle in which valid and ready are both high. A source that raises valid holds the word and valid until it moves. ing_ready does not depend on ing_valid or on the data of the same cycle.
 
-ing_ready is low while the core domain is in reset and while the next row has no free slot (row r may start only when row r - 384 has left egress). It is otherwise high. The slot condition can only start between packets, since the next row changes only when a row packet ends, so ing_ready never drops inside a packet unless the core reset is asserted. A configuration write waits for a free row slot like a row packet. A source that offers a word in every cycle sees a packet accepted in consecutive cycles.
+ing_ready is low while the core domain is in reset and while the next row has no free slot (row r may start only when row r - 384 has left egress). It is otherwise high, and it rises 3 cycles after the cycle in which row r - 384 leaves egress. The slot condition can only start between packets, since the next row changes only when a row packet ends, so ing_ready never drops inside a packet unless the core reset is asserted. A configuration write waits for a free row slot like a row packet. A source that offers a word in every cycle sees a packet accepted in consecutive cycles.
 
 egr_valid is low while the host domain is in reset. egr_last marks the last word of every egress packet.
 
@@ -67,7 +67,7 @@ address     register          bits   reset value  function
 0x01        STATUS_INTERVAL   15..0  64           row packets between status packets; 0 sends none; below 3 the status packets take egress below 50 Gb/s
 ==========  ================  =====  ===========  ======================================================================
 
-A write to another address is accepted and ignored. A write changes its register 2 core cycles after its word is accepted. A new WINDOW value applies from the first frame whose window is sampled at least 4 cycles after the write is accepted. A new STATUS_INTERVAL applies to the row packets that follow the write's arrival at the egress, which is within 8 core cycles of acceptance. The registers have no read address. From release 1.4, word 0 of every status packet carries both of them, so a host can see whether a write took effect; release 1.3 gives 0 in those bits.
+A write to another address is accepted and ignored. A write changes its register 2 core cycles after its word is accepted. A WINDOW write accepted in cycle k applies from the first frame f with 16f - 9 >= k. A new STATUS_INTERVAL applies to the row packets that follow the write's arrival at the egress, which is within 8 core cycles of acceptance. The registers have no read address. From release 1.4, word 0 of every status packet carries both of them, so a host can see whether a write took effect; release 1.3 gives 0 in those bits.
 
 Egress packets
 ==============
@@ -89,7 +89,7 @@ bits     field
 63..60   1
 59..45   confirmed mask, bit 45 + c for column c (see the specification, Finality and egress)
 44..16   0
-15..0    row sequence number: rows sent since the core reset, modulo 65,536
+15..0    row sequence number: row packets sent before this one since the core reset, modulo 65,536
 =======  ===================================================================================
 
 Status packet:
@@ -113,12 +113,12 @@ bits     field
 59..40   0
 39..32   WINDOW, as the register holds it after the clamp to 4..192
 31..16   STATUS_INTERVAL
-15..0    row packets sent since the core reset, modulo 65,536
+15..0    row packets sent since the core reset, those lost in a host reset included, modulo 65,536
 =======  ================================================================================
 
 Release 1.3 gives 0 in bits 39..16. WINDOW and STATUS_INTERVAL are those of the registers in the cycle in which the status header enters the egress FIFO, the cycle in which the counters are sampled.
 
-The counters start at 0 at a core reset and wrap (32 bits, 16 for dropped packets). A decode counts as started at its tick. Its outcome counts in the cycle in which its write-back finishes, at most 62 cycles after the tick, and a corrected decode adds its corrected symbols at the same time. An overlap stall counts at its tick. All counters are sampled in the cycle in which the status header enters the egress FIFO. A status packet follows the row packet that brings the count of row packets since the last status packet (or since reset) to STATUS_INTERVAL or more. The count matters when STATUS_INTERVAL is lowered below it, in which case the status packet follows the next row packet.
+The counters start at 0 at a core reset and wrap (32 bits, 16 for dropped packets). A decode counts as started at its tick. Its outcome counts in the last cycle of its flight, which the specification gives for each outcome (Slots and engines), and a corrected decode adds its corrected symbols at the same time. An overlap stall counts at its tick. A dropped packet counts in cycle k + 1, where k is the cycle in which the word that decides the drop is accepted. That word is a header of another type, a row header with ing_last, a configuration header without ing_last, a word with ing_last before the last word of a row packet, or the last word of a row packet without ing_last. All counters are sampled in the cycle in which the status header enters the egress FIFO, and a status packet holds every count made in an earlier cycle. A status packet follows the row packet that brings the count of row packets since the last status packet (or since reset) to STATUS_INTERVAL or more. The count matters when STATUS_INTERVAL is lowered below it, in which case the status packet follows the next row packet.
 
 Rows leave in row order, from row 0 after a core reset, with no gap except the rows that a host reset discards. The row sequence number counts discarded rows too, so a gap shows in it.
 
@@ -148,4 +148,4 @@ A reset of one domain alone behaves as the specification describes under Clocks,
 Throughput and latency
 ======================
 
-A row is sent on egress no earlier than the completion of row r + 370, so the first row leaves only after 371 rows have arrived. With rows arriving at 50 Gb/s, one row packet leaves for each row that arrives, and egress holds the rate until the host stalls it for longer than 13 rows.
+A row is sent on egress no earlier than the completion of row r + 370, so the first row leaves only after 371 rows have arrived. With rows arriving at 50 Gb/s, one row packet leaves for each row that arrives, and a host stall of up to 8 row times (133 ns) costs the ingress no wait. A longer stall holds ing_ready low between packets until egress has caught up. With a source that keeps its row schedule, a stall of 9 row times made the ingress wait up to 3 cycles in all, one of 10 row times 24 to 47 cycles and one of 13 row times 166 to 198 cycles, over 35 start times (make host-stall, run 28).

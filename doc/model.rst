@@ -34,4 +34,4 @@ model/gen_cases.py         writes the test vectors in tests/cases
 Limits
 ======
 
-The status bounds rest on three plausible release timings, not on a proof, so an RTL with unusual release times could fall just outside them. The known-zero anchor case and the syndrome set S0 = 0, S1 to S15 = 1 show only in the counters, because the zipper code repairs the payload through the partner codewords either way. Only the vectors for ENGINES = 3 are committed.
+The model applies a WINDOW write accepted in cycle k from the first frame f with 16f - 12 >= k, where the interface description gives 16f - 9 >= k. The config run's write of WINDOW = 40, accepted in cycle 16f - 11, therefore applies a frame earlier in the RTL than in the model, and the run passes, so its expected status counters do not tell the two frames apart. The status bounds rest on three plausible release timings, not on a proof, so an RTL with unusual release times could fall just outside them. The known-zero anchor case and the syndrome set S0 = 0, S1 to S15 = 1 show only in the counters, because the zipper code repairs the payload through the partner codewords either way. Only the vectors for ENGINES = 2 are committed.

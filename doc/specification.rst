@@ -32,7 +32,7 @@ Rows, numbering and rates
 
 Rows are numbered from 0 in the order in which they complete after a core reset. Row numbers are kept modulo 9,600, which is a multiple of 400, 384 and 8, so the bank map and the flag ring below are exact at the wrap. Every comparison of two row numbers is made on their difference modulo 9,600, which never exceeds 400 in normal operation.
 
-At 50 Gb/s a row of 832 payload bits arrives every 16.64 ns, which is 23.3 clk_core cycles. An ingress row packet occupies 16 cycles (a header and 15 words), so the ingress port alone could carry 78 Gb/s. An egress row packet is a header and 13 words, 14 ns at 1.0 GHz or 19.6 clk_core cycles, so egress bounds sustained throughput at 59 Gb/s.
+At 50 Gb/s a row of 832 payload bits arrives every 16.64 ns, which is 23.3 clk_core cycles. An ingress row packet occupies 16 cycles (a header and 15 words), so the ingress port alone could carry 72.8 Gb/s. An egress row packet is a header and 13 words, 14 ns at 1.0 GHz or 19.6 clk_core cycles, so egress bounds sustained throughput at 59 Gb/s.
 
 Cycles and frames
 =================
@@ -52,7 +52,7 @@ Decoding schedule
 Window
 ------
 
-The window for frame f holds the rows from N(f) - W + 1 to N(f), and never a row below 0. W is the WINDOW register (4 to 192 rows, reset value 192), sampled together with N(f). A short window forces repeated decodes of the same codewords, which is how the overlap rule below is exercised.
+The window for frame f holds the rows from N(f) - W + 1 to N(f), and never a row below 0. W is the WINDOW register (4 to 192 rows, reset value 192) as it stands in cycle 16f - 7. A short window forces repeated decodes of the same codewords, which is how the overlap rule below is exercised.
 
 Sweeps
 ------
@@ -87,16 +87,27 @@ E        U(s)
 
 With four engines, engine q always serves phase q. With fewer, a served tick goes to the lowest-numbered engine that is free, that is, whose last decode started at least 16 cycles before the tick. With three engines the unserved phase moves down by one at each sweep, so every codeword is decoded in three of every four sweeps. A served tick that finds no free engine stays empty. With three engines this happens only in the first frame of a sweep in which the unserved phase moves from 0 to 3, and with two engines in the first frame of some sweeps.
 
-A slot starts a decode of codeword n, its row, unless one of the following holds, in which case it stays empty:
+A slot at tick t starts a decode of codeword n, its row, unless one of the following holds, in which case it stays empty:
 
 * the phase is unserved or no engine is free;
 * the row is outside the window;
 * codeword n is marked clean;
-* a decode of a codeword that overlaps n is in flight at the tick (an overlap stall).
+* a decode of a codeword that overlaps n was in flight in cycle t - 6, or starts at tick t - 4 (an overlap stall).
 
 The conditions are taken in the order listed, and an overlap stall is counted only when none of the earlier ones holds.
 
-Two codewords overlap when they share a word: they are the same codeword, or their row numbers differ by one of the 15 values of d(c). A decode is in flight from its tick until the write-back has written all of its corrections and anchor flags. In flight lasts at most 62 cycles, because corrections and anchors are written at most 48 cycles after the decode's last read (its tick plus 14).
+Two codewords overlap when they share a word: they are the same codeword, or their row numbers differ by one of the 15 values of d(c). A decode that starts at tick t is in flight from cycle t through the cycle in which the write-back has written the last of its corrections and anchor flags. That is cycle t + 62 at the latest, 48 cycles after its last read in cycle t + 14. The last cycle in flight follows the outcome (Outcomes):
+
+============================  ====================  ===============================================================
+outcome                       last cycle in flight  cause
+============================  ====================  ===============================================================
+clean                         t + 21 to t + 23      its two flag writes, each a cycle later when an ingress flag
+                                                    clear takes its flag bank in the same cycle
+uncorrectable, miscorrected   t + 50                the decision
+corrected                     t + 53 to t + 62      the last corrected word written (Write-back ports)
+============================  ====================  ===============================================================
+
+Ingress clears a row's two flag words in two consecutive cycles, and the clears of whole rows start at least 15 cycles apart, so at most two of a clean decode's flag writes wait. Clears of dropped row packets can come closer together and delay it further. The clean bit of row n is set at the end of cycle t + 18, so a slot with tick t + 24 or later finds codeword n marked clean.
 
 Reads
 -----
@@ -153,7 +164,7 @@ Row m is final from the first frame f with N(f) at least m + 370, once no decode
 
 Frame f is the first frame with 16f - 8 at or after the completion cycle of row m + 370. The last decode that can touch row m starts at tick 16f - 4 and leaves flight by cycle 16f + 58, so row m is final by cycle 16f + 59 and never before cycle 16f. From the cycle in which row m is final, its header needs flag word A of every row among m and m + d(c) that no earlier header since the core reset has read: 16 reads for rows 0 to 7, 6 for rows 8 to 17, 5 for rows 18 and 19, and one (row m + 178) from row 20 on. The reads are made in order, one a cycle, and each is served last in its flag bank. Flag banks hold no decode reads, and in any 16 cycles ingress clears and the flag writes of clean codewords take at most 3 cycles of one flag bank and 6 of all three, since a row clears two words in different banks, and a clean codeword writes two while the two engines start at most two decodes in 16 cycles. r reads are therefore granted within S(r) cycles, where S(1) = 4, S(r) = r + 6 for up to 10 reads and S(r) = r + 12 for up to 16. The header enters the egress FIFO in the cycle after the last grant, and its write pointer reaches the port through two synchronizer stages and the port register in at most 3 host cycles (5 core cycles). While the host takes every word offered, the header of row m's packet is therefore offered on the egress port no earlier than cycle 16f and no later than S(r) + 6 cycles after the row is final (cycle 16f + 69 from row 20 on), or S(r) + 9 cycles after the host took the last word of the packet before it (13 cycles from row 20 on), whichever is later. The second bound adds 3 core cycles for the read pointer to cross back when the header waits for room in a full FIFO. The data reads of the packet before, served last in their banks, can delay that packet's last word, but they delay the host's taking of it by as much, so they add nothing to either bound.
 
-A new row r may start only when row r - 384 has left egress. The buffer therefore holds the 370 live rows, the row being written and up to 13 rows waiting for egress. The data banks could hold 29 waiting rows, but the flag ring of 384 rows limits the wait, because the egress header reads the flag words of its own row.
+A new row r may start only when row r - 384 has left egress. Of the 384 row slots, 370 hold the live rows and one the row being written. The other 13 also hold the rows that wait to complete, 64 cycles after their last word, and final rows until their packet has left egress, so the host can stall egress for fewer than 13 row times before ingress waits (interface description, Throughput and latency). The data banks could hold 29 waiting rows, but the flag ring of 384 rows limits the wait, because the egress header reads the flag words of its own row.
 
 The row packet header carries the confirmed mask: bit c is set when the symbols of column c are anchored, that is, when the flag bits of row m or those of row m + d(c) are set. All flag bits of a row are equal, since a row's flag words are only ever cleared or set whole, and they no longer change once the row's codeword has left the window. The egress therefore reads flag word A of each row once and keeps the clean bits of rows m to m + 178 in a register.
 
@@ -243,9 +254,9 @@ clk_core runs at 1.4 GHz (714 ps) and clocks everything except the host side of 
 
 Each domain has its own reset (rst_core_n, rst_host_n), asserted asynchronously and released through a reset synchronizer (fecd_reset_sync). Only the reset synchronizers use asynchronous-reset flops. All other registers reset synchronously. ing_ready and egr_valid are gated by the asynchronously asserted output of their own domain's reset synchronizer, so no port accepts or offers a transfer while its logic is in reset.
 
-A core reset alone clears every core register: the buffer holds nothing valid, row numbers restart at 0, counters clear and the configuration registers return to their reset values. The egress FIFO is emptied. A row or status packet that the host side is sending is completed with zero words and egr_last, so the host keeps its framing. egr_valid then stays low until a packet from the restarted core is available.
+A core reset alone clears every core register: the buffer holds nothing valid, row numbers restart at 0, counters clear and the configuration registers return to their reset values. The egress FIFO is emptied. A row or status packet that the host side is sending is completed with zero words and egr_last, so the host keeps its framing. Up to 4 words of the packet, the word on the port when rst_core_n falls included, still leave before the zeros, because the host side reads the FIFO until the core's run state has crossed its synchronizer. egr_valid then stays low until a packet from the restarted core is available.
 
-A host reset alone clears the host side and empties the egress FIFO. The packets in the FIFO are lost. The core egress restarts the packet it was writing from its header once the host reset has ended, and holds the following rows until then, so ingress can stall during a long host reset. Decoding continues.
+A host reset alone clears the host side and empties the egress FIFO, which holds 16 words. The packets in the FIFO are lost. The core egress restarts the packet it was writing from its header once the host reset has ended, and holds the following rows until then, so ingress can stall during a long host reset. Decoding continues.
 
 There are two modes. In func, scan_en and test_mode are 0. In shift, scan_en and test_mode are 1 and both clocks run at 100 MHz on their own ports. Scan is full mux-D scan with 32 chains, each within one clock domain, stitched by placement and stitched again once the clock tree is built, so that the flip-flops of each last clock net follow one another. The reset synchronizers are bypassed in test mode. Clock gates are ICG cells behind fecd_clock_gate, with their test enable on scan_en. Gating covers each engine stage, each SRAM, each bank queue and the crossbar lanes. An SRAM's clock runs only in cycles with an access, because its Liberty view charges 2.7 pJ a cycle at the clock pin (3.8 mW ungated at 1.4 GHz) against the 1.5 mW that the drop budget assumes. Register groups that load rarely have gates of their own as well (Power).
 

@@ -292,7 +292,7 @@ Testbench and proofs
 * The egress latency bound is derived from the specification, and the RTL meets it without a cycle to spare in the rows that are final last.
 * The bench takes cycle 16f + 59 as the cycle in which a row is final, since the ports do not show when its last decode leaves flight. Headers of rows with no decode in flight were taken 11 to 12 cycles after cycle 16f (finality run), which is all the allowance that the bound gives after finality from row 20 on (S(1) + 8 = 12 at the take). A row whose last decode leaves flight at cycle 16f + 58, and whose flag read then waits in its bank, would show whether the RTL keeps to the bound there. No run makes one on a row that the bound from the packet before does not cover, so that case is not checked.
 * The late clean codewords of the finality run were found by a search with the model over the gaps between rows, and are listed in the generator. A change to the row timing or the schedule moves their ticks. The generator then fails, because it requires all 16 ticks.
-* The bench allows up to 4 words of a packet cut by a core reset to be the expected words before the zeros, a figure taken from the two-stage synchronizer and the output register, since the specification gives no count.
+* The bench allows up to 4 words of a packet cut by a core reset to be the expected words before the zeros, as the specification gives (Clocks, resets and modes). The core_reset run's cut packet has 3 of them, so no run reaches the bound.
 * The wrap run runs outside sign-off, and the row sequence number of the egress header (modulo 65,536) does not wrap in any run.
 * The run core_reset +host_pause holds clk_host low for about 11 ns. The specification gives clk_host only as 1.0 GHz and neither allows nor excludes a stopped host clock. The run stands for a host clock so much slower than clk_core that a short core reset falls between two host edges.
 * core_reset +host_pause is an extra run, so at a release the mutants check counts 27 of 30 without it.
@@ -300,8 +300,10 @@ Testbench and proofs
 * The proof for mutant 13 holds the syndrome stages' loads against the lane clocks. That the lane words reach nothing else was read from the RTL, not proved.
 * The proof for mutant 24 covers fecd_buffer alone. That upper drives only the write word of its SRAM, and that the SRAM stores a word only with ce_in and we_in, were read from the RTL and the SRAM's simulation model, not proved.
 * Six mutants of the clock gates of release 2.1 survive every run and are not shown to be equivalent (Mutants of the clock gates, tests/mutants/missed.tsv). 29 more are argued to be equivalent from the RTL, without a proof. The reset terms of two gates show only from random register values.
-* The write-back's bound of 62 cycles in flight is not guaranteed by construction (doc/specification.rst, Write-back ports). It rests on the stress runs, in which the longest flight reaches 62 cycles, the bound itself, in most runs of the full and paced loads. A load that crowds the banks more than these can still break it, and the scheduler's assertion and the monitor are then the only checks that see it. The stress bench compares no payload.
+* The write-back's bound, that every decode leaves flight by cycle tick + 62, is not guaranteed by construction (doc/specification.rst, Write-back ports). It rests on the stress runs, in which the longest flight reaches 62 cycles, the bound itself, in most runs of the full and paced loads. A load that crowds the banks more than these can still break it, and the scheduler's assertion and the monitor are then the only checks that see it. The stress bench compares no payload.
+* No assertion holds a clean decode's release to cycle tick + 23. The range of the specification (Slots and engines) was read from the RTL for whole rows only, and dropped row packets can bring flag clears closer together.
 * Only ENGINES = 2 has vectors. The RTL at 3 and 4 engines was run only in unit tests.
+* The model applies a WINDOW write 3 cycles later than the interface description (doc/model.rst, Limits). The config run's write of WINDOW = 40 falls in those 3 cycles, and the run passes with the RTL applying it a frame earlier than the model, so its checks do not tell the two frames apart.
 * The model bounds the cycle in which a status header enters the FIFO over about 200 cycles, so a configuration write that falls in that span allows two pairs, and the bench cannot tell which one the RTL took. The config run keeps its writes outside these spans.
 * The STATUS_INTERVAL write of the config run at status packet 5 has 2 cycles of margin on either side in the model, between the latest cycle in which the header of row 95 can enter the FIFO (8 cycles after the row is final) and the earliest for its status header (14 cycles after). The RTL showed about 13 cycles on either side. The config run lists the pairs it expects, so a change of its row timing that moves the write makes the generator fail.
 

@@ -2,7 +2,7 @@
 Run 25: where release 2.0's power goes
 ======================================
 
-Release 2.0 signs off at 96.0 mW, the sign-off's power_mw on the workload run at the typical corner (run 24). This run splits that figure and sets the measures of release 2.1 against its parts. The breakdown is ``make power-breakdown POWER_SIGNOFF=...`` on the power folder of run 24's sign-off, which holds the power of every instance (power/instances.tsv), the workload's activity and the final netlist. The bank accesses come from ``make bank-accesses``, a monitor bound into the RTL on the workload run (tests/monitors).
+Release 2.0 measures 96.0 mW, the sign-off's power_mw on the workload run at the typical corner (run 24). This run splits that figure and sets the measures of release 2.1 against its parts. The breakdown is ``make power-breakdown POWER_SIGNOFF=...`` on the power folder of run 24's sign-off, which holds the power of every instance (power/instances.tsv), the workload's activity and the final netlist. The bank accesses come from ``make bank-accesses``, a monitor bound into the RTL on the workload run (tests/monitors).
 
 .. code-block:: text
 
