@@ -162,7 +162,21 @@ Finality and egress
 
 Row m is final from the first frame f with N(f) at least m + 370, once no decode in flight touches row m (codeword m or any codeword m + d(c)). No decode of frame f or later touches it, because codeword m + 178 has then left the window. Egress sends rows in order, each as a row packet with columns 0 to 12. A row leaves egress when its last data word enters the egress FIFO.
 
-Frame f is the first frame with 16f - 8 at or after the completion cycle of row m + 370. The last decode that can touch row m starts at tick 16f - 4 and leaves flight by cycle 16f + 58, so row m is final by cycle 16f + 59 and never before cycle 16f. From the cycle in which row m is final, its header needs flag word A of every row among m and m + d(c) that no earlier header since the core reset has read: 16 reads for rows 0 to 7, 6 for rows 8 to 17, 5 for rows 18 and 19, and one (row m + 178) from row 20 on. The reads are made in order, one a cycle, and each is served last in its flag bank. Flag banks hold no decode reads, and in any 16 cycles ingress clears and the flag writes of clean codewords take at most 3 cycles of one flag bank and 6 of all three, since a row clears two words in different banks, and a clean codeword writes two while the two engines start at most two decodes in 16 cycles. r reads are therefore granted within S(r) cycles, where S(1) = 4, S(r) = r + 6 for up to 10 reads and S(r) = r + 12 for up to 16. The header enters the egress FIFO in the cycle after the last grant, and its write pointer reaches the port through two synchronizer stages and the port register in at most 3 host cycles (5 core cycles). While the host takes every word offered, the header of row m's packet is therefore offered on the egress port no earlier than cycle 16f and no later than S(r) + 6 cycles after the row is final (cycle 16f + 69 from row 20 on), or S(r) + 9 cycles after the host took the last word of the packet before it (13 cycles from row 20 on), whichever is later. The second bound adds 3 core cycles for the read pointer to cross back when the header waits for room in a full FIFO. The data reads of the packet before, served last in their banks, can delay that packet's last word, but they delay the host's taking of it by as much, so they add nothing to either bound.
+Frame f is the first frame with 16f - 8 at or after the completion cycle of row m + 370. The last decode that can touch row m starts at tick 16f - 4 and leaves flight by cycle 16f + 58, so row m is final by cycle 16f + 59 and never before cycle 16f. From the cycle in which row m is final, its header needs flag word A of every row among m and m + d(c) that no earlier header since the core reset has read: 16 reads for rows 0 to 7, 6 for rows 8 to 17, 5 for rows 18 and 19, and one (row m + 178) from row 20 on. The reads are made in order, one a cycle, and each is served last in its flag bank. Flag banks hold no decode reads, and in any 16 cycles ingress clears and the flag writes of clean codewords take at most 3 cycles of one flag bank and 6 of all three, since a row clears two words in different banks, and a clean codeword writes two while the two engines start at most two decodes in 16 cycles. r reads are therefore granted within S(r) cycles of the first one reaching the bank port, where S(1) = 4, S(r) = r + 6 for up to 10 reads and S(r) = r + 12 for up to 16.
+
+While the host takes every word offered, the header of a row that waits only for its finality takes these steps:
+
+========================================================================  ==================
+step                                                                      core cycles
+========================================================================  ==================
+from the last cycle in flight of the last decode that touches row m to    4 or 5
+the first cycle in which the scheduler's finality register has moved on
+to the egress's first flag read request                                   2
+from that request to the header's FIFO write, for r reads                 6 to S(r) + 5
+from the FIFO write to the cycle in which the port offers the header      6 or 7
+========================================================================  ==================
+
+The finality check shares its comparison with the slot checks and waits a cycle in some positions of the frame. A request reaches the bank port 2 cycles after it is made, and the header enters the FIFO 4 cycles after the grant of its last read. The FIFO's write pointer changes at the end of the cycle after the write, and the port offers the header from the fourth clk_host edge after that change, 3 to 4 host cycles later with the wait for the first edge included. The header of row m's packet is therefore offered on the egress port no earlier than cycle 16f and no later than S(r) + 19 cycles after the last cycle in flight of the last decode that touches row m (cycle 16f + 81 from row 20 on, since that decode leaves flight by cycle 16f + 58), or S(r) + 16 cycles after the cycle in which the host took the last word of the packet before it (20 cycles from row 20 on), whichever is later. The second bound covers a header that waits for room in the FIFO. The host read that frees the room comes at least one host cycle before the host takes the last word of the packet before, and the read pointer crosses back and the room is registered in 5 cycles, after which the request is made and the chain above runs from it. The data reads of the packet before, served last in their banks, can delay that packet's last word, but they delay the host's taking of it by as much, so they add nothing to either bound.
 
 A new row r may start only when row r - 384 has left egress. Of the 384 row slots, 370 hold the live rows and one the row being written. The other 13 also hold the rows that wait to complete, 64 cycles after their last word, and final rows until their packet has left egress, so the host can stall egress for fewer than 13 row times before ingress waits (interface description, Throughput and latency). The data banks could hold 29 waiting rows, but the flag ring of 384 rows limits the wait, because the egress header reads the flag words of its own row.
 

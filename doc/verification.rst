@@ -67,7 +67,7 @@ bits     check
 
 The model lists every pair that the registers hold while the status header can enter the FIFO (tests/cases/README.rst, Status bounds). In the current vectors every status packet has one pair, so the check is exact. A run fails when registers.mem is missing, holds fewer lines than egress.mem has status packets or lacks its end mark, and when a run with status packets ends without a status header checked. The core_reset run shows the reset values 192 and 64 after the core reset, where the stream before it had written 50 and 16.
 
-Every run also checks the egress latency bound of the specification (Finality and egress) on every row packet. The header of row m is taken no earlier than cycle 16f, where f is the first frame with 16f - 8 at or after the completion of row m + 370. It is taken no later than S(r) + 8 cycles after cycle 16f + 59, or S(r) + 11 cycles after the host took the last word of the packet before it, whichever is later. S(r) is the specification's grant time of the r flag-word reads of the header (4 cycles for the single read from row 20 on), and the bench adds 2 cycles to the specification's figures because the host takes a word up to one host cycle after it is offered. From row 20 on the bounds are cycle 16f + 71 and 15 cycles after the packet before. The bench takes the completion cycles from the ingress packets it sees accepted. The first packet after a host or core reset, and packets that start within 16 ns of a core reset, are exempt from the upper bound, and the end of a host stall counts as the end of a packet. Every run also checks the reset gating of ing_ready and egr_valid, the handshake rules, egr_last on the last word of every packet, that no control output is unknown after reset, that scan_out is 0, and two watchdogs. Every run except backpressure also checks that ing_ready is high whenever a word is offered outside a core reset, since with a host that never stalls the egress must keep pace with the rows. This check fails when the host reset of the host_reset run is lengthened to 1,500 cycles.
+Every run also checks an egress latency bound, derived from the specification's chain (Finality and egress), on every row packet. The header of row m is taken no earlier than cycle 16f, where f is the first frame with 16f - 8 at or after the completion of row m + 370. It is taken no later than S(r) + 8 cycles after cycle 16f + 59, or S(r) + 11 cycles after the host took the last word of the packet before it, whichever is later. S(r) is the specification's grant time of the r flag-word reads of the header (4 cycles for the single read from row 20 on). From row 20 on the bounds are cycle 16f + 71 and 15 cycles after the packet before, which is tighter than the specification's bound (Known weaknesses). The bench takes the completion cycles from the ingress packets it sees accepted. The first packet after a host or core reset, and packets that start within 16 ns of a core reset, are exempt from the upper bound, and the end of a host stall counts as the end of a packet. Every run also checks the reset gating of ing_ready and egr_valid, the handshake rules, egr_last on the last word of every packet, that no control output is unknown after reset, that scan_out is 0, and two watchdogs. Every run except backpressure also checks that ing_ready is high whenever a word is offered outside a core reset, since with a host that never stalls the egress must keep pace with the rows. This check fails when the host reset of the host_reset run is lengthened to 1,500 cycles.
 
 Assertions in the RTL
 =====================
@@ -289,8 +289,7 @@ Testbench and proofs
 * The known-zero anchor case and the syndrome set S0 = 0, S1 to S15 = 1 show only in the counters, because the zipper code repairs their payload through the partner codewords either way.
 * With two engines a sweep decodes every second row, and the flag bank of a codeword's anchor checks follows n mod 3, so decodes that correct 8 words checked in one bank come at best every third decode, 24 cycles apart. The hazard of review item S3, 8 checks queued in 4 cycles, needs four engines.
 * The egress latency bound holds a row that is final late only when it is the first of a run of late rows, or follows a packet that was on time. Rows that are all late by the same amount are caught at the first row after reset or after an idle egress.
-* The egress latency bound is derived from the specification, and the RTL meets it without a cycle to spare in the rows that are final last.
-* The bench takes cycle 16f + 59 as the cycle in which a row is final, since the ports do not show when its last decode leaves flight. Headers of rows with no decode in flight were taken 11 to 12 cycles after cycle 16f (finality run), which is all the allowance that the bound gives after finality from row 20 on (S(1) + 8 = 12 at the take). A row whose last decode leaves flight at cycle 16f + 58, and whose flag read then waits in its bank, would show whether the RTL keeps to the bound there. No run makes one on a row that the bound from the packet before does not cover, so that case is not checked.
+* The bench's egress latency bound is tighter than the specification's. From row 20 on the specification has the header offered by cycle 16f + 81, or 20 cycles after the host took the last word of the packet before (Finality and egress), and the bench has it taken by cycle 16f + 71, or 15 cycles after that word. The bench takes cycle 16f + 59 as the cycle in which a row is final, since the ports do not show when its last decode leaves flight. A row whose last decode is still in flight after cycle 16f + 46 can therefore be taken after the bench's bound while the RTL keeps the specification's. In make bench-assert the latest header of each run was taken 14 to 22 cycles before the bench's bound from finality and 12 to 20 cycles before its bound from the packet before. Headers of rows with no decode in flight were taken 11 to 12 cycles after cycle 16f (finality run). No run makes a row whose last decode leaves flight near cycle 16f + 58 on a row that the bound from the packet before does not cover, so the end of the specification's bound is not checked.
 * The late clean codewords of the finality run were found by a search with the model over the gaps between rows, and are listed in the generator. A change to the row timing or the schedule moves their ticks. The generator then fails, because it requires all 16 ticks.
 * The bench allows up to 4 words of a packet cut by a core reset to be the expected words before the zeros, as the specification gives (Clocks, resets and modes). The core_reset run's cut packet has 3 of them, so no run reaches the bound.
 * The wrap run runs outside sign-off, and the row sequence number of the egress header (modulo 65,536) does not wrap in any run.
