@@ -236,9 +236,14 @@ Over one row period the data banks offer 559 accesses, and the flag banks 70.
 Write-back ports
 ----------------
 
-The write-back holds the words of up to four decodes between search and write, two for each engine, each in one of 8 slots. It has two read ports and two write ports into the data banks, shared by all of them, and each port offers one word a cycle. A word is offered for reading from the cycle in which the search finds it, and for writing from the cycle in which its read data returns, once its decode has committed. A write in that cycle carries the returning data merged in. The first read port serves the even slots and the second the odd slots, since each returns its data to its own slots, and each offers the lowest slot of the oldest decode that has a word to read. The first write port offers the lowest slot of the oldest decode that has a word to write, and the second that decode's highest slot in another bank, or else the lowest slot of the next oldest decode. On both, a word whose bank holds another unwritten word of its decode goes before the others, as the slots stood in the cycle before, because those banks need more of their free cycles.
+The write-back holds the words of up to two decodes for each engine between search and write, each word in one of 8 slots. It has P pairs of ports into the data banks, shared by all engines, with P = 1 at ENGINES = 2 and P = 2 at 3 and 4. A pair has two read ports and two write ports, and each port offers one word a cycle. A decode that corrects 8 words needs 16 accesses, so a run of such decodes, one at every start, needs half of what the ports offer at every engine count (16 accesses in 8 cycles against 32 at two engines, and in 4 cycles against 32 at four). A word is offered for reading from the cycle in which the search finds it, and for writing from the cycle in which its read data returns, once its decode has committed. A write in that cycle carries the returning data merged in.
 
-Decodes are ranked by their age, the ticks since their own tick. The age counts on past 15 for a decode still busy 16 ticks after its tick, so a late decode never ranks below a younger one. Of two decodes of one age the lower-numbered context goes first. At a bank, the ports' requests follow the same order, and a decode's reads go before its writes.
+Decodes are ranked by their age, the ticks since their own tick, the oldest first. The age counts on past 15 for a decode still busy 16 ticks after its tick, so a late decode never ranks below a younger one. Of two decodes of one age the lower-numbered context goes first. Pair k (k = 0 to P - 1) serves the decode of rank k:
+
+* Its first read port offers the lowest even slot of the decode of rank k among those with an even slot to read, and its second read port the same for the odd slots, since each read port returns its data to slots of its own parity.
+* Its first write port offers the lowest slot of the decode of rank k among those with a word to write, and its second write port that decode's highest slot in another bank, or else the lowest slot of the decode of rank k + P. On both, a word whose bank holds another unwritten word of its decode goes before the others, as the slots stood in the cycle before, because those banks need more of their free cycles.
+
+At a bank, the requests of all ports follow the order of their decodes, and a decode's reads go before its writes.
 
 The 10 cycles of the write-back in the latency table are not guaranteed by construction for every error pattern. With two engines, the decode reads can take one data bank in 7 of 12 consecutive cycles (figure (e) of model/bank_map_proof.py, which enumerates the reads of two phases over two frames), and a decode can find two words of one bank in the last columns of its search, each needing a read and a write after the decision. The write-back's share of those banks then depends on the other decodes and on the ingress, which goes first and takes up to 3 words of a bank in each row. The stress runs of the verification plan (doc/verification.rst, Stress runs) measure the flight of every decode under the heaviest loads that the ports allow, and the RTL asserts that every decode leaves flight by its tick plus 62.
 

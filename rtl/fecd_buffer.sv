@@ -1,6 +1,8 @@
 module fecd_buffer
   import fecd_pkg::*;
-(
+#(
+  parameter int WRITEBACK_PORTS = 2
+) (
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           test_enable,
@@ -25,13 +27,13 @@ module fecd_buffer
   output logic [1:0]                     reserved_valid,
   output logic [1:0][4:0]                reserved_bank,
   output logic [DATA_BANKS-1:0][63:0]    bank_read_data,
-  input  bank_read_t [1:0]               writeback_write,
-  input  logic [1:0][63:0]               writeback_write_data,
-  input  logic [1:0]                     writeback_write_yield,
-  output logic [1:0]                     writeback_write_grant,
-  input  bank_read_t [1:0]               writeback_read,
-  input  logic [1:0]                     writeback_read_yield,
-  output logic [1:0]                     writeback_read_grant,
+  input  bank_read_t [WRITEBACK_PORTS-1:0] writeback_write,
+  input  logic [WRITEBACK_PORTS-1:0][63:0] writeback_write_data,
+  input  logic [WRITEBACK_PORTS-1:0]     writeback_write_yield,
+  output logic [WRITEBACK_PORTS-1:0]     writeback_write_grant,
+  input  bank_read_t [WRITEBACK_PORTS-1:0] writeback_read,
+  input  logic [WRITEBACK_PORTS-1:0]     writeback_read_yield,
+  output logic [WRITEBACK_PORTS-1:0]     writeback_read_grant,
   input  bank_read_t                     flag_request,
   input  logic                           flag_half,
   output logic                           flag_grant,
@@ -52,9 +54,12 @@ module fecd_buffer
   localparam int EGRESS_QUEUE = 4;
   localparam int CLEAR_PORT = 2;
   localparam int FLAG_PORT = 3;
-  localparam int WRITE_PORTS = 6;
-  localparam int READ_PORTS = 3;
-  localparam int EGRESS_PORT = 2;
+  localparam int WRITE_PORTS = 4 + WRITEBACK_PORTS;
+  localparam int READ_PORTS = WRITEBACK_PORTS + 1;
+  localparam int EGRESS_PORT = WRITEBACK_PORTS;
+  localparam int BUSES = 2 + WRITEBACK_PORTS;
+  localparam int SOURCE_WIDTH = $clog2(BUSES);
+  localparam logic [WRITE_PORTS-1:0] DATA_WRITE_PORTS = ~((WRITE_PORTS'(1) << CLEAR_PORT) | (WRITE_PORTS'(1) << FLAG_PORT));
 
   bank_read_t [WRITE_PORTS-1:0]  write_port;
   logic [WRITE_PORTS-1:0]        write_grant;
@@ -587,7 +592,7 @@ module fecd_buffer
   logic [BANKS-1:0]                  bank_enable_next;
   logic [BANKS-1:0]                  bank_write_next;
   logic [BANKS-1:0][7:0]             bank_address_next;
-  logic [DATA_BANKS-1:0][1:0]        bank_source_next;
+  logic [DATA_BANKS-1:0][SOURCE_WIDTH-1:0] bank_source_next;
   logic [BANKS-1:DATA_BANKS]         flag_set_next;
 
   // decode reads, ingress words and clears never meet, and write-back requests that share a bank have yielded to
@@ -600,7 +605,7 @@ module fecd_buffer
       end
       writeback_taken[b] = flag_request.valid && flag_request.bank == 5'(b);
       writeback_granted[b] = writeback_taken[b];
-      for (int p = 0; p < 2; p++) begin
+      for (int p = 0; p < WRITEBACK_PORTS; p++) begin
         writeback_taken[b] = writeback_taken[b] || (writeback_write[p].valid && writeback_write[p].bank == 5'(b));
         writeback_taken[b] = writeback_taken[b] || (writeback_read[p].valid && writeback_read[p].bank == 5'(b));
         writeback_granted[b] = writeback_granted[b] || (writeback_write[p].valid && !writeback_write_yield[p] && writeback_write[p].bank == 5'(b));
@@ -634,7 +639,11 @@ module fecd_buffer
       flag_set_next[b] = bank_write_grant[b][FLAG_PORT];
     end
     for (int b = 0; b < DATA_BANKS; b++) begin
-      bank_source_next[b] = bank_write_grant[b][1] ? 2'd1 : bank_write_grant[b][4] ? 2'd2 : bank_write_grant[b][5] ? 2'd3 : 2'd0;
+      bank_source_next[b] = '0;
+      for (int p = WRITE_PORTS - 1; p > FLAG_PORT; p--) begin
+        bank_source_next[b] = bank_write_grant[b][p] ? SOURCE_WIDTH'(p - 2) : bank_source_next[b];
+      end
+      bank_source_next[b] = bank_write_grant[b][1] ? SOURCE_WIDTH'(1) : bank_source_next[b];
     end
   end
 
@@ -658,13 +667,13 @@ module fecd_buffer
       assert property (@(posedge clk) disable iff (!rst_n) !bank_write_grant[b][CLEAR_PORT] && !bank_write_grant[b][FLAG_PORT]);
     end else begin : g_flag
       assert property (@(posedge clk) disable iff (!rst_n) $onehot0({bank_write_grant[b], bank_read_grant[b]}));
-      assert property (@(posedge clk) disable iff (!rst_n) (bank_write_grant[b] & 6'b110011) == '0);
+      assert property (@(posedge clk) disable iff (!rst_n) (bank_write_grant[b] & DATA_WRITE_PORTS) == '0);
     end
   end
 
   // write data, one bus for each write port that carries words, taken by a bank in its access cycle
   // the ingress word is taken from the pool a cycle after its request, while the pool still holds it
-  logic [3:0][63:0] write_bus;
+  logic [BUSES-1:0][63:0] write_bus;
 
   for (genvar port = 0; port < 2; port++) begin : g_ingress_bus
     logic bus_clk;
@@ -689,7 +698,7 @@ module fecd_buffer
     assign write_bus[port] = word;
   end
 
-  for (genvar port = 0; port < 2; port++) begin : g_writeback_bus
+  for (genvar port = 0; port < WRITEBACK_PORTS; port++) begin : g_writeback_bus
     logic bus_clk;
 
     fecd_clock_gate u_clock_gate (
@@ -747,8 +756,8 @@ module fecd_buffer
     end
 
     if (b < DATA_BANKS) begin : g_data
-      logic [1:0] source;
-      logic       write_cycle;
+      logic [SOURCE_WIDTH-1:0] source;
+      logic                    write_cycle;
 
       always_ff @(posedge input_clk) begin
         if (!rst_n) begin

@@ -16,6 +16,11 @@ package fecd_pkg;
     logic [7:0]  address;
   } bank_read_t;
 
+  // write-back read ports, and as many write ports, two for each pair of engines
+  function automatic int writeback_ports(input int engines);
+    return 2 * ((engines + 1) / 2);
+  endfunction
+
   // d(c), the row distance of virtual column c
   function automatic logic [7:0] column_offset(input logic [3:0] column);
     return 8'(18 + 12 * int'(column) - 4 * (int'(column) % 3));

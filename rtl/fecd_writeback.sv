@@ -33,13 +33,13 @@ module fecd_writeback
   input  logic [1:0][4:0]                       reserved_bank,
   input  logic [DATA_BANKS-1:0][63:0]           read_data,
   input  logic [3:0]                            tick_count,
-  output bank_read_t [1:0]                      write_request,
-  output logic [1:0][63:0]                      write_data,
-  output logic [1:0]                            write_yield,
-  input  logic [1:0]                            write_grant,
-  output bank_read_t [1:0]                      read_request,
-  output logic [1:0]                            read_yield,
-  input  logic [1:0]                            read_grant,
+  output bank_read_t [writeback_ports(ENGINES)-1:0] write_request,
+  output logic [writeback_ports(ENGINES)-1:0][63:0] write_data,
+  output logic [writeback_ports(ENGINES)-1:0]   write_yield,
+  input  logic [writeback_ports(ENGINES)-1:0]   write_grant,
+  output bank_read_t [writeback_ports(ENGINES)-1:0] read_request,
+  output logic [writeback_ports(ENGINES)-1:0]   read_yield,
+  input  logic [writeback_ports(ENGINES)-1:0]   read_grant,
   output bank_read_t                            flag_request,
   output logic                                  flag_half,
   input  logic                                  flag_grant,
@@ -56,6 +56,9 @@ module fecd_writeback
   localparam int ID_WIDTH = $clog2(ENTRIES);
   localparam int ENGINE_WIDTH = ENGINES > 1 ? $clog2(ENGINES) : 1;
   localparam logic [ENTRIES-1:0] ODD_SLOTS = {ENTRIES/2{2'b10}};
+  localparam int PORTS = writeback_ports(ENGINES);
+  localparam int PAIRS = PORTS / 2;
+  localparam int PAIR_WIDTH = PAIRS > 1 ? $clog2(PAIRS) : 1;
 
   typedef logic [ID_WIDTH-2:0] pair_t;
   typedef logic [4:0] age_t;
@@ -96,22 +99,52 @@ module fecd_writeback
     return pick;
   endfunction
 
+  // the same for the decode with rank older decodes that have a candidate
+  function automatic pair_t pick_ranked(input logic [CONTEXTS-1:0][SLOTS/2-1:0] candidate,
+                                        input logic [CONTEXTS-1:0][CONTEXTS-1:0] older, input int rank);
+    pair_t pick;
+    pick = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      int         ahead;
+      logic [1:0] low;
+      ahead = 0;
+      for (int j = 0; j < CONTEXTS; j++) begin
+        if (j != c && |candidate[j] && older[j][c]) begin
+          ahead++;
+        end
+      end
+      low = '0;
+      for (int k = SLOTS / 2 - 1; k >= 0; k--) begin
+        if (candidate[c][k]) begin
+          low = 2'(k);
+        end
+      end
+      if (|candidate[c] && ahead == rank) begin
+        pick = pair_t'(c * SLOTS / 2 + int'(low));
+      end
+    end
+    return pick;
+  endfunction
+
   // state of the shared ports, which every unit reads
-  bank_read_t [1:0]        read_port;
-  bank_read_t [1:0]        write_port;
-  age_t [1:0]              read_age;
-  age_t [1:0]              write_age;
-  pair_t [1:0]             read_slot;
-  logic [1:0]              read_granted;
-  logic [1:0][ENTRIES-1:0] write_taken;
-  logic [ENTRIES-1:0]      write_granted_entry;
-  pair_t [1:0]             granted_read_slot;
-  logic [1:0][1:0]         return_valid;
-  pair_t [1:0][1:0]        return_slot;
-  logic [1:0][1:0][4:0]    return_bank;
-  logic [1:0][63:0]        return_data;
-  logic [ENTRIES-1:0]      returning;
-  logic [ENTRIES-1:0]      merging;
+  bank_read_t [PORTS-1:0]             read_port;
+  bank_read_t [PORTS-1:0]             write_port;
+  age_t [PORTS-1:0]                   read_age;
+  age_t [PORTS-1:0]                   write_age;
+  pair_t [PORTS-1:0]                  read_slot;
+  logic [PORTS-1:0]                   read_granted;
+  logic [PORTS-1:0][ENTRIES-1:0]      write_taken;
+  logic [ENTRIES-1:0]                 write_granted_entry;
+  logic [ENTRIES-1:0]                 granted_entry;
+  pair_t [PORTS-1:0]                  granted_read_slot;
+  logic [PORTS-1:0][1:0]              return_valid;
+  pair_t [PORTS-1:0][1:0]             return_slot;
+  logic [PORTS-1:0][1:0][4:0]         return_bank;
+  logic [PORTS-1:0][63:0]             return_data;
+  logic [PAIRS-1:0][ENTRIES-1:0]      returning_from;
+  logic [ENTRIES-1:0]                 returning;
+  logic [ENTRIES-1:0]                 merging;
+  logic [ENTRIES-1:0][PAIR_WIDTH-1:0] merge_pair;
   logic [ENGINE_WIDTH-1:0] flag_engine;
   logic                    flag_taken;
   logic [ENGINE_WIDTH-1:0] flag_taken_engine;
@@ -505,11 +538,18 @@ module fecd_writeback
       for (int i = 0; i < 2 * SLOTS; i++) begin
         pair_t pair;
         pair = pair_t'((BASE + i) / 2);
-        recent_read[i] = read_granted[i % 2] && granted_read_slot[i % 2] == pair;
+        recent_read[i] = 1'b0;
+        for (int k = 0; k < PAIRS; k++) begin
+          recent_read[i] = recent_read[i] || (read_granted[2 * k + i % 2] && granted_read_slot[2 * k + i % 2] == pair);
+        end
         recent_write[i] = write_granted_entry[BASE + i];
         offered[i] = recent_read[i] || recent_write[i];
-        offered[i] = offered[i] || (read_port[i % 2].valid && read_slot[i % 2] == pair);
-        offered[i] = offered[i] || write_taken[0][BASE + i] || write_taken[1][BASE + i];
+        for (int k = 0; k < PAIRS; k++) begin
+          offered[i] = offered[i] || (read_port[2 * k + i % 2].valid && read_slot[2 * k + i % 2] == pair);
+        end
+        for (int t = 0; t < PORTS; t++) begin
+          offered[i] = offered[i] || write_taken[t][BASE + i];
+        end
       end
     end
 
@@ -559,7 +599,7 @@ module fecd_writeback
           word_address <= unit_address[i];
           word <= allocate_virtual[i] ? search_virtual_mask[e] : search_real_mask[e];
         end else begin
-          word <= word ^ return_data[i % 2];
+          word <= word ^ return_data[2 * merge_pair[BASE + i] + i % 2];
         end
       end
 
@@ -699,25 +739,36 @@ module fecd_writeback
     end
   end
 
-  // two reads and two writes for all units, offered afresh every cycle. a read port serves the even or the odd slots,
-  // since each merges its own return data
-  logic [1:0][CONTEXTS-1:0][SLOTS/2-1:0] read_class;
-  logic [1:0]                            read_found;
-  pair_t [1:0]                           read_pick;
-  logic [1:0]                            write_found;
-  logic [1:0][4:0]                       write_bank;
-  logic [1:0][7:0]                       write_address;
-  age_t [1:0]                            write_order;
+  // a pair of reads and a pair of writes for every two engines, shared by all units and offered afresh every cycle.
+  // pair k serves the decode of rank k, the oldest first. a read port serves the even or the odd slots, since each
+  // merges its own return data
+  logic [PORTS-1:0][CONTEXTS-1:0][SLOTS/2-1:0] read_class;
+  logic [PORTS-1:0]                            read_found;
+  pair_t [PORTS-1:0]                           read_pick;
+  logic [PORTS-1:0]                            write_found;
+  logic [PORTS-1:0][4:0]                       write_bank;
+  logic [PORTS-1:0][7:0]                       write_address;
+  age_t [PORTS-1:0]                            write_order;
 
   always_comb begin
-    for (int t = 0; t < 2; t++) begin
+    for (int t = 0; t < PORTS; t++) begin
       for (int c = 0; c < CONTEXTS; c++) begin
         for (int k = 0; k < SLOTS / 2; k++) begin
-          read_class[t][c][k] = read_candidate[c * SLOTS + 2 * k + t];
+          read_class[t][c][k] = read_candidate[c * SLOTS + 2 * k + t % 2];
         end
       end
-      read_found[t] = |read_class[t];
-      read_pick[t] = pick_oldest(read_class[t], context_older);
+      if (t < 2) begin
+        read_found[t] = |read_class[t];
+        read_pick[t] = pick_oldest(read_class[t], context_older);
+      end else begin
+        int holders;
+        holders = 0;
+        for (int c = 0; c < CONTEXTS; c++) begin
+          holders += int'(|read_class[t][c]);
+        end
+        read_found[t] = holders > t / 2;
+        read_pick[t] = pick_ranked(read_class[t], context_older, t / 2);
+      end
     end
   end
 
@@ -730,9 +781,8 @@ module fecd_writeback
   logic [CONTEXTS-1:0][SLOTS-1:0]            write_crowded;
   logic [CONTEXTS-1:0][SLOTS-1:0]            write_low;
   logic [CONTEXTS-1:0][SLOTS-1:0]            write_other;
-  logic [CONTEXTS-1:0]                       write_first;
-  logic [CONTEXTS-1:0]                       write_second;
-  logic [1:0][ENTRIES-1:0]                   write_choice;
+  logic [CONTEXTS-1:0][PORTS-1:0]            write_rank;
+  logic [PORTS-1:0][ENTRIES-1:0]             write_choice;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -788,24 +838,27 @@ module fecd_writeback
           ahead++;
         end
       end
-      write_first[c] = |candidate && ahead == 0;
-      write_second[c] = |candidate && ahead == 1;
-    end
-    write_choice = '0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (write_first[c]) begin
-        write_choice[0][c*SLOTS +: SLOTS] = write_low[c];
-        write_choice[1][c*SLOTS +: SLOTS] = write_other[c];
+      for (int r = 0; r < PORTS; r++) begin
+        write_rank[c][r] = |candidate && ahead == r;
       end
     end
-    for (int c = 0; c < CONTEXTS; c++) begin
-      for (int j = 0; j < CONTEXTS; j++) begin
-        if (write_second[c] && write_first[j] && write_other[j] == '0) begin
-          write_choice[1][c*SLOTS +: SLOTS] = write_low[c];
+    write_choice = '0;
+    for (int k = 0; k < PAIRS; k++) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (write_rank[c][k]) begin
+          write_choice[2 * k][c*SLOTS +: SLOTS] = write_low[c];
+          write_choice[2 * k + 1][c*SLOTS +: SLOTS] = write_other[c];
+        end
+      end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        for (int j = 0; j < CONTEXTS; j++) begin
+          if (write_rank[c][k + PAIRS] && write_rank[j][k] && write_other[j] == '0) begin
+            write_choice[2 * k + 1][c*SLOTS +: SLOTS] = write_low[c];
+          end
         end
       end
     end
-    for (int t = 0; t < 2; t++) begin
+    for (int t = 0; t < PORTS; t++) begin
       write_found[t] = |write_choice[t];
       write_bank[t] = '0;
       write_address[t] = '0;
@@ -832,7 +885,7 @@ module fecd_writeback
       write_granted_entry <= '0;
       granted_read_slot <= '0;
     end else begin
-      for (int t = 0; t < 2; t++) begin
+      for (int t = 0; t < PORTS; t++) begin
         read_port[t].valid <= read_found[t];
         read_port[t].bank <= entry_bank[{read_pick[t], 1'(t)}];
         read_port[t].address <= entry_address[{read_pick[t], 1'(t)}];
@@ -845,26 +898,36 @@ module fecd_writeback
       end
       read_granted <= read_grant;
       write_taken <= write_choice;
-      write_granted_entry <= (write_taken[0] & {ENTRIES{write_grant[0]}}) | (write_taken[1] & {ENTRIES{write_grant[1]}});
+      write_granted_entry <= granted_entry;
       granted_read_slot <= read_slot;
+    end
+  end
+
+  always_comb begin
+    granted_entry = '0;
+    for (int t = 0; t < PORTS; t++) begin
+      granted_entry = granted_entry | (write_taken[t] & {ENTRIES{write_grant[t]}});
     end
   end
 
   // a write's word is final by its request cycle, except for a slot that merges its read data in that cycle, whose
   // word is taken with the data added
   always_comb begin
-    for (int t = 0; t < 2; t++) begin
+    for (int t = 0; t < PORTS; t++) begin
       write_data[t] = '0;
       for (int i = 0; i < ENTRIES; i++) begin
         if (write_taken[t][i]) begin
           write_data[t] = write_data[t] | entry_data[i];
         end
       end
-      if (|(write_taken[t] & merging & ~ODD_SLOTS)) begin
-        write_data[t] = write_data[t] ^ return_data[0];
-      end
-      if (|(write_taken[t] & merging & ODD_SLOTS)) begin
-        write_data[t] = write_data[t] ^ return_data[1];
+      for (int r = 0; r < PORTS; r++) begin
+        logic [ENTRIES-1:0] source;
+        for (int i = 0; i < ENTRIES; i++) begin
+          source[i] = merge_pair[i] == PAIR_WIDTH'(r / 2);
+        end
+        if (|(write_taken[t] & merging & source & (r % 2 == 1 ? ODD_SLOTS : ~ODD_SLOTS))) begin
+          write_data[t] = write_data[t] ^ return_data[r];
+        end
       end
     end
   end
@@ -872,8 +935,41 @@ module fecd_writeback
   // read data returns two cycles after the grant, and the merging slot is found a cycle ahead
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      returning[i] = return_valid[i % 2][1] && return_slot[i % 2][1] == pair_t'(i / 2);
+      returning[i] = 1'b0;
+      for (int k = 0; k < PAIRS; k++) begin
+        returning_from[k][i] = return_valid[2 * k + i % 2][1] && return_slot[2 * k + i % 2][1] == pair_t'(i / 2);
+        returning[i] = returning[i] || returning_from[k][i];
+      end
     end
+  end
+
+  // the pair whose read port returns a slot's data, where there are several
+  if (PAIRS > 1) begin : g_merge_pair
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        merge_pair <= '0;
+      end else begin
+        for (int i = 0; i < ENTRIES; i++) begin
+          for (int k = 0; k < PAIRS; k++) begin
+            if (returning_from[k][i]) begin
+              merge_pair[i] <= PAIR_WIDTH'(k);
+            end
+          end
+        end
+      end
+    end
+
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_check
+      logic [PAIRS-1:0] sources;
+
+      for (genvar k = 0; k < PAIRS; k++) begin : g_source
+        assign sources[k] = returning_from[k][i];
+      end
+
+      assert property (@(posedge clk) disable iff (!rst_n) $onehot0(sources));
+    end
+  end else begin : g_single_pair
+    assign merge_pair = '0;
   end
 
   always_ff @(posedge clk) begin
@@ -883,7 +979,7 @@ module fecd_writeback
       return_bank <= '0;
       merging <= '0;
     end else begin
-      for (int t = 0; t < 2; t++) begin
+      for (int t = 0; t < PORTS; t++) begin
         return_valid[t] <= {return_valid[t][0], read_grant[t]};
         return_slot[t] <= {return_slot[t][0], read_slot[t]};
         return_bank[t] <= {return_bank[t][0], read_port[t].bank};
@@ -894,7 +990,7 @@ module fecd_writeback
     end
   end
 
-  for (genvar t = 0; t < 2; t++) begin : g_return
+  for (genvar t = 0; t < PORTS; t++) begin : g_return
     logic        return_clk;
     logic [63:0] word;
 
@@ -962,23 +1058,23 @@ module fecd_writeback
 
   // of two write-back requests for one bank the older decode goes first, and a decode's reads before its writes
   // ages are taken as the requests are offered, so they compare without the tick count
-  logic [3:0]      port_valid;
-  logic [3:0][4:0] port_bank;
-  age_t [3:0]      port_age;
-  logic [3:0]      port_yield;
+  logic [2*PORTS-1:0]      port_valid;
+  logic [2*PORTS-1:0][4:0] port_bank;
+  age_t [2*PORTS-1:0]      port_age;
+  logic [2*PORTS-1:0]      port_yield;
 
   always_comb begin
-    for (int t = 0; t < 2; t++) begin
+    for (int t = 0; t < PORTS; t++) begin
       port_valid[t] = read_port[t].valid;
       port_bank[t] = read_port[t].bank;
       port_age[t] = read_age[t];
-      port_valid[2 + t] = write_port[t].valid;
-      port_bank[2 + t] = write_port[t].bank;
-      port_age[2 + t] = write_age[t];
+      port_valid[PORTS + t] = write_port[t].valid;
+      port_bank[PORTS + t] = write_port[t].bank;
+      port_age[PORTS + t] = write_age[t];
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 2 * PORTS; i++) begin
       port_yield[i] = 1'b0;
-      for (int j = 0; j < 4; j++) begin
+      for (int j = 0; j < 2 * PORTS; j++) begin
         logic ahead;
         ahead = port_age[j] > port_age[i] || (port_age[j] == port_age[i] && j < i);
         if (j != i && port_valid[j] && port_bank[j] == port_bank[i] && ahead) begin
@@ -990,8 +1086,8 @@ module fecd_writeback
 
   assign read_request = read_port;
   assign write_request = write_port;
-  assign read_yield = port_yield[1:0];
-  assign write_yield = port_yield[3:2];
+  assign read_yield = port_yield[PORTS-1:0];
+  assign write_yield = port_yield[2*PORTS-1:PORTS];
 
   // scheduler and counters
   always_comb begin

@@ -21,6 +21,8 @@ module thames_fecd
   output logic [31:0] scan_out
 );
 
+  localparam int WRITEBACK_PORTS = writeback_ports(ENGINES);
+
   logic rst_n;
   logic host_rst_n;
 
@@ -135,13 +137,13 @@ module thames_fecd
   logic [1:0]                      reserved_valid;
   logic [1:0][4:0]                 reserved_bank;
   logic [DATA_BANKS-1:0][63:0]     read_data;
-  bank_read_t [1:0]                writeback_write;
-  logic [1:0][63:0]                writeback_write_data;
-  logic [1:0]                      writeback_write_yield;
-  logic [1:0]                      writeback_write_grant;
-  bank_read_t [1:0]                writeback_read;
-  logic [1:0]                      writeback_read_yield;
-  logic [1:0]                      writeback_read_grant;
+  bank_read_t [WRITEBACK_PORTS-1:0] writeback_write;
+  logic [WRITEBACK_PORTS-1:0][63:0] writeback_write_data;
+  logic [WRITEBACK_PORTS-1:0]      writeback_write_yield;
+  logic [WRITEBACK_PORTS-1:0]      writeback_write_grant;
+  bank_read_t [WRITEBACK_PORTS-1:0] writeback_read;
+  logic [WRITEBACK_PORTS-1:0]      writeback_read_yield;
+  logic [WRITEBACK_PORTS-1:0]      writeback_read_grant;
   bank_read_t                      flag_request;
   logic                            flag_half;
   logic                            flag_grant;
@@ -153,7 +155,9 @@ module thames_fecd
   logic                            egress_data_valid;
   logic [63:0]                     egress_data;
 
-  fecd_buffer u_buffer (
+  fecd_buffer #(
+    .WRITEBACK_PORTS (WRITEBACK_PORTS)
+  ) u_buffer (
     .clk                (clk_core),
     .rst_n              (rst_n),
     .test_enable        (scan_en),
