@@ -38,7 +38,8 @@ help:
 	@echo "make proofs           proofs that the surviving mutants of the sign-off change no output"
 	@echo "make bank-accesses    bank accesses of the workload run by kind, against the function's need"
 	@echo "make power-breakdown  the sign-off's power split by part, unit and threshold voltage"
-	@echo "make stress           the write-back under the heaviest loads, each decode's flight against its bound"
+	@echo "make stress           the write-back under the heaviest loads at ENGINES = 2, 3 and 4, each decode's flight"
+	@echo "                      against its bound"
 	@echo "make host-stall       ingress wait after a host stall of egress at 50 Gb/s, at several stall lengths"
 
 # stamps, renewed only when an input's content changes
@@ -444,19 +445,28 @@ gate-mutants:
 	  --random-start "$(SIMULATE_RANDOM_START)" --seeds 3
 
 # the write-back under the heaviest loads that the ports allow, with every decode's flight measured against its bound
-# of 62 cycles (doc/verification.rst, Stress runs)
+# of 62 cycles at each engine count in STRESS_ENGINES (doc/verification.rst, Stress runs). STRESS_ROOT can name a
+# copy of rtl/, tb/models and design.json to run in place of rtl/
 STRESS_BUILD ?= build/stress
 STRESS_JOBS ?= 8
+STRESS_ENGINES ?= 2 3 4
+STRESS_ROOT ?=
 STRESS = SIMULATE="$(SIMULATE)" SIMULATE_THREADS=$(BENCH_THREADS) python3 scripts/stress
+
+# every count runs, even after one has failed
+stress_counts = status=0; for engines in $(STRESS_ENGINES); do \
+	  $(STRESS) --engines $$engines --build $(STRESS_BUILD)/$(1)-e$$engines $(if $(STRESS_ROOT),--root $(STRESS_ROOT)) \
+	    $(2) || status=1; \
+	done; exit $$status
 
 .PHONY: stress stress-sweep stress-selftest
 
 stress:
-	$(STRESS) --build $(STRESS_BUILD)/rtl
+	@$(call stress_counts,rtl,--jobs $(STRESS_JOBS))
 
-# each load again with 72 other seeds of its errors, outside CI (about 2 minutes with 8 jobs)
+# each load again with 72 other seeds of its errors, outside CI (about 16 minutes on 8 cores)
 stress-sweep:
-	$(STRESS) --build $(STRESS_BUILD)/sweep --load-seeds 8100 72 --jobs $(STRESS_JOBS)
+	@$(call stress_counts,sweep,--load-seeds 8100 72 --jobs $(STRESS_JOBS))
 
 # with each decode's release held back, the monitor must report a flight beyond the bound
 stress-selftest:

@@ -242,7 +242,8 @@ make proofs                    proofs that mutants 13 and 24, which survive the 
 make bench-assert              every bench run with the RTL assertions evaluated
 make bench-faults              deliberate faults that each assertion and the latency bound must catch
 make bench-wrap                9,700 rows through the row number wrap (outside CI)
-make stress                    the stress loads of the write-back, each decode's flight against tick + 62
+make stress                    the stress loads of the write-back at ENGINES = 2, 3 and 4, each decode's
+                               flight against tick + 62
                                (``make stress-sweep`` runs 72 other error seeds of each load outside CI, and
                                ``make stress-selftest`` must fail with late releases)
 make host-stall                ingress wait after one host stall of egress at 50 Gb/s, failing when a stall

@@ -95,36 +95,42 @@ The whole sign-off plants the same five faults, which signoff/thames_fecd.toml l
 Stress runs
 ===========
 
-The sign-off runs keep the rows at up to 52 Gb/s with a host that takes every egress word, and they bound the errors of most runs, so the write-back meets fewer words in crowded banks than the ports allow. ``make stress`` (part of ``make ci-function``) runs a second testbench, tests/stress/fecd_stress_tb.sv, on three loads that model/gen_stress.py writes to the build folder. The testbench drives the ingress words as fast as ing_ready takes them, or with a given row spacing, and takes egress words with egr_ready high in 97% of the host cycles (seeded). It checks the port handshakes and counts the packets, but compares no payload. The monitor tests/monitors/flight_monitor.sv, bound into the scheduler, takes the cycle in which each flight entry is set (the tick, cycle 0) and the cycle of its release, fails the run when a decode is still in flight at its tick plus 63 or an entry is set while valid, and prints the flight of every decode from 55 cycles up and the longest (FIGURE flight_max). The RTL assertions are evaluated in the same runs.
+The sign-off runs keep the rows at up to 52 Gb/s with a host that takes every egress word, and they bound the errors of most runs, so the write-back meets fewer words in crowded banks than the ports allow. ``make stress`` (part of ``make ci-function``) runs a second testbench, tests/stress/fecd_stress_tb.sv, on five loads that model/gen_stress.py writes to the build folder, at ENGINES = 2, 3 and 4. scripts/stress sets the count (``--engines``) in a top of its own around the testbench, which passes it to the design and prints the width of the scheduler's engine starts, and a run fails when that width differs from the count. The testbench drives the ingress words as fast as ing_ready takes them, or with a given row spacing, and takes egress words with egr_ready high in 97% of the host cycles (seeded). It checks the port handshakes and counts the packets, but compares no payload. The monitor tests/monitors/flight_monitor.sv, bound into the scheduler, takes the cycle in which each flight entry is set (the tick, cycle 0) and the cycle of its release, fails the run when a decode is still in flight at its tick plus 63 or an entry is set while valid, and prints the flight of every decode from 55 cycles up and the longest (FIGURE flight_max). The RTL assertions are evaluated in the same runs.
 
-======  ================================================================================================================
-load    rows, rate and errors (STATUS_INTERVAL 2, WINDOW 192, 2,400 rows)
-======  ================================================================================================================
-full    rows back to back at the port's full rate, symbol errors at 3% and 4.5% in alternating blocks of 250 rows, and
-        every 7 to 15 rows a codeword that carries a codeword of weight 17 split into 9 errors and 8 other positions on 8
-        words, which the decoder takes as 8 corrections
-paced   rows every 26 cycles (about 45 Gb/s), errors at 4% and 6%, the same weight-17 codewords
-banked  rows at full rate, and every row that is 0 or 1 modulo 4 with exactly 8 errors on real words in 3 data banks.
-        Since every d(c) is 2 modulo 4, these rows share no codeword and every such decode corrects its 8 words
-======  ================================================================================================================
+=======  ===============================================================================================================
+load     rows, rate and errors (STATUS_INTERVAL 2, WINDOW 192)
+=======  ===============================================================================================================
+full     2,400 rows back to back at the port's full rate, symbol errors at 3% and 4.5% in alternating blocks of 250 rows,
+         and every 7 to 15 rows a codeword that carries a codeword of weight 17 split into 9 errors and 8 other positions
+         on 8 words, which the decoder takes as 8 corrections
+paced    2,400 rows every 26 cycles (about 45 Gb/s), errors at 4% and 6%, the same weight-17 codewords
+banked   2,400 rows at full rate, and every row that is 0 or 1 modulo 4 with exactly 8 errors on real words in 3 data
+         banks. Since every d(c) is 2 modulo 4, these rows share no codeword and every such decode corrects its 8 words
+columns  392 rows without errors and then 1,200 rows, all at full rate. Each of the 1,200 carries exactly 8 errors, one in
+         each real word of columns 7 to 14 at a random symbol. The clean rows fill the buffer, so the later rows arrive
+         at the egress rate. Since d(c) is at least 98 for these columns, a codeword's virtual words are corrected before
+         its first decode, which then corrects 8 words
+shared   as columns, on columns 2, 5, 8 and 10 to 14. Columns 2, 5 and 8 of a row lie in one data bank, 10 and 13 in
+         another, and 11 and 14 in a third
+=======  ===============================================================================================================
 
-``make stress-sweep`` runs each load again with 72 other seeds of its errors (8100 to 8171), outside CI. Results of run 27, on release 2.1's RTL (git archive of tag v2.1, with ``--root``) and on rtl/:
+``make stress`` runs every load at each engine count in STRESS_ENGINES (2 3 4 unless set) with 8 jobs (STRESS_JOBS), each count in a build folder of its own (build/stress/rtl-e2 to rtl-e4), and runs all counts before it fails. STRESS_ROOT runs a copy of rtl/, tb/models and design.json in place of rtl/. A run takes 3 to 6 s, and ``make stress`` took 18 s on 8 cores. ``make stress-sweep`` runs each load again with 72 other seeds of its errors (8100 to 8171) at the same counts, outside CI (13 min 46 s on 8 cores). Results on rtl/ of commit 1843c41 (run 29):
 
-==========================  ===================================================  ===================================================
-runs                        release 2.1                                          rtl/
-==========================  ===================================================  ===================================================
-make stress                 full 63, paced 63, banked 64 (5 decodes released     full 62, paced 62, banked 61, all pass
-                            at 63, 2 never, their entries set again while
-                            valid), all three fail
-seeds 8100 to 8147 and      full fails 1 of 72, paced 10 of 72 (63 and 64),      ``--load-seeds 8200 24``: 72 of 72 pass, 11 full and
-8200 to 8223 (scratch)      banked 68 of 72                                      17 paced runs at 62
-make stress-sweep           not run                                              216 of 216 pass, 43 full and 54 paced runs at 62,
-                                                                                 none of banked above 61
-make stress, egress seeds   not run                                              all pass, flight_max 61 or 62 (full), 62 (paced),
-1 to 8                                                                           60 or 61 (banked)
-==========================  ===================================================  ===================================================
+==========================  ====================  ====================  ====================
+runs                        ENGINES = 2           ENGINES = 3           ENGINES = 4
+==========================  ====================  ====================  ====================
+make stress                 full 62, paced 62,    full 61, paced 62,    full 60, paced 62,
+                            banked 61, columns    banked 60, columns    banked 60, columns
+                            60, shared 61         60, shared 60         60, shared 61
+make stress-sweep           360 of 360 pass, 97   360 of 360 pass, 73   360 of 360 pass, 72
+                            runs at 62            runs at 62            runs at 62
+egress seeds 2 to 8 (five   not run               35 of 35 pass, up to  35 of 35 pass, up to
+loads, ``--seed``)                                62                    62
+==========================  ====================  ====================  ====================
 
-The figures are the longest flight of a run in cycles after the tick. ``make stress-selftest`` applies tests/faults/flight_release.patch to a copy of the RTL, and the banked load must then fail at the monitor (it did, with flight entry 5 still in flight 63 cycles after its tick). The full and paced loads with their own seeds were chosen because they fail on release 2.1. A bench that drives full rate and a host below 100% was also seen to end with STRESS FAIL on a cut ingress file and on a cycle budget too short for the load.
+The figures are the longest flight of a run in cycles after the tick, and every run passes. The runs at 62 are full and paced runs. The RTL of release 2.2 fails the columns and shared loads at four engines with every seed, at 64, and the banked load with 54 of 72 seeds (run 29). With two or three engines the shared load leaves most codewords uncorrectable, because a codeword can be first decoded in the sweep of codeword n - 34 while row n - 34 still holds its error in column 2, so it loads the write-back fully only at four engines. The seeds of the columns and shared loads change only the symbol and value of each error, which leaves the write-back's timing as it is, so the egress seed varies these two loads and their error seeds do not.
+
+``make stress-selftest`` applies tests/faults/flight_release.patch to a copy of the RTL, and the banked load must then fail at the monitor (it did, with flight entry 5 still in flight 63 cycles after its tick). The full and paced loads with their own seeds were chosen because they fail on release 2.1. A bench that drives full rate and a host below 100% was also seen to end with STRESS FAIL on a cut ingress file and on a cycle budget too short for the load. With the testbench itself as the top, which keeps its default of two engines, a run at ``--engines 3`` failed with "engine count 2 in the log, not 3".
 
 Host stall
 ==========
@@ -299,9 +305,10 @@ Testbench and proofs
 * The proof for mutant 13 holds the syndrome stages' loads against the lane clocks. That the lane words reach nothing else was read from the RTL, not proved.
 * The proof for mutant 24 covers fecd_buffer alone. That upper drives only the write word of its SRAM, and that the SRAM stores a word only with ce_in and we_in, were read from the RTL and the SRAM's simulation model, not proved.
 * Six mutants of the clock gates of release 2.1 survive every run and are not shown to be equivalent (Mutants of the clock gates, tests/mutants/missed.tsv). 29 more are argued to be equivalent from the RTL, without a proof. The reset terms of two gates show only from random register values.
-* The write-back's bound, that every decode leaves flight by cycle tick + 62, is not guaranteed by construction (doc/specification.rst, Write-back ports). It rests on the stress runs, in which the longest flight reaches 62 cycles, the bound itself, in most runs of the full and paced loads. A load that crowds the banks more than these can still break it, and the scheduler's assertion and the monitor are then the only checks that see it. The stress bench compares no payload.
+* The write-back's bound, that every decode leaves flight by cycle tick + 62, is not guaranteed by construction (doc/specification.rst, Write-back ports). It rests on the stress runs at ENGINES = 2, 3 and 4, in which the longest flight reaches 62 cycles, the bound itself, in most runs of the full and paced loads. A load that crowds the banks more than these can still break it, and the scheduler's assertion and the monitor are then the only checks that see it. The stress bench compares no payload.
+* Two mutants of the sign-off's draw in the write-back's crowding order survive every bench run: an input of the crowding term inverted (rtl/fecd_writeback.sv, crowded_next) and a bit of a slot's bank stuck at 0 in the comparison that finds slots of one bank (write_same). They were drawn in release 2.2's sign-off (mutants 7 and 30) and again on commit 1843c41 (7 and 29), where the check still passes. They change only the order in which a decode's words are written, which the ports show only as a shift of flight ends that stays within the bounds that the bench allows. The stress runs, whose flight bound could see a late write, were not run on them.
 * No assertion holds a clean decode's release to cycle tick + 23. The range of the specification (Slots and engines) was read from the RTL for whole rows only, and dropped row packets can bring flag clears closer together.
-* Only ENGINES = 2 has vectors. The RTL at 3 and 4 engines was run only in unit tests.
+* Only ENGINES = 2 has vectors in tests/cases, and CI runs the bench at that count alone. The bench runs passed at 3 and 4 engines with vectors that model/gen_cases.py wrote for those counts (all twelve at 3, all but finality at 4, whose vectors the generator cannot make), in run 29 and outside any make target. At 3 and 4 engines the RTL was synthesized but never laid out, and synthesis estimates that it misses the clock by 37 and 184 ps.
 * The model applies a WINDOW write 3 cycles later than the interface description (doc/model.rst, Limits). The config run's write of WINDOW = 40 falls in those 3 cycles, and the run passes with the RTL applying it a frame earlier than the model, so its checks do not tell the two frames apart.
 * The model bounds the cycle in which a status header enters the FIFO over about 200 cycles, so a configuration write that falls in that span allows two pairs, and the bench cannot tell which one the RTL took. The config run keeps its writes outside these spans.
 * The STATUS_INTERVAL write of the config run at status packet 5 has 2 cycles of margin on either side in the model, between the latest cycle in which the header of row 95 can enter the FIFO (8 cycles after the row is final) and the earliest for its status header (14 cycles after). The RTL showed about 13 cycles on either side. The config run lists the pairs it expects, so a change of its row timing that moves the write makes the generator fail.

@@ -18,14 +18,17 @@ BUDGET_MARGIN = 20000
 WORDS = [(is_virtual, column) for is_virtual in (False, True) for column in range(COLUMNS)]
 
 # spacing is the least number of cycles from one row header to the next, 0 for the port's full rate.
-# ready is the host's share of egress cycles in percent
-Load = namedtuple("Load", "seed rows spacing ready interval rates gap shape")
+# ready is the host's share of egress cycles in percent. clean is the number of leading rows without errors, and
+# columns the real words of every later row that carry one error each
+Load = namedtuple("Load", "seed rows spacing ready interval rates gap shape clean columns", defaults=(0, ()))
 
 # few seeds of the full and paced shapes break the flight bound on release 2.1, and these were picked as two that do
 LOADS = {
     "full": Load(8103, 2400, 0, 97, 2, (0.03, 0.045), (7, 15), "miscorrection"),
     "paced": Load(8207, 2400, 26, 97, 2, (0.04, 0.06), (7, 15), "miscorrection"),
     "banked": Load(9300, 2400, 0, 97, 2, (), None, "banked"),
+    "columns": Load(9400, 1592, 0, 97, 2, (), None, "eight-word", 392, tuple(range(7, 15))),
+    "shared": Load(9500, 1592, 0, 97, 2, (), None, "eight-word", 392, (2, 5, 8, 10, 11, 12, 13, 14)),
 }
 
 
@@ -67,6 +70,13 @@ def build(load):
                 for column in banked_columns(rng):
                     stream.add(n, column, rng.randrange(8), rng.randrange(1, 256))
                 targets.append(n)
+
+    # the clean rows fill the buffer, so the rows with errors arrive at the rate that egress allows
+    if load.shape == "eight-word":
+        for n in range(load.clean, load.rows):
+            for column in load.columns:
+                stream.add(n, column, rng.randrange(8), rng.randrange(1, 256))
+            targets.append(n)
 
     # miscorrections first, so that random errors fall around them
     if load.shape == "miscorrection":

@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module thames_fecd_stress_tb;
+module thames_fecd_stress_tb #(
+  parameter int ENGINES = 2
+);
 
   localparam int MAX_WORDS = 262144;
   localparam int SETTINGS = 6;
@@ -31,7 +33,7 @@ module thames_fecd_stress_tb;
   logic [31:0] scan_out;
 
   thames_fecd #(
-    .ENGINES (2)
+    .ENGINES (ENGINES)
   ) dut (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
@@ -67,6 +69,7 @@ module thames_fecd_stress_tb;
   bit core_running = 1'b0;
   int release_edges = 0;
   longint cycle = 0;
+  longint engine_starts [ENGINES] = '{default: 0};
 
   int word_index = 0;
   bit packet_start = 1'b1;
@@ -174,6 +177,8 @@ module thames_fecd_stress_tb;
       end else if (ing_valid) begin
         stalled_cycles++;
       end
+      for (int e = 0; e < ENGINES; e++)
+        engine_starts[e] += dut.u_scheduler.engine_start[e];
       if (cycle >= cycle_budget)
         fail($sformatf("budget of %0d core cycles exceeded at ingress word %0d of %0d, %0d of %0d row packets",
                        cycle_budget, word_index, word_count, rows_received, rows_expected));
@@ -248,6 +253,8 @@ module thames_fecd_stress_tb;
   end
 
   initial begin
+    string starts;
+
     if (!$value$plusargs("load=%s", load_folder))
       fail("no +load=FOLDER given");
     void'($value$plusargs("seed=%d", seed));
@@ -279,6 +286,10 @@ module thames_fecd_stress_tb;
     $display("stress: %0d ingress words taken in %0d core cycles, %0d cycles with a word waiting for ing_ready",
              word_index, cycle, stalled_cycles);
     $display("stress: %0d row packets and %0d status packets received", rows_received, status_received);
+    starts = "";
+    foreach (engine_starts[e])
+      starts = {starts, $sformatf(" %0d", engine_starts[e])};
+    $display("stress: %0d engines, decodes started by each:%s", $bits(dut.u_scheduler.engine_start), starts);
     $display("stress: last status packet: %0d decodes, %0d clean, %0d corrected with %0d symbols, %0d miscorrected, %0d uncorrectable, %0d overlap stalls",
              last_status[1][31:0], last_status[1][63:32], last_status[2][31:0], last_status[2][63:32],
              last_status[3][31:0], last_status[3][63:32], last_status[4][31:0]);
