@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second set of cases came from a later reading of the plan, a third round covered the changes that the specification made to the plan, a fourth covered the move of the clock entry to the southwest corner with the clock structure built for it and the later changes of the clock tree stage, and a fifth the functional change of release 1.4 on the spare cells (rows E1 to E4). Row W1 holds a fault that stress runs found after release 2.1 and the change that answers it. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose cover has not yet run, or has failed, says so.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second set of cases came from a later reading of the plan, a third round covered the changes that the specification made to the plan, a fourth covered the move of the clock entry to the southwest corner with the clock structure built for it and the later changes of the clock tree stage, and a fifth the functional change of release 1.4 on the spare cells (rows E1 to E4). Rows W1 and W2 hold faults that stress runs found after releases 2.1 and 2.2 and the changes that answer them. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose cover has not yet run, or has failed, says so.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +199,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - The age counts on past 15 for a decode still busy after 16 ticks. The first write port takes the oldest decode's lowest ready word and the second its highest ready word in another bank, or the next decode's lowest, in place of one port for the even and one for the odd slots, and words of a bank that holds another unwritten word of their decode go first. A word may be written in the cycle in which its read data returns, one cycle earlier than before (doc/specification.rst, Write-back ports). The bound is not guaranteed by construction, since the decode reads can take one bank in 7 of 12 cycles.
      - make stress (three loads, each decode's flight against tick + 62, seen to fail on release 2.1 and with late releases), the scheduler's assertion in every bench run, run 27.
+   * - W2
+     - With ENGINES = 4, rows at the ingress port's full rate that each carry 8 errors in their own words of columns 7 to 14, so that every first decode corrects 8 words and each sweep opens with a run of such decodes at consecutive ticks. Each needs 8 reads and 8 writes, 16 accesses every 4 cycles, which is all that two read ports and two write ports offer, so every grant lost to a taken bank delayed the rest of the run. Flights reached tick + 64, and a late release cleared a newer decode's flight entry.
+     - high
+     - A pair of read ports and a pair of write ports for every two engines, pair k serving the decode of rank k, so such a run needs half of what the ports offer at every engine count (doc/specification.rst, Write-back ports). Ports tied to a pair of engines were tried first and left the banked load at tick + 63, since its correcting rows fall on two engines of one pair. The netlist at ENGINES = 2 is unchanged. The bound is still not guaranteed by construction.
+     - make stress at ENGINES = 2, 3 and 4 (five loads, the columns and shared loads seen to fail on release 2.2 at four engines), make stress-sweep, run 29.
