@@ -82,8 +82,8 @@ The RTL asserts that every decode leaves flight by its tick plus 62 cycles, that
 fault                 change                                                        run         fails at                                             caught in the sign-off by
 ====================  ============================================================  ==========  ===================================================  ================================
 flight_release        flight entry 5 is never released                              workload    fecd_scheduler.sv line 555 (R1, S3)                  make bench-run, line 555
-row_completion        ingress words for bank 3 are never written                    smoke       fecd_buffer.sv line 790 (T2)                         make bench-run, line 790
-bank_access           an egress read is granted in a decode read's bank cycle       workload    fecd_buffer.sv lines 656, 660                        make bench-run, line 660
+row_completion        ingress words for bank 3 are never written                    smoke       fecd_buffer.sv line 799 (T2)                         make bench-run, line 799
+bank_access           an egress read is granted in a decode read's bank cycle       workload    fecd_buffer.sv lines 665, 669                        make bench-run, line 669
 late_finality         rows become final 3 rows (about one flight) late              smoke       the bench's egress latency bound, at row 0           bench item run/test=smoke
 finality_entry        the finality check overlooks flight entry 5                   finality    the confirmed mask of row 123                        bench item run/test=finality
 ====================  ============================================================  ==========  ===================================================  ================================
@@ -186,7 +186,7 @@ mutant     change                                                   result
                                                                     has no scan chains (scan_out is 0) and the specification
                                                                     gives the ports no function in test mode, so no run can show
                                                                     the lane register at a port.
-24         fecd_buffer.sv line 678, the reset value of upper for    Survives in the sign-off. scripts/prove_flag_reset proves
+24         fecd_buffer.sv line 779, the reset value of upper for    Survives in the sign-off. scripts/prove_flag_reset proves
            flag bank 1 stuck at 1                                   that it changes no write of the flag banks' SRAMs.
 =========  =======================================================  ==============================================================
 
