@@ -306,7 +306,8 @@ Testbench and proofs
 * The proof for mutant 24 covers fecd_buffer alone. That upper drives only the write word of its SRAM, and that the SRAM stores a word only with ce_in and we_in, were read from the RTL and the SRAM's simulation model, not proved.
 * Six mutants of the clock gates of release 2.1 survive every run and are not shown to be equivalent (Mutants of the clock gates, tests/mutants/missed.tsv). 29 more are argued to be equivalent from the RTL, without a proof. The reset terms of two gates show only from random register values.
 * The write-back's bound, that every decode leaves flight by cycle tick + 62, is not guaranteed by construction (doc/specification.rst, Write-back ports). It rests on the stress runs at ENGINES = 2, 3 and 4, in which the longest flight reaches 62 cycles, the bound itself, in most runs of the full and paced loads. A load that crowds the banks more than these can still break it, and the scheduler's assertion and the monitor are then the only checks that see it. The stress bench compares no payload.
-* Two mutants of the sign-off's draw in the write-back's crowding order survive every bench run: an input of the crowding term inverted (rtl/fecd_writeback.sv, crowded_next) and a bit of a slot's bank stuck at 0 in the comparison that finds slots of one bank (write_same). They were drawn in release 2.2's sign-off (mutants 7 and 30) and again on commit 1843c41 (7 and 29), where the check still passes. They change only the order in which a decode's words are written, which the ports show only as a shift of flight ends that stays within the bounds that the bench allows. The stress runs, whose flight bound could see a late write, were not run on them.
+* Two mutants of the sign-off's draw in the write-back's crowding order survive every bench run: an input of the crowding term inverted (rtl/fecd_writeback.sv, crowded_next) and a bit of a slot's bank stuck at 0 in the comparison that finds slots of one bank (write_same). They were drawn in release 2.2's sign-off (mutants 7 and 30) and again on commits 1843c41 and 8df4ad1 (7 and 29), where the check still passes. They change only the order in which a decode's words are written, which the ports show only as a shift of flight ends that stays within the bounds that the bench allows. The stress runs, whose flight bound could see a late write, were not run on them.
+* Mutant 33 of the sign-off's draw on commit 8df4ad1 survives every bench run: the divisor of row_mod384 taken as 2 in place of 3 in the flag row of the egress read queue's slot 3 (rtl/fecd_pkg.sv, u_buffer.g_egress_slot[3].flag_row). A row packet from row 20 on pushes 14 reads into the 4-slot queue, one flag read and 13 data reads, and the first 20 rows push 458, so from row 20 on every flag read falls in slot 0 or 2 and slots 1 and 3 carry flag reads only for rows below 20, where the divisor makes no difference. That the mutant survives shows that no run puts a flag read of a row from 256 on into those slots (the host reset of the host_reset run, which abandons requests, included), and the locked bench and vectors cannot be given such a run.
 * No assertion holds a clean decode's release to cycle tick + 23. The range of the specification (Slots and engines) was read from the RTL for whole rows only, and dropped row packets can bring flag clears closer together.
 * Only ENGINES = 2 has vectors in tests/cases, and CI runs the bench at that count alone. The bench runs passed at 3 and 4 engines with vectors that model/gen_cases.py wrote for those counts (all twelve at 3, all but finality at 4, whose vectors the generator cannot make), in run 29 and outside any make target. At 3 and 4 engines the RTL was synthesized but never laid out, and synthesis estimates that it misses the clock by 37 and 184 ps.
 * The model applies a WINDOW write 3 cycles later than the interface description (doc/model.rst, Limits). The config run's write of WINDOW = 40 falls in those 3 cycles, and the run passes with the RTL applying it a frame earlier than the model, so its checks do not tell the two frames apart.

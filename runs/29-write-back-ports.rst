@@ -75,4 +75,24 @@ At four engines the latest path of the estimate runs from the ingress bank choic
 Not run
 =======
 
-No layout was made at three or four engines, and their timing rests on the synthesis estimate alone. The bound is still not proven, and the stress runs still reach it exactly in full and paced runs. The two survivors of the mutants check were not run on the stress loads. The whole sign-off was not run again, since the layout and its netlist did not change.
+No layout was made at three or four engines, and their timing rests on the synthesis estimate alone. The bound is still not proven, and the stress runs still reach it exactly in full and paced runs. The two survivors of the mutants check were not run on the stress loads. 
+Sign-off
+========
+
+``make signoff THREADS=6 SIGNOFF_THREADS=6`` on a clean clone of commit b55771a rebuilt the layout (the same netlist as run 27) and ran the whole sign-off in 97 min. It failed its faults check alone:
+
+.. code-block:: text
+
+   FAIL  faults       3 of 5 items passed, 123 s
+           fail row_completion: the command exited with 2 and did not print 'fecd_buffer.sv:790:'
+           fail bank_access: the command exited with 2 and did not print 'fecd_buffer.sv:660:'
+
+The new parameter, localparams and source select of fecd_buffer moved its assertions by 9 lines, so the two faults fired at lines 799 and 669. Commit 8df4ad1 names those lines in signoff/thames_fecd.toml and make bench-faults, and moves the two patches' hunks. The same clone at that commit, whose layout stages found their inputs unchanged, then gave (67 min):
+
+.. code-block:: text
+
+   PASS  faults       5 of 5 items passed, 212 s
+   figures: ... synth_cells=97777 die_area_um2=54970 ... power_mw=88.886 ... setup_slack_ns=0.010339 hold_slack_ns=0.009803 ...
+   SIGNOFF PASS thames_fecd: 31 passed; not applicable: frozen, antenna, levels
+
+Every figure equals run 27's. The own checks fail where release 2.2's did, rc-correlation (53.0% of 7,044 nets) and power-breakdown (88.89 mW), and the others pass, stress at all three engine counts among them. The mutants check caught 25 of 30 and 20 of 20, with survivors 7, 24, 29 and 33 (doc/verification.rst, Known weaknesses). ``make ci`` passed on a clean clone of 8df4ad1 in 47 min 10 s beside the sign-off. The layout picture is release 2.2's and was not made again.

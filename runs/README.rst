@@ -269,12 +269,12 @@ Each row is one run that decided something. WNS is the worst setup slack at the 
      - n/a
      - 28-host-stall.rst
    * - 29
-     - RTL simulation and synthesis, write-back ports by engine count, stress loads at ENGINES = 2, 3 and 4 (make stress, make stress-sweep)
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - RTL simulation and synthesis, write-back ports by engine count, stress loads at ENGINES = 2, 3 and 4 (make stress, make stress-sweep), whole sign-off of release 2.2's unchanged layout at commit 8df4ad1 (SIGNOFF PASS)
+     - +10.3
+     - 0
+     - +9.8
+     - 0
+     - 0
      - 97,804 / 147,760 / 178,263 (cells, ENGINES = 2, 3, 4)
      - 29-write-back-ports.rst
 
