@@ -60,7 +60,7 @@ The runs at 62 are full and paced runs at every count, as in run 27. On commit 1
    FIGURE flight_max 60
    STRESS PASS
 
-Error seeds 8200 to 8271 of all five loads, run before the sweep with scripts/stress, also passed 360 of 360 at three engines and 360 of 360 at four. The bench runs of design.json passed at three engines (12 runs) and four (11 runs, all but finality, whose vectors model/gen_cases.py cannot make for four engines) with vectors written for those counts into a scratch folder and a copy of the RTL whose ENGINES default was changed, with every egress word compared. ``signoff run --only lock,design,bench,coverage,mutants`` passed on commit 1843c41 (coverage 99.7% of lines and 97.8% of branches, mutants 25 of 30 and 20 of 20), with survivors 7 and 29 in the write-back's crowding order (doc/verification.rst, Known weaknesses).
+Scratch copies of the columns and shared loads with a row every 24, 26 or 30 cycles, written with model/gen_stress.py's functions and run on the stress bench outside any target, passed at three and four engines with flights of at most 61. Error seeds 8200 to 8271 of all five loads, run before the sweep with scripts/stress, also passed 360 of 360 at three engines and 360 of 360 at four. The bench runs of design.json passed at three engines (12 runs) and four (11 runs, all but finality, whose vectors model/gen_cases.py cannot make for four engines) with vectors written for those counts into a scratch folder and a copy of the RTL whose ENGINES default was changed, with every egress word compared. ``signoff run --only lock,design,bench,coverage,mutants`` passed on commit 1843c41 (coverage 99.7% of lines and 97.8% of branches, mutants 25 of 30 and 20 of 20), with survivors 7 and 29 in the write-back's crowding order (doc/verification.rst, Known weaknesses).
 
 =================================  =========================  =========================
 synthesis (cells, clock estimate)  release 2.2                commit 1843c41
