@@ -402,9 +402,9 @@ bench-faults:
 	$(BENCH_RUN) --build $(BENCH_BUILD)/fault-flight --runs +test=workload \
 		--patch tests/faults/flight_release.patch --expect 'fecd_scheduler\.sv:555\b'
 	$(BENCH_RUN) --build $(BENCH_BUILD)/fault-completion --runs +test=smoke \
-		--patch tests/faults/row_completion.patch --expect 'fecd_buffer\.sv:(799|801|802|803)\b'
+		--patch tests/faults/row_completion.patch --expect 'fecd_buffer\.sv:(819|821|822|823)\b'
 	$(BENCH_RUN) --build $(BENCH_BUILD)/fault-bank --runs +test=workload \
-		--patch tests/faults/bank_access.patch --expect 'fecd_buffer\.sv:(665|669)\b'
+		--patch tests/faults/bank_access.patch --expect 'fecd_buffer\.sv:(685|689)\b'
 	$(BENCH_RUN) --build $(BENCH_BUILD)/fault-finality --runs +test=smoke \
 		--patch tests/faults/late_finality.patch --expect 'leaves egress in cycle [0-9]+, after cycle'
 	$(BENCH_RUN) --build $(BENCH_BUILD)/fault-finality-entry --runs +test=finality \

@@ -82,8 +82,8 @@ The RTL asserts that every decode leaves flight by its tick plus 62 cycles, that
 fault                 change                                                        run         fails at                                             caught in the sign-off by
 ====================  ============================================================  ==========  ===================================================  ================================
 flight_release        flight entry 5 is never released                              workload    fecd_scheduler.sv line 555 (R1, S3)                  make bench-run, line 555
-row_completion        ingress words for bank 3 are never written                    smoke       fecd_buffer.sv line 799 (T2)                         make bench-run, line 799
-bank_access           an egress read is granted in a decode read's bank cycle       workload    fecd_buffer.sv lines 665, 669                        make bench-run, line 669
+row_completion        ingress words for bank 3 are never written                    smoke       fecd_buffer.sv line 819 (T2)                         make bench-run, line 819
+bank_access           an egress read is granted in a decode read's bank cycle       workload    fecd_buffer.sv lines 685, 689                        make bench-run, line 689
 late_finality         rows become final 3 rows (about one flight) late              smoke       the bench's egress latency bound, at row 0           bench item run/test=smoke
 finality_entry        the finality check overlooks flight entry 5                   finality    the confirmed mask of row 123                        bench item run/test=finality
 ====================  ============================================================  ==========  ===================================================  ================================

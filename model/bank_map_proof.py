@@ -223,6 +223,32 @@ def busiest_bank(variant, window):
     return worst
 
 
+def free_after_decision(variant):
+    # the fewest cycles from t + 52 to t + 62 that the decode reads leave in a bank holding words of the decode of tick
+    # t, by the number of its words there. only the decodes of ticks t + 40, t + 48 and t + 56 read banks of its
+    # parity then, and each may take either row residue of its phase, as after a new sweep
+    fewest = {}
+    for phase in range(4):
+        for bit in (0, 1):
+            row = phase + 4 * bit
+            held = {}
+            for column in range(COLUMNS):
+                for place in (bank(row, column, variant), bank(row - DELAYS[column], column, variant)):
+                    held[place] = held.get(place, 0) + 1
+            later = [(40, (phase + 2) % 4), (48, phase), (56, (phase + 2) % 4)]
+            for bits in itertools.product((0, 1), repeat=len(later)):
+                busy = {}
+                for (offset, other), choice in zip(later, bits):
+                    other_row = other + 4 * choice
+                    for column in range(COLUMNS):
+                        for place in (bank(other_row, column, variant),
+                                      bank(other_row - DELAYS[column], column, variant)):
+                            busy.setdefault(place, set()).add(offset + column)
+                for place, count in held.items():
+                    free = sum(1 for cycle in range(52, 63) if cycle not in busy.get(place, ()))
+                    fewest[count] = min(fewest.get(count, free), free)
+    return fewest
+
 def main():
     parser = argparse.ArgumentParser(description="enumerate the bank map, schedule and flag map properties")
     parser.add_argument("--map", choices=["spec", "wrong", "lanes"], default="spec",
@@ -274,6 +300,10 @@ def main():
     # a figure for the write-back's share of the banks, not a property
     print("(e) figure: with two engines the decode reads take one data bank in at most %d of any 12 consecutive cycles "
           "and %d of any 6" % (busiest_bank(arguments.map, 12), busiest_bank(arguments.map, 6)))
+    fewest = free_after_decision(arguments.map)
+    print("(f) figure: from t + 52 to t + 62 the decode reads leave at least %s free cycles in a bank that holds "
+          "words of the decode of tick t" % ", ".join("%d (%d words there)" % (fewest[count], count)
+                                                    for count in sorted(fewest, reverse=True)))
 
     return 1 if failures else 0
 

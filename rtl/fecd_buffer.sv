@@ -26,6 +26,7 @@ module fecd_buffer
   output logic [DATA_BANKS-1:0]          bank_busy_far,
   output logic [1:0]                     reserved_valid,
   output logic [1:0][4:0]                reserved_bank,
+  input  logic [DATA_BANKS-1:0]          writeback_claim,
   output logic [DATA_BANKS-1:0][63:0]    bank_read_data,
   input  bank_read_t [WRITEBACK_PORTS-1:0] writeback_write,
   input  logic [WRITEBACK_PORTS-1:0][63:0] writeback_write_data,
@@ -46,7 +47,9 @@ module fecd_buffer
   output logic [63:0]                    egress_data
 );
 
-  localparam int POOL = 8;
+  localparam int POOL = 16;
+  localparam int POOL_INDEX = $clog2(POOL);
+  localparam int POOL_COUNT = $clog2(POOL + 1);
 
   logic [BANKS-1:0][63:0] read_data;
 
@@ -272,43 +275,44 @@ module fecd_buffer
   ring_row_t     stage_ring_row;
   logic          stage_move;
 
-  logic [POOL-1:0]       pool_valid;
-  logic [POOL-1:0][4:0]  pool_bank;
-  logic [POOL-1:0][7:0]  pool_address;
-  logic [POOL-1:0][63:0] pool_data;
-  logic [POOL-1:0][2:0]  pool_tag;
-  logic [POOL-1:0]       pool_eligible;
-  logic [3:0]            pool_count;
-  logic [3:0]            pool_count_next;
-  logic [3:0]            pool_kept;
-  logic [1:0][2:0]       pool_pick;
-  logic [1:0]            pool_found;
-  logic [1:0]            pool_take;
-  logic [1:0]            chosen_valid;
-  logic [1:0][2:0]       chosen_index;
-  logic [1:0][4:0]       chosen_bank;
-  logic [1:0][2:0]       request_index;
-  logic [2:0]            removed_low;
-  logic [2:0]            removed_high;
+  logic [POOL-1:0]            pool_valid;
+  logic [POOL-1:0][4:0]       pool_bank;
+  logic [POOL-1:0][7:0]       pool_address;
+  logic [POOL-1:0][63:0]      pool_data;
+  logic [POOL-1:0][2:0]       pool_tag;
+  logic [POOL-1:0]            pool_eligible;
+  logic [POOL_COUNT-1:0]      pool_count;
+  logic [POOL_COUNT-1:0]      pool_count_next;
+  logic [POOL_COUNT-1:0]      pool_kept;
+  logic [1:0][POOL_INDEX-1:0] pool_pick;
+  logic [1:0]                 pool_found;
+  logic [1:0]                 pool_take;
+  logic [1:0]                 chosen_valid;
+  logic [1:0][POOL_INDEX-1:0] chosen_index;
+  logic [1:0][4:0]            chosen_bank;
+  logic [1:0][POOL_INDEX-1:0] request_index;
+  logic [POOL_INDEX-1:0]      removed_low;
+  logic [POOL_INDEX-1:0]      removed_high;
 
 
   // a word is chosen three cycles before its access, so the write-back can avoid its bank, and it is always granted,
-  // since ingress yields only to the decode reads that the choice avoids
+  // since ingress yields only to the decode reads and the write-back claims that the choice avoids
   for (genvar port = 0; port < 2; port++) begin : g_take
     assign pool_take[port] = write_port[port].valid;
   end
 
-  assign pool_kept = pool_count - 4'(pool_take[0]) - 4'(pool_take[1]);
-  assign stage_move = stage_valid && pool_kept < 4'(POOL);
-  assign pool_count_next = pool_kept + 4'(stage_move);
+  assign pool_kept = pool_count - POOL_COUNT'(pool_take[0]) - POOL_COUNT'(pool_take[1]);
+  assign stage_move = stage_valid && pool_kept < POOL_COUNT'(POOL);
+  assign pool_count_next = pool_kept + POOL_COUNT'(stage_move);
   assign removed_low = pool_take[0] && (!pool_take[1] || request_index[0] < request_index[1]) ? request_index[0] : request_index[1];
   assign removed_high = pool_take[0] && pool_take[1] && request_index[0] < request_index[1] ? request_index[1] : request_index[0];
 
-  function automatic logic [2:0] after_removal(input logic [2:0] index, input logic [1:0] take, input logic [1:0][2:0] removed);
-    return index - 3'(take[0] && removed[0] < index) - 3'(take[1] && removed[1] < index);
+  function automatic logic [POOL_INDEX-1:0] after_removal(input logic [POOL_INDEX-1:0] index, input logic [1:0] take, input logic [1:0][POOL_INDEX-1:0] removed);
+    return index - POOL_INDEX'(take[0] && removed[0] < index) - POOL_INDEX'(take[1] && removed[1] < index);
   endfunction
 
-  // a word may go when its bank is free of decode reads and no older word waits for the same bank
+  // a word may go when its bank is free of decode reads and of the write-back's claim, and no older word waits for the
+  // same bank
   always_comb begin
     for (int i = 0; i < POOL; i++) begin
       logic older_same_bank;
@@ -319,22 +323,23 @@ module fecd_buffer
       end
       in_flight = 1'b0;
       for (int port = 0; port < 2; port++) begin
-        in_flight = in_flight || (chosen_valid[port] && chosen_index[port] == 3'(i));
-        in_flight = in_flight || (write_port[port].valid && request_index[port] == 3'(i));
+        in_flight = in_flight || (chosen_valid[port] && chosen_index[port] == POOL_INDEX'(i));
+        in_flight = in_flight || (write_port[port].valid && request_index[port] == POOL_INDEX'(i));
       end
-      pool_eligible[i] = pool_valid[i] && !bank_busy_far[pool_bank[i]] && !older_same_bank && !in_flight;
+      pool_eligible[i] = pool_valid[i] && !bank_busy_far[pool_bank[i]] && !writeback_claim[pool_bank[i]] && !older_same_bank
+        && !in_flight;
     end
     pool_pick = '0;
     pool_found = '0;
     for (int i = POOL - 1; i >= 0; i--) begin
       if (pool_eligible[i]) begin
-        pool_pick[0] = 3'(i);
+        pool_pick[0] = POOL_INDEX'(i);
         pool_found[0] = 1'b1;
       end
     end
     for (int i = 0; i < POOL; i++) begin
       if (pool_eligible[i]) begin
-        pool_pick[1] = 3'(i);
+        pool_pick[1] = POOL_INDEX'(i);
       end
     end
     pool_found[1] = pool_found[0] && pool_pick[1] != pool_pick[0];
@@ -358,7 +363,7 @@ module fecd_buffer
       end else if (stage_move) begin
         stage_valid <= 1'b0;
       end
-      row_word_ready <= pool_count_next + 4'(stage_valid && !stage_move) + 4'(row_word_valid && row_word_ready) < 4'(POOL);
+      row_word_ready <= pool_count_next + POOL_COUNT'(stage_valid && !stage_move) + POOL_COUNT'(row_word_valid && row_word_ready) < POOL_COUNT'(POOL);
     end
   end
 
@@ -375,10 +380,10 @@ module fecd_buffer
       for (int i = 0; i < POOL; i++) begin
         int source;
         source = i;
-        if (pool_take != 2'b00 && 3'(i) >= removed_low) begin
+        if (pool_take != 2'b00 && POOL_INDEX'(i) >= removed_low) begin
           source = pool_take == 2'b11 && 32'(i) + 1 >= 32'(removed_high) ? i + 2 : i + 1;
         end
-        if (stage_move && 4'(i) == pool_kept) begin
+        if (stage_move && POOL_COUNT'(i) == pool_kept) begin
           pool_valid[i] <= 1'b1;
           pool_bank[i] <= data_bank(stage_ring_row[2:0], stage_column);
           pool_address[i] <= data_address(stage_ring_row[8:3], stage_column);
@@ -416,6 +421,21 @@ module fecd_buffer
         request_index[port] <= after_removal(chosen_index[port], pool_take, request_index);
       end
     end
+  end
+
+  // a bank claimed by the write-back gets no ingress request from the second cycle after the claim
+  logic [1:0][DATA_BANKS-1:0] claim_history;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_history <= '0;
+    end else begin
+      claim_history <= {claim_history[0], writeback_claim};
+    end
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : g_claim_check
+    assert property (@(posedge clk) disable iff (!rst_n) write_port[port].valid |-> !claim_history[1][write_port[port].bank]);
   end
 
   assign reserved_valid = chosen_valid;

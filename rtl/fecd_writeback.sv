@@ -31,6 +31,7 @@ module fecd_writeback
   input  logic [DATA_BANKS-1:0]                 bank_busy_far,
   input  logic [1:0]                            reserved_valid,
   input  logic [1:0][4:0]                       reserved_bank,
+  output logic [DATA_BANKS-1:0]                 bank_claim,
   input  logic [DATA_BANKS-1:0][63:0]           read_data,
   input  logic [3:0]                            tick_count,
   output bank_read_t [writeback_ports(ENGINES)-1:0] write_request,
@@ -159,6 +160,7 @@ module fecd_writeback
   logic [ENTRIES-1:0][4:0]                held_bank;
   logic [ENTRIES-1:0][7:0]                held_address;
   logic [ENTRIES-1:0]                     held_unwritten;
+  logic [ENTRIES-1:0]                     held_committed;
   age_t [CONTEXTS-1:0]                    context_age;
   logic [ENGINES-1:0][1:0]                job_offer;
   logic [ENGINES-1:0][3:0]                job_age;
@@ -511,6 +513,7 @@ module fecd_writeback
       assign held_bank[BASE + i] = slot_bank[i];
       assign held_address[BASE + i] = slot_address[i];
       assign held_unwritten[BASE + i] = slot_valid[i] && !slot_write_issued[i] && !recent_write[i];
+      assign held_committed[BASE + i] = context_commit[i / SLOTS] || (decided_now && found_commit && search_parity == 1'(i / SLOTS));
     end
 
     always_comb begin
@@ -735,6 +738,23 @@ module fecd_writeback
         assert property (@(posedge clk) disable iff (!rst_n)
           (|read_candidate[a*SLOTS +: SLOTS] || |write_candidate[a*SLOTS +: SLOTS]) && (|read_candidate[b*SLOTS +: SLOTS] || |write_candidate[b*SLOTS +: SLOTS])
           |-> context_older[a][b] == context_order[a][b]);
+      end
+    end
+  end
+
+  // a bank that holds an unwritten word of a committed decode is left to the write-back. ingress chooses no word for
+  // it from the cycle after the claim, so only the words that ingress has already chosen go ahead of the write-back
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_claim <= '0;
+    end else begin
+      for (int b = 0; b < DATA_BANKS; b++) begin
+        logic claimed;
+        claimed = 1'b0;
+        for (int i = 0; i < ENTRIES; i++) begin
+          claimed = claimed || (held_unwritten[i] && held_committed[i] && held_bank[i] == 5'(b));
+        end
+        bank_claim[b] <= claimed;
       end
     end
   end

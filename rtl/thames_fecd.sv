@@ -136,6 +136,7 @@ module thames_fecd
   logic [DATA_BANKS-1:0]           bank_busy_far;
   logic [1:0]                      reserved_valid;
   logic [1:0][4:0]                 reserved_bank;
+  logic [DATA_BANKS-1:0]           writeback_claim;
   logic [DATA_BANKS-1:0][63:0]     read_data;
   bank_read_t [WRITEBACK_PORTS-1:0] writeback_write;
   logic [WRITEBACK_PORTS-1:0][63:0] writeback_write_data;
@@ -181,6 +182,7 @@ module thames_fecd
     .bank_busy_far      (bank_busy_far),
     .reserved_valid     (reserved_valid),
     .reserved_bank      (reserved_bank),
+    .writeback_claim    (writeback_claim),
     .bank_read_data     (read_data),
     .writeback_write       (writeback_write),
     .writeback_write_data  (writeback_write_data),
@@ -357,6 +359,7 @@ module thames_fecd
     .bank_busy_far       (bank_busy_far),
     .reserved_valid      (reserved_valid),
     .reserved_bank       (reserved_bank),
+    .bank_claim          (writeback_claim),
     .read_data           (read_data),
     .tick_count          (tick_count),
     .write_request       (writeback_write),

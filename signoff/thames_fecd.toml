@@ -93,12 +93,12 @@ says = "fecd_scheduler.sv:555:"
 [[fault]]
 patch = "tests/faults/row_completion.patch"
 command = "make bench-run RUN=smoke"
-says = "fecd_buffer.sv:799:"
+says = "fecd_buffer.sv:819:"
 
 [[fault]]
 patch = "tests/faults/bank_access.patch"
 command = "make bench-run RUN=workload"
-says = "fecd_buffer.sv:669:"
+says = "fecd_buffer.sv:689:"
 
 [[fault]]
 patch = "tests/faults/late_finality.patch"
