@@ -95,7 +95,7 @@ The whole sign-off plants the same five faults, which signoff/thames_fecd.toml l
 Stress runs
 ===========
 
-The sign-off runs keep the rows at up to 52 Gb/s with a host that takes every egress word, and they bound the errors of most runs, so the write-back meets fewer words in crowded banks than the ports allow. ``make stress`` (part of ``make ci-function``) runs a second testbench, tests/stress/fecd_stress_tb.sv, on five loads that model/gen_stress.py writes to the build folder, at ENGINES = 2, 3 and 4. scripts/stress sets the count (``--engines``) in a top of its own around the testbench, which passes it to the design and prints the width of the scheduler's engine starts, and a run fails when that width differs from the count. The testbench drives the ingress words as fast as ing_ready takes them, or with a given row spacing, and takes egress words with egr_ready high in 97% of the host cycles (seeded). It checks the port handshakes and counts the packets, but compares no payload. The monitor tests/monitors/flight_monitor.sv, bound into the scheduler, takes the cycle in which each flight entry is set (the tick, cycle 0) and the cycle of its release, fails the run when a decode is still in flight at its tick plus 63 or an entry is set while valid, and prints the flight of every decode from 55 cycles up and the longest (FIGURE flight_max). The RTL assertions are evaluated in the same runs.
+The sign-off runs keep the rows at up to 52 Gb/s with a host that takes every egress word, and they bound the errors of most runs, so the write-back meets fewer words in crowded banks than the ports allow. ``make stress`` (part of ``make ci-function``) runs a second testbench, tests/stress/fecd_stress_tb.sv, on eight loads that model/gen_stress.py writes to the build folder, at ENGINES = 2, 3 and 4. scripts/stress sets the count (``--engines``) in a top of its own around the testbench, which passes it to the design and prints the width of the scheduler's engine starts, and a run fails when that width differs from the count. The testbench drives the ingress words as fast as ing_ready takes them, or with a given row spacing, and takes egress words with egr_ready high in 97% of the host cycles (seeded). It checks the port handshakes and counts the packets, but compares no payload. The monitor tests/monitors/flight_monitor.sv, bound into the scheduler, takes the cycle in which each flight entry is set (the tick, cycle 0) and the cycle of its release, fails the run when a decode is still in flight at its tick plus 63 or an entry is set while valid, and prints the flight of every decode from 55 cycles up and the longest (FIGURE flight_max). The RTL assertions are evaluated in the same runs.
 
 =======  ===============================================================================================================
 load     rows, rate and errors (STATUS_INTERVAL 2, WINDOW 192)
@@ -112,6 +112,12 @@ columns  392 rows without errors and then 1,200 rows, all at full rate. Each of 
          its first decode, which then corrects 8 words
 shared   as columns, on columns 2, 5, 8 and 10 to 14. Columns 2, 5 and 8 of a row lie in one data bank, 10 and 13 in
          another, and 11 and 14 in a third
+triple   392 rows without errors and then 1,200 rows, all one every 37 cycles. Each of the 1,200 carries exactly 8
+         errors at random symbols, one in each real word of columns 0, 3 and 6, which lie in one data bank, and of 5
+         columns drawn for each row from the other 12. A decode that corrects the 8 words of such a row writes 3 of them
+         to one bank
+sparse   as triple, one row every 40 cycles
+close    as triple, one row every 26 cycles
 =======  ===============================================================================================================
 
 ``make stress`` runs every load at each engine count in STRESS_ENGINES (2 3 4 unless set) with 8 jobs (STRESS_JOBS), each count in a build folder of its own (build/stress/rtl-e2 to rtl-e4), and runs all counts before it fails. STRESS_ROOT runs a copy of rtl/, tb/models and design.json in place of rtl/. A run takes 3 to 6 s, and ``make stress`` took 18 s on 8 cores. ``make stress-sweep`` runs each load again with 72 other seeds of its errors (8100 to 8171) at the same counts, outside CI (13 min 46 s on 8 cores). Results on rtl/ of commit 1843c41 (run 29):

@@ -19,16 +19,22 @@ WORDS = [(is_virtual, column) for is_virtual in (False, True) for column in rang
 
 # spacing is the least number of cycles from one row header to the next, 0 for the port's full rate.
 # ready is the host's share of egress cycles in percent. clean is the number of leading rows without errors, and
-# columns the real words of every later row that carry one error each
+# columns the real words of every later row that carry one error each. the triple shape adds words of the other
+# columns, drawn for each row, up to 8
 Load = namedtuple("Load", "seed rows spacing ready interval rates gap shape clean columns", defaults=(0, ()))
 
-# few seeds of the full and paced shapes break the flight bound on release 2.1, and these were picked as two that do
+# few seeds of the full and paced shapes break the flight bound on release 2.1, and these were picked as two that do.
+# the triple and sparse seeds were picked as ones that break it at two, three and four engines on the RTL of commit
+# 1843c41, and the close seed as one that breaks it at two and four, since no seed of 256 broke it at three there
 LOADS = {
     "full": Load(8103, 2400, 0, 97, 2, (0.03, 0.045), (7, 15), "miscorrection"),
     "paced": Load(8207, 2400, 26, 97, 2, (0.04, 0.06), (7, 15), "miscorrection"),
     "banked": Load(9300, 2400, 0, 97, 2, (), None, "banked"),
     "columns": Load(9400, 1592, 0, 97, 2, (), None, "eight-word", 392, tuple(range(7, 15))),
     "shared": Load(9500, 1592, 0, 97, 2, (), None, "eight-word", 392, (2, 5, 8, 10, 11, 12, 13, 14)),
+    "triple": Load(8140, 1592, 37, 97, 2, (), None, "triple", 392, (0, 3, 6)),
+    "sparse": Load(8202, 1592, 40, 97, 2, (), None, "triple", 392, (0, 3, 6)),
+    "close": Load(8311, 1592, 26, 97, 2, (), None, "triple", 392, (0, 3, 6)),
 }
 
 
@@ -75,6 +81,14 @@ def build(load):
     if load.shape == "eight-word":
         for n in range(load.clean, load.rows):
             for column in load.columns:
+                stream.add(n, column, rng.randrange(8), rng.randrange(1, 256))
+            targets.append(n)
+
+    # columns 0, 3 and 6 of a row share a data bank, and the other 5 words are drawn for each row
+    if load.shape == "triple":
+        others = [c for c in range(COLUMNS) if c not in load.columns]
+        for n in range(load.clean, load.rows):
+            for column in list(load.columns) + rng.sample(others, 8 - len(load.columns)):
                 stream.add(n, column, rng.randrange(8), rng.randrange(1, 256))
             targets.append(n)
 
