@@ -7,7 +7,7 @@ This page describes the floorplan, the supply grid, the spare cells, the scan ch
 Outline
 =======
 
-The outline holds the standard cells and the memories at 63% utilization (63.2% from release 2.2, which keeps the die within the goal of 55,000 um2 with the larger write-back) with an aspect near 1.6. The standard cell area is taken after the scan flip-flops are swapped in. The core width is the larger of two figures. One is the width that the aspect gives. The other is the width that twelve banks and seven channels of 10 um need along each long edge, which are six pin channels and the clock entry. The width is then rounded up to a whole site. The height is the core area over the width, rounded to the nearest multiple of 8 rows. A multiple of 8 rows of 0.27 um is also a whole number of M4 pitches, so the pins of the north banks fall on M4 tracks. The die adds a margin of 2.16 um on each side of the core.
+The outline holds the standard cells and the memories at 63% utilization with an aspect near 1.6. Release 2.2 took 63.2% to keep the die within the goal of 55,000 um2 with its larger write-back, and the bank claims with the ingress pool of 16 words take 64.6% (run 30). The standard cell area is taken after the scan flip-flops are swapped in. The core width is the larger of two figures. One is the width that the aspect gives. The other is the width that twelve banks and seven channels of 10 um need along each long edge, which are six pin channels and the clock entry. The width is then rounded up to a whole site. The height is the core area over the width, rounded to the nearest multiple of 8 rows. A multiple of 8 rows of 0.27 um is also a whole number of M4 pitches, so the pins of the north banks fall on M4 tracks. The die adds a margin of 2.16 um on each side of the core.
 
 The figures below come from run 12, the release run. Runs 09, 11 and 12 share the floorplan and the placement.
 

@@ -1,6 +1,7 @@
 # outline
-# 63.2% keeps the die of the cells of release 2.2 within the 55,000 um2 goal, since the height rounds down to 181.44 um
-set flow(utilization) 0.632
+# 64.6% keeps the die of the cells of the claimed write-back and the ingress pool of 16 words within the 55,000 um2
+# goal, since the height rounds down to 181.44 um
+set flow(utilization) 0.646
 set flow(aspect) 1.6
 set flow(core_margin) 2.16
 
