@@ -167,6 +167,8 @@ module thames_fecd_stress_tb #(
     if (core_running && !failed) begin
       if ($isunknown(ing_ready))
         fail($sformatf("ing_ready is %b", ing_ready));
+      else if (!packet_start && rst_core_n && !ing_ready)
+        fail($sformatf("ing_ready fell inside a packet, with ingress word %0d of %0d waiting", word_index, word_count));
       else if (ing_valid && ing_ready) begin
         if (packet_start && ing_data[63:60] == 4'd1) begin
           last_row_start = cycle;
