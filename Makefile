@@ -464,7 +464,7 @@ stress_counts = status=0; for engines in $(STRESS_ENGINES); do \
 stress:
 	@$(call stress_counts,rtl,--jobs $(STRESS_JOBS))
 
-# each load again with 72 other seeds of its errors, outside CI (about 16 minutes on 8 cores)
+# each load again with 72 other seeds of its errors, outside CI (about 37 minutes on 4 jobs)
 stress-sweep:
 	@$(call stress_counts,sweep,--load-seeds 8100 72 --jobs $(STRESS_JOBS))
 

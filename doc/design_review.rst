@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second set of cases came from a later reading of the plan, a third round covered the changes that the specification made to the plan, a fourth covered the move of the clock entry to the southwest corner with the clock structure built for it and the later changes of the clock tree stage, and a fifth the functional change of release 1.4 on the spare cells (rows E1 to E4). Rows W1 and W2 hold faults that stress runs found after releases 2.1 and 2.2 and the changes that answer them. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose cover has not yet run, or has failed, says so.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second set of cases came from a later reading of the plan, a third round covered the changes that the specification made to the plan, a fourth covered the move of the clock entry to the southwest corner with the clock structure built for it and the later changes of the clock tree stage, and a fifth the functional change of release 1.4 on the spare cells (rows E1 to E4). Rows W1 to W3 hold faults that stress runs found after releases 2.1 and 2.2 and after the write-back ports of commit 1843c41, and the changes that answer them. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose cover has not yet run, or has failed, says so.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +204,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - A pair of read ports and a pair of write ports for every two engines, pair k serving the decode of rank k, so such a run needs half of what the ports offer at every engine count (doc/specification.rst, Write-back ports). Ports tied to a pair of engines were tried first and left the banked load at tick + 63, since its correcting rows fall on two engines of one pair. The netlist at ENGINES = 2 is unchanged. The bound is still not guaranteed by construction.
      - make stress at ENGINES = 2, 3 and 4 (five loads, the columns and shared loads seen to fail on release 2.2 at four engines), make stress-sweep, run 29.
+   * - W3
+     - With ENGINES = 2, 3 or 4, rows every 25 to 40 cycles that each carry 8 errors in their own words, three of them in columns 0, 3 and 6, which lie in one data bank. The first decode of such a row writes 3 words to one bank after its decision in tick + 50. The decode reads leave that bank 5 or more of the 11 cycles up to tick + 62, ingress went first and could take 3 of them, and the write picks could leave the bank idle while two of its words waited. Flights reached tick + 63.
+     - high
+     - A committed decode claims every data bank that holds one of its unwritten words, and ingress chooses no word for a claimed bank, so only a word chosen before the claim goes ahead of the write-back (doc/specification.rst, Bank access). The ingress pool grows from 8 to 16 words, since with 8 the words that claims keep back lowered ing_ready inside packets. The bound is shown against the decode reads and ingress (figure (f) of model/bank_map_proof.py), not against pending reads, older decodes in the same bank or the sharing of the write ports.
+     - make stress at ENGINES = 2, 3 and 4 (the triple, sparse and close loads, seen to fail on commit 1843c41), make stress-sweep, the buffer's assertion that no ingress request reaches a claimed bank, run 30.

@@ -2,9 +2,9 @@
 Integration notes
 =================
 
-Thames-FECD is delivered as one hard block, thames_fecd, for each of the eight 50 Gb/s streams of the DSP. The block is 295.92 by 185.76 um, with its signal pins on the west, east and south edges, its supply pins on M9 over the whole block, and two asynchronous clock domains. This page gives what the chip has to provide and what it gets. Port behaviour, packet formats and the outcome of colliding requests are in the interface description (doc/interface.rst).
+Thames-FECD is delivered as one hard block, thames_fecd, for each of the eight 50 Gb/s streams of the DSP. The block is 295.974 by 185.76 um, with its signal pins on the west, east and south edges, its supply pins on M9 over the whole block, and two asynchronous clock domains. This page gives what the chip has to provide and what it gets. Port behaviour, packet formats and the outcome of colliding requests are in the interface description (doc/interface.rst).
 
-Unless a figure names another run or build, it comes from run 26, the release run of release 2.1, on the final layout of commit 572a721 and the views that ``make views`` wrote from it. Release 2.2 (run 27, commit 793eb22) has the same pins and function with a changed write-back, which keeps every decode within its 62 cycles of flight under dense errors. Its die is 1.566 um wider, its power on the workload 88.89 mW and its setup slack +10.3 ps, and the pin placer has moved pins along their edges again, so the chip must take release 2.2's abstract and timing models (views/). Release 2.1 has release 2.0's pins and function: every port keeps its name, direction, edge and layer, and the testbench of release 2.0 passes unchanged. It is a new layout with clock gates on the register groups that load rarely, the banks' write data held at zero outside their writes, and LVT in place of SLVT wherever the paths keep their slack, which takes the block's power on the workload from 96.0 to 88.0 mW (Power). The die is 0.594 um narrower than release 2.0's (294.948 um), because the gated sources synthesize to less cell area at the same utilization, and the pin placer has moved pins along their edges, so the chip must take the new abstract and timing models.
+Unless a figure names another run or build, it comes from run 26, the release run of release 2.1, on the final layout of commit 572a721 and the views that ``make views`` wrote from it. Release 2.2 (run 27, commit 793eb22) has the same pins and function with a changed write-back, which keeps every decode within its 62 cycles of flight under dense errors. Its die is 1.566 um wider, its power on the workload 88.89 mW and its setup slack +10.3 ps, and the pin placer has moved pins along their edges again, so the chip must take release 2.2's abstract and timing models. Release 2.3 (run 30, commit f06227a) keeps the pins and function and gives the write-back a claim on the banks of a committed decode, with an ingress pool of 16 words (specification, Bank access). Ingress words can then wait longer inside the block, but ing_ready still falls only between packets and a row still completes 64 cycles after its last word. Its die is 0.054 um wider than release 2.2's, its power on the workload 91.57 mW and its setup slack +12.8 ps, and the pins have moved along their edges again, so the chip must take release 2.3's abstract and timing models (views/). Release 2.1 has release 2.0's pins and function: every port keeps its name, direction, edge and layer, and the testbench of release 2.0 passes unchanged. It is a new layout with clock gates on the register groups that load rarely, the banks' write data held at zero outside their writes, and LVT in place of SLVT wherever the paths keep their slack, which takes the block's power on the workload from 96.0 to 88.0 mW (Power). The die is 0.594 um narrower than release 2.0's (294.948 um), because the gated sources synthesize to less cell area at the same utilization, and the pin placer has moved pins along their edges, so the chip must take the new abstract and timing models.
 
 Pins
 ====

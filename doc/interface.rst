@@ -129,7 +129,7 @@ Colliding requests
 requests                                        outcome
 ==============================================  ==================================================================================================
 ingress write against a decode read             Never on one word. Ingress writes row r into the slot of row r - 400, which has left egress and which no decode reads. On one bank the decode read goes first and the write waits.
-write-back against ingress on one bank          Always different words. Ingress goes first. Both complete within their budgets (48 cycles for the write-back, 64 for ingress), so the order has no visible effect.
+write-back against ingress on one bank          Always different words. Ingress goes first, except in a bank that a committed decode claims, where only the words that ingress chose before the claim go first (specification, Bank access). Both complete within their budgets (48 cycles for the write-back, 64 for ingress), so the order has no visible effect.
 two write-backs on one bank                     Different words of different decodes. The older decode goes first.
 write-back against egress on one bank           Always different words, since egress reads only final rows. The write-back goes first.
 two write-backs on one data word                Never at once: both decodes would overlap, so the second waits as an overlap stall and reads the first one's result.

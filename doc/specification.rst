@@ -222,6 +222,8 @@ Bank access
 
 The fixed decode reads take every bank cycle they need. The remaining cycles of each bank serve, in this order of priority, ingress (row words and flag clears), the write-back (reads and writes of corrected words, flag writes of clean codewords) and egress (row words and flag words). Ingress goes first because it has a fixed completion time and takes at most 3 words of a bank in each row. Within the write-back the oldest decode goes first, and a decode's reads go before its writes. No flag word is ever read, modified and written.
 
+A committed decode claims every data bank that holds one of its unwritten words, from the cycle after its decision until its last word there is written. Ingress chooses a word three cycles before its access and chooses none for a claimed bank, so in a claimed bank an ingress word waits from the second cycle after the claim until the claim ends, and only the words that ingress chose before the claim still go ahead of the write-back. Ingress words wait in a pool of 16, sized so that the words that claims and decode reads keep back do not lower ing_ready inside a packet. No bound on those words is derived, and the most seen is 10 (doc/verification.rst, Known weaknesses). A row still completes 64 cycles after its last word (Row completion).
+
 =============  ===================================================
 requester      accesses in one row period (23.3 cycles, 24 banks)
 =============  ===================================================
@@ -245,7 +247,7 @@ Decodes are ranked by their age, the ticks since their own tick, the oldest firs
 
 At a bank, the requests of all ports follow the order of their decodes, and a decode's reads go before its writes.
 
-The 10 cycles of the write-back in the latency table are not guaranteed by construction for every error pattern. With two engines, the decode reads can take one data bank in 7 of 12 consecutive cycles (figure (e) of model/bank_map_proof.py, which enumerates the reads of two phases over two frames), and a decode can find two words of one bank in the last columns of its search, each needing a read and a write after the decision. The write-back's share of those banks then depends on the other decodes and on the ingress, which goes first and takes up to 3 words of a bank in each row. The stress runs of the verification plan (doc/verification.rst, Stress runs) measure the flight of every decode under the heaviest loads that the ports allow, and the RTL asserts that every decode leaves flight by its tick plus 62.
+The 10 cycles of the write-back in the latency table rest on the claims (Bank access). A decode that starts at tick t is decided in cycle t + 50 and writes from t + 52. From t + 52 to t + 62 the decode reads leave at least 5 free cycles in every bank that holds words of the decode (figure (f) of model/bank_map_proof.py, which enumerates the three later decodes that read banks of that parity, each with either row residue of its phase, as after a new sweep), and a decode holds at most 3 words in one bank. In a claimed bank ingress can take at most one of these cycles, for a word chosen before the claim, because it chooses the words of one bank at least 3 cycles apart. That leaves at least 4 cycles for at most 3 writes. The argument leaves out a word whose read is still pending at the decision (found in the last columns of the search, or kept from its bank before the decision, while ingress still goes first), an older decode with words in the same bank, and the sharing of the write ports among banks and decodes. The stress runs of the verification plan (doc/verification.rst, Stress runs) measure the flight of every decode with these included, and the RTL asserts that every decode leaves flight by its tick plus 62.
 
 Units
 =====
@@ -264,7 +266,7 @@ fecd_egress         row reader, status packets, crossing FIFO                   
 
 The read lanes belong to the tick phases, not to the engines. An engine takes its phase's lanes through a select after the lane registers.
 
-ENGINES is 2. The trial synthesis of run 01 gave 107,653 cells with two engines, 143,223 with three and 185,174 with four, so every count misses the planned 85,000 by far and two engines come nearest. An engine alone is 20,700 cells, close to the estimate. The excess lay in the write-back and the bank buffer, whose ports and word storage grew with each engine. Sharing the write-back's bank ports among the engines and taking the banks' write data from four shared buses then brought the block to 95,361 cells with two engines (run 02). The write-back still holds up to 16 corrected words for each engine, since one decode can still be writing 8 words while the next one's search has found 8. The planned size of the block is therefore about 95,000 cells with two engines.
+ENGINES is 2. The trial synthesis of run 01 gave 107,653 cells with two engines, 143,223 with three and 185,174 with four, so every count misses the planned 85,000 by far and two engines come nearest. An engine alone is 20,700 cells, close to the estimate. The excess lay in the write-back and the bank buffer, whose ports and word storage grew with each engine. Sharing the write-back's bank ports among the engines and taking the banks' write data from four shared buses then brought the block to 95,361 cells with two engines (run 02). The write-back still holds up to 16 corrected words for each engine, since one decode can still be writing 8 words while the next one's search has found 8. The planned size of the block is therefore about 95,000 cells with two engines. The write-back's bank claims and the ingress pool of 16 words that they need bring the synthesized block to 102,791 cells with two engines (run 30).
 
 Clocks, resets and modes
 ========================
@@ -293,4 +295,4 @@ Three measures of release 2.1 act on the rest:
 RTL freeze
 ==========
 
-The RTL is frozen at commit 3ddb6b7. Later changes go in as ECOs on the frozen design. The floorplan that the synthesized area gives at 63% utilization is a core of 290.41 by 181.44 um inside a die of 294.73 by 185.76 um (54,749 um2), which is the figure for a goal on die_area_um2.
+The RTL was frozen at commit 3ddb6b7, and release 1.4 went in as an ECO on the frozen design. Releases 2.0 to 2.3 are new layouts of changed RTL. At the freeze the floorplan that the synthesized area gives at 63% utilization is a core of 290.41 by 181.44 um inside a die of 294.73 by 185.76 um (54,749 um2), which is the figure for a goal on die_area_um2.

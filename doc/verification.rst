@@ -95,7 +95,7 @@ The whole sign-off plants the same five faults, which signoff/thames_fecd.toml l
 Stress runs
 ===========
 
-The sign-off runs keep the rows at up to 52 Gb/s with a host that takes every egress word, and they bound the errors of most runs, so the write-back meets fewer words in crowded banks than the ports allow. ``make stress`` (part of ``make ci-function``) runs a second testbench, tests/stress/fecd_stress_tb.sv, on eight loads that model/gen_stress.py writes to the build folder, at ENGINES = 2, 3 and 4. scripts/stress sets the count (``--engines``) in a top of its own around the testbench, which passes it to the design and prints the width of the scheduler's engine starts, and a run fails when that width differs from the count. The testbench drives the ingress words as fast as ing_ready takes them, or with a given row spacing, and takes egress words with egr_ready high in 97% of the host cycles (seeded). It checks the port handshakes and counts the packets, but compares no payload. The monitor tests/monitors/flight_monitor.sv, bound into the scheduler, takes the cycle in which each flight entry is set (the tick, cycle 0) and the cycle of its release, fails the run when a decode is still in flight at its tick plus 63 or an entry is set while valid, and prints the flight of every decode from 55 cycles up and the longest (FIGURE flight_max). The RTL assertions are evaluated in the same runs.
+The sign-off runs keep the rows at up to 52 Gb/s with a host that takes every egress word, and they bound the errors of most runs, so the write-back meets fewer words in crowded banks than the ports allow. ``make stress`` (part of ``make ci-function``) runs a second testbench, tests/stress/fecd_stress_tb.sv, on eight loads that model/gen_stress.py writes to the build folder, at ENGINES = 2, 3 and 4. scripts/stress sets the count (``--engines``) in a top of its own around the testbench, which passes it to the design and prints the width of the scheduler's engine starts, and a run fails when that width differs from the count. The testbench drives the ingress words as fast as ing_ready takes them, or with a given row spacing, and takes egress words with egr_ready high in 97% of the host cycles (seeded). It checks the port handshakes and that ing_ready does not fall inside a packet, counts the packets and compares no payload. The monitor tests/monitors/flight_monitor.sv, bound into the scheduler, takes the cycle in which each flight entry is set (the tick, cycle 0) and the cycle of its release, fails the run when a decode is still in flight at its tick plus 63 or an entry is set while valid, and prints the flight of every decode from 55 cycles up and the longest (FIGURE flight_max). The RTL assertions are evaluated in the same runs.
 
 =======  ===============================================================================================================
 load     rows, rate and errors (STATUS_INTERVAL 2, WINDOW 192)
@@ -120,23 +120,23 @@ sparse   as triple, one row every 40 cycles
 close    as triple, one row every 26 cycles
 =======  ===============================================================================================================
 
-``make stress`` runs every load at each engine count in STRESS_ENGINES (2 3 4 unless set) with 8 jobs (STRESS_JOBS), each count in a build folder of its own (build/stress/rtl-e2 to rtl-e4), and runs all counts before it fails. STRESS_ROOT runs a copy of rtl/, tb/models and design.json in place of rtl/. A run takes 3 to 6 s, and ``make stress`` took 18 s on 8 cores. ``make stress-sweep`` runs each load again with 72 other seeds of its errors (8100 to 8171) at the same counts, outside CI (13 min 46 s on 8 cores). Results on rtl/ of commit 1843c41 (run 29):
+``make stress`` runs every load at each engine count in STRESS_ENGINES (2 3 4 unless set) with 8 jobs (STRESS_JOBS), each count in a build folder of its own (build/stress/rtl-e2 to rtl-e4), and runs all counts before it fails. STRESS_ROOT runs a copy of rtl/, tb/models and design.json in place of rtl/. A run takes 4 to 12 s, and ``make stress`` took 36 s on 6 jobs beside other runs. ``make stress-sweep`` runs each load again with 72 other seeds of its errors (8100 to 8171) at the same counts, outside CI (36 min 41 s on 4 jobs beside a layout run). Results on rtl/ of commit e5d8d13 with the testbench of commit 5f8a268 (run 30):
 
 ==========================  ====================  ====================  ====================
 runs                        ENGINES = 2           ENGINES = 3           ENGINES = 4
 ==========================  ====================  ====================  ====================
-make stress                 full 62, paced 62,    full 61, paced 62,    full 60, paced 62,
-                            banked 61, columns    banked 60, columns    banked 60, columns
-                            60, shared 61         60, shared 60         60, shared 61
-make stress-sweep           360 of 360 pass, 97   360 of 360 pass, 73   360 of 360 pass, 72
-                            runs at 62            runs at 62            runs at 62
-egress seeds 2 to 8 (five   not run               35 of 35 pass, up to  35 of 35 pass, up to
-loads, ``--seed``)                                62                    62
+make stress                 full 60, paced 58,    full 60, paced 58,    full 60, paced 58,
+                            banked 59, columns    banked 59, columns    banked 59, columns
+                            60, shared 60,        60, shared 59,        60, shared 60,
+                            triple 60, sparse     triple 58, sparse     triple 60, sparse
+                            60, close 58          59, close 58          60, close 60
+make stress-sweep           576 of 576 pass, 291  576 of 576 pass, 193  576 of 576 pass, 412
+                            runs at 60            runs at 60            runs at 60
 ==========================  ====================  ====================  ====================
 
-The figures are the longest flight of a run in cycles after the tick, and every run passes. The runs at 62 are full and paced runs. The RTL of release 2.2 fails the columns and shared loads at four engines with every seed, at 64, and the banked load with 54 of 72 seeds (run 29). With two or three engines the shared load leaves most codewords uncorrectable, because a codeword can be first decoded in the sweep of codeword n - 34 while row n - 34 still holds its error in column 2, so it loads the write-back fully only at four engines. The seeds of the columns and shared loads change only the symbol and value of each error, which leaves the write-back's timing as it is, so the egress seed varies these two loads and their error seeds do not.
+The figures are the longest flight of a run in cycles after the tick, and every run passes. On the RTL of commit 1843c41 (release 2.2's write-back with the ports of run 29) the triple and sparse loads fail at every engine count and the close load at two and four, each at 63 (run 30). Before that change, in run 29, the longest flights were 62 in the full and paced loads at every count, and the RTL of release 2.2 failed the columns and shared loads at four engines with every seed, at 64, and the banked load with 54 of 72 seeds. With two or three engines the shared load leaves most codewords uncorrectable, because a codeword can be first decoded in the sweep of codeword n - 34 while row n - 34 still holds its error in column 2, so it loads the write-back fully only at four engines. The triple, sparse and close loads also leave most codewords uncorrectable at two and three engines (151 corrected against 4,638 uncorrectable in the triple run at two engines) and correct most at four. The seeds of the columns and shared loads change only the symbol and value of each error, which leaves the write-back's timing as it is, so the egress seed varies these two loads and their error seeds do not. The egress seeds 2 to 8 of run 29 were not run again.
 
-``make stress-selftest`` applies tests/faults/flight_release.patch to a copy of the RTL, and the banked load must then fail at the monitor (it did, with flight entry 5 still in flight 63 cycles after its tick). The full and paced loads with their own seeds were chosen because they fail on release 2.1. A bench that drives full rate and a host below 100% was also seen to end with STRESS FAIL on a cut ingress file and on a cycle budget too short for the load. With the testbench itself as the top, which keeps its default of two engines, a run at ``--engines 3`` failed with "engine count 2 in the log, not 3".
+``make stress-selftest`` applies tests/faults/flight_release.patch to a copy of the RTL, and the banked load must then fail at the monitor (it did, with flight entry 5 still in flight 63 cycles after its tick). The full and paced loads with their own seeds were chosen because they fail on release 2.1. On a copy of the RTL whose ingress pool holds 8 words, all eight loads failed the check on ing_ready at ENGINES = 2, 3 and 4, each with ing_ready low inside a row packet, and they passed without the check. A bench that drives full rate and a host below 100% was also seen to end with STRESS FAIL on a cut ingress file and on a cycle budget too short for the load. With the testbench itself as the top, which keeps its default of two engines, a run at ``--engines 3`` failed with "engine count 2 in the log, not 3".
 
 Host stall
 ==========
@@ -307,13 +307,14 @@ Testbench and proofs
 * The wrap run runs outside sign-off, and the row sequence number of the egress header (modulo 65,536) does not wrap in any run.
 * The run core_reset +host_pause holds clk_host low for about 11 ns. The specification gives clk_host only as 1.0 GHz and neither allows nor excludes a stopped host clock. The run stands for a host clock so much slower than clk_core that a short core reset falls between two host edges.
 * core_reset +host_pause is an extra run, so at a release the mutants check counts 27 of 30 without it.
-* The proofs for mutants 13 and 24 stand outside the sign-off, which still counts both as survivors. In the final netlist a clock gate whose test input does not follow scan_en is caught by make scan-check, which failed on a netlist with a clock gate's test input tied low.
+* The proofs for mutants 13 and 24 (13 and 25 in release 2.3's draw) stand outside the sign-off, which still counts both as survivors. On release 2.3's RTL the proof for mutant 13 stayed undecided after its 600 s limit (signoff/pending, lane_gate_proof), so only the flag reset proof stands for it. In the final netlist a clock gate whose test input does not follow scan_en is caught by make scan-check, which failed on a netlist with a clock gate's test input tied low.
 * The proof for mutant 13 holds the syndrome stages' loads against the lane clocks. That the lane words reach nothing else was read from the RTL, not proved.
 * The proof for mutant 24 covers fecd_buffer alone. That upper drives only the write word of its SRAM, and that the SRAM stores a word only with ce_in and we_in, were read from the RTL and the SRAM's simulation model, not proved.
 * Six mutants of the clock gates of release 2.1 survive every run and are not shown to be equivalent (Mutants of the clock gates, tests/mutants/missed.tsv). 29 more are argued to be equivalent from the RTL, without a proof. The reset terms of two gates show only from random register values.
-* The write-back's bound, that every decode leaves flight by cycle tick + 62, is not guaranteed by construction (doc/specification.rst, Write-back ports). It rests on the stress runs at ENGINES = 2, 3 and 4, in which the longest flight reaches 62 cycles, the bound itself, in most runs of the full and paced loads. A load that crowds the banks more than these can still break it, and the scheduler's assertion and the monitor are then the only checks that see it. The stress bench compares no payload.
-* Two mutants of the sign-off's draw in the write-back's crowding order survive every bench run: an input of the crowding term inverted (rtl/fecd_writeback.sv, crowded_next) and a bit of a slot's bank stuck at 0 in the comparison that finds slots of one bank (write_same). They were drawn in release 2.2's sign-off (mutants 7 and 30) and again on commits 1843c41 and 8df4ad1 (7 and 29), where the check still passes. They change only the order in which a decode's words are written, which the ports show only as a shift of flight ends that stays within the bounds that the bench allows. The stress runs, whose flight bound could see a late write, were not run on them.
-* Mutant 33 of the sign-off's draw on commit 8df4ad1 survives every bench run: the divisor of row_mod384 taken as 2 in place of 3 in the flag row of the egress read queue's slot 3 (rtl/fecd_pkg.sv, u_buffer.g_egress_slot[3].flag_row). A row packet from row 20 on pushes 14 reads into the 4-slot queue, one flag read and 13 data reads, and the first 20 rows push 458, so from row 20 on every flag read falls in slot 0 or 2 and slots 1 and 3 carry flag reads only for rows below 20, where the divisor makes no difference. That the mutant survives shows that no run puts a flag read of a row from 256 on into those slots (the host reset of the host_reset run, which abandons requests, included), and the locked bench and vectors cannot be given such a run.
+* The write-back's bound, that every decode leaves flight by cycle tick + 62, is guaranteed by construction only in part (doc/specification.rst, Write-back ports). The bank claims keep ingress out of a committed decode's banks, and figure (f) of model/bank_map_proof.py leaves enough free cycles for its writes, but a read still pending at the decision, an older decode with words in the same bank and the sharing of the write ports are covered only by the stress runs. In those runs on commit e5d8d13 the longest flight is 60 cycles (run 30). A load that crowds the banks more than these can still break the bound, and the scheduler's assertion and the monitor are then the only checks that see it. The stress bench compares no payload.
+* No bound is derived on the ingress words that claims keep back. The pool of 16 words held at most 10 in the bench runs and in 1,728 scratch stress runs of run 30, and ing_ready stays high inside a packet only while the pool has room.
+* Two mutants of the sign-off's draw in the write-back's crowding order survive every bench run: an input of the crowding term inverted (rtl/fecd_writeback.sv, crowded_next) and a bit of a slot's bank stuck at 0 in the comparison that finds slots of one bank (write_same). They were drawn in release 2.2's sign-off (mutants 7 and 30), on commits 1843c41 and 8df4ad1 (7 and 29) and in release 2.3's (24 and 29), where the check still passes. They change only the order in which a decode's words are written, which the ports show only as a shift of flight ends that stays within the bounds that the bench allows. The stress runs, whose flight bound could see a late write, were not run on them.
+* Mutant 33 of the sign-off's draw on commit 8df4ad1 survives every bench run: the divisor of row_mod384 taken as 2 in place of 3 in the flag row of the egress read queue's slot 3 (rtl/fecd_pkg.sv, u_buffer.g_egress_slot[3].flag_row). A row packet from row 20 on pushes 14 reads into the 4-slot queue, one flag read and 13 data reads, and the first 20 rows push 458, so from row 20 on every flag read falls in slot 0 or 2 and slots 1 and 3 carry flag reads only for rows below 20, where the divisor makes no difference. That the mutant survives shows that no run puts a flag read of a row from 256 on into those slots (the host reset of the host_reset run, which abandons requests, included), and the locked bench and vectors cannot be given such a run. Release 2.3's draw did not include it.
 * No assertion holds a clean decode's release to cycle tick + 23. The range of the specification (Slots and engines) was read from the RTL for whole rows only, and dropped row packets can bring flag clears closer together.
 * Only ENGINES = 2 has vectors in tests/cases, and CI runs the bench at that count alone. The bench runs passed at 3 and 4 engines with vectors that model/gen_cases.py wrote for those counts (all twelve at 3, all but finality at 4, whose vectors the generator cannot make), in run 29 and outside any make target. At 3 and 4 engines the RTL was synthesized but never laid out, and synthesis estimates that it misses the clock by 37 and 184 ps.
 * The model applies a WINDOW write 3 cycles later than the interface description (doc/model.rst, Limits). The config run's write of WINDOW = 40 falls in those 3 cycles, and the run passes with the RTL applying it a frame earlier than the model, so its checks do not tell the two frames apart.

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run that decided something. WNS is the worst setup slack at the slow corner and hold the worst hold slack over all corners, unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after. The pictures layout.png, placement.png and congestion.png are those of release 2.0's layout, drawn by ``make layout-picture`` on the build of the first attempt of run 24, whose clock tree database and final layout run 24 rebuilt. patch.png is that of run 22 (``make eco-picture``). signoff.csv holds the figures of run 24 (thames_fecd) and run 22 (thames_fecd-eco), written by the sign-off command's ``--record``.
+Each row is one run that decided something. WNS is the worst setup slack at the slow corner and hold the worst hold slack over all corners, unless the record says otherwise. Records in this folder give the reports, the diagnosis and the figures before and after. The pictures layout.png, placement.png and congestion.png are those of run 30's layout, drawn by ``make layout-picture`` on the build of commit f475ccd, whose layout stages the sign-off of run 30 took unchanged. patch.png is that of run 22 (``make eco-picture``). signoff.csv holds the figures of run 30 (thames_fecd) and run 22 (thames_fecd-eco), written by the sign-off command's ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -277,6 +277,15 @@ Each row is one run that decided something. WNS is the worst setup slack at the 
      - 0
      - 97,804 / 147,760 / 178,263 (cells, ENGINES = 2, 3, 4)
      - 29-write-back-ports.rst
+   * - 30
+     - release 2.3, bank claims of the write-back and an ingress pool of 16 words; the triple, sparse and close stress loads fail on commit 1843c41 and pass; a first layout at 63.2% missed the die goal; ``make signoff`` on a clean clone of f06227a: SIGNOFF PASS, power target, lane reach and wire capacitance missed (listed)
+     - +12.8
+     - 0
+     - +9.7
+     - 0 (peak 84.5%)
+     - 0
+     - 17,203 cells, die 54,980
+     - 30-bank-claims.rst
 
 Release comparisons
 ===================
